@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import decimal
+import os
+import re
+import sys
+
+MASK32 = (1 << 32) - 1
+MASK64 = (1 << 64) - 1
+TIME_LIMIT = 1 << 14
+TIME_MASK = TIME_LIMIT - 1
+DEAD_TIME_MASK = TIME_LIMIT - 1
+LN2_Q16 = 45426
+SEGMENTS = 64
+
+TILES = 4
+GENERATORS = 16
+GROUPS = 512
+MAP_WORDS = 2048
+LANE_SLOTS = 4
+TILE_SLOTS = 8
+DRIVE_SLOTS = 32
+CONFIG_LINES = 18
+NO_SET = 0xFF
+
+EMPTY = (0, 0, 0)
+
+MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
+PACKAGE_PATH = os.path.normpath(os.path.join(MODEL_DIR, os.pardir, "rtl", "pse_pkg.sv"))
+
+
+class ModelError(Exception):
+    pass
+
+
+# package constants
+
+_package_cache = {}
+
+
+def read_package(path=PACKAGE_PATH):
+    path = os.path.abspath(path)
+    if path in _package_cache:
+        return dict(_package_cache[path])
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ModelError(f"cannot read the package {path}: {error.strerror}")
+
+    # drop comments so that a commented-out value is never taken
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+    constants = {}
+    found = re.findall(r"localparam\s+int\s+LANES_PER_TILE\s*=\s*(\d+)\s*;", text)
+    if len(found) != 1:
+        raise ModelError(f"{path}: expected one integer LANES_PER_TILE, found {len(found)}")
+    constants["LANES_PER_TILE"] = int(found[0])
+    if constants["LANES_PER_TILE"] not in (1, 2):
+        raise ModelError(f"{path}: LANES_PER_TILE = {found[0]} is neither 1 nor 2")
+
+    for lane in (0, 1):
+        for gen in (0, 1):
+            name = f"SEED_DEFAULT_L{lane}_G{gen}"
+            pattern = r"localparam\s+logic\s*\[\s*63\s*:\s*0\s*\]\s*" + name + r"\s*=\s*64'[hH]([0-9a-fA-F_]+)\s*;"
+            found = re.findall(pattern, text)
+            if len(found) != 1:
+                raise ModelError(f"{path}: expected one 64'h value for {name}, found {len(found)}")
+            digits = found[0].replace("_", "")
+            if not digits or len(digits) > 16:
+                raise ModelError(f"{path}: {name} = 64'h{found[0]} is not a 64-bit value")
+            value = int(digits, 16)
+            if value == 0:
+                raise ModelError(f"{path}: {name} is zero, which would stop the generator")
+            constants[name] = value
+
+    _package_cache[path] = constants
+    return dict(constants)
+
+
+def generator_index(tile, lane, gen):
+    return 4 * tile + 2 * lane + gen
+
+
+def default_states(package=PACKAGE_PATH):
+    constants = read_package(package)
+    states = [0] * GENERATORS
+    for tile in range(TILES):
+        for lane in (0, 1):
+            for gen in (0, 1):
+                states[generator_index(tile, lane, gen)] = constants[f"SEED_DEFAULT_L{lane}_G{gen}"]
+    return states
+
+
+def apply_seeds(seeds, package=PACKAGE_PATH):
+    if len(seeds) != GENERATORS:
+        raise ModelError(f"a seed set has {len(seeds)} seeds, not {GENERATORS}")
+    defaults = default_states(package)
+    return [seed if seed != 0 else default for seed, default in zip(seeds, defaults)]
+
+
+# generator
+
+def xorshift64(state):
+    state ^= (state << 13) & MASK64
+    state ^= state >> 7
+    state ^= (state << 17) & MASK64
+    return state
+
+
+# log table
+
+def ln_table():
+    c0 = []
+    half = decimal.Decimal(1) / 2
+    with decimal.localcontext() as context:
+        context.prec = 60
+        for j in range(SEGMENTS + 1):
+            exact = (decimal.Decimal(SEGMENTS + j) / SEGMENTS).ln() * 65536
+            fraction = exact - int(exact)
+            if abs(fraction - half) < decimal.Decimal("1e-40"):
+                raise ModelError(f"C0[{j}] lies on a half, so rounding is not settled")
+            c0.append(int(exact + half))
+    c1 = [c0[j + 1] - c0[j] for j in range(SEGMENTS)]
+    return tuple(c0), tuple(c1)
+
+
+C0, C1 = ln_table()
+
+
+# exponential sampler
+
+Sample = collections.namedtuple("Sample", "r gap e m i t lnf nlu gt")
+
+
+def exp_sample(r, gap):
+    if not 0 <= r < (1 << 24):
+        raise ValueError(f"sampler input {r:#x} is not 24 bits")
+    if not 0 <= gap < (1 << 10):
+        raise ValueError(f"gap {gap} is not 10 bits")
+
+    # stage 1
+    v = (r << 1) | 1
+    e = 25 - v.bit_length()
+    m = (v << e) & 0x1FFFFFF
+    i = (m >> 18) & 0x3F
+    t = (m >> 6) & 0xFFF
+    lnf = C0[i] + ((C1[i] * t) >> 12)
+
+    # stage 2
+    nlu = (e + 1) * LN2_Q16 - lnf
+    gt = (nlu * gap) >> 16
+    return Sample(r, gap, e, m, i, t, lnf, nlu, gt)
+
+
+# lane
+
+Pixel = collections.namedtuple(
+    "Pixel",
+    "time prob gap ra rb rc draw jitter samples arrivals drawn signal candidates accepted")
+
+
+def entry_fields(entry):
+    return entry & TIME_MASK, (entry >> 14) & 0xFF, (entry >> 22) & 0x3FF
+
+
+def dead_time_filter(times, dead_time):
+    accepted = []
+    for time in times:
+        if not accepted or time - accepted[-1] >= dead_time:
+            accepted.append(time)
+    return accepted
+
+
+def pixel_detail(entry, x0, x1, dead_time):
+    time, prob, gap = entry_fields(entry)
+
+    # random fields
+    ra = x0 & 0xFFFFFF
+    rb = (x0 >> 24) & 0xFFFFFF
+    rc = x1 & 0xFFFFFF
+    draw = (x1 >> 24) & 0xFF
+    jitter = (x1 >> 32) & 0x7
+    if jitter & 0x4:
+        jitter -= 8
+
+    # ambient arrivals
+    samples = (exp_sample(ra, gap), exp_sample(rb, gap), exp_sample(rc, gap))
+    first = samples[0].gt
+    second = first + samples[1].gt
+    third = second + samples[2].gt
+    arrivals = (first, second, third)
+    candidates = []
+    if gap != 0:
+        candidates.extend(arrival for arrival in arrivals if arrival < TIME_LIMIT)
+
+    # signal
+    drawn = draw < prob
+    signal = max(time + jitter, 0)
+    if drawn and signal < TIME_LIMIT:
+        candidates.append(signal)
+
+    candidates.sort()
+    accepted = dead_time_filter(candidates, dead_time)
+    return Pixel(time, prob, gap, ra, rb, rc, draw, jitter, samples, arrivals, drawn, signal,
+                 candidates, accepted)
+
+
+def pixel(entry, s0, s1, dead_time):
+    x0 = xorshift64(s0)
+    x1 = xorshift64(s1)
+    return x0, x1, pixel_detail(entry, x0, x1, dead_time).accepted
+
+
+# slots and merges
+
+def slot_key(slot):
+    valid, time, src = slot
+    return ((valid ^ 1) << 19) | (time << 5) | src
+
+
+def slot_word(slot):
+    valid, time, src = slot
+    return (valid << 19) | (time << 5) | src
+
+
+def lane_slots(times, src_base):
+    slots = [(1, time, src_base + index) for index, time in enumerate(times)]
+    return slots + [EMPTY] * (LANE_SLOTS - len(slots))
+
+
+def tile_sort(lane_lists):
+    slots = [slot for lane in lane_lists for slot in lane]
+    slots += [EMPTY] * (TILE_SLOTS - len(slots))
+    return sorted(slots, key=slot_key)
+
+
+def top_merge(tile_lists):
+    slots = []
+    for tile, tile_slots in enumerate(tile_lists):
+        for valid, time, src in tile_slots:
+            slots.append((1, time, 8 * tile + src) if valid else EMPTY)
+    return sorted(slots, key=slot_key)
+
+
+# sweep
+
+def sweep(words, states, dead_time, lanes_per_tile=2, tile_lists=None):
+    if len(words) != MAP_WORDS:
+        raise ModelError(f"a map has {len(words)} words, not {MAP_WORDS}")
+    if len(states) != GENERATORS:
+        raise ModelError(f"{len(states)} generator states given, not {GENERATORS}")
+    if not 0 <= dead_time <= DEAD_TIME_MASK:
+        raise ModelError(f"dead time {dead_time} is not 14 bits")
+    if lanes_per_tile not in (1, 2):
+        raise ModelError(f"LANES_PER_TILE = {lanes_per_tile} is neither 1 nor 2")
+
+    states = list(states)
+    batches = []
+    reads = 2 if lanes_per_tile == 1 else 1
+    for group in range(GROUPS):
+        for half in range(reads):
+            tiles = []
+            for tile in range(TILES):
+                word = words[4 * group + tile]
+                lanes = []
+                if lanes_per_tile == 2:
+                    for lane in (0, 1):
+                        entry = (word >> (32 * lane)) & MASK32
+                        g = generator_index(tile, lane, 0)
+                        states[g], states[g + 1], times = pixel(entry, states[g], states[g + 1], dead_time)
+                        lanes.append(lane_slots(times, 4 * lane))
+                else:
+                    entry = (word >> (32 * half)) & MASK32
+                    g = generator_index(tile, 0, 0)
+                    states[g], states[g + 1], times = pixel(entry, states[g], states[g + 1], dead_time)
+                    lanes.append(lane_slots(times, 4 * half))
+                tiles.append(tile_sort(lanes))
+            if tile_lists is not None:
+                tile_lists.append(tiles)
+            batches.append(top_merge(tiles))
+    return batches, states
+
+
+# case files
+
+def read_hex(path, digits):
+    try:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise ModelError(f"cannot read {path}: {error.strerror}")
+    if lines and lines[-1] == "":
+        lines.pop()
+    values = []
+    pattern = re.compile(r"[0-9a-fA-F]{%d}" % digits)
+    for number, line in enumerate(lines, 1):
+        text = line.rstrip("\r")
+        # a whole-line comment, as $readmemh reads it
+        if text.startswith("//"):
+            continue
+        if not pattern.fullmatch(text):
+            raise ModelError(f"{path}:{number}: expected {digits} hex digits, found '{text}'")
+        values.append(int(text, 16))
+    return values
+
+
+PlanLine = collections.namedtuple("PlanLine", "map_index set_index interrupted")
+ConfigSet = collections.namedtuple("ConfigSet", "seeds dead_time buffer_select")
+
+
+def load_case(folder):
+    maps_path = os.path.join(folder, "maps.hex")
+    configs_path = os.path.join(folder, "configs.hex")
+    plan_path = os.path.join(folder, "plan.hex")
+
+    # maps
+    words = read_hex(maps_path, 16)
+    if not words or len(words) % MAP_WORDS:
+        raise ModelError(f"{maps_path}: {len(words)} lines is not a positive multiple of {MAP_WORDS}")
+    maps = [words[start:start + MAP_WORDS] for start in range(0, len(words), MAP_WORDS)]
+    if len(maps) > 256:
+        raise ModelError(f"{maps_path}: {len(maps)} maps, but a plan line can name only 256")
+
+    # configuration sets
+    lines = read_hex(configs_path, 16)
+    if len(lines) % CONFIG_LINES:
+        raise ModelError(f"{configs_path}: {len(lines)} lines is not a multiple of {CONFIG_LINES}")
+    configs = []
+    for start in range(0, len(lines), CONFIG_LINES):
+        index = start // CONFIG_LINES
+        dead_time = lines[start + 16]
+        buffer_select = lines[start + 17]
+        if dead_time > DEAD_TIME_MASK:
+            raise ModelError(f"{configs_path}:{start + 17}: set {index} dead time {dead_time:#x} is not 14 bits")
+        if buffer_select > 1:
+            raise ModelError(f"{configs_path}:{start + 18}: set {index} buffer select {buffer_select:#x} is not 0 or 1")
+        configs.append(ConfigSet(lines[start:start + 16], dead_time, buffer_select))
+    if len(configs) > NO_SET:
+        raise ModelError(f"{configs_path}: {len(configs)} sets, but set index ff means none")
+
+    # plan
+    plan = []
+    need_set = False
+    values = read_hex(plan_path, 8)
+    if not values:
+        raise ModelError(f"{plan_path}: no sweeps")
+    for number, value in enumerate(values, 1):
+        if value >> 17:
+            raise ModelError(f"{plan_path}:{number}: reserved bits [31:17] are set in {value:08x}")
+        line = PlanLine(value & 0xFF, (value >> 8) & 0xFF, bool(value >> 16 & 1))
+        if line.map_index >= len(maps):
+            raise ModelError(f"{plan_path}:{number}: map index {line.map_index} out of range (maps: {len(maps)})")
+        if line.set_index != NO_SET and line.set_index >= len(configs):
+            raise ModelError(f"{plan_path}:{number}: set index {line.set_index} out of range (sets: {len(configs)})")
+        if need_set and line.set_index == NO_SET:
+            raise ModelError(f"{plan_path}:{number}: a sweep after a core reset must apply a set")
+        need_set = line.interrupted
+        plan.append(line)
+    return maps, configs, plan
+
+
+def run_case(folder, lanes_per_tile=None, output=None, package=PACKAGE_PATH):
+    states = default_states(package)
+    if lanes_per_tile is None:
+        lanes_per_tile = read_package(package)["LANES_PER_TILE"]
+    if output is None:
+        output = os.path.join(folder, "expected.hex")
+    maps, configs, plan = load_case(folder)
+
+    dead_time = 0
+    lines = []
+    sweeps = 0
+    for line in plan:
+        if line.interrupted:
+            continue
+        if line.set_index != NO_SET:
+            config = configs[line.set_index]
+            states = apply_seeds(config.seeds, package)
+            dead_time = config.dead_time
+        batches, states = sweep(maps[line.map_index], states, dead_time, lanes_per_tile)
+        lines.extend(f"{slot_word(slot):05x}" for batch in batches for slot in batch)
+        sweeps += 1
+
+    # write whole or not at all
+    partial = output + ".partial"
+    try:
+        with open(partial, "w") as handle:
+            handle.write("// generated by model/pse_model.py from the case's maps, configs and plan\n")
+            handle.write("\n".join(lines) + ("\n" if lines else ""))
+        os.replace(partial, output)
+    except OSError as error:
+        raise ModelError(f"cannot write {output}: {error.strerror}")
+    return output, sweeps, len(lines)
+
+
+# command line
+
+def print_table():
+    print("j c0 c0_hex c1 c1_hex")
+    for j in range(SEGMENTS + 1):
+        if j < SEGMENTS:
+            print(f"{j:2d} {C0[j]:5d} {C0[j]:04x} {C1[j]:4d} {C1[j]:03x}")
+        else:
+            print(f"{j:2d} {C0[j]:5d} {C0[j]:04x}    -   -")
+
+
+def self_check():
+    import unittest
+    if MODEL_DIR not in sys.path:
+        sys.path.insert(0, MODEL_DIR)
+    suite = unittest.defaultTestLoader.loadTestsFromName("test_pse_model")
+    result = unittest.TextTestRunner(verbosity=1).run(suite)
+    return 0 if result.wasSuccessful() and result.testsRun > 0 else 1
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Numazu-PSE reference model")
+    action = parser.add_mutually_exclusive_group(required=True)
+    action.add_argument("--case", metavar="FOLDER", help="write FOLDER/expected.hex from its maps, configs and plan")
+    action.add_argument("--table", action="store_true", help="print the C0 and C1 tables of the sampler")
+    action.add_argument("--self-check", action="store_true", help="run the unit tests of the model")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), help="LANES_PER_TILE (default: the package value)")
+    parser.add_argument("--output", metavar="FILE", help="write the expected slots here instead")
+    parser.add_argument("--package", metavar="FILE", default=PACKAGE_PATH, help="path of pse_pkg.sv")
+    options = parser.parse_args(arguments)
+
+    try:
+        if options.table:
+            print_table()
+            return 0
+        if options.self_check:
+            return self_check()
+        output, sweeps, count = run_case(options.case, options.lanes, options.output, options.package)
+        print(f"{output}: {sweeps} sweeps, {count} slots")
+        return 0
+    except ModelError as error:
+        print(f"pse_model: error: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
