@@ -1,0 +1,163 @@
+module pse_tile
+  import pse_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                test_mode,
+  input  logic [TILE_SCAN_CHAINS-1:0]         scan_in,
+  output logic [TILE_SCAN_CHAINS-1:0]         scan_out,
+
+  input  logic                                fd_valid,
+  input  logic [GROUP_BITS-1:0]               fd_group,
+  input  logic                                fd_first,
+  input  logic                                fd_last,
+  input  logic                                fd_commit,
+  input  logic [WORD_BITS-1:0]                fd_entry,
+
+  input  logic [TIME_BITS-1:0]                cfg_dead_time,
+  input  logic                                seed_we,
+  input  logic [1:0]                          seed_sel,
+  input  logic [63:0]                         seed_data,
+
+  output logic                                ev_group_valid,
+  output logic [GROUP_BITS-1:0]               ev_group,
+  output logic                                ev_first,
+  output logic                                ev_last,
+  output logic [TILE_SLOTS-1:0]               ev_valid,
+  output logic [TILE_SLOTS*TIME_BITS-1:0]     ev_time,
+  output logic [TILE_SLOTS*TILE_SRC_BITS-1:0] ev_src
+);
+
+  localparam int SEEDS = 4;
+  localparam int LANE_TIME_BITS = LANE_SLOTS * TIME_BITS;
+
+  // tile input register (E3) to tile output register (E9)
+  localparam int GROUP_DELAY = 7;
+
+  logic [LANES_PER_TILE-1:0] rst_lane_n;
+  logic                      rst_sort_n;
+  logic                      rst_control_n;
+
+  logic        seed_clk;
+  logic [63:0] seed [SEEDS];
+
+  logic [GROUP_DELAY-1:0]                 line_valid;
+  logic [GROUP_DELAY-1:0][GROUP_BITS-1:0] line_group;
+  logic [GROUP_DELAY-1:0]                 line_first;
+  logic [GROUP_DELAY-1:0]                 line_last;
+
+  logic [LANES_PER_TILE*LANE_SLOTS-1:0]      lane_valid;
+  logic [LANES_PER_TILE*LANE_TIME_BITS-1:0]  lane_time;
+
+  // scan chains are stitched in the layout flow
+  assign scan_out = '0;
+
+  // reset relays
+  for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane_reset
+    pse_reset_relay u_reset_relay (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .rst_port_n (rst_n),
+      .upstream_n (rst_n),
+      .rst_used_n (rst_lane_n[lane])
+    );
+  end
+
+  pse_reset_relay u_sort_reset_relay (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_n),
+    .upstream_n (rst_n),
+    .rst_used_n (rst_sort_n)
+  );
+
+  pse_reset_relay u_control_reset_relay (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .rst_port_n (rst_n),
+    .upstream_n (rst_n),
+    .rst_used_n (rst_control_n)
+  );
+
+  // staged seeds, index 2*lane + generator
+  pse_clock_gate u_seed_clock_gate (
+    .clk     (clk),
+    .enable  (seed_we),
+    .scan_en (scan_en),
+    .gclk    (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_control_n) begin
+    if (!rst_control_n) begin
+      for (int index = 0; index < SEEDS; index++) begin
+        seed[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < SEEDS; index++) begin
+        if (seed_sel == 2'(index)) begin
+          seed[index] <= seed_data;
+        end
+      end
+    end
+  end
+
+  // group fields ride beside the lanes
+  always_ff @(posedge clk or negedge rst_control_n) begin
+    if (!rst_control_n) begin
+      line_valid <= '0;
+      line_group <= '0;
+      line_first <= '0;
+      line_last <= '0;
+    end else begin
+      line_valid <= {line_valid[GROUP_DELAY-2:0], fd_valid};
+      line_group <= {line_group[GROUP_DELAY-2:0], fd_group};
+      line_first <= {line_first[GROUP_DELAY-2:0], fd_first};
+      line_last <= {line_last[GROUP_DELAY-2:0], fd_last};
+    end
+  end
+
+  assign ev_group_valid = line_valid[GROUP_DELAY-1];
+  assign ev_group = line_group[GROUP_DELAY-1];
+  assign ev_first = line_first[GROUP_DELAY-1];
+  assign ev_last = line_last[GROUP_DELAY-1];
+
+  // lanes
+  for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
+    pse_lane #(
+      .LANE (lane)
+    ) u_lane (
+      .clk           (clk),
+      .rst_n         (rst_lane_n[lane]),
+      .scan_en       (scan_en),
+      .in_valid      (fd_valid),
+      .in_first      (fd_first),
+      .in_commit     (fd_commit),
+      .in_entry      (fd_entry[lane*ENTRY_BITS +: ENTRY_BITS]),
+      .cfg_dead_time (cfg_dead_time),
+      .seed0         (seed[2*lane]),
+      .seed1         (seed[2*lane+1]),
+      .out_valid     (lane_valid[lane*LANE_SLOTS +: LANE_SLOTS]),
+      .out_time      (lane_time[lane*LANE_TIME_BITS +: LANE_TIME_BITS])
+    );
+  end
+
+  // tile merge
+  pse_tile_sort u_sort (
+    .clk        (clk),
+    .rst_n      (rst_sort_n),
+    .lane_valid (lane_valid),
+    .lane_time  (lane_time),
+    .lane_half  (1'b0),
+    .ev_valid   (ev_valid),
+    .ev_time    (ev_time),
+    .ev_src     (ev_src)
+  );
+
+  // no events without a pixel
+  lanes_idle: assert property (
+    @(posedge clk) disable iff (!rst_control_n)
+    line_valid[GROUP_DELAY-2] || lane_valid == '0
+  );
+
+endmodule
