@@ -1,0 +1,277 @@
+module pse_apb_regs (
+  input  logic          pclk,
+  input  logic          presetn,
+  input  logic          scan_en,
+
+  input  logic          apb_psel,
+  input  logic          apb_penable,
+  input  logic          apb_pwrite,
+  input  logic [11:0]   apb_paddr,
+  input  logic [31:0]   apb_pwdata,
+  output logic [31:0]   apb_prdata,
+  output logic          apb_pready,
+  output logic          apb_pslverr,
+
+  output logic          command_issue,
+  output logic          command_commit,
+  output logic          command_restart,
+  output logic [1023:0] command_seeds,
+  output logic [13:0]   command_dead_time,
+  output logic          command_buffer_select,
+  input  logic          command_idle,
+  input  logic          command_acknowledged,
+  input  logic          core_configured,
+
+  input  logic [64:0]   status_word,
+  input  logic          status_snapshot
+);
+
+  localparam logic [11:0] CONTROL_ADDR          = 12'h000;
+  localparam logic [11:0] DEAD_TIME_ADDR        = 12'h004;
+  localparam logic [11:0] BUFFER_SELECT_ADDR    = 12'h008;
+  localparam logic [11:0] STATUS_ADDR           = 12'h00C;
+  localparam logic [11:0] SWEEP_COUNT_ADDR      = 12'h010;
+  localparam logic [11:0] DROPPED_TRIGGERS_ADDR = 12'h014;
+  localparam logic [11:0] COMMIT_SWEEP_ADDR     = 12'h018;
+
+  // transfer start
+  // A transfer is taken up at its setup phase, or at its first access cycle when the
+  // setup phase fell in reset, so that no access is completed without being decoded.
+  logic transfer_open;
+  logic start;
+
+  assign start = apb_psel && !transfer_open;
+
+  // address decode
+  logic       hit_control;
+  logic       hit_dead_time;
+  logic       hit_buffer_select;
+  logic       hit_status;
+  logic       hit_sweep_count;
+  logic       hit_dropped_triggers;
+  logic       hit_commit_sweep;
+  logic       hit_seed;
+  logic [4:0] seed_word;
+  logic       mapped;
+
+  assign hit_control          = apb_paddr == CONTROL_ADDR;
+  assign hit_dead_time        = apb_paddr == DEAD_TIME_ADDR;
+  assign hit_buffer_select    = apb_paddr == BUFFER_SELECT_ADDR;
+  assign hit_status           = apb_paddr == STATUS_ADDR;
+  assign hit_sweep_count      = apb_paddr == SWEEP_COUNT_ADDR;
+  assign hit_dropped_triggers = apb_paddr == DROPPED_TRIGGERS_ADDR;
+  assign hit_commit_sweep     = apb_paddr == COMMIT_SWEEP_ADDR;
+  assign hit_seed             = apb_paddr[11:7] == 5'b00010 && apb_paddr[1:0] == 2'b00;
+  assign seed_word            = apb_paddr[6:2];
+
+  assign mapped = hit_control || hit_dead_time || hit_buffer_select || hit_status ||
+                  hit_sweep_count || hit_dropped_triggers || hit_commit_sweep || hit_seed;
+
+  logic control_start;
+
+  assign control_start = start && apb_pwrite && hit_control && apb_pwdata[1:0] != 2'b00;
+
+  // seed registers, one gated clock per word
+  logic [1023:0] seeds;
+
+  for (genvar word = 0; word < 32; word++) begin : g_seed_word
+    logic        write_enable;
+    logic        word_clk;
+    logic [31:0] word_q;
+
+    assign write_enable = start && apb_pwrite && hit_seed && seed_word == 5'(word);
+
+    pse_clock_gate u_gate (
+      .clk     (pclk),
+      .enable  (write_enable),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge presetn) begin
+      if (!presetn) begin
+        word_q <= '0;
+      end else begin
+        word_q <= apb_pwdata;
+      end
+    end
+
+    assign seeds[32*word +: 32] = word_q;
+  end
+
+  // dead time and buffer select
+  logic        setting_enable;
+  logic        setting_clk;
+  logic [13:0] dead_time_q;
+  logic        buffer_select_q;
+
+  assign setting_enable = start && apb_pwrite && (hit_dead_time || hit_buffer_select);
+
+  pse_clock_gate u_setting_gate (
+    .clk     (pclk),
+    .enable  (setting_enable),
+    .scan_en (scan_en),
+    .gclk    (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge presetn) begin
+    if (!presetn) begin
+      dead_time_q <= '0;
+      buffer_select_q <= 1'b0;
+    end else begin
+      if (hit_dead_time) begin
+        dead_time_q <= apb_pwdata[13:0];
+      end
+      if (hit_buffer_select) begin
+        buffer_select_q <= apb_pwdata[0];
+      end
+    end
+  end
+
+  // read mux
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (hit_dead_time) begin
+      read_value[13:0] = dead_time_q;
+    end
+    if (hit_buffer_select) begin
+      read_value[0] = buffer_select_q;
+    end
+    if (hit_status) begin
+      read_value[4:0] = status_word[4:0];
+      read_value[27:16] = status_word[16:5];
+    end
+    if (hit_sweep_count) begin
+      read_value[15:0] = status_word[32:17];
+    end
+    if (hit_dropped_triggers) begin
+      read_value[15:0] = status_word[48:33];
+    end
+    if (hit_commit_sweep) begin
+      read_value[15:0] = status_word[64:49];
+    end
+    if (hit_seed) begin
+      read_value = seeds[32*seed_word +: 32];
+    end
+  end
+
+  // command policy
+  typedef enum logic [1:0] {
+    POLICY_IDLE,
+    POLICY_ACKNOWLEDGE,
+    POLICY_SNAPSHOT
+  } policy_t;
+
+  policy_t policy_state;
+  logic    refresh_pending;
+  logic    control_pending;
+  logic    control_commit;
+  logic    control_restart;
+  logic    serving_control;
+  logic    snapshot_seen;
+  logic    refresh_wanted;
+  logic    issue_refresh;
+  logic    issue_control;
+  logic    control_complete;
+
+  assign refresh_wanted   = refresh_pending || !core_configured;
+  assign issue_refresh    = policy_state == POLICY_IDLE && command_idle && refresh_wanted;
+  assign issue_control    = policy_state == POLICY_IDLE && command_idle && !refresh_wanted && control_pending;
+
+  // The write completes at the second status snapshot after the acknowledge. The core
+  // takes that snapshot after it has seen the first one acknowledged, so it was sampled
+  // after the command executed.
+  assign control_complete = policy_state == POLICY_SNAPSHOT && snapshot_seen && status_snapshot;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      policy_state <= POLICY_IDLE;
+      refresh_pending <= 1'b1;
+      control_pending <= 1'b0;
+      control_commit <= 1'b0;
+      control_restart <= 1'b0;
+      serving_control <= 1'b0;
+      snapshot_seen <= 1'b0;
+    end else begin
+      if (control_start) begin
+        control_pending <= 1'b1;
+        control_commit <= apb_pwdata[0];
+        control_restart <= apb_pwdata[1];
+      end
+
+      case (policy_state)
+        POLICY_IDLE: begin
+          if (issue_refresh) begin
+            refresh_pending <= 1'b0;
+            serving_control <= 1'b0;
+            policy_state <= POLICY_ACKNOWLEDGE;
+          end else if (issue_control) begin
+            serving_control <= 1'b1;
+            policy_state <= POLICY_ACKNOWLEDGE;
+          end
+        end
+
+        POLICY_ACKNOWLEDGE: begin
+          if (command_acknowledged) begin
+            snapshot_seen <= 1'b0;
+            policy_state <= serving_control ? POLICY_SNAPSHOT : POLICY_IDLE;
+          end
+        end
+
+        POLICY_SNAPSHOT: begin
+          if (status_snapshot) begin
+            snapshot_seen <= 1'b1;
+          end
+          if (control_complete) begin
+            control_pending <= 1'b0;
+            policy_state <= POLICY_IDLE;
+          end
+        end
+
+        default: begin
+          policy_state <= POLICY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign command_issue         = issue_refresh || issue_control;
+  assign command_commit        = issue_refresh || control_commit;
+  assign command_restart       = !issue_refresh && control_restart;
+  assign command_seeds         = seeds;
+  assign command_dead_time     = dead_time_q;
+  assign command_buffer_select = buffer_select_q;
+
+  // bus outputs
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      transfer_open <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q <= '0;
+    end else if (start) begin
+      transfer_open <= 1'b1;
+      pready_q <= !control_start;
+      pslverr_q <= !mapped;
+      prdata_q <= apb_pwrite ? '0 : read_value;
+    end else if (!apb_psel || (apb_penable && pready_q)) begin
+      transfer_open <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q <= '0;
+    end else if (control_complete) begin
+      pready_q <= 1'b1;
+    end
+  end
+
+  assign apb_pready  = pready_q;
+  assign apb_pslverr = pslverr_q;
+  assign apb_prdata  = prdata_q;
+
+endmodule

@@ -1,0 +1,160 @@
+module pse_cdc_command (
+  input  logic          pclk,
+  input  logic          presetn,
+  input  logic          scan_en,
+  input  logic          apb_issue,
+  input  logic          apb_commit,
+  input  logic          apb_restart,
+  input  logic [1023:0] apb_seeds,
+  input  logic [13:0]   apb_dead_time,
+  input  logic          apb_buffer_select,
+  output logic          apb_idle,
+  output logic          apb_acknowledged,
+  output logic          apb_core_configured,
+
+  input  logic          clk,
+  input  logic          rst_n,
+  output logic          core_valid,
+  output logic          core_commit,
+  output logic          core_restart,
+  output logic [1023:0] core_seeds,
+  output logic [13:0]   core_dead_time,
+  output logic          core_buffer_select,
+  input  logic          core_done,
+  input  logic          core_configured
+);
+
+  // start-up after presetn
+  // Wait until the synchronizers below have been refilled, so that a command that the core
+  // took just before presetn is seen as busy before the hold registers are loaded again.
+  logic [1:0] startup_count;
+  logic       started;
+
+  assign started = startup_count == 2'd3;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      startup_count <= '0;
+    end else if (!started) begin
+      startup_count <= startup_count + 2'd1;
+    end
+  end
+
+  // hold registers
+  logic          hold_clk;
+  logic          hold_commit;
+  logic          hold_restart;
+  logic [1023:0] hold_seeds;
+  logic [13:0]   hold_dead_time;
+  logic          hold_buffer_select;
+
+  pse_clock_gate u_hold_gate (
+    .clk     (pclk),
+    .enable  (apb_issue),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  // no reset: the core may still be reading these while presetn is low, and every
+  // request loads them one cycle before it is raised
+  always_ff @(posedge hold_clk) begin
+    hold_commit <= apb_commit;
+    hold_restart <= apb_restart;
+    hold_seeds <= apb_seeds;
+    hold_dead_time <= apb_dead_time;
+    hold_buffer_select <= apb_buffer_select;
+  end
+
+  // request, raised one cycle after the hold registers load
+  logic launch_q;
+  logic request_q;
+  logic acknowledge_sync;
+  logic busy_sync;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      launch_q <= 1'b0;
+      request_q <= 1'b0;
+    end else begin
+      launch_q <= apb_issue;
+      if (launch_q) begin
+        request_q <= 1'b1;
+      end else if (acknowledge_sync) begin
+        request_q <= 1'b0;
+      end
+    end
+  end
+
+  assign apb_acknowledged = request_q && acknowledge_sync;
+  assign apb_idle = started && !launch_q && !request_q && !acknowledge_sync && !busy_sync;
+
+  // core side
+  logic request_sync;
+  logic busy_q;
+  logic acknowledge_q;
+
+  pse_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_q),
+    .q     (request_sync)
+  );
+
+  // busy from the request seen until it is withdrawn, acknowledge after execution
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      acknowledge_q <= 1'b0;
+    end else if (!busy_q) begin
+      busy_q <= request_sync;
+    end else if (!acknowledge_q) begin
+      acknowledge_q <= core_done;
+    end else if (!request_sync) begin
+      busy_q <= 1'b0;
+      acknowledge_q <= 1'b0;
+    end
+  end
+
+  assign core_valid         = busy_q && !acknowledge_q;
+  assign core_commit        = hold_commit;
+  assign core_restart       = hold_restart;
+  assign core_seeds         = hold_seeds;
+  assign core_dead_time     = hold_dead_time;
+  assign core_buffer_select = hold_buffer_select;
+
+  // back to the apb side
+  pse_sync u_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (acknowledge_q),
+    .q     (acknowledge_sync)
+  );
+
+  pse_sync u_busy_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (busy_q),
+    .q     (busy_sync)
+  );
+
+  pse_sync u_configured_sync (
+    .clk   (pclk),
+    .rst_n (presetn),
+    .d     (core_configured),
+    .q     (apb_core_configured)
+  );
+
+  // handshake rules
+  logic [1040:0] hold_payload;
+
+  assign hold_payload = {hold_commit, hold_restart, hold_seeds, hold_dead_time, hold_buffer_select};
+
+  assert property (@(posedge pclk) disable iff (!presetn) apb_issue |-> apb_idle);
+
+  assert property (@(posedge pclk) disable iff (!presetn) request_q |-> $stable(hold_payload));
+
+  assert property (@(posedge clk) disable iff (!rst_n) busy_q && $past(busy_q) |-> $stable(hold_payload));
+
+  assert property (@(posedge clk) disable iff (!rst_n) core_done |-> core_valid);
+
+endmodule
