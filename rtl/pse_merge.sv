@@ -106,8 +106,8 @@ module pse_merge
   // stage registers E10 and E11
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e10_keys <= '0;
-      e11_keys <= '0;
+      e10_keys <= {DRIVE_SLOTS{EMPTY_KEY}};
+      e11_keys <= {DRIVE_SLOTS{EMPTY_KEY}};
     end else begin
       e10_keys <= level_out[E10_LEVELS-1];
       e11_keys <= level_out[E11_LEVELS-1];

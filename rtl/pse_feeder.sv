@@ -1,0 +1,194 @@
+module pse_feeder
+  import pse_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  sweep_valid,
+  input  logic [GROUP_BITS-1:0] sweep_addr,
+  input  logic                  sweep_half,
+  input  logic                  sweep_buffer,
+  input  logic                  sweep_first,
+  input  logic                  sweep_last,
+  input  logic                  sweep_commit,
+  input  logic                  write_strobe,
+  input  logic                  write_buffer,
+  input  logic [GROUP_BITS-1:0] write_addr,
+  output logic                  sram0_enable,
+  output logic                  sram0_write,
+  output logic [GROUP_BITS-1:0] sram0_addr,
+  input  logic [WORD_BITS-1:0]  sram0_rdata,
+  output logic                  sram1_enable,
+  output logic                  sram1_write,
+  output logic [GROUP_BITS-1:0] sram1_addr,
+  input  logic [WORD_BITS-1:0]  sram1_rdata,
+  output logic                  fd_valid,
+  output logic [GROUP_BITS-1:0] fd_group,
+  output logic                  fd_half,
+  output logic                  fd_first,
+  output logic                  fd_last,
+  output logic                  fd_commit,
+  output logic [WORD_BITS-1:0]  fd_entry
+);
+
+  logic                  read_valid_q;
+  logic                  read_buffer_q;
+  logic [GROUP_BITS-1:0] read_addr_q;
+  logic                  read_first_q;
+  logic                  read_last_q;
+  logic                  read_commit_q;
+  logic                  read0;
+  logic                  read1;
+  logic                  write0;
+  logic                  write1;
+  logic                  access_valid_q;
+  logic                  access_buffer_q;
+  logic [GROUP_BITS-1:0] access_group_q;
+  logic                  access_first_q;
+  logic                  access_last_q;
+  logic                  access_commit_q;
+  logic [WORD_BITS-1:0]  read0_data_q;
+  logic [WORD_BITS-1:0]  read1_data_q;
+  logic                  data_valid_q;
+  logic                  front_select_q;
+  logic [GROUP_BITS-1:0] data_group_q;
+  logic                  data_first_q;
+  logic                  data_last_q;
+  logic                  data_commit_q;
+  logic                  fd_valid_q;
+  logic [GROUP_BITS-1:0] fd_group_q;
+  logic                  fd_first_q;
+  logic                  fd_last_q;
+  logic                  fd_commit_q;
+  logic [WORD_BITS-1:0]  fd_entry_q;
+
+  // pair copy of the sweep register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid_q <= 1'b0;
+      read_buffer_q <= 1'b0;
+      read_addr_q <= '0;
+      read_first_q <= 1'b0;
+      read_last_q <= 1'b0;
+      read_commit_q <= 1'b0;
+    end else begin
+      read_valid_q <= sweep_valid;
+      read_buffer_q <= sweep_buffer;
+      read_addr_q <= sweep_addr;
+      read_first_q <= sweep_first;
+      read_last_q <= sweep_last;
+      read_commit_q <= sweep_commit;
+    end
+  end
+
+  // sram pins
+  assign read0 = read_valid_q & ~read_buffer_q;
+  assign read1 = read_valid_q & read_buffer_q;
+  assign write0 = write_strobe & ~write_buffer;
+  assign write1 = write_strobe & write_buffer;
+
+  assign sram0_enable = read0 | write0;
+  assign sram0_write = write0;
+  assign sram0_addr = write0 ? write_addr : read_addr_q;
+  assign sram1_enable = read1 | write1;
+  assign sram1_write = write1;
+  assign sram1_addr = write1 ? write_addr : read_addr_q;
+
+  // control beside the sram access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid_q <= 1'b0;
+      access_buffer_q <= 1'b0;
+      access_group_q <= '0;
+      access_first_q <= 1'b0;
+      access_last_q <= 1'b0;
+      access_commit_q <= 1'b0;
+    end else begin
+      access_valid_q <= read_valid_q;
+      access_buffer_q <= read_buffer_q;
+      access_group_q <= read_addr_q;
+      access_first_q <= read_first_q;
+      access_last_q <= read_last_q;
+      access_commit_q <= read_commit_q;
+    end
+  end
+
+  // read registers at the sram pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read0_data_q <= '0;
+      read1_data_q <= '0;
+      data_valid_q <= 1'b0;
+      front_select_q <= 1'b0;
+      data_group_q <= '0;
+      data_first_q <= 1'b0;
+      data_last_q <= 1'b0;
+      data_commit_q <= 1'b0;
+    end else begin
+      read0_data_q <= sram0_rdata;
+      read1_data_q <= sram1_rdata;
+      data_valid_q <= access_valid_q;
+      front_select_q <= access_buffer_q;
+      data_group_q <= access_group_q;
+      data_first_q <= access_first_q;
+      data_last_q <= access_last_q;
+      data_commit_q <= access_commit_q;
+    end
+  end
+
+  // front select into the feeder register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fd_valid_q <= 1'b0;
+      fd_group_q <= '0;
+      fd_first_q <= 1'b0;
+      fd_last_q <= 1'b0;
+      fd_commit_q <= 1'b0;
+      fd_entry_q <= '0;
+    end else begin
+      fd_valid_q <= data_valid_q;
+      fd_group_q <= data_group_q;
+      fd_first_q <= data_first_q;
+      fd_last_q <= data_last_q;
+      fd_commit_q <= data_commit_q;
+      fd_entry_q <= front_select_q ? read1_data_q : read0_data_q;
+    end
+  end
+
+  // half bit beside the group at one lane per tile
+  if (LANES_PER_TILE == 1) begin : g_half
+    logic read_half_q;
+    logic access_half_q;
+    logic data_half_q;
+    logic fd_half_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_half_q <= 1'b0;
+        access_half_q <= 1'b0;
+        data_half_q <= 1'b0;
+        fd_half_q <= 1'b0;
+      end else begin
+        read_half_q <= sweep_half;
+        access_half_q <= read_half_q;
+        data_half_q <= access_half_q;
+        fd_half_q <= data_half_q;
+      end
+    end
+
+    assign fd_half = fd_half_q;
+  end else begin : g_whole
+    assign fd_half = 1'b0;
+  end
+
+  assign fd_valid = fd_valid_q;
+  assign fd_group = fd_group_q;
+  assign fd_first = fd_first_q;
+  assign fd_last = fd_last_q;
+  assign fd_commit = fd_commit_q;
+  assign fd_entry = fd_entry_q;
+
+  // a read and a write never meet on one sram
+  read_write_apart_b0 : assert property (@(posedge clk) disable iff (!rst_n) !(read0 && write0));
+  read_write_apart_b1 : assert property (@(posedge clk) disable iff (!rst_n) !(read1 && write1));
+
+endmodule

@@ -1,0 +1,98 @@
+module pse_loader
+  import pse_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  ld_valid,
+  input  logic [WORD_BITS-1:0]  ld_data,
+  output logic                  ld_ready,
+  input  logic                  cfg_ready,
+  input  logic                  cmd_busy,
+  input  logic                  pend_valid,
+  input  logic                  pend_buffer_select,
+  input  logic                  loader_restart,
+  input  logic                  swap,
+  input  logic                  front_buffer,
+  output logic [TILES-1:0]      write_strobe,
+  output logic                  write_buffer,
+  output logic [GROUP_BITS-1:0] write_addr,
+  output logic [WORD_BITS-1:0]  write_data,
+  output logic [11:0]           load_count,
+  output logic                  back_full
+);
+
+  logic                  accept;
+  logic                  back_q;
+  logic [11:0]           count_q;
+  logic [TILES-1:0]      strobe_q;
+  logic                  buffer_q;
+  logic [GROUP_BITS-1:0] addr_q;
+  logic [WORD_BITS-1:0]  word_q;
+  logic                  word_clk;
+
+  // ready rules
+  // a pending set that targets the back buffer stops the load, and so does the swap cycle
+  // itself, because the count and back buffer change one edge after the sweep takes the set
+  assign ld_ready = cfg_ready & ~cmd_busy & ~count_q[11] & ~(pend_valid & (pend_buffer_select == back_q)) & ~swap;
+  assign accept = ld_valid & ld_ready;
+
+  // count and back buffer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_q <= 1'b1;
+      count_q <= '0;
+    end else begin
+      if (swap) begin
+        back_q <= ~front_buffer;
+      end
+      if (loader_restart | swap) begin
+        count_q <= '0;
+      end else if (accept) begin
+        count_q <= count_q + 1'b1;
+      end
+    end
+  end
+
+  // write request: word i goes to sram i mod 4, address i / 4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_q <= '0;
+      buffer_q <= 1'b0;
+      addr_q <= '0;
+    end else begin
+      for (int k = 0; k < TILES; k++) begin
+        strobe_q[k] <= accept & (count_q[1:0] == 2'(k));
+      end
+      buffer_q <= back_q;
+      addr_q <= count_q[GROUP_BITS+1:2];
+    end
+  end
+
+  // word register
+  pse_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_q <= '0;
+    end else begin
+      word_q <= ld_data;
+    end
+  end
+
+  assign write_strobe = strobe_q;
+  assign write_buffer = buffer_q;
+  assign write_addr = addr_q;
+  assign write_data = word_q;
+  assign load_count = count_q;
+  assign back_full = count_q[11];
+
+  // writes go to the back buffer only
+  write_to_back : assert property (@(posedge clk) disable iff (!rst_n) (strobe_q != '0) |-> (buffer_q != front_buffer));
+
+endmodule
