@@ -1,0 +1,74 @@
+{
+  "top": "pse_tile",
+  "files": [
+    "rtl/pse_pkg.sv",
+    "rtl/pse_clock_gate.sv",
+    "rtl/pse_reset_relay.sv",
+    "rtl/pse_xorshift64.sv",
+    "rtl/pse_exp_sampler.sv",
+    "rtl/pse_dead_time_filter.sv",
+    "rtl/pse_lane.sv",
+    "rtl/pse_compare_exchange.sv",
+    "rtl/pse_merge_level.sv",
+    "rtl/pse_tile_sort.sv",
+    "rtl/pse_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pse_tb",
+    "files": [
+      "rtl/pse_sync.sv",
+      "rtl/pse_sram_512x64.sv",
+      "rtl/pse_merge.sv",
+      "rtl/pse_apb_regs.sv",
+      "rtl/pse_cdc_command.sv",
+      "rtl/pse_cdc_status.sv",
+      "rtl/pse_config.sv",
+      "rtl/pse_trigger.sv",
+      "rtl/pse_sweep.sv",
+      "rtl/pse_loader.sv",
+      "rtl/pse_feeder.sv",
+      "rtl/pse_top.sv",
+      "tb/pse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_tile0",
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pse_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/pse_tile/config.mk",
+    "sdc": [
+      "constraints/pse_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
