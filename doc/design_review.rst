@@ -1,0 +1,143 @@
+Numazu-PSE design review
+========================
+
+The plan was reviewed against the requirements before design work started. Each
+row below is a fault shown with a concrete case, the fix that the design now
+carries, and the test or run that covers it. Rows DR-1 to DR-12 are the first
+review (design review findings), and rows R2-1 to R2-3 come from a second review
+of the configuration and reset changes. The testbench runs are described in the
+specification, Reference model and testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - DR-1
+     - A dead time that removes a middle event leaves a hole in a lane list, and
+       the odd-even merge then puts a later event ahead of an earlier one (650
+       before 600 at a dead time of 400 bins).
+     - high
+     - The filter packs the accepted events into slots 0 upward and numbers
+       them after packing. Every lane, tile and drive-line list is sorted under
+       the key, and the RTL asserts it.
+     - deadtime, workload
+   * - DR-2
+     - When a sweep on buffer 1 follows one on buffer 0 in the next cycle, a
+       single select register switches the feeder and the SRAM enables while
+       group 511 of the first sweep is still being read.
+     - high
+     - A buffer bit and a read-valid travel with every address and drive the
+       SRAM enables, the read registers and the feeder select. An assertion
+       keeps reads and writes apart on every SRAM.
+     - workload
+   * - DR-3
+     - A host that writes the select while streaming the next map gets that map
+       wrapped onto the first, rotated after the swap, or written over the whole
+       buffer if no trigger comes.
+     - high
+     - The loader takes exactly 2,048 words, holds ``ld_ready`` at 0 while the
+       buffer is full, a swapping set is pending or a command runs, starts
+       again only at a swap or on LOAD_RESTART, and shows FRONT, BACK_FULL and
+       LOAD_COUNT in STATUS.
+     - loader
+   * - DR-4
+     - With back-to-back sweeps every APB write lands inside a sweep, and the
+       clock phase decides whether a new seed or dead time reaches one pixel or
+       the next, so one host program gives two streams.
+     - high
+     - Settings are staged on the APB side, carried as one set by COMMIT and
+       applied with the first pixel of the next accepted sweep.
+     - config_phase (two ``pclk`` phases)
+   * - DR-5
+     - An APB reset during a seed transfer clears the seed, the core applies 0
+       and the generator sticks at 0. After a core reset alone the core runs on
+       defaults while the APB side still reads the host's values.
+     - high
+     - A command in flight at either reset is executed whole or dropped whole.
+       Each reset is followed by a refresh before ``ld_ready`` rises or a
+       trigger is accepted, and a zero seed selects the generator's nonzero
+       reset state.
+     - reset_core, reset_apb, reset_both_random
+   * - DR-6
+     - In shift mode a 0 shifted into the relay of a tile's reset clears the
+       whole tile in the middle of the shift.
+     - high
+     - Every reset destination, inside the tiles too, takes the reset port
+       while ``test_mode`` is 1.
+     - scan shift simulation
+   * - DR-7
+     - Metal1 and Metal5 both run east to west, so Metal5 straps at an ordinary
+       pitch lie over about one rail in ten and most tile rails have no path to
+       the supply pins.
+     - high
+     - A Metal5 strap over every Metal1 rail, joined to it by via stacks at a
+       fixed pitch, with Metal4 left to signals.
+     - floorplan check
+   * - DR-8
+     - A sampler stage that holds only the truncation arrives at about 6% of
+       the period, and three merge levels of 1.7 ns sit on the 70% floor.
+     - high
+     - Two sampler stages with the truncation in the scale stage, slow-Liberty
+       estimates for every sampler and merge stage at 80% to 87% of the period,
+       and the last merge stage loading the drive-line registers.
+     - placed timing report, stage and cloning report
+   * - DR-9
+     - Balancing a tile's ``clk`` pin like a register input puts the tile's
+       1.5 ns insertion delay into the first top merge stage, and the SRAM read
+       leaves 0.4 ns rather than 0.7 ns once the scan register's setup counts.
+     - medium
+     - The top's tree reaches each tile's ``clk`` pin early by the tile's
+       insertion delay at each corner. The read registers sit at the SRAM pins,
+       and the SRAM clocks arrive 0.3 to 0.5 ns early.
+     - flat timing at both corners, placed timing report (SRAM read paths)
+   * - DR-10
+     - The front-buffer select drives about 88 sinks at each SRAM pair but has
+       slack, so cloning from placed timing never copies it.
+     - medium
+     - Every register with more than 32 sinks is cloned and its sinks split by
+       place before cloning from placed timing.
+     - stage and cloning report
+   * - DR-11
+     - At one lane per tile, a word read once and split over two cycles gives
+       its two pixels latencies one cycle apart and identical group and source
+       slots.
+     - medium
+     - Each address is read twice on consecutive cycles, and a half bit selects
+       the entry and takes the lane's place in the source slot.
+     - a run of the testbench and model at ``LANES_PER_TILE`` = 1, which is not
+       built yet
+   * - DR-12
+     - A lanes figure that counts lanes per tile passes a sweep four times too
+       slow, and a sweep figure that includes the trigger path fails a
+       compliant design.
+     - medium
+     - The lanes figure is 4 x ``LANES_PER_TILE``, the sweep figure runs from a
+       sweep's first read to its last inclusive, and triggers 512 cycles apart
+       are all accepted.
+     - workload
+   * - R2-1
+     - Settings written during sweeps reached the core one by one, each at a
+       sweep chosen by the clock phase.
+     - high
+     - Every setting is staged, and one COMMIT carries them all to the core,
+       where they are applied together at the next accepted sweep start.
+     - config_phase
+   * - R2-2
+     - A LOAD_RESTART could take effect after the first words of the new map
+       had been counted into the old load.
+     - high
+     - The restart write holds ``apb_pready`` at 0 until the core has cleared
+       the count.
+     - loader
+   * - R2-3
+     - An APB reset alone could change the crossing data while the core was
+       still sampling it.
+     - high
+     - The command data travels in hold registers that ``presetn`` does not
+       clear.
+     - reset_apb

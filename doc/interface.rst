@@ -1,0 +1,639 @@
+Numazu-PSE interface
+====================
+
+The core has four interfaces in the functional mode. The laser trigger starts a
+sweep, the drive-line port delivers one sorted batch of 32 event slots per cycle
+of a sweep, the loader stream fills the back buffer of the rate map, and an APB
+slave holds the configuration and the status. Scan ports serve the shift mode.
+This page specifies what is seen at these ports and in the registers, including
+the outcome wherever two requests can meet on one address or resource. The
+function behind them is given in the specification.
+
+Ports of pse_top
+----------------
+
+Budgets are external input and output delays relative to the port's clock in
+the functional mode. Every input is driven by an ``sg13g2_buf_4`` and every port
+is loaded with 20 fF. In the shift mode every port has a budget of 20 ns. The
+reset behaviour holds from the fourth edge of the domain's clock after the reset
+falls until the logic behind the port is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 7 9 16 32
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Budget
+     - In reset
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - 7.8125 ns period
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - ``clk``
+     - 3.9 ns
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     - west
+     -
+     - 20 ns period
+     -
+   * - ``presetn``
+     - in
+     - 1
+     - west
+     - ``pclk``
+     - 3.9 ns
+     - APB reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - 3.9 ns, 0 in func
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     -
+     - 3.9 ns, 0 in func
+     -
+   * - ``scan_in[19:0]``
+     - in
+     - 20
+     - south
+     - chain
+     - shift only
+     -
+   * - ``scan_out[19:0]``
+     - out
+     - 20
+     - south
+     - chain
+     - shift only
+     -
+   * - ``laser_trig``
+     - in
+     - 1
+     - east
+     - ``clk``
+     - 5.08 ns input
+     - ignored while ``rst_n`` is low, not counted
+   * - ``ld_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - 3.5 ns input
+     - ignored (``ld_ready`` is 0)
+   * - ``ld_data[63:0]``
+     - in
+     - 64
+     - west
+     - ``clk``
+     - 3.5 ns input
+     - ignored
+   * - ``ld_ready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - 3.5 ns output
+     - 0 while ``rst_n`` is low and until CORE_READY
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - west
+     - ``pclk``
+     - 10 ns input
+     - ignored while ``presetn`` is low
+   * - ``apb_paddr[11:0]``
+     - in
+     - 12
+     - west
+     - ``pclk``
+     - 10 ns input
+     - ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - 32
+     - west
+     - ``pclk``
+     - 10 ns input
+     - ignored
+   * - ``apb_prdata[31:0]``
+     - out
+     - 32
+     - west
+     - ``pclk``
+     - 10 ns output
+     - 0 while ``presetn`` is low
+   * - ``apb_pready``
+     - out
+     - 1
+     - west
+     - ``pclk``
+     - 10 ns output
+     - 0 while ``presetn`` is low
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - west
+     - ``pclk``
+     - 10 ns output
+     - 0 while ``presetn`` is low
+   * - ``drv_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - 5.08 ns output
+     - 0 while ``rst_n`` is low
+   * - ``drv_group[8:0]``
+     - out
+     - 9
+     - east
+     - ``clk``
+     - 5.08 ns output
+     - 0
+   * - ``drv_first``, ``drv_last``
+     - out
+     - 1 each
+     - east
+     - ``clk``
+     - 5.08 ns output
+     - 0
+   * - ``drv_slot_valid[31:0]``
+     - out
+     - 32
+     - east
+     - ``clk``
+     - 5.08 ns output
+     - 0
+   * - ``drv_slot_time[447:0]``
+     - out
+     - 448
+     - east
+     - ``clk``
+     - 5.08 ns output
+     - 0
+   * - ``drv_slot_src[159:0]``
+     - out
+     - 160
+     - east
+     - ``clk``
+     - 5.08 ns output
+     - 0
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through the
+synchronizers, so their budgets apply to the release only. ``scan_en`` and
+``test_mode`` are constant within a mode. In the functional mode ``scan_in`` is
+unread and ``scan_out`` shows the last register of its chain. The modes are defined in the
+specification, Clocks and modes.
+
+Ports of pse_tile
+-----------------
+
+The tile budgets are referred to the tile's register clock, which is the tile's
+``clk`` pin delayed by the tile's own insertion delay. The top's clock tree
+advances the pin by that delay, so that clock edge coincides with the top's
+registers. The remainder of each period belongs to the top. In the shift mode
+every tile port has a budget of 20 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 7 7 20 33
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - In reset (tile ``rst_n`` low)
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - 2.7 ns input
+     - the tile's reset port (``test_mode ? rst_n : relay``)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - west
+     - constant in a mode
+     -
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 4 each
+     - west
+     - shift only
+     - ``scan_out`` tied to 0 in RTL
+   * - ``fd_valid``, ``fd_first``, ``fd_last``, ``fd_commit``
+     - in
+     - 1 each
+     - west
+     - 2.0 ns input
+     - ignored
+   * - ``fd_group[8:0]``
+     - in
+     - 9
+     - west
+     - 2.0 ns input
+     - ignored
+   * - ``fd_entry[63:0]``
+     - in
+     - 64
+     - west
+     - 2.0 ns input
+     - ignored
+   * - ``fd_half`` (``LANES_PER_TILE`` = 1 only)
+     - in
+     - 1
+     - west
+     - 2.0 ns input
+     - ignored
+   * - ``cfg_dead_time[13:0]``
+     - in
+     - 14
+     - west
+     - 2.7 ns input
+     - ignored
+   * - ``seed_we``
+     - in
+     - 1
+     - west
+     - 2.7 ns input
+     - ignored
+   * - ``seed_sel[1:0]``
+     - in
+     - 2
+     - west
+     - 2.7 ns input
+     - ignored
+   * - ``seed_data[63:0]``
+     - in
+     - 64
+     - west
+     - 2.7 ns input
+     - ignored
+   * - ``ev_group_valid``, ``ev_first``, ``ev_last``
+     - out
+     - 1 each
+     - east
+     - 6.6 ns output
+     - 0
+   * - ``ev_group[8:0]``
+     - out
+     - 9
+     - east
+     - 6.6 ns output
+     - 0
+   * - ``ev_valid[7:0]``
+     - out
+     - 8
+     - east
+     - 6.6 ns output
+     - 0
+   * - ``ev_time[111:0]``
+     - out
+     - 112
+     - east
+     - 6.6 ns output
+     - 0 (slot s at [14s+13:14s])
+   * - ``ev_src[23:0]``
+     - out
+     - 24
+     - east
+     - 6.6 ns output
+     - 0 (slot s at [3s+2:3s], 4 x lane + index)
+
+The feed carries one word per valid cycle. ``fd_entry[31:0]`` is lane 0's entry
+and ``fd_entry[63:32]`` lane 1's. ``fd_commit`` is 1 only together with
+``fd_first`` on the first word of a sweep that applies a set. ``cfg_dead_time``
+is the applied dead time and changes only at the accept of such a sweep, before
+its first word arrives. ``seed_we`` writes ``seed_data`` into staged seed
+register ``seed_sel`` = 2 x lane + gen of the tile. The ``ev_*`` outputs are
+registered at E9 and hold the tile's 8 sorted slots, empty slots last with time 0
+and source 0.
+
+APB registers
+-------------
+
+The slave follows APB3 with 12-bit byte addresses and 32-bit registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 10 18 8 24
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0x000
+     - CONTROL
+     - W
+     - [0]
+     - COMMIT
+     -
+     - carry the staged set into the core
+   * -
+     -
+     -
+     - [1]
+     - LOAD_RESTART
+     -
+     - restart the load of the back buffer at word 0
+   * - 0x004
+     - DEAD_TIME
+     - RW
+     - [13:0]
+     - dead time
+     - 0
+     - in bins
+   * - 0x008
+     - BUFFER_SELECT
+     - RW
+     - [0]
+     - select
+     - 0
+     - buffer that the committed set makes front
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0]
+     - FRONT
+     - 0
+     - current front buffer
+   * -
+     -
+     -
+     - [1]
+     - BACK_FULL
+     - 0
+     - back buffer holds 2,048 words
+   * -
+     -
+     -
+     - [2]
+     - PENDING
+     - 0
+     - a committed set waits for a trigger
+   * -
+     -
+     -
+     - [3]
+     - SWEEPING
+     - 0
+     - the sweep controller is issuing reads
+   * -
+     -
+     -
+     - [4]
+     - CORE_READY
+     - 0
+     - the core has received a set since ``rst_n``
+   * -
+     -
+     -
+     - [27:16]
+     - LOAD_COUNT
+     - 0
+     - words loaded into the back buffer (0 to 2,048)
+   * - 0x010
+     - SWEEP_COUNT
+     - RO
+     - [15:0]
+     - count
+     - 0
+     - number of the last accepted sweep, the first after ``rst_n`` is 1
+   * - 0x014
+     - DROPPED_TRIGGERS
+     - RO
+     - [15:0]
+     - count
+     - 0
+     - triggers dropped since ``rst_n``
+   * - 0x018
+     - COMMIT_SWEEP
+     - RO
+     - [15:0]
+     - sweep
+     - 0
+     - number of the sweep that first used the last committed set, 0 if none
+       since ``rst_n``
+   * - 0x100 + 8g
+     - SEED_LO[g]
+     - RW
+     - [31:0]
+     - seed
+     - 0
+     - bits [31:0] of the seed of generator g (0 to 15)
+   * - 0x104 + 8g
+     - SEED_HI[g]
+     - RW
+     - [31:0]
+     - seed
+     - 0
+     - bits [63:32] of the seed of generator g
+
+The generator index is g = 4 x tile + 2 x lane + gen. A seed of 0 selects the
+generator's reset state.
+
+The RW registers reset with ``presetn`` and hold staged values only. CONTROL
+reads as 0. Bits outside the listed fields read as 0 and ignore writes.
+SWEEP_COUNT and DROPPED_TRIGGERS wrap at 16 bits, and COMMIT_SWEEP takes the
+wrapped sweep number. The read-only values
+reset with ``rst_n`` in the core and with ``presetn`` in their readable copies,
+and a read returns a snapshot that is at most 12 ``pclk`` cycles older than the
+start of its access phase.
+
+Any other address is unmapped, including addresses that are not multiples of 4.
+An access to an unmapped address completes with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0 and has no effect. A write to a read-only register is ignored
+and completes without error.
+
+``apb_pready`` is 1 for every access except a CONTROL write with a command bit
+set. Such a write holds ``apb_pready`` at 0 until the core has executed its
+commands, which takes at most 64 ``clk`` cycles plus 8 ``pclk`` cycles from the
+start of the access phase while the core is out of reset, or twice that if a
+refresh is in flight. A CONTROL write with both bits set executes both commands
+in one transfer, and their order has no visible effect. A CONTROL write with
+neither bit set completes at once and does nothing. A status read that starts 12
+``pclk`` cycles or more after a CONTROL write has completed reflects that write.
+
+Drive-line batch
+----------------
+
+During a sweep ``drv_valid`` is 1 for 512 consecutive cycles, one batch per group
+in group order. Each batch holds the events of the group's eight pixels in 32
+slots, sorted by the key {invalid, time, src}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Content
+   * - ``drv_valid``
+     - 1 for every batch of a sweep
+   * - ``drv_group[8:0]``
+     - group a, covering pixels 8a to 8a + 7
+   * - ``drv_first``, ``drv_last``
+     - 1 on group 0 and on group 511
+   * - ``drv_slot_valid[s]``
+     - slot s holds an event
+   * - ``drv_slot_time[14s+13:14s]``
+     - event time of slot s in 125 ps bins
+   * - ``drv_slot_src[5s+4:5s]``
+     - source slot of slot s, 8 x tile + 4 x lane + event index
+
+Slot s holds the s-th smallest key among the group's events, and an empty slot
+has valid, time and source at 0. Empty slots follow every valid slot. Outside
+sweeps every ``drv_*`` output is 0. At ``LANES_PER_TILE`` = 1 a sweep gives 1,024
+batches, two per group (half 0, then half 1) with the same ``drv_group``, and the
+half takes the lane's place in the source slot.
+
+Loader stream
+-------------
+
+A word is transferred at a rising edge of ``clk`` at which ``ld_valid`` and
+``ld_ready`` are both 1. Word i of a map carries pixel 2i in ``ld_data[31:0]``
+and pixel 2i + 1 in ``ld_data[63:32]``, in the entry format of the specification.
+The words of a load are counted from 0 and written into the back buffer in
+order. ``ld_valid`` may fall and rise at any cycle.
+
+``ld_ready`` is 0 in each of these cases:
+
+* ``rst_n`` is low, or CORE_READY is still 0
+* 2,048 words have been loaded (BACK_FULL)
+* a committed set whose buffer select differs from FRONT is pending
+* a command is executing in the core
+* a buffer swap is taking effect
+
+The count returns to 0, with BACK_FULL cleared, at a buffer swap and on
+LOAD_RESTART, and at no other time except ``rst_n``.
+
+Trigger
+-------
+
+``laser_trig`` is sampled at every rising edge of ``clk``, and every cycle in
+which it is 1 counts as one trigger. A trigger sampled at edge n is accepted at
+edge n + 3 if CORE_READY is 1 and the sweep controller is idle or issuing address
+511 in that cycle. An accepted trigger starts its first SRAM read at edge n + 5,
+and ``drv_valid`` and ``drv_first`` are 1 just after edge n + 17. Triggers 512
+cycles apart (1,024 at one lane) are therefore all accepted and their sweeps
+follow each other without a gap. Any other trigger is dropped and increments
+DROPPED_TRIGGERS.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - RW register write while a CONTROL write of the host is stalled
+     - Cannot occur, because the stalled write holds the bus.
+   * - RW register write while a refresh is in flight
+     - The write stages its value. The refresh carries the values copied at its
+       start, and the new value reaches the core with the next COMMIT.
+   * - CONTROL write while a refresh is in flight
+     - The write waits until the refresh has been acknowledged and then
+       executes. A COMMIT then replaces the refresh set as the pending set.
+   * - Seed or dead-time write during a sweep
+     - Staged only. Neither the running sweep nor a later one sees it without a
+       COMMIT.
+   * - COMMIT during a sweep
+     - The seeds go to the tiles' staged registers, not to the generators. The
+       running sweep is unaffected, and the set applies at the next accepted
+       trigger.
+   * - COMMIT against a sweep start
+     - The first trigger accepted after the core has set PENDING applies the
+       set, and every trigger sampled after the COMMIT write has completed
+       comes after that point. A trigger accepted while the write is stalled
+       may apply the set or not (order free), and COMMIT_SWEEP tells which
+       sweep did. A COMMIT started after the accept of sweep N and completed
+       before the trigger of sweep N + 1 is applied by sweep N + 1.
+   * - COMMIT against a sweep start that applies an earlier set
+     - The seed transfer waits until that sweep's first pixel has loaded the
+       generators. The earlier set is applied whole.
+   * - Second COMMIT before the first is applied
+     - The second set replaces the first whole, and the first is never applied.
+       A trigger accepted during the second seed transfer applies no set (PENDING
+       reads 0 then) and the next accepted trigger applies the second set.
+   * - Buffer swap against the loader
+     - No word is accepted while a swapping set is pending. After the swap the
+       first accepted word is word 0 of the new back buffer, the old front
+       buffer, and it is written after the last read of the previous sweep.
+   * - COMMIT of a swap before BACK_FULL
+     - The load stops, and at the swap the partly loaded buffer becomes front
+       with its unloaded words unchanged.
+   * - Words streamed against LOAD_RESTART
+     - Words accepted before the core starts executing count into the old load.
+       ``ld_ready`` is 0 while it executes. Words accepted after the write has
+       completed are counted from word 0. A word accepted between the clearing
+       of the count and the completion of the write is counted from word 0 as
+       well, so the host starts the new map only after completion.
+   * - Word offered at BACK_FULL
+     - Not accepted. The stream waits for a swap or LOAD_RESTART.
+   * - Trigger during a sweep
+     - Dropped and counted, except in the cycle in which address 511 is issued,
+       where it is accepted and the sweeps run back to back.
+   * - Triggers in consecutive cycles
+     - Each is one trigger. At most the first is accepted.
+   * - Trigger after ``rst_n`` and before CORE_READY
+     - Never accepted. While its logic is still leaving reset (up to 6 ``clk``
+       edges after ``rst_n`` rises) it is ignored, later it is dropped and
+       counted.
+   * - ``rst_n`` alone during a command
+     - The CONTROL write completes once the core, out of reset, has executed
+       the command whole from the hold registers, or at once if the core had
+       acknowledged it before the reset. The core then gets a refresh, so the
+       next accepted trigger applies a set equal to the APB registers.
+   * - CONTROL write while ``rst_n`` is low
+     - The write waits until the core is out of reset and has executed it.
+   * - ``presetn`` alone during a command
+     - The APB transfer ends with the reset. The core executes the command whole
+       or drops it whole (LOAD_COUNT shows which, for a LOAD_RESTART). The
+       refresh after the reset then makes the reset set pending, replacing any
+       set of that command.
+   * - Both resets during a command
+     - The command is dropped or executed, and then overwritten. Once CORE_READY
+       is 1 the reset set is pending.
+   * - ``presetn`` alone during a sweep
+     - Sweeps, loads and drive-line output go on. Status reads return 0 until
+       the first snapshot has arrived. The reset set is applied at the next
+       accepted trigger (front buffer 0, dead time 0, generators to their reset
+       states).
+   * - ``rst_n`` alone during a sweep
+     - The sweep stops and ``drv_*`` falls to 0. FRONT, LOAD_COUNT and the
+       counters return to 0, and the SRAM contents are kept.
+   * - APB access in the first cycle after ``presetn`` rises
+     - ``apb_pready`` stays 0 until the APB logic is out of reset, and the
+       access then completes normally.
+   * - Loader word in the first cycle after ``rst_n`` rises
+     - Not accepted, since ``ld_ready`` stays 0 until CORE_READY.

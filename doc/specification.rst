@@ -1,0 +1,1100 @@
+Numazu-PSE specification
+========================
+
+Numazu-PSE emulates the photon stream of a 64 x 64 SPAD flash-lidar sensor in
+hardware-in-the-loop tests. On every accepted laser trigger it sweeps a rate map
+of 4,096 pixels, draws up to four photon events for each pixel from seeded
+random generators, and delivers the events of eight pixels per clock cycle to the
+pulse generators of the chip top as one sorted batch of 32 drive-line slots. It
+is built in IHP SG13G2 for a core clock ``clk`` of 128 MHz (7.8125 ns) and has an
+APB register interface on its own 50 MHz clock ``pclk``.
+
+The rate map is double-buffered in eight 512 x 64 single-port SRAMs, four per
+buffer. A sweep reads the front buffer while a 64-bit valid/ready stream loads the
+back buffer. The words read feed four identical hardened tiles (``pse_tile``,
+instances ``u_tile0`` to ``u_tile3``) of two pixel lanes each. A lane turns one
+rate-map entry per cycle into a sorted list of up to four events, the tile merges
+the lists of its two lanes, and a merge network at the top orders the four tiles'
+lists into the drive-line batch. Every group of eight pixels takes exactly 12
+cycles from the start of its SRAM read to the drive-line registers.
+
+Seeds, dead time and the buffer select are written over APB into staged
+registers. A COMMIT command carries them into the core as one set, and the set
+takes effect with the first pixel of the next accepted sweep. The photon stream
+therefore depends only on the register writes and the triggers, never on the
+phase between the two clocks, and the reference model predicts every output bit.
+
+Ports, registers and the outcome of colliding requests are specified in the
+interface specification.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - ``pse_apb_regs``
+     - top
+     - ``pclk``
+     - APB register file, staged seeds, dead time and buffer select, CONTROL
+       commands, readable copies of the status
+   * - ``pse_cdc_command``
+     - top
+     - both
+     - command request and acknowledge toward the core, with the hold
+       registers that carry the seeds, dead time and buffer select
+   * - ``pse_cdc_status``
+     - top
+     - both
+     - continuous status transfer toward the APB side, with its hold registers
+   * - ``pse_config``
+     - top
+     - ``clk``
+     - executes commands, writes the seeds into the tiles, keeps the pending
+       set, requests a refresh after ``rst_n``, gathers the status
+   * - ``pse_sweep``
+     - top
+     - ``clk``
+     - trigger capture and relays (these may sit in ``pse_top`` or a
+       ``pse_trigger`` unit), trigger acceptance, read addresses, the applied
+       front buffer and dead time, ``fd_commit``
+   * - ``pse_loader``
+     - top
+     - ``clk``
+     - counts the stream words and writes them into the back buffer
+   * - ``pse_sram_512x64``
+     - top
+     - ``clk``
+     - eight wrappers of ``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+       ``u_sram_b{0,1}_k{0..3}`` (buffer b, tile k)
+   * - ``pse_feeder``
+     - top
+     - ``clk``
+     - four instances, one per tile: read registers at the SRAM pins,
+       front-buffer select, feed register at the tile edge
+   * - ``pse_lane``
+     - tile
+     - ``clk``
+     - two generators, three exponential samplers, signal draw, prefix sum,
+       window, dead-time filter and packing (submodules ``pse_xorshift64``,
+       ``pse_exp_sampler``, ``pse_dead_time_filter``)
+   * - ``pse_tile_sort``
+     - tile
+     - ``clk``
+     - merges the two 4-slot lane lists into 8 slots
+   * - ``pse_merge``
+     - top
+     - ``clk``
+     - merges the four 8-slot tile lists into the 32 drive-line slots
+   * - ``pse_clock_gate``
+     - both
+     -
+     - wrapper of ``sg13g2_slgcp_1``
+   * - ``pse_sync``
+     - both
+     -
+     - two-flop synchronizer for reset releases and crossing levels
+   * - ``pse_reset_relay``
+     - both
+     -
+     - one-flop reset relay with the test-mode bypass
+
+The package ``pse_pkg`` holds the sizes and the generator reset states. The tile
+is instantiated four times without a parameter override, and the number of lanes
+per tile is the package constant ``LANES_PER_TILE`` (2, or 1 as described under
+`One lane per tile`_).
+
+Data path
+---------
+
+Rate map
+~~~~~~~~
+
+A rate-map entry describes one pixel in 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Field
+     - Bits
+     - Meaning
+   * - time
+     - [13:0]
+     - return time of the signal photon, in 125 ps bins
+   * - prob
+     - [21:14]
+     - detection probability, in units of 1/256
+   * - gap
+     - [31:22]
+     - mean gap between ambient photons, in bins (0 means no ambient events)
+
+Word i of a map (0 to 2,047) is 64 bits wide and holds pixel 2i in bits [31:0]
+and pixel 2i + 1 in bits [63:32]. It is stored in SRAM k = i mod 4 of its buffer
+at address a = i / 4, so address a of SRAM k holds pixels 8a + 2k (low half) and
+8a + 2k + 1 (high half). Pixel p therefore belongs to group a = p / 8 and is
+processed by tile k = (p mod 8) / 2 and lane l = p mod 2. Each tile is fed by its
+own pair of SRAMs, one in each buffer.
+
+A sweep reads the groups 0 to 511 on 512 consecutive cycles. At each address the
+four SRAMs of the front buffer are read together, tile k receives the word of
+SRAM k, lane 0 takes the low entry and lane 1 the high entry.
+
+The SRAM wrapper holds the BIST inputs inactive (``A_BIST_EN`` and every other
+BIST input at 0), ties ``A_DLY`` to 1 and writes with the full bit mask
+(``A_BM`` all ones). While ``test_mode`` is 1 it holds the macro disabled
+(``A_MEN`` = 0).
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+The lane arithmetic below is bit-exact. The model and the RTL must agree on every
+bit of every event.
+
+**Generators.** Each lane has two xorshift64 generators, G0 and G1, with 64-bit
+states. One step of a state s is::
+
+   s = s ^ (s << 13)
+   s = s ^ (s >> 7)
+   s = s ^ (s << 17)
+
+with logical 64-bit shifts. Every valid pixel steps both generators exactly once
+and uses the new states, x0 = step(s0) and x1 = step(s1). A cycle without a valid
+pixel leaves the states unchanged. After ``rst_n`` the state of generator g of
+lane l is ``pse_pkg::SEED_DEFAULT_L<l>_G<g>``, the same in every tile. When a
+sweep applies a configuration set, the first pixel of that sweep uses step(s')
+with s' = seed, or s' = the reset state where the seed is 0. Without a new set the
+states carry on from one sweep to the next. On APB and in the case files the
+generator index is g_index = 4 x tile + 2 x lane + gen (0 to 15).
+
+**Bits used per pixel.**
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Name
+     - Bits
+     - Use
+   * - ra
+     - x0[23:0]
+     - uniform of sampler A
+   * - rb
+     - x0[47:24]
+     - uniform of sampler B
+   * - rc
+     - x1[23:0]
+     - uniform of sampler C
+   * - draw
+     - x1[31:24]
+     - signal draw, unsigned
+   * - jitter
+     - x1[34:32]
+     - signal jitter, signed (-4 to +3 bins)
+
+The other bits of x0 and x1 are unused.
+
+**Exponential sampler.** A sampler turns a 24-bit uniform r and the pixel's gap
+into a gap length in bins. The segment table is
+
+   C0[j] = round(ln(1 + j/64) x 65536) for j = 0 to 64 (C0[0] = 0, C0[64] = 45426)
+
+   C1[j] = C0[j+1] - C0[j] for j = 0 to 63 (514 to 1016, 10 bits)
+
+where round() rounds the exact value half up. No entry lies on a half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Value
+     - Definition
+     - Width and range
+   * - v
+     - {r, 1'b1}
+     - 25 bits, odd, never 0 (U = v / 2^25)
+   * - e
+     - number of leading zeros of v within 25 bits
+     - 5 bits, 0 to 24
+   * - m
+     - (v << e), truncated to 25 bits
+     - 25 bits, m[24] = 1
+   * - i
+     - m[23:18]
+     - 6 bits, segment
+   * - t
+     - m[17:6]
+     - 12 bits (m[5:0] is dropped)
+   * - lnf
+     - C0[i] + ((C1[i] x t) >> 12)
+     - 16 bits
+   * - nlu
+     - (e + 1) x 45426 - lnf
+     - 21 bits, always 1 or more (-ln U in Q16)
+   * - g
+     - (nlu x gap) >> 16
+     - 15 bits
+
+Sampler stage 1 (E4) computes e, m, i, t and lnf. Stage 2 (E5) computes nlu and
+g, and the truncation is part of its multiply.
+
+**Ambient events.** Samplers A, B and C give ga, gb and gc. The ambient arrivals
+are a1 = ga, a2 = ga + gb and a3 = ga + gb + gc (17 bits). A pixel with gap = 0
+has no ambient events. Otherwise an ambient event is valid if its arrival is
+below 16,384.
+
+**Signal event.** The signal is drawn if draw < prob, compared unsigned, so a
+pixel with prob = 0 never draws. Its time is s = time + jitter, computed signed
+and set to 0 if negative. The signal event is valid if it is drawn and s is below
+16,384.
+
+**Dead-time filter and packing.** The valid events of a pixel are sorted by time
+in ascending order. Events with equal times may take either order, because both
+orders give the same output. With the dead time D (14 bits) that applies to the
+pixel's sweep, the filter accepts the first event and then each later event
+whose time is at least D after the last accepted one (t - t_last >= D). D = 0
+removes nothing. The accepted events fill slots 0 upward in time order, and the
+event index is the slot number (0 to 3). Slots above the last accepted event are
+empty, with time 0.
+
+Every pixel is filtered with the dead time of its own sweep. The applied dead
+time changes at the accept of a sweep that applies a set, while the last pixels
+of the previous sweep are still in stages E4 to E8, so the lane captures
+``cfg_dead_time`` with the first pixel of a sweep that has ``fd_commit`` = 1 and
+carries the captured value along with the pixels.
+
+**Source slot.** An event's source slot is src = 8 x tile + 4 x lane + index (5
+bits). Inside the tile the source is the 3-bit value 4 x lane + index.
+
+Ordering key and merges
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots are ordered by the key {invalid, time[13:0], src}, compared as an unsigned
+number. An empty slot has invalid = 1, time = 0 and src = 0, so empty slots sort
+last and are identical. The keys of valid events are unique. Every list that
+enters or leaves a merge is sorted under the key with its empty slots last, and
+the RTL asserts this at the lane outputs, the tile outputs and the drive-line
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 26 12
+
+   * - Merge
+     - Inputs
+     - Output
+     - Network
+     - Levels
+   * - ``pse_tile_sort``
+     - two 4-slot lane lists
+     - 8 slots
+     - odd-even merge, 9 elements
+     - 3
+   * - ``pse_merge``, first part
+     - tiles 0 and 1, tiles 2 and 3
+     - two lists of 16
+     - two odd-even merges, 25 elements each
+     - 4
+   * - ``pse_merge``, second part
+     - the two lists of 16
+     - 32 slots
+     - odd-even merge, 65 elements
+     - 5
+
+The nine levels at the top are cut after levels 3, 6 and 9, and the last cut is
+the drive-line registers. Slot s of a batch holds the s-th smallest key of the
+group's events. An empty slot shows ``drv_slot_valid`` = 0, time 0 and source 0.
+Outside sweeps ``drv_valid`` and every other ``drv_*`` output are 0.
+
+Configuration
+-------------
+
+Staged registers and COMMIT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DEAD_TIME, BUFFER_SELECT and the 32 seed words are staged in the APB domain.
+Writing them changes nothing in the core. A COMMIT (CONTROL bit 0) carries them
+into the core as one set, as follows.
+
+1. The APB side copies the 16 seeds, the dead time and the buffer select into the
+   command hold registers and raises one request.
+2. The core writes the 16 seeds into the staged seed registers of the tiles, one
+   per cycle (``seed_we`` of the tile, ``seed_sel`` = 2 x lane + gen,
+   ``seed_data``).
+3. The core captures the dead time and buffer select as the pending set and sets
+   PENDING (``pend_valid``).
+4. The core acknowledges. The APB write completes (``apb_pready`` = 1) once that
+   acknowledge has reached the APB side.
+
+The hold registers stay unchanged until the APB side has seen the acknowledge, so
+the core may read them over several cycles.
+
+The next accepted trigger applies the pending set. The front buffer becomes the
+set's buffer select, and the set's dead time and seeds take effect with the
+first pixel of that sweep, which the tiles see as ``fd_commit`` = 1 together with
+``fd_first``. PENDING clears and COMMIT_SWEEP takes the number of that sweep. A
+newer COMMIT before that replaces the pending set whole. It clears ``pend_valid``
+for the length of its seed transfer, so a trigger accepted during the transfer
+applies no set and the sweep can never apply a half-written one. The core does
+not write the tiles' staged seeds between the accept of a sweep that applies a
+set and the cycle in which that sweep's first pixel loads the generators
+(``seed_lock``). A seed transfer that falls in that window waits for its end.
+
+LOAD_RESTART (CONTROL bit 1) is executed in the same way. The core sets the
+loader's count to 0, clears BACK_FULL and then acknowledges, and the back buffer
+stays the same.
+
+Refresh after resets
+~~~~~~~~~~~~~~~~~~~~
+
+Both sides of the crossing agree on the configuration after every reset. When
+``presetn`` ends, the APB side commits its registers, which then hold their reset
+values. When ``rst_n`` ends, the core raises a level that means "configuration
+needed" and the APB side, seeing it through a synchronizer, commits its current
+registers. Such a refresh is a commit in every respect and is applied at the next
+accepted trigger. Until the core has received its first set after ``rst_n``
+(CORE_READY, ``cfg_ready``), ``ld_ready`` stays 0 and triggers are dropped.
+
+A command that is in flight when either domain is reset is executed whole or
+dropped whole, and never executed with reset data. The outcomes seen at the
+ports are listed in the interface specification.
+
+Crossings
+~~~~~~~~~
+
+Both crossings are four-phase request and acknowledge handshakes through
+``pse_sync`` synchronizers. The data travels in hold registers that are written
+before the request rises and stay stable until the acknowledge has been seen.
+
+* The command hold registers are not cleared by ``presetn``, so an APB reset never
+  changes data that the core may be reading. Only the request is cleared.
+* The status hold registers sit in the core domain and are not cleared by
+  ``rst_n``. The core samples STATUS, SWEEP_COUNT, DROPPED_TRIGGERS, COMMIT_SWEEP
+  and LOAD_COUNT into them and the handshake runs continuously. The APB side
+  copies them into readable registers that ``presetn`` clears.
+
+The hold registers are the only functional registers without a reset. They are
+always written before the request that carries them, so no side samples them
+unwritten.
+
+After a reset of its own domain, a side raises a new request only once its
+acknowledge synchronizer has been refilled (two edges after its release) and reads
+0. This matters after ``presetn`` alone, because the core may still be finishing
+a command that it took before the reset and may hold its acknowledge at 1 for
+longer than the reset lasts.
+
+Buffers and loader
+------------------
+
+The front buffer F is 0 after ``rst_n``, and the back buffer is 1 - F. Sweeps read
+only the front buffer and the loader writes only the back buffer.
+
+``ld_ready`` is 1 exactly when the core is out of reset with ``cfg_ready`` = 1,
+LOAD_COUNT is below 2,048, no pending set has a buffer select that differs from
+F, no command is executing (``cmd_busy``), and no buffer swap is taking effect. A word accepted with count i
+(``ld_valid`` and ``ld_ready`` both 1 at a rising edge of ``clk``) is written
+into SRAM k = i mod 4 of the back buffer at address i / 4, and the count becomes
+i + 1. At 2,048 BACK_FULL is set and ``ld_ready`` falls.
+
+A word accepted at edge w is held in the loader's write registers, whose address,
+data and per-SRAM strobes reach the pins of the back buffer's SRAMs through the
+feeders, and the SRAM captures it at edge w + 1.
+
+When an accepted trigger applies a pending set whose select differs from F, the
+buffers swap. F takes the select, the count returns to 0 and BACK_FULL clears. A
+pending set whose select equals F leaves the loader alone. A swap applied before
+the back buffer is full makes a partly loaded buffer the front one, and the
+words not yet loaded keep their older contents.
+
+A read and a write never meet on one SRAM in one cycle. The buffer bit travels
+with every read address and every write, each SRAM belongs to one buffer, and
+``ld_ready`` is 0 from the moment a swapping set is pending until the swap. After
+a swap at edge A the last read of the old front buffer is captured at A + 1,
+while ``ld_ready`` is 0 in the cycle of the swap, so the first write into that
+buffer is captured at A + 2 at the earliest. The RTL
+asserts the separation.
+
+SRAM contents survive both resets.
+
+Pipeline
+--------
+
+Edges are counted from E0, the rising edge of ``clk`` at which an SRAM captures a
+read address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Register
+     - Unit
+   * - E-5
+     - ``laser_trig`` capture register at the east pin
+     - top
+   * - E-4, E-3
+     - trigger relays in the channel between ``u_tile1`` and ``u_tile2``
+     - top
+   * - E-2 (A)
+     - trigger accepted, with the register of address, valid, buffer, first,
+       last and commit
+     - ``pse_sweep``
+   * - E-1
+     - copy of address, buffer bit and read-valid at each SRAM pair, driving the
+       SRAM pins
+     - top
+   * - E0
+     - SRAM captures the address and the read starts, while the control fields
+       ride in a parallel register
+     - SRAM
+   * - E1
+     - read registers at the SRAM pins (both SRAMs of the pair), control
+       alongside
+     - ``pse_feeder``
+   * - E2
+     - front-buffer select into the feed register at the tile edge (``fd_*``)
+     - ``pse_feeder``
+   * - E3
+     - tile input register inside the lane, where the generators step
+     - ``pse_lane``
+   * - E4
+     - sampler stage 1 (leading zeros, normalize, segment fit) and signal draw
+     - ``pse_lane``
+   * - E5
+     - sampler stage 2 (e ln 2, scale multiply, truncation)
+     - ``pse_lane``
+   * - E6
+     - prefix sum, signal insertion, window
+     - ``pse_lane``
+   * - E7
+     - dead-time filter, first part
+     - ``pse_lane``
+   * - E8
+     - dead-time filter, second part, packing, lane output register
+     - ``pse_lane``
+   * - E9
+     - tile merge (3 levels), tile output register (``ev_*``)
+     - ``pse_tile_sort``
+   * - E10
+     - top merge levels 1 to 3
+     - ``pse_merge``
+   * - E11
+     - top merge levels 4 to 6
+     - ``pse_merge``
+   * - E12
+     - top merge levels 7 to 9 into the drive-line registers (``drv_*``)
+     - ``pse_merge``
+
+The latency from E0 to E12 is 12 cycles for every group, against a limit of 21.
+The signal draw at E4 is delayed to join the sampler results at E6. Group
+address, first, last and commit flags travel beside the data, so every batch
+carries its own group.
+
+A trigger is accepted at edge A if the core is configured (``cfg_ready``) and the
+sweep controller is idle or is issuing its last address (511) in the cycle that
+ends at A. The next sweep's address 0 then follows address 511 without a gap, so
+triggers 512 cycles apart all run back to back. Any other trigger is dropped and
+counted in DROPPED_TRIGGERS. The resulting port timing is given in the interface
+specification, Trigger.
+
+One lane per tile
+~~~~~~~~~~~~~~~~~
+
+``LANES_PER_TILE`` = 1 is an accepted value of the sizing constant, implemented
+with a generate on ``pse_pkg::LANES_PER_TILE`` once the two-lane design is
+complete. Every stage and edge above stays as it is, and the following change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Place
+     - At ``LANES_PER_TILE`` = 1
+   * - ``pse_sweep``
+     - issues each address twice on consecutive cycles, half 0 then half 1, so a
+       sweep reads on 1,024 consecutive cycles and ends with (511, half 1)
+   * - E-2 to E2
+     - a half bit travels beside address, buffer bit and read-valid, and each
+       SRAM is read once per half
+   * - tile port
+     - ``fd_half`` carries the half bit
+   * - ``pse_lane``
+     - the single lane (LANE = 0) takes the low entry on half 0 and the high
+       entry on half 1, and src = 8 x tile + 4 x half + index
+   * - ``pse_tile_sort``
+     - the tile list is the lane's 4 slots and 4 empty slots, through the same
+       3 levels
+   * - ``drv_*``
+     - 1,024 batches per sweep, both halves carry the group address in
+       ``drv_group``, ``drv_first`` marks (0, half 0) and ``drv_last`` marks
+       (511, half 1)
+
+The latency is 12 cycles for every read, and triggers 1,024 cycles apart are all
+accepted.
+
+Clocks, resets and test
+-----------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 14 14 22
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``
+     - ``test_mode``
+     - Registers
+   * - func
+     - 7.8125 ns
+     - 20 ns, asynchronous
+     - 0
+     - 0
+     - functional
+   * - shift
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+     - on scan chains
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks. Setup
+is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the fast
+and slow corners.
+
+The ``clk`` tree of the top reaches the ``clk`` pin of each tile early by that
+tile's own insertion delay, taken from the tile's timing views at each corner, so
+the tile's registers switch with the top's registers. The SRAM clocks arrive 0.3
+to 0.5 ns ahead of the read registers at the pins, which adds that time to the
+read path and eases hold on the SRAM inputs. The drive-line registers are
+balanced among themselves for the port skew. ``pclk`` has a small tree of its own
+in the west band.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core (``clk``) domain and ``presetn`` the APB (``pclk``)
+domain. Both are active low. A reset is asserted asynchronously at ``pse_sync``,
+whose two flops the raw port clears, and released through those two flops. A
+chain of ``pse_reset_relay`` registers carries it on, with one relay at the top
+for each destination group and one more inside each tile (``rst_n`` -> ``pse_sync``
+-> top relay -> tile ``rst_n`` port -> tile relay -> destination). Every
+register except the relays and the hold registers of the crossings has an
+asynchronous reset from its destination reset. The assertion reaches every
+destination within 4 edges of the domain's clock, and the release within 6 edges
+after the port rises. Both clocks must run during a reset, because the relays
+are clocked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Clears
+     - the whole core domain: sweep and trigger logic, FRONT (to 0), loader
+       count and BACK_FULL, pending set, applied dead time (to 0), generators
+       (to their reset states), staged seeds, counters, CORE_READY, every
+       pipeline register
+     - the whole APB domain: the staged registers (to 0), the command request,
+       the readable status copies (to 0)
+   * - Keeps
+     - SRAM contents, the APB registers, both sets of hold registers
+     - SRAM contents, the core state (sweeps and loads go on), both sets of hold
+       registers
+   * - Afterwards
+     - the core requests a refresh, the APB side commits its current registers,
+       and CORE_READY rises when that set has arrived
+     - the APB side commits its reset registers, which the next accepted trigger
+       applies (front buffer 0, dead time 0, every generator to its reset state)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``pclk`` cycles
+     - the 4 relay edges to every core register, with margin, and the core's
+       acknowledge and refresh request as seen through the APB side's two-flop
+       synchronizers
+   * - ``presetn``
+     - 4 ``pclk`` cycles and 8 ``clk`` cycles
+     - the 4 relay edges to every APB register, and the request as seen through
+       the core's two-flop synchronizer, so that the core ends the interrupted
+       handshake
+
+While its logic is in reset, a port accepts no transfer and drives the values
+below, from the fourth edge after the reset falls until the release has passed
+the relays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - While ``rst_n`` is low
+     - While ``presetn`` is low
+   * - ``drv_*``
+     - 0
+     - unaffected
+   * - ``ld_ready``
+     - 0, and 0 until CORE_READY
+     - unaffected
+   * - ``laser_trig``
+     - ignored and not counted
+     - unaffected
+   * - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
+     - unaffected, except that a CONTROL write waits for the core
+     - 0
+
+Test-mode bypass and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every reset destination uses ``rst_used_n = test_mode ? reset_port_n : relay_q``,
+with the multiplexer at the destination. Inside a tile the reset port is the
+tile's ``rst_n`` port, and at the top each tile's ``rst_n`` input is itself
+``test_mode ? rst_n : relay_q``. In shift mode the chip's ``rst_n`` therefore
+reaches every register, and a 0 shifted through a relay never clears one.
+
+Every register, relays included, becomes a scan register (``sg13g2_sdfrbp_1``) in
+a chain of one clock domain. The flow swaps the registers after the floorplan and
+stitches the chains by location after a first global placement. In RTL the
+``scan_out`` outputs are tied to 0 and ``scan_in`` is unread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Top chains
+     - Clock
+     - Registers
+   * - 4k + c (0 to 15)
+     - ``clk``
+     - chain c of tile k, wired straight to ``u_tile<k>`` ``scan_in[c]`` and
+       ``scan_out[c]`` (``TILE_SCAN_CHAINS`` = 4)
+   * - 16 to 18
+     - ``clk``
+     - the top's own core registers
+   * - 19
+     - ``pclk``
+     - the APB domain registers
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is ``pse_clock_gate`` around ``sg13g2_slgcp_1``, with its test
+enable (SCE) on ``scan_en`` so that every gated register shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Gated registers
+     - Enable
+   * - generator states of a lane (G0 and G1)
+     - valid pixel at the E3 input, or seed apply
+   * - staged seeds of a tile (four registers of 64 bits)
+     - ``seed_we`` and the matching ``seed_sel``
+   * - RW registers of the APB register file
+     - a write to the register
+   * - loader word register
+     - a word accepted
+
+Floorplan
+---------
+
+The data flows west to east and the floorplan follows it in four horizontal
+stripes, one per tile, with ``u_tile0`` at the north. From west to east the core
+holds a band with the loader, the APB register file and the crossings, a column
+with the four SRAM pairs, the four tiles, and the merge column on the east edge.
+
+Outline
+~~~~~~~
+
+The outline is derived from the planned cell counts. Every figure marked as an
+estimate is replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Plan
+   * - Average cell area (estimate)
+     - 22 um2
+   * - Tile cells (estimate)
+     - 27,000, so 0.594 mm2
+   * - Tile at 62% utilization
+     - 0.958 mm2
+   * - Top's own cells (estimate)
+     - 28,000, so 0.616 mm2
+   * - SRAMs, 8 x 784.48 x 191.34 um
+     - 1.201 mm2
+   * - SRAMs with 20 um halos, 8 x 824.48 x 231.34 um
+     - 1.526 mm2
+   * - Core outside the tiles, (0.616 + 1.526) / 0.62
+     - 3.455 mm2
+   * - Core, 4 x 0.958 + 3.455
+     - 7.287 mm2
+   * - Core at 1.3:1, wider east to west
+     - 3,078 x 2,368 um
+
+A tile is 150 rows of 3.78 um high (567.0 um) and 1,689.6 um wide, and the three
+channels between tiles are 30 um each, so the stripes take 2,358 um of the core
+height. Across the core, 3,078 um divide into the west band (220 um), the SRAM
+column with its halos (824.5 um), a 30 um channel, the tiles (1,689.6 um) and the
+merge column (314 um).
+
+Each tile's SRAM pair lies beside its west edge, the buffer 0 SRAM at R0 above
+and the buffer 1 SRAM at MX below, so that the signal pins of both face a channel
+about 30 um high between their halos. That channel holds the 128 read
+registers, the front-buffer select, the feed registers and the address and write
+multiplexers of the pair. A pair with halos and channel is 493 um high, which leaves about
+100 um between pairs for the address copies and the write bus. The sweep
+controller sits on the east side of the SRAM column at mid-height. The trigger
+is registered at the east pin and relayed west through the channel between
+``u_tile1`` and ``u_tile2``. The merge of tiles 0 and 1 lies beside them in the
+merge column, the merge of tiles 2 and 3 beside those, and the final merge with
+the drive-line registers in the middle third.
+
+The 652 drive-line outputs and ``laser_trig`` occupy the middle third of the east
+edge on Metal3 at a 0.96 um pitch (every second track), 627 um in all. The loader
+and APB pins are on the west edge, and ``clk``, ``rst_n``, ``scan_en``,
+``test_mode`` and the scan chains on the south edge. A tile has its clock, reset,
+scan, feed, configuration and seed pins on its west edge and its ``ev_*`` pins on
+its east edge.
+
+Power and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tiles route on Metal1 to Metal4. Metal1 and Metal5 both run east to west in this
+kit, so the tile grid lays a Metal5 strap over every Metal1 rail and joins the
+two with via stacks at a fixed pitch along the rail. Metal4 stays free for
+signals, and the Metal5 straps are the tile's supply pins. The top routes on
+Metal1 to Metal5 and has Metal5 straps across the SRAMs' Metal4 supply pins, with
+TopMetal1 and TopMetal2 over the whole die. TopMetal1 crosses the tiles' Metal5
+pins and joins them. The static IR drop of 3% per rail is shared as 1% in the
+tile and 2% at the top.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Size
+     - Plan (estimate)
+     - First synthesis
+   * - Average cell area
+     - 22 um2
+     -
+   * - Cells per tile
+     - 27,000
+     -
+   * - Top's own cells
+     - 28,000
+     -
+   * - Tile outline
+     - 1,689.6 x 567.0 um
+     -
+   * - Core outline
+     - 3,078 x 2,368 um
+     -
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 40
+
+   * - Path
+     - Budget
+     - Plan
+   * - SRAM to read register
+     - about 0.34 ns of wire and skew
+     - registers at the pins, SRAM clocks 0.3 to 0.5 ns early
+   * - last merge stage to ``drv_*`` pin
+     - 2.48 ns from the clock edge
+     - drive-line registers at the pins
+   * - ``laser_trig`` pin to first register
+     - 2.11 ns to the register input
+     - one register at the pin, relays afterwards
+   * - feed register to tile, tile output to top merge
+     - one period
+     - tile ``clk`` pins early by the tile's insertion delay, budgets split as
+       in the interface specification
+   * - sampler, tile merge, top merge stages
+     - 75% to 90% of the period, see below
+     - estimates from the slow Liberty
+   * - registers with wide fan-out (front select, sweep valid)
+     - at most 32 sinks
+     - every register over 32 sinks cloned and its sinks split by place, then
+       cloning from placed timing
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The read path runs from the SRAM clock pin through ``A_DOUT`` into a read
+register. The figures below were read from the kit's slow Liberty files
+(``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib`` and
+``sg13g2_stdcell_slow_1p08V_125C.lib``). They rest on the kit's Liberty model of
+the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Item
+     - ns
+     - Left
+   * - Period
+     - 7.8125
+     - 7.81
+   * - Setup uncertainty
+     - 0.25
+     - 7.56
+   * - ``sg13g2_sdfrbp_1`` D setup (0.32 to 0.35 at the table origin, 0.35 to
+       0.37 at 0.15 ns data slew)
+     - 0.36
+     - 7.20
+   * - ``A_CLK`` to ``A_DOUT``, 0.11 ns clock slew and 34 fF (table range 6.42
+       to 6.73)
+     - 6.53
+     - 0.67
+   * - 5% OCV on the clock-to-output time
+     - 0.33
+     - 0.34
+   * - SRAM clock ahead of the read registers
+     - -0.3 to -0.5
+     - 0.64 to 0.84
+
+About 0.34 ns therefore remains for wire, skew and clock-path OCV before the early
+SRAM clock is counted. At the table's far corner (0.60 ns clock slew and 64 fF)
+the clock-to-output time is 6.73 ns, or 7.06 ns with OCV, which would leave
+0.14 ns. The SRAM clock slew must stay near 0.1 ns and the read register must sit
+at the pins, its D pin adding only 2.6 fF. On the input side the slow Liberty
+asks 0.31 to 1.38 ns of hold on ``A_ADDR``, depending on slews, which the early
+SRAM clock reduces.
+
+Stage estimates
+~~~~~~~~~~~~~~~
+
+Each sampler, tile merge and top merge stage is estimated from cell delays read
+in the slow Liberty at 0.15 ns input slew and 10 fF load (the worse of rise and
+fall, and of the listed inputs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Cell and arc
+     - ns
+     - Use
+   * - ``sg13g2_sdfrbp_1`` CLK to Q
+     - 0.40
+     - launch
+   * - ``sg13g2_nand2_1``
+     - 0.17
+     - decode, trees
+   * - ``sg13g2_nor2_1``
+     - 0.19
+     - decode, trees
+   * - ``sg13g2_nand3_1``, ``sg13g2_inv_1``
+     - 0.23, 0.12
+     - table predecode
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 0.26, 0.23
+     - sums, bit compare
+   * - full adder (no cell in the library, two ``xor2`` on the sum path)
+     - 0.52
+     - one carry-save level
+   * - ``sg13g2_mux2_1`` data, select
+     - 0.25, 0.32
+     - normalize shifter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` (mean 0.235)
+     - 0.22, 0.25
+     - prefix and compare trees
+   * - ``sg13g2_a22oi_1``
+     - 0.23
+     - Booth and exchange selects
+   * - ``sg13g2_buf_8`` at 140 fF, 200 fF
+     - 0.24, 0.27
+     - select fan-out
+   * - ``sg13g2_buf_4`` at 50 fF
+     - 0.24
+     - operand fan-out
+
+A compare-exchange level takes 1.91 ns: the bit compare (0.23), a five-level
+prefix tree over the 18- or 20-bit key (1.18), a buffer driving the 36 to 40
+select pins (0.27) and the exchange select (0.23). Wire is added at 0.20 ns inside
+a lane or tile and 0.30 to 0.45 ns for the 0.4 to 0.6 mm routes of the merge
+column, from the kit's signal wire RC of about 2.07 ohm and 0.173 fF per um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - Stage
+     - Logic depth
+     - Arrival
+     - Period
+   * - E4
+     - launch 0.40, zero detect over 16 bits 0.72, select buffer 0.24, shifter
+       0.32 + 4 x 0.25, segment table in six gate levels 1.07, partial-product
+       select 0.46, four carry-save levels 2.08, wire 0.20
+     - 6.49 ns
+     - 83.1%
+   * - E5
+     - launch 0.40, one carry-save level 0.52, operand buffer 0.24,
+       partial-product select 0.46, six carry-save levels 3.12, 31-bit prefix
+       adder 1.70, wire 0.20
+     - 6.64 ns
+     - 85.0%
+   * - E9
+     - launch 0.40, three levels 5.72, wire 0.20
+     - 6.32 ns
+     - 80.9%
+   * - E10
+     - launch 0.40, tile edge to merge column 0.45, three levels 5.72
+     - 6.57 ns
+     - 84.1%
+   * - E11
+     - launch 0.40, three levels 5.72, north and south halves to the middle
+       0.45
+     - 6.57 ns
+     - 84.1%
+   * - E12
+     - launch 0.40, three levels 5.72, spread over the drive-line registers
+       0.30
+     - 6.42 ns
+     - 82.2%
+
+A stage is required by 7.19 ns (92.0%), the period less uncertainty and setup.
+With the 5% OCV derate on the data path an underated arrival above about 6.85 ns
+(87.7%) fails, so the estimates aim at 80% to 87%.
+
+The estimates for E4 and E5 assume a carry-save product. The lane instead
+resolves lnf in E4 and nlu in E5, and leaves the multiplier structure to
+synthesis. Synthesized alone at the slow corner against the 7.8125 ns clock,
+the lane came out at 94.8% (E4) and 95.4% (E5), because synthesis trades the
+spare time for area. Synthesized against a 7.0 ns clock, then placed and timed
+at 7.8125 ns without repair, it gave 86.7% and 86.0% for 3% more area, so the
+logic depth fits the window. Synthesis therefore uses the tighter clock for the
+tile, and the stage report from the routed database is what settles it.
+
+Reference model and testbench
+-----------------------------
+
+The reference model, ``model/pse_model.py``, implements this specification with
+the Python standard library alone. Its functions are importable (generator
+step, sampler, one pixel to its lane list, tile merge, top merge, one sweep to
+its batches). From the command line, ``--case FOLDER`` writes that case's
+``expected.hex`` from its other three files (``--lanes 1`` for one lane per
+tile, the package value otherwise), ``--table`` prints C0 and C1, and
+``--self-check`` runs the model's unit tests (``model/test_pse_model.py``).
+
+``model/gen_cases.py`` writes every case folder under ``tests/cases/``. For each
+run it replays the loads, register sets, commits, sweeps and resets that the
+testbench performs, tracks the contents of both buffers, and records a refresh as
+a set of its own. Each case function and its testbench task change together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Content (hexadecimal, one value per line, whole-line ``//`` comments
+       allowed)
+   * - ``maps.hex``
+     - M maps of 2,048 words of 16 digits, word i of map m at line
+       2048 x m + i
+   * - ``configs.hex``
+     - C sets of 18 lines of 16 digits: the 16 seeds in g_index order, the dead
+       time, the buffer select
+   * - ``plan.hex``
+     - one line of 8 digits per sweep, fields below
+   * - ``expected.hex``
+     - for each sweep in plan order that is not cut by a reset, 512 batches of
+       32 slots (1,024 batches at one lane), one slot per line as 5 digits
+       {valid, time[13:0], src[4:0]}, empty slots 00000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field of a ``plan.hex`` line
+   * - [7:0]
+     - map in the front buffer during the sweep
+   * - [15:8]
+     - set that the sweep applies with its first pixel, committed before it or
+       sent by a refresh (ff: none, the states and dead time carry on)
+   * - [16]
+     - 1 if a ``rst_n`` pulse cuts the sweep, which then has no expected
+       batches, and the next sweep must apply a set
+   * - [31:17]
+     - 0
+
+The model starts from the generator reset states and a dead time of 0. A sweep
+with a set loads every generator from the set's seeds (a zero seed giving the
+reset state) and takes its dead time, and any other sweep carries both on.
+
+The testbench drives the design as a host would. It loads the maps through the
+``ld_*`` stream into the back buffer, writes each set into the APB registers and
+commits it after the previous sweep's accept and before the trigger of its
+sweep, and waits for STATUS to show CORE_READY and PENDING where a set is due. It
+compares every drive-line slot with ``expected.hex``. The workload run prints
+``FIGURE sweep_cycles`` (first read to last read of a sweep, inclusive),
+``FIGURE lanes`` (4 x ``LANES_PER_TILE``), ``FIGURE latency_cycles`` (SRAM read
+start to drive-line load) and ``FIGURE latency_spread_cycles`` (largest less
+smallest latency over all groups). The limits are sweep_cycles x lanes / 4,096
+at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
+``+test=NAME``, and ``+pclk_phase_ps`` shifts the ``pclk`` phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Stimulus
+   * - workload
+     - back-to-back sweeps every 512 cycles with buffer swaps and loads running
+       in parallel, which also gives the figures and the activity for power
+   * - deadtime
+     - dead times that remove a middle event in one or both lanes
+   * - loader
+     - select writes at several offsets of a load, an overlong load, a load
+       without trigger, LOAD_RESTART in mid-load
+   * - config_phase
+     - seed and dead-time writes and commits at random times during sweeps, run
+       at two ``pclk`` phases against the same expected output
+   * - reset_core
+     - ``rst_n`` alone at its minimum length in mid-traffic and in every cycle of
+       a command transfer, with an access in the first cycle after release
+   * - reset_apb
+     - ``presetn`` alone in the same way
+   * - reset_both_random
+     - both resets with random overlap, from a random start state of every
+       register
+   * - random
+     - random and extreme maps with random seeds and dead times up to 16,383
+   * - triggers
+     - triggers while the core is unconfigured, dropped and counted through the
+       counter's wrap, then sweeps
+   * - registers
+     - register map, unmapped accesses, seeds of all zeros and all ones, the
+       largest dead time
