@@ -1,0 +1,30 @@
+SYNTH_EXE = gatesyn
+LAYOUT_EXE = /usr/local/bin/laypnr
+SIM_EXE = poppy
+EQUIV_EXE = eqcheck
+PICTURE_EXE = openroad
+
+# the ORFS make flow, run from its own folder with the layout tool in place of openroad
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+  OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr NUM_CORES=$(NUM_CORES)
+
+# synthesis, one netlist a level
+$(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) $(PSE_ROOT)/tools/synth.tcl pse_tile $(SYNTH_DIR) $(PSE_TILE_SDC) $(PSE_TILE_RTL) \
+	  >$(SYNTH_DIR)/pse_tile.log 2>&1; status=$$?; cat $(SYNTH_DIR)/pse_tile.log; exit $$status
+
+$(SYNTH_DIR)/pse_top.v: $(call stamp,synth-top)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) $(PSE_ROOT)/tools/synth.tcl pse_top $(SYNTH_DIR) $(PSE_TOP_SDC) $(PSE_TOP_RTL) \
+	  >$(SYNTH_DIR)/pse_top.log 2>&1; status=$$?; cat $(SYNTH_DIR)/pse_top.log; exit $$status
+
+# the layout tool's databases are read back only by itself, so DEF and timing come from it
+$(TILE_WORK)/placed.def: $(TILE_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/write_def.tcl
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_def.tcl
+
+$(TILE_WORK)/placed_timing.txt: $(TILE_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/report_placed.tcl
+	LAYOUT_ODB=$< LAYOUT_SDC=$(PSE_TILE_SDC) LAYOUT_CORNER=slow \
+	  SLOW_LIBS="$(SLOW_LIBERTY)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/report_placed.tcl \
+	  >$@.log 2>&1; status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
