@@ -8,3 +8,9 @@ gds = "build/pse_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow; the clock gates' test enables follow scan_en"

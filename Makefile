@@ -1,0 +1,59 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_DIR = $(BUILD_DIR)/ci
+
+.PHONY: help test ci model-check cases bench bench-tile function function-tile early-tile early-top \
+  check-slack-tile check-slack-top signoff
+
+help:
+	@echo "make test          the checks that continuous integration runs"
+	@echo "make model-check   the reference model's unit tests"
+	@echo "make cases         regenerate tests/cases from the model"
+	@echo "make bench         testbench runs on the RTL under sign-off"
+	@echo "make place-tile    synthesis, floorplan and placement of the tile"
+	@echo "make place-top     the same for the top, on the tile's views"
+	@echo "make signoff       every level from a clean build, then the whole sign-off runs"
+
+test: ci
+
+# reference model and generated cases
+model-check:
+	python3 model/test_pse_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# function: lock, design, bench, then mutants and coverage
+bench:
+	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench --out $(CI_DIR)/top-bench -j $(SIGNOFF_JOBS)
+
+function:
+	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/top-function -j $(SIGNOFF_JOBS)
+
+function-tile:
+	$(SIGNOFF) run signoff/pse_tile.toml --only lock,design,bench --out $(CI_DIR)/tile-function -j $(SIGNOFF_JOBS)
+
+# constraints and taps on the placed databases
+early-tile: $(TILE_WORK)/placed.def
+	$(SIGNOFF) run signoff/pse_tile.toml --early $< --out $(CI_DIR)/tile-early -j $(SIGNOFF_JOBS)
+
+early-top: $(TOP_WORK)/placed.def
+	$(SIGNOFF) run signoff/pse_top.toml --early $< --out $(CI_DIR)/top-early -j $(SIGNOFF_JOBS) \
+	  -D tile_views=$(TILE_VIEWS)
+
+# negative placed slack must stand in signoff/pending
+check-slack-tile: $(TILE_WORK)/placed_timing.txt
+	python3 scripts/check_slack.py --level pse_tile --report $< --pending signoff/pending
+
+check-slack-top: $(TOP_WORK)/placed_timing.txt
+	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
+
+ci: model-check function function-tile place-tile check-floorplan-tile check-slack-tile early-tile \
+    place-top check-floorplan-top check-slack-top early-top equiv-tile equiv-top
+	@echo "CI PASS"

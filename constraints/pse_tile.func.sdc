@@ -1,0 +1,6 @@
+# scan shift is off outside test, so the scan data pins carry no functional path
+set_case_analysis 0 [get_ports scan_en]
+# test_mode low selects the reset relays, as in use
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] pse_tile.sdc]

@@ -1,0 +1,155 @@
+PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR ?= $(PSE_ROOT)/build
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = ihp-sg13g2
+PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+NUM_CORES = 4
+export FLOW_HOME NUM_CORES
+
+# views read by synthesis
+SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBERTY = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export SLOW_LIBERTY SRAM_SLOW_LIBERTY TECH_LEF CELL_LEF SRAM_LEF
+
+# sources by level
+PSE_TILE_RTL = $(addprefix $(PSE_ROOT)/rtl/, \
+  pse_pkg.sv pse_clock_gate.sv pse_reset_relay.sv pse_xorshift64.sv \
+  pse_exp_sampler.sv pse_dead_time_filter.sv pse_lane.sv \
+  pse_compare_exchange.sv pse_merge_level.sv pse_tile_sort.sv pse_tile.sv)
+
+PSE_TOP_RTL = $(PSE_TILE_RTL) $(addprefix $(PSE_ROOT)/rtl/, \
+  pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
+  pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
+  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv)
+
+PSE_TILE_SDC = $(PSE_ROOT)/constraints/pse_tile.sdc
+PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
+
+# tile layout
+TILE_WORK = $(BUILD_DIR)/pse_tile
+TILE_RESULTS = $(TILE_WORK)/results/$(PLATFORM)/pse_tile/base
+TILE_REPORTS = $(TILE_WORK)/reports/$(PLATFORM)/pse_tile/base
+TILE_CONFIG = $(PSE_ROOT)/flow/pse_tile/config.mk
+TILE_FLOW_INPUTS = $(TILE_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_tile/*.tcl) \
+  $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TILE_SDC)
+TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
+
+
+# Stages depend on content stamps rather than file dates. A stamp is rewritten only when the hash of
+# its inputs changes, so a new checkout of unchanged sources redoes no stage.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamp = $(STAMP_DIR)/$(1).sha
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@cd $(PSE_ROOT) && sha256sum $(patsubst $(PSE_ROOT)/%,%,$(2)) >$$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call content_stamp,synth-tile,$(PSE_TILE_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,synth-top,$(PSE_TOP_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
+
+include $(PSE_ROOT)/tools/tools.mk
+
+.PHONY: synth-tile synth-top floorplan-tile place-tile check-floorplan-tile
+
+synth-tile: $(SYNTH_DIR)/pse_tile.v
+
+synth-top: $(SYNTH_DIR)/pse_top.v
+
+$(TILE_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_tile.v $(call stamp,tile-flow)
+	$(TILE_FLOW) do-yosys do-1_synth do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_FLOW) do-place
+
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+
+place-tile: $(TILE_WORK)/placed.def $(TILE_WORK)/placed_timing.txt $(TILE_WORK)/placed.png
+
+$(TILE_WORK)/placed.png: $(TILE_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
+	  PICTURE_TECH_LEF=$(TECH_LEF) PICTURE_CELL_LEF=$(CELL_LEF) \
+	  $(PICTURE_EXE) -gui -exit $(PSE_ROOT)/flow/common/picture.tcl
+
+check-floorplan-tile: $(TILE_WORK)/placed.def
+	python3 $(PSE_ROOT)/scripts/check_floorplan.py --config $(TILE_CONFIG) \
+	  --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --limits $(PSE_ROOT)/signoff/pse_tile.limits.toml \
+	  --synth-area $(SYNTH_DIR)/pse_tile.area
+
+# top layout: tile views, floorplan and placement
+TOP_WORK = $(BUILD_DIR)/pse_top
+TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
+TOP_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/pse_top/base
+TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
+TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) \
+  $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TOP_SDC)
+TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
+FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The tile's views come from its routed database unless another stage is named, such as
+# TILE_ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb while the tile is not yet routed.
+TILE_VIEW_DIR = $(TILE_WORK)/views
+TILE_ABSTRACT_ODB ?= $(TILE_RESULTS)/6_final.odb
+TILE_VIEWS ?= $(TILE_VIEW_DIR)
+SRAM_VIEWS = $(TOP_WORK)/sram_views
+TOP_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_VIEWS)/pse_tile_fast.lib \
+  $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEWS=$(SRAM_VIEWS)
+
+.PHONY: tile-views floorplan-top place-top
+
+tile-views: $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib $(TILE_VIEW_DIR)/pse_tile_fast.lib
+
+$(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib &: $(TILE_ABSTRACT_ODB) \
+    $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
+	ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_LIBS="$(SLOW_LIBERTY)" ABSTRACT_ODB=$< \
+	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
+
+$(TILE_VIEW_DIR)/pse_tile_fast.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
+	ABSTRACT_CORNER=fast ABSTRACT_LEF=0 ABSTRACT_LIBS="$(FAST_LIBERTY)" ABSTRACT_ODB=$< \
+	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
+
+# run-time copies of the SRAM's Liberty, with the read data's capacitance limit in pF
+$(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< >$@
+	grep -q 'max_capacitance  : 0.064' $@
+
+$(TOP_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_top.v $(TOP_FLOW_INPUTS) $(TOP_VIEWS)
+	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
+	grep -h 'FLW-09[2-4]' $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/2_2_floorplan_macro.log
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+place-top: $(TOP_WORK)/placed.def $(TOP_WORK)/placed_timing.txt $(TOP_WORK)/placed.png
+
+$(TOP_WORK)/placed.def: $(TOP_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/write_def.tcl
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_def.tcl
+
+$(TOP_WORK)/placed_timing.txt: $(TOP_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/report_placed.tcl $(TOP_FUNC_SDC)
+	LAYOUT_ODB=$< LAYOUT_SDC=$(TOP_FUNC_SDC) LAYOUT_CORNER=slow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(SLOW_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib" \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/report_placed.tcl >$@.tmp 2>&1 \
+	  && mv $@.tmp $@ && grep '^placed_' $@
+
+$(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def $(PSE_ROOT)/flow/pse_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/pse_top/picture.tcl
+	test -s $@

@@ -1,0 +1,66 @@
+include = "signoff/pse_tile.limits.toml"
+design = "designs/pse_tile.json"
+
+[files]
+synth = "build/synth/pse_tile.v"
+def = "build/pse_tile/final.def"
+gds = "build/pse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pse_tile.shift.sdc"]
+
+# port budgets from the top's floorplan and clock plan (specification, Timing budgets)
+[[timing.port]]
+name = "fd_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "seed_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ev_*"
+modes = ["func"]
+output_ns = [0.0, 5.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow"
