@@ -50,7 +50,18 @@
     "instance": "dut.u_tile0",
     "seconds": 40,
     "plusargs": [
-      "+case=workload"
+      "+test=workload",
+      "+test=deadtime",
+      "+test=loader",
+      "+test=config_phase +pclk_phase_ps=0",
+      "+test=config_phase +pclk_phase_ps=13100 +seed=7",
+      "+test=reset_core",
+      "+test=reset_core +pclk_phase_ps=9100",
+      "+test=reset_apb",
+      "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5 +verilator+noassert",
+      "+test=random",
+      "+test=triggers",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
