@@ -130,7 +130,7 @@ $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 
 $(TOP_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_top.v $(TOP_FLOW_INPUTS) $(TOP_VIEWS)
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
-	grep -h 'FLW-09[2-4]' $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/2_2_floorplan_macro.log
+	grep -hE 'FLW-0(942|99[3-8])' $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/2_2_floorplan_macro.log
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place

@@ -12,7 +12,7 @@ read_db $::env(ABSTRACT_ODB)
 # The model is written without the drive cell, which would add its delay to every arc, and without
 # the derates, which the top applies to the tile's arcs again.
 set source [open $::env(ABSTRACT_SDC)]
-set constraints [file join $views pse_tile_$corner.sdc]
+set constraints [file join $views pse_tile_${corner}_model.sdc]
 set target [open $constraints w]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
