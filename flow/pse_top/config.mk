@@ -1,0 +1,84 @@
+PSE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+PSE_FLOW = $(PSE_ROOT)/flow
+export PSE_ROOT
+
+export DESIGN_NAME = pse_top
+export DESIGN_NICKNAME = pse_top
+export PLATFORM = ihp-sg13g2
+
+# synthesis runs ahead of the flow, with the tiles and SRAMs as black boxes
+export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_top.sv
+export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/synth/pse_top.v
+export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.sdc
+export PSE_SDC = $(SDC_FILE)
+
+# Hardened tile and SRAM views. The SRAM's Liberty gives the read data's capacitance limit in farads
+# (6.4e-14) under a pF unit, which no wire meets, so repair buffered every read pin. The flow reads
+# copies with the limit at 0.064 pF, the last load of the SRAM's own delay tables.
+TILE_VIEWS ?= $(PSE_ROOT)/build/pse_tile/views
+SRAM_VIEWS ?= $(PSE_ROOT)/build/pse_top/sram_views
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/pse_tile.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+
+# corners, each with its macro views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pse_tile_fast.lib
+
+# The outline is derived in outline.tcl from the netlist and the macro views: the top's own cells
+# (scan flops counted) with the SRAMs and their halos fill 62% of the core outside the tiles, at
+# 1.3:1, east to west. Tiles are stacked with channels of at most 30 um between them.
+export TOP_UTILIZATION = 0.62
+export TOP_ASPECT = 1.3
+export TILE_CHANNEL = 30
+export CORE_MARGIN = 10
+export SRAM_HALO = 20
+export PRE_FLOORPLAN_TCL = $(PSE_FLOW)/pse_top/outline.tcl
+
+# tracks on the cells' grid, and signal layers
+export MAKE_TRACKS = $(PSE_FLOW)/common/tracks.tcl
+export FASTROUTE_TCL = $(PSE_FLOW)/common/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Floorplan hooks: scan flops go in before the grid is built. Every macro is placed by script, and
+# the SRAM halos are hard blockages, so the macro placer adds no halo of its own (it would close
+# the channels between the tiles).
+export POST_FLOORPLAN_TCL = $(PSE_FLOW)/common/scan_swap.tcl
+export IO_CONSTRAINTS = $(PSE_FLOW)/pse_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PSE_FLOW)/pse_top/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(PSE_FLOW)/pse_top/rows.tcl
+export PDN_TCL = $(PSE_FLOW)/pse_top/pdn.tcl
+
+# scan
+export SCAN_ENABLE = scan_en
+
+# SRAM read registers and east port registers fixed at their pins, then the units fenced into their
+# bands and channels until the cells are legal
+export POST_MACRO_PLACE_TCL = $(PSE_FLOW)/pse_top/registers.tcl
+export POST_TAPCELL_TCL = $(PSE_FLOW)/pse_top/regions.tcl
+export PORT_BUFFER_STRIP = 10
+export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/unfence.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# The placer's own timing repairs strung the merge reset into a chain of some 200 buffers, so the
+# netlist is left alone there and repaired by the steps that follow.
+export GPL_KEEP_OVERFLOW = 0
+
+# clock tree, bound by the library's fan-out limit of 8
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/common/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
