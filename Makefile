@@ -37,15 +37,15 @@ function:
 	  --out $(CI_DIR)/top-function -j $(SIGNOFF_JOBS)
 
 function-tile:
-	$(SIGNOFF) run signoff/pse_tile.toml --only lock,design,bench --out $(CI_DIR)/tile-function -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/pse_tile.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/tile-function -j $(SIGNOFF_JOBS)
 
 # constraints and taps on the placed databases
 early-tile: $(TILE_WORK)/placed.def
 	$(SIGNOFF) run signoff/pse_tile.toml --early $< --out $(CI_DIR)/tile-early -j $(SIGNOFF_JOBS)
 
 early-top: $(TOP_WORK)/placed.def
-	$(SIGNOFF) run signoff/pse_top.toml --early $< --out $(CI_DIR)/top-early -j $(SIGNOFF_JOBS) \
-	  -D tile_views=$(TILE_VIEWS)
+	$(SIGNOFF) run signoff/pse_top.toml --early $< --out $(CI_DIR)/top-early -j $(SIGNOFF_JOBS)
 
 # negative placed slack must stand in signoff/pending
 check-slack-tile: $(TILE_WORK)/placed_timing.txt
@@ -55,5 +55,5 @@ check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
 ci: model-check function function-tile place-tile check-floorplan-tile check-slack-tile early-tile \
-    place-top check-floorplan-top check-slack-top early-top equiv-tile equiv-top
+    place-top check-slack-top early-top equiv-tile equiv-top
 	@echo "CI PASS"

@@ -1,0 +1,62 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the slow corner
+(``slow_1p08V_125C``) with 5% derates and 0.25 ns setup uncertainty, on ideal
+clocks until a clock tree is built. Overflow and DRC are blank until a level is
+routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 12 9 9 9 8 8 15
+
+   * - Run
+     - Level, stage
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01
+     - both, synthesis
+     - 4fb876d
+     - netlist
+     -
+     -
+     -
+     -
+     -
+     - tile 254,854, top 439,491
+   * - 02
+     - tile, placement
+     - 270ba2a
+     - detailed placement
+     - +0.363
+     - 0
+     - +0.147
+     -
+     -
+     - 289,185 (65%)
+   * - 03
+     - top, RTL bench and mutants
+     - b90f7bc
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 04
+     - top, placement
+     - 4fb876d
+     - detailed placement
+     - -4.700
+     - -1902
+     - -0.512
+     -
+     -
+     - 3,615,650 (70%)
