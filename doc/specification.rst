@@ -993,8 +993,9 @@ synthesis. Synthesized alone at the slow corner against the 7.8125 ns clock,
 the lane came out at 94.8% (E4) and 95.4% (E5), because synthesis trades the
 spare time for area. Synthesized against a 7.0 ns clock, then placed and timed
 at 7.8125 ns without repair, it gave 86.7% and 86.0% for 3% more area, so the
-logic depth fits the window. Synthesis therefore uses the tighter clock for the
-tile, and the stage report from the routed database is what settles it.
+logic depth fits the window. The tile is synthesized against the period itself,
+and its placed database puts the first sampler stage at about 92%. The stage
+report from the routed database is what settles it.
 
 Reference model and testbench
 -----------------------------
