@@ -791,6 +791,13 @@ tile and 2% at the top.
 Sizes
 ~~~~~
 
+The first synthesis (run 01) replaced the estimates. ``LANES_PER_TILE`` stays at
+2, the largest accepted value and the one nearest the planned tile size. The
+tile's height is set so that a tile and its channel match its SRAM pair, and
+its width puts the synthesized area with scan flops at 62%. The top's core
+takes the four tiles, plus its own cells and the SRAMs with their halos at 62%,
+at 1.3:1.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -800,19 +807,22 @@ Sizes
      - First synthesis
    * - Average cell area
      - 22 um2
-     -
+     - 12.4 um2 (tile), 17.6 um2 (top)
    * - Cells per tile
      - 27,000
-     -
+     - 20,537
    * - Top's own cells
      - 28,000
-     -
-   * - Tile outline
+     - 24,915
+   * - Tile outline (core)
      - 1,689.6 x 567.0 um
-     -
-   * - Core outline
+     - 1,035.36 x 430.92 um
+   * - Top core outline
      - 3,078 x 2,368 um
+     - 2,583.36 x 1,988.28 um
+   * - Top die
      -
+     - 2,603.52 x 2,010.96 um
 
 Timing plan
 -----------
