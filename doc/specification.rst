@@ -723,58 +723,57 @@ with the four SRAM pairs, the four tiles, and the merge column on the east edge.
 Outline
 ~~~~~~~
 
-The outline is derived from the planned cell counts. Every figure marked as an
-estimate is replaced by the first synthesis.
+The outline is derived from the first synthesis (run 01) and the macros' LEF
+sizes. The floorplan scripts query every size and print the result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 55 45
 
    * - Quantity
-     - Plan
-   * - Average cell area (estimate)
-     - 22 um2
-   * - Tile cells (estimate)
-     - 27,000, so 0.594 mm2
-   * - Tile at 62% utilization
-     - 0.958 mm2
-   * - Top's own cells (estimate)
-     - 28,000, so 0.616 mm2
-   * - SRAMs, 8 x 784.48 x 191.34 um
-     - 1.201 mm2
+     - Value
+   * - Tile cell area with scan flops, 254,854 + 23,072 um2
+     - 277,926 um2
+   * - Tile core at 62%, 114 rows of 3.78 um by 2,157 sites of 0.48 um
+     - 1,035.36 x 430.92 um
+   * - Tile die, with the pin margins
+     - 1,044.96 x 438.48 um
+   * - Top's own cell area with scan flops
+     - 519,735 um2
    * - SRAMs with 20 um halos, 8 x 824.48 x 231.34 um
-     - 1.526 mm2
-   * - Core outside the tiles, (0.616 + 1.526) / 0.62
-     - 3.455 mm2
-   * - Core, 4 x 0.958 + 3.455
-     - 7.287 mm2
-   * - Core at 1.3:1, wider east to west
-     - 3,078 x 2,368 um
+     - 1,525,882 um2
+   * - Core outside the tiles, (519,735 + 1,525,882) / 0.62
+     - 3,299,382 um2
+   * - Core, 4 tiles + 3,299,382 um2, at 1.3:1
+     - 2,583.36 x 1,988.28 um
+   * - Die
+     - 2,603.52 x 2,010.96 um
 
-A tile is 150 rows of 3.78 um high (567.0 um) and 1,689.6 um wide, and the three
-channels between tiles are 30 um each, so the stripes take 2,358 um of the core
-height. Across the core, 3,078 um divide into the west band (220 um), the SRAM
-column with its halos (824.5 um), a 30 um channel, the tiles (1,689.6 um) and the
-merge column (314 um).
+The tile's height is chosen so that a tile and one 30 um channel take the
+height of its SRAM pair: two 191.34 um SRAMs, their 20 um halos and the read
+channel between them. The four tiles are stacked with 29.82 um channels. Across
+the core, from west to east, lie the west band of the loader, APB registers and
+crossings (285.12 um), the SRAM column, a 40 um gap, the tiles, and the merge
+column (388.80 um). The band and the column are sized by the area of the logic
+placed in them.
 
 Each tile's SRAM pair lies beside its west edge, the buffer 0 SRAM at R0 above
-and the buffer 1 SRAM at MX below, so that the signal pins of both face a channel
-about 30 um high between their halos. That channel holds the 128 read
-registers, the front-buffer select, the feed registers and the address and write
-multiplexers of the pair. A pair with halos and channel is 493 um high, which leaves about
-100 um between pairs for the address copies and the write bus. The sweep
-controller sits on the east side of the SRAM column at mid-height. The trigger
-is registered at the east pin and relayed west through the channel between
-``u_tile1`` and ``u_tile2``. The merge of tiles 0 and 1 lies beside them in the
-merge column, the merge of tiles 2 and 3 beside those, and the final merge with
-the drive-line registers in the middle third.
+and the buffer 1 SRAM at MX below, so that the signal pins of both face a read
+channel of 77.80 um. That channel holds the 128 read registers, which are
+placed at the SRAM output pins, the front-buffer select, the feed registers and
+the address and write multiplexers of the pair. The sweep controller sits on
+the east side of the SRAM column at mid-height. The trigger is registered at
+the east pin and relayed west through the channel between ``u_tile1`` and
+``u_tile2``. The merges of tiles 0 and 1 and of tiles 2 and 3 lie beside those
+tiles in the merge column, and the final merge with the drive-line registers in
+its middle third.
 
-The 652 drive-line outputs and ``laser_trig`` occupy the middle third of the east
-edge on Metal3 at a 0.96 um pitch (every second track), 627 um in all. The loader
-and APB pins are on the west edge, and ``clk``, ``rst_n``, ``scan_en``,
-``test_mode`` and the scan chains on the south edge. A tile has its clock, reset,
-scan, feed, configuration and seed pins on its west edge and its ``ev_*`` pins on
-its east edge.
+The 652 drive-line outputs and ``laser_trig`` occupy the middle third of the
+east edge, in slot order. The loader and APB pins are on the west edge, and
+``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan chains on the south
+edge. A tile has its feed, configuration and seed pins on its west edge, its
+``ev_*`` pins on its east edge, and its clock, reset, test and scan pins on its
+south edge.
 
 Power and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~
