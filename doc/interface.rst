@@ -210,8 +210,12 @@ Ports of pse_tile
 The tile budgets are referred to the tile's register clock, which is the tile's
 ``clk`` pin delayed by the tile's own insertion delay. The top's clock tree
 advances the pin by that delay, so that clock edge coincides with the top's
-registers. The remainder of each period belongs to the top. In the shift mode
-every tile port has a budget of 20 ns.
+registers. The remainder of each period belongs to the top. The feed leaves
+the feeder register one period ahead across a channel of at most 30 um, so the
+top keeps 2.5 ns of it. The tile output register feeds the top's first merge
+stage of three compare-exchange levels, so the top keeps 5.8 ns. In the shift
+mode every tile port has a budget of 20 ns. The port ``fd_half`` of one lane
+per tile is not built.
 
 .. list-table::
    :header-rows: 1
@@ -226,104 +230,98 @@ every tile port has a budget of 20 ns.
    * - ``clk``
      - in
      - 1
-     - west
+     - south
      -
      -
    * - ``rst_n``
      - in
      - 1
-     - west
-     - 2.7 ns input
+     - south
+     - 3.9 ns input
      - the tile's reset port (``test_mode ? rst_n : relay``)
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
-     - west
+     - south
      - constant in a mode
      -
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - 4 each
-     - west
-     - shift only
+     - south
+     - 3.9 ns, 20 ns in shift
      - ``scan_out`` tied to 0 in RTL
    * - ``fd_valid``, ``fd_first``, ``fd_last``, ``fd_commit``
      - in
      - 1 each
      - west
-     - 2.0 ns input
+     - 2.5 ns input
      - ignored
    * - ``fd_group[8:0]``
      - in
      - 9
      - west
-     - 2.0 ns input
+     - 2.5 ns input
      - ignored
    * - ``fd_entry[63:0]``
      - in
      - 64
      - west
-     - 2.0 ns input
-     - ignored
-   * - ``fd_half`` (``LANES_PER_TILE`` = 1 only)
-     - in
-     - 1
-     - west
-     - 2.0 ns input
+     - 2.5 ns input
      - ignored
    * - ``cfg_dead_time[13:0]``
      - in
      - 14
      - west
-     - 2.7 ns input
+     - 2.5 ns input
      - ignored
    * - ``seed_we``
      - in
      - 1
      - west
-     - 2.7 ns input
+     - 2.5 ns input
      - ignored
    * - ``seed_sel[1:0]``
      - in
      - 2
      - west
-     - 2.7 ns input
+     - 2.5 ns input
      - ignored
    * - ``seed_data[63:0]``
      - in
      - 64
      - west
-     - 2.7 ns input
+     - 2.5 ns input
      - ignored
    * - ``ev_group_valid``, ``ev_first``, ``ev_last``
      - out
      - 1 each
      - east
-     - 6.6 ns output
+     - 5.8 ns output
      - 0
    * - ``ev_group[8:0]``
      - out
      - 9
      - east
-     - 6.6 ns output
+     - 5.8 ns output
      - 0
    * - ``ev_valid[7:0]``
      - out
      - 8
      - east
-     - 6.6 ns output
+     - 5.8 ns output
      - 0
    * - ``ev_time[111:0]``
      - out
      - 112
      - east
-     - 6.6 ns output
+     - 5.8 ns output
      - 0 (slot s at [14s+13:14s])
    * - ``ev_src[23:0]``
      - out
      - 24
      - east
-     - 6.6 ns output
+     - 5.8 ns output
      - 0 (slot s at [3s+2:3s], 4 x lane + index)
 
 The feed carries one word per valid cycle. ``fd_entry[31:0]`` is lane 0's entry
