@@ -39,6 +39,8 @@ set_output_delay {*}$apb_edge -max 10.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # south edge, resets and scan (chain 19 shifts on pclk)
+# func only in the flow: the die-wide scan_en and test_mode nets are timed by the 40 ns shift mode, chain hold after the tree
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set core_inputs {rst_n scan_en test_mode}
 set core_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {

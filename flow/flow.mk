@@ -88,28 +88,30 @@ check-floorplan-tile: $(TILE_WORK)/placed.def
 # top layout: tile views, floorplan and placement
 TOP_WORK = $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
-TOP_LOGS = $(TOP_WORK)/logs/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
 TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) \
   $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TOP_SDC)
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYPICAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# The tile's views come from its routed database unless another stage is named, such as
-# TILE_ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb while the tile is not yet routed.
+# The tile's views come from its placed database until the tile is routed. Set this to
+# $(TILE_RESULTS)/6_final.odb from then on, so that the views carry its tree and parasitics.
 TILE_VIEW_DIR = $(TILE_WORK)/views
-TILE_ABSTRACT_ODB ?= $(TILE_RESULTS)/6_final.odb
+TILE_ABSTRACT_ODB ?= $(TILE_RESULTS)/3_place.odb
 TILE_VIEWS ?= $(TILE_VIEW_DIR)
 SRAM_VIEWS = $(TOP_WORK)/sram_views
 TOP_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_VIEWS)/pse_tile_fast.lib \
+  $(TILE_VIEWS)/pse_tile_typ.lib \
   $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEWS=$(SRAM_VIEWS)
 
 .PHONY: tile-views floorplan-top place-top
 
-tile-views: $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib $(TILE_VIEW_DIR)/pse_tile_fast.lib
+tile-views: $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib $(TILE_VIEW_DIR)/pse_tile_fast.lib \
+  $(TILE_VIEW_DIR)/pse_tile_typ.lib
 
 $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib &: $(TILE_ABSTRACT_ODB) \
     $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
@@ -122,15 +124,21 @@ $(TILE_VIEW_DIR)/pse_tile_fast.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/pse_ti
 	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
 
+$(TILE_VIEW_DIR)/pse_tile_typ.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
+	ABSTRACT_CORNER=typ ABSTRACT_LEF=0 ABSTRACT_LIBS="$(TYPICAL_LIBERTY)" ABSTRACT_ODB=$< \
+	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
+
 # run-time copies of the SRAM's Liberty, with the read data's capacitance limit in pF
 $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(dir $@)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< >$@
 	grep -q 'max_capacitance  : 0.064' $@
 
-$(TOP_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_top.v $(TOP_FLOW_INPUTS) $(TOP_VIEWS)
+$(eval $(call content_stamp,top-flow,$(TOP_FLOW_INPUTS)))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_top.v $(call stamp,top-flow) $(TOP_VIEWS)
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
-	grep -hE 'FLW-0(942|99[3-8])' $(TOP_LOGS)/2_1_floorplan.log $(TOP_LOGS)/2_2_floorplan_macro.log
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place

@@ -1,6 +1,9 @@
 include = "signoff/pse_top.limits.toml"
 design = "designs/pse_top.json"
 
+[vars]
+tile_views = "build/pse_tile/views"
+
 [files]
 synth = "build/synth/pse_top.v"
 def = "build/pse_top/final.def"
@@ -8,6 +11,20 @@ gds = "build/pse_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# views of the placed tile until it is routed; its GDS comes with the routed tile
+[[macro]]
+name = "pse_tile"
+lef = "$tile_views/pse_tile.lef"
+lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pse_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pse_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

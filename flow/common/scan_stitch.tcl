@@ -1,6 +1,16 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set chains $::env(SCAN_CHAINS)
+
+# Chains by number and clock port. SCAN_CHAIN_CLOCKS pairs each chain with the clock whose flops it
+# takes; without it, chains 0 upward share all scan flops.
+if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
+  set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+} else {
+  set chain_clocks {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    lappend chain_clocks $chain *
+  }
+}
 
 # Removes cells left driving nothing once a scan output has been taken over, such as the tie cell and
 # buffers that held it at 0 in the netlist.
@@ -29,83 +39,166 @@ proc drop_dangling {net} {
   }
 }
 
-# scan flops with their placed centres
+# Follows a clock pin back through buffers and clock gates to its port.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# scan flops with their clock ports and placed centres
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [clock_port [$inst findITerm CLK]]]
   }
 }
 set flops [lsort -integer -index 1 $flops]
-set count [llength $flops]
-if {$count < 2 * $chains} {
-  utl::error FLW 920 "only $count scan flops for $chains chains"
-}
-set core [$block getCoreArea]
-set height [$core dy]
 
-# Each chain takes an equal share of the flops in a strip from west to east. It runs up the strip's
-# west half and down its east half, so both ends lie at the south edge by the scan pins, and each half
-# is walked in serpentine bands whose height keeps the chain's wire shortest.
+# A synchronizer's first stage is followed in its chain by its own second stage, so that no chain ends
+# on it and its output reaches no other flop.
+set second_stage [dict create]
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  if {![string match {*sync*.stage1*} [$inst getName]]} {
+    continue
+  }
+  set next ""
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+      set next [$load getInst]
+    }
+  }
+  if {$next eq ""} {
+    utl::error FLW 924 "no second stage after [$inst getName]"
+  }
+  dict set second_stage $inst $next
+}
+set followers [dict values $second_stage]
+
+set core [$block getCoreArea]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set total_length 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set strip [lrange $flops $first $last]
-  set middle [expr {[llength $strip] / 2}]
-  set order {}
-  foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {up down} {
-    set half_width [expr {max([lindex $half end 1] - [lindex $half 0 1], $dbu)}]
-    set band [expr {max(int(sqrt(3.0 * $height * $half_width / [llength $half])), 1)}]
-    set banded {}
-    foreach flop $half {
-      lassign $flop inst x y
-      set row [expr {$direction eq "up" ? $y / $band : -($y / $band)}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend banded [list $inst $row $along]
-    }
-    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $banded]] {
-      lappend order [lindex $flop 0]
+set clocks [lsort -unique [lmap {chain clock} $chain_clocks {set clock}]]
+if {"*" ni $clocks} {
+  foreach flop $flops {
+    if {[lindex $flop 3] ni $clocks} {
+      utl::error FLW 925 "no chain for [[lindex $flop 0] getName] on clock '[lindex $flop 3]'"
     }
   }
+}
+foreach clock $clocks {
+  set chains [lmap {chain chain_clock} $chain_clocks {
+    if {$chain_clock ne $clock} continue
+    set chain
+  }]
+  set domain {}
+  foreach flop $flops {
+    if {[lindex $flop 0] ni $followers && ($clock eq "*" || [lindex $flop 3] eq $clock)} {
+      lappend domain $flop
+    }
+  }
+  set count [llength $domain]
+  if {$count < 2 * [llength $chains]} {
+    utl::error FLW 920 "only $count scan flops on $clock for [llength $chains] chains"
+  }
+  set low [$core yMax]
+  set high [$core yMin]
+  foreach flop $domain {
+    set low [expr {min($low, [lindex $flop 2])}]
+    set high [expr {max($high, [lindex $flop 2])}]
+  }
+  set height [expr {max($high - $low, $dbu)}]
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-    utl::error FLW 921 "scan ports of chain $chain not found"
-  }
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
-  }
-
-  set previous ""
-  foreach inst $order {
-    [$inst findITerm SCD] connect $net
-    if {$previous ne ""} {
-      set total_length [expr {$total_length + abs([lindex [$inst getLocation] 0] - [lindex [$previous getLocation] 0])
-        + abs([lindex [$inst getLocation] 1] - [lindex [$previous getLocation] 1])}]
+  # Each chain takes an equal share of the flops in a strip from west to east. It runs up the strip's
+  # west half and down its east half, so both ends lie at the south edge by the scan pins, and each half
+  # is walked in serpentine bands whose height keeps the chain's wire shortest.
+  set strips [llength $chains]
+  for {set index 0} {$index < $strips} {incr index} {
+    set chain [lindex $chains $index]
+    set first [expr {$index * $count / $strips}]
+    set last [expr {($index + 1) * $count / $strips - 1}]
+    set strip [lrange $domain $first $last]
+    set middle [expr {[llength $strip] / 2}]
+    set order {}
+    foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {up down} {
+      set half_width [expr {max([lindex $half end 1] - [lindex $half 0 1], $dbu)}]
+      set band [expr {max(int(sqrt(3.0 * $height * $half_width / [llength $half])), 1)}]
+      set banded {}
+      foreach flop $half {
+        lassign $flop inst x y
+        set row [expr {$direction eq "up" ? ($y - $low) / $band : -(($y - $low) / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend banded [list $inst $row $along]
+      }
+      foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $banded]] {
+        lappend order [lindex $flop 0]
+        if {[dict exists $second_stage [lindex $flop 0]]} {
+          lappend order [dict get $second_stage [lindex $flop 0]]
+        }
+      }
     }
-    set output [$inst findITerm Q]
-    set net [$output getNet]
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 921 "scan ports of chain $chain not found"
+    }
+    set net [$scan_in getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
-      $output connect $net
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
     }
-    puts $report "$chain [$inst getName]"
-    set previous $inst
-  }
 
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $net
-  if {$tied ne "NULL"} {
-    drop_dangling $tied
+    set previous ""
+    foreach inst $order {
+      [$inst findITerm SCD] connect $net
+      if {$previous ne ""} {
+        set total_length [expr {$total_length + abs([lindex [$inst getLocation] 0] - [lindex [$previous getLocation] 0])
+          + abs([lindex [$inst getLocation] 1] - [lindex [$previous getLocation] 1])}]
+      }
+      set output [$inst findITerm Q]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+        $output connect $net
+      }
+      puts $report "$chain [$inst getName]"
+      set previous $inst
+    }
+
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tied ne "NULL"} {
+      drop_dangling $tied
+    }
+    utl::info FLW 922 "scan chain $chain: [llength $order] flops"
   }
-  utl::info FLW 922 "scan chain $chain: [llength $order] flops"
 }
 close $report
 utl::info FLW 923 [format "scan chains stitched, %.0f um of chain wire by placed distance" \

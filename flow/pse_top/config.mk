@@ -1,5 +1,5 @@
 PSE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-PSE_FLOW = $(PSE_ROOT)/flow
+export PSE_FLOW = $(PSE_ROOT)/flow
 export PSE_ROOT
 
 export DESIGN_NAME = pse_top
@@ -11,6 +11,7 @@ export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_top.sv
 export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/synth/pse_top.v
 export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.sdc
 export PSE_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
 
 # Hardened tile and SRAM views. The SRAM's Liberty gives the read data's capacitance limit in farads
 # (6.4e-14) under a pF unit, which no wire meets, so repair buffered every read pin. The flow reads
@@ -54,20 +55,28 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PSE_FLOW)/pse_top/rows.tcl
 export PDN_TCL = $(PSE_FLOW)/pse_top/pdn.tcl
 
-# scan
+# Scan: the tiles' chains 0 to 15 pass straight through, and the top's own flops are stitched by
+# location after a first global placement, one clock domain a chain.
 export SCAN_ENABLE = scan_en
+export SCAN_CHAIN_CLOCKS = 16 clk 17 clk 18 clk 19 pclk
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
 
 # SRAM read registers and east port registers fixed at their pins, then the units fenced into their
 # bands and channels until the cells are legal
 export POST_MACRO_PLACE_TCL = $(PSE_FLOW)/pse_top/registers.tcl
 export POST_TAPCELL_TCL = $(PSE_FLOW)/pse_top/regions.tcl
 export PORT_BUFFER_STRIP = 10
-export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/unfence.tcl
+export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/detail_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+
+# Setup repair after detailed placement, with the fences gone. The test ports are constant in the
+# flow SDC and get their buffer trees from repair_design alone.
+export PLACE_SETUP_MARGIN = 0.3
+export TEST_PORTS = scan_en test_mode
 
 # The placer's own timing repairs strung the merge reset into a chain of some 200 buffers, so the
 # netlist is left alone there and repaired by the steps that follow.
