@@ -4,7 +4,8 @@ Runs
 One line for each run that decided something. Timing is at the slow corner
 (``slow_1p08V_125C``) with 5% derates and 0.25 ns setup uncertainty, on ideal
 clocks until a clock tree is built. Overflow and DRC are blank until a level is
-routed.
+routed. Runs 04 and 05 share the record of run 04; run 06 repeats the tile's
+placement after the chain stitch changed.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +61,23 @@ routed.
      -
      -
      - 3,615,650 (70%)
+   * - 05
+     - top, placement with repair
+     - 0628fd8
+     - detailed placement
+     - +0.464
+     - 0
+     - -0.566
+     -
+     -
+     - 610,600 own (64.7% outside tiles)
+   * - 06
+     - tile, placement
+     - 0628fd8
+     - detailed placement
+     - +0.320
+     - 0
+     - +0.191
+     -
+     -
+     - 288,537 (65%)

@@ -1,0 +1,86 @@
+# Numazu-PSE
+
+Numazu-PSE is the photon-stream emulator core of a SPAD flash-lidar sensor
+stimulator, in IHP SG13G2 at 128 MHz. Once per laser cycle it sweeps a
+double-buffered rate map of a 64 x 64 sensor held in eight 512x64 SRAMs, draws
+each pixel's photon events in eight pixel lanes (xorshift generators,
+exponential samplers, signal draw, dead-time filter), and delivers them to the
+chip top's pulse generators as one sorted 32-slot drive-line batch per clock
+cycle, 12 cycles after the rate-map read. It is built as two levels: the tile
+`pse_tile` (two lanes and their sort), placed four times, and the top `pse_top`
+with the SRAMs, the loader, the APB registers, the feeders and the merge
+network.
+
+![Placed top level](doc/images/pse_top_placed.png)
+
+## Status
+
+The design is at the trial netlist: the full RTL, the specification, the
+reference model and the testbench are in, and both levels are placed on their
+designed floorplans. Nothing is routed or signed off yet. Figures below come
+from the commit that each run names; the runs are in
+[runs/](runs/index.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 03, testbench `workload` |
+| Latency spread over groups | 0 | 0 | 03 |
+| Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 03 |
+| Testbench on the RTL | 12 runs pass | 12 of 12 | 03 |
+| Coverage, lines and branches | 90% | passed | 03 |
+| Mutants caught | 26 of 30 | 25 of 30 (open) | 03 |
+| Tile cells | 27,000 planned | 20,537 synthesized | 01 |
+| Top's own cells | 28,000 planned | 24,915 synthesized | 01 |
+| Tile, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.320 ns | 06 |
+| Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.566 ns, open) | 05 |
+| Tile utilization | 62% | 62.3% synthesized, 65% placed | 06 |
+| Top utilization outside the tiles, with SRAMs and halos | 62% | 64.7% placed | 05 |
+| Outline | 1.3:1, wider east to west | 2603.52 x 2010.96 um die (1.29:1) | 04 |
+| Channels between tiles | at most 30 um | 29.82 um | 04 |
+| Static IR drop, tile and top | 1% and 2% | not run | |
+| Full sign-off at both levels | SIGNOFF PASS | not run | |
+
+Closed: the specification and interface, the review table, the reference
+model, the RTL at full size, the testbench with its sustained workload, the
+constraints by mode, placement of both levels with scan flops and clock gates,
+equivalence of the tile's placed netlist.
+
+Open: the mutant bar (25 of 30, see `signoff/pending`); `LANES_PER_TILE` = 1,
+which the specification describes but the RTL and testbench do not build;
+clock trees, routing, GDS and every layout and timing sign-off check; the
+stage and cloning report; the scan shift simulation, the four-state reset
+simulation and flat timing across the levels; the chip-top integration notes.
+
+## Building and testing
+
+The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in
+`$FLOW_HOME`, Verilator, Python 3, and the `signoff` command, which is the
+project's sign-off. The tools that run each step and their versions are listed
+in [tools/README.rst](tools/README.rst).
+
+| Command | What it does |
+|---|---|
+| `make test` | the continuous-integration checks (`.ci/run` calls it) |
+| `make bench` | the testbench on the RTL under sign-off |
+| `make place-tile`, `make place-top` | synthesis, floorplan and placement of a level |
+| `make cases` | the testbench's case files, from the reference model |
+| `make model-check` | the reference model's unit tests |
+
+`build/` holds every result and is never committed. Stages are redone when the
+content of their inputs changes.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated case files read by the testbench |
+| `doc/` | specification, interface, design review |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, grid, scan, placement scripts and settings by level |
+| `signoff/` | sign-off configuration, locked limits, pending misses |
+| `scripts/` | the project's own checks |
+| `runs/` | the table of runs and a record of each |
+| `tools/` | tool-specific scripts, make include and versions |
