@@ -29,3 +29,4 @@ $(TILE_WORK)/placed_timing.txt: $(TILE_RESULTS)/3_place.odb $(PSE_ROOT)/flow/com
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/report_placed.tcl \
 	  >$@.log 2>&1; status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
 include $(PSE_ROOT)/tools/equiv.mk
+include $(PSE_ROOT)/tools/sim.mk

@@ -1,0 +1,87 @@
+CHECKS_DIR = $(BUILD_DIR)/checks
+SIM_THREADS = 4
+SIM_SEED ?= 1
+RESET_SIM_SEEDS ?= 1 2 3
+PDK_ROOT ?= /opt/pdk
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODEL_FILES = -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
+SRAM_MODEL_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# Each level's latest layout. Point these at 6_final.odb (and the SPEF below) once a level is routed.
+# flow.mk names the top's folders after this file is read, so its path is spelled out.
+CHECK_TILE_ODB ?= $(TILE_RESULTS)/3_place.odb
+CHECK_TOP_ODB ?= $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base/3_place.odb
+CHECK_TILE_SPEF ?=
+CHECK_TOP_SPEF ?=
+
+# netlists written from the layout
+$(CHECKS_DIR)/netlists/pse_tile.v: $(CHECK_TILE_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_netlist.tcl
+
+$(CHECKS_DIR)/netlists/pse_top.v: $(CHECK_TOP_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_netlist.tcl
+
+# Scan shift through every chain. The top's chains 0 to 15 pass through the tiles, so they are shifted
+# only when the tile's netlist is linked in; with SCAN_TOP_WITH_TILE=0 the tiles stay boxes and only
+# the top's own chains 16 to 19 are shifted.
+# $(1) level, $(2) netlists, $(3) first chain shifted, $(4) further simulator arguments
+SCAN_TOP_WITH_TILE ?= 1
+SCAN_TOP_NETLISTS = $(CHECKS_DIR)/netlists/pse_top.v \
+  $(if $(filter 1,$(SCAN_TOP_WITH_TILE)),$(CHECKS_DIR)/netlists/pse_tile.v)
+SCAN_TOP_FIRST_CHAIN = $(if $(filter 1,$(SCAN_TOP_WITH_TILE)),0,16)
+
+define scan_shift
+	rm -rf $(CHECKS_DIR)/scan_shift/$(1)
+	mkdir -p $(CHECKS_DIR)/scan_shift/$(1)
+	printf '%s\n' +incdir+$(CHECKS_DIR)/scan_shift/$(1) $(CELL_MODEL_FILES) $(4) $(2) \
+	  $(CHECKS_DIR)/scan_shift/$(1)/boxes.sv $(PSE_ROOT)/scripts/scan_shift/scan_shift_tb.sv \
+	  >$(CHECKS_DIR)/scan_shift/$(1)/files.f
+	python3 $(PSE_ROOT)/scripts/scan_shift/chains.py $(addprefix --netlist ,$(2)) --top $(1) --first-chain $(3) \
+	  --header $(CHECKS_DIR)/scan_shift/$(1)/chains.svh --boxes $(CHECKS_DIR)/scan_shift/$(1)/boxes.sv; chains=$$?; \
+	  cd $(CHECKS_DIR)/scan_shift/$(1) && $(SIM_EXE) sim -f files.f --top scan_shift_tb --seed $(SIM_SEED) \
+	  -nospecify --threads $(SIM_THREADS) >sim.log 2>&1; status=$$?; cat sim.log; \
+	  test $$chains -eq 0 && test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' sim.log
+endef
+
+.PHONY: scan-shift-tile scan-shift-top reset-sim stage-report-tile stage-report-top
+
+scan-shift-tile: $(CHECKS_DIR)/netlists/pse_tile.v
+	$(call scan_shift,pse_tile,$^,0,)
+
+scan-shift-top: $(SCAN_TOP_NETLISTS)
+	$(call scan_shift,pse_top,$^,$(SCAN_TOP_FIRST_CHAIN),$(SRAM_MODEL_FILES) +define+SCAN_SHIFT_TOP)
+
+# four-state reset simulation of the top's RTL, one run a seed (the seed sets the pclk phase)
+reset-sim:
+	rm -rf $(CHECKS_DIR)/reset_sim
+	mkdir -p $(CHECKS_DIR)/reset_sim
+	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(PSE_TOP_RTL) \
+	  $(PSE_ROOT)/scripts/reset_sim/reset_sim_tb.sv >$(CHECKS_DIR)/reset_sim/files.f
+	cd $(CHECKS_DIR)/reset_sim && for seed in $(RESET_SIM_SEEDS); do \
+	  $(SIM_EXE) sim -f files.f --top reset_sim_tb --seed $$seed -nospecify --threads $(SIM_THREADS) \
+	    >seed_$$seed.log 2>&1; status=$$?; echo "seed $$seed:"; grep -v ': warning:' seed_$$seed.log; \
+	  test $$status -eq 0 && grep -q '^RESET SIM PASS' seed_$$seed.log || exit 1; \
+	done
+
+# pipeline stages and register fan-out from the layout
+# $(1) level, $(2) database, $(3) SDC, $(4) libraries, $(5) SPEF or empty
+define stage_report
+	mkdir -p $(CHECKS_DIR)/stage_report
+	STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_LIBS="$(4)" STAGE_SPEF="$(5)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  STAGE_TABLE=$(CHECKS_DIR)/stage_report/$(1).table \
+	  $(LAYOUT_EXE) -threads $(SIM_THREADS) -exit $(PSE_ROOT)/scripts/stage_report.tcl \
+	  >$(CHECKS_DIR)/stage_report/$(1).log 2>&1 || { cat $(CHECKS_DIR)/stage_report/$(1).log; exit 1; }
+	python3 $(PSE_ROOT)/scripts/stage_report.py --table $(CHECKS_DIR)/stage_report/$(1).table \
+	  --report $(CHECKS_DIR)/stage_report/$(1).rpt
+endef
+
+stage-report-tile: $(CHECK_TILE_ODB)
+	$(call stage_report,pse_tile,$<,$(PSE_ROOT)/constraints/pse_tile.func.sdc,$(SLOW_LIBERTY),$(CHECK_TILE_SPEF))
+
+stage-report-top: $(CHECK_TOP_ODB)
+	$(call stage_report,pse_top,$<,$(TOP_FUNC_SDC),$(SLOW_LIBERTY) \
+	  $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,$(CHECK_TOP_SPEF))
