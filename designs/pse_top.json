@@ -78,7 +78,8 @@
   "spec": "doc/specification.rst",
   "model": "model/pse_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "pse_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
