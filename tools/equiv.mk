@@ -4,18 +4,18 @@ EQUIV_BUDGET_S = 600
 EQUIV_HELD = scan_en 0
 EQUIV_SCAN_OUTPUTS = scan_out
 
-# The last netlist of each level's layout. flow.mk names the top's folders after this file is read,
+# The last netlist of each level's layout: the tile's routed one, the top's placed one. flow.mk names the top's folders after this file is read,
 # so its path is spelled out here. TOP_EQUIV_NETLIST=$(SYNTH_DIR)/pse_top.v proves synthesis alone.
-TILE_EQUIV_ODB ?= $(TILE_RESULTS)/3_place.odb
+TILE_EQUIV_ODB ?= $(TILE_RESULTS)/6_final.odb
 TOP_EQUIV_ODB ?= $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base/3_place.odb
-TILE_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_tile.placed.v
-TOP_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_top.placed.v
+TILE_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_tile.last.v
+TOP_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_top.last.v
 
-$(EQUIV_DIR)/pse_tile.placed.v: $(TILE_EQUIV_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl
+$(EQUIV_DIR)/pse_tile.last.v: $(TILE_EQUIV_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_netlist.tcl
 
-$(EQUIV_DIR)/pse_top.placed.v: $(TOP_EQUIV_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl
+$(EQUIV_DIR)/pse_top.last.v: $(TOP_EQUIV_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_netlist.tcl
 
