@@ -745,9 +745,9 @@ sizes. The floorplan scripts query every size and print the result.
    * - Core outside the tiles, (519,735 + 1,525,882) / 0.62
      - 3,299,382 um2
    * - Core, 4 tiles + 3,299,382 um2, at 1.3:1
-     - 2,583.36 x 1,988.28 um
+     - 2,582.88 x 1,988.28 um
    * - Die
-     - 2,603.52 x 2,010.96 um
+     - 2,603.04 x 2,010.96 um
 
 The tile's height is chosen so that a tile and one 30 um channel take the
 height of its SRAM pair: two 191.34 um SRAMs, their 20 um halos and the read
@@ -818,10 +818,10 @@ at 1.3:1.
      - 1,035.36 x 430.92 um
    * - Top core outline
      - 3,078 x 2,368 um
-     - 2,583.36 x 1,988.28 um
+     - 2,582.88 x 1,988.28 um
    * - Top die
      -
-     - 2,603.52 x 2,010.96 um
+     - 2,603.04 x 2,010.96 um
 
 Timing plan
 -----------

@@ -85,6 +85,28 @@ check-floorplan-tile: $(TILE_WORK)/placed.def
 	  --def $< --lef $(TECH_LEF) --lef $(CELL_LEF) --limits $(PSE_ROOT)/signoff/pse_tile.limits.toml \
 	  --synth-area $(SYNTH_DIR)/pse_tile.area
 
+# tile clock tree, routing, fill and GDS
+.PHONY: route-tile final-tile
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/3_place.odb
+	$(TILE_FLOW) do-cts do-route
+
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.spef &: $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
+	$(TILE_FLOW) do-gds
+
+$(TILE_WORK)/final.def: $(TILE_RESULTS)/6_final.def
+	cp $< $@
+
+$(TILE_WORK)/final.gds: $(TILE_RESULTS)/6_final.gds
+	cp $< $@
+
+route-tile: $(TILE_RESULTS)/5_route.odb
+
+final-tile: $(TILE_WORK)/final.def $(TILE_WORK)/final.gds tile-views
+
 # top layout: tile views, floorplan and placement
 TOP_WORK = $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
@@ -96,10 +118,10 @@ FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYPICAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# The tile's views come from its placed database until the tile is routed. Set this to
-# $(TILE_RESULTS)/6_final.odb from then on, so that the views carry its tree and parasitics.
+# The tile's views come from its routed database, so that they carry its tree and extracted wires.
+# Name another stage (TILE_ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb) to start the top ahead of routing.
 TILE_VIEW_DIR = $(TILE_WORK)/views
-TILE_ABSTRACT_ODB ?= $(TILE_RESULTS)/3_place.odb
+TILE_ABSTRACT_ODB ?= $(TILE_RESULTS)/6_final.odb
 TILE_VIEWS ?= $(TILE_VIEW_DIR)
 SRAM_VIEWS = $(TOP_WORK)/sram_views
 TOP_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_VIEWS)/pse_tile_fast.lib \
@@ -161,3 +183,12 @@ $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def $(PSE_ROOT)/flow/pse_top/picture.
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
 	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/pse_top/picture.tcl
 	test -s $@
+
+# top floorplan and scan check
+.PHONY: check-floorplan-top
+
+check-floorplan-top: $(TOP_WORK)/placed.def
+	python3 $(PSE_ROOT)/scripts/check_floorplan.py --config $(TOP_CONFIG) --def $< \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef \
+	  --limits $(PSE_ROOT)/signoff/pse_top.limits.toml --synth-area $(SYNTH_DIR)/pse_top.area \
+	  --rtl $(PSE_ROOT)/rtl

@@ -5,7 +5,8 @@ One line for each run that decided something. Timing is at the slow corner
 (``slow_1p08V_125C``) with 5% derates and 0.25 ns setup uncertainty, on ideal
 clocks until a clock tree is built. Overflow and DRC are blank until a level is
 routed. Runs 04 and 05 share the record of run 04; run 06 repeats the tile's
-placement after the chain stitch changed.
+placement after the chain stitch changed. Run 07 was made on the flow of the
+commit that adds its record.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,13 @@ placement after the chain stitch changed.
      -
      -
      - 288,537 (65%)
+   * - 07
+     - tile, routed and signed off
+     - see record
+     - GDS, whole sign-off
+     - +0.243
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 294,443 (66%)

@@ -3,6 +3,8 @@
 
 import argparse
 import fnmatch
+import glob
+import math
 import re
 import sys
 import tomllib
@@ -26,6 +28,7 @@ def read_config(path):
 def read_lef(paths):
     masters = {}
     vias = {}
+    tech = {"sites": {}, "grid": None}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -34,9 +37,15 @@ def read_lef(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+)", body)
             pins = {}
+            pin_boxes = {}
             for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
                 direction = re.search(r"DIRECTION (\w+)", pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+                rects = [[float(value) for value in rect]
+                         for rect in re.findall(r"RECT\s+(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)", pin.group(2))]
+                if rects and re.search(r"USE SIGNAL", pin.group(2)):
+                    pin_boxes[pin.group(1)] = [min(rect[0] for rect in rects), min(rect[1] for rect in rects),
+                                               max(rect[2] for rect in rects), max(rect[3] for rect in rects)]
             if not size or not kind:
                 raise InputError(f"{path}: macro {match.group(1)} has no SIZE or CLASS")
             masters[match.group(1)] = {
@@ -44,10 +53,18 @@ def read_lef(paths):
                 "height": float(size.group(2)),
                 "class": kind.group(1),
                 "pins": pins,
+                "pin_boxes": pin_boxes,
             }
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                tech["sites"][match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        grid = re.search(r"^MANUFACTURINGGRID ([\d.]+)", text, re.M)
+        if grid:
+            tech["grid"] = float(grid.group(1))
         for match in re.finditer(r"^VIA (\S+).*?^END \1", text, re.S | re.M):
             vias[match.group(1)] = re.findall(r"LAYER (\S+) ;", match.group(0))
-    return masters, vias
+    return masters, vias, tech
 
 
 def section(text, name):
@@ -76,8 +93,10 @@ def read_def(path):
     scale = float(units.group(1))
     design["die"] = [int(value) / scale for value in die.groups()]
     design["rows"] = []
-    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
-        x, y, count, step = (int(value) for value in row.groups())
+    design["sites"] = set()
+    for row in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        design["sites"].add(row.group(1))
+        x, y, count, step = (int(value) for value in row.groups()[1:])
         design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
 
     design["components"] = {}
@@ -209,10 +228,11 @@ def check_keepouts(report, design, masters, core):
                  f"{len(outside)} cells in the margin between core and die {outside[:3]}")
 
 
-def check_pins(report, config, design):
+def check_pins(report, config, design, sides=None):
     die = design["die"]
-    sides = {"west": config.get("PINS_WEST", ""), "east": config.get("PINS_EAST", ""),
-             "south": config.get("PINS_SOUTH", ""), "north": config.get("PINS_NORTH", "")}
+    if sides is None:
+        sides = {"west": config.get("PINS_WEST", ""), "east": config.get("PINS_EAST", ""),
+                 "south": config.get("PINS_SOUTH", ""), "north": config.get("PINS_NORTH", "")}
     wrong = []
     unassigned = []
     top_layer = layer_rank(config["MAX_ROUTING_LAYER"])
@@ -250,83 +270,117 @@ def check_macros(report, config, design, masters):
     report.check("macro_orientation", not wrong, f"{len(blocks)} macros, {len(wrong)} off their orientation {wrong[:3]}")
 
 
-def check_chains(report, config, design, masters):
-    pin_net = {}
-    loads = defaultdict(list)
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
-            if instance == "PIN":
-                continue
-            master = design["components"][instance][0]
-            if masters[master]["pins"].get(pin) == "INPUT":
-                loads[net].append((instance, pin))
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.pin_net = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                self.pin_net[(instance, pin)] = net
+                if instance == "PIN":
+                    continue
+                direction = masters[design["components"][instance][0]]["pins"].get(pin)
+                if direction == "INPUT":
+                    self.loads[net].append((instance, pin))
+                elif direction == "OUTPUT":
+                    self.driver[net] = (instance, pin)
 
-    def follow(net, wanted_pin):
+    def master(self, instance):
+        return self.design["components"][instance][0]
+
+    def follow(self, net, wanted_pin):
         """Endpoints of one pin name reachable from a net through buffers and inverters, with parity."""
         found = []
         stack = [(net, 0)]
-        seen = set()
+        seen = {}
         while stack:
             current, parity = stack.pop()
             if current in seen:
                 raise InputError(f"loop of buffers at net {current}")
-            seen.add(current)
-            for instance, pin in loads[current]:
-                master = design["components"][instance][0]
+            seen[current] = parity
+            for instance, pin in self.loads[current]:
+                master = self.master(instance)
                 if pin == wanted_pin:
                     found.append((instance, parity))
                 elif re.match(r"sg13g2_(buf|dlygate)", master):
-                    output = pin_net.get((instance, "X"))
+                    output = self.pin_net.get((instance, "X"))
                     if output:
                         stack.append((output, parity))
                 elif re.match(r"sg13g2_inv_", master):
-                    output = pin_net.get((instance, "Y"))
+                    output = self.pin_net.get((instance, "Y"))
                     if output:
                         stack.append((output, parity ^ 1))
         return found, seen
 
+    def clock_port(self, flop):
+        """The port behind a flop's clock pin, through buffers, inverters and clock gates."""
+        net = self.pin_net.get((flop, "CLK"))
+        for _ in range(32):
+            if net is None:
+                return None
+            ports = [pin for instance, pin in self.design["nets"][net] if instance == "PIN"]
+            if ports:
+                return ports[0]
+            if net not in self.driver:
+                return None
+            instance, _ = self.driver[net]
+            net = self.pin_net.get((instance, "CLK"), self.pin_net.get((instance, "A")))
+        return None
+
+    def trace_chain(self, chain, chained):
+        """Flops from scan_in[chain] to scan_out[chain] along SCD and Q, and the first fault met."""
+        scan_in = self.design["pins"].get(f"scan_in[{chain}]")
+        scan_out = self.design["pins"].get(f"scan_out[{chain}]")
+        if not scan_in or not scan_out:
+            return None, f"chain {chain} has no scan ports"
+        net = scan_in["net"]
+        parity = 0
+        flops = []
+        while True:
+            found, reached = self.follow(net, "SCD")
+            if not found:
+                if scan_out["net"] not in reached:
+                    return flops, f"chain {chain} ends at net {net}, not at scan_out[{chain}]"
+                if parity:
+                    return flops, f"chain {chain} arrives inverted"
+                return flops, None
+            if len(found) > 1:
+                return flops, f"chain {chain} forks at net {net}"
+            flop, step = found[0]
+            parity ^= step
+            if flop in chained:
+                return flops, f"chain {chain} meets {flop} twice"
+            chained.add(flop)
+            flops.append(flop)
+            net = self.pin_net.get((flop, "Q"))
+            if net is None:
+                return flops, f"chain {chain} stops at {flop}, whose Q drives nothing"
+
+
+def scan_flop_check(report, design):
     scan_flops = {name for name, entry in design["components"].items() if entry[0].startswith("sg13g2_sdf")}
     plain_flops = [name for name, entry in design["components"].items() if re.match(r"sg13g2_df", entry[0])]
     report.check("scan_flops", not plain_flops and scan_flops,
                  f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan {plain_flops[:3]}")
+    return scan_flops
+
+
+def check_chains(report, config, design, masters):
+    netlist = Netlist(design, masters)
+    scan_flops = scan_flop_check(report, design)
 
     chains = int(config["SCAN_CHAINS"])
     chained = set()
     lengths = []
     problems = []
     for chain in range(chains):
-        scan_in = design["pins"].get(f"scan_in[{chain}]")
-        scan_out = design["pins"].get(f"scan_out[{chain}]")
-        if not scan_in or not scan_out:
-            problems.append(f"chain {chain} has no scan ports")
-            continue
-        net = scan_in["net"]
-        parity = 0
-        length = 0
-        while True:
-            found, reached = follow(net, "SCD")
-            if not found:
-                if scan_out["net"] not in reached:
-                    problems.append(f"chain {chain} ends at net {net}, not at scan_out[{chain}]")
-                elif parity:
-                    problems.append(f"chain {chain} arrives inverted")
-                break
-            if len(found) > 1:
-                problems.append(f"chain {chain} forks at net {net}")
-                break
-            flop, step = found[0]
-            parity ^= step
-            if flop in chained:
-                problems.append(f"chain {chain} meets {flop} twice")
-                break
-            chained.add(flop)
-            length += 1
-            net = pin_net.get((flop, "Q"))
-            if net is None:
-                problems.append(f"chain {chain} stops at {flop}, whose Q drives nothing")
-                break
-        lengths.append(length)
+        flops, problem = netlist.trace_chain(chain, chained)
+        if problem:
+            problems.append(problem)
+        if flops is not None:
+            lengths.append(len(flops))
     missing = scan_flops - chained
     report.check("chains", not problems and not missing,
                  f"{chains} chains of {lengths}, {len(missing)} flops on no chain; {problems[:2]}")
@@ -338,9 +392,9 @@ def check_chains(report, config, design, masters):
     if not enable:
         report.check("scan_enable", False, f"no port {config['SCAN_ENABLE']}")
         return
-    found, reached = follow(enable["net"], "SCE")
+    found, reached = netlist.follow(enable["net"], "SCE")
     inverted = [flop for flop, parity in found if parity]
-    widest = max(len(loads[net]) for net in reached)
+    widest = max(len(netlist.loads[net]) for net in reached)
     report.check("scan_enable", {flop for flop, _ in found} >= scan_flops and not inverted and widest <= 8,
                  f"{len(found)} SCE pins from {config['SCAN_ENABLE']}, widest net {widest} loads, "
                  f"{len(inverted)} inverted")
@@ -408,6 +462,352 @@ def check_rails(report, config, design, lef_vias):
                  f"{len(missing)} row edges without a rail; {bad[:2]} {missing[:2]}")
 
 
+TOP_PIN_SIDES = {
+    "east": "drv_* laser_trig",
+    "west": "ld_* apb_* pclk presetn",
+    "south": "clk rst_n scan_* test_mode",
+    "north": "",
+}
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270"}
+
+# The feed registers in the read channel drive the tile's west pins across this gap.
+SRAM_TILE_GAP = 100.0
+
+
+def orientation(name):
+    return ORIENTATIONS.get(name, name)
+
+
+def footprint(design, masters, name):
+    master, _, x, y, orient = design["components"][name]
+    width, height = masters[master]["width"], masters[master]["height"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [x, y, x + width, y + height]
+
+
+def overlap(first, second):
+    return max(0.0, min(first[2], second[2]) - max(first[0], second[0])) \
+        * max(0.0, min(first[3], second[3]) - max(first[1], second[1]))
+
+
+def union_area(boxes):
+    xs = sorted({value for box in boxes for value in (box[0], box[2])})
+    ys = sorted({value for box in boxes for value in (box[1], box[3])})
+    area = 0.0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            if any(box[0] <= x1 and box[2] >= x2 and box[1] <= y1 and box[3] >= y2 for box in boxes):
+                area += (x2 - x1) * (y2 - y1)
+    return area
+
+
+def grown(box, margin):
+    return [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+
+
+def top_macros(design, masters):
+    tiles = {}
+    srams = {}
+    for name, (master, *_) in design["components"].items():
+        if masters[master]["class"] != "BLOCK":
+            continue
+        tile = re.fullmatch(r"u_tile(\d+)", name)
+        sram = re.match(r"u_sram_b(\d)_k(\d)(?:[./]|$)", name)
+        if tile:
+            tiles[int(tile.group(1))] = name
+        elif sram:
+            srams[(int(sram.group(1)), int(sram.group(2)))] = name
+    if not tiles or not srams:
+        raise InputError(f"DEF holds {len(tiles)} tiles and {len(srams)} SRAMs")
+    return tiles, srams
+
+
+def row_box(design, tech):
+    if len(design["sites"]) != 1 or next(iter(design["sites"])) not in tech["sites"]:
+        raise InputError(f"rows on sites {sorted(design['sites'])}, expected one site defined in the LEF")
+    site_width, row_height = tech["sites"][next(iter(design["sites"]))]
+    rows = design["rows"]
+    box = [min(row[0] for row in rows), min(row[1] for row in rows),
+           max(row[2] for row in rows), max(row[1] for row in rows) + row_height]
+    return box, site_width, row_height
+
+
+def check_top_outline(report, config, design, masters, tech, synth_area):
+    core, site_width, row_height = row_box(design, tech)
+    tiles, srams = top_macros(design, masters)
+    tile = masters[design["components"][tiles[min(tiles)]][0]]
+    sram = masters[design["components"][srams[min(srams)]][0]]
+    utilization = float(config["TOP_UTILIZATION"])
+    aspect = float(config["TOP_ASPECT"])
+    halo = float(config["SRAM_HALO"])
+    margin = float(config["CORE_MARGIN"])
+
+    # outline derived as the floorplan derives it
+    cell_area = sum(float(value) for value in open(synth_area).read().split())
+    halo_area = len(srams) * (sram["width"] + 2 * halo) * (sram["height"] + 2 * halo)
+    tile_area = len(tiles) * tile["width"] * tile["height"]
+    core_area = tile_area + (cell_area + halo_area) / utilization
+    width = math.ceil(math.sqrt(aspect * core_area) / site_width - 1e-9) * site_width
+    height = math.ceil(core_area / width / row_height - 1e-9) * row_height
+    margin_x = math.ceil(margin / site_width - 1e-9) * site_width
+    margin_y = math.ceil(margin / row_height - 1e-9) * row_height
+
+    # The synthesis report's area and that of the netlist read by the floorplan differ by a few
+    # hundred um2, which can move the derived core by one site or one row.
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    die = design["die"]
+    expected_die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
+    passed = abs(core[0] - margin_x) < 1e-3 and abs(core[1] - margin_y) < 1e-3 \
+        and all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die)) \
+        and abs(core_width - width) <= site_width + 1e-3 and abs(core_height - height) <= row_height + 1e-3
+    report.check("outline", passed,
+                 f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), derived "
+                 f"{width:.2f} x {height:.2f} um from {cell_area:.0f} um2 of cells; die {die[2]:.2f} x {die[3]:.2f} um, "
+                 f"margins {margin_x:.2f} and {margin_y:.2f} um")
+
+    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    core_ratio = core_width / core_height
+    report.check("aspect", all(abs(ratio / aspect - 1) <= 0.01 for ratio in (die_ratio, core_ratio)),
+                 f"die {die_ratio:.4f}:1 and core {core_ratio:.4f}:1 east to west, target {aspect}:1 within 1%")
+    return core
+
+
+def check_top_utilization(report, config, design, masters, core):
+    tiles, srams = top_macros(design, masters)
+    halo = float(config["SRAM_HALO"])
+    target = 100.0 * float(config["TOP_UTILIZATION"])
+    cells = sum(masters[master]["width"] * masters[master]["height"]
+                for master, *_ in design["components"].values()
+                if masters[master]["class"] == "CORE" and not re.search(r"fill|decap", master))
+    halo_boxes = []
+    for name in srams.values():
+        box = grown(footprint(design, masters, name), halo)
+        halo_boxes.append([max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])])
+    blocked = union_area(halo_boxes)
+    counted = sum((box[2] - box[0]) * (box[3] - box[1]) for box in halo_boxes)
+    free = (core[2] - core[0]) * (core[3] - core[1]) \
+        - sum(overlap(footprint(design, masters, name), core) for name in tiles.values())
+    figure = 100.0 * (cells + blocked) / free
+    report.check("utilization", figure <= target + 8.0,
+                 f"own cells {cells:.0f} um2 and SRAMs with halos {blocked:.0f} um2 take {figure:.1f}% of the "
+                 f"{free:.0f} um2 outside the tiles ({100.0 * (cells + counted) / free:.1f}% with overlapping "
+                 f"halos counted twice), target {target:.0f}%, at most {target + 8.0:.0f}%")
+
+
+def check_top_macros(report, config, design, masters, tech, core):
+    tiles, srams = top_macros(design, masters)
+    halo = float(config["SRAM_HALO"])
+    channel = float(config["TILE_CHANNEL"])
+    grid = tech["grid"]
+    if not grid:
+        raise InputError("no MANUFACTURINGGRID in the LEF")
+    expected_tiles = range(4)
+    expected_srams = [(buffer, k) for k in expected_tiles for buffer in (0, 1)]
+
+    missing = [f"u_tile{k}" for k in expected_tiles if k not in tiles] \
+        + [f"u_sram_b{buffer}_k{k}" for buffer, k in expected_srams if (buffer, k) not in srams]
+    extra = [name for name, (master, *_) in design["components"].items()
+             if masters[master]["class"] == "BLOCK" and name not in tiles.values() and name not in srams.values()]
+    wrong = []
+    for name in list(tiles.values()) + list(srams.values()):
+        _, status, x, y, _ = design["components"][name]
+        box = footprint(design, masters, name)
+        if status != "FIXED":
+            wrong.append(f"{name} {status}")
+        elif box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+            wrong.append(f"{name} outside the core")
+        elif any(abs(value / grid - round(value / grid)) > 1e-6 for value in (x, y)):
+            wrong.append(f"{name} at ({x}, {y}) off the {grid} um grid")
+    report.check("macros_placed", not missing and not extra and not wrong,
+                 f"{len(tiles)} tiles and {len(srams)} SRAMs, {len(missing)} missing {missing[:3]}, "
+                 f"{len(extra)} other macros {extra[:3]}, {len(wrong)} not fixed in the core on the grid {wrong[:3]}")
+
+    wanted = {name: "R0" for name in tiles.values()}
+    wanted.update({name: "R0" if buffer == 0 else "MX" for (buffer, _), name in srams.items()})
+    off = [f"{name} {orientation(design['components'][name][4])}, wanted {orient}"
+           for name, orient in wanted.items() if orientation(design["components"][name][4]) != orient]
+    report.check("macro_orientation", not off,
+                 f"tiles at R0, buffer 0 SRAMs at R0, buffer 1 SRAMs at MX, {len(off)} off {off[:3]}")
+
+    # Signal pins of a pair face each other across the read channel.
+    def pin_side(name):
+        master, _, _, _, orient = design["components"][name]
+        boxes = masters[master]["pin_boxes"].values()
+        if not boxes:
+            raise InputError(f"{master} has no signal pins in the LEF")
+        centre = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
+        if orient in ("FS", "S"):
+            centre = masters[master]["height"] - centre
+        return "south" if centre < masters[master]["height"] / 2 else "north"
+
+    faults = []
+    for k in expected_tiles:
+        if k not in tiles or (0, k) not in srams or (1, k) not in srams:
+            continue
+        tile = footprint(design, masters, tiles[k])
+        upper = footprint(design, masters, srams[(0, k)])
+        lower = footprint(design, masters, srams[(1, k)])
+        stripe = [tile[1] - channel / 2, tile[3] + channel / 2]
+        gap = tile[0] - max(upper[2], lower[2])
+        if upper[1] < lower[3]:
+            faults.append(f"pair {k}: buffer 0 SRAM not above buffer 1")
+        if pin_side(srams[(0, k)]) != "south" or pin_side(srams[(1, k)]) != "north":
+            faults.append(f"pair {k}: pins face {pin_side(srams[(0, k)])} and {pin_side(srams[(1, k)])}")
+        if abs(upper[0] - lower[0]) > 1e-3:
+            faults.append(f"pair {k}: SRAMs not aligned ({upper[0]}, {lower[0]})")
+        if lower[1] < stripe[0] - 1e-3 or upper[3] > stripe[1] + 1e-3:
+            faults.append(f"pair {k}: {lower[1]:.2f} to {upper[3]:.2f} outside stripe {stripe[0]:.2f} to {stripe[1]:.2f}")
+        if not halo - 1e-3 <= gap <= SRAM_TILE_GAP:
+            faults.append(f"pair {k}: {gap:.2f} um west of u_tile{k}, wanted {halo:.0f} to {SRAM_TILE_GAP:.0f}")
+    report.check("sram_pairs", not faults,
+                 f"each pair beside the west edge of its tile's stripe, buffer 0 above with pins facing "
+                 f"buffer 1; {len(faults)} faults {faults[:3]}")
+
+
+def check_halos(report, config, design, masters):
+    _, srams = top_macros(design, masters)
+    halo = float(config["SRAM_HALO"])
+    keepouts = [(name, grown(footprint(design, masters, name), halo)) for name in srams.values()]
+    inside = []
+    for name, (master, status, *_) in design["components"].items():
+        if masters[master]["class"] == "BLOCK" or status == "UNPLACED":
+            continue
+        box = footprint(design, masters, name)
+        for sram, keepout in keepouts:
+            if overlap(box, keepout) > 1e-6:
+                inside.append(f"{name} by {sram}")
+    report.check("halo_keepouts", not inside,
+                 f"{len(inside)} standard cells inside the {halo:.0f} um SRAM halos {inside[:3]}")
+
+
+def check_channels(report, config, design, masters):
+    tiles, _ = top_macros(design, masters)
+    limit = float(config["TILE_CHANNEL"])
+    boxes = [footprint(design, masters, tiles[k]) for k in sorted(tiles)]
+    gaps = [upper[1] - lower[3] for upper, lower in zip(boxes, boxes[1:])]
+    aligned = all(abs(box[0] - boxes[0][0]) < 1e-3 for box in boxes)
+    report.check("channels", aligned and all(0 < gap <= limit + 1e-3 for gap in gaps),
+                 f"tiles {sorted(tiles)} from north to south, {'' if aligned else 'not '}aligned, "
+                 f"channels {[round(gap, 2) for gap in gaps]} um, at most {limit:.0f} um")
+
+
+def check_drive_pins(report, design):
+    die = design["die"]
+    third = (die[3] - die[1]) / 3
+    east = {name: pin for name, pin in design["pins"].items()
+            if (name.startswith("drv_") or name == "laser_trig") and pin["box"]}
+    outside = [name for name, pin in east.items()
+               if pin["box"][1] < die[1] + third - 1e-3 or pin["box"][3] > die[1] + 2 * third + 1e-3]
+    report.check("pin_drive_third", east and not outside,
+                 f"{len(east)} drive-line and trigger pins, {len(outside)} outside the middle third of the east "
+                 f"edge ({die[1] + third:.2f} to {die[1] + 2 * third:.2f} um) {outside[:3]}")
+
+    slots = len([name for name in design["pins"] if name.startswith("drv_slot_valid[")])
+    spans = []
+    for slot in range(slots):
+        members = [f"drv_slot_valid[{slot}]"]
+        for field in ("drv_slot_time", "drv_slot_src"):
+            width = len([name for name in design["pins"] if name.startswith(field + "[")]) // slots
+            members += [f"{field}[{bit}]" for bit in range(slot * width, (slot + 1) * width)]
+        boxes = [design["pins"][name]["box"] for name in members if name in design["pins"]]
+        if len(boxes) != len(members) or None in boxes:
+            raise InputError(f"drive-line slot {slot} lacks placed pins")
+        spans.append((min(box[1] for box in boxes), max(box[3] for box in boxes)))
+    rising = all(low[1] < high[0] for low, high in zip(spans, spans[1:]))
+    falling = all(high[1] < low[0] for low, high in zip(spans, spans[1:]))
+    report.check("pin_slot_order", slots and (rising or falling),
+                 f"{slots} slots, each slot's pins together and "
+                 f"{'south to north' if rising else 'north to south' if falling else 'out of order'}")
+
+
+def sync_first_stages(design, rtl):
+    names = set()
+    for path in sorted(glob.glob(f"{rtl}/*.sv")):
+        with open(path) as handle:
+            names.update(re.findall(r"^\s*pse_sync\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*\(", handle.read(), re.M | re.S))
+    if not names:
+        raise InputError(f"no pse_sync instance in {rtl}")
+    pattern = re.compile(rf"(?:^|\.)(?:{'|'.join(sorted(names))})\.stage1(?:\$|\[|$)")
+    return {name for name, (master, *_) in design["components"].items()
+            if re.match(r"sg13g2_s?df", master) and pattern.search(name)}
+
+
+def check_top_chains(report, config, design, masters, rtl):
+    netlist = Netlist(design, masters)
+    scan_flops = scan_flop_check(report, design)
+    tiles, _ = top_macros(design, masters)
+
+    # tile chains, port to tile pin and back
+    tile_master = masters[design["components"][tiles[min(tiles)]][0]]
+    per_tile = len([pin for pin in tile_master["pins"] if pin.startswith("scan_in[")])
+    faults = []
+    for k in sorted(tiles):
+        for index in range(per_tile):
+            chain = k * per_tile + index
+            scan_in = design["pins"].get(f"scan_in[{chain}]")
+            scan_out = design["pins"].get(f"scan_out[{chain}]")
+            if not scan_in or not scan_out:
+                faults.append(f"chain {chain} has no scan ports")
+                continue
+            found, _ = netlist.follow(scan_in["net"], f"scan_in[{index}]")
+            if found != [(tiles[k], 0)]:
+                faults.append(f"scan_in[{chain}] reaches {found[:2]}, not {tiles[k]}/scan_in[{index}]")
+            tile_net = netlist.pin_net.get((tiles[k], f"scan_out[{index}]"))
+            _, reached = netlist.follow(tile_net, None) if tile_net else (None, {})
+            if reached.get(scan_out["net"]) != 0:
+                faults.append(f"{tiles[k]}/scan_out[{index}] does not drive scan_out[{chain}]")
+    report.check("tile_chains", per_tile and not faults,
+                 f"{len(tiles) * per_tile} tile chains, {len(faults)} faults {faults[:2]}")
+
+    # top chains by clock domain
+    pairs = config["SCAN_CHAIN_CLOCKS"].split()
+    domains = {int(chain): clock for chain, clock in zip(pairs[::2], pairs[1::2])}
+    first_stages = sync_first_stages(design, rtl)
+    chained = set()
+    lengths = {}
+    problems = []
+    mixed = []
+    ends = []
+    for chain, clock in sorted(domains.items()):
+        flops, problem = netlist.trace_chain(chain, chained)
+        if problem:
+            problems.append(problem)
+        if not flops:
+            continue
+        lengths[chain] = len(flops)
+        clocks = defaultdict(int)
+        for flop in flops:
+            clocks[netlist.clock_port(flop)] += 1
+        if set(clocks) != {clock}:
+            mixed.append(f"chain {chain} on {dict(clocks)}, wanted {clock}")
+        if flops[-1] in first_stages:
+            ends.append(f"chain {chain} ends on {flops[-1]}")
+    missing = sorted(scan_flops - chained)
+    report.check("chains", not problems and not missing,
+                 f"top chains {lengths}, {len(missing)} flops on no chain {missing[:2]}; {problems[:2]}")
+    report.check("chain_clocks", lengths and not mixed,
+                 f"chains {', '.join(f'{chain} on {clock}' for chain, clock in sorted(domains.items()))}; "
+                 f"{len(mixed)} mixed {mixed[:2]}")
+    report.check("chain_ends", lengths and not ends,
+                 f"{len(first_stages)} synchronizer first stages, {len(ends)} chains ending on one {ends[:2]}")
+
+
+def check_top(report, config, design, masters, tech, limits, lef_vias, args):
+    if not args.rtl:
+        raise InputError("the top's chain check needs --rtl")
+    core = check_top_outline(report, config, design, masters, tech, args.synth_area)
+    check_top_utilization(report, config, design, masters, core)
+    check_keepouts(report, design, masters, core)
+    check_top_macros(report, config, design, masters, tech, core)
+    check_halos(report, config, design, masters)
+    check_channels(report, config, design, masters)
+    check_pins(report, config, design, TOP_PIN_SIDES)
+    check_drive_pins(report, design)
+    check_top_chains(report, config, design, masters, args.rtl)
+    check_layers(report, config, design, limits, lef_vias)
+
+
 def main():
     parser = argparse.ArgumentParser(
         description=__doc__, epilog="Exits 0 when every check passes, 1 when one fails and 2 when an input can't be read.")
@@ -416,25 +816,29 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF, repeated")
     parser.add_argument("--limits", required=True, help="the level's limits TOML")
     parser.add_argument("--synth-area", required=True, help="cell and scan growth area of the synthesis")
+    parser.add_argument("--rtl", help="RTL directory, where the top's synchronizer instances are found")
     args = parser.parse_args()
 
     report = Report()
     try:
         config = read_config(args.config)
-        masters, lef_vias = read_lef(args.lef)
+        masters, lef_vias, tech = read_lef(args.lef)
         design = read_def(args.def_file)
         with open(args.limits, "rb") as handle:
             limits = tomllib.load(handle)
         for master, *_ in design["components"].values():
             if master not in masters:
                 raise InputError(f"cell {master} is in no LEF given")
-        core = check_outline(report, config, design, masters, args.synth_area)
-        check_keepouts(report, design, masters, core)
-        check_pins(report, config, design)
-        check_macros(report, config, design, masters)
-        check_chains(report, config, design, masters)
-        check_layers(report, config, design, limits, lef_vias)
-        check_rails(report, config, design, lef_vias)
+        if config.get("DESIGN_NAME") == "pse_top":
+            check_top(report, config, design, masters, tech, limits, lef_vias, args)
+        else:
+            core = check_outline(report, config, design, masters, args.synth_area)
+            check_keepouts(report, design, masters, core)
+            check_pins(report, config, design)
+            check_macros(report, config, design, masters)
+            check_chains(report, config, design, masters)
+            check_layers(report, config, design, limits, lef_vias)
+            check_rails(report, config, design, lef_vias)
     except (InputError, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"ERROR cannot check: {type(error).__name__}: {error}")
         return 2

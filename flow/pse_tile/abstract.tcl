@@ -24,8 +24,12 @@ close $target
 read_sdc $constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+if {![regexp {^(\d)_} [file tail $::env(ABSTRACT_ODB)] -> stage]} {
+  utl::error FLW 963 "no flow stage in the name of $::env(ABSTRACT_ODB)"
+}
+
 # parasitics of the routed tile, or placement estimates before it is routed
-if {[info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)]} {
+if {$stage >= 6 && [file exists $::env(ABSTRACT_SPEF)]} {
   read_spef $::env(ABSTRACT_SPEF)
 } else {
   utl::warn FLW 960 "no parasitics of the routed tile, so the $corner view rests on placement estimates"
@@ -34,9 +38,6 @@ if {[info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)]} {
 
 # From the clock tree stage on (4_cts.odb and later) the model carries the tile's insertion delay,
 # which the top's tree then allows for at the clk pin.
-if {![regexp {^(\d)_} [file tail $::env(ABSTRACT_ODB)] -> stage]} {
-  utl::error FLW 963 "no flow stage in the name of $::env(ABSTRACT_ODB)"
-}
 set tree_built [expr {$stage >= 4}]
 if {$tree_built} {
   set_propagated_clock [all_clocks]

@@ -69,3 +69,16 @@ export HOLD_SLACK_MARGIN = 0.05
 # routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/common/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# tree, routing and final report
+# Without a bound on skew the tree builder trades skew for slack, which moves the registers on port paths
+# away from the mean arrival that the port budgets count from.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew 0.2
+export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_tile/route.tcl
+
+# The tile's rail straps join only through the top's TopMetal1. The flow's drop analysis sees each strap
+# as an island and stops, so it is left out here.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export POST_FINAL_REPORT_TCL = $(PSE_FLOW)/pse_tile/final_report.tcl

@@ -34,8 +34,8 @@ from the commit that each run names; the runs are in
 | Tile, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.320 ns | 06 |
 | Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.566 ns, open) | 05 |
 | Tile utilization | 62% | 62.3% synthesized, 65% placed | 06 |
-| Top utilization outside the tiles, with SRAMs and halos | 62% | 64.7% placed | 05 |
-| Outline | 1.3:1, wider east to west | 2603.52 x 2010.96 um die (1.29:1) | 04 |
+| Top utilization outside the tiles, with SRAMs and halos | 62% | 62.5% placed (64.9% with overlapping halos counted twice) | 05 |
+| Outline | 1.3:1, wider east to west | core 2582.88 x 1988.28 um (1.299:1), die 2603.04 x 2010.96 um | 05 |
 | Channels between tiles | at most 30 um | 29.82 um | 04 |
 | Static IR drop, tile and top | 1% and 2% | not run | |
 | Full sign-off at both levels | SIGNOFF PASS | not run | |
