@@ -58,7 +58,7 @@
       "+test=reset_core",
       "+test=reset_core +pclk_phase_ps=9100",
       "+test=reset_apb",
-      "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5 +verilator+noassert",
+      "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random",
       "+test=triggers",
       "+test=registers"

@@ -53,7 +53,7 @@ module pse_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = 1'b1;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic laser_trig = 1'b0;
@@ -1553,8 +1553,19 @@ module pse_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = test_name;
+    // Power-on reset begins in test mode, where every destination takes the reset ports, so no
+    // register waits for a relay that still holds a random start value. The resets fall after
+    // time 0, so that every asynchronous clear sees an edge.
+    #1;
     rst_n = 1'b0;
     presetn = 1'b0;
+    fork
+      begin
+        repeat (4)
+          @(posedge clk);
+        test_mode = 1'b0;
+      end
+    join_none
     if ($value$plusargs("seed=%d", random_seed))
       void'($urandom(random_seed));
     read_case();
