@@ -92,3 +92,13 @@ commit that adds its record.
      - 0
      - 0
      - 294,443 (66%)
+   * - 08
+     - tile, grid straps
+     - see record
+     - GDS, whole sign-off
+     - +0.243
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 294,443 (66%)

@@ -1,0 +1,50 @@
+08: Metal4 straps to join the tile's grid
+=========================================
+
+Run 07 left each of the tile's supplies in one piece for every Metal5 rail
+strap, because the straps run east to west over single rails and meet nowhere
+inside the tile. Pairs of upright Metal4 straps, 1 um wide, were added every
+120.96 um, midway between the rail via stacks, with vias to every Metal5 strap
+of their net (9 straps and 513 to 522 vias a net). The tile was rebuilt from the
+floorplan and signed off again (``signoff run signoff/pse_tile.toml -j 6``, 7.6
+minutes).
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  OPEN  lvs          8 of 9 items passed
+          fail opens: 2 opens: VDD is in 58 pieces ..., VSS is in 2 pieces ...
+  OPEN  grid         5 of 7 items passed
+          fail connected/VDD: 2000 pins and shapes are cut off: FILLER_11_0/VDD, ...
+  SIGNOFF OPEN pse_tile (not signed off): 23 passed; open: mutants, grid, ir, lvs, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 07
+     - Run 08
+   * - VDD pieces in the GDS
+     - 57
+     - 58
+   * - VSS pieces in the GDS
+     - 57
+     - 2
+   * - gate-level runs passing
+     - 2 of 24
+     - 24 of 24
+   * - setup, hold (ns)
+     - +0.243, +0.073
+     - unchanged within the report's rounding
+
+The power-grid check in the layout tool reports every Metal1 rail of both
+nets as an unconnected shape, and the 58 parts it lists are row pairs. So the
+straps now join, but the rails do not reach them in the tool's connectivity,
+although the floorplan check finds a via stack on every rail at the set pitch.
+The via stacks are split cuts of one via array that spans the whole rail,
+which may be what neither the check nor the extraction follows for VDD. This is
+the next thing to look at. The gate-level runs pass because the testbench now
+begins the power-on reset in test mode.
