@@ -38,7 +38,10 @@ minutes).
      - 24 of 24
    * - setup, hold (ns)
      - +0.243, +0.073
-     - unchanged within the report's rounding
+     - +0.289, +0.042
+   * - cell area (um2)
+     - 294,443
+     - 294,936
 
 The power-grid check in the layout tool reports every Metal1 rail of both
 nets as an unconnected shape, and the 58 parts it lists are row pairs. So the

@@ -96,9 +96,9 @@ commit that adds its record.
      - tile, grid straps
      - see record
      - GDS, whole sign-off
-     - +0.243
+     - +0.289
      - 0
-     - +0.073
+     - +0.042
      - 0
      - 0
-     - 294,443 (66%)
+     - 294,936 (66%)
