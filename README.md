@@ -15,11 +15,12 @@ network.
 
 ## Status
 
-The design is at the trial netlist: the full RTL, the specification, the
-reference model and the testbench are in, and both levels are placed on their
-designed floorplans. Nothing is routed or signed off yet. Figures below come
-from the commit that each run names; the runs are in
-[runs/](runs/index.rst).
+The design is at the trial netlist, with the first full pass begun: the full
+RTL, the specification, the reference model and the testbench are in, both
+levels are placed on their designed floorplans, and the tile is routed to GDS
+and has had a whole sign-off run, which is open. The top is not routed, and
+nothing is signed off. Each figure names its run in [runs/](runs/index.rst),
+which names the commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,28 +29,37 @@ from the commit that each run names; the runs are in
 | Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 03 |
 | Testbench on the RTL | 12 runs pass | 12 of 12 | 03 |
 | Coverage, lines and branches | 90% | passed | 03 |
-| Mutants caught | 26 of 30 | 25 of 30 (open) | 03 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30 (open), control passed | 03 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 27 of 30, control 11 of 20 (open) | 03 |
 | Tile cells | 27,000 planned | 20,537 synthesized | 01 |
 | Top's own cells | 28,000 planned | 24,915 synthesized | 01 |
 | Tile, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.320 ns | 06 |
-| Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.566 ns, open) | 05 |
-| Tile utilization | 62% | 62.3% synthesized, 65% placed | 06 |
+| Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.566 ns on ideal clocks, open) | 05 |
+| Tile, routed: setup and hold slack at sign-off | at least 0 | +0.289 ns, +0.042 ns | 08 |
+| Tile, router violations and DRC | 0 | 0, DRC clean | 08 |
+| Tile, grid, LVS and static IR drop (1%) | pass | open: supplies split | 08 |
+| Tile utilization | 62% | 62.3% synthesized, 66% routed | 08 |
 | Top utilization outside the tiles, with SRAMs and halos | 62% | 62.5% placed (64.9% with overlapping halos counted twice) | 05 |
 | Outline | 1.3:1, wider east to west | core 2582.88 x 1988.28 um (1.299:1), die 2603.04 x 2010.96 um | 05 |
-| Channels between tiles | at most 30 um | 29.82 um | 04 |
-| Static IR drop, tile and top | 1% and 2% | not run | |
-| Full sign-off at both levels | SIGNOFF PASS | not run | |
+| Channels between tiles | at most 30 um | 29.82 um | 05 |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 82% to 88% on the placed databases | stage report, commit 112cece |
+| Registers over 32 sinks | none | 5 (feeders' front select, 129 each; two lane registers, 66 and 68) | stage report, commit 112cece |
+| Static IR drop, top | 2% | not run | |
+| Full sign-off at both levels | SIGNOFF PASS | tile OPEN, top not run | 08 |
 
 Closed: the specification and interface, the review table, the reference
-model, the RTL at full size, the testbench with its sustained workload, the
+model, the RTL at full size, the testbench with its sustained workload,
 constraints by mode, placement of both levels with scan flops and clock gates,
-equivalence of the tile's placed netlist.
+the tile's clock tree, routing and GDS, equivalence of the tile's routed and the
+top's placed netlists with the RTL, the scan shift simulation through all 20
+chains, the four-state reset simulation, the floorplan checks of both levels.
 
-Open: the mutant bar (25 of 30, see `signoff/pending`); `LANES_PER_TILE` = 1,
-which the specification describes but the RTL and testbench do not build;
-clock trees, routing, GDS and every layout and timing sign-off check; the
-stage and cloning report; the scan shift simulation, the four-state reset
-simulation and flat timing across the levels; the chip-top integration notes.
+Open, with their rows in `signoff/pending`: the mutant bars at both levels; the
+tile's supply grid, which the grid, LVS and drop checks see in pieces; the
+top's clock tree, routing and sign-off; register cloning (DR-10);
+`LANES_PER_TILE` = 1, which the specification describes but the RTL and
+testbench do not build (DR-11); flat timing across the levels; the chip-top
+integration notes.
 
 ## Building and testing
 
@@ -63,6 +73,9 @@ in [tools/README.rst](tools/README.rst).
 | `make test` | the continuous-integration checks (`.ci/run` calls it) |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of a level |
+| `make final-tile` | the tile's clock tree, routing, GDS and views |
+| `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
+| `make scan-shift-top`, `make reset-sim`, `make stage-report-top` | the project's own checks |
 | `make cases` | the testbench's case files, from the reference model |
 | `make model-check` | the reference model's unit tests |
 
