@@ -58,8 +58,9 @@ Open, with their rows in `signoff/pending`: the mutant bars at both levels; the
 tile's supply grid, which the grid, LVS and drop checks see in pieces; the
 top's clock tree, routing and sign-off; register cloning (DR-10);
 `LANES_PER_TILE` = 1, which the specification describes but the RTL and
-testbench do not build (DR-11); flat timing across the levels; the chip-top
-integration notes.
+testbench do not build (DR-11); flat timing across the levels; the top's
+hand-off views. The chip-top owner's notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -90,7 +91,7 @@ content of their inputs changes.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated case files read by the testbench |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement scripts and settings by level |
 | `signoff/` | sign-off configuration, locked limits, pending misses |
