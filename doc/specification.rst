@@ -587,11 +587,11 @@ whose two flops the raw port clears, and released through those two flops. A
 chain of ``pse_reset_relay`` registers carries it on, with one relay at the top
 for each destination group and one more inside each tile (``rst_n`` -> ``pse_sync``
 -> top relay -> tile ``rst_n`` port -> tile relay -> destination). Every
-register except the hold registers of the crossings has an asynchronous reset.
-Each relay is cleared by its own upstream reset, so the assertion passes from
-the port to every destination without a clock edge, and the core is cleared
-even while ``clk`` is stopped. The release is clocked and reaches every
-destination within 6 edges after the port rises.
+register except the relays and the hold registers of the crossings has an
+asynchronous reset from its destination reset. The assertion reaches every
+destination within 4 edges of the domain's clock, and the release within 6
+edges after the port rises. Both clocks must run during a reset, because the
+relays are clocked.
 
 .. list-table::
    :header-rows: 1

@@ -6,18 +6,11 @@ module pse_reset_relay (
   output logic rst_used_n
 );
 
-  logic clear_n;
   logic relay_q;
 
-  // assertion passes straight through, release waits one edge
-  assign clear_n = test_mode ? rst_port_n : upstream_n;
-
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
-      relay_q <= 1'b0;
-    end else begin
-      relay_q <= upstream_n;
-    end
+  // no reset: the relay only carries one
+  always_ff @(posedge clk) begin
+    relay_q <= upstream_n;
   end
 
   // in test mode every destination takes the reset port, so a shifted 0 never clears it

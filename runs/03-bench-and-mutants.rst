@@ -11,12 +11,13 @@ signoff/pse_top.toml --only lock,design,bench``), at commit b90f7bc.
 
 The first run failed in ``reset_both_random``: assertions in the configuration
 unit, the loader and the status crossing fired at the first clock edge from a
-random start, because the reset relays had no reset of their own and held a
-random value until two edges had passed. The relays now clear from their
-upstream reset, so assertion needs no clock edge. The assertions still fire in
-that run, before the first edge, so that one run switches them off
-(``+verilator+noassert``); the testbench's own checks stay on, and the other
-eleven runs keep the assertions.
+random start, because the reset relays have no reset of their own and hold a
+random value until two edges have passed. The testbench now begins the
+power-on reset with ``test_mode`` high for four edges, so that every
+destination takes the reset ports, and lets the resets fall after time 0, so
+that every asynchronous clear sees an edge. The random-start run keeps its
+assertions, and the gate-level runs from random starts pass. A second attempt,
+relays cleared by their upstream reset, was taken out again (run 09).
 
 Coverage passed (lines and branches over 90%). Mutants caught 24 of 30 in the
 first run and 25 of 30 once the scan enable was held by ``[[inserted]]``, which
@@ -34,10 +35,11 @@ never-reset ``last_q`` of the sweep, ``relay_east_q`` of the trigger relays and
 reset logic upstream on every edge while ``rst_n`` is low, so it holds its
 reset value before the release. The fifth moves the status crossing's start-up
 point by two ``clk`` cycles, inside a window in which the APB side still reads
-0. A reset with ``clk`` stopped was added to the ``triggers`` run to reach the
-trigger relay, and it does not: the release is clocked, so the stale value is
-flushed while the destination is still in reset. The miss stands in
-``signoff/pending``.
+0. A reset with ``clk`` stopped was tried in the ``triggers`` run to reach the
+trigger relay, and it did not: the release is clocked, so the stale value is
+flushed while the destination is still in reset. That test left with the
+relays' own clear (run 09), since the specification again requires both clocks
+to run during a reset. The miss stands in ``signoff/pending``.
 
 The tile's configuration runs the same testbench on its four copies. There all
 mutants passed (27 of 30) but control mutants caught 11 of 20 against a bar of

@@ -43,11 +43,13 @@ minutes).
      - 294,443
      - 294,936
 
-The power-grid check in the layout tool reports every Metal1 rail of both
-nets as an unconnected shape, and the 58 parts it lists are row pairs. So the
-straps now join, but the rails do not reach them in the tool's connectivity,
-although the floorplan check finds a via stack on every rail at the set pitch.
-The via stacks are split cuts of one via array that spans the whole rail,
-which may be what neither the check nor the extraction follows for VDD. This is
-the next thing to look at. The gate-level runs pass because the testbench now
-begins the power-on reset in test mode.
+The power-grid check in the layout tool then reported every Metal1 rail of
+both nets as an unconnected shape, and the project's floorplan check agreed:
+115 of 115 rails had no via stack to their Metal5 strap once the Metal4 straps
+were in the same grid. The straps joined the Metal5 straps, but cost the rails
+their own connection, so the change was taken out again. The grid, LVS and
+drop rows stay open with the figures of run 07. A joining layer that leaves
+the rail stacks in place (a separate grid for the Metal4 straps, or straps on
+Metal2) is the next thing to try. The gate-level runs pass here because the
+testbench now begins the power-on reset in test mode, which does not depend on
+the grid.

@@ -102,3 +102,13 @@ commit that adds its record.
      - 0
      - 0
      - 294,936 (66%)
+   * - 09
+     - top, placement with plain relays
+     - see record
+     - detailed placement
+     - +0.464
+     - 0
+     - -0.432
+     -
+     -
+     - as run 05

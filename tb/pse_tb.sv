@@ -57,7 +57,6 @@ module pse_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
   logic laser_trig = 1'b0;
-  logic clk_hold = 1'b0;
   logic ld_valid = 1'b0;
   logic [WORD_BITS-1:0] ld_data = '0;
   logic ld_ready;
@@ -148,9 +147,7 @@ module pse_tb;
       edge_ps = (half_count * period_fs / 2 + 500) / 1000;
       #((edge_ps - last_ps) / 1000.0);
       last_ps = edge_ps;
-      // a held clock stops low
-      if (!(clk_hold && !clk))
-        clk = ~clk;
+      clk = ~clk;
     end
   end
 
@@ -1427,22 +1424,6 @@ module pse_tb;
     wait_cycle(pulse + SWEEP_DONE);
     counters_expect(4, 1, "after the pulses");
     apb_expect(REG_DROPPED, 32'(UNCONFIGURED_TRIGGERS % 65536 + 6), 32'hFFFF, "dropped triggers");
-
-    // rst_n with clk stopped low and a trigger in the relays: assertion alone must clear the core
-    pulse = cycle + 3;
-    schedule_drop(pulse);
-    wait_cycle(pulse + 1);
-    clk_hold = 1'b1;
-    #20;
-    rst_n = 1'b0;
-    #100;
-    rst_n = 1'b1;
-    #20;
-    clk_hold = 1'b0;
-    core_released_cycle = cycle;
-    wait_core_ready("after rst_n with clk stopped");
-    counters_expect(0, 0, "after rst_n with clk stopped");
-    apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, "the trigger in the relays is cleared by rst_n with clk stopped");
   endtask
 
   task automatic run_registers();

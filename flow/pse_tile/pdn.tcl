@@ -16,10 +16,4 @@ set rail_via_pitch $::env(TILE_RAIL_VIA_PITCH)
 add_pdn_connect -grid tile_grid -layers {Metal1 Metal5} \
   -split_cuts [list Metal2 $rail_via_pitch Metal3 $rail_via_pitch Metal4 $rail_via_pitch]
 
-# A Metal5 strap runs over one rail only, so the straps of a net meet nowhere inside the tile. Pairs
-# of upright Metal4 straps join them, set midway between the rail via stacks (pitch 30.24 um from
-# x = 23.52 um), every fourth gap, which costs about 2% of the Metal4 tracks.
-add_pdn_stripe -grid tile_grid -layer Metal4 -width 1.0 -spacing 29.24 -pitch 120.96 -offset 33.34
-add_pdn_connect -grid tile_grid -layers {Metal4 Metal5}
-
 pdngen
