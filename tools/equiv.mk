@@ -3,6 +3,8 @@ EQUIV_THREADS = 4
 EQUIV_BUDGET_S = 600
 EQUIV_HELD = scan_en 0
 EQUIV_SCAN_OUTPUTS = scan_out
+EQUIV_RESET = rst_n 0
+EQUIV_RESET_CYCLES = 6
 
 # The last netlist of each level's layout: the tile's routed one, the top's placed one. flow.mk names the top's folders after this file is read,
 # so its path is spelled out here. TOP_EQUIV_NETLIST=$(SYNTH_DIR)/pse_top.v proves synthesis alone.
@@ -33,7 +35,7 @@ define equiv_check
 	tclsh $(PSE_ROOT)/tools/equiv/write_job.tcl $(EQUIV_DIR)/$(1)/job.yaml -top $(1) \
 	  -golden in/$(1).ref.v -boxes in/$(1).ref.v.boxes -candidate in/$(1).func.v \
 	  -liberty "$(realpath $(4))" -clocks "$(5)" -constants "$(EQUIV_HELD)" \
-	  -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET_S)
+	  -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET_S) -reset "$(EQUIV_RESET)" -reset_cycles $(EQUIV_RESET_CYCLES)
 	cd "$$(realpath $(EQUIV_DIR)/$(1))" && $(EQUIV_EXE) --config job.yaml >eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict' $(EQUIV_DIR)/$(1)/eqcheck.out || tail -n 20 $(EQUIV_DIR)/$(1)/eqcheck.out; \
 	  echo "$(1): eqcheck exit $$status, from $(2)"; exit $$status

@@ -1,5 +1,5 @@
 set job [lindex $argv 0]
-array set option {-constants {} -clocks {} -liberty {}}
+array set option {-constants {} -clocks {} -liberty {} -reset {} -reset_cycles 0}
 array set option [lrange $argv 1 end]
 
 proc quoted {items} {
@@ -41,6 +41,18 @@ puts $file "coarse_cells: true"
 puts $file "clock: [quoted $option(-clocks)]"
 puts $file "constants: {[join $held {, }]}"
 puts $file "no_guess: true"
+
+# Cloned registers have no partner of their own, so the claim starts from reset: the reset port is
+# held for enough edges to pass the synchronizer and relays, and each clock settles in turn.
+if {[llength $option(-reset)] > 0} {
+  set resets {}
+  foreach {port value} $option(-reset) {
+    lappend resets "$port: $value"
+  }
+  puts $file "reset: {[join $resets {, }]}"
+  puts $file "reset_cycles: $option(-reset_cycles)"
+  puts $file "settle_on: each_clock"
+}
 
 # The kit's flops have a clear and no preset, so a register that resets to 1 is stored inverted
 # and has no partner of its own, which the control rule needs on gated clocks, relayed resets and
