@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 WINDOW = (0.70, 1.00)
 MOST_SINKS = 32
+CLONE = re.compile(r"^(.*)_clone_(\d+)$")
 
 
 def main():
@@ -69,7 +71,26 @@ def main():
         most = max((item[2] for item in sinks), default=0)
         out.append(f"none, the widest drives {most} sinks")
     out.append("")
-    out.append("Cloned registers: none listed yet.")
+
+    loads = {register: count for register, pin, count in sinks}
+    clones = {}
+    for register, pin, count in sinks:
+        found = CLONE.match(register)
+        if found:
+            clones.setdefault(found.group(1), []).append((int(found.group(2)), register, count))
+    out.append("Cloned registers, each followed by its clones (ORIGINAL_clone_N), with their sinks")
+    out.append("")
+    if clones:
+        out.append(f"{'Sinks':>5}  Register")
+        for original in sorted(clones):
+            own = f"{loads[original]:5d}" if original in loads else f"{'-':>5}"
+            out.append(f"{own}  {original}")
+            for number, register, count in sorted(clones[original]):
+                out.append(f"{count:5d}    {register}")
+        out.append("")
+        out.append(f"{len(clones)} registers cloned, {sum(len(items) for items in clones.values())} clones")
+    else:
+        out.append("none")
 
     text = "\n".join(out) + "\n"
     with open(arguments.report, "w") as handle:

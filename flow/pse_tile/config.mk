@@ -58,6 +58,7 @@ export PLACE_PINS_ARGS = -corner_avoidance 10
 export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
 
 # clock tree, bound by the library's fan-out limit of 8
 export CTS_CLUSTER_SIZE = 8

@@ -72,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/detail_place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
 
 # Setup repair after detailed placement, with the fences gone. The test ports are constant in the
 # flow SDC and get their buffer trees from repair_design alone.
