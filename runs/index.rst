@@ -112,3 +112,13 @@ commit that adds its record.
      -
      -
      - as run 05
+   * - 10
+     - both, placement with cloning
+     - 787601b
+     - detailed placement
+     - tile +0.227, top +0.464
+     - 0
+     - tile +0.147, top -0.495
+     -
+     -
+     - as runs 07 and 09

@@ -33,8 +33,8 @@ which names the commit.
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 27 of 30, control 11 of 20 (open) | 03 |
 | Tile cells | 27,000 planned | 20,537 synthesized | 01 |
 | Top's own cells | 28,000 planned | 24,915 synthesized | 01 |
-| Tile, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.239 ns | 09 |
-| Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.432 ns on ideal clocks, open) | 09 |
+| Tile, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.227 ns | 10 |
+| Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.495 ns on ideal clocks, open) | 10 |
 | Tile, routed: setup and hold slack at sign-off | at least 0 | +0.243 ns, +0.073 ns | 07 |
 | Tile, router violations and DRC | 0 | 0, DRC clean | 07 |
 | Tile, grid, LVS and static IR drop (1%) | pass | open: each supply in 57 pieces | 07, 08 |
@@ -42,21 +42,21 @@ which names the commit.
 | Top utilization outside the tiles, with SRAMs and halos | 62% | 62.5% placed (64.9% with overlapping halos counted twice) | 05 |
 | Outline | 1.3:1, wider east to west | core 2582.88 x 1988.28 um (1.299:1), die 2603.04 x 2010.96 um | 05 |
 | Channels between tiles | at most 30 um | 29.82 um | 05 |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 82% to 88% on the placed databases | stage report, commit 112cece |
-| Registers over 32 sinks | none | 5 (feeders' front select, 129 each; two lane registers, 66 and 68) | stage report, commit 112cece |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.3% to 87.3% on the placed databases | stage report, commit 787601b |
+| Registers over 32 sinks | none | none after cloning 6 registers into 19 | stage report, commit 787601b |
 | Static IR drop, top | 2% | not run | |
 | Full sign-off at both levels | SIGNOFF PASS | tile OPEN, top not run | 07, 08 |
 
 Closed: the specification and interface, the review table, the reference
 model, the RTL at full size, the testbench with its sustained workload,
 constraints by mode, placement of both levels with scan flops and clock gates,
-the tile's clock tree, routing and GDS, equivalence of the tile's routed and the
-top's placed netlists with the RTL, the scan shift simulation through all 20
+the tile's clock tree, routing and GDS, register cloning (DR-10), equivalence
+of the tile's routed and the top's placed netlists with the RTL from reset, the scan shift simulation through all 20
 chains, the four-state reset simulation, the floorplan checks of both levels.
 
 Open, with their rows in `signoff/pending`: the mutant bars at both levels; the
 tile's supply grid, which the grid, LVS and drop checks see in pieces; the
-top's clock tree, routing and sign-off; register cloning (DR-10), which is on the branch `register-cloning` until its equivalence jobs are settled;
+top's clock tree, routing and sign-off;
 `LANES_PER_TILE` = 1, which the specification describes but the RTL and
 testbench do not build (DR-11); flat timing across the levels; the top's
 hand-off views. The chip-top owner's notes are in
