@@ -43,7 +43,7 @@ which names the commit.
 | Outline | 1.3:1, wider east to west | core 2582.88 x 1988.28 um (1.299:1), die 2603.04 x 2010.96 um | 05 |
 | Channels between tiles | at most 30 um | 29.82 um | 05 |
 | Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.3% to 87.3% on the placed databases | stage report, commit 787601b |
-| Registers over 32 sinks | none | none after cloning 6 registers into 19 | stage report, commit 787601b |
+| Registers over 32 sinks | none | none, after 6 registers got 19 clones | stage report, commit 787601b |
 | Static IR drop, top | 2% | not run | |
 | Full sign-off at both levels | SIGNOFF PASS | tile OPEN, top not run | 07, 08 |
 
