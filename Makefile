@@ -55,5 +55,5 @@ check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
 ci: model-check function function-tile place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top equiv-tile equiv-top
+    place-top check-floorplan-top check-slack-top early-top equiv-tile equiv-top grt-top
 	@echo "CI PASS"

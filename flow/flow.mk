@@ -108,7 +108,7 @@ route-tile: $(TILE_RESULTS)/5_route.odb
 final-tile: $(TILE_WORK)/final.def $(TILE_WORK)/final.gds tile-views
 
 # top layout: tile views, floorplan and placement
-TOP_WORK = $(BUILD_DIR)/pse_top
+TOP_WORK ?= $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
 TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) \
@@ -192,3 +192,36 @@ check-floorplan-top: $(TOP_WORK)/placed.def
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef \
 	  --limits $(PSE_ROOT)/signoff/pse_top.limits.toml --synth-area $(SYNTH_DIR)/pse_top.area \
 	  --rtl $(PSE_ROOT)/rtl
+
+# top clock tree, routing, fill and GDS
+.PHONY: cts-top grt-top route-top final-top
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb | $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib \
+    $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+	$(TOP_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef &: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+	$(TOP_FLOW) do-gds
+
+$(TOP_WORK)/final.def: $(TOP_RESULTS)/6_final.def
+	cp $< $@
+
+$(TOP_WORK)/final.gds: $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+route-top: $(TOP_RESULTS)/5_route.odb
+
+final-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds

@@ -122,3 +122,13 @@ commit that adds its record.
      -
      -
      - as runs 07 and 09
+   * - 11
+     - top, clock tree and global route
+     - see record
+     - global route
+     - +0.249
+     - 0
+     - +0.263 (fast +0.098)
+     - 23,592 tracks (adjusted)
+     - 412 (first detailed route)
+     -

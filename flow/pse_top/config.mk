@@ -92,3 +92,19 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/common/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# clock tree and repair after it
+# The SRAM clock pins are off the net while the tree is built and join it after, ahead of their
+# read registers by SRAM_CLOCK_ADVANCE at the slow corner, which leaves the read path its wire and
+# skew. The tile clk pins stay on, and the builder reaches each early by the tile's insertion delay.
+export SRAM TILE_VIEWS
+export PRE_CTS_TCL = $(PSE_FLOW)/pse_top/cts.tcl
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew 0.15
+export SRAM_CLOCK_ADVANCE = 0.4
+export RESET_SYNC_CELLS = u_sync_core.q*
+export RESET_SYNC_ADVANCE = 0.5
+export POST_CTS_TCL = $(PSE_FLOW)/pse_top/post_cts.tcl
+
+# global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/route.tcl
