@@ -18,8 +18,9 @@ network.
 The design is at the trial netlist, with the first full pass begun: the full
 RTL, the specification, the reference model and the testbench are in, both
 levels are placed on their designed floorplans, and the tile is routed to GDS
-and has had a whole sign-off run, which is open. The top is not routed, and
-nothing is signed off. Each figure names its run in [runs/](runs/index.rst),
+and has had a whole sign-off run, which is open. The top has its clock tree and
+global route; its detailed routing stops on the supply rails at the macro
+outlines. Nothing is signed off. Each figure names its run in [runs/](runs/index.rst),
 which names the commit.
 
 | Target | Limit | Measured | Run |
@@ -44,6 +45,9 @@ which names the commit.
 | Channels between tiles | at most 30 um | 29.82 um | 05 |
 | Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.3% to 87.3% on the placed databases | stage report, commit 787601b |
 | Registers over 32 sinks | none | none, after 6 registers got 19 clones | stage report, commit 787601b |
+| SRAM clocks ahead of their read registers | 0.3 to 0.5 ns | 0.34 to 0.46 ns at global route | 11 |
+| Top at global route, setup and hold | at least 0 | +0.249 ns, +0.263 ns slow, +0.098 ns fast | 11 |
+| Top, global-route overflow and router violations | 0 | 23,592 tracks over adjusted capacity; 412 violations in a first detailed route | 11 |
 | Static IR drop, top | 2% | not run | |
 | Full sign-off at both levels | SIGNOFF PASS | tile OPEN, top not run | 07, 08 |
 
