@@ -60,7 +60,7 @@ chains, the four-state reset simulation, the floorplan checks of both levels.
 
 Open, with their rows in `signoff/pending`: the mutant bars at both levels; the
 tile's supply grid, which the grid, LVS and drop checks see in pieces; the
-top's clock tree, routing and sign-off;
+top's detailed routing, GDS and sign-off;
 `LANES_PER_TILE` = 1, which the specification describes but the RTL and
 testbench do not build (DR-11); flat timing across the levels; the top's
 hand-off views. The chip-top owner's notes are in
