@@ -5,8 +5,7 @@ One line for each run that decided something. Timing is at the slow corner
 (``slow_1p08V_125C``) with 5% derates and 0.25 ns setup uncertainty, on ideal
 clocks until a clock tree is built. Overflow and DRC are blank until a level is
 routed. Runs 04 and 05 share the record of run 04; run 06 repeats the tile's
-placement after the chain stitch changed. Run 07 was made on the flow of the
-commit that adds its record.
+placement after the chain stitch changed.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +83,7 @@ commit that adds its record.
      - 288,537 (65%)
    * - 07
      - tile, routed and signed off
-     - see record
+     - f4a0672
      - GDS, whole sign-off
      - +0.243
      - 0
@@ -94,7 +93,7 @@ commit that adds its record.
      - 294,443 (66%)
    * - 08
      - tile, grid straps
-     - see record
+     - a465906
      - GDS, whole sign-off
      - +0.289
      - 0
@@ -104,7 +103,7 @@ commit that adds its record.
      - 294,936 (66%)
    * - 09
      - top, placement with plain relays
-     - see record
+     - 2351d5b
      - detailed placement
      - +0.464
      - 0
@@ -124,7 +123,7 @@ commit that adds its record.
      - as runs 07 and 09
    * - 11
      - top, clock tree and global route
-     - see record
+     - 48b58c0
      - global route
      - +0.249
      - 0
