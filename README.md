@@ -54,17 +54,17 @@ which names the commit.
 Closed: the specification and interface, the review table, the reference
 model, the RTL at full size, the testbench with its sustained workload,
 constraints by mode, placement of both levels with scan flops and clock gates,
-the tile's clock tree, routing and GDS, register cloning (DR-10), equivalence
-of the tile's routed and the top's placed netlists with the RTL from reset, the scan shift simulation through all 20
-chains, the four-state reset simulation, the floorplan checks of both levels.
+the tile's clock tree, routing and GDS, register cloning (DR-10), equivalence of
+the tile's routed and the top's placed netlists with the RTL from reset, the
+scan shift simulation through all 20 chains, the four-state reset simulation,
+the floorplan checks of both levels.
 
-Open, with their rows in `signoff/pending`: the mutant bars at both levels; the
-tile's supply grid, which the grid, LVS and drop checks see in pieces; the
-top's detailed routing, GDS and sign-off;
-`LANES_PER_TILE` = 1, which the specification describes but the RTL and
-testbench do not build (DR-11); flat timing across the levels; the top's
-hand-off views. The chip-top owner's notes are in
-[doc/integration.rst](doc/integration.rst).
+Open: the mutant bars at both levels and the tile's supply grid, which the
+grid, LVS and drop checks see in pieces (these misses stand in
+`signoff/pending`); the top's detailed routing, GDS, hand-off views and
+sign-off; `LANES_PER_TILE` = 1, which the specification describes but the RTL
+and testbench do not build (DR-11); flat timing across the levels. The chip-top
+owner's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
