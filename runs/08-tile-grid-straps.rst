@@ -53,3 +53,10 @@ the rail stacks in place (a separate grid for the Metal4 straps, or straps on
 Metal2) is the next thing to try. The gate-level runs pass here because the
 testbench now begins the power-on reset in test mode, which does not depend on
 the grid.
+
+Three further layouts of the Metal4 straps were tried on the floorplan alone,
+judged by the layout tool's power-grid check: a second core grid for the straps
+(refused: a core grid with no shapes), the straps declared ahead of the rail
+connection (the rails lost their stacks again, 57 and 58 cut-off rail parts),
+and the straps joined to the rails by Metal1 to Metal4 vias (the grid builder
+could not repair its channels). The grid is left as in run 07.
