@@ -77,8 +77,9 @@ place-tile: $(TILE_WORK)/placed.def $(TILE_WORK)/placed_timing.txt $(TILE_WORK)/
 
 $(TILE_WORK)/placed.png: $(TILE_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_TECH_LEF=$(TECH_LEF) PICTURE_CELL_LEF=$(CELL_LEF) \
-	  $(PICTURE_EXE) -gui -exit $(PSE_ROOT)/flow/common/picture.tcl
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
+	test -s $@
 
 check-floorplan-tile: $(TILE_WORK)/placed.def
 	python3 $(PSE_ROOT)/scripts/check_floorplan.py --config $(TILE_CONFIG) \
@@ -178,10 +179,10 @@ $(TOP_WORK)/placed_timing.txt: $(TOP_RESULTS)/3_place.odb $(PSE_ROOT)/flow/commo
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/report_placed.tcl >$@.tmp 2>&1 \
 	  && mv $@.tmp $@ && grep '^placed_' $@
 
-$(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def $(PSE_ROOT)/flow/pse_top/picture.tcl
+$(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/pse_top/picture.tcl
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
 	test -s $@
 
 # top floorplan and scan check

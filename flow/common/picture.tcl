@@ -1,18 +1,9 @@
-read_lef $::env(PICTURE_TECH_LEF)
-read_lef $::env(PICTURE_CELL_LEF)
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
-# cells and pins, with the Metal5 straps that cover the whole tile left out
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/Metal5" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die [[ord::get_db_block] getDieArea]
-set area [lmap corner [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$corner / double($dbu)} }]
-save_image -area $area -width 2400 $::env(PICTURE_PNG)
+# Drawn without the GUI, which writes no image offscreen here, so supplies are hidden by option.
+set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$height / 1000.0}] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(PICTURE_PNG)
