@@ -39,6 +39,9 @@ export POST_FLOORPLAN_TCL = $(PSE_FLOW)/pse_tile/floorplan.tcl
 export PDN_TCL = $(PSE_FLOW)/pse_tile/pdn.tcl
 # A via stack every 63 sites feeds each rail over at most 15 um, far inside the 1% drop of the tile.
 export TILE_RAIL_VIA_PITCH = 30.24
+# Metal4 straps, a VDD and VSS pair every four stack columns, join the rail straps of each net.
+export TILE_JOIN_PITCH = 120.96
+export TILE_JOIN_WIDTH = 1.0
 
 # scan
 export SCAN_CHAINS = 4
@@ -47,6 +50,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
 
 # pins by edge, placed after the chains are stitched
 export PINS_WEST = fd_* cfg_* seed_*
+# 158 west pins at two Metal3 tracks each need 133 um
+export WEST_PIN_WINDOW = 180
 export PINS_EAST = ev_*
 export PINS_SOUTH = clk rst_n scan_en test_mode scan_in* scan_out*
 export PRE_IO_PLACEMENT_TCL = $(PSE_FLOW)/pse_tile/pins.tcl
@@ -78,8 +83,7 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_bu
   -max_skew 0.2
 export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_tile/route.tcl
 
-# The tile's rail straps join only through the top's TopMetal1. The flow's drop analysis sees each strap
-# as an island and stops, so it is left out here.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =
+# the flow's own static drop, at the typical supply, against the tile's 1% share
+export PWR_NETS_VOLTAGES = VDD 1.2
+export GND_NETS_VOLTAGES = VSS 0.0
 export POST_FINAL_REPORT_TCL = $(PSE_FLOW)/pse_tile/final_report.tcl
