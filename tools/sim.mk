@@ -85,3 +85,23 @@ stage-report-tile: $(CHECK_TILE_ODB)
 stage-report-top: $(CHECK_TOP_ODB)
 	$(call stage_report,pse_top,$<,$(TOP_FUNC_SDC),$(SLOW_LIBERTY) \
 	  $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,$(CHECK_TOP_SPEF))
+
+# Testbench runs at one lane per tile, in a folder that holds the RTL copy and the cases. Every run must
+# exit 0 and print its pass line, because the bench reports a mismatch without a failing exit.
+LANES1_DIR = $(CHECKS_DIR)/lanes1
+LANES1_TB ?= $(PSE_ROOT)/tb/pse_tb.sv
+LANES1_RUNS ?= workload deadtime loader config_phase reset_core reset_apb reset_both_random random triggers registers
+
+define lanes1_bench
+	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(addprefix rtl/,$(notdir $(PSE_TOP_RTL))) $(LANES1_TB) \
+	  >$(LANES1_DIR)/files.f
+	cd $(LANES1_DIR) && failed=; for run in $(LANES1_RUNS); do \
+	  $(SIM_EXE) sim -f files.f --top pse_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$$run \
+	    >$$run.log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -q '^BENCH PASS' $$run.log; then \
+	    grep -h -e 'sweeps compared' -e '^FIGURE' $$run.log; \
+	  else \
+	    grep -h -i -e '^bench' -e 'error' $$run.log | head -n 8; echo "$$run: failed, exit $$status"; failed="$$failed $$run"; \
+	  fi; \
+	done; test -z "$$failed" || { echo "runs failed at one lane per tile:$$failed"; exit 1; }
+endef
