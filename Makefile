@@ -40,6 +40,17 @@ function-tile:
 	$(SIGNOFF) run signoff/pse_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/tile-function -j $(SIGNOFF_JOBS)
 
+# one lane per tile: the RTL and the cases at LANES_PER_TILE = 1, then the testbench runs
+.PHONY: bench-lanes1
+bench-lanes1:
+	rm -rf $(LANES1_DIR)
+	mkdir -p $(LANES1_DIR)/rtl $(LANES1_DIR)/tests/cases
+	cp $(PSE_TOP_RTL) $(LANES1_DIR)/rtl/
+	sed -i 's/^\( *localparam int LANES_PER_TILE =\) 2;/\1 1;/' $(LANES1_DIR)/rtl/pse_pkg.sv
+	grep -q '^ *localparam int LANES_PER_TILE = 1;' $(LANES1_DIR)/rtl/pse_pkg.sv
+	python3 model/gen_cases.py --root $(LANES1_DIR)/tests/cases --package $(LANES1_DIR)/rtl/pse_pkg.sv
+	$(lanes1_bench)
+
 # constraints and taps on the placed databases
 early-tile: $(TILE_WORK)/placed.def
 	$(SIGNOFF) run signoff/pse_tile.toml --early $< --out $(CI_DIR)/tile-early -j $(SIGNOFF_JOBS)

@@ -72,7 +72,7 @@
       "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random",
       "+test=triggers",
-      "+test=registers"
+      "+test=registers +then=capture"
     ]
   },
   "spec": "doc/specification.rst",

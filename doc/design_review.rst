@@ -109,8 +109,8 @@ specification, Reference model and testbench.
      - medium
      - Each address is read twice on consecutive cycles, and a half bit selects
        the entry and takes the lane's place in the source slot.
-     - a run of the testbench and model at ``LANES_PER_TILE`` = 1, which is not
-       built yet
+     - the testbench runs at ``LANES_PER_TILE`` = 1 (``make bench-lanes1``),
+       with a latency spread of 0 cycles in workload
    * - DR-12
      - A lanes figure that counts lanes per tile passes a sweep four times too
        slow, and a sweep figure that includes the trigger path fails a

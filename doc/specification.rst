@@ -506,8 +506,8 @@ One lane per tile
 ~~~~~~~~~~~~~~~~~
 
 ``LANES_PER_TILE`` = 1 is an accepted value of the sizing constant, implemented
-with a generate on ``pse_pkg::LANES_PER_TILE`` once the two-lane design is
-complete. Every stage and edge above stays as it is, and the following change.
+with a generate on ``pse_pkg::LANES_PER_TILE``. Every stage and edge above stays
+as it is, and the following change.
 
 .. list-table::
    :header-rows: 1
@@ -519,20 +519,30 @@ complete. Every stage and edge above stays as it is, and the following change.
      - issues each address twice on consecutive cycles, half 0 then half 1, so a
        sweep reads on 1,024 consecutive cycles and ends with (511, half 1)
    * - E-2 to E2
-     - a half bit travels beside address, buffer bit and read-valid, and each
-       SRAM is read once per half
-   * - tile port
-     - ``fd_half`` carries the half bit
+     - a half bit travels beside address, buffer bit and read-valid up to the
+       feeder register, and each SRAM is read once per half
+   * - ``pse_tile``
+     - counts the half itself: the word with ``fd_first`` is half 0, each later
+       valid word is the other half, and the half rides beside the group fields
+       to the tile merge
    * - ``pse_lane``
      - the single lane (LANE = 0) takes the low entry on half 0 and the high
        entry on half 1, and src = 8 x tile + 4 x half + index
+   * - generators
+     - the lane uses g = 4 x tile + gen, so seeds with g mod 4 of 2 or 3 are
+       staged but never used
    * - ``pse_tile_sort``
-     - the tile list is the lane's 4 slots and 4 empty slots, through the same
-       3 levels
+     - the tile list is the lane's 4 slots followed by 4 empty slots, already in
+       key order, so the merge levels are left out and the tile output register
+       stays at E9
    * - ``drv_*``
      - 1,024 batches per sweep, both halves carry the group address in
        ``drv_group``, ``drv_first`` marks (0, half 0) and ``drv_last`` marks
        (511, half 1)
+
+The tile has no half port, because a port cannot be left out under a generate
+and the two-lane tile must keep its pins. The half is recovered from
+``fd_first``, which holds only as long as reads come in pairs with half 0 first.
 
 The latency is 12 cycles for every read, and triggers 1,024 cycles apart are all
 accepted.
@@ -1108,3 +1118,12 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
    * - registers
      - register map, unmapped accesses, seeds of all zeros and all ones, the
        largest dead time
+   * - capture
+     - ``presetn`` held over a sweep while SWEEP_COUNT is read, then both resets
+       released in capture mode (``test_mode`` 1, ``scan_en`` 0): an APB read
+       and a trigger in the release cycles, two sweeps, and a ``rst_n`` pulse in
+       mid-sweep; it follows ``registers`` in the same simulation
+       (``+test=registers +then=capture``)
+
+In capture mode the SRAMs are disabled and each repeats the word it delivered
+last, so the model's capture sweeps repeat those four words for every group.

@@ -47,6 +47,8 @@ module pse_tile
   logic [GROUP_DELAY-1:0]                 line_first;
   logic [GROUP_DELAY-1:0]                 line_last;
 
+  logic [LANES_PER_TILE*ENTRY_BITS-1:0]      lane_entry;
+  logic                                      lane_half;
   logic [LANES_PER_TILE*LANE_SLOTS-1:0]      lane_valid;
   logic [LANES_PER_TILE*LANE_TIME_BITS-1:0]  lane_time;
 
@@ -122,6 +124,39 @@ module pse_tile
   assign ev_first = line_first[GROUP_DELAY-1];
   assign ev_last = line_last[GROUP_DELAY-1];
 
+  // entry and read half
+  // At one lane per tile the tile has no half port. Reads come in pairs, half 0 first, and fd_first
+  // marks the first, so the half is counted here and delayed to the lane output beside the group.
+  if (LANES_PER_TILE == 1) begin : g_half
+    logic                   feed_half;
+    logic                   next_half_q;
+    logic [GROUP_DELAY-1:0] line_half;
+
+    always_ff @(posedge clk or negedge rst_control_n) begin
+      if (!rst_control_n) begin
+        next_half_q <= 1'b0;
+        line_half <= '0;
+      end else begin
+        if (fd_valid) begin
+          next_half_q <= ~feed_half;
+        end
+        line_half <= {line_half[GROUP_DELAY-2:0], feed_half};
+      end
+    end
+
+    assign feed_half = ~fd_first & next_half_q;
+    assign lane_entry = feed_half ? fd_entry[2*ENTRY_BITS-1:ENTRY_BITS] : fd_entry[ENTRY_BITS-1:0];
+    assign lane_half = line_half[GROUP_DELAY-2];
+
+    last_word_half1: assert property (
+      @(posedge clk) disable iff (!rst_control_n)
+      fd_valid && fd_last |-> feed_half
+    );
+  end else begin : g_whole
+    assign lane_entry = fd_entry;
+    assign lane_half = 1'b0;
+  end
+
   // lanes
   for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
     pse_lane #(
@@ -133,7 +168,7 @@ module pse_tile
       .in_valid      (fd_valid),
       .in_first      (fd_first),
       .in_commit     (fd_commit),
-      .in_entry      (fd_entry[lane*ENTRY_BITS +: ENTRY_BITS]),
+      .in_entry      (lane_entry[lane*ENTRY_BITS +: ENTRY_BITS]),
       .cfg_dead_time (cfg_dead_time),
       .seed0         (seed[2*lane]),
       .seed1         (seed[2*lane+1]),
@@ -148,7 +183,7 @@ module pse_tile
     .rst_n      (rst_sort_n),
     .lane_valid (lane_valid),
     .lane_time  (lane_time),
-    .lane_half  (1'b0),
+    .lane_half  (lane_half),
     .ev_valid   (ev_valid),
     .ev_time    (ev_time),
     .ev_src     (ev_src)

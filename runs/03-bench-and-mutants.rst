@@ -50,3 +50,67 @@ capture mode (``test_mode`` at 1, ``scan_en`` at 0) is the test that would reach
 the multiplexers, and it is not written yet. Two more survivors change the
 seed select and the seed apply condition in ways that the configuration unit's
 fixed order of seed writes makes equivalent.
+
+A capture run was added later. The bench allows twelve runs, so it follows
+``registers`` in the same simulation (``+test=registers +then=capture``) with
+a case of its own. It first holds ``presetn`` over a sweep and reads
+SWEEP_COUNT from the first cycle after release, where each read must give the
+reset copy or the new count. Both resets are then released with ``test_mode``
+at 1 and ``scan_en`` at 0. An APB read in the release cycle must complete
+without wait states, a trigger one edge after ``rst_n`` rises must count as
+dropped, and the drive lines must be 0 at the first edge of a ``rst_n`` pulse
+in mid sweep. The sweeps in capture mode are compared with the model, which
+repeats the four words that the disabled SRAMs delivered last. The first set
+of the case gives every generator 0 a first draw with ra = rb = 0, so that a2
+passes 2^15 at a gap of 1,023. A check for every run requires ``apb_pready``
+to stay 0 at the first two ``pclk`` edges after ``presetn`` rises in
+functional mode.
+
+::
+
+   signoff run signoff/pse_top.toml --only lock,design,bench,mutants --out build/h_mut/top-mut -j 4
+     pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+     pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+   signoff run signoff/pse_tile.toml --only lock,design,bench,mutants --out build/h_mut/tile-mut -j 4
+     pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+     fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutants caught
+     - Before
+     - After
+   * - top, all (bar 26 of 30)
+     - 25
+     - 26
+   * - top, control (bar 14 of 20)
+     - 17
+     - 18
+   * - tile, all (bar 26 of 30)
+     - 27
+     - 28
+   * - tile, control (bar 14 of 20)
+     - 12
+     - 13
+
+The new checks catch the APB relay whose multiplexer is stuck in test mode,
+the status copy that takes the first capture after ``presetn``, the lane reset
+that is stuck active in test mode and the upper window bit of a2. Coverage
+stays at 99.3% of lines and 98.7% of branches at the top. The top now passes
+its bar, so its ``pending`` row no longer matches a failure.
+
+The tile's control bar is still missed by one. Of its seven survivors, two
+are relays stuck inactive in functional mode and one is the sort's reset
+multiplexer stuck inactive in test mode. A clocked reset of the specified
+length flushes the pipelines behind them, and the first sweep after ``rst_n``
+always applies the refresh set, which reloads the generators, the staged seeds
+and the dead time. Three change when the lane captures ``cfg_dead_time``,
+which the sweep changes five edges before the first pixel and holds for the
+whole sweep. The last writes the seed select 3 on every write of the tile,
+and the configuration unit writes select 3 last. The four top survivors in
+the whole draw are the three never-reset registers and the status crossing's
+start-up point described above. The second status start-up survivor inverts a
+counter bit, which permutes the count so that it still reaches 3 and 7 on the
+same edges.

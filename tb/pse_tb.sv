@@ -5,7 +5,10 @@ module pse_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SLOTS_PER_SWEEP = GROUPS * DRIVE_SLOTS;
+  // at one lane per tile every group is read twice, one drive batch a read
+  localparam int READS = 2 / LANES_PER_TILE;
+  localparam int BATCHES = GROUPS * READS;
+  localparam int SLOTS_PER_SWEEP = BATCHES * DRIVE_SLOTS;
   localparam int MAX_MAPS = 32;
   localparam int MAX_CONFIGS = 96;
   localparam int MAX_SWEEPS = 80;
@@ -14,11 +17,11 @@ module pse_tb;
   localparam int ANY_MAP = -1;
   localparam logic [23:0] NO_SLOT = 24'hFFFFFF;
 
-  localparam int SWEEP_PERIOD = GROUPS;
+  localparam int SWEEP_PERIOD = BATCHES;
   localparam int TRIGGER_TO_ACCEPT = 3;
   localparam int TRIGGER_TO_READ = 5;
   localparam int TRIGGER_TO_DRIVE = 17;
-  localparam int SWEEP_DONE = TRIGGER_TO_DRIVE + GROUPS + 4;
+  localparam int SWEEP_DONE = TRIGGER_TO_DRIVE + BATCHES + 4;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_PCLK_CYCLES = 4;
   localparam int RESET_REACH_EDGES = 4;
@@ -528,7 +531,7 @@ module pse_tb;
           fail($sformatf("sweep %0d: drv_first after edge %0d, expected after edge %0d (trigger at %0d)",
                          sweeps_compared + sweeps_cut, data_edge, drive_trigger + TRIGGER_TO_DRIVE, drive_trigger));
       end
-      if (drv_group != GROUP_BITS'(drive_group) || drv_first != (drive_group == 0) || drv_last != (drive_group == GROUPS - 1))
+      if (drv_group != GROUP_BITS'(drive_group / READS) || drv_first != (drive_group == 0) || drv_last != (drive_group == BATCHES - 1))
         fail($sformatf("sweep %0d group %0d: drv_group %0d, drv_first %0d, drv_last %0d",
                        sweeps_compared + sweeps_cut, drive_group, drv_group, drv_first, drv_last));
       latency = data_edge - (drive_trigger + TRIGGER_TO_READ + drive_group);
@@ -542,7 +545,7 @@ module pse_tb;
         check_slots();
       end
       drive_group++;
-      if (drive_group == GROUPS) begin
+      if (drive_group == BATCHES) begin
         if (drive_cut)
           fail($sformatf("plan line %0d was to be cut by a core reset, but it ran whole", drive_plan));
         if (data_edge - drive_first_edge + 1 > sweep_cycles_max)
@@ -605,6 +608,31 @@ module pse_tb;
     end
     if (presetn && $isunknown({apb_pready, apb_prdata, apb_pslverr}))
       fail("an APB output is unknown after reset");
+  end
+
+  // In functional mode presetn is released through two synchronizer flops and a relay, so the APB
+  // side stays in reset for at least the first two pclk edges after the port rises.
+  int apb_release_edges = 3;
+
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_release_edges = 0;
+    else if (apb_release_edges < 3)
+      apb_release_edges++;
+    if (presetn && !test_mode && apb_release_edges <= 2 && apb_pready)
+      fail($sformatf("pready is 1 at pclk edge %0d after presetn rose", apb_release_edges));
+  end
+
+  // in capture mode every destination takes rst_n itself, so the core outputs clear at once
+  bit capture_checks = 1'b0;
+
+  always @(posedge clk) begin
+    if (capture_checks && test_mode && !rst_n) begin
+      if (ld_ready)
+        fail("ld_ready is 1 while rst_n is low in capture mode");
+      if (drv_valid || drv_first || drv_last || drv_group != '0 || drv_slot_valid != '0 || drv_slot_time != '0 || drv_slot_src != '0)
+        fail("drive lines are not 0 at the first edge of rst_n in capture mode");
+    end
   end
 
   // APB master
@@ -1517,6 +1545,107 @@ module pse_tb;
     hold_ready_low(1'b0, "");
   endtask
 
+  // both resets at once, from any state of a previous run
+  task automatic resets_down();
+    @(negedge pclk);
+    apb_reset_assert();
+    core_reset_at = cycle + 1;
+    wait_cycle(cycle + 2);
+  endtask
+
+  // each read of SWEEP_COUNT after presetn shows the reset copy or the count of the core
+  task automatic sweep_count_after_apb_reset(int sweeps);
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    int fresh;
+    apb_reset_release();
+    apb_begin(1'b0, REG_SWEEP_COUNT, 32'h0);
+    apb_end(data, slave_error, aborted);
+    if (aborted || slave_error)
+      fail("first read of SWEEP_COUNT after presetn failed");
+    fresh = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (i > 0)
+        apb_read(REG_SWEEP_COUNT, data);
+      if (data[15:0] != 16'(sweeps) && data[15:0] != 16'h0)
+        fail($sformatf("SWEEP_COUNT reads %0d in read %0d after presetn, the core has counted %0d", data[15:0], i,
+                       sweeps));
+      if (data[15:0] == 16'(sweeps))
+        fresh++;
+    end
+    if (fresh == 0)
+      fail("SWEEP_COUNT still reads 0 at 48 pclk cycles after presetn");
+  endtask
+
+  task automatic run_capture();
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    longint trigger;
+    longint release_cycle;
+    int held;
+    resets_down();
+    start_resets();
+    prologue(0, 1);
+    sweep_now(0, 1);
+
+    // a sweep while presetn is held, with the core's last sample taken before it
+    @(negedge pclk);
+    apb_reset_assert();
+    repeat (20)
+      @(posedge pclk);
+    sweep_now(0, NO_CONFIG);
+    repeat (20)
+      @(negedge pclk);
+    sweep_count_after_apb_reset(2);
+    counters_expect(2, 1, "after the sweep in presetn");
+    write_set(1, 1'b1);
+    commit();
+
+    // both resets, released in capture mode
+    resets_down();
+    capture_checks = 1'b1;
+    wait_cycle(cycle + RESET_REACH_EDGES);
+    test_mode = 1'b1;
+    wait_cycle(cycle + CORE_RESET_CYCLES);
+    @(negedge pclk);
+    apb_reset_release();
+    apb_begin(1'b0, REG_DEAD_TIME, 32'h0);
+    apb_end(data, slave_error, aborted);
+    if (aborted || slave_error || data != 32'h0 || apb_waits != 0)
+      fail($sformatf("first read after presetn in capture mode: pslverr %0d, data %h, %0d wait states",
+                     slave_error, data, apb_waits));
+    // the trigger at the first edge after rst_n meets a running but unconfigured core
+    release_cycle = cycle + 2;
+    core_release_at = release_cycle;
+    schedule_drop(release_cycle + 1);
+    wait_cycle(release_cycle + 2);
+    wait_core_ready("after both resets in capture mode");
+    apb_expect(REG_DROPPED, 32'h1, 32'hFFFF, "trigger after rst_n in capture mode");
+    status_expect(status_word(0, 0, 1, 0, 1, 0), STATUS_ALL, "refresh in capture mode");
+
+    // map 1 of the case repeats the words that the disabled SRAMs last delivered
+    held = 1;
+    write_set(2, 1'b1);
+    commit();
+    sweep_now(held, 2);
+    sweep_now(held, NO_CONFIG);
+    counters_expect(2, 1, "two sweeps in capture mode");
+
+    // rst_n in mid sweep
+    trigger = cycle + 4;
+    schedule_sweep(trigger, held, NO_CONFIG, 1'b1);
+    core_reset_at = trigger + 200;
+    core_release_at = trigger + 200 + CORE_RESET_CYCLES;
+    schedule_drop(trigger + 200 + CORE_RESET_CYCLES + 1);
+    wait_cycle(trigger + 200 + CORE_RESET_CYCLES + 2);
+    wait_core_ready("after rst_n in capture mode");
+    apb_expect(REG_DROPPED, 32'h1, 32'hFFFF, "trigger after rst_n in mid sweep");
+    sweep_now(held, 2);
+    counters_expect(1, 1, "after rst_n in capture mode");
+  endtask
+
   // watchdog
 
   initial begin : watchdog
@@ -1528,6 +1657,20 @@ module pse_tb;
   end
 
   // main
+
+  task automatic close_run();
+    wait_cycle(cycle + 40);
+    if (drive_on || sweep_trigger.size() > 0)
+      fail("a sweep is still due at the end of the run");
+    if (plan_next != plan_count)
+      fail($sformatf("the run made %0d sweeps, the plan has %0d", plan_next, plan_count));
+    if (sweeps_compared + sweeps_cut != plan_count)
+      fail($sformatf("%0d sweeps checked and %0d cut, the plan has %0d", sweeps_compared, sweeps_cut, plan_count));
+    if (failed)
+      return;
+    $display("%s: %0d sweeps compared bit-exact, %0d cut by reset, %0d loader words, %0d clk cycles",
+             test_name, sweeps_compared, sweeps_cut, words_taken, cycle);
+  endtask
 
   task automatic run_selected();
     if (!$value$plusargs("test=%s", test_name))
@@ -1564,25 +1707,35 @@ module pse_tb;
       "random": run_random();
       "triggers": run_triggers();
       "registers": run_registers();
+      "capture": run_capture();
       default: fail({"no run named ", test_name});
     endcase
-
-    wait_cycle(cycle + 40);
-    if (drive_on || sweep_trigger.size() > 0)
-      fail("a sweep is still due at the end of the run");
-    if (plan_next != plan_count)
-      fail($sformatf("the run made %0d sweeps, the plan has %0d", plan_next, plan_count));
-    if (sweeps_compared + sweeps_cut != plan_count)
-      fail($sformatf("%0d sweeps checked and %0d cut, the plan has %0d", sweeps_compared, sweeps_cut, plan_count));
+    close_run();
     if (failed)
       return;
-    $display("%s: %0d sweeps compared bit-exact, %0d cut by reset, %0d loader words, %0d clk cycles",
-             test_name, sweeps_compared, sweeps_cut, words_taken, cycle);
     if (test_name == "workload") begin
       $display("FIGURE sweep_cycles %0d", sweep_cycles_max);
       $display("FIGURE lanes %0d", TILES * LANES_PER_TILE);
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    end
+
+    // a second run in the same simulation starts from both resets with a case of its own
+    if ($value$plusargs("then=%s", test_name)) begin
+      case_name = test_name;
+      plan_next = 0;
+      sweeps_compared = 0;
+      sweeps_cut = 0;
+      read_case();
+      if (failed)
+        return;
+      case (test_name)
+        "capture": run_capture();
+        default: fail({"no run named ", test_name});
+      endcase
+      close_run();
+      if (failed)
+        return;
     end
     $display("BENCH PASS");
     $finish;
