@@ -6,10 +6,10 @@ EQUIV_SCAN_OUTPUTS = scan_out
 EQUIV_RESET = rst_n 0
 EQUIV_RESET_CYCLES = 6
 
-# The last netlist of each level's layout: the tile's routed one, the top's placed one. flow.mk names the top's folders after this file is read,
+# The last netlist of each level's layout, the routed one. flow.mk names the top's folders after this file is read,
 # so its path is spelled out here. TOP_EQUIV_NETLIST=$(SYNTH_DIR)/pse_top.v proves synthesis alone.
 TILE_EQUIV_ODB ?= $(TILE_RESULTS)/6_final.odb
-TOP_EQUIV_ODB ?= $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base/3_place.odb
+TOP_EQUIV_ODB ?= $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base/6_final.odb
 TILE_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_tile.last.v
 TOP_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_top.last.v
 

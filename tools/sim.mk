@@ -9,12 +9,13 @@ CELL_MODEL_FILES = -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdce
 SRAM_MODEL_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
-# Each level's latest layout. Point these at 6_final.odb (and the SPEF below) once a level is routed.
-# flow.mk names the top's folders after this file is read, so its path is spelled out.
-CHECK_TILE_ODB ?= $(TILE_RESULTS)/3_place.odb
-CHECK_TOP_ODB ?= $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base/3_place.odb
-CHECK_TILE_SPEF ?=
-CHECK_TOP_SPEF ?=
+# Each level's routed layout and its extracted wires. flow.mk names the top's folders after this file
+# is read, so its path is spelled out.
+CHECK_TOP_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base
+CHECK_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
+CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
+CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
 
 # netlists written from the layout
 $(CHECKS_DIR)/netlists/pse_tile.v: $(CHECK_TILE_ODB) $(PSE_ROOT)/flow/common/write_netlist.tcl

@@ -8,6 +8,11 @@ PICTURE_EXE = openroad
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr NUM_CORES=$(NUM_CORES)
 
+# The top's merge stages end near the period, and repair at global route left -0.43 ns. After detailed
+# routing the layout tool repairs on extracted wires and routes the changed nets again (runs/14).
+TOP_LAYOUT_SETTINGS = POST_DETAIL_ROUTE_TCL=$(PSE_ROOT)/tools/routed_repair.tcl \
+  ROUTED_AREA_PER_PERIOD=20 ROUTED_SETUP_MARGIN=0.1 ROUTED_HOLD_MARGIN=0.05
+
 # synthesis, one netlist a level
 $(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
 	@mkdir -p $(SYNTH_DIR)
