@@ -112,7 +112,7 @@ final-tile: $(TILE_WORK)/final.def $(TILE_WORK)/final.gds tile-views
 TOP_WORK ?= $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
-TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) \
+TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) $(PSE_ROOT)/tools/routed_repair.tcl \
   $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TOP_SDC)
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -129,7 +129,7 @@ TOP_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_VI
   $(TILE_VIEWS)/pse_tile_typ.lib \
   $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  TILE_VIEWS=$(TILE_VIEWS) SRAM_VIEWS=$(SRAM_VIEWS)
+  TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_WORK)/final.gds SRAM_VIEWS=$(SRAM_VIEWS) $(TOP_LAYOUT_SETTINGS)
 
 .PHONY: tile-views floorplan-top place-top
 
@@ -210,7 +210,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef &: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TILE_WORK)/final.gds
 	$(TOP_FLOW) do-gds
 
 $(TOP_WORK)/final.def: $(TOP_RESULTS)/6_final.def
@@ -226,3 +226,44 @@ grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 
 final-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
+
+# flat timing across both levels, on the sign-off runs' netlists and extracted wires
+.PHONY: flat-timing
+FLAT_DIR = $(BUILD_DIR)/checks/flat_timing
+TILE_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_tile
+TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_top
+FLAT_SLOW_LIBS = $(SLOW_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+FLAT_FAST_LIBS = $(FAST_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; else libs="$(FLAT_FAST_LIBS)"; fi; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_FUNC_SDC) \
+	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    FLAT_TILE_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v FLAT_TILE_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/flat_timing.tcl >$(FLAT_DIR)/$$corner.rpt 2>&1 \
+	    || status=1; \
+	  grep -h '^flat \|ERROR' $(FLAT_DIR)/$$corner.rpt; \
+	  grep -q "^flat $$corner setup" $(FLAT_DIR)/$$corner.rpt || status=1; \
+	done; exit $$status
+
+# pictures of the routed levels, and the copies that the documents show
+.PHONY: pictures doc-images
+$(TILE_WORK)/routed.png: $(TILE_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
+	test -s $@
+
+$(TOP_WORK)/routed.png: $(TOP_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
+	test -s $@
+
+pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
+
+doc-images: pictures
+	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
+	cp $(TOP_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png

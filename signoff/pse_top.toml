@@ -1,5 +1,7 @@
 include = "signoff/pse_top.limits.toml"
 design = "designs/pse_top.json"
+# the top is large: every tool gets three times its usual time
+patience = 3
 
 [vars]
 tile_views = "build/pse_tile/views"
@@ -12,9 +14,11 @@ gds = "build/pse_top/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# views of the placed tile until it is routed; its GDS comes with the routed tile
+# the routed tile: its views, its GDS and its own sign-off run
 [[macro]]
 name = "pse_tile"
+gds = "build/pse_tile/final.gds"
+report = "build/signoff/pse_tile/report.json"
 lef = "$tile_views/pse_tile.lef"
 lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
 

@@ -20,7 +20,8 @@ TILE_VIEWS ?= $(PSE_ROOT)/build/pse_tile/views
 SRAM_VIEWS ?= $(PSE_ROOT)/build/pse_top/sram_views
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/pse_tile.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+TILE_GDS ?= $(PSE_ROOT)/build/pse_tile/final.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_GDS)
 
 # corners, each with its macro views
 export CORNERS = slow fast
@@ -70,6 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/detail_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export APB_UTILIZATION = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
@@ -90,7 +92,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and fill
-export PRE_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/common/global_route.tcl
+# The merge column's overflow is on the upright layers, where its buses run north to south, so Metal2
+# gives up less of its tracks here than in the tile.
+export PRE_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/global_route.tcl
+export METAL2_ADJUSTMENT = 0.5
+export GAP_METAL2_ADJUSTMENT = 0.2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # clock tree and repair after it

@@ -113,16 +113,17 @@ foreach inst [$block getInsts] {
 }
 set east_right [expr {$east_right - $strip}]
 
-# The APB register file, the crossings and the configuration unit share the west band in a box at
-# the target density, centred on the APB pins, so that the wide seed and read-back multiplexers stay
-# compact. The loader takes the rest of the band, beside the SRAM column that it writes.
+# The APB register file, the crossings and the configuration unit share the west band in a box
+# centred on the APB pins, so that the wide seed and read-back multiplexers stay compact. At the
+# placement density that box overflowed global routing, so it is sized at its own lower utilization.
+# The loader takes the rest of the band, beside the SRAM column that it writes.
 set west_right [expr {[[[macro u_sram_b0_k0] getBBox] xMin] - $halo}]
 set apb_cells [unit_cells {u_apb_regs u_cdc_command u_cdc_status u_config u_relay_config u_relay_apb u_sync_apb}]
 set apb_area 0.0
 foreach inst $apb_cells {
   set apb_area [expr {$apb_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
 }
-set apb_height [expr {min($apb_area / ($west_right - $west_left) / $::env(TOP_UTILIZATION), [$core dy])}]
+set apb_height [expr {min($apb_area / ($west_right - $west_left) / $::env(APB_UTILIZATION), [$core dy])}]
 set apb_y 0.0
 set apb_pins [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] apb_*]
 foreach name $apb_pins {
