@@ -149,7 +149,7 @@ module pse_tile
     assign lane_half = line_half[GROUP_DELAY-2];
 
     last_word_half1: assert property (
-      @(posedge clk) disable iff (!rst_control_n)
+      @(posedge clk) disable iff (rst_control_n !== 1'b1)
       fd_valid && fd_last |-> feed_half
     );
   end else begin : g_whole
@@ -190,8 +190,9 @@ module pse_tile
   );
 
   // no events without a pixel
+  // The relayed resets are unknown until their first clock edge, so the checks wait for a known release.
   lanes_idle: assert property (
-    @(posedge clk) disable iff (!rst_control_n)
+    @(posedge clk) disable iff (rst_control_n !== 1'b1)
     line_valid[GROUP_DELAY-2] || lane_valid == '0
   );
 

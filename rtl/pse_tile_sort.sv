@@ -71,7 +71,7 @@ module pse_tile_sort
     end
   end
 
-  // lane list checks
+  // lane list checks, once the relayed reset is known
   for (genvar slot = 0; slot < LANE_LIST_SLOTS; slot++) begin : g_lane_check
     localparam int INDEX = slot % LANE_SLOTS;
 
@@ -80,13 +80,13 @@ module pse_tile_sort
     assign key = level_keys[0][slot*KEY_BITS +: KEY_BITS];
 
     lane_empty_zero: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
       lane_valid[slot] || key == EMPTY_KEY
     );
 
     if (INDEX < LANE_SLOTS - 1) begin : g_pair
       lane_sorted: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !lane_valid[slot+1] || key < level_keys[0][(slot+1)*KEY_BITS +: KEY_BITS]
       );
     end
