@@ -10,37 +10,39 @@ design in the specification.
 Views
 -----
 
-The hand-off views are built from the repository. Until the top is routed,
-only the tile's views are final.
+The hand-off views are built from the repository with ``make handoff``, which
+routes both levels first if needed and writes the top's views into
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Tile (``pse_tile``)
-     - Top (``pse_top``)
+     - Top (``pse_top``), in ``build/handoff/``
+     - Tile (``pse_tile``), inside the top
    * - GDS
-     - ``build/pse_tile/final.gds`` (``make final-tile``)
-     - not built yet
+     - ``pse_top.gds``, with the tiles' and SRAMs' layouts merged
+     - ``build/pse_tile/final.gds``
    * - Abstract LEF
+     - ``pse_top.lef``
      - ``build/pse_tile/views/pse_tile.lef``
-     - not built yet
    * - Liberty, one a corner
+     - ``pse_top_{slow,typ,fast}.lib``
      - ``build/pse_tile/views/pse_tile_{slow,typ,fast}.lib``
-     - not built yet
    * - Netlist
+     - ``pse_top.v``, the tiles as cells
      - ``build/pse_tile/results/ihp-sg13g2/pse_tile/base/6_final.v``
-     - placed netlist only
    * - Parasitics
+     - ``pse_top.spef``
      - ``build/pse_tile/results/ihp-sg13g2/pse_tile/base/6_final.spef``
-     - not built yet
    * - Constraints
+     - ``pse_top.sdc``, ``pse_top.func.sdc``, ``pse_top.shift.sdc``
      - ``constraints/pse_tile.func.sdc``, ``pse_tile.shift.sdc``
-     - ``constraints/pse_top.func.sdc``, ``pse_top.shift.sdc``
 
-The tile's Liberty views are written from an SDC without the drive cell and
-the derates, each in a session of its own, and carry the tile's clock insertion
-delay from the clock pin to its registers.
+Both levels' Liberty views are written from an SDC without the drive cell and
+the derates, each in a session of its own, and carry the clock insertion delay
+from the clock pin to the registers. The top's Liberty times the tiles by
+their own views, so paths inside a tile are left out of it.
 
 Placement and supplies
 ----------------------

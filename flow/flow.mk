@@ -112,7 +112,7 @@ final-tile: $(TILE_WORK)/final.def $(TILE_WORK)/final.gds tile-views
 TOP_WORK ?= $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
-TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) $(PSE_ROOT)/tools/routed_repair.tcl \
+TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) $(PSE_ROOT)/tools/routed_repair.tcl $(PSE_ROOT)/tools/tools.mk \
   $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TOP_SDC)
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -137,20 +137,20 @@ tile-views: $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib $(T
   $(TILE_VIEW_DIR)/pse_tile_typ.lib
 
 $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib &: $(TILE_ABSTRACT_ODB) \
-    $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
-	ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_LIBS="$(SLOW_LIBERTY)" ABSTRACT_ODB=$< \
+    $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
+	ABSTRACT_CELL=pse_tile ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_LIBS="$(SLOW_LIBERTY)" ABSTRACT_ODB=$< \
 	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
 
-$(TILE_VIEW_DIR)/pse_tile_fast.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
-	ABSTRACT_CORNER=fast ABSTRACT_LEF=0 ABSTRACT_LIBS="$(FAST_LIBERTY)" ABSTRACT_ODB=$< \
+$(TILE_VIEW_DIR)/pse_tile_fast.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
+	ABSTRACT_CELL=pse_tile ABSTRACT_CORNER=fast ABSTRACT_LEF=0 ABSTRACT_LIBS="$(FAST_LIBERTY)" ABSTRACT_ODB=$< \
 	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
 
-$(TILE_VIEW_DIR)/pse_tile_typ.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/pse_tile/abstract.tcl $(PSE_TILE_SDC)
-	ABSTRACT_CORNER=typ ABSTRACT_LEF=0 ABSTRACT_LIBS="$(TYPICAL_LIBERTY)" ABSTRACT_ODB=$< \
+$(TILE_VIEW_DIR)/pse_tile_typ.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
+	ABSTRACT_CELL=pse_tile ABSTRACT_CORNER=typ ABSTRACT_LEF=0 ABSTRACT_LIBS="$(TYPICAL_LIBERTY)" ABSTRACT_ODB=$< \
 	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/pse_tile/abstract.tcl
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
 
 # run-time copies of the SRAM's Liberty, with the read data's capacitance limit in pF
 $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -204,7 +204,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb | $(SRAM_VIEWS)/$(SRAM_NAME
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+# Sign-off times the slow corner with the extraction rules' capacitance scaled by 1.12, so the repair
+# after detailed routing extracts with a run-time copy scaled the same way.
+MAX_RC_RULES = $(BUILD_DIR)/rules/rcx_max.rules
+$(MAX_RC_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py
+	@mkdir -p $(dir $@)
+	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor 1.12
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(MAX_RC_RULES)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef &: $(TOP_RESULTS)/5_route.odb
@@ -267,3 +274,28 @@ pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
 doc-images: pictures
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
 	cp $(TOP_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
+
+# hand-off views of the top for the chip top: GDS, LEF, one Liberty a corner (each from a session of
+# its own), netlist, extracted wires and constraints
+.PHONY: handoff
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+TOP_SRAM_LIBS_slow = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+TOP_SRAM_LIBS_fast = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+TOP_SRAM_LIBS_typ = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+TOP_CELL_LIBS_slow = $(SLOW_LIBERTY)
+TOP_CELL_LIBS_fast = $(FAST_LIBERTY)
+TOP_CELL_LIBS_typ = $(TYPICAL_LIBERTY)
+
+$(HANDOFF_DIR)/pse_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(PSE_ROOT)/flow/common/abstract.tcl \
+    $(PSE_TOP_SDC) $(TILE_VIEWS)/pse_tile_%.lib
+	ABSTRACT_CELL=pse_top ABSTRACT_CORNER=$* ABSTRACT_LEF=$(if $(filter slow,$*),1,0) \
+	  ABSTRACT_LIBS="$(TOP_CELL_LIBS_$*) $(TOP_SRAM_LIBS_$*) $(TILE_VIEWS)/pse_tile_$*.lib" ABSTRACT_ODB=$< \
+	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TOP_SDC) ABSTRACT_VIEWS=$(HANDOFF_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
+
+handoff: $(HANDOFF_DIR)/pse_top_slow.lib $(HANDOFF_DIR)/pse_top_fast.lib $(HANDOFF_DIR)/pse_top_typ.lib final-top
+	cp $(TOP_WORK)/final.gds $(HANDOFF_DIR)/pse_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/pse_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/pse_top.spef
+	cp $(PSE_ROOT)/constraints/pse_top.sdc $(PSE_ROOT)/constraints/pse_top.func.sdc $(PSE_ROOT)/constraints/pse_top.shift.sdc $(HANDOFF_DIR)/
+	test -s $(HANDOFF_DIR)/pse_top.lef

@@ -35,3 +35,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow; the clock gates' test enables follow scan_en"
+
+# clock-domain crossings (specification, Staged registers and COMMIT; Status transfer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_command.acknowledge_q", "u_cdc_command.busy_q", "u_cdc_command.request_q", "u_cdc_status.acknowledge_q",
+  "u_cdc_status.request_q", "u_cdc_status.running_q", "u_config.cfg_ready"]
+reason = "handshake toggles of the command and status transfers, the running flag and the core's ready flag, each into a two-stage pse_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_command.hold_seeds", "u_cdc_command.hold_restart", "u_cdc_command.hold_dead_time",
+  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit"]
+reason = "COMMIT payload in pclk hold registers that stay unchanged until the core's acknowledge has returned; the core takes it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.hold_status"]
+reason = "status words in core-domain hold registers that stay unchanged while a transfer is in flight; the APB side copies them on its synchronized request"

@@ -1,5 +1,6 @@
 set corner $::env(ABSTRACT_CORNER)
 set views $::env(ABSTRACT_VIEWS)
+set cell $::env(ABSTRACT_CELL)
 file mkdir $views
 
 # One corner a session: with two loaded, the fast view takes the slow clock-to-output.
@@ -12,7 +13,7 @@ read_db $::env(ABSTRACT_ODB)
 # The model is written without the drive cell, which would add its delay to every arc, and without
 # the derates, which the top applies to the tile's arcs again.
 set source [open $::env(ABSTRACT_SDC)]
-set constraints [file join $views pse_tile_${corner}_model.sdc]
+set constraints [file join $views ${cell}_${corner}_model.sdc]
 set target [open $constraints w]
 foreach line [split [read $source] "\n"] {
   if {![regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line]} {
@@ -44,11 +45,11 @@ if {$tree_built} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -corner $corner -library_name pse_tile_$corner -cell_name pse_tile \
-  [file join $views pse_tile_$corner.lib]
-utl::info FLW 961 "wrote [file join $views pse_tile_$corner.lib], clock tree [expr {$tree_built ? "propagated" : "ideal"}]"
+write_timing_model -corner $corner -library_name ${cell}_$corner -cell_name $cell \
+  [file join $views ${cell}_$corner.lib]
+utl::info FLW 961 "wrote [file join $views ${cell}_$corner.lib], clock tree [expr {$tree_built ? "propagated" : "ideal"}]"
 
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
-  write_abstract_lef -bloat_occupied_layers [file join $views pse_tile.lef]
-  utl::info FLW 962 "wrote [file join $views pse_tile.lef]"
+  write_abstract_lef -bloat_occupied_layers [file join $views $cell.lef]
+  utl::info FLW 962 "wrote [file join $views $cell.lef]"
 }
