@@ -17,6 +17,10 @@ help:
 	@echo "make bench         testbench runs on the RTL under sign-off"
 	@echo "make place-tile    synthesis, floorplan and placement of the tile"
 	@echo "make place-top     the same for the top, on the tile's views"
+	@echo "make final-top     the top's clock tree, routing, repair on extracted wires and GDS"
+	@echo "make handoff       the top's views for the chip top, in build/handoff"
+	@echo "make bench-lanes1  the testbench runs at one lane per tile"
+	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
 	@echo "make signoff       every level from a clean build, then the whole sign-off runs"
 
 test: ci
@@ -65,6 +69,14 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
-ci: model-check function function-tile place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top equiv-tile equiv-top grt-top
+ci: model-check function function-tile bench-lanes1 reset-sim \
+    place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
+    place-top check-floorplan-top check-slack-top early-top final-top \
+    equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
 	@echo "CI PASS"
+
+# every level from its sources, the whole sign-off of each, then flat timing across them
+signoff: final-tile final-top
+	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) flat-timing

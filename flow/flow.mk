@@ -35,8 +35,10 @@ TILE_WORK = $(BUILD_DIR)/pse_tile
 TILE_RESULTS = $(TILE_WORK)/results/$(PLATFORM)/pse_tile/base
 TILE_REPORTS = $(TILE_WORK)/reports/$(PLATFORM)/pse_tile/base
 TILE_CONFIG = $(PSE_ROOT)/flow/pse_tile/config.mk
+# the picture script feeds no stage
+LAYOUT_SCRIPTS = $(filter-out %/picture.tcl,$(wildcard $(PSE_ROOT)/flow/common/*.tcl))
 TILE_FLOW_INPUTS = $(TILE_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_tile/*.tcl) \
-  $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TILE_SDC)
+  $(LAYOUT_SCRIPTS) $(PSE_TILE_SDC)
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
 
 
@@ -113,7 +115,7 @@ TOP_WORK ?= $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
 TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) $(PSE_ROOT)/tools/routed_repair.tcl $(PSE_ROOT)/tools/tools.mk \
-  $(wildcard $(PSE_ROOT)/flow/common/*.tcl) $(PSE_TOP_SDC)
+  $(LAYOUT_SCRIPTS) $(PSE_TOP_SDC)
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYPICAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
