@@ -62,8 +62,9 @@ def read_lef(paths):
         grid = re.search(r"^MANUFACTURINGGRID ([\d.]+)", text, re.M)
         if grid:
             tech["grid"] = float(grid.group(1))
-        for match in re.finditer(r"^VIA (\S+).*?^END \1", text, re.S | re.M):
-            vias[match.group(1)] = re.findall(r"LAYER (\S+) ;", match.group(0))
+        # LEF keywords are case-blind, and the kit writes its fixed vias as "Via  NAME"
+        for match in re.finditer(r"^VIA\s+(\S+).*?^\s*END\s+\1\b", text, re.S | re.M | re.I):
+            vias[match.group(1)] = re.findall(r"LAYER\s+(\S+)\s*;", match.group(0), re.I)
     return masters, vias, tech
 
 
