@@ -757,7 +757,7 @@ sizes. The floorplan scripts query every size and print the result.
    * - Core, 4 tiles + 3,299,382 um2, at 1.3:1
      - 2,582.88 x 1,988.28 um
    * - Die
-     - 2,603.04 x 2,010.96 um
+     - 2,603.52 x 2,010.96 um
 
 The tile's height is chosen so that a tile and one 30 um channel take the
 height of its SRAM pair: two 191.34 um SRAMs, their 20 um halos and the read
@@ -791,7 +791,10 @@ Power and routing layers
 Tiles route on Metal1 to Metal4. Metal1 and Metal5 both run east to west in this
 kit, so the tile grid lays a Metal5 strap over every Metal1 rail and joins the
 two with via stacks at a fixed pitch along the rail. Metal4 stays free for
-signals, and the Metal5 straps are the tile's supply pins. The top routes on
+signals, and the Metal5 straps are the tile's supply pins. Inside the tile the
+straps of each supply are joined by nine pairs of upright Metal4 straps, 1 um
+wide and 120.96 um apart, between the columns of rail stacks, so that each supply
+is one net within the tile itself. The top routes on
 Metal1 to Metal5 and has Metal5 straps across the SRAMs' Metal4 supply pins, with
 TopMetal1 and TopMetal2 over the whole die. TopMetal1 crosses the tiles' Metal5
 pins and joins them. The static IR drop of 3% per rail is shared as 1% in the
@@ -831,7 +834,17 @@ at 1.3:1.
      - 2,582.88 x 1,988.28 um
    * - Top die
      -
-     - 2,603.04 x 2,010.96 um
+     - 2,603.52 x 2,010.96 um
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that the README names for its figures, after
+both levels were routed to GDS and signed off whole (run 15). Later changes to
+``rtl/`` follow the ECO rules: the frozen RTL stays as it is, and a change comes
+as a patch with its own sign-off configuration. The routed outline is the one
+derived above: the top's die is 2,603.52 x 2,010.96 um (5.2356 mm2) and the tile's
+1,044.96 x 438.48 um (0.4582 mm2).
 
 Timing plan
 -----------

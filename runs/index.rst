@@ -131,3 +131,33 @@ placement after the chain stitch changed.
      - 23,592 tracks (adjusted)
      - 412 (first detailed route)
      -
+   * - 12
+     - tile, one lane per tile
+     - aa752b8
+     - RTL, testbench
+     -
+     -
+     -
+     -
+     -
+     - two-lane netlists unchanged
+   * - 13
+     - tile, grid joined
+     - 451e450
+     - GDS, whole sign-off
+     - +0.312
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 296,110 (66%)
+   * - 14
+     - top, routed to GDS
+     - 5c42ee2
+     - GDS, flow's final report
+     - +0.11 (flow)
+     - 0
+     - +0.056 (fast, flow)
+     - 15,106 to 28,720 (adjusted)
+     - 0
+     - 640,480 own (layout f)

@@ -25,3 +25,28 @@ set_global_routing_region_adjustment [list [expr {$sram_east / double($dbu)}] [e
   [expr {$tile_west / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] -layer Metal2 -adjustment $::env(GAP_METAL2_ADJUSTMENT)
 utl::info FLW 946 [format "Metal2 adjustment %.2f in the gap from x %.2f to %.2f um" $::env(GAP_METAL2_ADJUSTMENT) \
   [expr {$sram_east / double($dbu)}] [expr {$tile_west / double($dbu)}]]
+
+# The tile's abstract carries no antenna areas, so wires that end on a tile input pass the layout
+# tool's antenna check and can still break the rule at sign-off (one did, at a ratio of 203). Every
+# tile input but the clock gets a diode beside its pin before the wires are laid.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach tile [$block getInsts] {
+  if {![regexp {^u_tile\d+$} [$tile getName]]} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "tile_input_diode_$diodes"]
+    [$diode findITerm A] connect [$iterm getNet]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+utl::info FLW 948 "$diodes diodes beside tile inputs"
