@@ -47,7 +47,7 @@ their own views, so paths inside a tile are left out of it.
 Placement and supplies
 ----------------------
 
-The block is a rectangle of 2603.04 x 2010.96 um, wider east to west, placed at
+The block is a rectangle of 2603.52 x 2010.96 um, wider east to west, placed at
 R0 so that the drive lines and the trigger face east toward the pulse
 generators, the loader stream and APB face west toward the host link, and the
 clock, resets and scan pins face south. The drive lines occupy the middle third

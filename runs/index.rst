@@ -161,3 +161,13 @@ placement after the chain stitch changed.
      - 15,106 to 28,720 (adjusted)
      - 0
      - 640,480 own (layout f)
+   * - 15
+     - both, whole sign-off
+     - 89c9b42
+     - GDS, whole sign-off
+     - tile +0.355, top -0.084
+     - tile 0, top -1.474
+     - tile +0.051, top +0.022
+     -
+     - 0, DRC clean
+     - tile 296,928 (66.6%)

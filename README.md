@@ -11,60 +11,60 @@ cycle, 12 cycles after the rate-map read. It is built as two levels: the tile
 with the SRAMs, the loader, the APB registers, the feeders and the merge
 network.
 
-![Placed top level](doc/images/pse_top_placed.png)
+![Routed top level](doc/images/pse_top_routed.png)
+
+(The picture is drawn from the routed DEF by `make doc-images`; the tile's is
+`doc/images/pse_tile_routed.png`.)
 
 ## Status
 
-The design is at the trial netlist, with the first full pass begun: the full
-RTL, the specification, the reference model and the testbench are in, both
-levels are placed on their designed floorplans, and the tile is routed to GDS
-and has had a whole sign-off run, which is open. The top has its clock tree and
-global route; its detailed routing stops on the supply rails at the macro
-outlines. Nothing is signed off. Each figure names its run in [runs/](runs/index.rst),
-which names the commit.
+Both levels are routed to GDS with scan chains, built clock trees, antenna
+diodes and fill, and both have had a whole sign-off run in both modes (func and
+shift) at every corner. The RTL is frozen (see the specification, RTL freeze).
+Nothing is signed off yet: the tile is OPEN on its control mutants, and the top
+on its slow-corner setup slack and on the tile's open run. The figures below
+come from the sign-off runs of run 15, on the layouts built from commit
+89c9b42; each figure names its run in [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, rate-map read to drive line | at most 21 cycles | 12 | 03, testbench `workload` |
-| Latency spread over groups | 0 | 0 | 03 |
-| Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 03 |
-| Testbench on the RTL | 12 runs pass | 12 of 12 | 03 |
-| Coverage, lines and branches | 90% | passed | 03 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30 (open), control passed | 03 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 27 of 30, control 11 of 20 (open) | 03 |
-| Tile cells | 27,000 planned | 20,537 synthesized | 01 |
-| Top's own cells | 28,000 planned | 24,915 synthesized | 01 |
-| Tile, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.227 ns | 10 |
-| Top, placed slow-corner setup WNS, scan and clock gates in | at least -0.39 ns | +0.464 ns (hold -0.495 ns on ideal clocks, open) | 10 |
-| Tile, routed: setup and hold slack at sign-off | at least 0 | +0.243 ns, +0.073 ns | 07 |
-| Tile, router violations and DRC | 0 | 0, DRC clean | 07 |
-| Tile, grid, LVS and static IR drop (1%) | pass | open: each supply in 57 pieces | 07, 08 |
-| Tile utilization | 62% | 62.3% synthesized, 66% routed | 07 |
-| Top utilization outside the tiles, with SRAMs and halos | 62% | 62.5% placed (64.9% with overlapping halos counted twice) | 05 |
-| Outline | 1.3:1, wider east to west | core 2582.88 x 1988.28 um (1.299:1), die 2603.04 x 2010.96 um | 05 |
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 15, testbench `workload` |
+| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 15, 12 |
+| Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 15 |
+| Testbench on the RTL and on both routed netlists | every run passes | 16 of 16 RTL items, 24 of 24 gate-level | 15 |
+| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% | 03 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | passed (26 of 30) | 15 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 28 of 30, control 13 of 20 (open) | 15 |
+| Tile, setup / hold at sign-off, func | at least 0 | +0.355 / +0.051 ns (TNS 0) | 15 |
+| Tile, setup / hold at sign-off, shift | at least 0 | +15.77 / +0.051 ns | 15 |
+| Top, setup / hold at sign-off, func | at least 0 | TOP_SETUP / TOP_HOLD ns (open) | 15 |
+| Top, setup / hold at sign-off, shift | at least 0 | TOP_SHIFT | 15 |
+| Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | 15 |
+| Static IR drop | tile 1%, top 2% | tile 0.134%, top TOP_IR | 15 |
+| Tile utilization | 62% synthesized | 62.3% synthesized, 66.6% routed | 15 |
+| Top outline | 1.3:1, wider east to west | die 2,603.52 x 2,010.96 um (5.2356 mm2), core 2,582.88 x 1,988.28 um | 15 |
+| Tile outline | | die 1,044.96 x 438.48 um (0.4582 mm2) | 15 |
 | Channels between tiles | at most 30 um | 29.82 um | 05 |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.3% to 87.3% on the placed databases | stage report, commit 787601b |
-| Registers over 32 sinks | none | none, after 6 registers got 19 clones | stage report, commit 787601b |
-| SRAM clocks ahead of their read registers | 0.3 to 0.5 ns | 0.34 to 0.46 ns at global route | 11 |
-| Top at global route, setup and hold | at least 0 | +0.249 ns, +0.263 ns slow, +0.098 ns fast | 11 |
-| Top, global-route overflow and router violations | 0 | 23,592 tracks over adjusted capacity; 412 violations in a first detailed route | 11 |
-| Static IR drop, top | 2% | not run | |
-| Full sign-off at both levels | SIGNOFF PASS | tile OPEN, top not run | 07, 08 |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.9% to 89.8% on the routed databases (flow's extraction) | stage report, 15 |
+| Registers over 32 sinks | none | none (widest 32 in the tile, 27 at the top) | stage report, 15 |
+| SRAM clocks ahead of their read registers | 0.3 to 0.5 ns | 0.32 to 0.37 ns at global route | 14 |
+| Flat timing across both levels | at least 0 | FLAT | 15 |
 
-Closed: the specification and interface, the review table, the reference
-model, the RTL at full size, the testbench with its sustained workload,
-constraints by mode, placement of both levels with scan flops and clock gates,
-the tile's clock tree, routing and GDS, register cloning (DR-10), equivalence of
-the tile's routed and the top's placed netlists with the RTL from reset, the
-scan shift simulation through all 20 chains, the four-state reset simulation,
-the floorplan checks of both levels.
+Closed: the specification and interface, the review table (DR-11 now covered
+by `make bench-lanes1`), the reference model, the RTL at full size, the
+testbench with its sustained workload and a capture-mode run, constraints by
+mode, both levels' floorplans, grids (the tile's supplies are each one net),
+scan, clock trees, routing, GDS and hand-off views (`make handoff`), register
+cloning (DR-10), equivalence of both routed netlists with the RTL, the scan
+shift simulation through all 20 chains of the routed netlists, the four-state
+reset simulation, the floorplan checks and the stage report.
 
-Open: the mutant bars at both levels and the tile's supply grid, which the
-grid, LVS and drop checks see in pieces (these misses stand in
-`signoff/pending`); the top's detailed routing, GDS, hand-off views and
-sign-off; `LANES_PER_TILE` = 1, which the specification describes but the RTL
-and testbench do not build (DR-11); flat timing across the levels. The chip-top
-owner's notes are in [doc/integration.rst](doc/integration.rst).
+Open, with each sign-off miss in `signoff/pending`: the top's slow-corner setup
+slack (the flow's repair after routing does not yet read the merge wires as
+sign-off does), the tile's control-mutant bar (the survivors are argued
+equivalent under the specified environment, runs/03), and, following those,
+the top's levels check. The chip-top owner's notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
 
@@ -78,9 +78,12 @@ in [tools/README.rst](tools/README.rst).
 | `make test` | the continuous-integration checks (`.ci/run` calls it) |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of a level |
-| `make final-tile` | the tile's clock tree, routing, GDS and views |
+| `make final-tile`, `make final-top` | a level's clock tree, routing, GDS (and the tile's views) |
+| `make handoff` | the top's hand-off views in `build/handoff/` |
+| `make signoff` | both levels' whole sign-off runs, then `make flat-timing` |
+| `make bench-lanes1` | the testbench runs at one lane per tile |
 | `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
-| `make scan-shift-top`, `make reset-sim`, `make stage-report-top` | the project's own checks |
+| `make scan-shift-top`, `make reset-sim`, `make stage-report-top`, `make flat-timing` | the project's own checks |
 | `make cases` | the testbench's case files, from the reference model |
 | `make model-check` | the reference model's unit tests |
 
