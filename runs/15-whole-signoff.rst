@@ -83,7 +83,25 @@ The tile's slack by mode at the slow, typical and fast corners: func setup
 +15.77, +17.29, +18.17 ns and hold as func; TNS 0 throughout. Drop 0.134%
 (1.60 mV), clock skew 72 ps, latency 1.11 ns, port skew 41 ps.
 
-TOP_RESULT
+Top, 29 minutes::
+
+   OPEN  slack        47 of 48 items passed, 171 s
+           fail setup/func/slow_1p08V_125C: -0.083803 ns (at least 0), u_merge.e10_keys[551]$_DFF_PP0_/Q to u_merge.e11_keys[412]$_DFF_PP0_/D; 36 of 12341 endpoints miss, by 1.474 ns in all [open: ...]
+   PASS  ir           2 of 2 items passed, 504 s
+   PASS  lvs          11 of 11 items passed, 708 s
+   PASS  mutants      2 of 2 items passed, 781 s
+   PASS  drc          3 of 3 items passed, 1652 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail pse_tile: build/signoff/pse_tile/report.json says OPEN [open: listed at the block's level]
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=6.9052e+05 wire_length_um=5.2799e+06 power_mw=175.74 setup_slack_ns=-0.083803 hold_slack_ns=0.021655 ...
+   SIGNOFF OPEN pse_top (not signed off): 28 passed; open: slack, levels
+
+The top's slack by mode at the slow, typical and fast corners: func setup
+-0.084 (TNS -1.474), +1.313, +1.740 ns and hold +0.145, +0.056, +0.022 ns;
+shift setup +4.94, +6.11, +6.76 ns and hold +0.187, +0.104, +0.062 ns. Drop
+0.294% (3.52 mV) against the top's 2%, utilization 72.5%, port skew 0.458 ns
+against the 0.5 ns allowed with macros.
 
 Both routed layouts were rebuilt once from unchanged inputs during these runs,
 and the tile's DEF, views and LEF came out byte for byte the same.
