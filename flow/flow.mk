@@ -138,21 +138,24 @@ TOP_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 tile-views: $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib $(TILE_VIEW_DIR)/pse_tile_fast.lib \
   $(TILE_VIEW_DIR)/pse_tile_typ.lib
 
+# One view a session, from a routed database: $(1) cell, $(2) corner, $(3) libraries, $(4) database,
+# $(5) SPEF, $(6) SDC, $(7) folder, $(8) 1 to write the abstract LEF as well
+CELL_LIBS_slow = $(SLOW_LIBERTY)
+CELL_LIBS_fast = $(FAST_LIBERTY)
+CELL_LIBS_typ = $(TYPICAL_LIBERTY)
+define write_views
+	ABSTRACT_CELL=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(3)" ABSTRACT_ODB=$(4) ABSTRACT_SPEF=$(5) \
+	  ABSTRACT_SDC=$(6) ABSTRACT_VIEWS=$(7) ABSTRACT_LEF=$(8) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
+endef
+
 $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib &: $(TILE_ABSTRACT_ODB) \
     $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
-	ABSTRACT_CELL=pse_tile ABSTRACT_CORNER=slow ABSTRACT_LEF=1 ABSTRACT_LIBS="$(SLOW_LIBERTY)" ABSTRACT_ODB=$< \
-	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
+	$(call write_views,pse_tile,slow,$(CELL_LIBS_slow),$<,$(TILE_RESULTS)/6_final.spef,$(PSE_TILE_SDC),$(TILE_VIEW_DIR),1)
 
-$(TILE_VIEW_DIR)/pse_tile_fast.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
-	ABSTRACT_CELL=pse_tile ABSTRACT_CORNER=fast ABSTRACT_LEF=0 ABSTRACT_LIBS="$(FAST_LIBERTY)" ABSTRACT_ODB=$< \
-	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
-
-$(TILE_VIEW_DIR)/pse_tile_typ.lib: $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
-	ABSTRACT_CELL=pse_tile ABSTRACT_CORNER=typ ABSTRACT_LEF=0 ABSTRACT_LIBS="$(TYPICAL_LIBERTY)" ABSTRACT_ODB=$< \
-	  ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TILE_SDC) ABSTRACT_VIEWS=$(TILE_VIEW_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
+$(TILE_VIEW_DIR)/pse_tile_fast.lib $(TILE_VIEW_DIR)/pse_tile_typ.lib: $(TILE_VIEW_DIR)/pse_tile_%.lib: \
+    $(TILE_ABSTRACT_ODB) $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
+	$(call write_views,pse_tile,$*,$(CELL_LIBS_$*),$<,$(TILE_RESULTS)/6_final.spef,$(PSE_TILE_SDC),$(TILE_VIEW_DIR),0)
 
 # run-time copies of the SRAM's Liberty, with the read data's capacitance limit in pF
 $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
@@ -285,16 +288,10 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 TOP_SRAM_LIBS_slow = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 TOP_SRAM_LIBS_fast = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TOP_SRAM_LIBS_typ = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
-TOP_CELL_LIBS_slow = $(SLOW_LIBERTY)
-TOP_CELL_LIBS_fast = $(FAST_LIBERTY)
-TOP_CELL_LIBS_typ = $(TYPICAL_LIBERTY)
 
 $(HANDOFF_DIR)/pse_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(PSE_ROOT)/flow/common/abstract.tcl \
     $(PSE_TOP_SDC) $(TILE_VIEWS)/pse_tile_%.lib
-	ABSTRACT_CELL=pse_top ABSTRACT_CORNER=$* ABSTRACT_LEF=$(if $(filter slow,$*),1,0) \
-	  ABSTRACT_LIBS="$(TOP_CELL_LIBS_$*) $(TOP_SRAM_LIBS_$*) $(TILE_VIEWS)/pse_tile_$*.lib" ABSTRACT_ODB=$< \
-	  ABSTRACT_SPEF=$(TOP_RESULTS)/6_final.spef ABSTRACT_SDC=$(PSE_TOP_SDC) ABSTRACT_VIEWS=$(HANDOFF_DIR) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
+	$(call write_views,pse_top,$*,$(CELL_LIBS_$*) $(TOP_SRAM_LIBS_$*) $(TILE_VIEWS)/pse_tile_$*.lib,$<,$(TOP_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(HANDOFF_DIR),$(if $(filter slow,$*),1,0))
 
 handoff: $(HANDOFF_DIR)/pse_top_slow.lib $(HANDOFF_DIR)/pse_top_fast.lib $(HANDOFF_DIR)/pse_top_typ.lib final-top
 	cp $(TOP_WORK)/final.gds $(HANDOFF_DIR)/pse_top.gds
