@@ -124,6 +124,6 @@ while setup misses.
 
 Checks on the routed databases (commit 89c9b42, in CI): the scan shift
 simulation through all 20 chains of the top and the 4 of the tile passes, the
-four-state reset simulation passes for 3 ``pclk`` phases, eqcheck proves both
+four-state reset simulation passes for 3 ``pclk`` phases, the equivalence check proves both
 routed netlists equal to the RTL from reset, and the stage report gives the
 merge stages 88.4% to 89.8% of the period on the flow's nominal extraction.

@@ -5,7 +5,7 @@ One line for each run that decided something. Timing is at the slow corner
 (``slow_1p08V_125C``) with 5% derates and 0.25 ns setup uncertainty, on ideal
 clocks until a clock tree is built. Overflow and DRC are blank until a level is
 routed. Runs 04 and 05 share the record of run 04; run 06 repeats the tile's
-placement after the chain stitch changed.
+placement after the chain stitch changed. Run 16's record is the last part of run 03's.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,13 @@ placement after the chain stitch changed.
      -
      - 0, DRC clean
      - tile 296,928 (66.6%)
+   * - 16
+     - both, capture-mode run and mutants (record appended to 03)
+     - aa752b8
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - top mutants 26 of 30, tile control 13 of 20

@@ -26,29 +26,29 @@ on its slow-corner setup slack and on the tile's open run. The figures below
 come from the sign-off runs of run 15, on the layouts built from commit
 89c9b42; each figure names its run in [runs/](runs/index.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Latency, rate-map read to drive line | at most 21 cycles | 12 | 15, testbench `workload` |
-| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 15, 12 |
-| Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 15 |
-| Testbench on the RTL and on both routed netlists | every run passes | 16 of 16 RTL items, 24 of 24 gate-level | 15 |
-| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% | 03 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | passed (26 of 30) | 15 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 28 of 30, control 13 of 20 (open) | 15 |
-| Tile, setup / hold at sign-off, func | at least 0 | +0.355 / +0.051 ns (TNS 0) | 15 |
-| Tile, setup / hold at sign-off, shift | at least 0 | +15.77 / +0.051 ns | 15 |
-| Top, setup / hold at sign-off, func | at least 0 | -0.084 (TNS -1.474, open) / +0.022 ns | 15 |
-| Top, setup / hold at sign-off, shift | at least 0 | +4.94 / +0.062 ns | 15 |
-| Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | 15 |
-| Static IR drop | tile 1%, top 2% | tile 0.134%, top 0.294% | 15 |
-| Tile utilization | 62% synthesized | 62.3% synthesized, 66.6% routed | 15 |
-| Top outline | 1.3:1, wider east to west | die 2,603.52 x 2,010.96 um (5.2356 mm2), core 2,582.88 x 1,988.28 um | 15 |
-| Tile outline | | die 1,044.96 x 438.48 um (0.4582 mm2) | 15 |
-| Channels between tiles | at most 30 um | 29.82 um | 05 |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.9% to 89.8% on the routed databases (flow's extraction) | stage report, 15 |
-| Registers over 32 sinks | none | none (widest 32 in the tile, 27 at the top) | stage report, 15 |
-| SRAM clocks ahead of their read registers | 0.3 to 0.5 ns | 0.32 to 0.37 ns at global route | 14 |
-| Flat timing across both levels | at least 0 | slow setup -0.114 ns (open, through u_tile2's east edge), fast hold +0.022 ns | 15 |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 15, testbench `workload` | 89c9b42 |
+| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 15; 12 at one lane | 89c9b42, aa752b8 |
+| Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 15 | 89c9b42 |
+| Testbench on the RTL and on both routed netlists | every run passes | 16 of 16 RTL items, 24 of 24 gate-level | 15 | 89c9b42 |
+| Coverage, lines and branches | 90% | passed at both levels; top 99.3% and 98.7%, tile 100% | 15; 16 for the figures | 89c9b42, aa752b8 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | passed (26 of 30) | 15 | 89c9b42 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 28 of 30, control 13 of 20 (open) | 15 | 89c9b42 |
+| Tile, setup / hold at sign-off, func | at least 0 | +0.355 / +0.051 ns (TNS 0) | 15 | 89c9b42 |
+| Tile, setup / hold at sign-off, shift | at least 0 | +15.77 / +0.051 ns | 15 | 89c9b42 |
+| Top, setup / hold at sign-off, func | at least 0 | -0.084 (TNS -1.474, open) / +0.022 ns | 15 | 89c9b42 |
+| Top, setup / hold at sign-off, shift | at least 0 | +4.94 / +0.062 ns | 15 | 89c9b42 |
+| Router violations, DRC, LVS | 0, clean, clean | 0, clean, clean at both levels | 15 | 89c9b42 |
+| Static IR drop | tile 1%, top 2% | tile 0.134%, top 0.294% | 15 | 89c9b42 |
+| Tile utilization | 62% synthesized | 62.3% synthesized, 66.6% routed | 15 | 89c9b42 |
+| Top outline | 1.3:1, wider east to west | die 2,603.52 x 2,010.96 um (5.2356 mm2), core 2,582.88 x 1,988.28 um | 15 | 89c9b42 |
+| Tile outline | | die 1,044.96 x 438.48 um (0.4582 mm2) | 15 | 89c9b42 |
+| Channels between tiles | at most 30 um | 29.82 um | 05 | 0628fd8 |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 81.9% to 89.8% on the routed databases (flow's extraction) | stage report, 15 | 89c9b42 |
+| Registers over 32 sinks | none | none (widest 32 in the tile, 27 at the top) | stage report, 15 | 89c9b42 |
+| SRAM clocks ahead of their read registers | 0.3 to 0.5 ns | 0.32 to 0.37 ns at global route | 14 | 5c42ee2 |
+| Flat timing across both levels | at least 0 | slow setup -0.114 ns (open, through u_tile2's east edge), fast hold +0.022 ns | 15 | 89c9b42 |
 
 Closed: the specification and interface, the review table (DR-11 now covered
 by `make bench-lanes1`), the reference model, the RTL at full size, the
