@@ -22,3 +22,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+# outline at RTL freeze: 62% utilization of the synthesized cells with scan flops
+[[goal]]
+figure = "die_area_um2"
+max = 458200

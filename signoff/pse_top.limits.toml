@@ -88,3 +88,8 @@ max = 0
 figure = "lane_cycles_per_pixel"
 value = "bench_sweep_cycles * bench_lanes / 4096"
 max = 1.0
+
+# outline at RTL freeze: 1.3:1, the four tiles, and the top's cells with SRAMs and halos at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 5236000
