@@ -13,7 +13,7 @@ CI_DIR = $(BUILD_DIR)/ci
 help:
 	@echo "make test          the checks that continuous integration runs"
 	@echo "make model-check   the reference model's unit tests"
-	@echo "make cases         regenerate tests/cases from the model"
+	@echo "make cases         regenerate tests/cases and tests/tile_cases from the model"
 	@echo "make bench         testbench runs on the RTL under sign-off"
 	@echo "make place-tile    synthesis, floorplan and placement of the tile"
 	@echo "make place-top     the same for the top, on the tile's views"
@@ -31,6 +31,7 @@ model-check:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_tile_cases.py
 
 # function: lock, design, bench, then mutants and coverage
 bench:

@@ -27,41 +27,24 @@
     "sync": false
   },
   "bench": {
-    "top": "pse_tb",
+    "top": "pse_tile_tb",
     "files": [
-      "rtl/pse_sync.sv",
-      "rtl/pse_sram_512x64.sv",
-      "rtl/pse_merge.sv",
-      "rtl/pse_apb_regs.sv",
-      "rtl/pse_cdc_command.sv",
-      "rtl/pse_cdc_status.sv",
-      "rtl/pse_config.sv",
-      "rtl/pse_trigger.sv",
-      "rtl/pse_sweep.sv",
-      "rtl/pse_loader.sv",
-      "rtl/pse_feeder.sv",
-      "rtl/pse_top.sv",
-      "tb/pse_tb.sv"
+      "tb/pse_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/tile_cases"
     ],
-    "instance": "dut.u_tile0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=deadtime",
-      "+test=loader",
-      "+test=config_phase +pclk_phase_ps=0",
-      "+test=config_phase +pclk_phase_ps=13100 +seed=7",
-      "+test=reset_core",
-      "+test=reset_core +pclk_phase_ps=9100",
-      "+test=reset_apb",
-      "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=random",
-      "+test=triggers",
-      "+test=registers +then=capture"
+      "+case=workload",
+      "+case=sweeps",
+      "+case=extremes",
+      "+case=reset",
+      "+case=reset_random +verilator+rand+reset+2 +verilator+seed+5",
+      "+case=capture",
+      "+case=capture +verilator+rand+reset+2 +verilator+seed+9",
+      "+case=random"
     ]
   },
   "spec": "doc/specification.rst",

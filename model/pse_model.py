@@ -396,6 +396,124 @@ def run_case(folder, lanes_per_tile=None, output=None, package=PACKAGE_PATH):
     return output, sweeps, len(lines)
 
 
+# tile ports, cycle by cycle
+
+TILE_DELAY = 7
+TILE_APPLY_SPACING = 4
+
+TileInput = collections.namedtuple(
+    "TileInput",
+    "rst_n test_mode scan_en scan_in fd_valid fd_group fd_first fd_last fd_commit fd_entry cfg_dead_time "
+    "seed_we seed_sel seed_data")
+TileOutput = collections.namedtuple("TileOutput", "group_valid group first last slots")
+
+TILE_IDLE = TileOutput(0, 0, 0, 0, (EMPTY,) * TILE_SLOTS)
+
+TILE_INPUT_BITS = {
+    "rst_n": 1, "test_mode": 1, "scan_en": 1, "scan_in": 4, "fd_valid": 1, "fd_group": 9, "fd_first": 1,
+    "fd_last": 1, "fd_commit": 1, "fd_entry": 64, "cfg_dead_time": 14, "seed_we": 1, "seed_sel": 2,
+    "seed_data": 64,
+}
+
+
+def tile_stream(cycles, package=PACKAGE_PATH):
+    # Cycle n holds the inputs that edge n samples, applied after edge n - 1. The output of cycle n is
+    # what the ports show just before edge n, which at test_mode 1 already includes a reset that
+    # falls in that cycle. Inputs outside the tile's port rules raise ModelError.
+    constants = read_package(package)
+    if constants["LANES_PER_TILE"] != 2:
+        raise ModelError("the tile stream is modelled at two lanes per tile only")
+    defaults = [constants[f"SEED_DEFAULT_L{lane}_G{gen}"] for lane in (0, 1) for gen in (0, 1)]
+
+    outputs = []
+    stages = [TILE_IDLE] * TILE_DELAY
+    staged = [0] * 4
+    states = list(defaults)
+    dead_times = [0, 0]
+    was_reset = True
+    last_apply = None
+    dead_time_changed = False
+    previous = None
+
+    for number, cycle in enumerate(cycles):
+        where = f"tile cycle {number}"
+        for name, bits in TILE_INPUT_BITS.items():
+            value = getattr(cycle, name)
+            if not 0 <= value < (1 << bits):
+                raise ModelError(f"{where}: {name} = {value:#x} is not {bits} bits")
+        if number == 0 and cycle.rst_n:
+            raise ModelError(f"{where}: the stream must begin in reset")
+        if cycle.scan_en:
+            raise ModelError(f"{where}: scan_en is 1 only in the shift mode, which has no defined output here")
+        if previous is not None and cycle.test_mode != previous.test_mode and (cycle.rst_n or previous.rst_n):
+            raise ModelError(f"{where}: test_mode changes outside a reset")
+
+        # reset: every input ignored, the outputs clear at once in test mode, after the relay otherwise
+        if not cycle.rst_n:
+            outputs.append(TILE_IDLE if cycle.test_mode else stages[-1])
+            stages = [TILE_IDLE] * TILE_DELAY
+            staged = [0] * 4
+            states = list(defaults)
+            dead_times = [0, 0]
+            was_reset = True
+            last_apply = None
+            dead_time_changed = False
+            previous = cycle
+            continue
+
+        # feed and seed rules
+        if not cycle.fd_valid and (cycle.fd_group or cycle.fd_first or cycle.fd_last or cycle.fd_commit):
+            raise ModelError(f"{where}: group fields or commit without fd_valid")
+        apply = bool(cycle.fd_valid and cycle.fd_first and cycle.fd_commit)
+        if cycle.fd_commit and not apply:
+            raise ModelError(f"{where}: fd_commit without fd_first")
+        if apply and cycle.seed_we:
+            raise ModelError(f"{where}: seed write on the word that loads the generators")
+        if apply and last_apply is not None and number - last_apply < TILE_APPLY_SPACING:
+            raise ModelError(f"{where}: words that apply a set are {number - last_apply} cycles apart")
+        if not was_reset and cycle.cfg_dead_time != previous.cfg_dead_time:
+            if dead_time_changed:
+                raise ModelError(f"{where}: cfg_dead_time changes twice before a word that applies a set")
+            dead_time_changed = True
+
+        outputs.append(stages[-1])
+
+        # the edge that releases the relays takes nothing
+        if was_reset:
+            if cycle.fd_valid or cycle.seed_we:
+                raise ModelError(f"{where}: word or seed write at the edge after rst_n rises")
+            was_reset = False
+            previous = cycle
+            continue
+
+        # word
+        if cycle.fd_valid:
+            lanes = []
+            for lane in (0, 1):
+                entry = (cycle.fd_entry >> (32 * lane)) & MASK32
+                g = 2 * lane
+                if apply:
+                    for gen in (0, 1):
+                        states[g + gen] = staged[g + gen] or defaults[g + gen]
+                    dead_times[lane] = cycle.cfg_dead_time
+                states[g], states[g + 1], times = pixel(entry, states[g], states[g + 1], dead_times[lane])
+                lanes.append(lane_slots(times, 4 * lane))
+            record = TileOutput(1, cycle.fd_group, cycle.fd_first, cycle.fd_last, tuple(tile_sort(lanes)))
+        else:
+            record = TILE_IDLE
+        if apply:
+            last_apply = number
+            dead_time_changed = False
+        stages = [record] + stages[:-1]
+
+        # staged seeds take the write after the word has read them
+        if cycle.seed_we:
+            staged[cycle.seed_sel] = cycle.seed_data
+        previous = cycle
+
+    return outputs
+
+
 # command line
 
 def print_table():

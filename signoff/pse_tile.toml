@@ -6,10 +6,6 @@ synth = "build/synth/pse_tile.v"
 def = "build/pse_tile/final.def"
 gds = "build/pse_tile/final.gds"
 
-# the testbench's top holds the SRAMs around the tiles
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pse_tile.func.sdc"]
