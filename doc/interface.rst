@@ -204,6 +204,18 @@ synchronizers, so their budgets apply to the release only. ``scan_en`` and
 unread and ``scan_out`` shows the last register of its chain. The modes are defined in the
 specification, Clocks and modes.
 
+Every output is a function of registers alone, with no combinational path from
+an input. In particular ``ld_ready`` never depends on ``ld_valid`` or ``ld_data``
+in the same cycle, and ``apb_pready`` never depends on the APB inputs of the same
+cycle.
+
+In the capture cycles of a scan test (``test_mode`` = 1, ``scan_en`` = 0) every
+register takes ``rst_n`` or ``presetn`` directly, without the synchronizers and
+relays, so a reset clears the outputs at once and ends at the first edge after
+the port rises. The SRAMs are disabled in that mode. Words are still accepted
+and counted on the loader stream but not stored, and each SRAM repeats the last
+word it delivered.
+
 Ports of pse_tile
 -----------------
 
@@ -327,11 +339,77 @@ per tile is not built.
 The feed carries one word per valid cycle. ``fd_entry[31:0]`` is lane 0's entry
 and ``fd_entry[63:32]`` lane 1's. ``fd_commit`` is 1 only together with
 ``fd_first`` on the first word of a sweep that applies a set. ``cfg_dead_time``
-is the applied dead time and changes only at the accept of such a sweep, before
-its first word arrives. ``seed_we`` writes ``seed_data`` into staged seed
+is the applied dead time and changes only ahead of such a sweep, as described
+below. ``seed_we`` writes ``seed_data`` into staged seed
 register ``seed_sel`` = 2 x lane + gen of the tile. The ``ev_*`` outputs are
 registered at E9 and hold the tile's 8 sorted slots, empty slots last with time 0
 and source 0.
+
+Tile input sequences
+~~~~~~~~~~~~~~~~~~~~
+
+The tile does not count words or check the order of a sweep. Every cycle with
+``fd_valid`` = 1 is one word, which gives one pixel to each lane and steps both
+of that lane's generators. A word taken at edge n shows its 8 slots and its
+``fd_group``, ``fd_first`` and ``fd_last`` on the ``ev_*`` outputs after edge
+n + 6, with ``ev_group_valid`` = 1. The top sends the 512 words of a sweep on
+consecutive cycles, but the tile gives the same result for words with gaps
+between them and for sweeps of any length. The rules below hold outside reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Input
+     - Rule at the tile
+   * - ``fd_group``, ``fd_first``, ``fd_last``, ``fd_commit``
+     - 0 while ``fd_valid`` is 0, so that every ``ev_*`` output is 0 in a cycle
+       with ``ev_group_valid`` = 0
+   * - ``fd_entry``
+     - ignored while ``fd_valid`` is 0 (the top holds the last read word there)
+   * - word with ``fd_first`` and ``fd_commit``
+     - loads the generators from the staged seeds, a seed of 0 giving the reset
+       state, and takes ``cfg_dead_time`` for its own pixels and all later ones
+       up to the next such word. Two such words are at least 4 cycles apart.
+   * - ``cfg_dead_time``
+     - read only with a word that has ``fd_commit`` = 1. It changes at most
+       once between two such words, at any edge after the earlier one and at the
+       latest at the later one (the top changes it 5 edges before that word).
+   * - ``seed_we``
+     - 1 at any edge except one that takes a word with ``fd_commit`` = 1. The
+       selects may come in any order and may repeat, and a staged seed keeps its
+       value until it is written again or ``rst_n`` clears it.
+   * - ``seed_sel``, ``seed_data``
+     - ignored while ``seed_we`` is 0 (the top shares them among the tiles)
+   * - ``scan_en``, ``test_mode``
+     - ``scan_en`` is 0 in the functional and capture modes, and ``test_mode``
+       changes only while ``rst_n`` is low
+   * - ``scan_in``
+     - ignored in the functional and capture modes
+
+A word with ``fd_commit`` reads the staged seeds as they stand before its edge,
+so a seed written one edge earlier is applied. The dead time that applies to a
+pixel is therefore the one taken with the latest word with ``fd_commit`` at or
+before it, even while earlier pixels with another dead time are still in the
+lane's pipeline.
+
+Tile reset
+~~~~~~~~~~
+
+``rst_n`` must be low over at least one rising edge of ``clk``, and every input is
+ignored while it is low. The reset clears every register of the tile: the staged
+seeds to 0, the generators to their reset states, the captured dead time to 0 and
+every pipeline stage. With ``test_mode`` = 0 the tile's relays take ``rst_n`` at
+the next edge, so the outputs are 0 from the first edge after ``rst_n`` falls, and
+a word taken at that edge is lost. With ``test_mode`` = 1 every register takes
+``rst_n`` directly, and the outputs are 0 as soon as it falls.
+
+At the first edge after ``rst_n`` rises, ``fd_valid`` and ``seed_we`` must be 0,
+because with ``test_mode`` = 0 the relays are still releasing the registers at
+that edge. Words follow from the next edge, and the first of them may apply a
+set. Without a set, the first sweep after a reset starts
+from the generators' reset states and a dead time of 0, and a set applied before
+any seed write loads the reset states as well.
 
 APB registers
 -------------
@@ -465,7 +543,21 @@ SWEEP_COUNT and DROPPED_TRIGGERS wrap at 16 bits, and COMMIT_SWEEP takes the
 wrapped sweep number. The read-only values
 reset with ``rst_n`` in the core and with ``presetn`` in their readable copies,
 and a read returns a snapshot that is at most 12 ``pclk`` cycles older than the
-start of its access phase.
+start of its access phase. Every field of one snapshot is sampled in the same
+``clk`` cycle, but two reads can return different snapshots, so STATUS and
+SWEEP_COUNT read one after the other need not agree. After a wrap COMMIT_SWEEP
+can read 0 for a sweep that did apply a set.
+
+The slave samples ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` at the rising
+edge that ends the setup phase. A write to an RW register takes effect at that
+edge and a read returns the value held before it, so a read that follows a
+write returns the written value.
+
+While ``rst_n`` is low the RW registers and CONTROL reads are served as usual,
+without wait states. A read of a read-only register whose setup phase ends at
+the fifth ``pclk`` edge after ``rst_n`` falls or later returns 0, and so does every
+such read until the first snapshot taken after the core has left reset has
+arrived. CORE_READY then stays 0 until the refresh has reached the core.
 
 Any other address is unmapped, including addresses that are not multiples of 4.
 An access to an unmapped address completes with ``apb_pslverr`` = 1 and
@@ -554,6 +646,16 @@ Requests that meet
 
    * - Requests
      - Outcome
+   * - Loader write and sweep read on one SRAM
+     - Cannot occur in one cycle. The sweep reads only the front buffer and the
+       loader writes only the back buffer, each SRAM belongs to one buffer, and
+       the buffer bit travels with every read address and every write. The RTL
+       asserts the separation at every SRAM.
+   * - Sweeps back to back across a buffer swap
+     - The trigger accepted in the cycle that issues address 511 applies the
+       set at its accept edge. Address 511 of the old sweep is still read from
+       the old front buffer, address 0 of the new sweep one cycle later from the
+       new one, and the batches of the two sweeps follow without a gap.
    * - RW register write while a CONTROL write of the host is stalled
      - Cannot occur, because the stalled write holds the bus.
    * - RW register write while a refresh is in flight
@@ -583,6 +685,10 @@ Requests that meet
      - The second set replaces the first whole, and the first is never applied.
        A trigger accepted during the second seed transfer applies no set (PENDING
        reads 0 then) and the next accepted trigger applies the second set.
+   * - COMMIT that keeps FRONT while a swapping set is pending
+     - The new set replaces the pending one, so no swap is due any more.
+       ``ld_ready`` returns once the command has executed, and the load goes on
+       at its count into the same back buffer.
    * - Buffer swap against the loader
      - No word is accepted while a swapping set is pending. After the swap the
        first accepted word is word 0 of the new back buffer, the old front
@@ -596,6 +702,10 @@ Requests that meet
        completed are counted from word 0. A word accepted between the clearing
        of the count and the completion of the write is counted from word 0 as
        well, so the host starts the new map only after completion.
+   * - LOAD_RESTART while a swapping set is pending
+     - The count returns to 0 and BACK_FULL clears, the back buffer stays the
+       same and ``ld_ready`` stays 0. The swap then takes place as if no restart
+       had been made.
    * - Word offered at BACK_FULL
      - Not accepted. The stream waits for a swap or LOAD_RESTART.
    * - Trigger during a sweep
@@ -604,24 +714,44 @@ Requests that meet
    * - Triggers in consecutive cycles
      - Each is one trigger. At most the first is accepted.
    * - Trigger after ``rst_n`` and before CORE_READY
-     - Never accepted. While its logic is still leaving reset (up to 6 ``clk``
-       edges after ``rst_n`` rises) it is ignored, later it is dropped and
-       counted.
+     - Never accepted. A trigger sampled at one of the first three ``clk``
+       edges after ``rst_n`` rises is ignored, and a later one is dropped and
+       counted. In the capture cycles of a scan test it is counted from the
+       first edge.
+   * - First accepted trigger after ``rst_n``
+     - Applies a set. CORE_READY and PENDING rise at the same ``clk`` edge when
+       the first set after ``rst_n`` arrives, so COMMIT_SWEEP reads 1 after
+       the first sweep.
    * - ``rst_n`` alone during a command
-     - The CONTROL write completes once the core, out of reset, has executed
-       the command whole from the hold registers, or at once if the core had
-       acknowledged it before the reset. The core then gets a refresh, so the
-       next accepted trigger applies a set equal to the APB registers.
+     - The command is never executed in part. A command that the core had not
+       acknowledged before the reset is executed whole from the hold registers
+       once the core is out of reset, and one whose acknowledge the reset cut
+       before the APB side saw it is executed a second time. The CONTROL write
+       completes only after the core has left reset. Either way the core ends
+       with a pending set equal to the APB registers, from that COMMIT or from
+       the refresh, and with the load counted again from word 0.
+   * - APB access while ``rst_n`` is low
+     - Served as usual, except that the read-only registers read 0 (see APB
+       registers) and a CONTROL write with a command bit waits for the core.
    * - CONTROL write while ``rst_n`` is low
-     - The write waits until the core is out of reset and has executed it.
+     - The write waits until the core is out of reset and has executed it. The
+       refresh may run before the command, or a COMMIT may itself be the first
+       set, and in both cases the pending set equals the APB registers.
    * - ``presetn`` alone during a command
      - The APB transfer ends with the reset. The core executes the command whole
        or drops it whole (LOAD_COUNT shows which, for a LOAD_RESTART). The
        refresh after the reset then makes the reset set pending, replacing any
        set of that command.
-   * - Both resets during a command
-     - The command is dropped or executed, and then overwritten. Once CORE_READY
-       is 1 the reset set is pending.
+   * - Both resets with any overlap, released in either order
+     - A command in flight is dropped or executed whole and then replaced. Once
+       both resets have ended, the core receives the reset set (every RW
+       register 0) as its first set, CORE_READY rises when it arrives, and the
+       next accepted trigger applies it with FRONT 0.
+   * - APB access while ``presetn`` is low
+     - No transfer completes. A transfer cut by the reset has no effect, except
+       that a write whose setup phase had ended has taken effect before the
+       reset cleared its register. A CONTROL write is handled as for
+       ``presetn`` alone during a command.
    * - ``presetn`` alone during a sweep
      - Sweeps, loads and drive-line output go on. Status reads return 0 until
        the first snapshot has arrived. The reset set is applied at the next
@@ -630,8 +760,17 @@ Requests that meet
    * - ``rst_n`` alone during a sweep
      - The sweep stops and ``drv_*`` falls to 0. FRONT, LOAD_COUNT and the
        counters return to 0, and the SRAM contents are kept.
+   * - ``rst_n`` alone during a load
+     - The load is lost. The count returns to 0 and FRONT to 0, so the back
+       buffer is buffer 1 whichever buffer was back before, and ``ld_ready``
+       stays 0 until CORE_READY. Words written before the reset stay in the
+       SRAM, but a word accepted at the first ``clk`` edge after ``rst_n``
+       falls is not written.
    * - APB access in the first cycle after ``presetn`` rises
-     - ``apb_pready`` stays 0 until the APB logic is out of reset, and the
-       access then completes normally.
+     - ``apb_pready`` stays 0 until the APB logic is out of reset. A transfer
+       that is selected by then is taken up in its current phase, and an access
+       other than a CONTROL write with a command bit completes at the fifth
+       ``pclk`` edge after ``presetn`` rises, with three wait states if its
+       setup phase ended at the first.
    * - Loader word in the first cycle after ``rst_n`` rises
      - Not accepted, since ``ld_ready`` stays 0 until CORE_READY.

@@ -1121,8 +1121,9 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
    * - reset_apb
      - ``presetn`` alone in the same way
    * - reset_both_random
-     - both resets with random overlap, from a random start state of every
-       register
+     - both resets at their minimum lengths, first at power-on from a random
+       start state of every register, then with random overlap in mid-traffic
+       and at every ``clk`` offset of a command transfer
    * - random
      - random and extreme maps with random seeds and dead times up to 16,383
    * - triggers
@@ -1140,3 +1141,87 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
 
 In capture mode the SRAMs are disabled and each repeats the word it delivered
 last, so the model's capture sweeps repeat those four words for every group.
+
+Reset tests
+~~~~~~~~~~~
+
+Each reset case of the requirements is covered by the runs below, named by
+their plusargs. A pulse at the minimum length lasts exactly 16 ``clk`` cycles
+(125 ns, which also covers 4 ``pclk`` cycles) for ``rst_n`` and exactly 4 ``pclk``
+cycles (80 ns, which covers 8 ``clk`` cycles) for ``presetn``. Every pulse is
+followed by a sweep that is compared bit-exact with the model, so a set that
+is applied in part or from reset data shows in the drive-line slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Case
+     - Run
+     - Coverage
+   * - ``rst_n`` alone
+     - ``+test=reset_core``, ``+test=reset_core +pclk_phase_ps=9100``
+     - 65 pulses with ``presetn`` high
+   * - ``presetn`` alone
+     - ``+test=reset_apb``
+     - 29 pulses with ``rst_n`` high, the first with sweeps running across it
+   * - ``rst_n`` in mid-traffic
+     - ``+test=reset_core``
+     - the first pulse falls 250 cycles into a sweep, with a load running and
+       a set staged but not committed
+   * - ``presetn`` in mid-traffic
+     - ``+test=reset_apb``, ``+test=registers +then=capture``
+     - the first pulse of reset_apb falls during a sweep, a load and a series
+       of register writes, and capture holds ``presetn`` low over a whole sweep
+   * - both in mid-traffic
+     - ``+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5``
+     - one pair of pulses 200 cycles into a sweep, during a load and a series
+       of register writes
+   * - access in the first cycle after ``rst_n``
+     - ``+test=reset_core``, ``+test=reset_both_random ...``
+     - a trigger in the first cycle after every pulse, which must be ignored
+       (DROPPED_TRIGGERS is read after the first pulse of reset_core and after
+       every pair of reset_both_random), and a loader word in that cycle after
+       every pulse of reset_core and the first pair of reset_both_random, with
+       ``ld_ready`` held at 0 for 8 cycles
+   * - access in the first cycle after ``presetn``
+     - ``+test=reset_apb``, ``+test=reset_both_random ...``,
+       ``+test=registers +then=capture``
+     - after every pulse an access has its setup phase end at the first
+       ``pclk`` edge: a COMMIT or a DEAD_TIME read in reset_apb, a DEAD_TIME
+       read in reset_both_random, SWEEP_COUNT reads in capture
+   * - ``rst_n`` at its minimum length
+     - ``+test=reset_core``
+     - every pulse
+   * - ``presetn`` at its minimum length
+     - ``+test=reset_apb``
+     - every pulse
+   * - both at their minimum lengths
+     - ``+test=reset_both_random ...``
+     - at power-on both fall together and end after 16 ``clk`` and 4 ``pclk``
+       edges, then 61 pairs in which ``presetn`` falls from 10 ``clk`` cycles
+       before ``rst_n`` to 12 after it, so that they overlap and end in either
+       order
+   * - from a random start state
+     - ``+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5``
+     - every register starts at a random value before the power-on pair,
+       which begins with ``test_mode`` at 1 for four ``clk`` edges (run 03)
+   * - ``rst_n`` in each cycle of a transfer between clocks
+     - ``+test=reset_core``, ``+test=reset_core +pclk_phase_ps=9100``
+     - 64 pulses at ``clk`` offsets from the setup phase of a COMMIT that step
+       from 0 to 3 cycles past its end (a COMMIT takes 52 or 53 cycles)
+   * - ``presetn`` in each cycle of a transfer between clocks
+     - ``+test=reset_apb``
+     - 28 pulses at ``pclk`` offsets 0 to 23 from the setup phase of a COMMIT,
+       which takes 21 ``pclk`` cycles
+   * - both in each cycle of a transfer between clocks
+     - ``+test=reset_both_random ...``
+     - 60 pairs at ``clk`` offsets from the setup phase of a CONTROL write that
+       step from 0 to 3 cycles past its end, every second write with both
+       COMMIT and LOAD_RESTART
+
+The status transfer runs all the time, so it is not stepped through on purpose.
+The pulses of reset_core and reset_apb meet it in every state of its
+handshake as seen from the reset's own domain (run 23). A LOAD_RESTART alone is
+not reset in flight by any run. It uses the same handshake as a COMMIT, and
+only the pairs of reset_both_random reset it, together with a COMMIT.

@@ -16,6 +16,7 @@ CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "test
 # bench constants that the cases depend on
 RESET_CORE_ITERATIONS = 64
 RESET_APB_ITERATIONS = 28
+RESET_BOTH_ITERATIONS = 60
 
 
 def entry(time, prob, gap):
@@ -487,6 +488,8 @@ def case_reset_both_random():
     map_1 = case.add_map(extreme_map(case.rng))
     first = case.add_config(random_seeds(case.rng), 64, 1)
     second = case.add_config(random_seeds(case.rng, zero_halves=True), 640, 0)
+    cut = case.add_config(random_seeds(case.rng), 999, 1)
+    loop_sets = [case.add_config(random_seeds(case.rng), 300 + index, 1) for index in range(RESET_BOTH_ITERATIONS)]
 
     prologue(case, map_0, first)
     case.sweep(expect_map=map_0)
@@ -496,6 +499,21 @@ def case_reset_both_random():
     case.write(second)
     case.commit()
     case.sweep(expect_map=map_1)
+
+    # both resets in mid sweep, mid load and mid register writes
+    case.write(cut)
+    case.sweep(interrupted=True, expect_map=map_1)
+    case.lose_load()
+    case.reset_both()
+    case.load(map_0, 0, WORDS)
+    case.sweep(expect_map=map_1)
+
+    # both resets at each clk offset of a commit, so the reset set is always the one applied
+    for config in loop_sets:
+        case.write(config)
+        case.commit()
+        case.reset_both()
+        case.sweep(expect_map=map_1)
     return case
 
 

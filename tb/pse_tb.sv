@@ -29,6 +29,9 @@ module pse_tb;
   localparam int APB_WAIT_LIMIT = 5000;
   localparam int RESET_CORE_ITERATIONS = 64;
   localparam int RESET_APB_ITERATIONS = 28;
+  localparam int RESET_BOTH_ITERATIONS = 60;
+  localparam int RESET_BOTH_LEAD = 10;
+  localparam int RESET_BOTH_LAG = 12;
   localparam int UNCONFIGURED_TRIGGERS = 65536 + 7;
 
   localparam logic [11:0] REG_CONTROL = 12'h000;
@@ -250,6 +253,7 @@ module pse_tb;
   int apb_reset_edges = 0;
   longint apb_released_pcycle = -1000;
   int apb_resets = 0;
+  bit writes_stop = 1'b0;
 
   // loader
 
@@ -941,6 +945,30 @@ module pse_tb;
       check_commit_window(apb_setup_cycle, apb_done_cycle);
   endtask
 
+  // Both resets at their minimum lengths, presetn falling lead clk cycles after rst_n (before it if lead is
+  // negative), with a trigger in the first cycle after rst_n and an APB read in the first cycle after presetn.
+  task automatic both_resets(longint core_at, int lead);
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    if (cycle >= core_at || cycle >= core_at + lead)
+      fail($sformatf("both resets at cycle %0d with presetn %0d cycles later are already due", core_at, lead));
+    core_reset_at = core_at;
+    core_release_at = core_at + CORE_RESET_CYCLES;
+    schedule_drop(core_at + CORE_RESET_CYCLES + 1);
+    wait_cycle(core_at + lead);
+    @(negedge pclk);
+    writes_stop = 1'b1;
+    apb_reset_assert();
+    apb_reset_release();
+    apb_begin(1'b0, REG_DEAD_TIME, 32'h0);
+    apb_end(data, slave_error, aborted);
+    if (aborted || slave_error || data != 32'h0)
+      fail($sformatf("first read after presetn with rst_n %0d cycles ahead: pslverr %0d, data %h", lead,
+                     slave_error, data));
+    wait_cycle(core_at + CORE_RESET_CYCLES + 1);
+  endtask
+
   // runs
 
   task automatic prologue(int map_index, int config_index);
@@ -1364,6 +1392,12 @@ module pse_tb;
   task automatic run_reset_both_random();
     longint start;
     longint base;
+    longint trigger;
+    longint reset_cycle;
+    longint commit_cycles;
+    int offsets;
+    int offset;
+    int lead;
     // both resets fell at time 0 on random register values and last exactly their minimum lengths
     core_release_at = CORE_RESET_CYCLES;
     #(APB_RESET_PCLK_CYCLES * 20.0);
@@ -1388,8 +1422,89 @@ module pse_tb;
     if (words_taken < base + MAP_WORDS)
       fail("map 1 is not loaded by the middle of sweep 4");
     commit();
+    commit_cycles = apb_done_cycle - apb_setup_cycle;
+    $display("commit takes %0d clk cycles", commit_cycles);
     wait_cycle(start + SWEEP_PERIOD * 5 + SWEEP_DONE);
     counters_expect(6, 6, "after the last sweep");
+
+    // both resets with random overlap in mid sweep, mid load and mid register writes
+    trigger = cycle + 4;
+    schedule_sweep(trigger, 1, NO_CONFIG, 1'b1);
+    load(0, 0, MAP_WORDS);
+    reset_cycle = trigger + 200;
+    lead = urandom_range(-RESET_BOTH_LEAD, RESET_BOTH_LAG);
+    $display("both resets in mid sweep, presetn %0d clk cycles after rst_n", lead);
+    writes_stop = 1'b0;
+    fork
+      begin
+        for (int register = 0; register < 34 && !writes_stop; register++) begin
+          logic [31:0] read_data;
+          bit slave_error;
+          bit aborted;
+          wait_cycle(cycle + urandom_range(5, 25));
+          if (writes_stop)
+            break;
+          apb_access(1'b1, register_address(register), set_register(3, register), read_data, slave_error, aborted);
+          if (aborted)
+            break;
+          shadow_write(register_address(register), set_register(3, register));
+        end
+      end
+      begin
+        wait_cycle(reset_cycle);
+        load_stop();
+        load(0, 0, MAP_WORDS, reset_cycle + CORE_RESET_CYCLES);
+      end
+      begin
+        wait_cycle(reset_cycle - RESET_BOTH_LEAD - 1);
+        both_resets(reset_cycle, lead);
+      end
+    join
+    wait_core_ready("after both resets in mid sweep");
+    load_wait("map 0 after both resets");
+    status_expect(status_word(0, 1, 1, 0, 1, MAP_WORDS), STATUS_ALL, "reset set pending after both resets");
+    counters_expect(0, 0, "after both resets in mid sweep");
+    apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, "trigger in the first cycle after rst_n is ignored");
+    for (int register = 0; register < 34; register++)
+      apb_expect(register_address(register), 32'h0, 32'hFFFF_FFFF, "register after both resets in mid sweep");
+    sweep_now(1, 0);
+    counters_expect(1, 1, "first sweep after both resets");
+
+    // Both resets at every clk offset of a commit, with random overlap. Every second command also restarts
+    // the load, which changes no outcome, because rst_n clears the count.
+    offsets = int'(commit_cycles) + 3;
+    if (offsets > RESET_BOTH_ITERATIONS)
+      fail($sformatf("a commit takes %0d cycles, more offsets than the %0d resets of the case", commit_cycles,
+                     RESET_BOTH_ITERATIONS));
+    for (int i = 0; i < RESET_BOTH_ITERATIONS; i++) begin
+      offset = i % offsets;
+      write_set(4 + i);
+      background_done = 1'b0;
+      fork
+        begin
+          logic [31:0] read_data;
+          bit slave_error;
+          bit aborted;
+          apb_access(1'b1, REG_CONTROL, i % 2 == 1 ? CONTROL_COMMIT | CONTROL_RESTART : CONTROL_COMMIT, read_data,
+                     slave_error, aborted);
+          if (slave_error)
+            fail("pslverr on a COMMIT");
+          background_done = 1'b1;
+        end
+      join_none
+      @(apb_setup_event);
+      @(driven);
+      lead = urandom_range(offset < RESET_BOTH_LEAD ? -offset : -RESET_BOTH_LEAD, RESET_BOTH_LAG);
+      both_resets(cycle + 1 + offset, lead);
+      wait (background_done);
+      wait_core_ready($sformatf("both resets %0d at offset %0d, presetn %0d cycles after rst_n", i, offset, lead));
+      status_expect(status_word(0, 0, 1, 0, 1, 0), STATUS_ALL,
+                    $sformatf("both resets %0d at offset %0d, presetn %0d cycles after rst_n", i, offset, lead));
+      apb_expect(REG_DEAD_TIME, 32'h0, 32'hFFFF_FFFF, "DEAD_TIME after both resets");
+      sweep_now(1, 0);
+      counters_expect(1, 1, $sformatf("sweep after both resets %0d at offset %0d", i, offset));
+      apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, "no trigger counted after both resets");
+    end
   endtask
 
   task automatic run_random();
