@@ -18,9 +18,11 @@ help:
 	@echo "make place-tile    synthesis, floorplan and placement of the tile"
 	@echo "make place-top     the same for the top, on the tile's views"
 	@echo "make final-top     the top's clock tree, routing, repair on extracted wires and GDS"
-	@echo "make handoff       the top's views for the chip top, in build/handoff"
+	@echo "make handoff       both levels' views with their manifests, in build/handoff, after sign-off"
+	@echo "make check-handoff-sdc  the hand-off netlists, wires and constraints against sign-off's slack"
 	@echo "make bench-lanes1  the testbench runs at one lane per tile"
 	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
+	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
 	@echo "make signoff       every level from a clean build, then the whole sign-off runs"
 
 test: ci
@@ -81,3 +83,36 @@ signoff: final-tile final-top
 	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing
+
+# The flow's extraction of the routed top against sign-off's parasitics on the 20 worst endpoints,
+# setup at the slow corner and hold at the fast one. Either differing by over 30 ps fails.
+.PHONY: correlation
+CORR_DIR = $(BUILD_DIR)/checks/correlation
+CORR_LIBS_slow = $(SLOW_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib
+CORR_LIBS_fast = $(FAST_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pse_tile_fast.lib
+CORR_SPEF_slow = $(TOP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CORR_SPEF_fast = $(TOP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+CORR_RULES_slow = $(MAX_RC_RULES)
+CORR_RULES_fast = $(MIN_RC_RULES)
+# $(1) corner, $(2) SPEF or empty for the flow's extraction, $(3) endpoints to read or empty, $(4) points file
+define correlation_session
+	CORR_CORNER=$(1) CORR_LIBS="$(CORR_LIBS_$(1))" CORR_ODB=$(TOP_RESULTS)/6_final.odb CORR_SDC=$(TOP_FUNC_SDC) \
+	  CORR_COUNT=20 CORR_SPEF=$(2) CORR_RULES=$(CORR_RULES_$(1)) CORR_ENDPOINTS_IN=$(3) \
+	  CORR_ENDPOINTS_OUT=$(CORR_DIR)/$(1).endpoints CORR_POINTS=$(4) \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/correlate_timing.tcl >$(4).log 2>&1 \
+	  || { tail -5 $(4).log; exit 1; }
+endef
+
+correlation: $(MAX_RC_RULES) $(MIN_RC_RULES)
+	@rm -rf $(CORR_DIR)
+	@mkdir -p $(CORR_DIR)
+	@status=0; for corner in slow fast; do \
+	  $(MAKE) --no-print-directory correlation-$$corner || status=1; \
+	done; exit $$status
+
+correlation-%:
+	$(call correlation_session,$*,$(CORR_SPEF_$*),,$(CORR_DIR)/$*.signoff.tsv)
+	$(call correlation_session,$*,,$(CORR_DIR)/$*.endpoints,$(CORR_DIR)/$*.flow.tsv)
+	python3 $(PSE_ROOT)/scripts/correlate_table.py --reference $(CORR_DIR)/$*.signoff.tsv \
+	  --other $(CORR_DIR)/$*.flow.tsv --limit 0.030 >$(CORR_DIR)/$*.table; status=$$?; \
+	  cat $(CORR_DIR)/$*.table; exit $$status

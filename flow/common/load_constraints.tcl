@@ -16,3 +16,4 @@ foreach clock $propagated {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] cut_resistance.tcl]

@@ -5,6 +5,7 @@ foreach library $::env(SLOW_LIBS) {
 read_db $::env(LAYOUT_ODB)
 read_sdc $::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] cut_resistance.tcl]
 estimate_parasitics -placement
 
 # contents

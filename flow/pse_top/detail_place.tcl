@@ -1,3 +1,4 @@
+source $::env(PSE_FLOW)/common/cut_resistance.tcl
 source $::env(PSE_FLOW)/pse_top/unfence.tcl
 source $::env(PSE_FLOW)/common/place_repair.tcl
 

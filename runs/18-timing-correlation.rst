@@ -1,0 +1,74 @@
+18: the flow's routed timing against sign-off's
+================================================
+
+On the layout of commit 89c9b42 (run 15) the repair after routing read the
+top's slow-corner setup as +0.158 ns where sign-off read -0.084 ns. The 20
+worst endpoints of sign-off's slow setup and fast hold were timed again in one
+session on the flow's routed database, once with sign-off's own parasitics
+(``build/signoff/pse_top/parasitics``) and once with the layout tool's
+extraction as the flow sets it up, and compared point by point along each path
+(``scripts/correlate_timing.tcl``, ``scripts/correlate_table.py``). Sign-off's
+parasitics read on the flow's database give exactly sign-off's figure
+(-0.084 ns, TNS -1.498 ns), so the whole difference lies in the parasitics.
+
+Cause
+-----
+
+The platform's parasitics table (``setRC.tcl``) gives every cut layer a tenth
+of the resistance that the technology LEF states: 2 ohms for Via1 to Via4 where
+the LEF has 20, 0.4 and 0.22 ohms for TopVia1 and TopVia2 where it has 4.0 and
+2.2. The command writes these into the database, so both the estimates and the
+extraction after routing used them, while sign-off extracts with the LEF's
+figures. The long merge nets change layer many times, and the paths to the E11
+registers lost about 0.3 ns to via resistance that the flow did not see. Net
+capacitance was not the cause: on the worst path's long nets the two
+extractions agree within 3% in total capacitance. The two extraction engines
+differ in how they spread capacitance along a net (the layout tool keeps about
+twice as many coupling pieces), which left a further 40 to 60 ps on the worst
+paths. Of the engine versions that the layout tool offers, ``e6c046fa`` reads
+closest to sign-off's. The fast corner's hold was read on the slow corner's
+capacitance (1.12 times nominal) where sign-off takes 0.88 times, which made
+hold look up to 66 ps better than sign-off finds it at the SRAM write-data pins.
+
+.. list-table:: Layout of run 15, 20 worst endpoints, flow minus sign-off (ns)
+   :header-rows: 1
+
+   * - Flow's reading
+     - Slow setup, mean
+     - Slow setup, largest
+     - Fast hold, mean
+     - Fast hold, largest
+   * - as run 15 (cuts at a tenth, engine main, 1.12 capacitance at both corners)
+     - +0.324
+     - 0.357
+     - +0.047
+     - 0.066
+   * - cuts at the LEF's resistance, engine main
+     - -0.046
+     - 0.063
+     - +0.002
+     - 0.007
+   * - cuts at the LEF's resistance, engine e6c046fa (now the flow)
+     - -0.022
+     - 0.033
+     - -0.000
+     - 0.005
+
+Fast-corner rows from the second line on use the rules scaled by 0.88.
+
+Fix
+---
+
+``flow/common/cut_resistance.tcl`` reads the cut resistances from the
+technology LEF and sets them after the platform's table wherever the flow loads
+a design, and selects the extraction engine version. The repair after routing
+works on the slow corner's capacitance with a hold margin of 0.10 ns, because
+one extraction serves both corners there, and its closing report extracts each
+corner on its own capacitance (0.88 times nominal for fast). The flow now reads
+the slow corner about 20 ps pessimistic. ``make correlation`` repeats the
+comparison on the current layout and fails where the two differ by more than
+30 ps on any of the 20 endpoints. On the layout of run 15 it fails at the slow
+corner (33 ps) and passes at the fast one (5 ps).
+
+Not done: the remaining 20 to 30 ps at the slow corner were not traced further
+than the engines' capacitance spreading.
