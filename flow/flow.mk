@@ -35,21 +35,26 @@ TILE_WORK = $(BUILD_DIR)/pse_tile
 TILE_RESULTS = $(TILE_WORK)/results/$(PLATFORM)/pse_tile/base
 TILE_REPORTS = $(TILE_WORK)/reports/$(PLATFORM)/pse_tile/base
 TILE_CONFIG = $(PSE_ROOT)/flow/pse_tile/config.mk
-# the picture script feeds no stage
-LAYOUT_SCRIPTS = $(filter-out %/picture.tcl,$(wildcard $(PSE_ROOT)/flow/common/*.tcl))
-TILE_FLOW_INPUTS = $(TILE_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_tile/*.tcl) \
-  $(LAYOUT_SCRIPTS) $(PSE_TILE_SDC)
+# The stages of a level read the common scripts that its settings and own scripts name, and those that
+# these source in turn. View, netlist, report and picture writers feed no stage.
+stage_scripts = $(sort $(wildcard $(addprefix $(PSE_ROOT)/flow/common/,$(shell cd $(PSE_ROOT)/flow/common && \
+  found=$$(grep -oh 'common/[A-Za-z0-9_]*\.tcl' $(1) | sed 's|^common/||' | sort -u); \
+  while more=$$({ printf '%s\n' $$found; grep -oh '[A-Za-z0-9_]*\.tcl' $$found 2>/dev/null; } | sort -u); \
+    [ "$$more" != "$$(printf '%s\n' $$found)" ]; do found=$$more; done; echo $$found))))
+TILE_STAGE_FILES = $(TILE_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_tile/*.tcl)
+TILE_FLOW_INPUTS = $(TILE_STAGE_FILES) $(call stage_scripts,$(TILE_STAGE_FILES)) $(PSE_TILE_SDC)
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
 
 
 # Stages depend on content stamps rather than file dates. A stamp is rewritten only when the hash of
-# its inputs changes, so a new checkout of unchanged sources redoes no stage.
+# its inputs, or the settings text given as $(3), changes, so a new checkout of unchanged sources
+# redoes no stage.
 STAMP_DIR = $(BUILD_DIR)/stamps
 stamp = $(STAMP_DIR)/$(1).sha
 define content_stamp
 $(STAMP_DIR)/$(1).sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@cd $(PSE_ROOT) && sha256sum $(patsubst $(PSE_ROOT)/%,%,$(2)) >$$@.new
+	@cd $(PSE_ROOT) && { sha256sum $(patsubst $(PSE_ROOT)/%,%,$(2)); $(if $(3),printf '%s\n' $(3);) } >$$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 .PHONY: FORCE
@@ -91,6 +96,10 @@ check-floorplan-tile: $(TILE_WORK)/placed.def
 # tile clock tree, routing, fill and GDS
 .PHONY: route-tile final-tile
 
+# The GDS writer stamps the library and every cell with the time of writing. The copy that sign-off and
+# the hand-off read carries one fixed time, so a rebuild from unchanged inputs gives the same bytes.
+GDS_TIME = $(PSE_ROOT)/flow/common/gds_time.py
+
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/3_place.odb
 	$(TILE_FLOW) do-cts do-route
 
@@ -103,8 +112,8 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
 $(TILE_WORK)/final.def: $(TILE_RESULTS)/6_final.def
 	cp $< $@
 
-$(TILE_WORK)/final.gds: $(TILE_RESULTS)/6_final.gds
-	cp $< $@
+$(TILE_WORK)/final.gds: $(TILE_RESULTS)/6_final.gds $(GDS_TIME)
+	python3 $(GDS_TIME) $< $@
 
 route-tile: $(TILE_RESULTS)/5_route.odb
 
@@ -114,8 +123,11 @@ final-tile: $(TILE_WORK)/final.def $(TILE_WORK)/final.gds tile-views
 TOP_WORK ?= $(BUILD_DIR)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
-TOP_FLOW_INPUTS = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl) $(PSE_ROOT)/tools/routed_repair.tcl $(PSE_ROOT)/tools/tools.mk \
-  $(LAYOUT_SCRIPTS) $(PSE_TOP_SDC)
+TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl)
+TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(PSE_ROOT)/tools/routed_repair.tcl \
+  $(PSE_TOP_SDC)
+# the top's layout settings count by value, with the build's own paths left out
+TOP_STAGE_SETTINGS = $(subst $(PSE_ROOT)/,,$(subst $(BUILD_DIR)/,build/,$(TOP_LAYOUT_SETTINGS)))
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
 FAST_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYPICAL_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -139,18 +151,23 @@ tile-views: $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib $(T
   $(TILE_VIEW_DIR)/pse_tile_typ.lib
 
 # One view a session, from a routed database: $(1) cell, $(2) corner, $(3) libraries, $(4) database,
-# $(5) SPEF, $(6) SDC, $(7) folder, $(8) 1 to write the abstract LEF as well
+# $(5) SPEF, $(6) SDC, $(7) folder, $(8) 1 to write the abstract LEF as well, $(9) LEFs of the macros
+# inside. The abstract's antenna areas are checked against the cells' own, and added where missing.
 CELL_LIBS_slow = $(SLOW_LIBERTY)
 CELL_LIBS_fast = $(FAST_LIBERTY)
 CELL_LIBS_typ = $(TYPICAL_LIBERTY)
 define write_views
 	ABSTRACT_CELL=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(3)" ABSTRACT_ODB=$(4) ABSTRACT_SPEF=$(5) \
-	  ABSTRACT_SDC=$(6) ABSTRACT_VIEWS=$(7) ABSTRACT_LEF=$(8) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ABSTRACT_SDC=$(6) ABSTRACT_VIEWS=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ABSTRACT_LEF=$(if $(filter 1,$(8)),$(7)/$(1)_unchecked.lef) ABSTRACT_DEF=$(7)/$(1)_abstract.def \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
+	$(if $(filter 1,$(8)),python3 $(PSE_ROOT)/flow/common/lef_antenna.py --cell $(1) --def $(7)/$(1)_abstract.def \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(9)) --abstract $(7)/$(1)_unchecked.lef --out $(7)/$(1).lef \
+	  --table $(7)/$(1)_antenna.tsv && rm $(7)/$(1)_unchecked.lef $(7)/$(1)_abstract.def)
 endef
 
 $(TILE_VIEW_DIR)/pse_tile.lef $(TILE_VIEW_DIR)/pse_tile_slow.lib &: $(TILE_ABSTRACT_ODB) \
-    $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TILE_SDC)
+    $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_ROOT)/flow/common/lef_antenna.py $(PSE_TILE_SDC)
 	$(call write_views,pse_tile,slow,$(CELL_LIBS_slow),$<,$(TILE_RESULTS)/6_final.spef,$(PSE_TILE_SDC),$(TILE_VIEW_DIR),1)
 
 $(TILE_VIEW_DIR)/pse_tile_fast.lib $(TILE_VIEW_DIR)/pse_tile_typ.lib: $(TILE_VIEW_DIR)/pse_tile_%.lib: \
@@ -163,7 +180,7 @@ $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< >$@
 	grep -q 'max_capacitance  : 0.064' $@
 
-$(eval $(call content_stamp,top-flow,$(TOP_FLOW_INPUTS)))
+$(eval $(call content_stamp,top-flow,$(TOP_FLOW_INPUTS),$$(TOP_STAGE_SETTINGS)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_top.v $(call stamp,top-flow) $(TOP_VIEWS)
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
@@ -209,14 +226,19 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb | $(SRAM_VIEWS)/$(SRAM_NAME
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-grt
 
-# Sign-off times the slow corner with the extraction rules' capacitance scaled by 1.12, so the repair
-# after detailed routing extracts with a run-time copy scaled the same way.
+# Sign-off times the slow corner with the extraction rules' capacitance scaled by 1.12 and the fast one
+# scaled by 0.88, so the repair after detailed routing extracts with run-time copies scaled the same way.
 MAX_RC_RULES = $(BUILD_DIR)/rules/rcx_max.rules
+MIN_RC_RULES = $(BUILD_DIR)/rules/rcx_min.rules
 $(MAX_RC_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py
 	@mkdir -p $(dir $@)
 	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor 1.12
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(MAX_RC_RULES)
+$(MIN_RC_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py
+	@mkdir -p $(dir $@)
+	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor 0.88
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(MAX_RC_RULES) $(MIN_RC_RULES)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef &: $(TOP_RESULTS)/5_route.odb
@@ -228,8 +250,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TILE_WORK)/final.gds
 $(TOP_WORK)/final.def: $(TOP_RESULTS)/6_final.def
 	cp $< $@
 
-$(TOP_WORK)/final.gds: $(TOP_RESULTS)/6_final.gds
-	cp $< $@
+$(TOP_WORK)/final.gds: $(TOP_RESULTS)/6_final.gds $(GDS_TIME)
+	python3 $(GDS_TIME) $< $@
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
@@ -281,21 +303,117 @@ doc-images: pictures
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
 	cp $(TOP_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
 
-# hand-off views of the top for the chip top: GDS, LEF, one Liberty a corner (each from a session of
-# its own), netlist, extracted wires and constraints
-.PHONY: handoff
+# Hand-off views of both levels, one folder a level, each with its manifest. Extracted wires and the
+# constraints' port references are sign-off's corners, so the hand-off needs that level's sign-off run
+# on the same layout, and fails otherwise.
+.PHONY: handoff handoff-tile handoff-top check-handoff-sdc
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_LOGS = $(BUILD_DIR)/checks/handoff_logs
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
 TOP_SRAM_LIBS_slow = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 TOP_SRAM_LIBS_fast = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TOP_SRAM_LIBS_typ = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+# libraries of a level at a corner: $(1) level, $(2) corner
+handoff_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) $(TILE_VIEWS)/pse_tile_$(2).lib)
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .physical.v .stage.rpt \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
 
-$(HANDOFF_DIR)/pse_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(PSE_ROOT)/flow/common/abstract.tcl \
-    $(PSE_TOP_SDC) $(TILE_VIEWS)/pse_tile_%.lib
-	$(call write_views,pse_top,$*,$(CELL_LIBS_$*) $(TOP_SRAM_LIBS_$*) $(TILE_VIEWS)/pse_tile_$*.lib,$<,$(TOP_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(HANDOFF_DIR),$(if $(filter slow,$*),1,0))
+# $(1) level, $(2) routed database, $(3) GDS, $(4) DEF, $(5) sign-off run
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(3)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
 
-handoff: $(HANDOFF_DIR)/pse_top_slow.lib $(HANDOFF_DIR)/pse_top_fast.lib $(HANDOFF_DIR)/pse_top_typ.lib final-top
-	cp $(TOP_WORK)/final.gds $(HANDOFF_DIR)/pse_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/pse_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/pse_top.spef
-	cp $(PSE_ROOT)/constraints/pse_top.sdc $(PSE_ROOT)/constraints/pse_top.func.sdc $(PSE_ROOT)/constraints/pse_top.shift.sdc $(HANDOFF_DIR)/
-	test -s $(HANDOFF_DIR)/pse_top.lef
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).physical.v &: $(2) $(PSE_ROOT)/flow/common/handoff_netlist.tcl
+	@mkdir -p $$(dir $$@)
+	HANDOFF_ODB=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v \
+	  $$(LAYOUT_EXE) -threads $$(NUM_CORES) -exit $(PSE_ROOT)/flow/common/handoff_netlist.tcl
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(5)/report.json
+	@mkdir -p $$(dir $$@)
+	cp $(5)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $$@
+
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(1)/$(1).$(mode).%.sdc: $(2) $(5)/report.json $(PSE_ROOT)/constraints/$(1).$(mode).sdc \
+    $(PSE_ROOT)/flow/common/handoff_sdc.tcl
+	@mkdir -p $$(dir $$@) $(HANDOFF_LOGS)
+	HANDOFF_LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_ODB=$(2) \
+	  HANDOFF_SPEF=$(5)/parasitics/$$(SIGNOFF_CORNER_$$*).spef HANDOFF_MODE_SDC=$(PSE_ROOT)/constraints/$(1).$(mode).sdc \
+	  HANDOFF_SDC=$$@ $$(LAYOUT_EXE) -threads $$(NUM_CORES) -exit $(PSE_ROOT)/flow/common/handoff_sdc.tcl \
+	  >$(HANDOFF_LOGS)/$$(notdir $$@).log 2>&1 || { cat $(HANDOFF_LOGS)/$$(notdir $$@).log; rm -f $$@; exit 1; }
+)
+
+# The stage report has its own make target and is copied as it stands.
+$(HANDOFF_DIR)/$(1)/$(1).stage.rpt: FORCE
+	@mkdir -p $$(dir $$@)
+	@test -s $(CHECKS_DIR)/stage_report/$(1).rpt || \
+	  { echo "no stage report of $(1) in $(CHECKS_DIR)/stage_report: make stage-report-$(1:pse_%=%) first"; exit 1; }
+	cp $(CHECKS_DIR)/stage_report/$(1).rpt $$@
+
+$(HANDOFF_DIR)/$(1)/MANIFEST.tsv: $(call handoff_files,$(1)) $(4) $(PSE_ROOT)/flow/common/handoff_manifest.py
+	python3 $(PSE_ROOT)/flow/common/handoff_manifest.py --level $(1) --dir $(HANDOFF_DIR)/$(1) \
+	  --signoff-report $(5)/report.json --signed $(3) --signed $(4)
+endef
+
+# The tile's views are those the top was built and signed off with. The top's are written here, one
+# corner a session, with the tiles by their views.
+TOP_VIEW_DIR = $(TOP_WORK)/views
+
+$(TOP_VIEW_DIR)/pse_top.lef $(TOP_VIEW_DIR)/pse_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
+    $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_ROOT)/flow/common/lef_antenna.py $(PSE_TOP_SDC) \
+    $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib
+	$(call write_views,pse_top,slow,$(call handoff_libs,pse_top,slow),$<,$(TOP_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(TOP_VIEW_DIR),1,$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)
+
+$(TOP_VIEW_DIR)/pse_top_fast.lib $(TOP_VIEW_DIR)/pse_top_typ.lib: $(TOP_VIEW_DIR)/pse_top_%.lib: $(TOP_RESULTS)/6_final.odb \
+    $(TOP_RESULTS)/6_final.spef $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TOP_SDC) $(TILE_VIEWS)/pse_tile_%.lib
+	$(call write_views,pse_top,$*,$(call handoff_libs,pse_top,$*),$<,$(TOP_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(TOP_VIEW_DIR),0)
+
+$(addprefix $(HANDOFF_DIR)/pse_tile/pse_tile,.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDOFF_DIR)/pse_tile/%: $(TILE_VIEW_DIR)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/pse_top/pse_top,.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDOFF_DIR)/pse_top/%: $(TOP_VIEW_DIR)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(eval $(call handoff_level,pse_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_WORK)/final.gds,$(TILE_WORK)/final.def,$(TILE_SIGNOFF_OUT)))
+$(eval $(call handoff_level,pse_top,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/final.gds,$(TOP_WORK)/final.def,$(TOP_SIGNOFF_OUT)))
+
+handoff-tile: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv
+
+handoff-top: $(HANDOFF_DIR)/pse_top/MANIFEST.tsv
+
+handoff: handoff-tile handoff-top
+
+# Each level's hand-off netlist, wires and constraints, timed afresh for every mode and corner, must give
+# sign-off's worst setup and hold within 5 ps. The check runs in OpenROAD's own timer, as sign-off does,
+# because the layout tool derates the register clock pin that an output delay counts from and credits
+# its common path, and so reads the tile's output paths up to 46 ps apart from sign-off (runs/22).
+CHECK_HANDOFF_DIR = $(BUILD_DIR)/checks/handoff_sdc
+HANDOFF_TIMER = openroad -no_splash
+handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top,$(1)),$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)
+define check_handoff_sdc
+	@mkdir -p $(CHECK_HANDOFF_DIR)
+	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) name=$(SIGNOFF_CORNER_slow); libs="$(call handoff_libs,$(1),slow)";; \
+	    typ) name=$(SIGNOFF_CORNER_typ); libs="$(call handoff_libs,$(1),typ)";; \
+	    fast) name=$(SIGNOFF_CORNER_fast); libs="$(call handoff_libs,$(1),fast)";; esac; \
+	  log=$(CHECK_HANDOFF_DIR)/$(1).$$mode.$$corner.log; \
+	  CHECK_CELL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$name CHECK_LIBS="$$libs" CHECK_LEFS="$(call handoff_lefs,$(1))" \
+	    CHECK_REPORT=$(2)/report.json \
+	    CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef \
+	    CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$corner.sdc \
+	    $(HANDOFF_TIMER) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/check_handoff_sdc.tcl >$$log 2>&1 || status=1; \
+	  grep -h '^handoff sdc\|ERROR' $$log; \
+	  test $$(grep -c '^handoff sdc' $$log) -eq 2 || { echo "$$log: no figures"; status=1; }; \
+	done; done; exit $$status
+endef
+
+check-handoff-sdc: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/MANIFEST.tsv
+	$(call check_handoff_sdc,pse_tile,$(TILE_SIGNOFF_OUT))
+	$(call check_handoff_sdc,pse_top,$(TOP_SIGNOFF_OUT))

@@ -49,7 +49,9 @@ write_timing_model -corner $corner -library_name ${cell}_$corner -cell_name $cel
   [file join $views ${cell}_$corner.lib]
 utl::info FLW 961 "wrote [file join $views ${cell}_$corner.lib], clock tree [expr {$tree_built ? "propagated" : "ideal"}]"
 
-if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF)} {
-  write_abstract_lef -bloat_occupied_layers [file join $views $cell.lef]
-  utl::info FLW 962 "wrote [file join $views $cell.lef]"
+# the abstract, and the layout that its antenna areas are checked against
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+  write_def $::env(ABSTRACT_DEF)
+  utl::info FLW 962 "wrote $::env(ABSTRACT_LEF) and $::env(ABSTRACT_DEF)"
 }
