@@ -10,8 +10,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 
 # The top's merge stages end near the period, and repair at global route left -0.43 ns. After detailed
 # routing the layout tool repairs on extracted wires and routes the changed nets again (runs/14).
-TOP_LAYOUT_SETTINGS = POST_DETAIL_ROUTE_TCL=$(PSE_ROOT)/tools/routed_repair.tcl ROUTED_RCX_RULES=$(MAX_RC_RULES) \
-  ROUTED_AREA_PER_PERIOD=20 ROUTED_SETUP_MARGIN=0.15 ROUTED_HOLD_MARGIN=0.05 ROUTED_MAX_TRANSITION=0.5
+TOP_LAYOUT_SETTINGS = POST_DETAIL_ROUTE_TCL=$(PSE_ROOT)/tools/routed_repair.tcl ROUTED_MAX_RULES=$(MAX_RC_RULES) \
+  ROUTED_MIN_RULES=$(MIN_RC_RULES) ROUTED_AREA_PER_PERIOD=20 ROUTED_SETUP_MARGIN=0.05 ROUTED_HOLD_MARGIN=0.10
 
 # synthesis, one netlist a level
 $(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
