@@ -72,6 +72,9 @@ export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/detail_place.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export APB_UTILIZATION = 0.40
+# the merge from E10 on, in a band over the middle half of the core
+export MERGE_BAND_BOTTOM = 0.25
+export MERGE_BAND_TOP = 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
@@ -92,11 +95,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing and fill
-# The merge column's overflow is on the upright layers, where its buses run north to south, so Metal2
-# gives up less of its tracks here than in the tile.
+# Signals run north to south on Metal2 and Metal4 only, and the merge column's key buses and the
+# loader and configuration wires in the gap beside the SRAMs need most of those tracks. Region cuts
+# there only took capacity away, so the upright layers give up less everywhere (runs/19).
 export PRE_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/global_route.tcl
-export METAL2_ADJUSTMENT = 0.5
-export GAP_METAL2_ADJUSTMENT = 0.2
+export METAL2_ADJUSTMENT = 0.35
+export METAL4_ADJUSTMENT = 0.10
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # clock tree and repair after it
@@ -109,7 +113,7 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_bu
   -max_skew 0.15
 export SRAM_CLOCK_ADVANCE = 0.4
 export RESET_SYNC_CELLS = u_sync_core.q*
-export RESET_SYNC_ADVANCE = 0.5
+export RESET_SYNC_ADVANCE = 0.35
 export POST_CTS_TCL = $(PSE_FLOW)/pse_top/post_cts.tcl
 
 # global and detailed routing

@@ -136,8 +136,48 @@ fence apb [list [list $west_left $apb_bottom $west_right $apb_top]] $apb_cells
 fence loader [list [list $west_left [$core yMin] $west_right $apb_bottom] \
   [list $west_left $apb_top $west_right [$core yMax]]] [unit_cells {u_loader u_relay_loader}]
 
-# merge network in the east column
-fence merge [list [list [$tile1 xMax] [$core yMin] $east_right [$core yMax]]] [unit_cells {u_merge u_relay_merge}]
+# Merge network in the east column, placed by its data flow. The first three levels sort each tile
+# pair beside it, so the E10 logic of tiles 0 and 1 stays north and that of tiles 2 and 3 south. From
+# E10 on, the levels pair the two halves, so the E10 registers, E11 and the last levels sit in the
+# middle band beside the drive-line pins. As one fence over the whole column, compare-exchanges of
+# the distance-16 level went to either end and their paths ran the column twice (runs/19). Tie cells
+# named after a register have no data pin and are skipped.
+set band_bottom [expr {[$core yMin] + round([$core dy] * $::env(MERGE_BAND_BOTTOM))}]
+set band_top [expr {[$core yMin] + round([$core dy] * $::env(MERGE_BAND_TOP))}]
+set key_bits [expr {1 + 14 + 5}]
+set north_ends {}
+set south_ends {}
+foreach inst [instances_of {^u_merge\.e10_keys\\?\[}] {
+  regexp {e10_keys\\?\[(\d+)\\?\]} [$inst getName] -> bit
+  set pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input && name == D"]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  if {$bit / $key_bits < 16} {
+    lappend north_ends $pin
+  } else {
+    lappend south_ends $pin
+  }
+}
+if {[llength $north_ends] == 0 || [llength $north_ends] != [llength $south_ends]} {
+  utl::error FLW 954 "E10 registers: [llength $north_ends] north and [llength $south_ends] south"
+}
+proc cone_cells {ends} {
+  upvar fenced fenced
+  set cells {}
+  foreach cell [get_fanin -to $ends -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [regexp {^_\d+_$} [$inst getName]] && ![dict exists $fenced $inst]} {
+      dict set fenced $inst 1
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set merge_left [$tile1 xMax]
+fence merge_north [list [list $merge_left $band_top $east_right [$core yMax]]] [cone_cells $north_ends]
+fence merge_south [list [list $merge_left [$core yMin] $east_right $band_bottom]] [cone_cells $south_ends]
+fence merge [list [list $merge_left $band_bottom $east_right $band_top]] [unit_cells {u_merge u_relay_merge}]
 
 # sweep controller east of the SRAM column at mid-height, where the relayed trigger arrives
 set sram_east [expr {[[[macro u_sram_b0_k1] getBBox] xMax] + $halo}]
