@@ -38,12 +38,12 @@ set_input_delay {*}$apb_edge -min 0.0 $apb_inputs
 set_output_delay {*}$apb_edge -max 10.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
-# south edge, resets and scan (chain 19 shifts on pclk)
+# south edge, resets and scan (chains 18 and 19 shift on pclk)
 # func only in the flow: the die-wide scan_en and test_mode nets are timed by the 40 ns shift mode, chain hold after the tree
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set core_inputs {rst_n scan_en test_mode}
 set core_outputs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }
@@ -53,10 +53,10 @@ set_input_delay {*}$core_edge -max 3.9 $core_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_inputs
 set_output_delay {*}$core_edge -max 3.9 $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
-set_input_delay {*}$apb_edge -max 3.9 [get_ports {presetn scan_in[19]}]
-set_input_delay {*}$apb_edge -min 0.0 [get_ports {presetn scan_in[19]}]
-set_output_delay {*}$apb_edge -max 3.9 [get_ports {scan_out[19]}]
-set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[19]}]
+set_input_delay {*}$apb_edge -max 3.9 [get_ports {presetn scan_in[18] scan_in[19]}]
+set_input_delay {*}$apb_edge -min 0.0 [get_ports {presetn scan_in[18] scan_in[19]}]
+set_output_delay {*}$apb_edge -max 3.9 [get_ports {scan_out[18] scan_out[19]}]
+set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[18] scan_out[19]}]
 
 # clk and pclk are asynchronous, and every crossing ends on a pse_sync first stage or on a hold register
 # that a handshake keeps still, so only the spread of each word is bounded, by one core period.

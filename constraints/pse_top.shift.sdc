@@ -23,12 +23,12 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
-# tester budgets, half the period on every port (apb side and chain 19 on pclk)
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn scan_in[19]}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[19]}]
+# tester budgets, half the period on every port (apb side and chains 18 and 19 on pclk)
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn scan_in[18] scan_in[19]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[18] scan_out[19]}]
 set core_inputs {rst_n scan_en test_mode laser_trig ld_valid ld_data*}
 set core_outputs {ld_ready drv_*}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }

@@ -330,8 +330,11 @@ class Netlist:
             net = self.pin_net.get((instance, "CLK"), self.pin_net.get((instance, "A")))
         return None
 
-    def trace_chain(self, chain, chained):
-        """Flops from scan_in[chain] to scan_out[chain] along SCD and Q, and the first fault met."""
+    def trace_chain(self, chain, chained, blocks=(), passages=None):
+        """Flops from scan_in[chain] to scan_out[chain] along SCD and Q, and the first fault met.
+
+        A chain may pass through one of the given blocks, from its scan_in[i] to its scan_out[i];
+        the block and i are then kept in passages[chain]."""
         scan_in = self.design["pins"].get(f"scan_in[{chain}]")
         scan_out = self.design["pins"].get(f"scan_out[{chain}]")
         if not scan_in or not scan_out:
@@ -341,6 +344,16 @@ class Netlist:
         flops = []
         while True:
             found, reached = self.follow(net, "SCD")
+            entries = [(instance, pin) for current in reached for instance, pin in self.loads[current]
+                       if instance in blocks and re.fullmatch(r"scan_in\[\d+\]", pin)]
+            if not found and len(entries) == 1 and passages is not None and chain not in passages:
+                instance, pin = entries[0]
+                index = int(pin[len("scan_in["):-1])
+                passages[chain] = (instance, index)
+                net = self.pin_net.get((instance, f"scan_out[{index}]"))
+                if net is None:
+                    return flops, f"chain {chain} stops at {instance}/scan_out[{index}]"
+                continue
             if not found:
                 if scan_out["net"] not in reached:
                     return flops, f"chain {chain} ends at net {net}, not at scan_out[{chain}]"
@@ -739,7 +752,17 @@ def check_top_chains(report, config, design, masters, rtl):
     scan_flops = scan_flop_check(report, design)
     tiles, _ = top_macros(design, masters)
 
-    # tile chains, port to tile pin and back
+    # top chains by clock domain, those through a tile with the tile's chain in the middle
+    pairs = config["SCAN_CHAIN_CLOCKS"].split()
+    domains = {int(chain): clock for chain, clock in zip(pairs[::2], pairs[1::2])}
+    first_stages = sync_first_stages(design, rtl)
+    chained = set()
+    passages = {}
+    traces = {}
+    for chain in sorted(domains):
+        traces[chain] = netlist.trace_chain(chain, chained, set(tiles.values()), passages)
+
+    # tile chain 4k+c through tile k's chain c, reached straight from its scan input port
     tile_master = masters[design["components"][tiles[min(tiles)]][0]]
     per_tile = len([pin for pin in tile_master["pins"] if pin.startswith("scan_in[")])
     faults = []
@@ -747,31 +770,23 @@ def check_top_chains(report, config, design, masters, rtl):
         for index in range(per_tile):
             chain = k * per_tile + index
             scan_in = design["pins"].get(f"scan_in[{chain}]")
-            scan_out = design["pins"].get(f"scan_out[{chain}]")
-            if not scan_in or not scan_out:
+            if not scan_in:
                 faults.append(f"chain {chain} has no scan ports")
                 continue
             found, _ = netlist.follow(scan_in["net"], f"scan_in[{index}]")
             if found != [(tiles[k], 0)]:
                 faults.append(f"scan_in[{chain}] reaches {found[:2]}, not {tiles[k]}/scan_in[{index}]")
-            tile_net = netlist.pin_net.get((tiles[k], f"scan_out[{index}]"))
-            _, reached = netlist.follow(tile_net, None) if tile_net else (None, {})
-            if reached.get(scan_out["net"]) != 0:
-                faults.append(f"{tiles[k]}/scan_out[{index}] does not drive scan_out[{chain}]")
+            if passages.get(chain) != (tiles[k], index):
+                faults.append(f"chain {chain} passes {passages.get(chain)}, not {tiles[k]} chain {index}")
     report.check("tile_chains", per_tile and not faults,
                  f"{len(tiles) * per_tile} tile chains, {len(faults)} faults {faults[:2]}")
 
-    # top chains by clock domain
-    pairs = config["SCAN_CHAIN_CLOCKS"].split()
-    domains = {int(chain): clock for chain, clock in zip(pairs[::2], pairs[1::2])}
-    first_stages = sync_first_stages(design, rtl)
-    chained = set()
     lengths = {}
     problems = []
     mixed = []
     ends = []
     for chain, clock in sorted(domains.items()):
-        flops, problem = netlist.trace_chain(chain, chained)
+        flops, problem = traces[chain]
         if problem:
             problems.append(problem)
         if not flops:

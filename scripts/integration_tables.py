@@ -220,24 +220,18 @@ def read_chains(path):
     return chains
 
 
-def chain_rows(top_chains, tile_chains, sinks, scan_bits):
+def chain_rows(top_chains, tile_chains, sinks, scan_bits, tiles=4):
     tile_count = len(tile_chains)
-    first_top = min(top_chains)
     if sorted(tile_chains) != list(range(tile_count)):
         raise TableError(f"the tile's chains are numbered {sorted(tile_chains)}, not 0 to {tile_count - 1}")
-    if first_top % tile_count:
-        raise TableError(f"the top's first own chain {first_top} is not a multiple of the tile's {tile_count} chains")
-    tiles = first_top // tile_count
-    if sorted(top_chains) != list(range(first_top, first_top + len(top_chains))):
-        raise TableError(f"the top's own chains are numbered {sorted(top_chains)}, with gaps")
-    if first_top + len(top_chains) != scan_bits:
-        raise TableError(f"the LEF has {scan_bits} scan_in pins, the reports give {first_top + len(top_chains)} chains")
+    through = tiles * tile_count
+    if not set(top_chains) <= set(range(scan_bits)):
+        raise TableError(f"the top's chains {sorted(top_chains)} exceed the LEF's {scan_bits} scan_in pins")
+    if not set(range(through, scan_bits)) <= set(top_chains):
+        raise TableError(f"chains {sorted(set(range(through, scan_bits)) - set(top_chains))} have no register")
     rows = []
-    for tile in range(tiles):
-        for chain, registers in sorted(tile_chains.items()):
-            rows.append({"chain": tile * tile_count + chain, "clock": "clk", "registers": len(registers),
-                         "place": f"u_tile{tile}, tile chain {chain}"})
-    for chain, registers in sorted(top_chains.items()):
+    for chain in range(scan_bits):
+        registers = top_chains.get(chain, [])
         clocks = set()
         for register in registers:
             pin = register + "/CLK"
@@ -245,8 +239,17 @@ def chain_rows(top_chains, tile_chains, sinks, scan_bits):
             if not owner:
                 raise TableError(f"chain {chain}: register {register} has no clock arrival in the sign-off tables")
             clocks.update(owner)
-        rows.append({"chain": chain, "clock": ", ".join(sorted(clocks)), "registers": len(registers),
-                     "place": "top"})
+        if chain < through:
+            tile, index = divmod(chain, tile_count)
+            clocks.add("clk")
+            count = len(tile_chains[index]) + len(registers)
+            place = f"u_tile{tile} chain {index}, then {len(registers)} of the top"
+        else:
+            count = len(registers)
+            place = "top"
+        if len(clocks) != 1:
+            raise TableError(f"chain {chain} holds registers of {sorted(clocks)}")
+        rows.append({"chain": chain, "clock": clocks.pop(), "registers": count, "place": place})
     return rows
 
 

@@ -2,7 +2,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Chains by number and clock port. SCAN_CHAIN_CLOCKS pairs each chain with the clock whose flops it
-# takes; without it, chains 0 upward share all scan flops.
+# takes; without it, chains 0 upward share all scan flops. A chain whose scan output is driven by a
+# hardened block's scan output passes through that block, and its own flops follow the block's, so
+# that the block's scan inputs stay on their ports as in the RTL and equivalence still holds there.
 if {[info exists ::env(SCAN_CHAIN_CLOCKS)]} {
   set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 } else {
@@ -100,6 +102,54 @@ foreach flop $flops {
 }
 set followers [dict values $second_stage]
 
+# flops inside each hardened block's chains, from the block's own stitching report
+set block_lengths [dict create]
+if {[info exists ::env(SCAN_BLOCK_REPORTS)]} {
+  foreach {master path} $::env(SCAN_BLOCK_REPORTS) {
+    if {![file readable $path]} {
+      utl::error FLW 926 "scan report $path of $master not found"
+    }
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+      if {[llength $line] == 2} {
+        dict incr block_lengths "$master [lindex $line 0]"
+      }
+    }
+    close $handle
+  }
+}
+
+# the block scan output that drives a chain's port, if any, with that block chain's length
+proc through_block {chain} {
+  upvar block_lengths block_lengths
+  set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return {}
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] || ![regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      continue
+    }
+    if {![dict exists $block_lengths "[$master getName] $index"]} {
+      utl::error FLW 927 "no scan report gives chain $index of [$master getName] ([[$iterm getInst] getName])"
+    }
+    return [list $iterm [dict get $block_lengths "[$master getName] $index"]]
+  }
+  return {}
+}
+
+# whether a block takes the given clock port on one of its inputs, as it does before the clock tree
+proc clocked_by {inst clock} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && $clock in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set core [$block getCoreArea]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set total_length 0
@@ -126,6 +176,35 @@ foreach clock $clocks {
   if {$count < 2 * [llength $chains]} {
     utl::error FLW 920 "only $count scan flops on $clock for [llength $chains] chains"
   }
+
+  # Flops are dealt one at a time to the chain that is shortest so far, block flops counted, so that
+  # the chains of a domain come out equal. A first stage counts twice, as its second stage follows it.
+  set through {}
+  set totals {}
+  foreach chain $chains {
+    set passage [through_block $chain]
+    if {[llength $passage] && $clock ne "*" && ![clocked_by [[lindex $passage 0] getInst] $clock]} {
+      utl::error FLW 929 "chain $chain on $clock passes through [[[lindex $passage 0] getInst] getName], which $clock does not clock"
+    }
+    lappend through $passage
+    lappend totals [expr {[llength $passage] ? [lindex $passage 1] : 0}]
+  }
+  set weight 0
+  foreach flop $domain {
+    incr weight [expr {[dict exists $second_stage [lindex $flop 0]] ? 2 : 1}]
+  }
+  set shares [lrepeat [llength $chains] 0]
+  for {set dealt 0} {$dealt < $weight} {incr dealt} {
+    set shortest 0
+    for {set index 1} {$index < [llength $chains]} {incr index} {
+      if {[lindex $totals $index] < [lindex $totals $shortest]} {
+        set shortest $index
+      }
+    }
+    lset totals $shortest [expr {[lindex $totals $shortest] + 1}]
+    lset shares $shortest [expr {[lindex $shares $shortest] + 1}]
+  }
+
   set low [$core yMax]
   set high [$core yMin]
   foreach flop $domain {
@@ -134,18 +213,34 @@ foreach clock $clocks {
   }
   set height [expr {max($high - $low, $dbu)}]
 
-  # Each chain takes an equal share of the flops in a strip from west to east. It runs up the strip's
+  # Each chain takes its share of the flops in a strip from west to east. It runs up the strip's
   # west half and down its east half, so both ends lie at the south edge by the scan pins, and each half
   # is walked in serpentine bands whose height keeps the chain's wire shortest.
-  set strips [llength $chains]
-  for {set index 0} {$index < $strips} {incr index} {
+  set first 0
+  for {set index 0} {$index < [llength $chains]} {incr index} {
     set chain [lindex $chains $index]
-    set first [expr {$index * $count / $strips}]
-    set last [expr {($index + 1) * $count / $strips - 1}]
-    set strip [lrange $domain $first $last]
+    set last $first
+    set taken 0
+    while {$last < $count && ($taken < [lindex $shares $index] || $index == [llength $chains] - 1)} {
+      incr taken [expr {[dict exists $second_stage [lindex $domain $last 0]] ? 2 : 1}]
+      incr last
+    }
+    set strip [lrange $domain $first [expr {$last - 1}]]
+    set first $last
+    set passage [lindex $through $index]
+    if {[llength $strip] == 0} {
+      if {[llength $passage] == 0} {
+        utl::error FLW 928 "chain $chain on $clock gets no flops"
+      }
+      utl::info FLW 922 "scan chain $chain: no flops of its own, [lindex $passage 1] in [[[lindex $passage 0] getInst] getName]"
+      continue
+    }
     set middle [expr {[llength $strip] / 2}]
     set order {}
     foreach half [list [lrange $strip 0 [expr {$middle - 1}]] [lrange $strip $middle end]] direction {up down} {
+      if {[llength $half] == 0} {
+        continue
+      }
       set half_width [expr {max([lindex $half end 1] - [lindex $half 0 1], $dbu)}]
       set band [expr {max(int(sqrt(3.0 * $height * $half_width / [llength $half])), 1)}]
       set banded {}
@@ -168,7 +263,15 @@ foreach clock $clocks {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       utl::error FLW 921 "scan ports of chain $chain not found"
     }
-    set net [$scan_in getNet]
+    # The block's output moves to a net of its own, since the port's net goes to the chain's last flop.
+    if {[llength $passage]} {
+      set block_pin [lindex $passage 0]
+      $block_pin disconnect
+      set net [odb::dbNet_create $block "scan_chain${chain}_[[$block_pin getInst] getName]"]
+      $block_pin connect $net
+    } else {
+      set net [$scan_in getNet]
+    }
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
@@ -197,7 +300,11 @@ foreach clock $clocks {
     if {$tied ne "NULL"} {
       drop_dangling $tied
     }
-    utl::info FLW 922 "scan chain $chain: [llength $order] flops"
+    if {[llength $passage]} {
+      utl::info FLW 922 "scan chain $chain: [lindex $passage 1] in [[[lindex $passage 0] getInst] getName], then [llength $order] flops"
+    } else {
+      utl::info FLW 922 "scan chain $chain: [llength $order] flops"
+    }
   }
 }
 close $report

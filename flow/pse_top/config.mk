@@ -56,11 +56,21 @@ export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PSE_FLOW)/pse_top/rows.tcl
 export PDN_TCL = $(PSE_FLOW)/pse_top/pdn.tcl
 
-# Scan: the tiles' chains 0 to 15 pass straight through, and the top's own flops are stitched by
-# location after a first global placement, one clock domain a chain.
+# Scan: chains 0 to 15 run through a tile's chain first and then top clk flops, and pclk takes chains
+# 18 and 19, so no chain is much longer than another. Flops are stitched by location after a first
+# global placement, one clock domain a chain, counting the tile's flops from its stitch report.
 export SCAN_ENABLE = scan_en
-export SCAN_CHAIN_CLOCKS = 16 clk 17 clk 18 clk 19 pclk
+export SCAN_CHAIN_CLOCKS = 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk 16 clk 17 clk 18 pclk 19 pclk
+export SCAN_BLOCK_REPORTS = pse_tile $(TILE_VIEWS)/../reports/$(PLATFORM)/pse_tile/base/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
+
+# The merge's reset leaves its relay through a balanced tree built by place before the flow's repair,
+# which had chained 725 buffers up to 46 deep (runs/20).
+export RESET_TREE_RELAYS = u_relay_merge.relay_q*
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_SPAN = 400
+export RESET_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export PRE_RESIZE_TCL = $(PSE_FLOW)/pse_top/reset_tree.tcl
 
 # SRAM read registers and east port registers fixed at their pins, then the units fenced into their
 # bands and channels until the cells are legal
