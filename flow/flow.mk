@@ -42,7 +42,8 @@ stage_scripts = $(sort $(wildcard $(addprefix $(PSE_ROOT)/flow/common/,$(shell c
   while more=$$({ printf '%s\n' $$found; grep -oh '[A-Za-z0-9_]*\.tcl' $$found 2>/dev/null; } | sort -u); \
     [ "$$more" != "$$(printf '%s\n' $$found)" ]; do found=$$more; done; echo $$found))))
 TILE_STAGE_FILES = $(TILE_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_tile/*.tcl)
-TILE_FLOW_INPUTS = $(TILE_STAGE_FILES) $(call stage_scripts,$(TILE_STAGE_FILES)) $(PSE_TILE_SDC)
+TILE_FLOW_INPUTS = $(TILE_STAGE_FILES) $(call stage_scripts,$(TILE_STAGE_FILES)) $(PSE_ROOT)/tools/extraction.tcl \
+  $(PSE_TILE_SDC)
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
 
 
@@ -125,6 +126,7 @@ TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
 TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl)
 TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(PSE_ROOT)/tools/routed_repair.tcl \
+  $(PSE_ROOT)/tools/extraction.tcl \
   $(PSE_TOP_SDC)
 # the top's layout settings count by value, with the build's own paths left out
 TOP_STAGE_SETTINGS = $(subst $(PSE_ROOT)/,,$(subst $(BUILD_DIR)/,build/,$(TOP_LAYOUT_SETTINGS)))

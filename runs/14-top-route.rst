@@ -64,11 +64,10 @@ at global route had given up at -0.43 ns. The layout tool's repair on extracted
 wires, which reroutes the cells it changes, took it to +0.088 ns in two rounds
 and 10 s in a scratch session, and is now the top's post-route hook. Layout f
 is layout e with that hook and the tile's GDS (``make final-top``, 6.1
-minutes, commit 5c42ee2)::
+minutes, commit 5c42ee2). The repair read -0.418 ns (TNS -7.249 ns) once
+routed, -0.167 ns after its first round and +0.107 ns after its second (the
+tool's own lines are in ``tools/logs/run14-routed-repair.txt``)::
 
-   [INFO RCX-0910] Routed: setup slack -0.418, total -7.249, hold slack 0.009, pins at or over limits 0.
-   [INFO RCX-0911] Round 1 kept: setup slack -0.167, total -0.862, hold slack 0.056, pins at or over limits 0.
-   [INFO RCX-0911] Round 2 kept: setup slack 0.107, total 0.000, hold slack 0.056, pins at or over limits 0.
    [INFO FLW-0990] routed repair slow: setup WNS 0.107 TNS 0.000, hold WNS 0.195 TNS 0.000 ns
    [INFO FLW-0990] routed repair fast: setup WNS 1.616 TNS 0.000, hold WNS 0.056 TNS 0.000 ns
 

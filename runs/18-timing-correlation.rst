@@ -25,8 +25,8 @@ capacitance was not the cause: on the worst path's long nets the two
 extractions agree within 3% in total capacitance. The two extraction engines
 differ in how they spread capacitance along a net (the layout tool keeps about
 twice as many coupling pieces), which left a further 40 to 60 ps on the worst
-paths. Of the engine versions that the layout tool offers, ``e6c046fa`` reads
-closest to sign-off's. The fast corner's hold was read on the slow corner's
+paths. Of the extraction engine versions that the layout tool offers, one
+(named in ``tools/extraction.tcl``) reads closest to sign-off's. The fast corner's hold was read on the slow corner's
 capacitance (1.12 times nominal) where sign-off takes 0.88 times, which made
 hold look up to 66 ps better than sign-off finds it at the SRAM write-data pins.
 
@@ -38,17 +38,17 @@ hold look up to 66 ps better than sign-off finds it at the SRAM write-data pins.
      - Slow setup, largest
      - Fast hold, mean
      - Fast hold, largest
-   * - as run 15 (cuts at a tenth, engine main, 1.12 capacitance at both corners)
+   * - as run 15 (cuts at a tenth, default engine, 1.12 capacitance at both corners)
      - +0.324
      - 0.357
      - +0.047
      - 0.066
-   * - cuts at the LEF's resistance, engine main
+   * - cuts at the LEF's resistance, the tool's default engine
      - -0.046
      - 0.063
      - +0.002
      - 0.007
-   * - cuts at the LEF's resistance, engine e6c046fa (now the flow)
+   * - cuts at the LEF's resistance, the engine of ``tools/extraction.tcl`` (now the flow)
      - -0.022
      - 0.033
      - -0.000
@@ -61,7 +61,7 @@ Fix
 
 ``flow/common/cut_resistance.tcl`` reads the cut resistances from the
 technology LEF and sets them after the platform's table wherever the flow loads
-a design, and selects the extraction engine version. The repair after routing
+a design, and then reads the tool's extraction settings from ``tools/extraction.tcl``. The repair after routing
 works on the slow corner's capacitance with a hold margin of 0.10 ns, because
 one extraction serves both corners there, and its closing report extracts each
 corner on its own capacitance (0.88 times nominal for fast). The flow now reads

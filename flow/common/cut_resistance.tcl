@@ -1,7 +1,7 @@
 # The platform's parasitics table gives each cut a tenth of the resistance in the technology LEF, and
 # sign-off extracts with the LEF's figures, so the long merge nets read about 0.3 ns faster in the flow
-# than at sign-off (runs/18). The cuts get the LEF's resistance back, and extraction follows the engine
-# version that reads closest to sign-off's on the worst paths.
+# than at sign-off (runs/18). The cuts get the LEF's resistance back, and the tool's own extraction
+# settings (EXTRACTION_SETUP) pick what reads closest to sign-off's on the worst paths.
 set cut_layer ""
 set cut_ohms {}
 set handle [open $::env(TECH_LEF)]
@@ -27,4 +27,7 @@ foreach layer {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
   set_layer_rc -via $layer -resistance [expr {$ohms / [sta::resistance_ui_sta 1.0]}]
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-set_extraction_version e6c046fa
+if {![info exists ::env(EXTRACTION_SETUP)] || ![file readable $::env(EXTRACTION_SETUP)]} {
+  utl::error FLW 961 "EXTRACTION_SETUP does not name a readable file"
+}
+source $::env(EXTRACTION_SETUP)
