@@ -8,6 +8,9 @@ PICTURE_EXE = openroad
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr NUM_CORES=$(NUM_CORES)
 
+# the layout tool's own extraction settings, read wherever the flow loads a design
+export EXTRACTION_SETUP = $(PSE_ROOT)/tools/extraction.tcl
+
 # The top's merge stages end near the period, and repair at global route left -0.43 ns. After detailed
 # routing the layout tool repairs on extracted wires and routes the changed nets again (runs/14).
 TOP_LAYOUT_SETTINGS = POST_DETAIL_ROUTE_TCL=$(PSE_ROOT)/tools/routed_repair.tcl ROUTED_MAX_RULES=$(MAX_RC_RULES) \
