@@ -23,7 +23,7 @@ help:
 	@echo "make bench-lanes1  the testbench runs at one lane per tile"
 	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
 	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
-	@echo "make signoff       every level from a clean build, then the whole sign-off runs"
+	@echo "make signoff       every level from a clean build, the whole sign-off runs, flat timing, stage reports"
 
 test: ci
 
@@ -72,6 +72,8 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
+# a CI run has no sign-off folders, so the stage reports time the flow's own layouts
+ci: STAGE_FROM = flow
 ci: model-check function function-tile bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
     place-top check-floorplan-top check-slack-top early-top final-top \
@@ -82,7 +84,7 @@ ci: model-check function function-tile bench-lanes1 reset-sim \
 signoff: final-tile final-top
 	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing stage-report-tile stage-report-top correlation
 
 # The flow's extraction of the routed top against sign-off's parasitics on the 20 worst endpoints,
 # setup at the slow corner and hold at the fast one. Either differing by over 30 ps fails.

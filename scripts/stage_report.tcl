@@ -1,32 +1,39 @@
-set corner slow
-define_corners $corner
-foreach library $::env(STAGE_LIBS) {
-  read_liberty -corner $corner $library
+foreach name {STAGE_LAYOUT STAGE_SPEF STAGE_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    utl::error FLW 943 "stage report: cannot read [expr {[info exists ::env($name)] ? $::env($name) : {}}] ($name)"
+  }
 }
-read_db $::env(STAGE_ODB)
-read_sdc $::env(STAGE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# routed databases come with their parasitics, placed ones are estimated
-if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
-  set_propagated_clock [all_clocks]
-  read_spef $::env(STAGE_SPEF)
-  set parasitics "extracted"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate"
+define_corners slow
+foreach library $::env(STAGE_LIBS) {
+  read_liberty -corner slow $library
 }
+
+# Sign-off's own database is written by another program, so its DEF from the same session is read.
+if {[file extension $::env(STAGE_LAYOUT)] eq ".def"} {
+  foreach lef $::env(STAGE_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(STAGE_LAYOUT)
+} else {
+  read_db $::env(STAGE_LAYOUT)
+}
+read_spef $::env(STAGE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set design [$block getName]
 set period [get_property [get_clocks clk] period]
 set output [open $::env(STAGE_TABLE) w]
 puts $output "design\t$design"
-puts $output "database\t$::env(STAGE_ODB)"
-puts $output "parasitics\t$parasitics"
+puts $output "layout\t$::env(STAGE_LAYOUT)"
+puts $output "parasitics\t$::env(STAGE_SPEF)"
 puts $output "period_ns\t$period"
+puts $output "worst_setup_slack_ns\t[format %.4f [worst_slack -max]]"
 
-# capture registers of each pipeline stage, by level
+# capture registers of each stage of the specification's stage estimates, by level
 set stages [dict create \
   pse_tile {
     E4 {*u_sampler_*.zeros_e4* *u_sampler_*.log_mantissa_e4*}
@@ -39,11 +46,13 @@ set stages [dict create \
     E12 {u_merge.drv_*}
   }]
 if {![dict exists $stages $design]} {
-  utl::error STG 1 "no pipeline stages are listed for $design"
+  utl::error FLW 944 "stage report: no pipeline stages are listed for $design"
 }
+puts $output "stages\t[join [dict keys [dict get $stages $design]] { }]"
 
-# The arrival counts from the capture register's own clock edge, so that clock skew is charged to
-# the stage once the tree is built.
+# The arrival counts from the capture register's own clock edge, so that skew is charged to the
+# stage. Each register must end one timed path, or the stage is not covered whole, except a register
+# whose input is constant (the tile's first slot has source bits tied low).
 dict for {stage patterns} [dict get $stages $design] {
   set registers {}
   foreach pattern $patterns {
@@ -56,9 +65,18 @@ dict for {stage patterns} [dict get $stages $design] {
   set worst -1
   set worst_slack 0
   set worst_register ""
+  set timed 0
+  set tied 0
   if {[llength $registers] > 0} {
     set pins [get_pins -of_objects $registers -filter "lib_pin_name == D"]
-    set ends [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1]
+    foreach pin $pins {
+      if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr tied
+      }
+    }
+    set ends [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] \
+      -endpoint_path_count 1]
+    set timed [llength $ends]
     foreach end $ends {
       set arrival [expr {([$end data_arrival_time] - [$end target_clk_delay]) * 1e9}]
       if {$arrival > $worst} {
@@ -68,7 +86,8 @@ dict for {stage patterns} [dict get $stages $design] {
       }
     }
   }
-  puts $output [join [list stage $stage [llength $registers] $worst $worst_slack $worst_register $patterns] \t]
+  puts $output [join [list stage $stage [llength $registers] $timed $tied [format %.4f $worst] \
+    [format %.4f $worst_slack] $worst_register $patterns] \t]
 }
 
 # Sinks of each register, counted through buffers and inverters, so that a buffer tree does not hide
@@ -109,4 +128,5 @@ foreach inst [$block getInsts] {
   }
 }
 puts $output "registers\t$registers"
+puts $output "end"
 close $output

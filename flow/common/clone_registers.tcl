@@ -1,5 +1,3 @@
-set block [ord::get_db_block]
-set db [ord::get_db]
 set most_sinks 32
 
 # Walks a register's output through buffers and inverters. The leaves are kept with the number of
@@ -55,14 +53,39 @@ proc centroid {leaves} {
   return [list [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]]
 }
 
-# Puts a new cell on the row and site nearest to a point. Overlaps are left to detailed placement.
+proc inside_box {inst leaves} {
+  set xs [lmap leaf $leaves {lindex $leaf 2}]
+  set ys [lmap leaf $leaves {lindex $leaf 3}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$x >= [tcl::mathfunc::min {*}$xs] && $x <= [tcl::mathfunc::max {*}$xs] &&
+    $y >= [tcl::mathfunc::min {*}$ys] && $y <= [tcl::mathfunc::max {*}$ys]}]
+}
+
+# half perimeter of the leaves' box, in um
+proc spread {leaves} {
+  if {[llength $leaves] < 2} {
+    return 0.0
+  }
+  set xs [lmap leaf $leaves {lindex $leaf 2}]
+  set ys [lmap leaf $leaves {lindex $leaf 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Puts a new cell on the row and site nearest to a point. Rows are cut at the macros, so the distance
+# counts along the row as well. Overlaps are left to detailed placement.
 proc place_near {inst point} {
   lassign $point x y
   set master [$inst getMaster]
+  set left [expr {$x - [$master getWidth] / 2}]
   set best ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    set distance [expr {abs([$box yMin] - ($y - [$master getHeight] / 2))}]
+    set along [expr {max(0, [$box xMin] - $left, $left + [$master getWidth] - [$box xMax])}]
+    set distance [expr {abs([$box yMin] - ($y - [$master getHeight] / 2)) + $along}]
     if {[$box xMax] - [$box xMin] >= [$master getWidth] && ($best eq "" || $distance < [lindex $best 1])} {
       set best [list $row $distance]
     }
@@ -70,7 +93,6 @@ proc place_near {inst point} {
   set row [lindex $best 0]
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
-  set left [expr {$x - [$master getWidth] / 2}]
   set left [expr {max([$box xMin], min($left, [$box xMax] - [$master getWidth]))}]
   set left [expr {[$box xMin] + (($left - [$box xMin]) / $site) * $site}]
   $inst setOrient [$row getOrient]
@@ -86,36 +108,121 @@ proc copy_power {from to} {
   }
 }
 
-# registers over the limit
-set wide {}
-foreach inst [$block getInsts] {
+# the single connected output of a flop, or nothing
+proc register_output {inst} {
   if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-    continue
+    return ""
   }
   set outputs [lmap iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set iterm
   }]
   if {[llength $outputs] != 1} {
-    continue
+    return ""
   }
-  set leaves {}
-  set cells {}
-  set ports 0
-  walk_tree [[lindex $outputs 0] getNet] 0 leaves cells ports
-  if {[llength $leaves] + $ports <= $most_sinks} {
-    continue
-  }
-  if {$ports > 0 || [[[lindex $outputs 0] getNet] isDoNotTouch]} {
-    utl::warn FLW 935 "[$inst getName] drives a port or a fixed net and is not cloned"
-    continue
-  }
-  lappend wide [list $inst [lindex $outputs 0] $leaves $cells]
+  return [lindex $outputs 0]
 }
 
-set inverter_master [$db findMaster sg13g2_inv_1]
-foreach register $wide {
-  lassign $register original output leaves cells
+# worst setup slack of the paths launched by a register, in ns
+proc launch_slack {inst output} {
+  set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+  if {[llength $pin] == 0} {
+    return 1e30
+  }
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? $slack : 1e30}]
+}
+
+# A copy of a register that was copied before takes the next free number.
+proc free_clone_number {name net_name} {
+  set block [ord::get_db_block]
+  set number 1
+  while {[$block findInst "${name}_clone_$number"] ne "NULL" || [$block findNet "${net_name}_clone_$number"] ne "NULL"} {
+    incr number
+  }
+  return $number
+}
+
+# the scan flops of a register's chain, from its head, linked directly from output to SCD
+proc chain_members {register} {
+  set head $register
+  for {set step 0} {$step < 100000} {incr step} {
+    set input [$head findITerm SCD]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set head [$driver getInst]
+    if {$head eq $register} {
+      break
+    }
+  }
+  set members {}
+  set flop $head
+  while {$flop ne "" && [llength $members] < 100000} {
+    lappend members $flop
+    set next ""
+    set output [register_output $flop]
+    if {$output ne ""} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    set flop [expr {$next in $members ? "" : $next}]
+  }
+  return $members
+}
+
+# Links a copy into its chain after the nearest flop that feeds another, so no scan wire runs back
+# to the original.
+proc chain_near {copy members} {
+  set box [$copy getBBox]
+  set best ""
+  foreach flop $members {
+    if {$flop eq $copy} {
+      continue
+    }
+    set output [register_output $flop]
+    if {$output eq ""} {
+      continue
+    }
+    set next ""
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $copy} {
+        set next $iterm
+      }
+    }
+    if {$next eq ""} {
+      continue
+    }
+    set other [$flop getBBox]
+    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$output getNet] $next]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best distance net next
+  set scan_in [$copy findITerm SCD]
+  $scan_in disconnect
+  $scan_in connect $net
+  $next disconnect
+  $next connect [[register_output $copy] getNet]
+  return 1
+}
+
+# Replaces a register's output tree by the register and count - 1 copies of it, each driving one group
+# of leaves split by place, and returns each driver's name with its number of loads. With local set,
+# the next scan flop stays with the original and each copy joins the chain near its own place.
+proc split_register {original output leaves cells count {local 0}} {
+  set block [ord::get_db_block]
   set name [$original getName]
   set master [$original getMaster]
   set original_net [$output getNet]
@@ -131,8 +238,7 @@ foreach register $wide {
       lappend loads $leaf
     }
   }
-  set share [expr {$most_sinks - max(1, [llength $scan])}]
-  set groups [bisect $loads [expr {int(ceil(double([llength $loads]) / $share))}]]
+  set groups [bisect $loads $count]
 
   # The original keeps the group nearest to it.
   set here_x [[$original getBBox] xMin]
@@ -174,14 +280,15 @@ foreach register $wide {
   set drivers [list [list $original $original_net]]
   set region_group [$original getGroup]
   for {set index 1} {$index < [llength $groups]} {incr index} {
-    set clone [odb::dbInst_create $block $master "${name}_clone_$index"]
+    set number [free_clone_number $name [$original_net getName]]
+    set clone [odb::dbInst_create $block $master "${name}_clone_$number"]
     foreach iterm [$original getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
       }
     }
     copy_power $original $clone
-    set net [odb::dbNet_create $block "[$original_net getName]_clone_$index"]
+    set net [odb::dbNet_create $block "[$original_net getName]_clone_$number"]
     [$clone findITerm [[$output getMTerm] getName]] connect $net
     if {$region_group ne "NULL"} {
       $region_group addInst $clone
@@ -191,7 +298,9 @@ foreach register $wide {
   }
 
   # scan order: original, copies, then the flop that followed the original
-  if {[llength $scan] > 0} {
+  if {[llength $scan] > 0 && $local} {
+    lset groups 0 [concat [lindex $groups 0] $scan]
+  } elseif {[llength $scan] > 0} {
     for {set index 1} {$index < [llength $drivers]} {incr index} {
       [[lindex $drivers $index 0] findITerm SCD] connect [lindex $drivers [expr {$index - 1}] 1]
     }
@@ -200,6 +309,7 @@ foreach register $wide {
   }
 
   # Loads behind an odd number of inverters get one new inverter for their group.
+  set inverter_master [[ord::get_db] findMaster sg13g2_inv_1]
   set sizes {}
   foreach driver $drivers group $groups {
     lassign $driver cell net
@@ -222,8 +332,81 @@ foreach register $wide {
     foreach leaf $group {
       [lindex $leaf 0] connect [expr {[lindex $leaf 1] ? $inverted_net : $net}]
     }
-    lappend sizes [llength $group]
+    lappend sizes [list [$cell getName] [llength $group]]
   }
-  utl::info FLW 936 "$name: [llength $leaves] loads, [expr {[llength $drivers] - 1}] clones, groups of [join $sizes {, }]"
+
+  if {[llength $scan] > 0 && $local} {
+    foreach driver [lrange $drivers 1 end] {
+      [[lindex $driver 0] findITerm SCD] disconnect
+    }
+    set members [chain_members $original]
+    foreach driver [lrange $drivers 1 end] {
+      if {![chain_near [lindex $driver 0] $members]} {
+        utl::warn FLW 942 "[[lindex $driver 0] getName] found no chain near it and follows the original"
+        [[lindex $driver 0] findITerm SCD] connect [lindex $drivers 0 1]
+      }
+    }
+  }
+  return $sizes
+}
+
+# One line a register: reason, register, launch slack before and after in ns, loads, spread in um, then
+# each driver with its loads. The closing line counts the registers, so a cut log is seen.
+proc write_clone_log {path step records} {
+  set log [open $path w]
+  puts $log [join [list step $step] \t]
+  foreach record $records {
+    puts $log [join $record \t]
+  }
+  puts $log [join [list registers [llength [lsearch -all -index 0 $records cloned]]] \t]
+  close $log
+}
+
+# clone_timing.tcl takes the procs alone
+if {[info exists clone_procs_only] && $clone_procs_only} {
+  return
+}
+
+# registers over the limit
+set wide {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [register_output $inst]
+  if {$output eq ""} {
+    continue
+  }
+  set leaves {}
+  set cells {}
+  set ports 0
+  walk_tree [$output getNet] 0 leaves cells ports
+  if {[llength $leaves] + $ports <= $most_sinks} {
+    continue
+  }
+  if {$ports > 0 || [[$output getNet] isDoNotTouch]} {
+    utl::warn FLW 935 "[$inst getName] drives a port or a fixed net and is not cloned"
+    continue
+  }
+  lappend wide [list $inst $output $leaves $cells]
+}
+
+set records {}
+foreach register $wide {
+  lassign $register original output leaves cells
+  set scan_loads [llength [lmap leaf $leaves {
+    if {[[[lindex $leaf 0] getMTerm] getName] ne "SCD"} continue
+    set leaf
+  }]]
+  set share [expr {$most_sinks - max(1, $scan_loads)}]
+  set count [expr {int(ceil(double([llength $leaves] - $scan_loads) / $share))}]
+  set slack [launch_slack $original $output]
+  set spread [spread $leaves]
+  set sizes [split_register $original $output $leaves $cells $count]
+  utl::info FLW 936 "[$original getName]: [llength $leaves] loads, [expr {[llength $sizes] - 1}] clones,\
+    groups of [join [lmap size $sizes {lindex $size 1}] {, }]"
+  set record [list cloned sinks [$original getName] [format %.3f $slack] - [llength $leaves] [format %.1f $spread]]
+  foreach size $sizes {
+    lappend record {*}$size
+  }
+  lappend records $record
 }
 utl::info FLW 937 "[llength $wide] registers cloned"
+write_clone_log $::env(RESULTS_DIR)/clones_sinks.tsv sinks $records

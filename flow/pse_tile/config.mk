@@ -64,6 +64,11 @@ export PLACE_DENSITY = 0.70
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
+# registers copied from placed timing: launch slack under the largest drop from placed to sign-off
+# slack seen here, loads spread over 150 um (runs/21)
+export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/common/clone_timing.tcl
+export CLONE_SLACK_MARGIN = 0.30
+export CLONE_SPREAD = 150
 
 # clock tree, bound by the library's fan-out limit of 8
 export CTS_CLUSTER_SIZE = 8

@@ -88,6 +88,9 @@ export MERGE_BAND_TOP = 0.75
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
+# registers copied from placed timing after detailed placement (detail_place.tcl), as at the tile
+export CLONE_SLACK_MARGIN = 0.95
+export CLONE_SPREAD = 150
 
 # Setup repair after detailed placement, with the fences gone. The test ports are constant in the
 # flow SDC and get their buffer trees from repair_design alone.

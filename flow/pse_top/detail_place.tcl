@@ -24,3 +24,5 @@ utl::info FLW 947 "$bare_inputs scan inputs buffered"
 if {$bare_inputs > 0} {
   detailed_placement
 }
+
+source $::env(PSE_FLOW)/common/clone_timing.tcl
