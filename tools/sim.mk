@@ -68,24 +68,50 @@ reset-sim:
 	  test $$status -eq 0 && grep -q '^RESET SIM PASS' seed_$$seed.log || exit 1; \
 	done
 
-# pipeline stages and register fan-out from the layout
-# $(1) level, $(2) database, $(3) SDC, $(4) libraries, $(5) SPEF or empty
+# Pipeline stages and cloned registers on a routed layout. The release figures time sign-off's own
+# layout and slow extraction, and the session's worst setup slack must then match sign-off's within
+# 5 ps. A CI run has no sign-off folder, so with CI set it times the flow's layout and extraction
+# instead (STAGE_FROM=flow), and nothing is compared.
+STAGE_FROM ?= $(if $(CI),flow,signoff)
+STAGE_TILE_LAYOUT_signoff = $(TILE_SIGNOFF_OUT)/layout/final.def
+STAGE_TILE_SPEF_signoff = $(TILE_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+STAGE_TILE_SIGNOFF_signoff = $(TILE_SIGNOFF_OUT)/report.json
+STAGE_TOP_LAYOUT_signoff = $(TOP_SIGNOFF_OUT)/layout/final.def
+STAGE_TOP_SPEF_signoff = $(TOP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+STAGE_TOP_SIGNOFF_signoff = $(TOP_SIGNOFF_OUT)/report.json
+STAGE_TILE_LAYOUT_flow = $(CHECK_TILE_ODB)
+STAGE_TILE_SPEF_flow = $(CHECK_TILE_SPEF)
+STAGE_TOP_LAYOUT_flow = $(CHECK_TOP_ODB)
+STAGE_TOP_SPEF_flow = $(CHECK_TOP_SPEF)
+STAGE_TILE_LAYOUT ?= $(STAGE_TILE_LAYOUT_$(STAGE_FROM))
+STAGE_TILE_SPEF ?= $(STAGE_TILE_SPEF_$(STAGE_FROM))
+STAGE_TILE_SIGNOFF ?= $(STAGE_TILE_SIGNOFF_$(STAGE_FROM))
+STAGE_TOP_LAYOUT ?= $(STAGE_TOP_LAYOUT_$(STAGE_FROM))
+STAGE_TOP_SPEF ?= $(STAGE_TOP_SPEF_$(STAGE_FROM))
+STAGE_TOP_SIGNOFF ?= $(STAGE_TOP_SIGNOFF_$(STAGE_FROM))
+STAGE_TILE_CLONE_LOGS ?= $(TILE_RESULTS)/clones_sinks.tsv $(TILE_RESULTS)/clones_timing.tsv
+STAGE_TOP_CLONE_LOGS ?= $(CHECK_TOP_RESULTS)/clones_sinks.tsv $(CHECK_TOP_RESULTS)/clones_timing.tsv
+
+# $(1) level, $(2) layout, $(3) SPEF, $(4) SDC, $(5) libraries, $(6) LEFs, $(7) clone logs,
+# $(8) sign-off report or empty
 define stage_report
 	mkdir -p $(CHECKS_DIR)/stage_report
-	STAGE_ODB=$(2) STAGE_SDC=$(3) STAGE_LIBS="$(4)" STAGE_SPEF="$(5)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	STAGE_LAYOUT=$(2) STAGE_SPEF=$(3) STAGE_SDC=$(4) STAGE_LIBS="$(5)" STAGE_LEFS="$(6)" \
 	  STAGE_TABLE=$(CHECKS_DIR)/stage_report/$(1).table \
 	  $(LAYOUT_EXE) -threads $(SIM_THREADS) -exit $(PSE_ROOT)/scripts/stage_report.tcl \
 	  >$(CHECKS_DIR)/stage_report/$(1).log 2>&1 || { cat $(CHECKS_DIR)/stage_report/$(1).log; exit 1; }
 	python3 $(PSE_ROOT)/scripts/stage_report.py --table $(CHECKS_DIR)/stage_report/$(1).table \
-	  --report $(CHECKS_DIR)/stage_report/$(1).rpt
+	  $(addprefix --clone-log ,$(7)) $(if $(8),--signoff-report $(8)) --report $(CHECKS_DIR)/stage_report/$(1).rpt
 endef
 
-stage-report-tile: $(CHECK_TILE_ODB)
-	$(call stage_report,pse_tile,$<,$(PSE_ROOT)/constraints/pse_tile.func.sdc,$(SLOW_LIBERTY),$(CHECK_TILE_SPEF))
+stage-report-tile: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TILE_ODB) $(CHECK_TILE_SPEF))
+	$(call stage_report,pse_tile,$(STAGE_TILE_LAYOUT),$(STAGE_TILE_SPEF),$(PSE_ROOT)/constraints/pse_tile.func.sdc,\
+	  $(SLOW_LIBERTY),$(TECH_LEF) $(CELL_LEF),$(STAGE_TILE_CLONE_LOGS),$(STAGE_TILE_SIGNOFF))
 
-stage-report-top: $(CHECK_TOP_ODB)
-	$(call stage_report,pse_top,$<,$(TOP_FUNC_SDC),$(SLOW_LIBERTY) \
-	  $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,$(CHECK_TOP_SPEF))
+stage-report-top: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TOP_ODB) $(CHECK_TOP_SPEF))
+	$(call stage_report,pse_top,$(STAGE_TOP_LAYOUT),$(STAGE_TOP_SPEF),$(TOP_FUNC_SDC),\
+	  $(SLOW_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,\
+	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef,$(STAGE_TOP_CLONE_LOGS),$(STAGE_TOP_SIGNOFF))
 
 # Testbench runs at one lane per tile, in a folder that holds the RTL copy and the cases. Every run must
 # exit 0 and print its pass line, because the bench reports a mismatch without a failing exit.
