@@ -1,35 +1,31 @@
 name,figure,value
-pse_tile,bench_lanes,8
-pse_tile,bench_latency_cycles,12
-pse_tile,bench_latency_spread_cycles,0
-pse_tile,bench_sweep_cycles,512
-pse_tile,cell_area_um2,296928
+pse_tile,cell_area_um2,296495
 pse_tile,core_area_um2,446157
 pse_tile,die_area_um2,458194
 pse_tile,excepted_endpoints,0
 pse_tile,exceptions,4
-pse_tile,hold_slack_ns,0.051305
+pse_tile,hold_slack_ns,0.07353
 pse_tile,period_ns,7.8125
-pse_tile,power_mw,21.181
-pse_tile,setup_slack_ns,0.354944
+pse_tile,power_mw,25.0397
+pse_tile,setup_slack_ns,0.377786
 pse_tile,synth_cells,20461
 pse_tile,timed_endpoints,9600
-pse_tile,wire_length_um,739393
+pse_tile,wire_length_um,737433
 pse_top,bench_lanes,8
 pse_top,bench_latency_cycles,12
 pse_top,bench_latency_spread_cycles,0
 pse_top,bench_sweep_cycles,512
-pse_top,cell_area_um2,690521
+pse_top,cell_area_um2,651544
 pse_top,core_area_um2,5.13644e+06
 pse_top,die_area_um2,5.23557e+06
 pse_top,excepted_endpoints,616
 pse_top,exceptions,13
-pse_top,hold_slack_ns,0.021655
+pse_top,hold_slack_ns,0.09421
 pse_top,lane_cycles_per_pixel,1
 pse_top,max_delays_ns,7.8
 pse_top,period_ns,7.8125
-pse_top,power_mw,175.743
-pse_top,setup_slack_ns,-0.083803
+pse_top,power_mw,188.101
+pse_top,setup_slack_ns,0.1278
 pse_top,synth_cells,25047
 pse_top,timed_endpoints,34312
-pse_top,wire_length_um,5.27995e+06
+pse_top,wire_length_um,4.44218e+06

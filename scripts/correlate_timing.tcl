@@ -46,7 +46,11 @@ if {[llength $endpoints] == 0} {
 set output [open $::env(CORR_POINTS) w]
 puts $output "source\t$source"
 foreach endpoint $endpoints {
-  set paths [find_timing_paths -path_delay $check -to [get_pins $endpoint] -group_path_count 1]
+  set target [get_pins -quiet $endpoint]
+  if {[llength $target] == 0} {
+    set target [get_ports -quiet $endpoint]
+  }
+  set paths [find_timing_paths -path_delay $check -to $target -group_path_count 1]
   if {[llength $paths] != 1} {
     utl::error FLW 972 "timing correlation: no path to $endpoint"
   }
