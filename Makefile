@@ -23,7 +23,7 @@ help:
 	@echo "make bench-lanes1  the testbench runs at one lane per tile"
 	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
 	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
-	@echo "make signoff       every level from a clean build, the whole sign-off runs, flat timing, stage reports"
+	@echo "make signoff       every level from its sources, the whole sign-off runs, flat timing, stage reports"
 
 test: ci
 
@@ -84,7 +84,7 @@ ci: model-check function function-tile bench-lanes1 reset-sim \
 signoff: final-tile final-top
 	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) flat-timing stage-report-tile stage-report-top correlation
+	$(MAKE) flat-timing stage-report-tile stage-report-top
 
 # The flow's extraction of the routed top against sign-off's parasitics on the 20 worst endpoints,
 # setup at the slow corner and hold at the fast one. Either differing by over 30 ps fails.

@@ -70,5 +70,10 @@ comparison on the current layout and fails where the two differ by more than
 30 ps on any of the 20 endpoints. On the layout of run 15 it fails at the slow
 corner (33 ps) and passes at the fast one (5 ps).
 
-Not done: the remaining 20 to 30 ps at the slow corner were not traced further
-than the engines' capacitance spreading.
+On the closed layout (run 24, commit 7603235) the fast corner still agrees
+within 3 ps, but the slow corner reads 60 to 106 ps pessimistic in the flow
+(mean 71 ps), and no other engine version read closer there (106 to 122 ps).
+The merge band is denser than run 15's column, which gives more coupling, but
+the cause was not traced, so the 30 ps aim stands missed at the slow corner,
+on the safe side. ``make correlation`` fails on that layout and is kept as a
+listed miss.

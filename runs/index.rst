@@ -181,3 +181,83 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      -
      - top mutants 26 of 30, tile control 13 of 20
+   * - 17
+     - tile, own testbench and mutants
+     - 9a61571
+     - RTL and both netlists
+     -
+     -
+     -
+     -
+     -
+     - tile mutants 29 of 30, control 19 of 20
+   * - 18
+     - top, flow against sign-off timing
+     - 663e2b8
+     - run 15's layout
+     - flow -0.106, sign-off -0.084
+     -
+     - fast within 5 ps
+     -
+     -
+     - 20 worst paths within 33 ps
+   * - 19
+     - top, merge by data flow, layer capacity
+     - 6de0c85
+     - GDS, sign-off slack and clocks
+     - +0.132
+     - 0
+     - +0.098 (fast)
+     - 4,779 tracks (adjusted)
+     - 0
+     - layouts a to e
+   * - 20
+     - top, scan balance and reset tree
+     - 5431c56
+     - GDS, flow's report
+     - +0.201 (flow)
+     - 0
+     - +0.069 (fast, flow)
+     -
+     - 0
+     - longest chain 1,104 (was 2,207)
+   * - 21
+     - both, cloning from placed timing, stage report
+     - 0b61752
+     - placement, sign-off's SPEF
+     - top -0.084 (run 15 layout)
+     -
+     -
+     -
+     -
+     - 0 registers cloned from timing
+   * - 22
+     - both, hand-off views and GDS
+     - c7c6d15
+     - run 15's layouts
+     -
+     -
+     -
+     -
+     -
+     - SDC check within 0.5 ps of sign-off
+   * - 23
+     - top, reset tests
+     - e4c4474
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - 60 reset pairs added, mutants 26 of 30
+   * - 24
+     - both, whole sign-off and release
+     - 7603235
+     - GDS, whole sign-off, release
+     - tile +0.378, top +0.128
+     - 0
+     - tile +0.074, top +0.094
+     - 2,172 tracks (adjusted)
+     - 0, DRC clean
+     - tile 296,495 (66.5%), top 651,544 own (71.7%)

@@ -309,7 +309,7 @@ def write_tables(out_path, sources, size, ports, supplies, clocks, chains):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="write the layout tables of the integration notes")
-    parser.add_argument("--lef", default=os.path.join(BUILD, "handoff", "pse_top.lef"))
+    parser.add_argument("--lef", default=os.path.join(BUILD, "handoff", "pse_top", "pse_top.lef"))
     parser.add_argument("--timing", default=os.path.join(BUILD, "signoff", "pse_top", "timing", "func"),
                         help="sign-off timing folder with one folder a corner")
     parser.add_argument("--top-chains",
