@@ -846,6 +846,15 @@ as a patch with its own sign-off configuration. The routed outline is the one
 derived above: the top's die is 2,603.52 x 2,010.96 um (5.2356 mm2) and the tile's
 1,044.96 x 438.48 um (0.4582 mm2).
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is the layouts of commit 7603235, built from a clean build folder,
+with the tile's layout unchanged since commit 085ce5d. Both levels pass their
+whole sign-off runs and the release runs, the tile first (run 24, figures
+recorded at commit 9dd5b33). The hand-off views are those that ``make handoff``
+writes from these layouts.
+
 Timing plan
 -----------
 

@@ -77,3 +77,16 @@ The merge band is denser than run 15's column, which gives more coupling, but
 the cause was not traced, so the 30 ps aim stands missed at the slow corner,
 on the safe side. ``make correlation`` fails on that layout and is kept as a
 listed miss.
+
+The first lines of each table of run 24 (``build/checks/correlation``, sign-off
+against the flow, ns)::
+
+   endpoint                              sign-off   flow    difference
+   u_merge.e11_keys[222]$_DFF_PP0_/D     0.127      0.061   -0.066
+   u_merge.e11_keys[227]$_DFF_PP0_/D     0.145      0.085   -0.061
+   u_merge.e11_keys[164]$_DFF_PP0_/D     0.157      0.063   -0.094
+   largest difference 0.106 ns over 20 endpoints (limit 0.030)
+
+   u_sram_b1_k3.u_macro/A_ADDR[1]        0.094      0.095   +0.000
+   u_sram_b1_k2.u_macro/A_ADDR[4]        0.095      0.097   +0.001
+   largest difference 0.003 ns over 20 endpoints (limit 0.030)

@@ -125,3 +125,10 @@ tree script, the tile's routed database and views and the synthesis netlists
 of the layout before, and the constraints with chain 18 on ``pclk``. Sign-off
 was not run on them, so shift-mode timing, the crossings check and sign-off's
 own extraction of the tree are unchecked, and the tile was not rebuilt.
+
+On the signed-off layout of run 24 (commit 7603235) the tree holds the 1,956
+reset pins of the merge under 298 buffers in 4 levels. Timed in the layout
+tool on sign-off's own parasitics, the merge registers' recovery slack is
++3.812 ns at the slow corner and +6.065 ns at the fast one, and their removal
+slack +2.811 ns and +1.079 ns, against +0.300, +4.578, +1.162 and +0.429 ns in
+run 15's sign-off.

@@ -60,8 +60,12 @@ hold +0.094 ns; everything else passed.
      - 2,603.52 x 2,010.96 um (5,235,575 um2)
 
 The figures went to ``runs/signoff.csv`` (commit 9dd5b33). The release runs
-(``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL -j 8``),
-which compare every figure with that record, then passed on the same layouts.
+(``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL``, -j 6
+for the tile and -j 8 for the top), which compare every figure with that
+record, then passed on the same layouts::
+
+   SIGNOFF PASS pse_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pse_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Checks of the project's own on the same layouts:
 
