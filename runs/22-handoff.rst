@@ -252,6 +252,12 @@ missed by 0.084 ns on the merge wires that the diodes had pushed aside. Its only
 failure was the pending row for that miss, which now passes. The other sign-off
 checks were not run on it.
 
+That choice did not hold on the closed layout: run 24's whole sign-off found a
+feed into one tile, ``u_tile3/fd_entry[14]``, at a ratio of 694 on Metal3, so
+every tile input but the clock has its diode again (commit 7603235), and that
+layout passed the antenna check. The hand-off of run 24 was written from the
+rebuilt layouts, after both sign-off runs.
+
 Not run
 -------
 
