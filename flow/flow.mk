@@ -232,13 +232,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 # scaled by 0.88, so the repair after detailed routing extracts with run-time copies scaled the same way.
 MAX_RC_RULES = $(BUILD_DIR)/rules/rcx_max.rules
 MIN_RC_RULES = $(BUILD_DIR)/rules/rcx_min.rules
-$(MAX_RC_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py
+RC_FACTOR_max = 1.12
+RC_FACTOR_min = 0.88
+$(BUILD_DIR)/rules/rcx_%.rules: $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py
 	@mkdir -p $(dir $@)
-	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor 1.12
-
-$(MIN_RC_RULES): $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py
-	@mkdir -p $(dir $@)
-	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor 0.88
+	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor $(RC_FACTOR_$*)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(MAX_RC_RULES) $(MIN_RC_RULES)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

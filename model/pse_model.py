@@ -425,14 +425,12 @@ def tile_stream(cycles, package=PACKAGE_PATH):
         raise ModelError("the tile stream is modelled at two lanes per tile only")
     defaults = [constants[f"SEED_DEFAULT_L{lane}_G{gen}"] for lane in (0, 1) for gen in (0, 1)]
 
+    def reset_state():
+        # pipeline, staged seeds, generator states, dead times, reset seen, last set applied, dead time moved
+        return [TILE_IDLE] * TILE_DELAY, [0] * 4, list(defaults), [0, 0], True, None, False
+
     outputs = []
-    stages = [TILE_IDLE] * TILE_DELAY
-    staged = [0] * 4
-    states = list(defaults)
-    dead_times = [0, 0]
-    was_reset = True
-    last_apply = None
-    dead_time_changed = False
+    stages, staged, states, dead_times, was_reset, last_apply, dead_time_changed = reset_state()
     previous = None
 
     for number, cycle in enumerate(cycles):
@@ -451,13 +449,7 @@ def tile_stream(cycles, package=PACKAGE_PATH):
         # reset: every input ignored, the outputs clear at once in test mode, after the relay otherwise
         if not cycle.rst_n:
             outputs.append(TILE_IDLE if cycle.test_mode else stages[-1])
-            stages = [TILE_IDLE] * TILE_DELAY
-            staged = [0] * 4
-            states = list(defaults)
-            dead_times = [0, 0]
-            was_reset = True
-            last_apply = None
-            dead_time_changed = False
+            stages, staged, states, dead_times, was_reset, last_apply, dead_time_changed = reset_state()
             previous = cycle
             continue
 

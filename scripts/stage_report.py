@@ -17,12 +17,16 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_table(path):
+def read_lines(path, what=""):
     try:
         with open(path) as handle:
-            lines = handle.read().splitlines()
+            return handle.read().splitlines()
     except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error.strerror}")
+        raise CannotRun(f"cannot read {what}{path}: {error.strerror}")
+
+
+def read_table(path):
+    lines = read_lines(path)
     if not lines or lines[-1] != "end":
         raise CannotRun(f"{path} is cut short (no closing line)")
     header = {}
@@ -52,11 +56,7 @@ def read_table(path):
 
 
 def read_clone_log(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise CannotRun(f"cannot read clone log {path}: {error.strerror}")
+    lines = read_lines(path, "clone log ")
     if len(lines) < 2 or not lines[0].startswith("step\t") or not lines[-1].startswith("registers\t"):
         raise CannotRun(f"clone log {path} is incomplete")
     step = lines[0].split("\t")[1]
