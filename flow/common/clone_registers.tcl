@@ -27,28 +27,29 @@ proc walk_tree {net parity leaves_name cells_name ports_name} {
   }
 }
 
-# Splits leaves into the given number of groups, halving across the wider spread each time.
-proc bisect {leaves count} {
+# Splits leaves into the given number of groups, halving across the wider spread each time. A leaf
+# holds its x and y at index first and the one after.
+proc bisect {leaves count {first 2}} {
   if {$count <= 1} {
     return [list $leaves]
   }
-  set xs [lmap leaf $leaves {lindex $leaf 2}]
-  set ys [lmap leaf $leaves {lindex $leaf 3}]
+  set xs [lmap leaf $leaves {lindex $leaf $first}]
+  set ys [lmap leaf $leaves {lindex $leaf $first+1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $leaves]
+  set sorted [lsort -integer -index [expr {$width >= $height ? $first : $first + 1}] $leaves]
   set low_count [expr {$count / 2}]
   set split [expr {int(ceil(double([llength $leaves]) * $low_count / $count))}]
-  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $low_count] \
-    [bisect [lrange $sorted $split end] [expr {$count - $low_count}]]]
+  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $low_count $first] \
+    [bisect [lrange $sorted $split end] [expr {$count - $low_count}] $first]]
 }
 
-proc centroid {leaves} {
+proc centroid {leaves {first 2}} {
   set x 0
   set y 0
   foreach leaf $leaves {
-    incr x [lindex $leaf 2]
-    incr y [lindex $leaf 3]
+    incr x [lindex $leaf $first]
+    incr y [lindex $leaf $first+1]
   }
   return [list [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]]
 }

@@ -66,7 +66,7 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PSE_FLOW)/common/clone_registers.tcl
 # registers copied from placed timing: launch slack under the largest drop from placed to sign-off
 # slack seen here, loads spread over 150 um (runs/21)
-export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/common/clone_timing.tcl
+export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_tile/detail_place.tcl
 export CLONE_SLACK_MARGIN = 0.30
 export CLONE_SPREAD = 150
 

@@ -1,3 +1,5 @@
+# The flow's detailed placement reads the platform's parasitics table again, so the cuts get their
+# resistance back before the repair and the cloning step judge placed timing.
 source $::env(PSE_FLOW)/common/cut_resistance.tcl
 source $::env(PSE_FLOW)/pse_top/unfence.tcl
 source $::env(PSE_FLOW)/common/place_repair.tcl

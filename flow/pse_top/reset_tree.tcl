@@ -1,3 +1,8 @@
+# the grouping by place that the cloning step uses
+set clone_procs_only 1
+source [file join $::env(PSE_FLOW) common clone_registers.tcl]
+set clone_procs_only 0
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set fanout $::env(RESET_TREE_FANOUT)
@@ -21,32 +26,6 @@ foreach pattern $::env(RESET_TREE_RELAYS) {
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc centroid {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 1]
-    incr y [lindex $point 2]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-# Splits pins into the given number of groups of equal size, halving across the wider spread each time.
-proc bisect {pins count} {
-  if {$count <= 1} {
-    return [list $pins]
-  }
-  set xs [lmap pin $pins {lindex $pin 1}]
-  set ys [lmap pin $pins {lindex $pin 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
-  set low_count [expr {$count / 2}]
-  set split [expr {int(ceil(double([llength $pins]) * $low_count / $count))}]
-  return [concat [bisect [lrange $sorted 0 [expr {$split - 1}]] $low_count] \
-    [bisect [lrange $sorted $split end] [expr {$count - $low_count}]]]
 }
 
 # Puts a cell on the row nearest a point, on the site grid; detailed placement removes the overlaps.
@@ -112,9 +91,9 @@ proc plan {pins level} {
   set members $pins
   if {$level > 1} {
     set count [expr {int(ceil(double([llength $pins]) / $fanout ** ($level - 1)))}]
-    set members [lmap part [bisect $pins $count] {plan $part [expr {$level - 1}]}]
+    set members [lmap part [bisect $pins $count 1] {plan $part [expr {$level - 1}]}]
   }
-  return [list $level [centroid $pins] $members]
+  return [list $level [centroid $pins 1] $members]
 }
 
 # longest way from a group to one of its members, by level
