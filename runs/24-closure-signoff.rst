@@ -87,3 +87,10 @@ Checks of the project's own on the same layouts:
 Global routing of the top ended 2,172 tracks over the capacity it keeps in
 hand on 1,507 edges, none over the raw capacity; detailed routing ended with no
 violation.
+
+After the release, commit 2fc892c let the reset tree share the cloning step's
+grouping by place and gave the tile's cloning step the technology LEF's cut
+resistance. A clean build of that commit in another folder gave both GDS files
+byte for byte as signed off here (tile 60e11281..., top 7522039a...); the tile's
+placed slack at cloning now reads +0.323 ns for +0.329 ns, and nothing is
+copied at either level.

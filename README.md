@@ -22,7 +22,9 @@ Release 1.0. Both levels pass their whole sign-off runs (SIGNOFF PASS) in both
 modes (func and shift) at every corner, and the release runs (`--release`),
 the tile first and then the top. The layouts were built from a clean build
 folder at commit 7603235 (the tile's unchanged since 085ce5d), and the runs'
-figures were recorded at commit 9dd5b33 (run 24). The RTL is frozen (see the
+figures were recorded at commit 9dd5b33 (run 24). Later commits (up to 2fc892c)
+changed layout scripts without changing the layouts: a clean build of 2fc892c
+gives both levels' GDS byte for byte as signed off. The RTL is frozen (see the
 specification, RTL freeze and Release 1.0). Every figure below names its run in
 [runs/](runs/index.rst); all come from commit 7603235's layouts unless the row
 says otherwise.
