@@ -16,6 +16,13 @@ export EXTRACTION_SETUP = $(PSE_ROOT)/tools/extraction.tcl
 TOP_LAYOUT_SETTINGS = POST_DETAIL_ROUTE_TCL=$(PSE_ROOT)/tools/routed_repair.tcl ROUTED_MAX_RULES=$(MAX_RC_RULES) \
   ROUTED_MIN_RULES=$(MIN_RC_RULES) ROUTED_AREA_PER_PERIOD=20 ROUTED_SETUP_MARGIN=0.05 ROUTED_HOLD_MARGIN=0.10
 
+# synthesis of a level: $(1) level, $(2) folder, $(3) SDC, $(4) sources
+define synthesize
+	@mkdir -p $(2)
+	$(SYNTH_EXE) $(PSE_ROOT)/tools/synth.tcl $(1) $(2) $(3) $(4) \
+	  >$(2)/$(1).log 2>&1; status=$$?; cat $(2)/$(1).log; exit $$status
+endef
+
 # synthesis, one netlist a level
 $(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
 	@mkdir -p $(SYNTH_DIR)
