@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work started. Each
 row below is a fault shown with a concrete case, the fix that the design now
 carries, and the test or run that covers it. Rows DR-1 to DR-12 are the first
 review (design review findings), and rows R2-1 to R2-3 come from a second review
-of the configuration and reset changes. The testbench runs are described in the
-specification, Reference model and testbench.
+of the configuration and reset changes. Row ECO-1 is the register change of
+release 1.1 (specification, Release 1.1). The testbench runs are described in
+the specification, Reference model and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,14 @@ specification, Reference model and testbench.
      - The command data travels in hold registers that ``presetn`` does not
        clear.
      - reset_apb
+   * - ECO-1
+     - DROPPED_TRIGGERS wraps at 16 bits, so after 65,536 drops a host that
+       polls it between runs reads 0 or a small count and takes a run that
+       lost laser cycles for a clean one. The 1.0 testbench asserts the wrap,
+       and on the new RTL it fails at "DROPPED_TRIGGERS wraps" (0xFFFF read,
+       7 expected).
+     - medium
+     - The count saturates at 0xFFFF and holds until ``rst_n``, and the first
+       drop after ``rst_n`` reads 1. SWEEP_COUNT and COMMIT_SWEEP still wrap.
+     - triggers (0xFFFF after 65,543 drops and six more, 0 after ``rst_n``, 1
+       after the next drop)

@@ -510,7 +510,8 @@ The slave follows APB3 with 12-bit byte addresses and 32-bit registers.
      - [15:0]
      - count
      - 0
-     - triggers dropped since ``rst_n``
+     - triggers dropped since ``rst_n``, held at 0xFFFF (wrapped in release
+       1.0)
    * - 0x018
      - COMMIT_SWEEP
      - RO
@@ -539,11 +540,14 @@ generator's reset state.
 
 The RW registers reset with ``presetn`` and hold staged values only. CONTROL
 reads as 0. Bits outside the listed fields read as 0 and ignore writes.
-SWEEP_COUNT and DROPPED_TRIGGERS wrap at 16 bits, and COMMIT_SWEEP takes the
-wrapped sweep number. The read-only values
-reset with ``rst_n`` in the core and with ``presetn`` in their readable copies,
-and a read returns a snapshot that is at most 12 ``pclk`` cycles older than the
-start of its access phase. Every field of one snapshot is sampled in the same
+Only SWEEP_COUNT and COMMIT_SWEEP wrap. SWEEP_COUNT wraps at 16 bits, and
+COMMIT_SWEEP takes the wrapped sweep number. DROPPED_TRIGGERS saturates at
+0xFFFF and holds there until ``rst_n`` clears it, so the first drop after
+``rst_n`` reads 1. Release 1.0 wrapped DROPPED_TRIGGERS at 16 bits as well. The
+read-only values reset to 0 with ``rst_n`` in the core and with ``presetn`` in
+their readable copies, so after ``presetn`` alone a saturated count reads 0xFFFF
+again from the next snapshot on. A read returns a snapshot that is at most 12
+``pclk`` cycles older than the start of its access phase. Every field of one snapshot is sampled in the same
 ``clk`` cycle, but two reads can return different snapshots, so STATUS and
 SWEEP_COUNT read one after the other need not agree. After a wrap COMMIT_SWEEP
 can read 0 for a sweep that did apply a set.
@@ -635,7 +639,7 @@ edge n + 3 if CORE_READY is 1 and the sweep controller is idle or issuing addres
 and ``drv_valid`` and ``drv_first`` are 1 just after edge n + 17. Triggers 512
 cycles apart (1,024 at one lane) are therefore all accepted and their sweeps
 follow each other without a gap. Any other trigger is dropped and increments
-DROPPED_TRIGGERS.
+DROPPED_TRIGGERS, which stops at 0xFFFF.
 
 Requests that meet
 ------------------

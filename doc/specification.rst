@@ -855,6 +855,35 @@ whole sign-off runs and the release runs, the tile first (run 24, figures
 recorded at commit 9dd5b33). The hand-off views are those that ``make handoff``
 writes from these layouts.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes the DROPPED_TRIGGERS register. In release 1.0 the count
+wrapped at 16 bits, so after 65,536 drops a read could return 0 or a small
+count, and a test rig that polls the register between runs would take a run
+that lost laser cycles for a clean one. The count now saturates at 0xFFFF and
+holds there until ``rst_n`` clears it, and the first drop after ``rst_n`` reads 1.
+SWEEP_COUNT and COMMIT_SWEEP still wrap. The photon stream, the ports, the
+rest of the register map and the tile are unchanged.
+
+The change is made as an ECO on the frozen design. The sources stay as they
+are, so ``make`` still rebuilds release 1.0, and the patches in ``eco/`` are
+applied in name order to copies in ``build/eco/src/`` by ``make eco-sources``.
+One patch stops the drop counter of the sweep controller at 0xFFFF. The other
+gives the reference model the rule of the status counters with unit tests and
+turns the wrap check of the testbench's triggers run into a saturation check.
+The top's sign-off configuration reads the patched copies. The case files do
+not change, because the model writes them byte for byte as before. The layout
+is changed by ECO on the routed top of release 1.0.
+
+The triggers run keeps its sweeps and expected data. DROPPED_TRIGGERS must read
+0xFFFF after the 65,543 triggers of the unconfigured core and again after six
+more drops around the sweeps. Two ``rst_n`` pulses of the minimum length then
+follow the last sweep. After the first, SWEEP_COUNT, DROPPED_TRIGGERS and
+COMMIT_SWEEP must read 0. The second has a trigger in the first cycle after its
+release, which is ignored, and one 10 cycles later, which is dropped, so
+DROPPED_TRIGGERS must read 1.
+
 Timing plan
 -----------
 
@@ -1136,8 +1165,9 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
    * - random
      - random and extreme maps with random seeds and dead times up to 16,383
    * - triggers
-     - triggers while the core is unconfigured, dropped and counted through the
-       counter's wrap, then sweeps
+     - triggers while the core is unconfigured, dropped and counted until the
+       counter saturates, then sweeps, then two ``rst_n`` pulses that clear the
+       count (release 1.0 counted through the wrap and had no pulses)
    * - registers
      - register map, unmapped accesses, seeds of all zeros and all ones, the
        largest dead time

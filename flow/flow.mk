@@ -305,23 +305,57 @@ doc-images: pictures
 
 # Hand-off views of both levels, one folder a level, each with its manifest. Extracted wires and the
 # constraints' port references are sign-off's corners, so the hand-off needs that level's sign-off run
-# on the same layout, and fails otherwise.
-.PHONY: handoff handoff-tile handoff-top check-handoff-sdc
+# on the same layout, and fails otherwise. Each level's layout and sign-off run are named here, so that
+# a level can be handed off from another routed database.
+.PHONY: handoff handoff-tile handoff-top handoff-views check-handoff-sdc check-handoff-lib
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_LOGS = $(BUILD_DIR)/checks/handoff_logs
+HANDOFF_LOGS = $(CHECKS_DIR)/handoff_logs
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
+TILE_HANDOFF_ODB ?= $(TILE_RESULTS)/6_final.odb
+TILE_HANDOFF_DEF ?= $(TILE_WORK)/final.def
+TILE_HANDOFF_GDS ?= $(TILE_WORK)/final.gds
+TOP_HANDOFF_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_DEF ?= $(TOP_WORK)/final.def
+TOP_HANDOFF_GDS ?= $(TOP_WORK)/final.gds
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
 TOP_SRAM_LIBS_slow = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 TOP_SRAM_LIBS_fast = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TOP_SRAM_LIBS_typ = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
-# libraries of a level at a corner: $(1) level, $(2) corner
+# Libraries of a level at a corner, $(1) level and $(2) corner. The constraints are written with the tile
+# by the views that the top was signed off with, the top's Liberty with the tile by its hand-off Liberty.
 handoff_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) $(TILE_VIEWS)/pse_tile_$(2).lib)
+handoff_view_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) \
+  $(HANDOFF_VIEW_DIR)/pse_tile/pse_tile_$(2).lib)
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .physical.v .stage.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)))
+
+# The hand-off Liberty of each level and corner is written from that corner's sign-off extraction, one
+# session a corner, into a folder of its own. The tile's views in TILE_VIEW_DIR, which the top's layout
+# reads, stay as they are. The top's abstract comes from its slow session.
+HANDOFF_VIEW_DIR ?= $(BUILD_DIR)/handoff_views
+
+# $(1) level, $(2) corner, $(3) routed database, $(4) sign-off run, $(5) SDC, $(6) 1 to write the abstract,
+# $(7) LEFs of the macros inside
+define handoff_view
+$(HANDOFF_VIEW_DIR)/$(1)/$(1)_$(2).lib $(if $(filter 1,$(6)),$(HANDOFF_VIEW_DIR)/$(1)/$(1).lef) &: $(3) \
+    $(4)/report.json $(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef $(5) $(PSE_ROOT)/flow/common/abstract.tcl \
+    $(if $(filter 1,$(6)),$(PSE_ROOT)/flow/common/lef_antenna.py $(7)) \
+    $(if $(filter pse_top,$(1)),$(HANDOFF_VIEW_DIR)/pse_tile/pse_tile_$(2).lib)
+	@mkdir -p $(HANDOFF_VIEW_DIR)/$(1)
+	$$(call write_views,$(1),$(2),$$(call handoff_view_libs,$(1),$(2)),$(3),$(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(5),$(HANDOFF_VIEW_DIR)/$(1),$(6),$(7))
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,pse_tile,$(corner),$(TILE_HANDOFF_ODB),\
+  $(TILE_SIGNOFF_OUT),$(PSE_TILE_SDC),0)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,pse_top,$(corner),$(TOP_HANDOFF_ODB),\
+  $(TOP_SIGNOFF_OUT),$(PSE_TOP_SDC),$(if $(filter slow,$(corner)),1,0),$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)))
+
+handoff-views: $(foreach level,pse_tile pse_top,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_VIEW_DIR)/$(level)/$(level)_$(corner).lib)) $(HANDOFF_VIEW_DIR)/pse_top/pse_top.lef
 
 # $(1) level, $(2) routed database, $(3) GDS, $(4) DEF, $(5) sign-off run
 define handoff_level
@@ -338,6 +372,10 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(5)/report.json
 	@mkdir -p $$(dir $$@)
 	cp $(5)/parasitics/$$(SIGNOFF_CORNER_$$*).spef $$@
 
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_VIEW_DIR)/$(1)/$(1)_%.lib
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1)/$(1).$(mode).%.sdc: $(2) $(5)/report.json $(PSE_ROOT)/constraints/$(1).$(mode).sdc \
     $(PSE_ROOT)/flow/common/handoff_sdc.tcl
@@ -348,7 +386,8 @@ $(HANDOFF_DIR)/$(1)/$(1).$(mode).%.sdc: $(2) $(5)/report.json $(PSE_ROOT)/constr
 	  >$(HANDOFF_LOGS)/$$(notdir $$@).log 2>&1 || { cat $(HANDOFF_LOGS)/$$(notdir $$@).log; rm -f $$@; exit 1; }
 )
 
-# The stage report has its own make target and is copied as it stands.
+# The stage report has its own make target and is copied as it stands. The manifest step then checks
+# that it timed this layout and sign-off's slow extraction of it.
 $(HANDOFF_DIR)/$(1)/$(1).stage.rpt: FORCE
 	@mkdir -p $$(dir $$@)
 	@test -s $(CHECKS_DIR)/stage_report/$(1).rpt || \
@@ -360,29 +399,17 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.tsv: $(call handoff_files,$(1)) $(4) $(PSE_ROOT)/fl
 	  --signoff-report $(5)/report.json --signed $(3) --signed $(4)
 endef
 
-# The tile's views are those the top was built and signed off with. The top's are written here, one
-# corner a session, with the tiles by their views.
-TOP_VIEW_DIR = $(TOP_WORK)/views
-
-$(TOP_VIEW_DIR)/pse_top.lef $(TOP_VIEW_DIR)/pse_top_slow.lib &: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef \
-    $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_ROOT)/flow/common/lef_antenna.py $(PSE_TOP_SDC) \
-    $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib
-	$(call write_views,pse_top,slow,$(call handoff_libs,pse_top,slow),$<,$(TOP_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(TOP_VIEW_DIR),1,$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)
-
-$(TOP_VIEW_DIR)/pse_top_fast.lib $(TOP_VIEW_DIR)/pse_top_typ.lib: $(TOP_VIEW_DIR)/pse_top_%.lib: $(TOP_RESULTS)/6_final.odb \
-    $(TOP_RESULTS)/6_final.spef $(PSE_ROOT)/flow/common/abstract.tcl $(PSE_TOP_SDC) $(TILE_VIEWS)/pse_tile_%.lib
-	$(call write_views,pse_top,$*,$(call handoff_libs,pse_top,$*),$<,$(TOP_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(TOP_VIEW_DIR),0)
-
-$(addprefix $(HANDOFF_DIR)/pse_tile/pse_tile,.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDOFF_DIR)/pse_tile/%: $(TILE_VIEW_DIR)/%
+# The tile's abstract is the one the top was built and signed off with.
+$(HANDOFF_DIR)/pse_tile/pse_tile.lef: $(TILE_VIEW_DIR)/pse_tile.lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(addprefix $(HANDOFF_DIR)/pse_top/pse_top,.lef $(HANDOFF_CORNERS:%=_%.lib)): $(HANDOFF_DIR)/pse_top/%: $(TOP_VIEW_DIR)/%
+$(HANDOFF_DIR)/pse_top/pse_top.lef: $(HANDOFF_VIEW_DIR)/pse_top/pse_top.lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(eval $(call handoff_level,pse_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_WORK)/final.gds,$(TILE_WORK)/final.def,$(TILE_SIGNOFF_OUT)))
-$(eval $(call handoff_level,pse_top,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/final.gds,$(TOP_WORK)/final.def,$(TOP_SIGNOFF_OUT)))
+$(eval $(call handoff_level,pse_tile,$(TILE_HANDOFF_ODB),$(TILE_HANDOFF_GDS),$(TILE_HANDOFF_DEF),$(TILE_SIGNOFF_OUT)))
+$(eval $(call handoff_level,pse_top,$(TOP_HANDOFF_ODB),$(TOP_HANDOFF_GDS),$(TOP_HANDOFF_DEF),$(TOP_SIGNOFF_OUT)))
 
 handoff-tile: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv
 
@@ -394,7 +421,7 @@ handoff: handoff-tile handoff-top
 # sign-off's worst setup and hold within 5 ps. The check runs in OpenROAD's own timer, as sign-off does,
 # because the layout tool derates the register clock pin that an output delay counts from and credits
 # its common path, and so reads the tile's output paths up to 46 ps apart from sign-off (runs/22).
-CHECK_HANDOFF_DIR = $(BUILD_DIR)/checks/handoff_sdc
+CHECK_HANDOFF_DIR = $(CHECKS_DIR)/handoff_sdc
 HANDOFF_TIMER = openroad -no_splash
 handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top,$(1)),$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)
 define check_handoff_sdc
@@ -417,3 +444,46 @@ endef
 check-handoff-sdc: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/MANIFEST.tsv
 	$(call check_handoff_sdc,pse_tile,$(TILE_SIGNOFF_OUT))
 	$(call check_handoff_sdc,pse_top,$(TOP_SIGNOFF_OUT))
+
+# Each hand-off Liberty against the same timer, on the level's hand-off netlist and sign-off's extraction
+# of the corner, in a session for each mode. Every arc must come within HANDOFF_LIB_BOUND_PS of the worst
+# figure over the modes that the view stands for. The tile's view is written with neither mode's case
+# analysis, so both modes count, and the top's holds scan_en and test_mode at 0, so only func counts.
+CHECK_HANDOFF_LIB_DIR = $(CHECKS_DIR)/handoff_lib
+HANDOFF_LIB_CORNERS = slow fast
+HANDOFF_LIB_BOUND_PS = 3
+HANDOFF_LIB_MODES_pse_tile = func shift
+HANDOFF_LIB_MODES_pse_top = func
+HANDOFF_LIB_CONSTANT = scan_en test_mode
+HANDOFF_LIB_DELAY_slow = max
+HANDOFF_LIB_DELAY_fast = min
+handoff_lib_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top,$(1)),$(SRAM_LEF) $(HANDOFF_DIR)/pse_tile/pse_tile.lef)
+handoff_lib_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) \
+  $(HANDOFF_DIR)/pse_tile/pse_tile_$(2).lib)
+# $(1) level, $(2) corner
+define check_handoff_lib
+	@mkdir -p $(CHECK_HANDOFF_LIB_DIR)
+	@figures=; for mode in $(HANDOFF_LIB_MODES_$(1)); do \
+	  out=$(CHECK_HANDOFF_LIB_DIR)/$(1).$$mode.$(2); rm -f $$out.tsv; \
+	  LIBCHECK_CELL=$(1) LIBCHECK_MODE=$$mode LIBCHECK_CORNER=$(SIGNOFF_CORNER_$(2)) \
+	    LIBCHECK_DELAY=$(HANDOFF_LIB_DELAY_$(2)) LIBCHECK_LIBS="$(call handoff_lib_libs,$(1),$(2))" \
+	    LIBCHECK_LEFS="$(call handoff_lib_lefs,$(1))" LIBCHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v \
+	    LIBCHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef LIBCHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$(2).sdc \
+	    LIBCHECK_FIGURES=$$out.tsv \
+	    $(HANDOFF_TIMER) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/check_handoff_lib.tcl >$$out.log 2>&1 \
+	    || { grep -h 'ERROR\|Error' $$out.log; echo "$$out.log: the timer stopped"; }; \
+	  figures="$$figures --figures $$out.tsv"; \
+	done; \
+	python3 $(PSE_ROOT)/scripts/check_handoff_lib.py --liberty $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $$figures \
+	  $(addprefix --constant ,$(HANDOFF_LIB_CONSTANT)) --bound-ps $(HANDOFF_LIB_BOUND_PS) \
+	  --report $(CHECK_HANDOFF_LIB_DIR)/$(1).$(2).rpt
+endef
+
+check-handoff-lib: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/MANIFEST.tsv
+	@status=0; for level in pse_tile pse_top; do for corner in $(HANDOFF_LIB_CORNERS); do \
+	  $(MAKE) --no-print-directory check-handoff-lib-$$level-$$corner || status=1; \
+	done; done; exit $$status
+
+check-handoff-lib-pse_tile-% check-handoff-lib-pse_top-%:
+	$(call check_handoff_lib,$(patsubst check-handoff-lib-%-$*,%,$@),$*)
+include $(PSE_ROOT)/flow/eco/eco.mk

@@ -1,0 +1,86 @@
+# Release 1.1 changes the frozen 1.0 design by ECO. Its sources stay as they are, so that make rebuilds
+# the 1.0 databases, and the change is a set of patches that make applies to copies of rtl/, tb/ and model/.
+ECO_DIR = $(BUILD_DIR)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_PATCHES = $(sort $(wildcard $(PSE_ROOT)/eco/*.patch))
+ECO_TOP_RTL = $(patsubst $(PSE_ROOT)/%,$(ECO_SRC)/%,$(PSE_TOP_RTL))
+ECO_COPIED = $(wildcard $(PSE_ROOT)/rtl/*.sv $(PSE_ROOT)/tb/*.sv $(PSE_ROOT)/model/*.py)
+
+$(eval $(call content_stamp,eco-sources,$(ECO_COPIED) $(ECO_PATCHES)))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied.txt
+
+$(ECO_SRC)/applied.txt: $(call stamp,eco-sources)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(PSE_ROOT)/rtl $(PSE_ROOT)/tb $(PSE_ROOT)/model $(ECO_SRC)/
+	: >$@.tmp
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) <$$patch || exit 1; \
+	  echo "$$(sha256sum <$$patch | cut -c1-16) $$(basename $$patch)" >>$@.tmp; \
+	done
+	mv $@.tmp $@
+
+# the changed RTL, synthesized as the 1.0 netlist was
+$(ECO_SYNTH_DIR)/pse_top.v: $(ECO_SRC)/applied.txt $(call stamp,synth-top)
+	$(call synthesize,pse_top,$(ECO_SYNTH_DIR),$(PSE_TOP_SDC),$(ECO_TOP_RTL))
+
+.PHONY: synth-eco
+synth-eco: $(ECO_SYNTH_DIR)/pse_top.v
+
+# The ECO starts from the 1.0 routed top, which make rebuilds from the frozen sources; its GDS must be
+# the released one. The changed registers' cones are copied in from the new netlist.
+ECO_START_GDS_SHA256 = 7522039add41e3e2f67cdf86b7c9b0c47c69304a97fd5b925ac7167c7ed8f24d
+ECO_REGISTERS = u_sweep.dropped_q*
+ECO_WORK = $(ECO_DIR)/pse_top
+ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/eco
+# The new cells are repaired to a setup margin, which the flow's slow extraction reads pessimistic of
+# sign-off's by 60 to 106 ps on the top's worst paths (runs/24). Spare groups serve later changes in metal only.
+ECO_SETTINGS = ECO_SETUP_MARGIN=0.05 SPARE_CELLS_TCL=$(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl)
+ECO_FLOW_INPUTS = $(PSE_ROOT)/flow/eco/eco.tcl $(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl) \
+  $(PSE_ROOT)/flow/eco/cones.py $(PSE_ROOT)/flow/common/routing_layers.tcl \
+  $(PSE_ROOT)/flow/common/global_route.tcl $(PSE_ROOT)/flow/common/cut_resistance.tcl $(PSE_ROOT)/tools/extraction.tcl
+$(eval $(call content_stamp,eco-top,$(ECO_FLOW_INPUTS),$(ECO_REGISTERS) $(ECO_START_GDS_SHA256) $$(ECO_SETTINGS)))
+
+.PHONY: eco-top
+eco-top: $(ECO_WORK)/final.def $(ECO_WORK)/final.gds
+
+$(ECO_WORK)/start.txt: $(TOP_WORK)/final.gds
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum <$< | cut -d' ' -f1); \
+	  if [ "$$sum" != "$(ECO_START_GDS_SHA256)" ]; then \
+	    echo "the ECO's start is not release 1.0: $< has sha256 $$sum"; exit 1; fi; \
+	  echo "$$sum $<" >$@
+	cat $@
+
+$(ECO_WORK)/cones.tcl: $(ECO_SYNTH_DIR)/pse_top.v $(call stamp,eco-top)
+	@mkdir -p $(dir $@)
+	python3 $(PSE_ROOT)/flow/eco/cones.py --netlist $< --registers '$(ECO_REGISTERS)' \
+	  --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef --tcl $@ --summary $(ECO_WORK)/cones.tsv
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/start.txt $(ECO_WORK)/cones.tcl $(call stamp,eco-top) $(TOP_RESULTS)/6_final.odb \
+    $(MAX_RC_RULES) $(MIN_RC_RULES)
+	@mkdir -p $(dir $@) $(ECO_WORK)
+	ECO_START_ODB=$(TOP_RESULTS)/6_final.odb ECO_START_SDC=$(TOP_RESULTS)/6_final.sdc ECO_CONES=$(ECO_WORK)/cones.tcl \
+	  ECO_ODB=$@.tmp ECO_RECORD=$(ECO_WORK)/record.tsv ECO_REPORTS=$(ECO_WORK) \
+	  ECO_MAX_RULES=$(MAX_RC_RULES) ECO_MIN_RULES=$(MIN_RC_RULES) $(ECO_SETTINGS) \
+	  $(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PSE_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  >$(ECO_WORK)/eco.log 2>&1 || { tail -30 $(ECO_WORK)/eco.log; exit 1; }
+	grep 'FLW-1010' $(ECO_WORK)/eco.log
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef &: $(ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(TILE_WORK)/final.gds
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+
+$(ECO_WORK)/final.def: $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+$(ECO_WORK)/final.gds: $(ECO_RESULTS)/6_final.gds $(GDS_TIME)
+	python3 $(GDS_TIME) $< $@
