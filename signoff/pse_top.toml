@@ -1,5 +1,5 @@
 include = "signoff/pse_top.limits.toml"
-design = "designs/pse_top.json"
+design = "designs/pse_top.eco.json"
 # the top is large: every tool gets three times its usual time
 patience = 3
 
@@ -7,9 +7,9 @@ patience = 3
 tile_views = "build/pse_tile/views"
 
 [files]
-synth = "build/synth/pse_top.v"
-def = "build/pse_top/final.def"
-gds = "build/pse_top/final.gds"
+synth = "build/eco/synth/pse_top.v"
+def = "build/eco/pse_top/final.def"
+gds = "build/eco/pse_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -53,3 +53,14 @@ reason = "COMMIT payload in pclk hold registers that stay unchanged until the co
 scheme = "qualified"
 from = ["u_cdc_status.hold_status"]
 reason = "status words in core-domain hold registers that stay unchanged while a transfer is in flight; the APB side copies them on its synchronized request"
+
+# Release 1.1 is an ECO on the 1.0 routed top: its ports, pins, outline, placement and clock tree stay
+[frozen]
+start = "build/pse_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "release 1.1 changes DROPPED_TRIGGERS by a functional ECO on the released 1.0 routed top"
+
+# the saturation of DROPPED_TRIGGERS turned back into the 1.0 wrap must fail the testbench
+[[fault]]
+patch = "tests/faults/dropped_triggers_wrap.patch"
+fails = "bench"
