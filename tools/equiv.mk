@@ -9,7 +9,7 @@ EQUIV_RESET_CYCLES = 6
 # The last netlist of each level's layout, the routed one. flow.mk names the top's folders after this file is read,
 # so its path is spelled out here. TOP_EQUIV_NETLIST=$(SYNTH_DIR)/pse_top.v proves synthesis alone.
 TILE_EQUIV_ODB ?= $(TILE_RESULTS)/6_final.odb
-TOP_EQUIV_ODB ?= $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base/6_final.odb
+TOP_EQUIV_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
 TILE_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_tile.last.v
 TOP_EQUIV_NETLIST ?= $(EQUIV_DIR)/pse_top.last.v
 
@@ -47,4 +47,4 @@ equiv-tile: $(TILE_EQUIV_NETLIST)
 	$(call equiv_check,pse_tile,$<,$(PSE_TILE_RTL),$(SLOW_LIBERTY),clk,)
 
 equiv-top: $(TOP_EQUIV_NETLIST)
-	$(call equiv_check,pse_top,$<,$(PSE_TOP_RTL),$(SLOW_LIBERTY) $(SRAM_SLOW_LIBERTY),clk pclk,--blackbox pse_tile)
+	$(call equiv_check,pse_top,$<,$(TOP_RELEASE_RTL),$(SLOW_LIBERTY) $(SRAM_SLOW_LIBERTY),clk pclk,--blackbox pse_tile)

@@ -11,7 +11,7 @@ SRAM_MODEL_FILES = +define+FUNCTIONAL $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavior
 
 # Each level's routed layout and its extracted wires. flow.mk names the top's folders after this file
 # is read, so its path is spelled out.
-CHECK_TOP_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/base
+CHECK_TOP_RESULTS = $(TOP_RELEASE_RESULTS)
 CHECK_TILE_ODB ?= $(TILE_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
 CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
@@ -60,7 +60,7 @@ scan-shift-top: $(SCAN_TOP_NETLISTS)
 reset-sim:
 	rm -rf $(CHECKS_DIR)/reset_sim
 	mkdir -p $(CHECKS_DIR)/reset_sim
-	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(PSE_TOP_RTL) \
+	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(TOP_RELEASE_RTL) \
 	  $(PSE_ROOT)/scripts/reset_sim/reset_sim_tb.sv >$(CHECKS_DIR)/reset_sim/files.f
 	cd $(CHECKS_DIR)/reset_sim && for seed in $(RESET_SIM_SEEDS); do \
 	  $(SIM_EXE) sim -f files.f --top reset_sim_tb --seed $$seed -nospecify --threads $(SIM_THREADS) \
@@ -90,7 +90,7 @@ STAGE_TOP_LAYOUT ?= $(STAGE_TOP_LAYOUT_$(STAGE_FROM))
 STAGE_TOP_SPEF ?= $(STAGE_TOP_SPEF_$(STAGE_FROM))
 STAGE_TOP_SIGNOFF ?= $(STAGE_TOP_SIGNOFF_$(STAGE_FROM))
 STAGE_TILE_CLONE_LOGS ?= $(TILE_RESULTS)/clones_sinks.tsv $(TILE_RESULTS)/clones_timing.tsv
-STAGE_TOP_CLONE_LOGS ?= $(CHECK_TOP_RESULTS)/clones_sinks.tsv $(CHECK_TOP_RESULTS)/clones_timing.tsv
+STAGE_TOP_CLONE_LOGS ?= $(TOP_RESULTS)/clones_sinks.tsv $(TOP_RESULTS)/clones_timing.tsv
 
 # $(1) level, $(2) layout, $(3) SPEF, $(4) SDC, $(5) libraries, $(6) LEFs, $(7) clone logs,
 # $(8) sign-off report or empty
@@ -116,11 +116,11 @@ stage-report-top: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TOP_ODB) $(CHECK_TOP
 # Testbench runs at one lane per tile, in a folder that holds the RTL copy and the cases. Every run must
 # exit 0 and print its pass line, because the bench reports a mismatch without a failing exit.
 LANES1_DIR = $(CHECKS_DIR)/lanes1
-LANES1_TB ?= $(PSE_ROOT)/tb/pse_tb.sv
+LANES1_TB ?= $(ECO_SRC)/tb/pse_tb.sv
 LANES1_RUNS ?= workload deadtime loader config_phase reset_core reset_apb reset_both_random random triggers registers
 
 define lanes1_bench
-	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(addprefix rtl/,$(notdir $(PSE_TOP_RTL))) $(LANES1_TB) \
+	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(addprefix rtl/,$(notdir $(TOP_RELEASE_RTL))) $(LANES1_TB) \
 	  >$(LANES1_DIR)/files.f
 	cd $(LANES1_DIR) && failed=; for run in $(LANES1_RUNS); do \
 	  $(SIM_EXE) sim -f files.f --top pse_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=$$run \
