@@ -18,6 +18,8 @@ help:
 	@echo "make place-tile    synthesis, floorplan and placement of the tile"
 	@echo "make place-top     the same for the top, on the tile's views"
 	@echo "make final-top     the top's clock tree, routing, repair on extracted wires and GDS"
+	@echo "make eco-sources   the release's patches in eco/ applied to copies of rtl/, tb/ and model/"
+	@echo "make eco-top       the ECO on the 1.0 routed top: new cones, spare cells, rerouted nets, GDS"
 	@echo "make handoff       both levels' views with their manifests, in build/handoff, after sign-off"
 	@echo "make check-handoff-sdc  the hand-off netlists, wires and constraints against sign-off's slack"
 	@echo "make bench-lanes1  the testbench runs at one lane per tile"
@@ -28,18 +30,19 @@ help:
 test: ci
 
 # reference model and generated cases
-model-check:
+model-check: eco-sources
 	python3 model/test_pse_model.py
+	python3 $(ECO_SRC)/model/test_pse_model.py
 
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_tile_cases.py
 
 # function: lock, design, bench, then mutants and coverage
-bench:
+bench: eco-sources
 	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench --out $(CI_DIR)/top-bench -j $(SIGNOFF_JOBS)
 
-function:
+function: eco-sources
 	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/top-function -j $(SIGNOFF_JOBS)
 
@@ -49,13 +52,13 @@ function-tile:
 
 # one lane per tile: the RTL and the cases at LANES_PER_TILE = 1, then the testbench runs
 .PHONY: bench-lanes1
-bench-lanes1:
+bench-lanes1: eco-sources
 	rm -rf $(LANES1_DIR)
 	mkdir -p $(LANES1_DIR)/rtl $(LANES1_DIR)/tests/cases
-	cp $(PSE_TOP_RTL) $(LANES1_DIR)/rtl/
+	cp $(TOP_RELEASE_RTL) $(LANES1_DIR)/rtl/
 	sed -i 's/^\( *localparam int LANES_PER_TILE =\) 2;/\1 1;/' $(LANES1_DIR)/rtl/pse_pkg.sv
 	grep -q '^ *localparam int LANES_PER_TILE = 1;' $(LANES1_DIR)/rtl/pse_pkg.sv
-	python3 model/gen_cases.py --root $(LANES1_DIR)/tests/cases --package $(LANES1_DIR)/rtl/pse_pkg.sv
+	python3 $(ECO_SRC)/model/gen_cases.py --root $(LANES1_DIR)/tests/cases --package $(LANES1_DIR)/rtl/pse_pkg.sv
 	$(lanes1_bench)
 
 # constraints and taps on the placed databases
@@ -72,16 +75,23 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
+reset-sim: eco-sources
+
+# the ECO's layout against the 1.0 routed top that it started from
+.PHONY: frozen-top
+frozen-top: eco-top
+	$(SIGNOFF) run signoff/pse_top.toml --only frozen --out $(CI_DIR)/top-frozen -j $(SIGNOFF_JOBS)
+
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
 ci: model-check function function-tile bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top final-top \
+    place-top check-floorplan-top check-slack-top early-top final-top eco-top frozen-top \
     equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
 	@echo "CI PASS"
 
 # every level from its sources, the whole sign-off of each, then flat timing across them
-signoff: final-tile final-top
+signoff: final-tile final-top eco-top
 	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing stage-report-tile stage-report-top

@@ -65,6 +65,11 @@ $(eval $(call content_stamp,synth-tile,$(PSE_TILE_RTL) $(PSE_TILE_SDC) $(PSE_ROO
 $(eval $(call content_stamp,synth-top,$(PSE_TOP_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
 $(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
 
+# The top as released. Release 1.1 is the ECO stage's layout (flow/eco/eco.mk) of the patched sources,
+# which the checks below read; the 1.0 layout under base/ is its start.
+TOP_RELEASE_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/eco
+TOP_RELEASE_RTL = $(ECO_TOP_RTL)
+
 include $(PSE_ROOT)/tools/tools.mk
 
 .PHONY: synth-tile synth-top floorplan-tile place-tile check-floorplan-tile
@@ -484,6 +489,6 @@ check-handoff-lib: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/M
 	  $(MAKE) --no-print-directory check-handoff-lib-$$level-$$corner || status=1; \
 	done; done; exit $$status
 
-check-handoff-lib-pse_tile-% check-handoff-lib-pse_top-%:
-	$(call check_handoff_lib,$(patsubst check-handoff-lib-%-$*,%,$@),$*)
+check-handoff-lib-%:
+	$(call check_handoff_lib,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))
 include $(PSE_ROOT)/flow/eco/eco.mk

@@ -451,6 +451,10 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $report
 
-time_corners filled
+set setup [time_corners filled]
+set hold [worst_slack -min -scene fast]
+if {$setup < 0 || $hold < 0} {
+  utl::error FLW 1011 [format "the ECO ends with slack: setup %.3f, hold %.3f ns" $setup $hold]
+}
 report_checks -path_delay max -group_path_count 3 -through [lindex $added 0]
 write_db $::env(ECO_ODB)
