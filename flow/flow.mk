@@ -320,9 +320,9 @@ HANDOFF_MODES = func shift
 TILE_HANDOFF_ODB ?= $(TILE_RESULTS)/6_final.odb
 TILE_HANDOFF_DEF ?= $(TILE_WORK)/final.def
 TILE_HANDOFF_GDS ?= $(TILE_WORK)/final.gds
-TOP_HANDOFF_ODB ?= $(TOP_RESULTS)/6_final.odb
-TOP_HANDOFF_DEF ?= $(TOP_WORK)/final.def
-TOP_HANDOFF_GDS ?= $(TOP_WORK)/final.gds
+TOP_HANDOFF_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
+TOP_HANDOFF_DEF ?= $(BUILD_DIR)/eco/pse_top/final.def
+TOP_HANDOFF_GDS ?= $(BUILD_DIR)/eco/pse_top/final.gds
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -354,10 +354,9 @@ $(HANDOFF_VIEW_DIR)/$(1)/$(1)_$(2).lib $(if $(filter 1,$(6)),$(HANDOFF_VIEW_DIR)
 	$$(call write_views,$(1),$(2),$$(call handoff_view_libs,$(1),$(2)),$(3),$(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(5),$(HANDOFF_VIEW_DIR)/$(1),$(6),$(7))
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,pse_tile,$(corner),$(TILE_HANDOFF_ODB),\
-  $(TILE_SIGNOFF_OUT),$(PSE_TILE_SDC),0)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,pse_top,$(corner),$(TOP_HANDOFF_ODB),\
-  $(TOP_SIGNOFF_OUT),$(PSE_TOP_SDC),$(if $(filter slow,$(corner)),1,0),$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)))
+TOP_VIEW_MACRO_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,pse_tile,$(corner),$(TILE_HANDOFF_ODB),$(TILE_SIGNOFF_OUT),$(PSE_TILE_SDC),0)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,pse_top,$(corner),$(TOP_HANDOFF_ODB),$(TOP_SIGNOFF_OUT),$(PSE_TOP_SDC),$(if $(filter slow,$(corner)),1,0),$(TOP_VIEW_MACRO_LEFS))))
 
 handoff-views: $(foreach level,pse_tile pse_top,$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_VIEW_DIR)/$(level)/$(level)_$(corner).lib)) $(HANDOFF_VIEW_DIR)/pse_top/pse_top.lef
@@ -451,12 +450,14 @@ check-handoff-sdc: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/M
 	$(call check_handoff_sdc,pse_top,$(TOP_SIGNOFF_OUT))
 
 # Each hand-off Liberty against the same timer, on the level's hand-off netlist and sign-off's extraction
-# of the corner, in a session for each mode. Every arc must come within HANDOFF_LIB_BOUND_PS of the worst
-# figure over the modes that the view stands for. The tile's view is written with neither mode's case
-# analysis, so both modes count, and the top's holds scan_en and test_mode at 0, so only func counts.
+# of the corner, in a session for each mode. Every arc is compared with the worst figure over the modes
+# that the view stands for. The tile's view is written with neither mode's case analysis, so both modes
+# count, and the top's holds scan_en and test_mode at 0, so only func counts. An optimistic arc hides a
+# miss at the next level and is held to 3 ps, a pessimistic one costs margin and is held to 20 ps.
 CHECK_HANDOFF_LIB_DIR = $(CHECKS_DIR)/handoff_lib
 HANDOFF_LIB_CORNERS = slow fast
-HANDOFF_LIB_BOUND_PS = 3
+HANDOFF_LIB_OPTIMISM_PS = 3
+HANDOFF_LIB_PESSIMISM_PS = 20
 HANDOFF_LIB_MODES_pse_tile = func shift
 HANDOFF_LIB_MODES_pse_top = func
 HANDOFF_LIB_CONSTANT = scan_en test_mode
@@ -480,7 +481,8 @@ define check_handoff_lib
 	  figures="$$figures --figures $$out.tsv"; \
 	done; \
 	python3 $(PSE_ROOT)/scripts/check_handoff_lib.py --liberty $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $$figures \
-	  $(addprefix --constant ,$(HANDOFF_LIB_CONSTANT)) --bound-ps $(HANDOFF_LIB_BOUND_PS) \
+	  $(addprefix --constant ,$(HANDOFF_LIB_CONSTANT)) --optimism-ps $(HANDOFF_LIB_OPTIMISM_PS) \
+	  --pessimism-ps $(HANDOFF_LIB_PESSIMISM_PS) \
 	  --report $(CHECK_HANDOFF_LIB_DIR)/$(1).$(2).rpt
 endef
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
+import os
 import sys
 
 WINDOW = (0.70, 1.00)
@@ -85,7 +87,19 @@ def read_clone_log(path):
     return step, clones, placed
 
 
-def read_signoff(path):
+def sha256(path, what):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise CannotRun(f"cannot read {what} {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def read_signoff(path, design):
+    """Sign-off's worst slow setup slack, and the DEF and GDS of the design that the run read."""
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -94,7 +108,14 @@ def read_signoff(path):
     value = report.get("figures", {}).get(SIGNOFF_FIGURE)
     if not isinstance(value, (int, float)):
         raise CannotRun(f"sign-off report {path} has no figure {SIGNOFF_FIGURE}")
-    return float(value)
+    signed = {}
+    for kind in ("def", "gds"):
+        keys = [key for key in report.get("inputs", {})
+                if key.endswith("." + kind) and os.path.basename(os.path.dirname(key)) == design]
+        if len(keys) != 1:
+            raise CannotRun(f"sign-off report {path} names {len(keys)} {kind.upper()} files of {design}")
+        signed[kind] = (keys[0], report["inputs"][keys[0]])
+    return float(value), signed
 
 
 def main():
@@ -108,7 +129,14 @@ def main():
     try:
         header, stages, sinks = read_table(arguments.table)
         logs = [read_clone_log(path) for path in arguments.clone_log]
-        signoff = read_signoff(arguments.signoff_report) if arguments.signoff_report else None
+        signoff, signed = read_signoff(arguments.signoff_report, header["design"]) if arguments.signoff_report \
+            else (None, {})
+        # what this report describes, for the hand-off to compare with the signed layout
+        timed = [("layout", header.get("layout", ""), "layout"), ("parasitics", header.get("parasitics", ""), "SPEF")]
+        if arguments.signoff_report:
+            timed.append(("sign-off", arguments.signoff_report, "sign-off report"))
+        files = [(label, sha256(path, what), path) for label, path, what in timed]
+        files += [(f"signed {kind.upper()}", digest, key) for kind, (key, digest) in signed.items()]
     except CannotRun as error:
         print(f"stage_report: {error}")
         print("STAGE REPORT CANNOT RUN")
@@ -130,6 +158,12 @@ def main():
                    f"{SIGNOFF_TOLERANCE_NS * 1000:.0f} ps.")
         if not inside:
             failed.append(f"worst setup slack differs from sign-off by {difference * 1000:+.1f} ps")
+    out.append("")
+    out.append(f"{'Timed file':11} {'SHA-256':64}  Path")
+    for label, digest, path in files:
+        out.append(f"{label:11} {digest}  {path}")
+    if not signed:
+        out.append("No signed layout is named, so the hand-off takes no copy of this report.")
     out.append("")
 
     out.append(f"{'Stage':6} {'Registers':>9} {'Timed':>6} {'Tied':>5} {'Arrival ns':>10} {'Share':>6} "

@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import struct
 import sys
 
@@ -38,12 +39,12 @@ def contents(level, directory):
          "flow/common/handoff_netlist.tcl on the routed database"),
         (f"{level}.physical.v", "netlist of every placed cell, fill, taps and diodes included",
          "flow/common/handoff_netlist.tcl on the routed database"),
-        (f"{level}.stage.rpt", "pipeline stages and register fan-out on the routed layout",
-         f"make stage-report-{level.removeprefix('pse_')}"),
+        (f"{level}.stage.rpt", "pipeline stages and register fan-out on the signed layout",
+         f"make stage-report-{level.removeprefix('pse_')} on sign-off's layout and slow extraction"),
     ]
     for corner, name in CORNERS.items():
         items.append((f"{level}_{corner}.lib", f"timing model at {name}, clock tree propagated",
-                      "flow/common/abstract.tcl, one session for this corner alone"))
+                      f"flow/common/abstract.tcl on sign-off's extraction at {name}, one session for it alone"))
     for corner, name in CORNERS.items():
         items.append((f"{level}_{corner}.spef", f"extracted wires at {name}, as sign-off timed them",
                       f"sign-off run, parasitics/{name}.spef"))
@@ -63,6 +64,42 @@ def sha256(path):
     return digest.hexdigest()
 
 
+TIMED = re.compile(r"^(layout|parasitics|sign-off|signed DEF|signed GDS) +([0-9a-f]{64})  (.+)$")
+
+
+def check_stage_report(level, directory, signoff_report, signed):
+    """The stage report must describe the signed layout, timed on the sign-off run's slow extraction."""
+    name = f"{level}.stage.rpt"
+    with open(os.path.join(directory, name)) as handle:
+        timed = {}
+        for line in handle:
+            match = TIMED.match(line.rstrip("\n"))
+            if match:
+                timed[match.group(1)] = (match.group(2), match.group(3))
+    again = f"make stage-report-{level.removeprefix('pse_')} again"
+    missing = [label for label in ("layout", "parasitics", "sign-off", "signed DEF", "signed GDS") if label not in timed]
+    if missing:
+        sys.exit(f"{name} records no {', '.join(missing)}, so it cannot be matched with the signed layout; {again}")
+    for path in signed:
+        kind = os.path.splitext(path)[1].lstrip(".").upper()
+        if f"signed {kind}" not in timed:
+            sys.exit(f"{name} records no signed {kind}")
+        recorded, where = timed[f"signed {kind}"]
+        if recorded != sha256(path):
+            sys.exit(f"{name} is stale: it describes the {kind} {recorded[:16]}... ({where}), and the hand-off is of "
+                     f"{path}, {sha256(path)[:16]}...; {again}")
+    expected = {"sign-off": signoff_report, "parasitics": os.path.join(directory, f"{level}_slow.spef")}
+    for label, path in expected.items():
+        recorded, where = timed[label]
+        if recorded != sha256(path):
+            sys.exit(f"{name} is stale: its {label} file {where} is not {path}; {again}")
+    recorded, where = timed["layout"]
+    if not os.path.isfile(where) or sha256(where) != recorded:
+        sys.exit(f"{name} is stale: the layout that it timed, {where}, has changed since; {again}")
+    print(f"{name}: timed the signed layout's DEF {timed['signed DEF'][0][:16]}... and GDS "
+          f"{timed['signed GDS'][0][:16]}..., on {where}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="check a level's hand-off folder whole and write its manifest")
     parser.add_argument("--level", required=True)
@@ -71,6 +108,11 @@ def main():
     parser.add_argument("--signed", action="append", default=[],
                         help="a layout file that the sign-off run must have read, byte for byte")
     args = parser.parse_args()
+
+    # a manifest stays only beside a folder that passed every check below
+    manifest = os.path.join(args.dir, "MANIFEST.tsv")
+    if os.path.exists(manifest):
+        os.remove(manifest)
 
     gds = os.path.join(args.dir, f"{args.level}.gds")
     if not os.path.isfile(gds):
@@ -96,14 +138,15 @@ def main():
             sys.exit(f"{args.signoff_report}: names no single input ending in {tail}")
         if inputs[keys[0]] != sha256(path):
             sys.exit(f"{path} is not the {keys[0]} that sign-off read ({args.signoff_report}); run sign-off again")
+    check_stage_report(args.level, args.dir, args.signoff_report, args.signed)
 
     rows = []
     for name, what, made in items:
         path = os.path.join(args.dir, name)
         rows.append(f"{name}\t{os.path.getsize(path)}\t{sha256(path)}\t{what}\t{made}\n")
-    with open(os.path.join(args.dir, "MANIFEST.tsv"), "w") as manifest:
-        manifest.write("file\tbytes\tsha256\tcontents\tmade by\n")
-        manifest.writelines(rows)
+    with open(manifest, "w") as handle:
+        handle.write("file\tbytes\tsha256\tcontents\tmade by\n")
+        handle.writelines(rows)
     print(f"{args.dir}/MANIFEST.tsv: {len(rows)} files; sign-off verdict {report.get('verdict', '?')}")
 
 
