@@ -58,7 +58,16 @@ reason = "status words in core-domain hold registers that stay unchanged while a
 [frozen]
 start = "build/pse_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes DROPPED_TRIGGERS by a functional ECO on the released 1.0 routed top"
+# except: the 32 gates of the 1.0 drop counter's next-state logic, swept once its new cone drove the registers,
+# and the spare groups' scan flops, which sit off the clock tree with their clock pins tied low
+except = [
+  "spare_*_flop",
+  "_30716_", "_30738_", "_30739_", "_30742_", "_30743_", "_30746_", "_30747_", "_30718_", "_30720_",
+  "_30722_", "_30726_", "_30727_", "_30729_", "_30731_", "_30734_", "_30735_", "_30736_", "_30740_",
+  "_30744_", "_30745_", "_30724_", "_30732_", "_30741_", "_30737_", "_30733_", "_30730_", "_30728_",
+  "_30725_", "_30721_", "_30719_", "_30717_", "_30715_"
+]
+reason = "release 1.1 changes DROPPED_TRIGGERS by a functional ECO on the released 1.0 routed top; the old counter logic is removed"
 
 # the saturation of DROPPED_TRIGGERS turned back into the 1.0 wrap must fail the testbench
 [[fault]]

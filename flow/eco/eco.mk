@@ -38,7 +38,8 @@ ECO_WORK = $(ECO_DIR)/pse_top
 ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/eco
 # The new cells are repaired to a setup margin, which the flow's slow extraction reads pessimistic of
 # sign-off's by 60 to 106 ps on the top's worst paths (runs/24). Spare groups serve later changes in metal only.
-ECO_SETTINGS = ECO_SETUP_MARGIN=0.05 SPARE_CELLS_TCL=$(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl)
+ECO_SETTINGS = ECO_SETUP_MARGIN=0.05 SPARE_CELLS_TCL=$(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl) \
+  SPARE_DISTANCE=230 SPARE_TABLE=$(ECO_WORK)/spares.tsv
 ECO_FLOW_INPUTS = $(PSE_ROOT)/flow/eco/eco.tcl $(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl) \
   $(PSE_ROOT)/flow/eco/cones.py $(PSE_ROOT)/flow/common/routing_layers.tcl \
   $(PSE_ROOT)/flow/common/global_route.tcl $(PSE_ROOT)/flow/common/cut_resistance.tcl $(PSE_ROOT)/tools/extraction.tcl

@@ -262,12 +262,6 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# spare cells for later changes in metal only
-set spares {}
-if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
-  source $::env(SPARE_CELLS_TCL)
-}
-
 # every start cell stays where it was, as it was
 proc check_start_cells {step} {
   set moved {}
@@ -301,6 +295,19 @@ proc legalize {} {
   detailed_placement
   check_start_cells "legalization"
   lock_start_cells 0
+}
+
+# Spare cells for later changes in metal only take their sites first, so that the new cells, fewer and
+# bound to their registers, are legalized around them.
+foreach cell $added {
+  $cell setPlacementStatus NONE
+}
+set spares {}
+if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
+  source $::env(SPARE_CELLS_TCL)
+}
+foreach cell $added {
+  $cell setPlacementStatus PLACED
 }
 legalize
 
