@@ -304,9 +304,16 @@ $(TOP_WORK)/routed.png: $(TOP_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tc
 
 pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
 
-doc-images: pictures
+# the top as released is the ECO's layout
+$(BUILD_DIR)/eco/pse_top/routed.png: $(BUILD_DIR)/eco/pse_top/final.def $(PSE_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
+	test -s $@
+
+doc-images: $(TILE_WORK)/routed.png $(BUILD_DIR)/eco/pse_top/routed.png
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
-	cp $(TOP_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
+	cp $(BUILD_DIR)/eco/pse_top/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
 
 # Hand-off views of both levels, one folder a level, each with its manifest. Extracted wires and the
 # constraints' port references are sign-off's corners, so the hand-off needs that level's sign-off run

@@ -85,3 +85,14 @@ $(ECO_WORK)/final.def: $(ECO_RESULTS)/6_final.def
 
 $(ECO_WORK)/final.gds: $(ECO_RESULTS)/6_final.gds $(GDS_TIME)
 	python3 $(GDS_TIME) $< $@
+
+# a picture of the spare groups alone, beside the macros
+$(ECO_WORK)/spares.def: $(ECO_RESULTS)/6_final.odb $(PSE_ROOT)/flow/eco/spare_picture.tcl
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/eco/spare_picture.tcl
+
+$(ECO_WORK)/spares.png: $(ECO_WORK)/spares.def $(PSE_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
+	test -s $@
+	cp $@ $(PSE_ROOT)/doc/images/pse_top_spare_cells.png
