@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -154,7 +155,7 @@ class Graph:
         return bits
 
 
-def chain_lengths(module_name, modules, lengths, report):
+def chain_lengths(module_name, modules, lengths, report, spares=()):
     module = modules[module_name]
     graph = Graph(module, modules, lengths)
     chains = module.ports["scan_out"][1]
@@ -164,8 +165,17 @@ def chain_lengths(module_name, modules, lengths, report):
         result.append((count, inverted, relays))
         report.append((module_name, chain, count, inverted, relays, start))
 
-    scan_flops = sum(bool(SCAN_FLOP.fullmatch(cell)) for cell, _, _ in module.instances)
-    print(f"chains: {module_name} has {scan_flops} scan flops, {len(graph.flops)} of them on its chains")
+    # spare flops stay off the chains until a metal-only change wires them in
+    scan_flops = 0
+    spare_flops = 0
+    for cell, name, _ in module.instances:
+        if SCAN_FLOP.fullmatch(cell):
+            if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in spares):
+                spare_flops += 1
+            else:
+                scan_flops += 1
+    print(f"chains: {module_name} has {scan_flops} scan flops, {len(graph.flops)} of them on its chains, "
+          f"and {spare_flops} spare flops")
     return result, scan_flops - len(graph.flops)
 
 
@@ -176,6 +186,7 @@ def main():
     parser.add_argument("--first-chain", type=int, default=0, help="lowest chain that the bench shifts")
     parser.add_argument("--header", required=True, help="SystemVerilog include written for the bench")
     parser.add_argument("--boxes", required=True, help="empty modules written for blocks without a netlist")
+    parser.add_argument("--spare", action="append", default=[], help="instance pattern of spare flops, left off the chains")
     arguments = parser.parse_args()
 
     modules = {}
@@ -193,7 +204,7 @@ def main():
         if name != arguments.top and "scan_out" in module.ports:
             lengths[name], missing = chain_lengths(name, modules, lengths, report)
             unchained += missing
-    top, missing = chain_lengths(arguments.top, modules, lengths, report)
+    top, missing = chain_lengths(arguments.top, modules, lengths, report, arguments.spare)
     unchained += missing
 
     boxes = sorted({cell for cell, _, connections in modules[arguments.top].instances
