@@ -35,13 +35,16 @@ SCAN_TOP_NETLISTS = $(CHECKS_DIR)/netlists/pse_top.v \
   $(if $(filter 1,$(SCAN_TOP_WITH_TILE)),$(CHECKS_DIR)/netlists/pse_tile.v)
 SCAN_TOP_FIRST_CHAIN = $(if $(filter 1,$(SCAN_TOP_WITH_TILE)),0,16)
 
+# the top's spare flops are inert until a metal-only change wires them in
+SCAN_SPARES = spare_*_flop
+
 define scan_shift
 	rm -rf $(CHECKS_DIR)/scan_shift/$(1)
 	mkdir -p $(CHECKS_DIR)/scan_shift/$(1)
 	printf '%s\n' +incdir+$(CHECKS_DIR)/scan_shift/$(1) $(CELL_MODEL_FILES) $(4) $(2) \
 	  $(CHECKS_DIR)/scan_shift/$(1)/boxes.sv $(PSE_ROOT)/scripts/scan_shift/scan_shift_tb.sv \
 	  >$(CHECKS_DIR)/scan_shift/$(1)/files.f
-	python3 $(PSE_ROOT)/scripts/scan_shift/chains.py $(addprefix --netlist ,$(2)) --top $(1) --first-chain $(3) \
+	python3 $(PSE_ROOT)/scripts/scan_shift/chains.py $(addprefix --netlist ,$(2)) --top $(1) --first-chain $(3) $(SCAN_SPARES:%=--spare '%') \
 	  --header $(CHECKS_DIR)/scan_shift/$(1)/chains.svh --boxes $(CHECKS_DIR)/scan_shift/$(1)/boxes.sv; chains=$$?; \
 	  cd $(CHECKS_DIR)/scan_shift/$(1) && $(SIM_EXE) sim -f files.f --top scan_shift_tb --seed $(SIM_SEED) \
 	  -nospecify --threads $(SIM_THREADS) >sim.log 2>&1; status=$$?; cat sim.log; \
