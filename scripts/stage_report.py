@@ -98,7 +98,7 @@ def sha256(path, what):
     return digest.hexdigest()
 
 
-def read_signoff(path, design):
+def read_signoff(path, design, signed_def=""):
     """Sign-off's worst slow setup slack, and the DEF and GDS of the design that the run read."""
     try:
         with open(path) as handle:
@@ -112,6 +112,12 @@ def read_signoff(path, design):
     for kind in ("def", "gds"):
         keys = [key for key in report.get("inputs", {})
                 if key.endswith("." + kind) and os.path.basename(os.path.dirname(key)) == design]
+        # an ECO's run also reads its start layout: the signed one is the layout the caller names, and
+        # the signed GDS lies beside it
+        if len(keys) > 1 and kind == "def" and signed_def:
+            keys = [key for key in keys if os.path.abspath(key) == os.path.abspath(signed_def)]
+        elif len(keys) > 1 and "def" in signed:
+            keys = [key for key in keys if os.path.dirname(key) == os.path.dirname(signed["def"][0])]
         if len(keys) != 1:
             raise CannotRun(f"sign-off report {path} names {len(keys)} {kind.upper()} files of {design}")
         signed[kind] = (keys[0], report["inputs"][keys[0]])
@@ -123,13 +129,14 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--clone-log", action="append", default=[], required=True)
     parser.add_argument("--signoff-report", default="")
+    parser.add_argument("--signed-def", default="", help="the layout sign-off signed, where its run read several")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     try:
         header, stages, sinks = read_table(arguments.table)
         logs = [read_clone_log(path) for path in arguments.clone_log]
-        signoff, signed = read_signoff(arguments.signoff_report, header["design"]) if arguments.signoff_report \
+        signoff, signed = read_signoff(arguments.signoff_report, header["design"], arguments.signed_def) if arguments.signoff_report \
             else (None, {})
         # what this report describes, for the hand-off to compare with the signed layout
         timed = [("layout", header.get("layout", ""), "layout"), ("parasitics", header.get("parasitics", ""), "SPEF")]

@@ -132,10 +132,10 @@ def main():
         report = json.load(handle)
     inputs = report.get("inputs", {})
     for path in args.signed:
-        tail = f"{args.level}/{os.path.basename(path)}"
-        keys = [key for key in inputs if key.endswith("/" + tail)]
+        # an ECO's run also reads its start layout, so the input is matched by its whole path
+        keys = [key for key in inputs if os.path.abspath(key) == os.path.abspath(path)]
         if len(keys) != 1:
-            sys.exit(f"{args.signoff_report}: names no single input ending in {tail}")
+            sys.exit(f"{args.signoff_report}: names no input {path}")
         if inputs[keys[0]] != sha256(path):
             sys.exit(f"{path} is not the {keys[0]} that sign-off read ({args.signoff_report}); run sign-off again")
     check_stage_report(args.level, args.dir, args.signoff_report, args.signed)
