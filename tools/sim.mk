@@ -96,7 +96,7 @@ STAGE_TILE_CLONE_LOGS ?= $(TILE_RESULTS)/clones_sinks.tsv $(TILE_RESULTS)/clones
 STAGE_TOP_CLONE_LOGS ?= $(TOP_RESULTS)/clones_sinks.tsv $(TOP_RESULTS)/clones_timing.tsv
 
 # $(1) level, $(2) layout, $(3) SPEF, $(4) SDC, $(5) libraries, $(6) LEFs, $(7) clone logs,
-# $(8) sign-off report or empty
+# $(8) sign-off report or empty, $(9) the DEF it signed
 define stage_report
 	mkdir -p $(CHECKS_DIR)/stage_report
 	STAGE_LAYOUT=$(2) STAGE_SPEF=$(3) STAGE_SDC=$(4) STAGE_LIBS="$(5)" STAGE_LEFS="$(6)" \
@@ -104,17 +104,17 @@ define stage_report
 	  $(LAYOUT_EXE) -threads $(SIM_THREADS) -exit $(PSE_ROOT)/scripts/stage_report.tcl \
 	  >$(CHECKS_DIR)/stage_report/$(1).log 2>&1 || { cat $(CHECKS_DIR)/stage_report/$(1).log; exit 1; }
 	python3 $(PSE_ROOT)/scripts/stage_report.py --table $(CHECKS_DIR)/stage_report/$(1).table \
-	  $(addprefix --clone-log ,$(7)) $(if $(8),--signoff-report $(8)) --report $(CHECKS_DIR)/stage_report/$(1).rpt
+	  $(addprefix --clone-log ,$(7)) $(if $(8),--signoff-report $(8) --signed-def $(9)) --report $(CHECKS_DIR)/stage_report/$(1).rpt
 endef
 
 stage-report-tile: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TILE_ODB) $(CHECK_TILE_SPEF))
 	$(call stage_report,pse_tile,$(STAGE_TILE_LAYOUT),$(STAGE_TILE_SPEF),$(PSE_ROOT)/constraints/pse_tile.func.sdc,\
-	  $(SLOW_LIBERTY),$(TECH_LEF) $(CELL_LEF),$(STAGE_TILE_CLONE_LOGS),$(STAGE_TILE_SIGNOFF))
+	  $(SLOW_LIBERTY),$(TECH_LEF) $(CELL_LEF),$(STAGE_TILE_CLONE_LOGS),$(STAGE_TILE_SIGNOFF),$(TILE_HANDOFF_DEF))
 
 stage-report-top: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TOP_ODB) $(CHECK_TOP_SPEF))
 	$(call stage_report,pse_top,$(STAGE_TOP_LAYOUT),$(STAGE_TOP_SPEF),$(TOP_FUNC_SDC),\
 	  $(SLOW_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,\
-	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef,$(STAGE_TOP_CLONE_LOGS),$(STAGE_TOP_SIGNOFF))
+	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef,$(STAGE_TOP_CLONE_LOGS),$(STAGE_TOP_SIGNOFF),$(TOP_HANDOFF_DEF))
 
 # Testbench runs at one lane per tile, in a folder that holds the RTL copy and the cases. Every run must
 # exit 0 and print its pass line, because the bench reports a mismatch without a failing exit.
