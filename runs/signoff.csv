@@ -15,17 +15,17 @@ pse_top,bench_lanes,8
 pse_top,bench_latency_cycles,12
 pse_top,bench_latency_spread_cycles,0
 pse_top,bench_sweep_cycles,512
-pse_top,cell_area_um2,651544
+pse_top,cell_area_um2,675730
 pse_top,core_area_um2,5.13644e+06
 pse_top,die_area_um2,5.23557e+06
 pse_top,excepted_endpoints,616
 pse_top,exceptions,13
-pse_top,hold_slack_ns,0.09421
+pse_top,hold_slack_ns,0.094211
 pse_top,lane_cycles_per_pixel,1
 pse_top,max_delays_ns,7.8
 pse_top,period_ns,7.8125
-pse_top,power_mw,188.101
-pse_top,setup_slack_ns,0.1278
-pse_top,synth_cells,25047
+pse_top,power_mw,188.118
+pse_top,setup_slack_ns,0.123704
+pse_top,synth_cells,24999
 pse_top,timed_endpoints,34312
-pse_top,wire_length_um,4.44218e+06
+pse_top,wire_length_um,4.45677e+06
