@@ -874,7 +874,12 @@ gives the reference model the rule of the status counters with unit tests and
 turns the wrap check of the testbench's triggers run into a saturation check.
 The top's sign-off configuration reads the patched copies. The case files do
 not change, because the model writes them byte for byte as before. The layout
-is changed by ECO on the routed top of release 1.0.
+is changed by ECO on the routed top of release 1.0 (run 27): the counter's new
+next-state logic replaces the old one in place, 116 spare-cell groups are added
+for later changes in metal only, and the pins, outline, placement of the 1.0
+cells and clock tree stay as they were. Both levels pass their whole and
+release sign-off runs on the layouts of commit 236fe47, the tile's being
+release 1.0's.
 
 The triggers run keeps its sweeps and expected data. DROPPED_TRIGGERS must read
 0xFFFF after the 65,543 triggers of the unconfigured core and again after six

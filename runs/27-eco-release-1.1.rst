@@ -100,10 +100,66 @@ Sign-off's own count of rerouted nets is higher than the ECO's, because the
 detailed router also shifts wires of neighbouring nets where it threads the
 new ones (figures in the sign-off section below).
 
+Sign-off
+--------
+
+Whole runs at commit 236fe47's layouts, the tile first (``-j 4``) and the top
+(``-j 8``, with ``--record``), then the release runs with their own ``--out``:
+
+::
+
+   SIGNOFF PASS pse_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS pse_top: 32 passed; not applicable: rebuilt, record
+   release: SIGNOFF PASS pse_tile: 29 passed; SIGNOFF PASS pse_top: 33 passed; not applicable: rebuilt
+   frozen figures: cells_added 1565, cells_removed 32, cells_resized 0, cells_moved 0, nets_rerouted 926
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, by mode and corner
+     - Release 1.1
+     - Release 1.0 (run 24)
+   * - func setup slow / typ / fast (ns)
+     - +0.124 / +1.542 / +1.861
+     - +0.128 / +1.529 / +1.862
+   * - func hold slow / typ / fast (ns)
+     - +0.299 / +0.168 / +0.094
+     - +0.299 / +0.168 / +0.094
+   * - shift setup slow / typ / fast (ns)
+     - +3.884 / +5.576 / +6.487
+     - +3.884 / +5.576 / +6.487
+   * - shift hold slow / typ / fast (ns)
+     - +0.331 / +0.189 / +0.099
+     - +0.331 / +0.189 / +0.099
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - power on the workload, drop (VSS)
+     - 188.12 mW, 0.248%
+     - 188.10 mW, 0.248%
+   * - flat slow setup, fast hold (ns)
+     - +0.123, +0.094
+     - +0.127, +0.094
+   * - cell area (um2)
+     - 675,730
+     - 651,544
+
+The tile's figures are release 1.0's to the last digit (its layout is 1.0's).
+The worst slow setup path is the merge's E10 to E11, as in 1.0, 4 ps less
+after the ECO's rerouting near it. Stage report: E10 87.3%, E11 93.0%, E12
+92.3%. ``make handoff`` wrote both levels' views from these runs, and
+``make check-handoff-sdc`` and ``make check-handoff-lib`` passed (within 0.7 ps,
+and -1.7 to +16.8 ps on every boundary arc).
+
+The scan shift check counted the spare flops as scan flops on no chain and
+failed; the chain tracer now takes the spare flops' name pattern and counts
+them apart, and fails as before without it.
+
 What was not done
 -----------------
 
 - Spare flops are on no scan chain, and their clock pins are tied low; using
   one needs the wiring the integration notes list.
 - The 230 um figure is set by the read channels of the 1.0 layout; the other
-  regions keep 152 to 174 um.
+  regions keep 139 to 174 um.
+- ``make correlation`` was not run on the ECO layout.

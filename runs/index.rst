@@ -261,3 +261,33 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      - 2,172 tracks (adjusted)
      - 0, DRC clean
      - tile 296,495 (66.5%), top 651,544 own (71.7%)
+   * - 25
+     - top, DROPPED_TRIGGERS saturates
+     - 03a9f37
+     - RTL patch, bench
+     -
+     -
+     -
+     -
+     -
+     - 1.0 bench fails on the new RTL, wrap mutant caught, mutants 27 of 30
+   * - 26
+     - both, hand-off Liberty from sign-off parasitics
+     - 0bacaef
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     - arcs within -1.7 to +16.8 ps of the timer
+   * - 27
+     - both, release 1.1 by ECO
+     - 236fe47
+     - ECO, whole sign-off, release
+     - tile +0.378, top +0.124
+     - 0
+     - tile +0.074, top +0.094
+     - incremental
+     - 0, DRC clean
+     - top 675,730 (1,522 spare cells), frozen kept

@@ -18,76 +18,95 @@ network.
 
 ## Status
 
-Release 1.0. Both levels pass their whole sign-off runs (SIGNOFF PASS) in both
-modes (func and shift) at every corner, and the release runs (`--release`),
-the tile first and then the top. The layouts were built from a clean build
-folder at commit 7603235 (the tile's unchanged since 085ce5d), and the runs'
-figures were recorded at commit 9dd5b33 (run 24). Later commits (up to 2fc892c)
-changed layout scripts without changing the layouts: a clean build of 2fc892c
-gives both levels' GDS byte for byte as signed off. The RTL is frozen (see the
-specification, RTL freeze and Release 1.0). Every figure below names its run in
-[runs/](runs/index.rst); all come from commit 7603235's layouts unless the row
-says otherwise.
+Release 1.1 (tag v1.1). DROPPED_TRIGGERS now saturates at 0xFFFF until `rst_n`
+instead of wrapping at 16 bits (specification, Release 1.1); nothing else in
+the function changes. The change was made as an ECO on the routed top of
+release 1.0 (`make eco-top`, run 27): the frozen 1.0 sources rebuild the 1.0 top
+(GDS sha256 7522039a...), the patches in `eco/` are applied to copies of the
+sources, the counter's new next-state logic is copied into the routed database
+(43 cells in, 32 out, no 1.0 cell moved or resized), 116 spare-cell groups are
+added, and only the changed nets are rerouted. The tile is release 1.0's,
+byte for byte. Both levels pass their whole sign-off runs (SIGNOFF PASS) in
+both modes at every corner, the top with its frozen check against the 1.0
+layout, and their release runs (`--release`), the tile first. The whole
+sign-off runs read the layouts of commit 236fe47, a clean checkout of which
+built the top's ECO layout byte for byte (GDS sha256 1f26fd16...), and their
+figures are recorded at commit f022750; the release runs passed on the same
+layouts. Commits since 236fe47 change checks and documents, and the ECO redone
+after them gives the same GDS. Every figure below
+names its run in [runs/](runs/index.rst).
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
 |---|---|---|---|---|
-| Latency, rate-map read to drive line | at most 21 cycles | 12 | 24, testbench `workload` | 7603235 |
-| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 24; 12 at one lane | 7603235, aa752b8 |
-| Lane cycles per pixel (sweep cycles x lanes / 4096) | at most 1.0 | 512 x 8 / 4096 = 1.0 | 24 | 7603235 |
-| Testbenches on the RTL and on both levels' netlists | every run passes | top 16 of 16 RTL items and 24 of 24 gate-level; tile 8 runs, 16 of 16 gate-level | 24 | 7603235 |
-| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | 24 | 7603235 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, control 18 of 20 | 24 | 7603235 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 (the tile's own testbench) | 24 | 7603235 |
-| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (TNS 0) | 24 | 085ce5d |
-| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | 24 | 085ce5d |
-| Top, setup / hold, func, slow / fast | at least 0 | +0.128 / +0.094 ns (TNS 0) | 24 | 7603235 |
-| Top, setup / hold, shift | at least 0 | +3.88 / +0.099 ns | 24 | 7603235 |
-| Flat timing across both levels | at least 0 | slow setup +0.127 ns, fast hold +0.094 ns | 24 | 7603235 |
-| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | 24 | 7603235 |
-| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | 24 | 7603235 |
-| Power on the workload | | tile 25.0 mW, top 188.1 mW (SRAMs 135.4 mW) | 24 | 7603235 |
-| Tile utilization | 62% synthesized | 66.5% routed | 24 | 085ce5d |
-| Top outline | die at most 5,236,000 um2, 1.3:1 | die 2,603.52 x 2,010.96 um (5,235,575 um2), core 2,582.88 x 1,988.28 um | 24 | 7603235 |
-| Tile outline | die at most 458,200 um2 | die 1,044.96 x 438.48 um (458,194 um2) | 24 | 085ce5d |
-| Channels between tiles | at most 30 um | 29.82 um | 05 | 0628fd8 |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 92.9% on sign-off's slow parasitics | 24, stage report | 7603235 |
-| Registers over 32 sinks | none | none (widest 32 in the tile, 27 at the top) | 24, stage report | 7603235 |
-| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner of both levels | 24 | 7603235 |
-| Longest scan chain | | 1,104 flops (chains 18 and 19 on `pclk`) | 24 | 7603235 |
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 | 27 |
+| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 | 27 |
+| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 | 27 |
+| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same | 25, 27 |
+| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same | 25, 27 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | 26 of 30, 18 of 20 | 25, 27 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same | 27 |
+| The saturation turned back into a wrap | fails the bench | caught (sign-off's fault check) | | 25, 27 |
+| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | +0.128 / +1.529 / +1.862 | 27 |
+| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | +0.299 / +0.168 / +0.094 | 27 |
+| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same | 27 |
+| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same | 27 |
+| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same | 27 |
+| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | +0.127, +0.094 | 27 |
+| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same | 27 |
+| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same | 27 |
+| Power on the workload | | tile 25.04 mW, top 188.12 mW | 25.04, 188.10 | 27 |
+| Top cell area | | 675,730 um2, of which spare cells 24,095 | 651,544 | 27 |
+| Frozen against the 1.0 routed top | pins, order, outline, placement, clock tree kept | kept; 1,565 cells added (1,522 spares), 32 removed, 0 resized, 0 moved | | 27 |
+| Nets rerouted (sign-off's count) | | 926 of 39,045 (97.6% unchanged) | | 27 |
+| Spare groups | within a stated distance of every row point | 116 groups, 1,522 cells, every point within 230 um | none | 27 |
+| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same | 27 |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 92.9% | 27, stage report |
+| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | same | 27 |
+| Hand-off Liberty against the timer | a few ps | from sign-off's parasitics: tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps | flow's extraction, up to 339 ps off | 26, 27 |
+| Longest scan chain | | 1,104 flops; spare flops on no chain | same | 27 |
 
-Excerpts of the reports (run 24):
+Excerpts of the reports (run 27):
 
 ```
-SIGNOFF PASS pse_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
-SIGNOFF PASS pse_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-flat slow setup WNS 0.127 TNS 0.000, hold WNS 0.296 TNS 0.000 ns
+SIGNOFF PASS pse_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS pse_top: 32 passed; not applicable: rebuilt, record
+PASS  frozen       7 of 7 items passed, 218 s
+        note: placement: frozen.except allows 32 changes
+        note: clock_tree: frozen.except allows 116 changes
+PASS  faults       1 of 1 items passed, 82 s
+flat slow setup WNS 0.123 TNS 0.000, hold WNS 0.296 TNS 0.000 ns
 flat fast setup WNS 1.828 TNS 0.000, hold WNS 0.094 TNS 0.000 ns
-Stage  Registers  Timed  Tied Arrival ns  Share Slack ns  In window
-E10          652    636    16      6.821  87.3%    0.433  yes
-E11          652    652     0      7.258  92.9%    0.127  yes
-E12          652    652     0      7.210  92.3%    0.219  yes
+E11          652    652     0      7.262  93.0%    0.123  yes        u_merge.e11_keys[222]$_DFF_PP0_
 ```
 
-Closed: the specification and interface (every meeting of two requests has its
-outcome), the review table, the reference model, the RTL at full size and at
-one lane per tile, the testbenches of both levels with their sustained
-workload, reset and capture-mode runs, constraints by mode, floorplans, grids,
-balanced scan chains, clock trees, the merge's reset tree, register cloning by
-sink count and from placed timing, routing, GDS with a fixed write time, the
-hand-off views of both levels with their manifests (`make handoff`), equivalence
-of both routed netlists with the RTL, the scan shift simulation through all 20
-chains, the four-state reset simulation, the floorplan checks and the stage and
-cloning report.
+Closed: the register change with its specification, interface, review row,
+model, testbench and fault; the ECO stage from the rebuilt 1.0 top with its
+start check, cone copy, sweep, locked placement, repair of new cells only,
+incremental routing and a check that no 1.0 cell moved; the spare groups and
+their table; the frozen check; the hand-off views of 1.1 (`make handoff`) with
+Liberty from each corner's sign-off parasitics, checked arc by arc against the
+timer (`make check-handoff-lib`), and stage reports refused when they describe
+another layout; everything closed in release 1.0 (the tag v1.0 still builds it).
 
 Open, with no sign-off item failing:
 
 - The flow's routed timing reads the top's slow setup 60 to 106 ps more
-  pessimistic than sign-off on the 20 worst paths (`make correlation`, run 24;
-  the aim was 30 ps, met on run 15's layout). Fast hold agrees within 3 ps.
-- Global routing of the top ends 2,172 tracks over the capacity it keeps in
+  pessimistic than sign-off (`make correlation`, run 24; not rerun on 1.1).
+- Global routing of the 1.0 top ends 2,172 tracks over the capacity it keeps in
   hand (none over the raw capacity); detailed routing clears them (run 19).
 - The top's placed hold is -0.413 ns on ideal clocks, listed in
   `signoff/pending` for the placed-slack check; the routed top holds +0.094 ns.
+- The spare groups keep 230 um, not the 150 um of their grid, because the
+  SRAM read channels of the 1.0 layout have no free site over up to 360 um;
+  spare flops are on no scan chain. The spare cells' tie wiring moved wires of
+  neighbouring nets, which is why sign-off counts 926 rerouted nets where the
+  ECO destroyed the wires of 199.
+- The hand-off Liberty reads boundary arcs up to 17 ps pessimistic against the
+  timer (the layout tool's view writer), accepted by a bound of 20 ps
+  pessimistic and 3 ps optimistic (run 26).
+- Top control mutants 17 of 20 against 18 of 20 in 1.0: the draw changed with
+  the new condition, and the survivor is the never-reset `u_sweep.last_q`
+  (run 25).
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
@@ -103,9 +122,10 @@ in [tools/README.rst](tools/README.rst).
 | `make test` | the continuous-integration checks (`.ci/run` calls it) |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of a level |
-| `make final-tile`, `make final-top` | a level's clock tree, routing, GDS (and the tile's views) |
+| `make final-tile`, `make final-top` | a level's clock tree, routing, GDS (and the tile's views); the top's is release 1.0's |
+| `make eco-sources`, `make eco-top` | release 1.1: the patches applied to copies of the sources, and the ECO on the 1.0 routed top |
 | `make signoff` | both levels from their sources, their whole sign-off runs, flat timing and the stage reports |
-| `make handoff`, `make check-handoff-sdc` | both levels' hand-off views in `build/handoff/`, after sign-off, and their constraints timed against sign-off's |
+| `make handoff`, `make check-handoff-sdc`, `make check-handoff-lib` | both levels' hand-off views in `build/handoff/`, after sign-off, and their constraints and Liberty timed against sign-off's |
 | `make bench-lanes1` | the testbench runs at one lane per tile |
 | `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
 | `make scan-shift-top`, `make reset-sim`, `make stage-report-top`, `make flat-timing`, `make correlation` | the project's own checks |
@@ -119,13 +139,14 @@ content of their inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
+| `eco/` | release 1.1's patches to the RTL, testbench and model |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches |
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement scripts and settings by level |
+| `flow/` | floorplan, grid, scan, placement scripts and settings by level; `flow/eco/` the ECO stage |
 | `signoff/` | sign-off configuration, locked limits, pending misses |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each |
