@@ -25,14 +25,10 @@ endef
 
 # synthesis, one netlist a level
 $(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) $(PSE_ROOT)/tools/synth.tcl pse_tile $(SYNTH_DIR) $(PSE_TILE_SDC) $(PSE_TILE_RTL) \
-	  >$(SYNTH_DIR)/pse_tile.log 2>&1; status=$$?; cat $(SYNTH_DIR)/pse_tile.log; exit $$status
+	$(call synthesize,pse_tile,$(SYNTH_DIR),$(PSE_TILE_SDC),$(PSE_TILE_RTL))
 
 $(SYNTH_DIR)/pse_top.v: $(call stamp,synth-top)
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) $(PSE_ROOT)/tools/synth.tcl pse_top $(SYNTH_DIR) $(PSE_TOP_SDC) $(PSE_TOP_RTL) \
-	  >$(SYNTH_DIR)/pse_top.log 2>&1; status=$$?; cat $(SYNTH_DIR)/pse_top.log; exit $$status
+	$(call synthesize,pse_top,$(SYNTH_DIR),$(PSE_TOP_SDC),$(PSE_TOP_RTL))
 
 # the layout tool's databases are read back only by itself, so DEF and timing come from it
 $(TILE_WORK)/placed.def: $(TILE_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/write_def.tcl
