@@ -30,6 +30,14 @@ PSE_TOP_RTL = $(PSE_TILE_RTL) $(addprefix $(PSE_ROOT)/rtl/, \
 PSE_TILE_SDC = $(PSE_ROOT)/constraints/pse_tile.sdc
 PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
 
+# a picture of a layout's DEF, drawn offscreen: $(1) the LEFs it needs
+define draw_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) PICTURE_LEFS="$(1)" \
+	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
+	test -s $@
+endef
+TOP_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
+
 # tile layout
 TILE_WORK = $(BUILD_DIR)/pse_tile
 TILE_RESULTS = $(TILE_WORK)/results/$(PLATFORM)/pse_tile/base
@@ -89,10 +97,7 @@ floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE_WORK)/placed.def $(TILE_WORK)/placed_timing.txt $(TILE_WORK)/placed.png
 
 $(TILE_WORK)/placed.png: $(TILE_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
-	test -s $@
+	$(call draw_picture,$(TECH_LEF) $(CELL_LEF))
 
 check-floorplan-tile: $(TILE_WORK)/placed.def
 	python3 $(PSE_ROOT)/scripts/check_floorplan.py --config $(TILE_CONFIG) \
@@ -209,10 +214,7 @@ $(TOP_WORK)/placed_timing.txt: $(TOP_RESULTS)/3_place.odb $(PSE_ROOT)/flow/commo
 	  && mv $@.tmp $@ && grep '^placed_' $@
 
 $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
-	test -s $@
+	$(call draw_picture,$(TOP_PICTURE_LEFS))
 
 # top floorplan and scan check
 .PHONY: check-floorplan-top
@@ -291,25 +293,16 @@ flat-timing:
 # pictures of the routed levels, and the copies that the documents show
 .PHONY: pictures doc-images
 $(TILE_WORK)/routed.png: $(TILE_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF)" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
-	test -s $@
+	$(call draw_picture,$(TECH_LEF) $(CELL_LEF))
 
 $(TOP_WORK)/routed.png: $(TOP_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
-	test -s $@
+	$(call draw_picture,$(TOP_PICTURE_LEFS))
 
 pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
 
 # the top as released is the ECO's layout
 $(BUILD_DIR)/eco/pse_top/routed.png: $(BUILD_DIR)/eco/pse_top/final.def $(PSE_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
-	test -s $@
+	$(call draw_picture,$(TOP_PICTURE_LEFS))
 
 doc-images: $(TILE_WORK)/routed.png $(BUILD_DIR)/eco/pse_top/routed.png
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png

@@ -91,8 +91,5 @@ $(ECO_WORK)/spares.def: $(ECO_RESULTS)/6_final.odb $(PSE_ROOT)/flow/eco/spare_pi
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/eco/spare_picture.tcl
 
 $(ECO_WORK)/spares.png: $(ECO_WORK)/spares.def $(PSE_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) \
-	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
-	  $(PICTURE_EXE) -exit $(PSE_ROOT)/flow/common/picture.tcl
-	test -s $@
+	$(call draw_picture,$(TOP_PICTURE_LEFS))
 	cp $@ $(PSE_ROOT)/doc/images/pse_top_spare_cells.png
