@@ -129,7 +129,7 @@ also removes the folder's old ``MANIFEST.tsv``.
 With one digit of the recorded DEF sum changed, the manifest step stopped::
 
    pse_tile.stage.rpt is stale: it describes the DEF 16ddaf5647642e06... (build/pse_tile/final.def),
-   and the hand-off is of /work/main/build/pse_tile/final.def, 06ddaf5647642e06...; make stage-report-tile again
+   and the hand-off is of build/pse_tile/final.def, 06ddaf5647642e06...; make stage-report-tile again
 
 A stage report of the flow's own layout and extraction (``STAGE_FROM=flow``),
 which names no signed layout, was refused the same way.
