@@ -34,36 +34,39 @@ built the top's ECO layout byte for byte (GDS sha256 1f26fd16...), and their
 figures are recorded at commit f022750; the release runs passed on the same
 layouts. Commits since 236fe47 change checks and documents, and the ECO redone
 after them gives the same GDS. Every figure below
-names its run in [runs/](runs/index.rst).
+names its run in [runs/](runs/index.rst) and the commit whose layouts it was
+measured on; the hand-off and stage figures were made by the checks of commit
+f022750 on those same layouts. The release 1.0 column is run 24, on the layouts
+of commit 7603235.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
-|---|---|---|---|---|
-| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 | 27 |
-| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 | 27 |
-| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 | 27 |
-| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same | 25, 27 |
-| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same | 25, 27 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | 26 of 30, 18 of 20 | 25, 27 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same | 27 |
-| The saturation turned back into a wrap | fails the bench | caught (sign-off's fault check) | | 25, 27 |
-| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | +0.128 / +1.529 / +1.862 | 27 |
-| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | +0.299 / +0.168 / +0.094 | 27 |
-| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same | 27 |
-| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same | 27 |
-| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same | 27 |
-| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | +0.127, +0.094 | 27 |
-| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same | 27 |
-| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same | 27 |
-| Power on the workload | | tile 25.04 mW, top 188.12 mW | 25.04, 188.10 | 27 |
-| Top cell area | | 675,730 um2, of which spare cells 24,095 | 651,544 | 27 |
-| Frozen against the 1.0 routed top | pins, order, outline, placement, clock tree kept | kept; 1,565 cells added (1,522 spares), 32 removed, 0 resized, 0 moved | | 27 |
-| Nets rerouted (sign-off's count) | | 926 of 39,045 (97.6% unchanged) | | 27 |
-| Spare groups | within a stated distance of every row point | 116 groups, 1,522 cells, every point within 230 um | none | 27 |
-| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same | 27 |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 92.9% | 27, stage report |
-| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | same | 27 |
-| Hand-off Liberty against the timer | a few ps | from sign-off's parasitics: tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps | flow's extraction, up to 339 ps off | 26, 27 |
-| Longest scan chain | | 1,104 flops; spare flops on no chain | same | 27 |
+| Target | Limit | Release 1.1 | Release 1.0 | Run | Commit |
+|---|---|---|---|---|---|
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 | 27 | 236fe47 |
+| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 | 27 | 236fe47 |
+| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 | 27 | 236fe47 |
+| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same | 25, 27 | 236fe47 |
+| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same | 25, 27 | 236fe47 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | 26 of 30, 18 of 20 | 25, 27 | 236fe47 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same | 27 | 236fe47 |
+| The saturation turned back into a wrap | fails the bench | caught (sign-off's fault check) | | 25, 27 | 236fe47 |
+| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | +0.128 / +1.529 / +1.862 | 27 | 236fe47 |
+| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | +0.299 / +0.168 / +0.094 | 27 | 236fe47 |
+| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same | 27 | 236fe47 |
+| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same | 27 | 236fe47 |
+| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same | 27 | 236fe47 |
+| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | +0.127, +0.094 | 27 | 236fe47 |
+| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same | 27 | 236fe47 |
+| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same | 27 | 236fe47 |
+| Power on the workload | | tile 25.04 mW, top 188.12 mW | 25.04, 188.10 | 27 | 236fe47 |
+| Top cell area | | 675,730 um2, of which spare cells 24,095 | 651,544 | 27 | 236fe47 |
+| Frozen against the 1.0 routed top | pins, order, outline, placement, clock tree kept | kept; 1,565 cells added (1,522 spares), 32 removed, 0 resized, 0 moved | | 27 | 236fe47 |
+| Nets rerouted (sign-off's count) | | 926 of 39,045 (97.6% unchanged) | | 27 | 236fe47 |
+| Spare groups | within a stated distance of every row point | 116 groups, 1,522 cells, every point within 230 um | none | 27 | 236fe47 |
+| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same | 27 | 236fe47 |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 92.9% | 27, stage report | f022750 |
+| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | same | 27 | f022750 |
+| Hand-off Liberty against the timer | a few ps | from sign-off's parasitics: tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps | flow's extraction, up to 339 ps off | 26, 27 | f022750 |
+| Longest scan chain | | 1,104 flops; spare flops on no chain | same | 27 | 236fe47 |
 
 Excerpts of the reports (run 27):
 
