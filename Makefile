@@ -18,7 +18,7 @@ help:
 	@echo "make place-tile    synthesis, floorplan and placement of the tile"
 	@echo "make place-top     the same for the top, on the tile's views"
 	@echo "make final-top     the top's clock tree, routing, repair on extracted wires and GDS"
-	@echo "make eco-sources   the release's patches in eco/ applied to copies of rtl/, tb/ and model/"
+	@echo "make release-sources  each release's rtl/, tb/ and model/ in build/releases, from releases/"
 	@echo "make eco-top       the ECO on the 1.0 routed top: new cones, spare cells, rerouted nets, GDS"
 	@echo "make handoff       both levels' views with their manifests, in build/handoff, after sign-off"
 	@echo "                   and the stage reports (make stage-report-tile, -top) of the signed layouts"
@@ -32,19 +32,18 @@ help:
 test: ci
 
 # reference model and generated cases
-model-check: eco-sources
+model-check:
 	python3 model/test_pse_model.py
-	python3 $(ECO_SRC)/model/test_pse_model.py
 
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_tile_cases.py
 
 # function: lock, design, bench, then mutants and coverage
-bench: eco-sources
+bench:
 	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench --out $(CI_DIR)/top-bench -j $(SIGNOFF_JOBS)
 
-function: eco-sources
+function:
 	$(SIGNOFF) run signoff/pse_top.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/top-function -j $(SIGNOFF_JOBS)
 
@@ -54,13 +53,13 @@ function-tile:
 
 # one lane per tile: the RTL and the cases at LANES_PER_TILE = 1, then the testbench runs
 .PHONY: bench-lanes1
-bench-lanes1: eco-sources
+bench-lanes1:
 	rm -rf $(LANES1_DIR)
 	mkdir -p $(LANES1_DIR)/rtl $(LANES1_DIR)/tests/cases
 	cp $(TOP_RELEASE_RTL) $(LANES1_DIR)/rtl/
 	sed -i 's/^\( *localparam int LANES_PER_TILE =\) 2;/\1 1;/' $(LANES1_DIR)/rtl/pse_pkg.sv
 	grep -q '^ *localparam int LANES_PER_TILE = 1;' $(LANES1_DIR)/rtl/pse_pkg.sv
-	python3 $(ECO_SRC)/model/gen_cases.py --root $(LANES1_DIR)/tests/cases --package $(LANES1_DIR)/rtl/pse_pkg.sv
+	python3 model/gen_cases.py --root $(LANES1_DIR)/tests/cases --package $(LANES1_DIR)/rtl/pse_pkg.sv
 	$(lanes1_bench)
 
 # constraints and taps on the placed databases
@@ -76,8 +75,6 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
-
-reset-sim: eco-sources
 
 # the ECO's layout against the 1.0 routed top that it started from
 .PHONY: frozen-top

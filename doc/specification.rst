@@ -840,9 +840,11 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the commit that the README names for its figures, after
-both levels were routed to GDS and signed off whole (run 15). Later changes to
-``rtl/`` follow the ECO rules: the frozen RTL stays as it is, and a change comes
-as a patch with its own sign-off configuration. The routed outline is the one
+both levels were routed to GDS and signed off whole (run 15). Later changes
+follow the ECO rules. ``rtl/``, ``tb/`` and ``model/`` hold the newest release,
+and the sources of each older release are rebuilt from a record in
+``releases/``, which is never edited and is checked by the GDS hash of the
+layout that it rebuilds. The routed outline is the one
 derived above: the top's die is 2,603.52 x 2,010.96 um (5.2356 mm2) and the tile's
 1,044.96 x 438.48 um (0.4582 mm2).
 
@@ -866,13 +868,13 @@ holds there until ``rst_n`` clears it, and the first drop after ``rst_n`` reads 
 SWEEP_COUNT and COMMIT_SWEEP still wrap. The photon stream, the ports, the
 rest of the register map and the tile are unchanged.
 
-The change is made as an ECO on the frozen design. The sources stay as they
-are, so ``make`` still rebuilds release 1.0, and the patches in ``eco/`` are
-applied in name order to copies in ``build/eco/src/`` by ``make eco-sources``.
-One patch stops the drop counter of the sweep controller at 0xFFFF. The other
-gives the reference model the rule of the status counters with unit tests and
-turns the wrap check of the testbench's triggers run into a saturation check.
-The top's sign-off configuration reads the patched copies. The case files do
+The change is made as an ECO on the frozen design. ``rtl/``, ``tb/`` and
+``model/`` hold release 1.1's sources, and ``make release-sources`` rebuilds
+release 1.0's from the record ``releases/1.0.patch``, so ``make`` still rebuilds
+the 1.0 top. The drop counter of the sweep controller stops at 0xFFFF. The
+reference model has the rule of the status counters with unit tests, and the
+wrap check of the testbench's triggers run is a saturation check. The top's
+sign-off configuration reads release 1.1's sources. The case files do
 not change, because the model writes them byte for byte as before. The layout
 is changed by ECO on the routed top of release 1.0 (run 27): the counter's new
 next-state logic replaces the old one in place, 116 spare-cell groups are added

@@ -30,6 +30,27 @@ PSE_TOP_RTL = $(PSE_TILE_RTL) $(addprefix $(PSE_ROOT)/rtl/, \
 PSE_TILE_SDC = $(PSE_ROOT)/constraints/pse_tile.sdc
 PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
 
+# Releases. rtl/, tb/ and model/ hold the head's release. The record releases/R.patch turns the next
+# newer release's sources into release R's, so release R is the head's sources with the record of
+# every newer release applied, newest first. Records are never edited.
+HEAD_RELEASE = 1.1
+RELEASE_DIR = $(BUILD_DIR)/releases
+OLDER_RELEASES := $(shell printf '%s\n' $(basename $(notdir $(wildcard $(PSE_ROOT)/releases/*.patch))) | sort -rV)
+$(if $(filter $(HEAD_RELEASE),$(OLDER_RELEASES)),$(error releases/ has a record of $(HEAD_RELEASE), the head's release))
+RELEASES = $(HEAD_RELEASE) $(OLDER_RELEASES)
+release_src = $(RELEASE_DIR)/$(1)
+release_top_rtl = $(patsubst $(PSE_ROOT)/%,$(call release_src,$(1))/%,$(PSE_TOP_RTL))
+releases_down_to = $(if $(2),$(firstword $(2)) \
+  $(if $(filter $(1),$(firstword $(2))),,$(call releases_down_to,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+release_records = $(if $(filter-out $(HEAD_RELEASE),$(1)),\
+  $(patsubst %,$(PSE_ROOT)/releases/%.patch,$(call releases_down_to,$(1),$(OLDER_RELEASES))))
+
+# The 1.0 top is the ECO's start and is synthesized from release 1.0's sources. The tile has not
+# changed since release 1.0 and is synthesized from the head's, which must equal that release's.
+TOP_BASE_RELEASE = 1.0
+TOP_BASE_RTL = $(call release_top_rtl,$(TOP_BASE_RELEASE))
+TILE_RELEASE = 1.0
+
 # a picture of a layout's DEF, drawn offscreen: $(1) the LEFs it needs
 define draw_picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$$(realpath -m $@) PICTURE_LEFS="$(1)" \
@@ -69,14 +90,50 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call content_stamp,synth-tile,$(PSE_TILE_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl))
-$(eval $(call content_stamp,synth-top,$(PSE_TOP_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
-$(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
+# release sources, one folder a release in the chain
+RELEASE_HEAD_FILES := $(addprefix $(PSE_ROOT)/,$(shell cd $(PSE_ROOT) && \
+  find rtl tb model -type f ! -path '*/__pycache__/*' | LC_ALL=C sort))
+$(foreach release,$(RELEASES),\
+  $(eval $(call content_stamp,release-$(release),$(RELEASE_HEAD_FILES) $(call release_records,$(release)))))
 
-# The top as released. Release 1.1 is the ECO stage's layout (flow/eco/eco.mk) of the patched sources,
-# which the checks below read; the 1.0 layout under base/ is its start.
+.PHONY: release-sources check-tile-release
+release-sources: $(foreach release,$(RELEASES),$(call release_src,$(release))/applied.txt)
+
+$(RELEASE_DIR)/%/applied.txt: $(call stamp,release-%)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cd $(PSE_ROOT) && cp --parents $(RELEASE_HEAD_FILES:$(PSE_ROOT)/%=%) $(@D)/
+	: >$@.tmp
+	for record in $(call release_records,$*); do \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(@D) <$$record \
+	    || { echo "$$record does not apply on the way to release $*"; exit 1; }; \
+	  echo "$$(sha256sum <$$record | cut -d' ' -f1) $${record#$(PSE_ROOT)/}" >>$@.tmp; \
+	done
+	mv $@.tmp $@
+
+# A source that the head and the tile's release share is copied from the head, so an edit at the head
+# reaches that release's copy too. The copy's tile sources are therefore also held to their hash, the
+# sha256 of their sha256sum lines in PSE_TILE_RTL order.
+TILE_SOURCES_SHA256 = e52519a39b0c5547c16955d80489b9db8be4d7883d3bf14f9b14e0d7cdab080e
+check-tile-release: $(call release_src,$(TILE_RELEASE))/applied.txt
+	@changed=; for file in $(PSE_TILE_RTL:$(PSE_ROOT)/%=%); do \
+	  cmp -s $(PSE_ROOT)/$$file $(call release_src,$(TILE_RELEASE))/$$file || changed="$$changed $$file"; \
+	done; \
+	test -z "$$changed" || { echo "the tile is release $(TILE_RELEASE)'s, but the head differs in$$changed"; exit 1; }
+	@sum=$$(cd $(call release_src,$(TILE_RELEASE)) && sha256sum $(PSE_TILE_RTL:$(PSE_ROOT)/%=%) | sha256sum | cut -d' ' -f1); \
+	  test "$$sum" = "$(TILE_SOURCES_SHA256)" || \
+	  { echo "the tile's sources are not release $(TILE_RELEASE)'s: their hash is $$sum"; exit 1; }
+
+$(eval $(call content_stamp,synth-tile,$(PSE_TILE_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,synth-top,$(TOP_BASE_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
+$(call stamp,synth-tile): check-tile-release
+$(call stamp,synth-top): $(call release_src,$(TOP_BASE_RELEASE))/applied.txt
+
+# The top as released. Release 1.1 is the ECO stage's layout (flow/eco/eco.mk), which the checks
+# below read with the head's sources; the 1.0 layout under base/ is its start.
 TOP_RELEASE_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/eco
-TOP_RELEASE_RTL = $(ECO_TOP_RTL)
+TOP_RELEASE_RTL = $(PSE_TOP_RTL)
 
 include $(PSE_ROOT)/tools/tools.mk
 
@@ -219,11 +276,11 @@ $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.t
 # top floorplan and scan check
 .PHONY: check-floorplan-top
 
-check-floorplan-top: $(TOP_WORK)/placed.def
+check-floorplan-top: $(TOP_WORK)/placed.def $(call release_src,$(TOP_BASE_RELEASE))/applied.txt
 	python3 $(PSE_ROOT)/scripts/check_floorplan.py --config $(TOP_CONFIG) --def $< \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef \
 	  --limits $(PSE_ROOT)/signoff/pse_top.limits.toml --synth-area $(SYNTH_DIR)/pse_top.area \
-	  --rtl $(PSE_ROOT)/rtl
+	  --rtl $(call release_src,$(TOP_BASE_RELEASE))/rtl
 
 # top clock tree, routing, fill and GDS
 .PHONY: cts-top grt-top route-top final-top

@@ -550,6 +550,10 @@ def case_triggers():
     case.commit()
     for _ in range(4):
         case.sweep(expect_map=map_0)
+
+    # rst_n twice after the last sweep
+    case.reset_core()
+    case.reset_core()
     return case
 
 

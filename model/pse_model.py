@@ -284,6 +284,33 @@ def sweep(words, states, dead_time, lanes_per_tile=2, tile_lists=None):
     return batches, states
 
 
+# status counters
+
+COUNTER_MASK = 0xFFFF
+
+
+class StatusCounters:
+    # Release 1.0 wrapped DROPPED_TRIGGERS like the sweep numbers. It now holds at 0xFFFF until
+    # rst_n, so a count polled between runs cannot come back to 0 after triggers were lost.
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.sweep_count = 0
+        self.dropped_triggers = 0
+        self.commit_sweep = 0
+
+    def accept(self, applies_set=False):
+        self.sweep_count = (self.sweep_count + 1) & COUNTER_MASK
+        if applies_set:
+            self.commit_sweep = self.sweep_count
+
+    def drop(self, count=1):
+        if count < 0:
+            raise ValueError(f"cannot drop {count} triggers")
+        self.dropped_triggers = min(self.dropped_triggers + count, COUNTER_MASK)
+
+
 # case files
 
 def read_hex(path, digits):

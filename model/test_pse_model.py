@@ -258,6 +258,70 @@ class Lane(unittest.TestCase):
         self.assertEqual(times, model.pixel_detail(entry(time=77, prob=128, gap=40), x0, x1, 10).accepted)
 
 
+class Counters(unittest.TestCase):
+
+    def test_reset_values(self):
+        counters = model.StatusCounters()
+        self.assertEqual((counters.sweep_count, counters.dropped_triggers, counters.commit_sweep), (0, 0, 0))
+
+    def test_sweep_numbers_wrap(self):
+        counters = model.StatusCounters()
+        counters.accept(applies_set=True)
+        self.assertEqual((counters.sweep_count, counters.commit_sweep), (1, 1))
+        for _ in range(65534):
+            counters.accept()
+        self.assertEqual((counters.sweep_count, counters.commit_sweep), (0xFFFF, 1))
+        counters.accept(applies_set=True)
+        self.assertEqual((counters.sweep_count, counters.commit_sweep), (0, 0))
+        counters.accept()
+        self.assertEqual((counters.sweep_count, counters.commit_sweep), (1, 0))
+
+    def test_dropped_saturates(self):
+        counters = model.StatusCounters()
+        counters.drop()
+        self.assertEqual(counters.dropped_triggers, 1)
+        counters.drop(65533)
+        self.assertEqual(counters.dropped_triggers, 0xFFFE)
+        counters.drop()
+        self.assertEqual(counters.dropped_triggers, 0xFFFF)
+        for _ in range(3):
+            counters.drop()
+            self.assertEqual(counters.dropped_triggers, 0xFFFF)
+        counters.drop(1 << 20)
+        self.assertEqual(counters.dropped_triggers, 0xFFFF)
+        counters.drop(0)
+        self.assertEqual(counters.dropped_triggers, 0xFFFF)
+        with self.assertRaises(ValueError):
+            counters.drop(-1)
+
+    def test_reset_clears_saturated(self):
+        counters = model.StatusCounters()
+        counters.drop(70000)
+        counters.accept(applies_set=True)
+        counters.reset()
+        self.assertEqual((counters.sweep_count, counters.dropped_triggers, counters.commit_sweep), (0, 0, 0))
+        counters.drop()
+        self.assertEqual(counters.dropped_triggers, 1)
+
+    def test_triggers_run(self):
+        # the counts that the testbench's triggers run reads
+        counters = model.StatusCounters()
+        counters.drop(65536 + 7)
+        self.assertEqual(counters.dropped_triggers, 0xFFFF)
+        counters.accept(applies_set=True)
+        counters.drop(4)
+        counters.accept()
+        counters.accept()
+        counters.accept()
+        counters.drop(2)
+        self.assertEqual((counters.sweep_count, counters.dropped_triggers, counters.commit_sweep), (4, 0xFFFF, 1))
+        counters.reset()
+        self.assertEqual((counters.sweep_count, counters.dropped_triggers, counters.commit_sweep), (0, 0, 0))
+        counters.reset()
+        counters.drop()
+        self.assertEqual(counters.dropped_triggers, 1)
+
+
 class Merge(unittest.TestCase):
 
     def test_key(self):

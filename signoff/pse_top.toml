@@ -1,5 +1,5 @@
 include = "signoff/pse_top.limits.toml"
-design = "designs/pse_top.eco.json"
+design = "designs/pse_top.json"
 # the top is large: every tool gets three times its usual time
 patience = 3
 

@@ -33,6 +33,7 @@ module pse_tb;
   localparam int RESET_BOTH_LEAD = 10;
   localparam int RESET_BOTH_LAG = 12;
   localparam int UNCONFIGURED_TRIGGERS = 65536 + 7;
+  localparam logic [31:0] DROPPED_SATURATED = 32'h0000_FFFF;
 
   localparam logic [11:0] REG_CONTROL = 12'h000;
   localparam logic [11:0] REG_DEAD_TIME = 12'h004;
@@ -1528,6 +1529,7 @@ module pse_tb;
   task automatic run_triggers();
     longint start;
     longint pulse;
+    longint reset_cycle;
     // the core leaves reset, but with presetn held it gets no set, so every trigger is dropped
     wait_cycle(cycle + 24);
     core_release_at = cycle + 1;
@@ -1543,7 +1545,7 @@ module pse_tb;
     presetn = 1'b1;
     hold_ready_low(1'b0, "");
     wait_core_ready("after presetn");
-    apb_expect(REG_DROPPED, 32'(UNCONFIGURED_TRIGGERS % 65536), 32'hFFFF, "DROPPED_TRIGGERS wraps");
+    apb_expect(REG_DROPPED, DROPPED_SATURATED, 32'hFFFF, "DROPPED_TRIGGERS saturates");
     counters_expect(0, 0, "no sweep yet");
 
     prologue(0, 1);
@@ -1566,7 +1568,23 @@ module pse_tb;
     schedule_drop(pulse + 2);
     wait_cycle(pulse + SWEEP_DONE);
     counters_expect(4, 1, "after the pulses");
-    apb_expect(REG_DROPPED, 32'(UNCONFIGURED_TRIGGERS % 65536 + 6), 32'hFFFF, "dropped triggers");
+    apb_expect(REG_DROPPED, DROPPED_SATURATED, 32'hFFFF, "DROPPED_TRIGGERS stays saturated");
+
+    // rst_n clears the saturated count
+    reset_cycle = cycle + 4;
+    core_reset_pulse(reset_cycle);
+    wait_core_ready("after rst_n with DROPPED_TRIGGERS saturated");
+    counters_expect(0, 0, "after rst_n");
+    apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, "rst_n clears DROPPED_TRIGGERS");
+
+    // the trigger in the first cycle is ignored, the one 10 cycles later is the first drop
+    reset_cycle = cycle + 4;
+    schedule_drop(reset_cycle + CORE_RESET_CYCLES + 1);
+    schedule_drop(reset_cycle + CORE_RESET_CYCLES + 10);
+    core_reset_pulse(reset_cycle);
+    wait_core_ready("after the second rst_n");
+    counters_expect(0, 0, "after the second rst_n");
+    apb_expect(REG_DROPPED, 32'h1, 32'hFFFF, "first drop after rst_n");
   endtask
 
   task automatic run_registers();

@@ -1,37 +1,22 @@
-# Release 1.1 changes the frozen 1.0 design by ECO. Its sources stay as they are, so that make rebuilds
-# the 1.0 databases, and the change is a set of patches that make applies to copies of rtl/, tb/ and model/.
+# Release 1.1 changes the 1.0 design by ECO. The 1.0 top is rebuilt from release 1.0's sources, and the
+# changed registers' cones come from a netlist of release 1.1's.
+ECO_RELEASE = 1.1
 ECO_DIR = $(BUILD_DIR)/eco
-ECO_SRC = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_PATCHES = $(sort $(wildcard $(PSE_ROOT)/eco/*.patch))
-ECO_TOP_RTL = $(patsubst $(PSE_ROOT)/%,$(ECO_SRC)/%,$(PSE_TOP_RTL))
-ECO_COPIED = $(wildcard $(PSE_ROOT)/rtl/*.sv $(PSE_ROOT)/tb/*.sv $(PSE_ROOT)/model/*.py)
+ECO_TOP_RTL = $(call release_top_rtl,$(ECO_RELEASE))
 
-$(eval $(call content_stamp,eco-sources,$(ECO_COPIED) $(ECO_PATCHES)))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied.txt
-
-$(ECO_SRC)/applied.txt: $(call stamp,eco-sources)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(PSE_ROOT)/rtl $(PSE_ROOT)/tb $(PSE_ROOT)/model $(ECO_SRC)/
-	: >$@.tmp
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_SRC) <$$patch || exit 1; \
-	  echo "$$(sha256sum <$$patch | cut -c1-16) $$(basename $$patch)" >>$@.tmp; \
-	done
-	mv $@.tmp $@
+$(eval $(call content_stamp,synth-eco,$(ECO_TOP_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(call stamp,synth-eco): $(call release_src,$(ECO_RELEASE))/applied.txt
 
 # the changed RTL, synthesized as the 1.0 netlist was
-$(ECO_SYNTH_DIR)/pse_top.v: $(ECO_SRC)/applied.txt $(call stamp,synth-top)
+$(ECO_SYNTH_DIR)/pse_top.v: $(call stamp,synth-eco)
 	$(call synthesize,pse_top,$(ECO_SYNTH_DIR),$(PSE_TOP_SDC),$(ECO_TOP_RTL))
 
 .PHONY: synth-eco
 synth-eco: $(ECO_SYNTH_DIR)/pse_top.v
 
-# The ECO starts from the 1.0 routed top, which make rebuilds from the frozen sources; its GDS must be
-# the released one. The changed registers' cones are copied in from the new netlist.
+# The ECO starts from the 1.0 routed top, which make rebuilds from release 1.0's sources; its GDS must
+# be the released one. The changed registers' cones are copied in from the new netlist.
 ECO_START_GDS_SHA256 = 7522039add41e3e2f67cdf86b7c9b0c47c69304a97fd5b925ac7167c7ed8f24d
 ECO_REGISTERS = u_sweep.dropped_q*
 ECO_WORK = $(ECO_DIR)/pse_top

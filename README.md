@@ -21,9 +21,9 @@ network.
 Release 1.1 (tag v1.1). DROPPED_TRIGGERS now saturates at 0xFFFF until `rst_n`
 instead of wrapping at 16 bits (specification, Release 1.1); nothing else in
 the function changes. The change was made as an ECO on the routed top of
-release 1.0 (`make eco-top`, run 27): the frozen 1.0 sources rebuild the 1.0 top
-(GDS sha256 7522039a...), the patches in `eco/` are applied to copies of the
-sources, the counter's new next-state logic is copied into the routed database
+release 1.0 (`make eco-top`, run 27): release 1.0's sources, rebuilt from the
+record in `releases/`, rebuild the 1.0 top (GDS sha256 7522039a...), the
+counter's new next-state logic is copied into the routed database
 (43 cells in, 32 out, no 1.0 cell moved or resized), 116 spare-cell groups are
 added, and only the changed nets are rerouted. The tile is release 1.0's,
 byte for byte. Both levels pass their whole sign-off runs (SIGNOFF PASS) in
@@ -126,7 +126,8 @@ in [tools/README.rst](tools/README.rst).
 | `make bench` | the testbench on the RTL under sign-off |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of a level |
 | `make final-tile`, `make final-top` | a level's clock tree, routing, GDS (and the tile's views); the top's is release 1.0's |
-| `make eco-sources`, `make eco-top` | release 1.1: the patches applied to copies of the sources, and the ECO on the 1.0 routed top |
+| `make release-sources` | every release's `rtl/`, `tb/` and `model/` in `build/releases/`, the older ones rebuilt from their records |
+| `make eco-top` | release 1.1: the ECO on the 1.0 routed top |
 | `make signoff` | both levels from their sources, their whole sign-off runs, flat timing and the stage reports |
 | `make handoff`, `make check-handoff-sdc`, `make check-handoff-lib` | both levels' hand-off views in `build/handoff/`, after sign-off, and their constraints and Liberty timed against sign-off's |
 | `make bench-lanes1` | the testbench runs at one lane per tile |
@@ -142,8 +143,8 @@ content of their inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | release 1.1's patches to the RTL, testbench and model |
+| `rtl/` | SystemVerilog RTL of the newest release, one module per file |
+| `releases/` | one record per older release, which turns the next newer release's `rtl/`, `tb/` and `model/` into its own, and never changes |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches |
