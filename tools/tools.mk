@@ -23,12 +23,12 @@ define synthesize
 	  >$(2)/$(1).log 2>&1; status=$$?; cat $(2)/$(1).log; exit $$status
 endef
 
-# synthesis, one netlist a level
+# synthesis, one netlist a level, the top from its base release's sources
 $(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
 	$(call synthesize,pse_tile,$(SYNTH_DIR),$(PSE_TILE_SDC),$(PSE_TILE_RTL))
 
 $(SYNTH_DIR)/pse_top.v: $(call stamp,synth-top)
-	$(call synthesize,pse_top,$(SYNTH_DIR),$(PSE_TOP_SDC),$(PSE_TOP_RTL))
+	$(call synthesize,pse_top,$(SYNTH_DIR),$(PSE_TOP_SDC),$(TOP_BASE_RTL))
 
 # the layout tool's databases are read back only by itself, so DEF and timing come from it
 $(TILE_WORK)/placed.def: $(TILE_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/write_def.tcl
