@@ -20,6 +20,7 @@ help:
 	@echo "make final-top     the top's clock tree, routing, repair on extracted wires and GDS"
 	@echo "make release-sources  each release's rtl/, tb/ and model/ in build/releases, from releases/"
 	@echo "make eco-top       the ECO on the 1.0 routed top: new cones, spare cells, rerouted nets, GDS"
+	@echo "make eco-metal-top the metal-only change on the 1.1 routed top: spare cells wired, metal up to Metal3"
 	@echo "make handoff       both levels' views with their manifests, in build/handoff, after sign-off"
 	@echo "                   and the stage reports (make stage-report-tile, -top) of the signed layouts"
 	@echo "make check-handoff-sdc  the hand-off netlists, wires and constraints against sign-off's slack"
@@ -76,21 +77,21 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
-# the ECO's layout against the 1.0 routed top that it started from
+# the metal-only change's layout against the 1.1 routed top that it started from
 .PHONY: frozen-top
-frozen-top: eco-top
+frozen-top: eco-metal-top
 	$(SIGNOFF) run signoff/pse_top.toml --only frozen --out $(CI_DIR)/top-frozen -j $(SIGNOFF_JOBS)
 
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
 ci: model-check function function-tile bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top final-top eco-top frozen-top \
+    place-top check-floorplan-top check-slack-top early-top final-top eco-top eco-metal-top frozen-top \
     equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
 	@echo "CI PASS"
 
 # every level from its sources, the whole sign-off of each, then flat timing across them
-signoff: final-tile final-top eco-top
+signoff: final-tile final-top eco-top eco-metal-top
 	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing stage-report-tile stage-report-top
@@ -107,7 +108,7 @@ CORR_RULES_slow = $(MAX_RC_RULES)
 CORR_RULES_fast = $(MIN_RC_RULES)
 # $(1) corner, $(2) SPEF or empty for the flow's extraction, $(3) endpoints to read or empty, $(4) points file
 define correlation_session
-	CORR_CORNER=$(1) CORR_LIBS="$(CORR_LIBS_$(1))" CORR_ODB=$(TOP_RESULTS)/6_final.odb CORR_SDC=$(TOP_FUNC_SDC) \
+	CORR_CORNER=$(1) CORR_LIBS="$(CORR_LIBS_$(1))" CORR_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb CORR_SDC=$(TOP_FUNC_SDC) \
 	  CORR_COUNT=20 CORR_SPEF=$(2) CORR_RULES=$(CORR_RULES_$(1)) CORR_ENDPOINTS_IN=$(3) \
 	  CORR_ENDPOINTS_OUT=$(CORR_DIR)/$(1).endpoints CORR_POINTS=$(4) \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/correlate_timing.tcl >$(4).log 2>&1 \

@@ -130,9 +130,10 @@ $(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
 $(call stamp,synth-tile): check-tile-release
 $(call stamp,synth-top): $(call release_src,$(TOP_BASE_RELEASE))/applied.txt
 
-# The top as released. Release 1.1 is the ECO stage's layout (flow/eco/eco.mk), which the checks
-# below read with the head's sources; the 1.0 layout under base/ is its start.
-TOP_RELEASE_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/eco
+# The top as released. Release 1.2 is the metal-only change's layout (flow/eco/metal.mk) on release
+# 1.1's, which is the ECO's (flow/eco/eco.mk) on the 1.0 layout under base/. The checks below read it
+# with the head's sources.
+TOP_RELEASE_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/metal
 TOP_RELEASE_RTL = $(PSE_TOP_RTL)
 
 include $(PSE_ROOT)/tools/tools.mk
@@ -357,13 +358,13 @@ $(TOP_WORK)/routed.png: $(TOP_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tc
 
 pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
 
-# the top as released is the ECO's layout
-$(BUILD_DIR)/eco/pse_top/routed.png: $(BUILD_DIR)/eco/pse_top/final.def $(PSE_ROOT)/flow/common/picture.tcl
+# the top as released is the metal-only change's layout
+$(BUILD_DIR)/metal/pse_top/routed.png: $(BUILD_DIR)/metal/pse_top/final.def $(PSE_ROOT)/flow/common/picture.tcl
 	$(call draw_picture,$(TOP_PICTURE_LEFS))
 
-doc-images: $(TILE_WORK)/routed.png $(BUILD_DIR)/eco/pse_top/routed.png
+doc-images: $(TILE_WORK)/routed.png $(BUILD_DIR)/metal/pse_top/routed.png
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
-	cp $(BUILD_DIR)/eco/pse_top/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
+	cp $(BUILD_DIR)/metal/pse_top/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
 
 # Hand-off views of both levels, one folder a level, each with its manifest. Extracted wires and the
 # constraints' port references are sign-off's corners, so the hand-off needs that level's sign-off run
@@ -378,8 +379,8 @@ TILE_HANDOFF_ODB ?= $(TILE_RESULTS)/6_final.odb
 TILE_HANDOFF_DEF ?= $(TILE_WORK)/final.def
 TILE_HANDOFF_GDS ?= $(TILE_WORK)/final.gds
 TOP_HANDOFF_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
-TOP_HANDOFF_DEF ?= $(BUILD_DIR)/eco/pse_top/final.def
-TOP_HANDOFF_GDS ?= $(BUILD_DIR)/eco/pse_top/final.gds
+TOP_HANDOFF_DEF ?= $(BUILD_DIR)/metal/pse_top/final.def
+TOP_HANDOFF_GDS ?= $(BUILD_DIR)/metal/pse_top/final.gds
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -551,3 +552,4 @@ check-handoff-lib: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/M
 check-handoff-lib-%:
 	$(call check_handoff_lib,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))
 include $(PSE_ROOT)/flow/eco/eco.mk
+include $(PSE_ROOT)/flow/eco/metal.mk

@@ -7,9 +7,9 @@ patience = 3
 tile_views = "build/pse_tile/views"
 
 [files]
-synth = "build/eco/synth/pse_top.v"
-def = "build/eco/pse_top/final.def"
-gds = "build/eco/pse_top/final.gds"
+synth = "build/metal/synth/pse_top.v"
+def = "build/metal/pse_top/final.def"
+gds = "build/metal/pse_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -54,20 +54,12 @@ scheme = "qualified"
 from = ["u_cdc_status.hold_status"]
 reason = "status words in core-domain hold registers that stay unchanged while a transfer is in flight; the APB side copies them on its synchronized request"
 
-# Release 1.1 is an ECO on the 1.0 routed top: its ports, pins, outline, placement and clock tree stay
+# Release 1.2 changes the 1.1 routed top in metal only: every cell stays, and the masks above Metal3 too
 [frozen]
-start = "build/pse_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# except: the 32 gates of the 1.0 drop counter's next-state logic, swept once its new cone drove the registers,
-# and the spare groups' scan flops, which sit off the clock tree with their clock pins tied low
-except = [
-  "spare_*_flop",
-  "_30716_", "_30738_", "_30739_", "_30742_", "_30743_", "_30746_", "_30747_", "_30718_", "_30720_",
-  "_30722_", "_30726_", "_30727_", "_30729_", "_30731_", "_30734_", "_30735_", "_30736_", "_30740_",
-  "_30744_", "_30745_", "_30724_", "_30732_", "_30741_", "_30737_", "_30733_", "_30730_", "_30728_",
-  "_30725_", "_30721_", "_30719_", "_30717_", "_30715_"
-]
-reason = "release 1.1 changes DROPPED_TRIGGERS by a functional ECO on the released 1.0 routed top; the old counter logic is removed"
+start = "build/eco/pse_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 adds the ID register on release 1.1's spare cells, with wires and vias up to Metal3 alone"
 
 # the saturation of DROPPED_TRIGGERS turned back into the 1.0 wrap must fail the testbench
 [[fault]]
