@@ -6,8 +6,9 @@ row below is a fault shown with a concrete case, the fix that the design now
 carries, and the test or run that covers it. Rows DR-1 to DR-12 are the first
 review (design review findings), and rows R2-1 to R2-3 come from a second review
 of the configuration and reset changes. Row ECO-1 is the register change of
-release 1.1 (specification, Release 1.1). The testbench runs are described in
-the specification, Reference model and testbench.
+release 1.1 (specification, Release 1.1), and rows ECO-2 to ECO-4 were found
+while release 1.2 was prepared (specification, Release 1.2). The testbench runs
+are described in the specification, Reference model and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,34 @@ the specification, Reference model and testbench.
        drop after ``rst_n`` reads 1. SWEEP_COUNT and COMMIT_SWEEP still wrap.
      - triggers (0xFFFF after 65,543 drops and six more, 0 after ``rst_n``, 1
        after the next drop)
+   * - ECO-2
+     - The sources at the head were not those that the released top's netlist
+       is proved against, because release 1.1 lived only as patches. At the
+       head ``rtl/pse_sweep.sv`` was still the 1.0 sweep controller, which
+       wraps DROPPED_TRIGGERS, and the 1.1 testbench fails on it at the
+       saturation check (run 25).
+     - high
+     - From release 1.2 on ``rtl/``, ``tb/`` and ``model/`` hold the newest
+       release's sources. An older release's sources are rebuilt from
+       committed records, each checked by the GDS hash of its layout.
+     - bench, coverage and mutants on the head's sources (run 28)
+   * - ECO-3
+     - Sign-off counted 926 rerouted nets, where the 1.1 ECO had destroyed the
+       wires of 199. A metal-only change must keep every mask that it does not
+       need, and a count of nets shows neither.
+     - high
+     - The frozen check of release 1.2 holds the layers that the change does
+       not need. The layers held and the check's figures will be given with
+       run 29.
+     - frozen (run 29)
+   * - ECO-4
+     - No register told a 1.1 part from a 1.0 part, so a host cannot tell
+       whether a small DROPPED_TRIGGERS count is the true one or has wrapped.
+       Release 1.1's RTL reads 0 with ``apb_pslverr`` = 1 at 0x01C, and
+       the 1.2 testbench fails on it at its first ID check.
+     - medium
+     - ID at 0x01C reads 0x0000_0102 (major 1, minor 2) with ``apb_pslverr``
+       = 0, in every reset state that lets an access complete, and ignores
+       writes. Each bit of the minor field can be changed in metal alone.
+     - registers, reset_core, reset_apb, reset_both_random, workload and
+       config_phase (run 28), fault ``id_minor_bit``

@@ -520,6 +520,20 @@ The slave follows APB3 with 12-bit byte addresses and 32-bit registers.
      - 0
      - number of the sweep that first used the last committed set, 0 if none
        since ``rst_n``
+   * - 0x01C
+     - ID
+     - RO
+     - [15:8]
+     - MAJOR
+     - 1
+     - major release of the part
+   * -
+     -
+     -
+     - [7:0]
+     - MINOR
+     - 2
+     - minor release of the part
    * - 0x100 + 8g
      - SEED_LO[g]
      - RW
@@ -544,7 +558,7 @@ Only SWEEP_COUNT and COMMIT_SWEEP wrap. SWEEP_COUNT wraps at 16 bits, and
 COMMIT_SWEEP takes the wrapped sweep number. DROPPED_TRIGGERS saturates at
 0xFFFF and holds there until ``rst_n`` clears it, so the first drop after
 ``rst_n`` reads 1. Release 1.0 wrapped DROPPED_TRIGGERS at 16 bits as well. The
-read-only values reset to 0 with ``rst_n`` in the core and with ``presetn`` in
+status values reset to 0 with ``rst_n`` in the core and with ``presetn`` in
 their readable copies, so after ``presetn`` alone a saturated count reads 0xFFFF
 again from the next snapshot on. A read returns a snapshot that is at most 12
 ``pclk`` cycles older than the start of its access phase. Every field of one snapshot is sampled in the same
@@ -557,8 +571,8 @@ edge that ends the setup phase. A write to an RW register takes effect at that
 edge and a read returns the value held before it, so a read that follows a
 write returns the written value.
 
-While ``rst_n`` is low the RW registers and CONTROL reads are served as usual,
-without wait states. A read of a read-only register whose setup phase ends at
+While ``rst_n`` is low the RW registers, CONTROL and ID are served as usual,
+without wait states. A read of STATUS or a counter whose setup phase ends at
 the fifth ``pclk`` edge after ``rst_n`` falls or later returns 0, and so does every
 such read until the first snapshot taken after the core has left reset has
 arrived. CORE_READY then stays 0 until the refresh has reached the core.
@@ -567,6 +581,17 @@ Any other address is unmapped, including addresses that are not multiples of 4.
 An access to an unmapped address completes with ``apb_pslverr`` = 1 and
 ``apb_prdata`` = 0 and has no effect. A write to a read-only register is ignored
 and completes without error.
+
+ID reads 0x0000_0102 on a release 1.2 part. Releases 1.0 and 1.1 have no ID
+register, so an access to 0x01C completes there with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0, as at any unmapped address. That read tells a release 1.2
+part from the earlier ones, and a host must treat a part that fails it as one
+whose DROPPED_TRIGGERS may wrap. ID is a constant of the APB domain. It reads its value
+while ``rst_n`` is low and in the first access after ``rst_n`` rises. While
+``presetn`` is low no access completes, as at every address, and the first
+access after ``presetn`` reads ID normally, with the wait states given under
+Requests that meet. A write to ID completes with ``apb_pslverr`` = 0 and
+changes nothing.
 
 ``apb_pready`` is 1 for every access except a CONTROL write with a command bit
 set. Such a write holds ``apb_pready`` at 0 until the core has executed its
@@ -735,7 +760,7 @@ Requests that meet
        with a pending set equal to the APB registers, from that COMMIT or from
        the refresh, and with the load counted again from word 0.
    * - APB access while ``rst_n`` is low
-     - Served as usual, except that the read-only registers read 0 (see APB
+     - Served as usual, except that STATUS and the counters read 0 (see APB
        registers) and a CONTROL write with a command bit waits for the core.
    * - CONTROL write while ``rst_n`` is low
      - The write waits until the core is out of reset and has executed it. The

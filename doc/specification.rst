@@ -840,11 +840,10 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at the commit that the README names for its figures, after
-both levels were routed to GDS and signed off whole (run 15). Later changes
-follow the ECO rules. ``rtl/``, ``tb/`` and ``model/`` hold the newest release,
-and the sources of each older release are rebuilt from a record in
-``releases/``, which is never edited and is checked by the GDS hash of the
-layout that it rebuilds. The routed outline is the one
+both levels were routed to GDS and signed off whole (run 15). Every later
+release is a change of the frozen layout, made under the ECO rules with its own
+sign-off configuration, and its sources are kept as described under Release
+1.2. The routed outline is the one
 derived above: the top's die is 2,603.52 x 2,010.96 um (5.2356 mm2) and the tile's
 1,044.96 x 438.48 um (0.4582 mm2).
 
@@ -868,14 +867,16 @@ holds there until ``rst_n`` clears it, and the first drop after ``rst_n`` reads 
 SWEEP_COUNT and COMMIT_SWEEP still wrap. The photon stream, the ports, the
 rest of the register map and the tile are unchanged.
 
-The change is made as an ECO on the frozen design. ``rtl/``, ``tb/`` and
-``model/`` hold release 1.1's sources, and ``make release-sources`` rebuilds
-release 1.0's from the record ``releases/1.0.patch``, so ``make`` still rebuilds
-the 1.0 top. The drop counter of the sweep controller stops at 0xFFFF. The
-reference model has the rule of the status counters with unit tests, and the
-wrap check of the testbench's triggers run is a saturation check. The top's
-sign-off configuration reads release 1.1's sources. The case files do
-not change, because the model writes them byte for byte as before. The layout
+The change was made as an ECO on the frozen design. While release 1.1 was
+built, the sources were left as they were, so that ``make`` still rebuilt
+release 1.0, and the two patches in ``eco/`` were applied to copies of
+``rtl/``, ``tb/`` and ``model/``. One stops the drop counter of the sweep
+controller at 0xFFFF. The other gives the reference model the rule of the
+status counters with unit tests and turns the wrap check of the testbench's
+triggers run into a saturation check. Both patches are now part of ``rtl/``,
+``tb/`` and ``model/``, and release 1.1's own sources are rebuilt from its
+records as described under Release 1.2. The case files did not change, because
+the model wrote them byte for byte as before. The layout
 is changed by ECO on the routed top of release 1.0 (run 27): the counter's new
 next-state logic replaces the old one in place, 116 spare-cell groups are added
 for later changes in metal only, and the pins, outline, placement of the 1.0
@@ -890,6 +891,63 @@ follow the last sweep. After the first, SWEEP_COUNT, DROPPED_TRIGGERS and
 COMMIT_SWEEP must read 0. The second has a trigger in the first cycle after its
 release, which is ignored, and one 10 cycles later, which is dropped, so
 DROPPED_TRIGGERS must read 1.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds the read-only ID register at 0x01C, which holds the major
+release (1) in bits [15:8] and the minor release (2) in bits [7:0], so a
+release 1.2 part reads 0x0000_0102. A host that polls DROPPED_TRIGGERS must
+know whether the count saturates or may wrap, and no register told a release
+1.1 part from a release 1.0 part. Releases 1.0 and 1.1 read 0 at
+0x01C with ``apb_pslverr`` = 1, as at every unmapped address, so a read of ID
+tells release 1.2 and later from both. ID is a constant of the APB domain and
+follows the rules of the interface reference, APB registers. The photon
+stream, the ports, the rest of the register map and the tile are unchanged,
+and so are the case files.
+
+From release 1.2 on, ``rtl/``, ``tb/`` and ``model/`` hold the sources of the
+newest release. The record ``releases/R.patch`` turns the next newer release's
+sources into release R's, and is never edited, so ``make release-sources``
+rebuilds every older release's sources in ``build/releases/`` by applying the
+records newest first. The 1.0 top is synthesized from release 1.0's copy and
+checked by its GDS hash (7522039a...) before the 1.1 ECO starts from it, whose
+cones come from release 1.1's copy, and the 1.1 top is checked by its GDS hash
+(1f26fd16...) before the metal-only change starts from it. The tile's sources
+at the head must equal release 1.0's.
+
+The layout is made in metal only on the routed top of release 1.1, using its
+spare cells. Each bit of the minor field is wired so that a later metal-only
+release can change it in metal alone.
+
+The testbench checks ID in the runs below. It must read 0x0000_0102 with
+``apb_pslverr`` = 0 in each of these accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - ID accesses
+   * - registers
+     - a read after the power-on resets, and a write among the writes to the
+       read-only registers, after which ID, DEAD_TIME and BUFFER_SELECT keep
+       their values
+   * - reset_core
+     - a read while the first ``rst_n`` pulse is low, and the first access after
+       it ends
+   * - reset_apb
+     - one more ``presetn`` pulse after the last sweep of the loop, whose first
+       access is an ID read with its setup phase ending at the first ``pclk``
+       edge
+   * - reset_both_random
+     - the first access after the power-on pair from a random start state, and
+       a read after the pair in mid-traffic
+   * - workload, config_phase
+     - during a sweep, a read and a write among reads of DEAD_TIME,
+       BUFFER_SELECT and SEED_LO[0], after the writes of a set (workload) and in
+       the middle of the register read-back (config_phase, both ``pclk``
+       phases)
 
 Timing plan
 -----------
@@ -1080,10 +1138,10 @@ Reference model and testbench
 The reference model, ``model/pse_model.py``, implements this specification with
 the Python standard library alone. Its functions are importable (generator
 step, sampler, one pixel to its lane list, tile merge, top merge, one sweep to
-its batches). From the command line, ``--case FOLDER`` writes that case's
-``expected.hex`` from its other three files (``--lanes 1`` for one lane per
-tile, the package value otherwise), ``--table`` prints C0 and C1, and
-``--self-check`` runs the model's unit tests (``model/test_pse_model.py``).
+its batches, the APB register map). From the command line, ``--case FOLDER``
+writes that case's ``expected.hex`` from its other three files (``--lanes 1``
+for one lane per tile, the package value otherwise), ``--table`` prints C0 and
+C1, and ``--self-check`` runs the model's unit tests (``model/test_pse_model.py``).
 
 ``model/gen_cases.py`` writes every case folder under ``tests/cases/``. For each
 run it replays the loads, register sets, commits, sweeps and resets that the
@@ -1176,8 +1234,8 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
        counter saturates, then sweeps, then two ``rst_n`` pulses that clear the
        count (release 1.0 counted through the wrap and had no pulses)
    * - registers
-     - register map, unmapped accesses, seeds of all zeros and all ones, the
-       largest dead time
+     - register map with ID, unmapped accesses, seeds of all zeros and all
+       ones, the largest dead time
    * - capture
      - ``presetn`` held over a sweep while SWEEP_COUNT is read, then both resets
        released in capture mode (``test_mode`` 1, ``scan_en`` 0): an APB read
@@ -1210,7 +1268,7 @@ is applied in part or from reset data shows in the drive-line slots.
      - 65 pulses with ``presetn`` high
    * - ``presetn`` alone
      - ``+test=reset_apb``
-     - 29 pulses with ``rst_n`` high, the first with sweeps running across it
+     - 30 pulses with ``rst_n`` high, the first with sweeps running across it
    * - ``rst_n`` in mid-traffic
      - ``+test=reset_core``
      - the first pulse falls 250 cycles into a sweep, with a load running and
@@ -1234,8 +1292,9 @@ is applied in part or from reset data shows in the drive-line slots.
      - ``+test=reset_apb``, ``+test=reset_both_random ...``,
        ``+test=registers +then=capture``
      - after every pulse an access has its setup phase end at the first
-       ``pclk`` edge: a COMMIT or a DEAD_TIME read in reset_apb, a DEAD_TIME
-       read in reset_both_random, SWEEP_COUNT reads in capture
+       ``pclk`` edge: a COMMIT, a DEAD_TIME read or, after the last pulse, an
+       ID read in reset_apb, a DEAD_TIME read in reset_both_random, SWEEP_COUNT
+       reads in capture
    * - ``rst_n`` at its minimum length
      - ``+test=reset_core``
      - every pulse

@@ -33,7 +33,7 @@ PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
 # Releases. rtl/, tb/ and model/ hold the head's release. The record releases/R.patch turns the next
 # newer release's sources into release R's, so release R is the head's sources with the record of
 # every newer release applied, newest first. Records are never edited.
-HEAD_RELEASE = 1.1
+HEAD_RELEASE = 1.2
 RELEASE_DIR = $(BUILD_DIR)/releases
 OLDER_RELEASES := $(shell printf '%s\n' $(basename $(notdir $(wildcard $(PSE_ROOT)/releases/*.patch))) | sort -rV)
 $(if $(filter $(HEAD_RELEASE),$(OLDER_RELEASES)),$(error releases/ has a record of $(HEAD_RELEASE), the head's release))

@@ -476,6 +476,9 @@ def case_reset_apb():
         if index % 2 == 0:
             case.commit()
         case.sweep(expect_map=map_1)
+
+    # one more reset with the core idle, its refresh replaced by the next commit
+    case.reset_apb()
     case.write(third)
     case.commit()
     case.sweep(expect_map=map_2)

@@ -311,6 +311,112 @@ class StatusCounters:
         self.dropped_triggers = min(self.dropped_triggers + count, COUNTER_MASK)
 
 
+# APB registers
+
+# release of the part, read at ID (major in [15:8], minor in [7:0])
+RELEASE = (1, 2)
+ID_ADDRESS = 0x01C
+
+REGISTER_NAMES = {
+    0x000: "CONTROL", 0x004: "DEAD_TIME", 0x008: "BUFFER_SELECT", 0x00C: "STATUS", 0x010: "SWEEP_COUNT",
+    0x014: "DROPPED_TRIGGERS", 0x018: "COMMIT_SWEEP", ID_ADDRESS: "ID",
+}
+READ_ONLY = ("STATUS", "SWEEP_COUNT", "DROPPED_TRIGGERS", "COMMIT_SWEEP", "ID")
+SEED_BASE = 0x100
+COMMAND_BITS = 0x3
+
+StatusSnapshot = collections.namedtuple(
+    "StatusSnapshot",
+    "front back_full pending sweeping core_ready load_count sweep_count dropped_triggers commit_sweep",
+    defaults=(0,) * 9)
+
+
+def id_value(release=RELEASE):
+    major, minor = release
+    if not (0 <= major <= 0xFF and 0 <= minor <= 0xFF):
+        raise ValueError(f"release {major}.{minor} does not fit the ID fields")
+    return (major << 8) | minor
+
+
+def register_name(address, release=RELEASE):
+    # None for an unmapped address; ID is mapped from release 1.2 on
+    if not 0 <= address < (1 << 12):
+        raise ValueError(f"address {address:#x} is not 12 bits")
+    name = REGISTER_NAMES.get(address)
+    if name == "ID" and tuple(release) < (1, 2):
+        return None
+    if name is not None:
+        return name
+    if SEED_BASE <= address < SEED_BASE + 8 * GENERATORS and address % 4 == 0:
+        g, offset = divmod(address - SEED_BASE, 8)
+        return f"SEED_{'HI' if offset else 'LO'}[{g}]"
+    return None
+
+
+class RegisterFile:
+    # The APB side as the host sees it. Staged values and the readable status copies clear with
+    # presetn, and the status copies change only with a snapshot from the core.
+    def __init__(self, release=RELEASE):
+        self.release = tuple(release)
+        self.reset()
+
+    def reset(self):
+        self.dead_time = 0
+        self.buffer_select = 0
+        self.seeds = [0] * GENERATORS
+        self.status = StatusSnapshot()
+
+    def snapshot(self, status):
+        self.status = status
+
+    def read(self, address):
+        # (prdata, pslverr)
+        name = register_name(address, self.release)
+        status = self.status
+        if name is None:
+            return 0, 1
+        if name == "CONTROL":
+            value = 0
+        elif name == "DEAD_TIME":
+            value = self.dead_time
+        elif name == "BUFFER_SELECT":
+            value = self.buffer_select
+        elif name == "STATUS":
+            value = (status.front | status.back_full << 1 | status.pending << 2 | status.sweeping << 3
+                     | status.core_ready << 4 | (status.load_count & 0xFFF) << 16)
+        elif name == "SWEEP_COUNT":
+            value = status.sweep_count & COUNTER_MASK
+        elif name == "DROPPED_TRIGGERS":
+            value = status.dropped_triggers & COUNTER_MASK
+        elif name == "COMMIT_SWEEP":
+            value = status.commit_sweep & COUNTER_MASK
+        elif name == "ID":
+            value = id_value(self.release)
+        else:
+            g, offset = divmod(address - SEED_BASE, 8)
+            value = (self.seeds[g] >> (32 if offset else 0)) & MASK32
+        return value, 0
+
+    def write(self, address, data):
+        # (pslverr, command bits of a CONTROL write); read-only registers take no error and keep their values
+        if not 0 <= data <= MASK32:
+            raise ValueError(f"write data {data:#x} is not 32 bits")
+        name = register_name(address, self.release)
+        if name is None:
+            return 1, 0
+        if name == "CONTROL":
+            return 0, data & COMMAND_BITS
+        if name == "DEAD_TIME":
+            self.dead_time = data & DEAD_TIME_MASK
+        elif name == "BUFFER_SELECT":
+            self.buffer_select = data & 1
+        elif name.startswith("SEED_"):
+            g, offset = divmod(address - SEED_BASE, 8)
+            shift = 32 if offset else 0
+            self.seeds[g] = (self.seeds[g] & ~(MASK32 << shift) & MASK64) | (data << shift)
+        return 0, 0
+
+
 # case files
 
 def read_hex(path, digits):

@@ -322,6 +322,97 @@ class Counters(unittest.TestCase):
         self.assertEqual(counters.dropped_triggers, 1)
 
 
+class Registers(unittest.TestCase):
+
+    UNMAPPED = (0x020, 0x01D, 0x01E, 0x005, 0x00A, 0x080, 0x0FC, 0x180, 0x107, 0x800, 0xFFC)
+
+    def test_id_value(self):
+        self.assertEqual(model.RELEASE, (1, 2))
+        self.assertEqual(model.id_value(), 0x0000_0102)
+        self.assertEqual(model.id_value((1, 3)), 0x103)
+        with self.assertRaises(ValueError):
+            model.id_value((1, 256))
+
+    def test_id_by_release(self):
+        self.assertEqual(model.RegisterFile().read(0x01C), (0x102, 0))
+        for release in ((1, 0), (1, 1)):
+            registers = model.RegisterFile(release)
+            self.assertEqual(registers.read(0x01C), (0, 1))
+            self.assertEqual(registers.write(0x01C, 0xFFFFFFFF), (1, 0))
+            self.assertEqual(registers.read(0x018), (0, 0))
+
+    def test_reset_values(self):
+        registers = model.RegisterFile()
+        for address in (0x000, 0x004, 0x008, 0x00C, 0x010, 0x014, 0x018):
+            self.assertEqual(registers.read(address), (0, 0))
+        for g in range(16):
+            self.assertEqual(registers.read(0x100 + 8 * g), (0, 0))
+            self.assertEqual(registers.read(0x104 + 8 * g), (0, 0))
+        self.assertEqual(registers.read(0x01C), (0x102, 0))
+
+    def test_unmapped(self):
+        registers = model.RegisterFile()
+        registers.write(0x004, 0x1678)
+        for address in self.UNMAPPED:
+            self.assertIsNone(model.register_name(address))
+            self.assertEqual(registers.read(address), (0, 1))
+            self.assertEqual(registers.write(address, 0xFFFFFFFF), (1, 0))
+        self.assertEqual(registers.read(0x004), (0x1678, 0))
+        with self.assertRaises(ValueError):
+            model.register_name(0x1000)
+
+    def test_widths_and_seeds(self):
+        registers = model.RegisterFile()
+        registers.write(0x004, 0x12345678)
+        self.assertEqual(registers.read(0x004), (0x1678, 0))
+        registers.write(0x008, 0x3)
+        self.assertEqual(registers.read(0x008), (1, 0))
+        registers.write(0x100 + 8 * 5, 0x89ABCDEF)
+        registers.write(0x104 + 8 * 5, 0x01234567)
+        self.assertEqual(registers.seeds[5], 0x0123456789ABCDEF)
+        self.assertEqual(registers.read(0x104 + 8 * 5), (0x01234567, 0))
+        registers.write(0x100 + 8 * 5, 0)
+        self.assertEqual(registers.seeds[5], 0x0123456700000000)
+        self.assertEqual(model.register_name(0x17C), "SEED_HI[15]")
+        self.assertEqual(registers.write(0x000, 0x7), (0, 3))
+        self.assertEqual(registers.read(0x000), (0, 0))
+
+    def test_read_only_writes_change_nothing(self):
+        registers = model.RegisterFile()
+        registers.write(0x004, 0x2A)
+        registers.write(0x008, 1)
+        registers.snapshot(model.StatusSnapshot(front=1, pending=1, core_ready=1, load_count=2048,
+                                                sweep_count=7, dropped_triggers=0xFFFF, commit_sweep=3))
+        before = [registers.read(address) for address in range(0, 0x200, 4)]
+        for name in model.READ_ONLY:
+            address = next(key for key, value in model.REGISTER_NAMES.items() if value == name)
+            self.assertEqual(registers.write(address, 0xFFFFFFFF), (0, 0))
+        self.assertEqual([registers.read(address) for address in range(0, 0x200, 4)], before)
+        self.assertEqual(registers.read(0x01C), (0x102, 0))
+
+    def test_status_fields(self):
+        registers = model.RegisterFile()
+        registers.snapshot(model.StatusSnapshot(front=1, back_full=1, pending=0, sweeping=1, core_ready=1,
+                                                load_count=2048, sweep_count=0x12345, dropped_triggers=5,
+                                                commit_sweep=9))
+        self.assertEqual(registers.read(0x00C), (0x0800_001B, 0))
+        self.assertEqual(registers.read(0x010), (0x2345, 0))
+        self.assertEqual(registers.read(0x014), (5, 0))
+        self.assertEqual(registers.read(0x018), (9, 0))
+
+    def test_presetn(self):
+        registers = model.RegisterFile()
+        registers.write(0x004, 100)
+        registers.write(0x104, 0xFFFFFFFF)
+        registers.snapshot(model.StatusSnapshot(core_ready=1, sweep_count=4))
+        registers.reset()
+        self.assertEqual(registers.read(0x004), (0, 0))
+        self.assertEqual(registers.read(0x104), (0, 0))
+        self.assertEqual(registers.read(0x00C), (0, 0))
+        self.assertEqual(registers.read(0x010), (0, 0))
+        self.assertEqual(registers.read(0x01C), (0x102, 0))
+
+
 class Merge(unittest.TestCase):
 
     def test_key(self):

@@ -33,6 +33,11 @@ module pse_apb_regs (
   localparam logic [11:0] SWEEP_COUNT_ADDR      = 12'h010;
   localparam logic [11:0] DROPPED_TRIGGERS_ADDR = 12'h014;
   localparam logic [11:0] COMMIT_SWEEP_ADDR     = 12'h018;
+  localparam logic [11:0] ID_ADDR               = 12'h01C;
+
+  // release read at ID, the minor field changeable in metal alone (specification, Release 1.2)
+  localparam logic [7:0] ID_MAJOR = 8'd1;
+  localparam logic [7:0] ID_MINOR = 8'd2;
 
   // transfer start
   // A transfer is taken up at its setup phase, or at its first access cycle when the
@@ -50,6 +55,7 @@ module pse_apb_regs (
   logic       hit_sweep_count;
   logic       hit_dropped_triggers;
   logic       hit_commit_sweep;
+  logic       hit_id;
   logic       hit_seed;
   logic [4:0] seed_word;
   logic       mapped;
@@ -61,11 +67,12 @@ module pse_apb_regs (
   assign hit_sweep_count      = apb_paddr == SWEEP_COUNT_ADDR;
   assign hit_dropped_triggers = apb_paddr == DROPPED_TRIGGERS_ADDR;
   assign hit_commit_sweep     = apb_paddr == COMMIT_SWEEP_ADDR;
+  assign hit_id               = apb_paddr == ID_ADDR;
   assign hit_seed             = apb_paddr[11:7] == 5'b00010 && apb_paddr[1:0] == 2'b00;
   assign seed_word            = apb_paddr[6:2];
 
   assign mapped = hit_control || hit_dead_time || hit_buffer_select || hit_status ||
-                  hit_sweep_count || hit_dropped_triggers || hit_commit_sweep || hit_seed;
+                  hit_sweep_count || hit_dropped_triggers || hit_commit_sweep || hit_id || hit_seed;
 
   logic control_start;
 
@@ -151,6 +158,9 @@ module pse_apb_regs (
     end
     if (hit_commit_sweep) begin
       read_value[15:0] = status_word[64:49];
+    end
+    if (hit_id) begin
+      read_value[15:0] = {ID_MAJOR, ID_MINOR};
     end
     if (hit_seed) begin
       read_value = seeds[32*seed_word +: 32];

@@ -65,3 +65,8 @@ reason = "release 1.2 adds the ID register on release 1.1's spare cells, with wi
 [[fault]]
 patch = "tests/faults/dropped_triggers_wrap.patch"
 fails = "bench"
+
+# the minor field of ID at 3 instead of 2 must fail the testbench
+[[fault]]
+patch = "tests/faults/id_minor_bit.patch"
+fails = "bench"

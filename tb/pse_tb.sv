@@ -42,6 +42,7 @@ module pse_tb;
   localparam logic [11:0] REG_SWEEP_COUNT = 12'h010;
   localparam logic [11:0] REG_DROPPED = 12'h014;
   localparam logic [11:0] REG_COMMIT_SWEEP = 12'h018;
+  localparam logic [11:0] REG_ID = 12'h01C;
   localparam logic [11:0] REG_SEED = 12'h100;
 
   localparam logic [31:0] CONTROL_COMMIT = 32'h1;
@@ -52,6 +53,8 @@ module pse_tb;
   localparam logic [31:0] STATUS_CORE_READY = 32'h0000_0010;
   localparam logic [31:0] STATUS_LOAD_COUNT = 32'h0FFF_0000;
   localparam logic [31:0] STATUS_ALL = 32'h0FFF_001F;
+
+  localparam logic [31:0] ID_RELEASE = 32'h0000_0102;
 
   // ports
 
@@ -891,6 +894,48 @@ module pse_tb;
       fail("LOAD_RESTART write failed");
   endtask
 
+  // ID
+
+  function automatic void id_check(logic [31:0] data, bit slave_error, bit aborted, string what);
+    if (aborted)
+      fail($sformatf("ID %s: the read was cut by presetn", what));
+    if (slave_error || data != ID_RELEASE)
+      fail($sformatf("ID %s: reads %h with pslverr %0d, expected %h with pslverr 0", what, data, slave_error,
+                     ID_RELEASE));
+  endfunction
+
+  task automatic id_expect(string what);
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    apb_access(1'b0, REG_ID, 32'h0, data, slave_error, aborted);
+    id_check(data, slave_error, aborted, what);
+  endtask
+
+  task automatic id_write(string what);
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    apb_access(1'b1, REG_ID, 32'hFFFF_FFFF, data, slave_error, aborted);
+    if (aborted || slave_error || apb_waits != 0)
+      fail($sformatf("write to ID %s: pslverr %0d, %0d wait states", what, slave_error, apb_waits));
+    id_expect({what, ", after a write to it"});
+  endtask
+
+  // ID read and written among other accesses while a sweep drives its batches
+  task automatic id_in_traffic(string what);
+    if (!drive_on)
+      fail($sformatf("ID %s: no sweep is running", what));
+    apb_expect(REG_DEAD_TIME, shadow_dead_time, 32'hFFFF_FFFF, {what, ": DEAD_TIME before ID"});
+    id_expect(what);
+    apb_expect(REG_BUFFER_SELECT, shadow_select, 32'hFFFF_FFFF, {what, ": BUFFER_SELECT between ID accesses"});
+    id_write(what);
+    apb_expect(REG_DEAD_TIME, shadow_dead_time, 32'hFFFF_FFFF, {what, ": DEAD_TIME after a write to ID"});
+    apb_expect(seed_address(0, 1'b0), shadow_seed_lo[0], 32'hFFFF_FFFF, {what, ": SEED_LO[0] after a write to ID"});
+    if (!drive_on)
+      fail($sformatf("ID %s: the sweep ended before the accesses", what));
+  endtask
+
   // resets
 
   task automatic start_resets();
@@ -1000,6 +1045,7 @@ module pse_tb;
 
     wait_cycle(start + SWEEP_PERIOD + 10);
     write_set(2);
+    id_in_traffic("in sweep 1 after the writes of set 2");
     wait_cycle(start + SWEEP_PERIOD * 4 + 150);
     if (words_taken < base + MAP_WORDS)
       fail("map 1 is not loaded by the middle of sweep 4");
@@ -1207,6 +1253,8 @@ module pse_tb;
       apb_read(register_address(register), data);
       if (data != shadow_of(register))
         fail($sformatf("register %h reads %h, written %h", register_address(register), data, shadow_of(register)));
+      if (register == 16)
+        id_in_traffic("in sweep 13 amid the read-back");
     end
     wait_cycle(start + SWEEP_PERIOD * 13 + SWEEP_DONE);
     counters_expect(14, 12, "after the last sweep");
@@ -1238,7 +1286,11 @@ module pse_tb;
     hold_ready_low(1'b1, "after rst_n with a set pending that selects the back buffer");
     wait_cycle(reset_cycle + 2);
     apb_expect(REG_DEAD_TIME, 32'd700, 32'hFFFF_FFFF, "APB register read while rst_n is low");
+    id_expect("while rst_n is low");
+    if (rst_n)
+      fail("the ID read meant for rst_n low ended after rst_n rose");
     wait_cycle(reset_cycle + CORE_RESET_CYCLES + 1);
+    id_expect("in the first access after rst_n");
     wait_core_ready("after rst_n in mid sweep");
     status_expect(status_word(0, 0, 1, 0, 1, 0), STATUS_ALL, "refresh after rst_n");
     counters_expect(0, 0, "after rst_n");
@@ -1385,6 +1437,11 @@ module pse_tb;
       sweep_now(1, 0);
       counters_expect(8 + i, 8 + i, $sformatf("sweep after presetn %0d at offset %0d", i, offset));
     end
+
+    // presetn with the core idle, ID read in the first cycle after it
+    @(negedge pclk);
+    apb_reset_then(1'b0, REG_ID, 32'h0, ID_RELEASE);
+    apb_expect(REG_DEAD_TIME, 32'h0, 32'hFFFF_FFFF, "DEAD_TIME after presetn with ID read first");
     write_set(4);
     commit();
     sweep_now(2, 4);
@@ -1404,6 +1461,7 @@ module pse_tb;
     #(APB_RESET_PCLK_CYCLES * 20.0);
     presetn = 1'b1;
     wait_cycle(CORE_RESET_CYCLES + 2);
+    id_expect("in the first access after both resets at power-on");
     wait_core_ready("after both resets");
     status_expect(status_word(0, 0, 1, 0, 1, 0), STATUS_ALL, "after both resets");
     counters_expect(0, 0, "after both resets");
@@ -1461,6 +1519,7 @@ module pse_tb;
         both_resets(reset_cycle, lead);
       end
     join
+    id_expect("after both resets in mid sweep");
     wait_core_ready("after both resets in mid sweep");
     load_wait("map 0 after both resets");
     status_expect(status_word(0, 1, 1, 0, 1, MAP_WORDS), STATUS_ALL, "reset set pending after both resets");
@@ -1599,6 +1658,7 @@ module pse_tb;
     // reset values
     status_expect(status_word(0, 0, 1, 0, 1, 0), STATUS_ALL, "after reset");
     apb_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL reads 0");
+    id_expect("after reset");
     counters_expect(0, 0, "after reset");
     apb_expect(REG_DROPPED, 32'h0, 32'hFFFF_FFFF, "after reset");
     for (int register = 0; register < 34; register++)
@@ -1626,7 +1686,7 @@ module pse_tb;
 
     // unmapped addresses
     read_only = '{REG_STATUS, REG_SWEEP_COUNT, REG_DROPPED, REG_COMMIT_SWEEP};
-    unmapped = '{12'h01C, 12'h005, 12'h00A, 12'h080, 12'h180, 12'h107, 12'h800, 12'hFFC};
+    unmapped = '{12'h020, 12'h005, 12'h00A, 12'h080, 12'h180, 12'h107, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       apb_access(1'b0, unmapped[i], 32'h0, read_data, slave_error, aborted);
       if (!slave_error || read_data != '0)
@@ -1647,6 +1707,9 @@ module pse_tb;
       if (slave_error || aborted)
         fail($sformatf("write to read-only %h gives pslverr", read_only[i]));
     end
+    id_write("among the read-only registers");
+    apb_expect(REG_DEAD_TIME, 32'h0000_1678, 32'hFFFF_FFFF, "DEAD_TIME after writes to read-only registers");
+    apb_expect(REG_BUFFER_SELECT, 32'h1, 32'hFFFF_FFFF, "BUFFER_SELECT after writes to read-only registers");
     apb_access(1'b1, REG_CONTROL, 32'h0, read_data, slave_error, aborted);
     if (slave_error || aborted || apb_waits != 0)
       fail($sformatf("CONTROL write of 0: pslverr %0d, %0d wait states", slave_error, apb_waits));
@@ -1699,6 +1762,10 @@ module pse_tb;
       fail("first read of SWEEP_COUNT after presetn failed");
     fresh = 0;
     for (int i = 0; i < 24; i++) begin
+      // One idle cycle after the first read puts the later reads on the edges where a copy
+      // taken from the first capture after presetn, which holds an old sample, would show.
+      if (i == 1)
+        @(posedge pclk);
       if (i > 0)
         apb_read(REG_SWEEP_COUNT, data);
       if (data[15:0] != 16'(sweeps) && data[15:0] != 16'h0)

@@ -3,6 +3,7 @@
 # rebuilds from committed files, and its GDS must be the released one.
 METAL_START_GDS_SHA256 = 1f26fd16eb98a82eb03c9550f22ca1f7ce802d8fb33329459bb03d81ede6983e
 METAL_WORK = $(BUILD_DIR)/metal/pse_top
+METAL_SYNTH_DIR = $(BUILD_DIR)/metal/synth
 METAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/metal
 METAL_CHANGE = $(PSE_ROOT)/flow/eco/id_register.tcl
 # wires and vias up to Metal3 may change, Via3 and all above stay as they are
@@ -15,7 +16,6 @@ $(eval $(call content_stamp,eco-metal-top,$(METAL_FLOW_INPUTS),$(METAL_START_GDS
 eco-metal-top: $(METAL_WORK)/final.def $(METAL_WORK)/final.gds $(METAL_WORK)/spares.tsv $(METAL_SYNTH_DIR)/pse_top.v
 
 # the head's RTL, synthesized as the earlier netlists were, for sign-off's equivalence check
-METAL_SYNTH_DIR = $(BUILD_DIR)/metal/synth
 $(eval $(call content_stamp,synth-metal,$(PSE_TOP_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
 
 $(METAL_SYNTH_DIR)/pse_top.v: $(call stamp,synth-metal)
