@@ -170,9 +170,12 @@ are described in the specification, Reference model and testbench.
        wires of 199. A metal-only change must keep every mask that it does not
        need, and a count of nets shows neither.
      - high
-     - The frozen check of release 1.2 holds the layers that the change does
-       not need. The layers held and the check's figures will be given with
-       run 29.
+     - Release 1.2 routes its changed nets on Metal2 and Metal3 with every
+       other net that has wire above Metal3 held fixed, and its frozen check
+       holds Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2 with no ``except``: 15 of 15 items pass, 0 cells added,
+       removed, resized or moved, 49 nets rerouted (38 changed, 11 neighbours
+       below Metal4). A trial with neighbours free moved 7 of them into Metal4.
      - frozen (run 29)
    * - ECO-4
      - No register told a 1.1 part from a 1.0 part, so a host cannot tell
@@ -185,3 +188,14 @@ are described in the specification, Reference model and testbench.
        writes. Each bit of the minor field can be changed in metal alone.
      - registers, reset_core, reset_apb, reset_both_random, workload and
        config_phase (run 28), fault ``id_minor_bit``
+   * - ECO-5
+     - The metal-only change routes read data bits 6 and 7 through spare cells
+       110 to 156 um from their registers, on wires driven by cells of drive
+       1, and the top's hand-off Liberty reads the APB inputs whose worst
+       register they became up to 82.4 ps early at the slow corner (``make
+       check-handoff-lib`` fails, run 29).
+     - medium
+     - Open. Two trials with closer cells did not pass. The integration notes
+       ask the chip top for 0.1 ns more setup on the APB inputs, or for timing
+       from the hand-off netlist and SPEF, which match sign-off within 0.7 ps.
+     - check-handoff-lib (failing, listed)

@@ -916,9 +916,15 @@ cones come from release 1.1's copy, and the 1.1 top is checked by its GDS hash
 (1f26fd16...) before the metal-only change starts from it. The tile's sources
 at the head must equal release 1.0's.
 
-The layout is made in metal only on the routed top of release 1.1, using its
-spare cells. Each bit of the minor field is wired so that a later metal-only
-release can change it in metal alone.
+The layout is made in metal only on the routed top of release 1.1 (run 29).
+Fifteen of its spare cells are wired into the APB read path with wires and vias
+on Metal1 to Metal3, and no cell is added, removed, moved or resized. Each bit
+of the minor field, and bit 8, passes one spare mux or XOR whose last input on
+``id_read`` reads 1 and on its group's tie-low net 0, so a later metal-only
+release can change the bit in metal alone (integration notes, ID register).
+Via3 and every layer above are release 1.1's, as the frozen check of the
+top's sign-off confirms. Both levels pass their whole and release sign-off
+runs on the layouts of commit f56cdb8, the tile's being release 1.0's.
 
 The testbench checks ID in the runs below. It must read 0x0000_0102 with
 ``apb_pslverr`` = 0 in each of these accesses.

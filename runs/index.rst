@@ -291,3 +291,23 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      - incremental
      - 0, DRC clean
      - top 675,730 (1,522 spare cells), frozen kept
+   * - 28
+     - top, release 1.2 function
+     - f56cdb8
+     - bench, coverage, mutants, faults
+     -
+     -
+     -
+     -
+     -
+     - ID read in six runs, 1.1's RTL fails 8 of 16
+   * - 29
+     - both, release 1.2 in metal only
+     - f56cdb8
+     - metal-only change, whole sign-off, release
+     - tile +0.378, top +0.124
+     - 0
+     - tile +0.074, top +0.094
+     - incremental
+     - 0, DRC clean
+     - top 675,730 (15 spare cells used), frozen kept with layers

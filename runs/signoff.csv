@@ -24,8 +24,8 @@ pse_top,hold_slack_ns,0.094211
 pse_top,lane_cycles_per_pixel,1
 pse_top,max_delays_ns,7.8
 pse_top,period_ns,7.8125
-pse_top,power_mw,188.118
+pse_top,power_mw,188.12
 pse_top,setup_slack_ns,0.123704
-pse_top,synth_cells,24999
+pse_top,synth_cells,25059
 pse_top,timed_endpoints,34312
-pse_top,wire_length_um,4.45677e+06
+pse_top,wire_length_um,4.46011e+06

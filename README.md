@@ -18,98 +18,121 @@ network.
 
 ## Status
 
-Release 1.1 (tag v1.1). DROPPED_TRIGGERS now saturates at 0xFFFF until `rst_n`
-instead of wrapping at 16 bits (specification, Release 1.1); nothing else in
-the function changes. The change was made as an ECO on the routed top of
-release 1.0 (`make eco-top`, run 27): release 1.0's sources, rebuilt from the
-record in `releases/`, rebuild the 1.0 top (GDS sha256 7522039a...), the
-counter's new next-state logic is copied into the routed database
-(43 cells in, 32 out, no 1.0 cell moved or resized), 116 spare-cell groups are
-added, and only the changed nets are rerouted. The tile is release 1.0's,
-byte for byte. Both levels pass their whole sign-off runs (SIGNOFF PASS) in
-both modes at every corner, the top with its frozen check against the 1.0
-layout, and their release runs (`--release`), the tile first. The whole
-sign-off runs read the layouts of commit 236fe47, a clean checkout of which
-built the top's ECO layout byte for byte (GDS sha256 1f26fd16...), and their
-figures are recorded at commit f022750; the release runs passed on the same
-layouts. Commits since 236fe47 change checks and documents, and the ECO redone
-after them gives the same GDS. Every figure below
-names its run in [runs/](runs/index.rst) and the commit whose layouts it was
-measured on; the hand-off and stage figures were made by the checks of commit
-f022750 on those same layouts. The release 1.0 column is run 24, on the layouts
-of commit 7603235.
+Release 1.2 (tag v1.2). A read-only ID register at 0x01C reads 0x0000_0102
+(major release 1, minor release 2), where releases 1.0 and 1.1 read 0 with
+PSLVERR, so software tells a part's release (specification, Release 1.2);
+nothing else in the function changes. From this release on `rtl/`, `tb/` and
+`model/` hold the newest release's sources, and each older release's are
+rebuilt from its record in `releases/` (`make release-sources`). The change was
+made in metal only on the routed top of release 1.1 (`make eco-metal-top`,
+run 29): the 1.1 top is rebuilt from committed files and checked by its GDS
+hash (1f26fd16...), 15 spare cells of the west band are wired into the APB
+read path, and no cell is added, removed, moved or resized. Wires and vias
+change on Metal1 to Metal3 only; Via3 and every layer above are release 1.1's.
+The tile is release 1.0's, byte for byte.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run | Commit |
-|---|---|---|---|---|---|
-| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 | 27 | 236fe47 |
-| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 | 27 | 236fe47 |
-| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 | 27 | 236fe47 |
-| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same | 25, 27 | 236fe47 |
-| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same | 25, 27 | 236fe47 |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | 26 of 30, 18 of 20 | 25, 27 | 236fe47 |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same | 27 | 236fe47 |
-| The saturation turned back into a wrap | fails the bench | caught (sign-off's fault check) | | 25, 27 | 236fe47 |
-| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | +0.128 / +1.529 / +1.862 | 27 | 236fe47 |
-| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | +0.299 / +0.168 / +0.094 | 27 | 236fe47 |
-| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same | 27 | 236fe47 |
-| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same | 27 | 236fe47 |
-| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same | 27 | 236fe47 |
-| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | +0.127, +0.094 | 27 | 236fe47 |
-| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same | 27 | 236fe47 |
-| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same | 27 | 236fe47 |
-| Power on the workload | | tile 25.04 mW, top 188.12 mW | 25.04, 188.10 | 27 | 236fe47 |
-| Top cell area | | 675,730 um2, of which spare cells 24,095 | 651,544 | 27 | 236fe47 |
-| Frozen against the 1.0 routed top | pins, order, outline, placement, clock tree kept | kept; 1,565 cells added (1,522 spares), 32 removed, 0 resized, 0 moved | | 27 | 236fe47 |
-| Nets rerouted (sign-off's count) | | 926 of 39,045 (97.6% unchanged) | | 27 | 236fe47 |
-| Spare groups | within a stated distance of every row point | 116 groups, 1,522 cells, every point within 230 um | none | 27 | 236fe47 |
-| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same | 27 | 236fe47 |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 92.9% | 27, stage report | f022750 |
-| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | same | 27 | f022750 |
-| Hand-off Liberty against the timer | a few ps | from sign-off's parasitics: tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps | flow's extraction, up to 339 ps off | 26, 27 | f022750 |
-| Longest scan chain | | 1,104 flops; spare flops on no chain | same | 27 | 236fe47 |
+Both levels pass their whole sign-off runs (SIGNOFF PASS) in both modes at
+every corner, the top with its frozen check against the 1.1 layout, and their
+release runs (`--release`), the tile first. The runs read the layouts of
+commit f56cdb8, a clean checkout of which builds the top byte for byte (GDS
+sha256 79d4da13...); later commits change documents only. Every figure below
+names its run in [runs/](runs/index.rst); the release 1.1 column is run 27, on
+the layouts of commit 236fe47.
 
-Excerpts of the reports (run 27):
+| Target | Limit | Release 1.2 (run 29, f56cdb8) | Release 1.1 (run 27) |
+|---|---|---|---|
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 |
+| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 |
+| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 |
+| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same |
+| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | same |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same |
+| Planted faults (1.0 wrap, ID minor 3) | fail the bench | both caught (sign-off's fault check) | wrap caught |
+| ID register at 0x01C | 0x0000_0102 with PSLVERR low | read so in six runs; 1.1's RTL fails 8 of 16 runs (run 28) | reads 0, PSLVERR |
+| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | same |
+| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | same |
+| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same |
+| Top, ID paths (flow's extraction) | at least 0 | setup +5.586 ns slow, hold +0.264 ns fast | |
+| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same |
+| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same |
+| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | same |
+| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same |
+| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same |
+| Power on the workload | | tile 25.04 mW, top 188.12 mW | same |
+| Top cell area | | 675,730 um2, of which spare cells 24,095 | same |
+| Frozen against the previous routed top | 1.2: no cell changed, layers from Via3 up kept | ports, pins, order, outline, placement, base layers, clock tree and 8 layers kept (15 of 15) | 1,565 cells added, 32 removed |
+| Nets rerouted (sign-off's count) | | 49 of 39,060: 38 changed, 11 neighbours on Metal1 to Metal3 | 926 |
+| Masks changed | | Metal1, Via1, Metal2, Via2, Metal3 | all |
+| Spare cells | | 15 used (west band), 1,507 free, every row point within 230 um of a group | 1,522 free |
+| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 93.0% |
+| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | within 0.7 ps |
+| Hand-off Liberty against the timer | a few ps | tile -0.6 to +16.8 ps; top fails: 20 APB setup arcs down to -82.4 ps (optimistic), 2 APB hold arcs up to +66.8 ps | tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps |
+| Flow's routed timing against sign-off | | slow setup up to 107 ps, fast hold up to 60 ps apart on the 20 worst endpoints (fails its 30 ps limit, as in 1.0) | not rerun (1.0: 60 to 106 ps) |
+| Longest scan chain | | 1,104 flops; spare flops on no chain | same |
+
+Excerpts of the reports (run 29):
 
 ```
 SIGNOFF PASS pse_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 SIGNOFF PASS pse_top: 32 passed; not applicable: rebuilt, record
-PASS  frozen       7 of 7 items passed, 218 s
-        note: placement: frozen.except allows 32 changes
-        note: clock_tree: frozen.except allows 116 changes
-PASS  faults       1 of 1 items passed, 82 s
+PASS  frozen       15 of 15 items passed, 227 s
+figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=49
+PASS  faults       2 of 2 items passed, 100 s
+[INFO FLW-1117] 13075 nets with wire above Metal3 are held; 38 nets are routed anew
 flat slow setup WNS 0.123 TNS 0.000, hold WNS 0.296 TNS 0.000 ns
 flat fast setup WNS 1.828 TNS 0.000, hold WNS 0.094 TNS 0.000 ns
-E11          652    652     0      7.262  93.0%    0.123  yes        u_merge.e11_keys[222]$_DFF_PP0_
 ```
 
-Closed: the register change with its specification, interface, review row,
-model, testbench and fault; the ECO stage from the rebuilt 1.0 top with its
-start check, cone copy, sweep, locked placement, repair of new cells only,
-incremental routing and a check that no 1.0 cell moved; the spare groups and
-their table; the frozen check; the hand-off views of 1.1 (`make handoff`) with
-Liberty from each corner's sign-off parasitics, checked arc by arc against the
-timer (`make check-handoff-lib`), and stage reports refused when they describe
-another layout; everything closed in release 1.0 (the tag v1.0 still builds it).
+![Spare cells used by release 1.2 around the APB read path](doc/images/pse_top_id_register.png)
 
-Open, with no sign-off item failing:
+(Spare groups of the west band with the wires of the cells that release 1.2
+uses; `make metal-pictures`. The whole die's spare groups are in
+`doc/images/pse_top_spare_cells.png`.)
 
-- The flow's routed timing reads the top's slow setup 60 to 106 ps more
-  pessimistic than sign-off (`make correlation`, run 24; not rerun on 1.1).
+Closed: the sources at the head are release 1.2's, with records that rebuild
+1.1's and 1.0's sources and GDS hash checks on the layouts they rebuild; the ID
+register with its specification, interface rows, review rows (ECO-2 to ECO-4),
+model, testbench checks and fault; the metal-only stage from the rebuilt 1.1
+top, which refuses any cell change, any changed net with wire above Metal3 and
+any antenna fault, and holds every other net with wire above Metal3 fixed while
+it routes; the frozen check with layers; the spare table and pictures with used
+and free cells; everything closed in releases 1.1 and 1.0 (the tags v1.1 and
+v1.0 still build them).
+
+Open. Sign-off passes at both levels; two of the project's own checks fail and are listed first.
+
+- `make check-handoff-lib` fails for the top (run 29): the slow view's setup
+  arcs of 20 APB inputs read up to 82.4 ps optimistic against the timer, and
+  the fast view's hold arcs of `apb_pwrite` and `apb_psel` 66.8 and 21.0 ps
+  pessimistic (bounds 3 and 20 ps). The worst register of these inputs is now
+  read data bit 6 or 7, whose new detour through a spare cell 110 to 156 um
+  away is driven by a 1.1 gate of drive 1, and the layout tool's view writer
+  reads such long, weakly driven wires early. These paths keep 2.36 ns of
+  slack on the flow's extraction. Two trials on the flow's extraction did not
+  pass: a buffer on `id_read` changed nothing, and bit 6 on a closer group took
+  the worst arc to -54.6 ps with bits 4 and 7 still over the bound. The chip
+  top should add 0.1 ns to the setup of the APB inputs. The tile's views
+  pass, from -0.6 to +16.8 ps (bound 20 ps pessimistic, 3 ps optimistic).
+- `make correlation` on the release layout: the flow's extraction reads slow
+  setup up to 107 ps and fast hold up to 60 ps away from sign-off's on the 20
+  worst endpoints, over the check's 30 ps, as in release 1.0 (60 to 106 ps).
+- Bits 15:9 of ID's major field have no cell, so a new major release in metal
+  only needs more spare cells; the XOR bits 0, 6 and 7 of the minor field are
+  133 to 146 um from the nearest `id_read` pin, so changing one routes a new
+  branch (the mux bits change within their cell).
 - Global routing of the 1.0 top ends 2,172 tracks over the capacity it keeps in
   hand (none over the raw capacity); detailed routing clears them (run 19).
 - The top's placed hold is -0.413 ns on ideal clocks, listed in
   `signoff/pending` for the placed-slack check; the routed top holds +0.094 ns.
 - The spare groups keep 230 um, not the 150 um of their grid, because the
   SRAM read channels of the 1.0 layout have no free site over up to 360 um;
-  spare flops are on no scan chain. The spare cells' tie wiring moved wires of
-  neighbouring nets, which is why sign-off counts 926 rerouted nets where the
-  ECO destroyed the wires of 199.
-- The hand-off Liberty reads boundary arcs up to 17 ps pessimistic against the
-  timer (the layout tool's view writer), accepted by a bound of 20 ps
-  pessimistic and 3 ps optimistic (run 26).
-- Top control mutants 17 of 20 against 18 of 20 in 1.0: the draw changed with
-  the new condition, and the survivor is the never-reset `u_sweep.last_q`
-  (run 25).
+  spare flops are on no scan chain.
+- Top control mutants 17 of 20 (18 of 20 in 1.0): the survivor is the
+  never-reset `u_sweep.last_q` (run 25).
+- The testbench reads ID while `rst_n` is low in one pulse only, because a
+  stalled COMMIT holds the bus during the looped pulses (run 28).
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
@@ -128,6 +151,7 @@ in [tools/README.rst](tools/README.rst).
 | `make final-tile`, `make final-top` | a level's clock tree, routing, GDS (and the tile's views); the top's is release 1.0's |
 | `make release-sources` | every release's `rtl/`, `tb/` and `model/` in `build/releases/`, the older ones rebuilt from their records |
 | `make eco-top` | release 1.1: the ECO on the 1.0 routed top |
+| `make eco-metal-top`, `make metal-pictures` | release 1.2: the metal-only change on the 1.1 routed top, its spare table and pictures |
 | `make signoff` | both levels from their sources, their whole sign-off runs, flat timing and the stage reports |
 | `make handoff`, `make check-handoff-sdc`, `make check-handoff-lib` | both levels' hand-off views in `build/handoff/`, after sign-off, and their constraints and Liberty timed against sign-off's |
 | `make bench-lanes1` | the testbench runs at one lane per tile |
@@ -150,7 +174,7 @@ content of their inputs changes.
 | `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches |
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement scripts and settings by level; `flow/eco/` the ECO stage |
+| `flow/` | floorplan, grid, scan, placement scripts and settings by level; `flow/eco/` the ECO and metal-only stages |
 | `signoff/` | sign-off configuration, locked limits, pending misses |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each |
