@@ -25,7 +25,7 @@ ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/eco
 # sign-off's by 60 to 106 ps on the top's worst paths (runs/24). Spare groups serve later changes in metal only.
 ECO_SETTINGS = ECO_SETUP_MARGIN=0.05 SPARE_CELLS_TCL=$(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl) \
   SPARE_DISTANCE=230 SPARE_TABLE=$(ECO_WORK)/spares.tsv
-ECO_FLOW_INPUTS = $(PSE_ROOT)/flow/eco/eco.tcl $(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl) \
+ECO_FLOW_INPUTS = $(PSE_ROOT)/flow/eco/eco.tcl $(PSE_ROOT)/flow/eco/routed_session.tcl $(wildcard $(PSE_ROOT)/flow/eco/spare_cells.tcl) \
   $(PSE_ROOT)/flow/eco/cones.py $(PSE_ROOT)/flow/common/routing_layers.tcl \
   $(PSE_ROOT)/flow/common/global_route.tcl $(PSE_ROOT)/flow/common/cut_resistance.tcl $(PSE_ROOT)/tools/extraction.tcl
 $(eval $(call content_stamp,eco-top,$(ECO_FLOW_INPUTS),$(ECO_REGISTERS) $(ECO_START_GDS_SHA256) $$(ECO_SETTINGS)))
@@ -33,13 +33,18 @@ $(eval $(call content_stamp,eco-top,$(ECO_FLOW_INPUTS),$(ECO_REGISTERS) $(ECO_ST
 .PHONY: eco-top
 eco-top: $(ECO_WORK)/final.def $(ECO_WORK)/final.gds
 
-$(ECO_WORK)/start.txt: $(TOP_WORK)/final.gds
+# A stage that starts from a released layout first checks its GDS: $(1) the GDS, $(2) its sha256,
+# $(3) the release it must be.
+define check_start_gds
 	@mkdir -p $(dir $@)
-	@sum=$$(sha256sum <$< | cut -d' ' -f1); \
-	  if [ "$$sum" != "$(ECO_START_GDS_SHA256)" ]; then \
-	    echo "the ECO's start is not release 1.0: $< has sha256 $$sum"; exit 1; fi; \
-	  echo "$$sum $<" >$@
+	@sum=$$(sha256sum <$(1) | cut -d' ' -f1); \
+	  if [ "$$sum" != "$(2)" ]; then echo "the start is not release $(3): $(1) has sha256 $$sum"; exit 1; fi; \
+	  echo "$$sum $(1)" >$@
 	cat $@
+endef
+
+$(ECO_WORK)/start.txt: $(TOP_WORK)/final.gds
+	$(call check_start_gds,$<,$(ECO_START_GDS_SHA256),1.0)
 
 $(ECO_WORK)/cones.tcl: $(ECO_SYNTH_DIR)/pse_top.v $(call stamp,eco-top)
 	@mkdir -p $(dir $@)
@@ -59,22 +64,20 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_WORK)/start.txt $(ECO_WORK)/cones.tcl $(call 
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	mv $@.tmp $@
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef &: $(ECO_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
+# the flow's final report and GDS merge of a variant, and the copies that sign-off reads:
+# $(1) variant, $(2) its results, $(3) the work folder
+define finish_variant
+$(2)/6_final.odb $(2)/6_final.def $(2)/6_final.spef &: $(2)/6_1_fill.odb
+	$$(TOP_FLOW) FLOW_VARIANT=$(1) do-6_report
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(TILE_WORK)/final.gds
-	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+$(2)/6_final.gds: $(2)/6_final.def $$(TILE_WORK)/final.gds
+	$$(TOP_FLOW) FLOW_VARIANT=$(1) do-gds
 
-$(ECO_WORK)/final.def: $(ECO_RESULTS)/6_final.def
-	cp $< $@
+$(3)/final.def: $(2)/6_final.def
+	cp $$< $$@
 
-$(ECO_WORK)/final.gds: $(ECO_RESULTS)/6_final.gds $(GDS_TIME)
-	python3 $(GDS_TIME) $< $@
+$(3)/final.gds: $(2)/6_final.gds $$(GDS_TIME)
+	python3 $$(GDS_TIME) $$< $$@
+endef
 
-# a picture of the spare groups alone, beside the macros
-$(ECO_WORK)/spares.def: $(ECO_RESULTS)/6_final.odb $(PSE_ROOT)/flow/eco/spare_picture.tcl
-	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/eco/spare_picture.tcl
-
-$(ECO_WORK)/spares.png: $(ECO_WORK)/spares.def $(PSE_ROOT)/flow/common/picture.tcl
-	$(call draw_picture,$(TOP_PICTURE_LEFS))
-	cp $@ $(PSE_ROOT)/doc/images/pse_top_spare_cells.png
+$(eval $(call finish_variant,eco,$(ECO_RESULTS),$(ECO_WORK)))

@@ -1,15 +1,6 @@
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
-}
-read_db $::env(ECO_START_ODB)
-read_sdc $::env(ECO_START_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PSE_FLOW)/common/cut_resistance.tcl
+set routed_odb $::env(ECO_START_ODB)
+set routed_sdc $::env(ECO_START_SDC)
+source $::env(PSE_FLOW)/eco/routed_session.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -396,10 +387,8 @@ proc reroute_changed_nets {} {
 
 # timing on extracted wires, each corner on its own capacitance; gives the slow corner's setup slack
 proc time_corners {stage} {
-  foreach scene {slow fast} rules [list $::env(ECO_MAX_RULES) $::env(ECO_MIN_RULES)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $::env(ECO_REPORTS)/eco_$scene.spef
-    read_spef -corner $scene $::env(ECO_REPORTS)/eco_$scene.spef
+  load_corner_parasitics $::env(ECO_REPORTS) eco $::env(ECO_MAX_RULES) $::env(ECO_MIN_RULES)
+  foreach scene {slow fast} {
     utl::info FLW 1010 [format "eco %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $stage $scene \
       [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
       [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]

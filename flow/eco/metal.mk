@@ -8,7 +8,7 @@ METAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/metal
 METAL_CHANGE = $(PSE_ROOT)/flow/eco/id_register.tcl
 # wires and vias up to Metal3 may change, Via3 and all above stay as they are
 METAL_TOP_LAYER = Metal3
-METAL_FLOW_INPUTS = $(PSE_ROOT)/flow/eco/metal.tcl $(METAL_CHANGE) $(PSE_ROOT)/flow/common/routing_layers.tcl \
+METAL_FLOW_INPUTS = $(PSE_ROOT)/flow/eco/metal.tcl $(PSE_ROOT)/flow/eco/routed_session.tcl $(METAL_CHANGE) $(PSE_ROOT)/flow/common/routing_layers.tcl \
   $(PSE_ROOT)/flow/common/global_route.tcl $(PSE_ROOT)/flow/common/cut_resistance.tcl $(PSE_ROOT)/tools/extraction.tcl
 $(eval $(call content_stamp,eco-metal-top,$(METAL_FLOW_INPUTS),$(METAL_START_GDS_SHA256) $(METAL_TOP_LAYER)))
 
@@ -24,12 +24,7 @@ $(METAL_SYNTH_DIR)/pse_top.v: $(call stamp,synth-metal)
 synth-metal: $(METAL_SYNTH_DIR)/pse_top.v
 
 $(METAL_WORK)/start.txt: $(ECO_WORK)/final.gds
-	@mkdir -p $(dir $@)
-	@sum=$$(sha256sum <$< | cut -d' ' -f1); \
-	  if [ "$$sum" != "$(METAL_START_GDS_SHA256)" ]; then \
-	    echo "the metal-only change's start is not release 1.1: $< has sha256 $$sum"; exit 1; fi; \
-	  echo "$$sum $<" >$@
-	cat $@
+	$(call check_start_gds,$<,$(METAL_START_GDS_SHA256),1.1)
 
 $(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/start.txt $(call stamp,eco-metal-top) $(ECO_RESULTS)/6_final.odb \
     $(MAX_RC_RULES) $(MIN_RC_RULES)
@@ -44,17 +39,7 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/start.txt $(call stamp,eco-metal-to
 	cp $(ECO_RESULTS)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
 	mv $@.tmp $@
 
-$(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.spef &: $(METAL_RESULTS)/6_1_fill.odb
-	$(TOP_FLOW) FLOW_VARIANT=metal do-6_report
-
-$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def $(TILE_WORK)/final.gds
-	$(TOP_FLOW) FLOW_VARIANT=metal do-gds
-
-$(METAL_WORK)/final.def: $(METAL_RESULTS)/6_final.def
-	cp $< $@
-
-$(METAL_WORK)/final.gds: $(METAL_RESULTS)/6_final.gds $(GDS_TIME)
-	python3 $(GDS_TIME) $< $@
+$(eval $(call finish_variant,metal,$(METAL_RESULTS),$(METAL_WORK)))
 
 # every spare cell, used or free, and what each region has left
 $(METAL_WORK)/spares.tsv $(METAL_WORK)/spare_regions.tsv &: $(ECO_WORK)/spares.tsv $(METAL_RESULTS)/6_1_fill.odb \

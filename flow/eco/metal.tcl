@@ -1,15 +1,6 @@
-define_corners slow fast
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $library
-}
-read_db $::env(METAL_START_ODB)
-read_sdc $::env(METAL_START_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PSE_FLOW)/common/cut_resistance.tcl
+set routed_odb $::env(METAL_START_ODB)
+set routed_sdc $::env(METAL_START_SDC)
+source $::env(PSE_FLOW)/eco/routed_session.tcl
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -186,11 +177,7 @@ foreach name [dict keys $touched] {
 }
 
 # timing on extracted wires, each corner on its own capacitance
-foreach scene {slow fast} rules [list $::env(METAL_MAX_RULES) $::env(METAL_MIN_RULES)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef $::env(METAL_REPORTS)/metal_$scene.spef
-  read_spef -corner $scene $::env(METAL_REPORTS)/metal_$scene.spef
-}
+load_corner_parasitics $::env(METAL_REPORTS) metal $::env(METAL_MAX_RULES) $::env(METAL_MIN_RULES)
 set setup [worst_slack -max -scene slow]
 set hold [worst_slack -min -scene fast]
 set id_setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -through [get_nets id_read]] 0] slack]
