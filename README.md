@@ -35,42 +35,46 @@ Both levels pass their whole sign-off runs (SIGNOFF PASS) in both modes at
 every corner, the top with its frozen check against the 1.1 layout, and their
 release runs (`--release`), the tile first. The runs read the layouts of
 commit f56cdb8, a clean checkout of which builds the top byte for byte (GDS
-sha256 79d4da13...); later commits change documents only. Every figure below
-names its run in [runs/](runs/index.rst); the release 1.1 column is run 27, on
-the layouts of commit 236fe47.
+sha256 79d4da13...). Later commits change documents, and afb1e14 shares the
+session and make rules of the two ECO stages, after which the 1.1 and 1.2
+layouts rebuild byte for byte. Every figure below
+names its run in [runs/](runs/index.rst) and the commit whose layouts or
+sources it was measured on; the hand-off, stage and correlation figures were
+made by the checks of that commit on the signed layouts. The release 1.1 column
+is run 27, on the layouts of commit 236fe47.
 
-| Target | Limit | Release 1.2 (run 29, f56cdb8) | Release 1.1 (run 27) |
-|---|---|---|---|
-| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 |
-| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 |
-| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 |
-| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same |
-| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | same |
-| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same |
-| Planted faults (1.0 wrap, ID minor 3) | fail the bench | both caught (sign-off's fault check) | wrap caught |
-| ID register at 0x01C | 0x0000_0102 with PSLVERR low | read so in six runs; 1.1's RTL fails 8 of 16 runs (run 28) | reads 0, PSLVERR |
-| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | same |
-| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | same |
-| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same |
-| Top, ID paths (flow's extraction) | at least 0 | setup +5.586 ns slow, hold +0.264 ns fast | |
-| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same |
-| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same |
-| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | same |
-| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same |
-| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same |
-| Power on the workload | | tile 25.04 mW, top 188.12 mW | same |
-| Top cell area | | 675,730 um2, of which spare cells 24,095 | same |
-| Frozen against the previous routed top | 1.2: no cell changed, layers from Via3 up kept | ports, pins, order, outline, placement, base layers, clock tree and 8 layers kept (15 of 15) | 1,565 cells added, 32 removed |
-| Nets rerouted (sign-off's count) | | 49 of 39,060: 38 changed, 11 neighbours on Metal1 to Metal3 | 926 |
-| Masks changed | | Metal1, Via1, Metal2, Via2, Metal3 | all |
-| Spare cells | | 15 used (west band), 1,507 free, every row point within 230 um of a group | 1,522 free |
-| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same |
-| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 93.0% |
-| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | within 0.7 ps |
-| Hand-off Liberty against the timer | a few ps | tile -0.6 to +16.8 ps; top fails: 20 APB setup arcs down to -82.4 ps (optimistic), 2 APB hold arcs up to +66.8 ps | tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps |
-| Flow's routed timing against sign-off | | slow setup up to 107 ps, fast hold up to 60 ps apart on the 20 worst endpoints (fails its 30 ps limit, as in 1.0) | not rerun (1.0: 60 to 106 ps) |
-| Longest scan chain | | 1,104 flops; spare flops on no chain | same |
+| Target | Limit | Release 1.2 | Release 1.1 (run 27, 236fe47) | Run | Commit |
+|---|---|---|---|---|---|
+| Latency, rate-map read to drive line | at most 21 cycles | 12 | 12 | 29 | f56cdb8 |
+| Latency spread over groups | 0 | 0 (also 0 at one lane per tile) | 0 | 28, 29 | f56cdb8 |
+| Lane cycles per pixel | at most 1.0 | 1.0 | 1.0 | 29 | f56cdb8 |
+| Testbenches on the RTL and netlists | every run passes | top 16 of 16 RTL, 24 of 24 gate-level; tile as 1.0 | same | 28, 29 | f56cdb8 |
+| Coverage, lines and branches | 90% | top 99.3% and 98.7%, tile 100% and 100% | same | 28, 29 | f56cdb8 |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | same | 28, 29 | f56cdb8 |
+| Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same | 29 | f56cdb8 |
+| Planted faults (1.0 wrap, ID minor 3) | fail the bench | both caught (sign-off's fault check) | wrap caught | 28, 29 | f56cdb8 |
+| ID register at 0x01C | 0x0000_0102 with PSLVERR low | read so in six runs; 1.1's RTL fails 8 of 16 runs (run 28) | reads 0, PSLVERR | 28 | f56cdb8 (sources) |
+| Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | same | 29 | f56cdb8 |
+| Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | same | 29 | f56cdb8 |
+| Top, setup / hold, shift, slow / fast | at least 0 | +3.884 / +6.487, hold +0.331 / +0.099 ns | same | 29 | f56cdb8 |
+| Top, ID paths (flow's extraction) | at least 0 | setup +5.586 ns slow, hold +0.264 ns fast | | 29, flow extraction | f56cdb8 |
+| Tile, setup / hold, func, slow / fast | at least 0 | +0.378 / +0.074 ns (the 1.0 tile) | same | 29 | f56cdb8 |
+| Tile, setup / hold, shift | at least 0 | +15.72 / +0.074 ns | same | 29 | f56cdb8 |
+| Flat timing across both levels | at least 0 | slow setup +0.123 ns, fast hold +0.094 ns | same | 29 | f56cdb8 |
+| Router violations, DRC, LVS, antenna | 0, clean, clean, clean | 0, clean, clean, clean at both levels | same | 29 | f56cdb8 |
+| Static IR drop | tile 1%, top 2% | tile 0.124%, top 0.248% | same | 29 | f56cdb8 |
+| Power on the workload | | tile 25.04 mW, top 188.12 mW | same | 29 | f56cdb8 |
+| Top cell area | | 675,730 um2, of which spare cells 24,095 | same | 29 | f56cdb8 |
+| Frozen against the previous routed top | 1.2: no cell changed, layers from Via3 up kept | ports, pins, order, outline, placement, base layers, clock tree and 8 layers kept (15 of 15) | 1,565 cells added, 32 removed | 29 | f56cdb8 |
+| Nets rerouted (sign-off's count) | | 49 of 39,060: 38 changed, 11 neighbours on Metal1 to Metal3 | 926 | 29 | f56cdb8 |
+| Masks changed | | Metal1, Via1, Metal2, Via2, Metal3 | all | 29 | f56cdb8 |
+| Spare cells | | 15 used (west band), 1,507 free, every row point within 230 um of a group | 1,522 free | 29 | f56cdb8 |
+| Top outline, tile outline | die at most 5,236,000 and 458,200 um2 | unchanged: 2,603.52 x 2,010.96 um, 1,044.96 x 438.48 um | same | 29 | f56cdb8 |
+| Sampler, tile-merge and top-merge stages | 70% to 100% of the period | 83.8% to 93.0% on sign-off's slow parasitics | 83.8% to 93.0% | 29, stage report | f56cdb8 |
+| Hand-off constraints against sign-off | within a few ps | within 0.7 ps at every mode and corner | within 0.7 ps | 29 | f56cdb8 |
+| Hand-off Liberty against the timer | a few ps | tile -0.6 to +16.8 ps; top fails: 20 APB setup arcs down to -82.4 ps (optimistic), 2 APB hold arcs up to +66.8 ps | tile -0.6 to +16.8 ps, top -1.7 to +15.2 ps | 29 | f56cdb8 |
+| Flow's routed timing against sign-off | | slow setup up to 107 ps, fast hold up to 60 ps apart on the 20 worst endpoints (fails its 30 ps limit, as in 1.0) | not rerun (1.0: 60 to 106 ps) | 29, make correlation | f56cdb8 |
+| Longest scan chain | | 1,104 flops; spare flops on no chain | same | 29 | f56cdb8 |
 
 Excerpts of the reports (run 29):
 
