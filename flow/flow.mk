@@ -30,9 +30,10 @@ PSE_TOP_RTL = $(PSE_TILE_RTL) $(addprefix $(PSE_ROOT)/rtl/, \
 PSE_TILE_SDC = $(PSE_ROOT)/constraints/pse_tile.sdc
 PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
 
-# Releases. rtl/, tb/ and model/ hold the head's release. The record releases/R.patch turns the next
-# newer release's sources into release R's, so release R is the head's sources with the record of
-# every newer release applied, newest first. Records are never edited.
+# Releases. rtl/ holds the head's release. The record releases/R.patch turns the next newer release's
+# sources into release R's, so release R's RTL is the head's with the rtl/ part of every newer record
+# applied, newest first. Records are never edited. The testbench and the model at the head serve every
+# release from the model's release data, so the records' tb/ and model/ parts are history only.
 HEAD_RELEASE = 1.2
 RELEASE_DIR = $(BUILD_DIR)/releases
 OLDER_RELEASES := $(shell printf '%s\n' $(basename $(notdir $(wildcard $(PSE_ROOT)/releases/*.patch))) | sort -rV)
@@ -91,8 +92,7 @@ endef
 FORCE:
 
 # release sources, one folder a release in the chain
-RELEASE_HEAD_FILES := $(addprefix $(PSE_ROOT)/,$(shell cd $(PSE_ROOT) && \
-  find rtl tb model -type f ! -path '*/__pycache__/*' | LC_ALL=C sort))
+RELEASE_HEAD_FILES := $(addprefix $(PSE_ROOT)/,$(shell cd $(PSE_ROOT) && find rtl -type f | LC_ALL=C sort))
 $(foreach release,$(RELEASES),\
   $(eval $(call content_stamp,release-$(release),$(RELEASE_HEAD_FILES) $(call release_records,$(release)))))
 
@@ -105,10 +105,14 @@ $(RELEASE_DIR)/%/applied.txt: $(call stamp,release-%)
 	cd $(PSE_ROOT) && cp --parents $(RELEASE_HEAD_FILES:$(PSE_ROOT)/%=%) $(@D)/
 	: >$@.tmp
 	for record in $(call release_records,$*); do \
-	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(@D) <$$record \
-	    || { echo "$$record does not apply on the way to release $*"; exit 1; }; \
+	  python3 $(PSE_ROOT)/scripts/record_part.py --folder rtl $$record >$@.part || exit 1; \
+	  if [ -s $@.part ]; then \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(@D) <$@.part \
+	      || { echo "$$record does not apply on the way to release $*"; exit 1; }; \
+	  fi; \
 	  echo "$$(sha256sum <$$record | cut -d' ' -f1) $${record#$(PSE_ROOT)/}" >>$@.tmp; \
 	done
+	rm -f $@.part
 	mv $@.tmp $@
 
 # A source that the head and the tile's release share is copied from the head, so an edit at the head
