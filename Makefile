@@ -7,13 +7,15 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR = $(BUILD_DIR)/ci
 
-.PHONY: help test ci model-check cases bench bench-tile function function-tile early-tile early-top \
-  check-slack-tile check-slack-top signoff
+.PHONY: help test ci model-check cases check-cases check-bench-release bench bench-tile function function-tile \
+  early-tile early-top check-slack-tile check-slack-top signoff
 
 help:
 	@echo "make test          the checks that continuous integration runs"
 	@echo "make model-check   the reference model's unit tests"
 	@echo "make cases         regenerate tests/cases and tests/tile_cases from the model"
+	@echo "make check-cases   the committed case folders against a fresh generation"
+	@echo "make check-bench-release  the testbench with the next release's data must fail at its ID check"
 	@echo "make bench         testbench runs on the RTL under sign-off"
 	@echo "make place-tile    synthesis, floorplan and placement of the tile"
 	@echo "make place-top     the same for the top, on the tile's views"
@@ -39,6 +41,43 @@ model-check:
 cases:
 	python3 model/gen_cases.py
 	python3 model/gen_tile_cases.py
+
+# every committed case folder, release data included, must be what the model writes now
+CASES_CHECK_DIR = $(CI_DIR)/cases
+check-cases:
+	rm -rf $(CASES_CHECK_DIR)
+	mkdir -p $(CASES_CHECK_DIR)
+	python3 model/gen_cases.py --root $(CASES_CHECK_DIR)/cases >$(CASES_CHECK_DIR)/cases.log
+	python3 model/gen_tile_cases.py --root $(CASES_CHECK_DIR)/tile_cases >$(CASES_CHECK_DIR)/tile_cases.log
+	diff -r -q tests/cases $(CASES_CHECK_DIR)/cases
+	diff -r -q tests/tile_cases $(CASES_CHECK_DIR)/tile_cases
+	@echo "case folders match the model"
+
+# The head's testbench with the next release's data, on the head's RTL in a copy of the sources, must
+# fail at an ID check and nowhere else. The workload case must not change with the release. The
+# design check also wants the files that the design names beside the sources.
+RELEASE_CHECK_DIR = $(CI_DIR)/bench-release
+RELEASE_CHECK_AS = 1.3
+RELEASE_CHECK_ID = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import pse_model; \
+  print("%08x" % pse_model.release_facts(pse_model.parse_release("$(RELEASE_CHECK_AS)")).id_value)')
+check-bench-release:
+	rm -rf $(RELEASE_CHECK_DIR)
+	mkdir -p $(RELEASE_CHECK_DIR)/src
+	cp -r rtl tb tests designs signoff model $(RELEASE_CHECK_DIR)/src/
+	cp --parents $$(python3 -c 'import json; d = json.load(open("designs/pse_top.json")); \
+	  print(d["spec"], d["flow"]["config"], *d["flow"]["sdc"])') $(RELEASE_CHECK_DIR)/src/
+	python3 model/gen_cases.py --root $(RELEASE_CHECK_DIR)/src/tests/cases --release $(RELEASE_CHECK_AS) workload
+	diff -r -q tests/cases/workload $(RELEASE_CHECK_DIR)/src/tests/cases/workload
+	cd $(RELEASE_CHECK_DIR)/src && $(SIGNOFF) run signoff/pse_top.toml --only design,bench \
+	  --out $(RELEASE_CHECK_DIR)/run -j $(SIGNOFF_JOBS) >$(RELEASE_CHECK_DIR)/signoff.log 2>&1; \
+	  status=$$?; tail -n 3 $(RELEASE_CHECK_DIR)/signoff.log; \
+	  test $$status -ne 0 || { echo "the bench passed with release $(RELEASE_CHECK_AS)'s data"; exit 1; }
+	@grep -q '^PASS  *design' $(RELEASE_CHECK_DIR)/signoff.log || { echo "the design check did not pass"; exit 1; }
+	@failed=$$(grep -l '^BENCH FAIL' $(RELEASE_CHECK_DIR)/run/bench/run.*.log | wc -l); \
+	  by_id=$$(grep -l '^BENCH ERROR .*ID .*expected $(RELEASE_CHECK_ID) with pslverr 0' $(RELEASE_CHECK_DIR)/run/bench/run.*.log | wc -l); \
+	  grep -h '^BENCH ERROR' $(RELEASE_CHECK_DIR)/run/bench/run.*.log | head -n 3; \
+	  echo "$$failed runs failed, $$by_id of them at an ID check expecting $(RELEASE_CHECK_ID)"; \
+	  test $$failed -gt 0 && test $$failed -eq $$by_id
 
 # function: lock, design, bench, then mutants and coverage
 bench:
@@ -84,7 +123,7 @@ frozen-top: eco-metal-top
 
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
-ci: model-check function function-tile bench-lanes1 reset-sim \
+ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
     place-top check-floorplan-top check-slack-top early-top final-top eco-top eco-metal-top frozen-top \
     equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top

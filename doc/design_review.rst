@@ -187,7 +187,9 @@ are described in the specification, Reference model and testbench.
        = 0, in every reset state that lets an access complete, and ignores
        writes. Each bit of the minor field can be changed in metal alone.
      - registers, reset_core, reset_apb, reset_both_random, workload and
-       config_phase (run 28), fault ``id_minor_bit``
+       config_phase (run 28), fault ``id_minor_bit``, ``make
+       check-bench-release`` (the testbench with release 1.3's data fails at
+       its ID checks)
    * - ECO-5
      - The metal-only change routes read data bits 6 and 7 through spare cells
        110 to 156 um from their registers, on wires driven by cells of drive

@@ -909,9 +909,11 @@ and so are the case files.
 From release 1.2 on, ``rtl/``, ``tb/`` and ``model/`` hold the sources of the
 newest release. The record ``releases/R.patch`` turns the next newer release's
 sources into release R's, and is never edited, so ``make release-sources``
-rebuilds every older release's sources in ``build/releases/`` by applying the
-records newest first. The 1.0 top is synthesized from release 1.0's copy and
-checked by its GDS hash (7522039a...) before the 1.1 ECO starts from it, whose
+rebuilds every older release's RTL in ``build/releases/`` by applying the
+records' ``rtl/`` parts newest first. Their ``tb/`` and ``model/`` parts are no
+longer applied, because the head's testbenches and model take the release from
+the release data (Reference model and testbench). The 1.0 top is synthesized
+from release 1.0's copy and checked by its GDS hash (7522039a...) before the 1.1 ECO starts from it, whose
 cones come from release 1.1's copy, and the 1.1 top is checked by its GDS hash
 (1f26fd16...) before the metal-only change starts from it. The tile's sources
 at the head must equal release 1.0's.
@@ -926,8 +928,9 @@ Via3 and every layer above are release 1.1's, as the frozen check of the
 top's sign-off confirms. Both levels pass their whole and release sign-off
 runs on the layouts of commit f56cdb8, the tile's being release 1.0's.
 
-The testbench checks ID in the runs below. It must read 0x0000_0102 with
-``apb_pslverr`` = 0 in each of these accesses.
+The testbench checks ID in the runs below. It must read the ID value of the
+release data (0x0000_0102 with ``apb_pslverr`` = 0 for this release) in each
+of these accesses.
 
 .. list-table::
    :header-rows: 1
@@ -941,7 +944,11 @@ The testbench checks ID in the runs below. It must read 0x0000_0102 with
        their values
    * - reset_core
      - a read while the first ``rst_n`` pulse is low, and the first access after
-       it ends
+       it ends. In each of the 64 looped pulses a read waits for the bus: it
+       falls while ``rst_n`` is low where the pulse's COMMIT has completed (18
+       and 13 pulses at the two ``pclk`` phases), and is the first access after
+       that COMMIT where the COMMIT holds the bus until the core has left reset
+       (interface specification, ``rst_n`` alone during a command)
    * - reset_apb
      - one more ``presetn`` pulse after the last sweep of the loop, whose first
        access is an ID read with its setup phase ending at the first ``pclk``
@@ -1144,15 +1151,20 @@ Reference model and testbench
 The reference model, ``model/pse_model.py``, implements this specification with
 the Python standard library alone. Its functions are importable (generator
 step, sampler, one pixel to its lane list, tile merge, top merge, one sweep to
-its batches, the APB register map). From the command line, ``--case FOLDER``
+its batches, the APB register map, the tile's ports cycle by cycle and the
+release data). From the command line, ``--case FOLDER``
 writes that case's ``expected.hex`` from its other three files (``--lanes 1``
 for one lane per tile, the package value otherwise), ``--table`` prints C0 and
 C1, and ``--self-check`` runs the model's unit tests (``model/test_pse_model.py``).
 
-``model/gen_cases.py`` writes every case folder under ``tests/cases/``. For each
+``model/gen_cases.py`` writes every case folder under ``tests/cases/`` and the
+release data in ``tests/cases/release/``. For each
 run it replays the loads, register sets, commits, sweeps and resets that the
 testbench performs, tracks the contents of both buffers, and records a refresh as
 a set of its own. Each case function and its testbench task change together.
+``make cases`` writes every case folder of both testbenches, and ``make
+check-cases`` writes them again into ``build/ci/cases/`` and fails on any file
+that differs from the committed one.
 
 .. list-table::
    :header-rows: 1
@@ -1194,6 +1206,64 @@ a set of its own. Each case function and its testbench task change together.
 The model starts from the generator reset states and a dead time of 0. A sweep
 with a set loads every generator from the set's seeds (a zero seed giving the
 reset state) and takes its dead time, and any other sweep carries both on.
+
+Release data
+~~~~~~~~~~~~
+
+The testbenches name no release, ID value or pipeline depth. Each reads them
+from ``release/release.hex`` in its case folder (``tests/cases/`` or
+``tests/tile_cases/``), which both generators write from the model's release
+table (``release_facts``). The other case files hold nothing that depends on
+the release, so a release that keeps the function leaves them byte for byte, and
+only the release data is written anew. ``--release MAJOR.MINOR`` writes the data
+of another release. A release without an entry of its own in the table keeps the
+port timing of the latest release before it, and the model refuses a table
+entry whose latency from read to drive line is over 21 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Line
+     - Value (8 hexadecimal digits)
+     - Release 1.2
+   * - 0
+     - release, major in [15:8] and minor in [7:0]
+     - 0x0102
+   * - 1
+     - ID read data
+     - 0x0000_0102
+   * - 2
+     - ``apb_pslverr`` of an ID access (1 before release 1.2, with read data 0)
+     - 0
+   * - 3
+     - ``clk`` edges from the edge that samples ``laser_trig`` to its accept
+     - 3
+   * - 4
+     - the same to the first SRAM read
+     - 5
+   * - 5
+     - the same to the load of the first drive-line batch
+     - 17
+   * - 6
+     - ``clk`` edges from the edge that takes a tile word to the load of its
+       events into ``ev_*``
+     - 6
+
+The top testbench checks every ID access against lines 1 and 2. At the first
+batch of each sweep it measures the edges from the trigger to the load of
+``drv_first``. The run fails unless that count equals line 5, the latency from
+read to drive line (line 5 less line 4) is at most 21 cycles, and every later
+batch of the sweep follows at the same latency, so the latency is the same for
+every group, sweep and run. A trigger without ``drv_first`` by 21 cycles after its
+read fails as well. The figures below take the read start from line 4.
+
+``make check-bench-release`` copies ``rtl/``, ``tb/``, ``tests/``, ``designs/``,
+``signoff/`` and ``model/`` into ``build/ci/bench-release/``, writes release
+1.3's data there, checks that the workload case is unchanged, and runs the
+design and bench checks of the top's sign-off in the copy. It passes only when
+the bench fails and every failing run fails at an ID check that expects
+0x0000_0103.
 
 The testbench drives the design as a host would. It loads the maps through the
 ``ld_*`` stream into the back buffer, writes each set into the APB registers and
@@ -1251,6 +1321,45 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
 
 In capture mode the SRAMs are disabled and each repeats the word it delivered
 last, so the model's capture sweeps repeat those four words for every group.
+
+Tile testbench
+~~~~~~~~~~~~~~
+
+The tile's own testbench, ``tb/pse_tile_tb.sv``, applies one line of a case's
+``stimulus.hex`` per ``clk`` cycle and checks every ``ev_*`` output in every
+cycle. ``model/gen_tile_cases.py`` writes the seven cases under
+``tests/tile_cases/`` (workload, sweeps, extremes, reset, reset_random, capture
+and random, chosen with ``+case=NAME``) from ``tile_stream`` of the model, which
+refuses a stimulus outside the tile's input rules (interface specification,
+Tile input sequences).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Content (hexadecimal, one line per entry, whole-line ``//`` comments
+       allowed)
+   * - ``stimulus.hex``
+     - one line of 44 digits per cycle, applied after the falling edge:
+       flags (bit 0 present, bit 1 last line), {``test_mode``, ``scan_en``,
+       ``rst_n``}, ``scan_in``, {``fd_valid``, ``fd_first``, ``fd_last``,
+       ``fd_commit``}, ``fd_group`` (3), ``fd_entry`` (16), ``cfg_dead_time``
+       (4), {``seed_we``, 0, ``seed_sel``}, ``seed_data`` (16)
+   * - ``expected.hex``
+     - one line of 51 digits per word that the tile takes, in order: flags
+       (bit 0 present, bit 1 last line), the cycle whose edge takes the word
+       (4), {``ev_group_valid``, ``ev_first``, ``ev_last``}, ``ev_group`` (3),
+       ``ev_valid`` (2), then slots 0 to 7 as time (4) and source (1)
+
+A word taken at edge f must show on the ``ev_*`` outputs for the one cycle after
+edge f + L, L from line 6 of the release data, unless ``rst_n`` is low anywhere
+between edges f and f + L, or in that cycle itself with ``test_mode`` at 1
+(interface specification, Tile reset). In every other cycle every ``ev_*``
+output must be 0. Events that come early or late fail the run with the latency
+measured for that word, so every word of every case shows at the same latency.
+After the last line the inputs rest, with ``fd_valid`` and ``seed_we`` at 0,
+until every word has shown, so the cases do not depend on L either.
 
 Reset tests
 ~~~~~~~~~~~

@@ -627,16 +627,19 @@ CASES = [case_workload, case_deadtime, case_loader, case_config_phase, case_rese
 
 
 def main(arguments=None):
-    parser = argparse.ArgumentParser(description="write the bench cases and their expected slots")
+    parser = argparse.ArgumentParser(description="write the bench cases, their expected slots and the release data")
     parser.add_argument("names", nargs="*", help="cases to write (default: every case)")
     parser.add_argument("--root", default=CASE_ROOT, help="folder that receives one folder a case")
     parser.add_argument("--package", default=pse_model.PACKAGE_PATH,
                         help="pse_pkg.sv whose LANES_PER_TILE and reset states the model takes")
+    parser.add_argument("--release", default="%d.%d" % pse_model.RELEASE,
+                        help="release whose facts go into the release file (default: %(default)s)")
     options = parser.parse_args(arguments)
     known = [make.__name__[len("case_"):] for make in CASES]
     unknown = sorted(set(options.names) - set(known))
     if unknown:
         parser.error("no case named " + ", ".join(unknown))
+    release = pse_model.parse_release(options.release)
 
     for make in CASES:
         case = make()
@@ -652,6 +655,8 @@ def main(arguments=None):
                 out.write(HEADER + text)
         print("%-18s maps %3d  configs %3d  sweeps %3d" % (case.name, len(case.maps), len(case.configs),
                                                             len(case.plan)))
+    path = pse_model.write_release_file(options.root, release, "model/gen_cases.py")
+    print("%s: release %d.%d" % (path, *release))
 
 
 if __name__ == "__main__":

@@ -19,6 +19,9 @@ MAX_CYCLES = 16384
 POWER_ON_TEST_CYCLES = 4
 POWER_ON_RESET_CYCLES = 16
 
+# a reset falls up to this many cycles before a sweep's last word, or right after it
+RESET_CUT_CYCLES = 9
+
 
 def entry(time, prob, gap):
     return (time & 0x3FFF) | ((prob & 0xFF) << 14) | ((gap & 0x3FF) << 22)
@@ -191,7 +194,7 @@ class Stream:
         if len(self.cycles) > MAX_CYCLES:
             raise pse_model.ModelError(f"{self.name}: {len(self.cycles)} cycles, the bench holds {MAX_CYCLES}")
         inputs = [pse_model.TileInput(**cycle) for cycle in self.cycles]
-        outputs = pse_model.tile_stream(inputs, package)
+        records = pse_model.tile_records(inputs, package)
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         last = len(inputs) - 1
@@ -201,9 +204,10 @@ class Stream:
                 out.write(stimulus_line(cycle, number == last) + "\n")
         with open(os.path.join(folder, "expected.hex"), "w") as out:
             out.write(HEADER)
-            for number, output in enumerate(outputs):
-                out.write(expected_line(output, number > 0, number == last) + "\n")
-        return folder, len(inputs), sum(len([s for s in o.slots if s[0]]) for o in outputs)
+            for number, record in enumerate(records):
+                out.write(expected_line(record, number == len(records) - 1) + "\n")
+        events = sum(len([slot for slot in record.output.slots if slot[0]]) for record in records)
+        return folder, len(inputs), len(records), events
 
 
 def stimulus_line(cycle, last):
@@ -215,12 +219,14 @@ def stimulus_line(cycle, last):
             f"{cycle.cfg_dead_time:04x}{seed:x}{cycle.seed_data:016x}")
 
 
-def expected_line(output, check, last):
-    flags = 0x1 | (0x2 if check else 0) | (0x4 if last else 0)
+def expected_line(record, last):
+    # the word's events and group fields, with the cycle whose edge took the word
+    output = record.output
+    flags = 0x1 | (0x2 if last else 0)
     group_flags = output.last | (output.first << 1) | (output.group_valid << 2)
     valid = sum(slot[0] << index for index, slot in enumerate(output.slots))
     slots = "".join(f"{time:04x}{src:x}" for _, time, src in output.slots)
-    return f"{flags:x}{group_flags:x}{output.group:03x}{valid:02x}{slots}"
+    return f"{flags:x}{record.feed:04x}{group_flags:x}{output.group:03x}{valid:02x}{slots}"
 
 
 # cases
@@ -366,7 +372,7 @@ def reset_traffic(stream, rounds):
         if rng.random() < 0.5:
             stream.set_for_next([random_seed(rng) if rng.random() < 0.5 else None for _ in range(4)], None,
                                 spread=6)
-        cut = rng.randrange(-pse_model.TILE_DELAY - 2, 1)
+        cut = rng.randrange(-RESET_CUT_CYCLES, 1)
         if cut < 0:
             del stream.cycles[len(stream.cycles) + cut:]
         stream.reset(rng.choice([1, 1, 2, 3, 5, 16, 16, 20]))
@@ -433,23 +439,28 @@ CASES = [case_workload, case_sweeps, case_extremes, case_reset, case_reset_rando
 
 
 def main(arguments=None):
-    parser = argparse.ArgumentParser(description="write the tile bench's stimulus and expected outputs")
+    parser = argparse.ArgumentParser(description="write the tile bench's stimulus, expected events and release data")
     parser.add_argument("names", nargs="*", help="cases to write (default: every case)")
     parser.add_argument("--root", default=CASE_ROOT, help="folder that receives one folder a case")
     parser.add_argument("--package", default=pse_model.PACKAGE_PATH,
                         help="pse_pkg.sv whose LANES_PER_TILE and reset states the model takes")
+    parser.add_argument("--release", default="%d.%d" % pse_model.RELEASE,
+                        help="release whose facts go into the release file (default: %(default)s)")
     options = parser.parse_args(arguments)
     known = [make.__name__[len("case_"):] for make in CASES]
     unknown = sorted(set(options.names) - set(known))
     if unknown:
         parser.error("no case named " + ", ".join(unknown))
+    release = pse_model.parse_release(options.release)
 
     for make in CASES:
         if options.names and make.__name__[len("case_"):] not in options.names:
             continue
         stream = make()
-        folder, cycles, events = stream.write(options.root, options.package)
-        print("%-14s cycles %6d  events %7d" % (stream.name, cycles, events))
+        folder, cycles, records, events = stream.write(options.root, options.package)
+        print("%-14s cycles %6d  words %6d  events %7d" % (stream.name, cycles, records, events))
+    path = pse_model.write_release_file(options.root, release, "model/gen_tile_cases.py")
+    print("%s: release %d.%d" % (path, *release))
 
 
 if __name__ == "__main__":

@@ -413,6 +413,82 @@ class Registers(unittest.TestCase):
         self.assertEqual(registers.read(0x01C), (0x102, 0))
 
 
+class Releases(unittest.TestCase):
+
+    def test_facts(self):
+        facts = model.release_facts()
+        self.assertEqual(facts, model.ReleaseFacts(0x102, 0x102, 0, 3, 5, 17, 6))
+        self.assertEqual(facts.trigger_to_drive - facts.trigger_to_read, 12)
+        self.assertEqual(model.release_facts((1, 3)).id_value, 0x103)
+        for release in ((1, 0), (1, 1)):
+            self.assertEqual(model.release_facts(release)[1:3], (0, 1))
+        with self.assertRaises(model.ModelError):
+            model.release_facts((0, 9))
+
+    def test_parse(self):
+        self.assertEqual(model.parse_release("1.3"), (1, 3))
+        for text in ("1", "1.3.1", "a.b", ""):
+            with self.subTest(text), self.assertRaises(model.ModelError):
+                model.parse_release(text)
+
+    def test_file_round_trip(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = model.write_release_file(folder, (1, 3))
+            self.assertEqual(path, os.path.join(folder, "release", "release.hex"))
+            self.assertEqual(model.read_release_file(folder), model.release_facts((1, 3)))
+            with open(path) as handle:
+                values = [line for line in handle.read().split("\n") if line and not line.startswith("//")]
+            self.assertEqual(values, ["00000103", "00000103", "00000000", "00000003", "00000005", "00000011",
+                                      "00000006"])
+
+    def test_limit(self):
+        saved = dict(model.PORT_TIMING)
+        try:
+            model.PORT_TIMING[(1, 4)] = (3, 5, 27, 6)
+            self.assertEqual(model.release_facts((1, 3)).trigger_to_drive, 17)
+            with self.assertRaises(model.ModelError):
+                model.release_facts((1, 4))
+        finally:
+            model.PORT_TIMING.clear()
+            model.PORT_TIMING.update(saved)
+
+
+class TileRecords(unittest.TestCase):
+
+    def stream(self, rng, test_mode):
+        idle = dict(rst_n=1, test_mode=test_mode, scan_en=0, scan_in=0, fd_valid=0, fd_group=0, fd_first=0,
+                    fd_last=0, fd_commit=0, fd_entry=0, cfg_dead_time=0, seed_we=0, seed_sel=0, seed_data=0)
+        cycles = [dict(idle, rst_n=0, test_mode=1)] * 3 + [dict(idle, rst_n=0)] * 2 + [idle]
+        group = 0
+        for _ in range(40):
+            for _ in range(rng.randrange(1, 12)):
+                cycles.append(dict(idle, fd_valid=1, fd_group=group, fd_entry=rng.getrandbits(64)))
+                group = (group + 1) % 512
+            cycles += [idle] * rng.randrange(0, 9)
+            if rng.random() < 0.5:
+                cycles += [dict(idle, rst_n=0)] * rng.randrange(1, 4) + [idle]
+        return [model.TileInput(**cycle) for cycle in cycles + [idle] * 12]
+
+    def test_records_predict_every_cycle(self):
+        # the testbench's rule on the records gives the model's outputs at any latency
+        for test_mode in (0, 1):
+            cycles = self.stream(random.Random(11 + test_mode), test_mode)
+            records = model.tile_records(cycles)
+            self.assertEqual([record.feed for record in records],
+                             [number for number, cycle in enumerate(cycles) if cycle.fd_valid and number > 0
+                              and cycle.rst_n and cycles[number - 1].rst_n])
+            for latency in (1, 6, 7, 11):
+                with self.subTest(test_mode=test_mode, latency=latency):
+                    self.assertEqual(model.tile_shown(records, cycles, latency),
+                                     model.tile_stream(cycles, latency=latency))
+
+    def test_default_latency(self):
+        cycles = self.stream(random.Random(3), 0)
+        self.assertEqual(model.tile_stream(cycles), model.tile_stream(cycles, latency=6))
+        with self.assertRaises(model.ModelError):
+            model.tile_stream(cycles, latency=0)
+
+
 class Merge(unittest.TestCase):
 
     def test_key(self):

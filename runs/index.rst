@@ -311,3 +311,13 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      - incremental
      - 0, DRC clean
      - top 675,730 (15 spare cells used), frozen kept with layers
+   * - 30
+     - both, function
+     -
+     - bench, coverage, mutants, faults, gate level
+     -
+     -
+     -
+     -
+     -
+     - testbenches read release data, latency checked against it

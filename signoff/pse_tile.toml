@@ -64,3 +64,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow"
+
+# one register stage more on the event outputs must fail the tile testbench at its latency check
+[[fault]]
+patch = "tests/faults/tile_event_stage.patch"
+fails = "bench"

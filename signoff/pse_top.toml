@@ -70,3 +70,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/id_minor_bit.patch"
 fails = "bench"
+
+# one register stage more on the drive-line path must fail the testbench at its latency check
+[[fault]]
+patch = "tests/faults/drive_stage.patch"
+fails = "bench"

@@ -18,10 +18,8 @@ module pse_tb;
   localparam logic [23:0] NO_SLOT = 24'hFFFFFF;
 
   localparam int SWEEP_PERIOD = BATCHES;
-  localparam int TRIGGER_TO_ACCEPT = 3;
-  localparam int TRIGGER_TO_READ = 5;
-  localparam int TRIGGER_TO_DRIVE = 17;
-  localparam int SWEEP_DONE = TRIGGER_TO_DRIVE + BATCHES + 4;
+  localparam int READ_TO_DRIVE_LIMIT = 21;
+  localparam int RELEASE_WORDS = 7;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_PCLK_CYCLES = 4;
   localparam int RESET_REACH_EDGES = 4;
@@ -53,8 +51,6 @@ module pse_tb;
   localparam logic [31:0] STATUS_CORE_READY = 32'h0000_0010;
   localparam logic [31:0] STATUS_LOAD_COUNT = 32'h0FFF_0000;
   localparam logic [31:0] STATUS_ALL = 32'h0FFF_001F;
-
-  localparam logic [31:0] ID_RELEASE = 32'h0000_0102;
 
   // ports
 
@@ -172,6 +168,17 @@ module pse_tb;
     end
   end
 
+  // release data: release, ID read data, ID pslverr, then clk edges from the laser_trig sample to its
+  // accept, to the first SRAM read and to the first drive-line load
+
+  logic [31:0] release_words [RELEASE_WORDS + 1];
+  logic [31:0] id_value = '0;
+  bit id_error = 1'b0;
+  int trigger_to_accept = 0;
+  int trigger_to_read = 0;
+  int trigger_to_drive = 0;
+  int sweep_done = 0;
+
   // case data
 
   logic [WORD_BITS-1:0] map_words [MAX_MAPS*MAP_WORDS];
@@ -192,6 +199,40 @@ module pse_tb;
     $fclose(handle);
     return 1'b1;
   endfunction
+
+  task automatic read_release();
+    string path;
+    path = "tests/cases/release/release.hex";
+    foreach (release_words[i])
+      release_words[i] = '1;
+    if (!file_readable(path))
+      return;
+    $readmemh(path, release_words);
+    for (int i = 0; i < RELEASE_WORDS; i++)
+      if (release_words[i] == '1)
+        fail($sformatf("%s holds %0d values, not %0d", path, i, RELEASE_WORDS));
+    if (release_words[RELEASE_WORDS] != '1)
+      fail($sformatf("%s holds more than %0d values", path, RELEASE_WORDS));
+    if (failed)
+      return;
+    id_value = release_words[1];
+    id_error = release_words[2][0];
+    trigger_to_accept = int'(release_words[3]);
+    trigger_to_read = int'(release_words[4]);
+    trigger_to_drive = int'(release_words[5]);
+    if (trigger_to_accept < 1 || trigger_to_read <= trigger_to_accept || trigger_to_drive <= trigger_to_read)
+      fail($sformatf("%s gives trigger edges %0d, %0d and %0d to accept, read and drive", path, trigger_to_accept,
+                     trigger_to_read, trigger_to_drive));
+    if (trigger_to_drive - trigger_to_read > READ_TO_DRIVE_LIMIT)
+      fail($sformatf("%s gives a latency of %0d cycles from read to drive line, over the limit of %0d", path,
+                     trigger_to_drive - trigger_to_read, READ_TO_DRIVE_LIMIT));
+    if (failed)
+      return;
+    sweep_done = trigger_to_drive + BATCHES + 4;
+    $display("release %0d.%0d: ID %h with pslverr %0d, trigger to accept %0d, read %0d, drive line %0d",
+             release_words[0][15:8], release_words[0][7:0], id_value, id_error, trigger_to_accept, trigger_to_read,
+             trigger_to_drive);
+  endtask
 
   task automatic read_case();
     string folder;
@@ -295,7 +336,7 @@ module pse_tb;
 
   longint latency_min = 1 << 30;
   longint latency_max = -1;
-  longint first_latency = -1;
+  longint sweep_latency = -1;
   longint sweep_cycles_max = 0;
 
   // APB side state
@@ -427,10 +468,10 @@ module pse_tb;
     schedule_sweep(trigger, map_index, config_index);
     // a pending swap holds ld_ready at 0 up to and including the accept edge
     if (ld_ready_low) begin
-      ld_ready_low_until = trigger + TRIGGER_TO_ACCEPT;
+      ld_ready_low_until = trigger + trigger_to_accept;
       ld_ready_low = 1'b0;
     end
-    wait_cycle(trigger + SWEEP_DONE);
+    wait_cycle(trigger + sweep_done);
   endtask
 
   function automatic longint last_trigger();
@@ -441,7 +482,7 @@ module pse_tb;
   // trigger edge itself is safe, because its request crosses two synchronizer flops before the accept.
   function automatic void check_commit_window(longint setup_cycle, longint done_cycle);
     foreach (accept_edges[edge_number]) begin
-      if (edge_number >= setup_cycle && edge_number + TRIGGER_TO_ACCEPT <= done_cycle + 1)
+      if (edge_number >= setup_cycle && edge_number + trigger_to_accept <= done_cycle + 1)
         fail($sformatf("commit from cycle %0d to %0d overlaps the trigger at edge %0d, so the plan is not certain",
                        setup_cycle, done_cycle, edge_number));
     end
@@ -458,7 +499,7 @@ module pse_tb;
       sweeps_cut++;
     end
     while (sweep_trigger.size() > 0) begin
-      if (sweep_trigger[0] + TRIGGER_TO_ACCEPT > cycle)
+      if (sweep_trigger[0] + trigger_to_accept > cycle)
         fail($sformatf("trigger at edge %0d is scheduled into a core reset", sweep_trigger[0]));
       if (!sweep_cut[0])
         fail($sformatf("core reset cuts plan line %0d, which the plan has whole", sweep_plan[0]));
@@ -519,6 +560,18 @@ module pse_tb;
                      mismatches, sweeps_compared + sweeps_cut, drive_plan, drive_group));
   endfunction
 
+  // every sweep and run starts its drive lines at the release's latency, within the limit
+  function automatic void check_latency(longint read_to_drive, longint trigger);
+    if (read_to_drive > READ_TO_DRIVE_LIMIT)
+      fail($sformatf("sweep %0d: latency %0d cycles from read to drive line (trigger at edge %0d), over the limit of %0d",
+                     sweeps_compared + sweeps_cut, read_to_drive, trigger, READ_TO_DRIVE_LIMIT));
+    if (read_to_drive + trigger_to_read != trigger_to_drive)
+      fail($sformatf("sweep %0d: trigger-to-drive latency %0d cycles (%0d from read to drive line, trigger at edge %0d), the release's is %0d",
+                     sweeps_compared + sweeps_cut, read_to_drive + trigger_to_read, read_to_drive, trigger,
+                     trigger_to_drive));
+    sweep_latency = read_to_drive;
+  endfunction
+
   function automatic void check_drive();
     longint data_edge;
     longint latency;
@@ -535,21 +588,20 @@ module pse_tb;
         drive_on = 1'b1;
         drive_group = 0;
         drive_first_edge = data_edge;
-        if (data_edge != drive_trigger + TRIGGER_TO_DRIVE)
-          fail($sformatf("sweep %0d: drv_first after edge %0d, expected after edge %0d (trigger at %0d)",
-                         sweeps_compared + sweeps_cut, data_edge, drive_trigger + TRIGGER_TO_DRIVE, drive_trigger));
+        check_latency(data_edge - drive_trigger - trigger_to_read, drive_trigger);
       end
       if (drv_group != GROUP_BITS'(drive_group / READS) || drv_first != (drive_group == 0) || drv_last != (drive_group == BATCHES - 1))
         fail($sformatf("sweep %0d group %0d: drv_group %0d, drv_first %0d, drv_last %0d",
                        sweeps_compared + sweeps_cut, drive_group, drv_group, drv_first, drv_last));
-      latency = data_edge - (drive_trigger + TRIGGER_TO_READ + drive_group);
+      latency = data_edge - (drive_trigger + trigger_to_read + drive_group);
+      if (latency != sweep_latency)
+        fail($sformatf("sweep %0d group %0d: latency %0d cycles from read to drive line, the sweep's first group's is %0d",
+                       sweeps_compared + sweeps_cut, drive_group, latency, sweep_latency));
       if (!drive_cut) begin
         if (latency < latency_min)
           latency_min = latency;
         if (latency > latency_max)
           latency_max = latency;
-        if (first_latency < 0)
-          first_latency = latency;
         check_slots();
       end
       drive_group++;
@@ -567,8 +619,9 @@ module pse_tb;
       if (drv_group != '0 || drv_first || drv_last || drv_slot_valid != '0 || drv_slot_time != '0 || drv_slot_src != '0)
         fail($sformatf("drive lines not 0 outside a sweep at edge %0d: group %0d first %0d last %0d valid %h time %h src %h",
                        data_edge, drv_group, drv_first, drv_last, drv_slot_valid, drv_slot_time, drv_slot_src));
-      if (sweep_trigger.size() > 0 && data_edge > sweep_trigger[0] + TRIGGER_TO_DRIVE)
-        fail($sformatf("no drv_first for the trigger at edge %0d (plan line %0d)", sweep_trigger[0], sweep_plan[0]));
+      if (sweep_trigger.size() > 0 && data_edge > sweep_trigger[0] + trigger_to_read + READ_TO_DRIVE_LIMIT)
+        fail($sformatf("no drv_first within %0d cycles of the first read for the trigger at edge %0d (plan line %0d), the release's latency is %0d",
+                       READ_TO_DRIVE_LIMIT, sweep_trigger[0], sweep_plan[0], trigger_to_drive - trigger_to_read));
     end
   endfunction
 
@@ -899,9 +952,9 @@ module pse_tb;
   function automatic void id_check(logic [31:0] data, bit slave_error, bit aborted, string what);
     if (aborted)
       fail($sformatf("ID %s: the read was cut by presetn", what));
-    if (slave_error || data != ID_RELEASE)
-      fail($sformatf("ID %s: reads %h with pslverr %0d, expected %h with pslverr 0", what, data, slave_error,
-                     ID_RELEASE));
+    if (slave_error != id_error || data != id_value)
+      fail($sformatf("ID %s: reads %h with pslverr %0d, expected %h with pslverr %0d", what, data, slave_error,
+                     id_value, id_error));
   endfunction
 
   task automatic id_expect(string what);
@@ -917,9 +970,21 @@ module pse_tb;
     bit slave_error;
     bit aborted;
     apb_access(1'b1, REG_ID, 32'hFFFF_FFFF, data, slave_error, aborted);
-    if (aborted || slave_error || apb_waits != 0)
-      fail($sformatf("write to ID %s: pslverr %0d, %0d wait states", what, slave_error, apb_waits));
+    if (aborted || slave_error != id_error || apb_waits != 0)
+      fail($sformatf("write to ID %s: pslverr %0d, expected %0d, %0d wait states", what, slave_error, id_error,
+                     apb_waits));
     id_expect({what, ", after a write to it"});
+  endtask
+
+  task automatic id_after_apb_reset(string what);
+    logic [31:0] data;
+    bit slave_error;
+    bit aborted;
+    apb_reset_assert();
+    apb_reset_release();
+    apb_begin(1'b0, REG_ID, 32'h0);
+    apb_end(data, slave_error, aborted);
+    id_check(data, slave_error, aborted, what);
   endtask
 
   // ID read and written among other accesses while a sweep drives its batches
@@ -1061,7 +1126,7 @@ module pse_tb;
       fail("map 2 is not loaded by the middle of sweep 9");
     commit();
 
-    wait_cycle(start + SWEEP_PERIOD * 11 + SWEEP_DONE);
+    wait_cycle(start + SWEEP_PERIOD * 11 + sweep_done);
     load_stop();
     counters_expect(12, 11, "after sweep 11");
     apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, "no trigger dropped");
@@ -1256,8 +1321,28 @@ module pse_tb;
       if (register == 16)
         id_in_traffic("in sweep 13 amid the read-back");
     end
-    wait_cycle(start + SWEEP_PERIOD * 13 + SWEEP_DONE);
+    wait_cycle(start + SWEEP_PERIOD * 13 + sweep_done);
     counters_expect(14, 12, "after the last sweep");
+  endtask
+
+  // ID in a looped rst_n pulse. A COMMIT that the pulse cuts holds the bus until the core has left
+  // reset, so the read then waits for it and becomes the first access after the pulse.
+  int id_reads_low = 0;
+  int id_reads_after = 0;
+
+  task automatic id_in_core_reset(int pulse);
+    wait (background_done || rst_n);
+    if (!rst_n) begin
+      id_expect($sformatf("while rst_n is low in pulse %0d", pulse));
+      if (!rst_n)
+        id_reads_low++;
+      else
+        id_reads_after++;
+    end else begin
+      wait (background_done);
+      id_expect($sformatf("after the COMMIT held over pulse %0d", pulse));
+      id_reads_after++;
+    end
   endtask
 
   task automatic run_reset_core();
@@ -1332,6 +1417,7 @@ module pse_tb;
       schedule_drop(reset_cycle + CORE_RESET_CYCLES + 1);
       wait_cycle(reset_cycle);
       load(0, 0, i % 8 == 3 ? MAP_WORDS : 1, reset_cycle + CORE_RESET_CYCLES);
+      id_in_core_reset(i);
       wait (background_done);
       wait_core_ready($sformatf("reset %0d at offset %0d", i, offset));
       if (i % 8 == 3)
@@ -1340,6 +1426,13 @@ module pse_tb;
       load_stop();
       counters_expect(1, 1, $sformatf("sweep after reset %0d", i));
     end
+    $display("ID read while rst_n is low in %0d of %0d looped pulses, first after the pulse in %0d", id_reads_low,
+             RESET_CORE_ITERATIONS, id_reads_after);
+    if (id_reads_low + id_reads_after != RESET_CORE_ITERATIONS)
+      fail($sformatf("ID was read in %0d of the %0d looped pulses", id_reads_low + id_reads_after,
+                     RESET_CORE_ITERATIONS));
+    if (id_reads_low == 0)
+      fail("no looped pulse had an ID read while rst_n was low");
   endtask
 
   task automatic run_reset_apb();
@@ -1390,7 +1483,7 @@ module pse_tb;
     apb_expect(REG_BUFFER_SELECT, 32'h0, 32'hFFFF_FFFF, "BUFFER_SELECT after presetn");
     apb_expect(seed_address(5, 1'b0), 32'h0, 32'hFFFF_FFFF, "SEED_LO[5] after presetn");
     apb_expect(seed_address(15, 1'b1), 32'h0, 32'hFFFF_FFFF, "SEED_HI[15] after presetn");
-    wait_cycle(start + 2 * SWEEP_PERIOD + SWEEP_DONE);
+    wait_cycle(start + 2 * SWEEP_PERIOD + sweep_done);
     load_wait("map 2 across presetn");
     counters_expect(5, 5, "after the sweep that applies the reset values");
     write_set(4);
@@ -1440,7 +1533,7 @@ module pse_tb;
 
     // presetn with the core idle, ID read in the first cycle after it
     @(negedge pclk);
-    apb_reset_then(1'b0, REG_ID, 32'h0, ID_RELEASE);
+    id_after_apb_reset("in the first access after presetn");
     apb_expect(REG_DEAD_TIME, 32'h0, 32'hFFFF_FFFF, "DEAD_TIME after presetn with ID read first");
     write_set(4);
     commit();
@@ -1483,7 +1576,7 @@ module pse_tb;
     commit();
     commit_cycles = apb_done_cycle - apb_setup_cycle;
     $display("commit takes %0d clk cycles", commit_cycles);
-    wait_cycle(start + SWEEP_PERIOD * 5 + SWEEP_DONE);
+    wait_cycle(start + SWEEP_PERIOD * 5 + sweep_done);
     counters_expect(6, 6, "after the last sweep");
 
     // both resets with random overlap in mid sweep, mid load and mid register writes
@@ -1580,7 +1673,7 @@ module pse_tb;
       trigger = cycle + urandom_range(2, 60);
       schedule_sweep(trigger, k, 1 + k);
       schedule_sweep(trigger + SWEEP_PERIOD + urandom_range(0, 300), k, NO_CONFIG);
-      wait_cycle(last_trigger() + SWEEP_DONE);
+      wait_cycle(last_trigger() + sweep_done);
     end
     counters_expect(9, 8, "after the last sweep");
   endtask
@@ -1618,14 +1711,14 @@ module pse_tb;
     schedule_sweep(start + 2 * SWEEP_PERIOD + 1, 0, NO_CONFIG);
     wait_cycle(start + 2 * SWEEP_PERIOD + 200);
     status_expect(STATUS_SWEEPING, STATUS_SWEEPING, "in the middle of a sweep");
-    wait_cycle(start + 2 * SWEEP_PERIOD + 1 + SWEEP_DONE);
+    wait_cycle(start + 2 * SWEEP_PERIOD + 1 + sweep_done);
     status_expect(status_word(1, 0, 0, 0, 1, 0), STATUS_ALL, "idle after three sweeps");
 
     pulse = cycle + 4;
     schedule_sweep(pulse, 0, NO_CONFIG);
     schedule_drop(pulse + 1);
     schedule_drop(pulse + 2);
-    wait_cycle(pulse + SWEEP_DONE);
+    wait_cycle(pulse + sweep_done);
     counters_expect(4, 1, "after the pulses");
     apb_expect(REG_DROPPED, DROPPED_SATURATED, 32'hFFFF, "DROPPED_TRIGGERS stays saturated");
 
@@ -1892,6 +1985,9 @@ module pse_tb;
     join_none
     if ($value$plusargs("seed=%d", random_seed))
       void'($urandom(random_seed));
+    read_release();
+    if (failed)
+      return;
     read_case();
     if (failed)
       return;

@@ -21,9 +21,12 @@ network.
 Release 1.2 (tag v1.2). A read-only ID register at 0x01C reads 0x0000_0102
 (major release 1, minor release 2), where releases 1.0 and 1.1 read 0 with
 PSLVERR, so software tells a part's release (specification, Release 1.2);
-nothing else in the function changes. From this release on `rtl/`, `tb/` and
-`model/` hold the newest release's sources, and each older release's are
-rebuilt from its record in `releases/` (`make release-sources`). The change was
+nothing else in the function changes. From this release on `rtl/` holds the
+newest release's RTL, and each older release's is rebuilt from its record in
+`releases/` (`make release-sources`). The testbenches and the model serve every
+release: the release number, the ID value and the pipeline latencies come from
+release data that the model writes beside the cases (specification, Release
+data), so a release that keeps the function changes no testbench and no case. The change was
 made in metal only on the routed top of release 1.1 (`make eco-metal-top`,
 run 29): the 1.1 top is rebuilt from committed files and checked by its GDS
 hash (1f26fd16...), 15 spare cells of the west band are wired into the APB
@@ -53,6 +56,7 @@ is run 27, on the layouts of commit 236fe47.
 | Mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, control 17 of 20 | same | 28, 29 | f56cdb8 |
 | Mutants caught, tile | 26 of 30, 14 of 20 control | 29 of 30, control 19 of 20 | same | 29 | f56cdb8 |
 | Planted faults (1.0 wrap, ID minor 3) | fail the bench | both caught (sign-off's fault check) | wrap caught | 28, 29 | f56cdb8 |
+| Planted faults (a stage more on the drive lines, on the tile's events) | fail the bench at its latency check | both caught; release 1.3's data fails 8 of 12 runs at ID | | 30 | sources of run 30 |
 | ID register at 0x01C | 0x0000_0102 with PSLVERR low | read so in six runs; 1.1's RTL fails 8 of 16 runs (run 28) | reads 0, PSLVERR | 28 | f56cdb8 (sources) |
 | Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.542 / +1.861 ns (TNS 0) | same | 29 | f56cdb8 |
 | Top, hold func slow / typ / fast | at least 0 | +0.299 / +0.168 / +0.094 ns | same | 29 | f56cdb8 |
@@ -133,10 +137,17 @@ Open. Sign-off passes at both levels; two of the project's own checks fail and a
 - The spare groups keep 230 um, not the 150 um of their grid, because the
   SRAM read channels of the 1.0 layout have no free site over up to 360 um;
   spare flops are on no scan chain.
-- Top control mutants 17 of 20 (18 of 20 in 1.0): the survivor is the
-  never-reset `u_sweep.last_q` (run 25).
-- The testbench reads ID while `rst_n` is low in one pulse only, because a
-  stalled COMMIT holds the bus during the looped pulses (run 28).
+- Top mutants 27 of 30 and control 17 of 20 (18 of 20 in 1.0), tile 29 of 30
+  and 19 of 20. No survivor can be reached within the specification: the
+  never-reset `u_sweep.last_q`, trigger relay, filter slot and tile
+  `signal_valid_e4` are cleared by the first clock edge of any reset, the
+  start-up count of the status transfer only moves the first snapshot within
+  its bounds, and the two dead-time capture mutants need inputs that the top
+  or the tile's interface excludes (run 30).
+- In 46 of the 64 looped `rst_n` pulses of reset_core (51 at the second `pclk`
+  phase) the pulse cuts a COMMIT, which holds the bus until the core has left
+  reset, so the ID read of that pulse is the first access after the COMMIT
+  rather than one while `rst_n` is low (run 30).
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
@@ -153,7 +164,7 @@ in [tools/README.rst](tools/README.rst).
 | `make bench` | the testbench on the RTL under sign-off |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of a level |
 | `make final-tile`, `make final-top` | a level's clock tree, routing, GDS (and the tile's views); the top's is release 1.0's |
-| `make release-sources` | every release's `rtl/`, `tb/` and `model/` in `build/releases/`, the older ones rebuilt from their records |
+| `make release-sources` | every release's `rtl/` in `build/releases/`, the older ones rebuilt from their records, beside the head's `tb/` and `model/` |
 | `make eco-top` | release 1.1: the ECO on the 1.0 routed top |
 | `make eco-metal-top`, `make metal-pictures` | release 1.2: the metal-only change on the 1.1 routed top, its spare table and pictures |
 | `make signoff` | both levels from their sources, their whole sign-off runs, flat timing and the stage reports |
@@ -161,7 +172,9 @@ in [tools/README.rst](tools/README.rst).
 | `make bench-lanes1` | the testbench runs at one lane per tile |
 | `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
 | `make scan-shift-top`, `make reset-sim`, `make stage-report-top`, `make flat-timing`, `make correlation` | the project's own checks |
-| `make cases` | the testbench's case files, from the reference model |
+| `make cases` | the testbenches' case files and release data, from the reference model |
+| `make check-cases` | the committed case folders against a fresh generation |
+| `make check-bench-release` | the testbench with release 1.3's data on the head's RTL, which must fail at its ID checks |
 | `make model-check` | the reference model's unit tests |
 
 `build/` holds every result and is never committed. Stages are redone when the
@@ -172,10 +185,11 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the newest release, one module per file |
-| `releases/` | one record per older release, which turns the next newer release's `rtl/`, `tb/` and `model/` into its own, and never changes |
+| `releases/` | one record per older release, which turns the next newer release's sources into its own and never changes; its `rtl/` part is applied |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches |
+| `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches, with the release data in `release/` |
+| `tests/faults/` | planted faults that sign-off's fault check must see the testbenches catch |
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement scripts and settings by level; `flow/eco/` the ECO and metal-only stages |
