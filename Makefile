@@ -135,23 +135,31 @@ signoff: final-tile final-top eco-top eco-metal-top
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing stage-report-tile stage-report-top
 
-# The flow's extraction of the routed top against sign-off's parasitics on the 20 worst endpoints,
-# setup at the slow corner and hold at the fast one. Either differing by over 30 ps fails.
+# The flow's routed timing of the released top against sign-off's own, on sign-off's 20 worst endpoints of
+# setup at the slow corner and hold at the fast one; a slack more than 30 ps apart fails. Both sessions run
+# in the layout tool, one on sign-off's parasitics so that each path can be compared point by point.
+# CORR_EXTRACTOR=layout times the layout tool's own extraction, which the routed repair uses.
 .PHONY: correlation
 CORR_DIR = $(BUILD_DIR)/checks/correlation
+CORR_EXTRACTOR = routed
+CORR_DEF = $(TOP_HANDOFF_DEF)
+CORR_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
 CORR_LIBS_slow = $(SLOW_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib
 CORR_LIBS_fast = $(FAST_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pse_tile_fast.lib
-CORR_SPEF_slow = $(TOP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-CORR_SPEF_fast = $(TOP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 CORR_RULES_slow = $(MAX_RC_RULES)
 CORR_RULES_fast = $(MIN_RC_RULES)
-# $(1) corner, $(2) SPEF or empty for the flow's extraction, $(3) endpoints to read or empty, $(4) points file
+CORR_SIDE_slow = max
+CORR_SIDE_fast = min
+CORR_EXE_routed = $(ROUTED_EXTRACT_EXE)
+CORR_EXE_layout = $(LAYOUT_EXE)
+CORR_SETUP_routed =
+CORR_SETUP_layout = $(EXTRACTION_SETUP)
+# $(1) corner, $(2) SPEF, $(3) points file
 define correlation_session
 	CORR_CORNER=$(1) CORR_LIBS="$(CORR_LIBS_$(1))" CORR_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb CORR_SDC=$(TOP_FUNC_SDC) \
-	  CORR_COUNT=20 CORR_SPEF=$(2) CORR_RULES=$(CORR_RULES_$(1)) CORR_ENDPOINTS_IN=$(3) \
-	  CORR_ENDPOINTS_OUT=$(CORR_DIR)/$(1).endpoints CORR_POINTS=$(4) \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/correlate_timing.tcl >$(4).log 2>&1 \
-	  || { tail -5 $(4).log; exit 1; }
+	  CORR_SPEF=$(2) CORR_ENDPOINTS=$(CORR_DIR)/$(1).signoff.tsv CORR_POINTS=$(3) \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/correlate_timing.tcl >$(3).log 2>&1 \
+	  || { tail -5 $(3).log; exit 1; }
 endef
 
 correlation: $(MAX_RC_RULES) $(MIN_RC_RULES)
@@ -162,8 +170,16 @@ correlation: $(MAX_RC_RULES) $(MIN_RC_RULES)
 	done; exit $$status
 
 correlation-%:
-	$(call correlation_session,$*,$(CORR_SPEF_$*),,$(CORR_DIR)/$*.signoff.tsv)
-	$(call correlation_session,$*,,$(CORR_DIR)/$*.endpoints,$(CORR_DIR)/$*.flow.tsv)
-	python3 $(PSE_ROOT)/scripts/correlate_table.py --reference $(CORR_DIR)/$*.signoff.tsv \
-	  --other $(CORR_DIR)/$*.flow.tsv --limit 0.030 >$(CORR_DIR)/$*.table; status=$$?; \
-	  cat $(CORR_DIR)/$*.table; exit $$status
+	$(if $(CORR_EXE_$(CORR_EXTRACTOR)),,$(error CORR_EXTRACTOR is routed or layout, not $(CORR_EXTRACTOR)))
+	python3 $(PSE_ROOT)/scripts/signoff_worst.py --facts $(TOP_SIGNOFF_OUT)/timing/func/$(SIGNOFF_CORNER_$*)/sta.tsv \
+	  --side $(CORR_SIDE_$*) --count 20 --report $(TOP_SIGNOFF_OUT)/report.json --signed $(CORR_DEF) \
+	  >$(CORR_DIR)/$*.signoff.tsv
+	EXTRACT_LEFS="$(CORR_LEFS)" EXTRACT_DEF=$(CORR_DEF) EXTRACT_RULES=$(CORR_RULES_$*) \
+	  EXTRACT_SETUP=$(CORR_SETUP_$(CORR_EXTRACTOR)) EXTRACT_SPEF=$(CORR_DIR)/$*.flow.spef \
+	  $(CORR_EXE_$(CORR_EXTRACTOR)) -threads $(NUM_CORES) -exit $(ROUTED_EXTRACT_TCL) >$(CORR_DIR)/$*.flow.spef.log 2>&1 \
+	  || { tail -5 $(CORR_DIR)/$*.flow.spef.log; exit 1; }
+	$(call correlation_session,$*,$(TOP_SIGNOFF_OUT)/parasitics/$(SIGNOFF_CORNER_$*).spef,$(CORR_DIR)/$*.signoff_spef.tsv)
+	$(call correlation_session,$*,$(CORR_DIR)/$*.flow.spef,$(CORR_DIR)/$*.flow.tsv)
+	python3 $(PSE_ROOT)/scripts/correlate_table.py --signoff $(CORR_DIR)/$*.signoff.tsv \
+	  --reference $(CORR_DIR)/$*.signoff_spef.tsv --other $(CORR_DIR)/$*.flow.tsv --limit 0.030 \
+	  >$(CORR_DIR)/$*.table; status=$$?; cat $(CORR_DIR)/$*.table; exit $$status

@@ -307,6 +307,12 @@ $(BUILD_DIR)/rules/rcx_%.rules: $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROO
 	@mkdir -p $(dir $@)
 	python3 $(PSE_ROOT)/flow/common/scale_rules.py $< $@ --factor $(RC_FACTOR_$*)
 
+# Timing of a routed layout takes its wires from OpenROAD's extractor with the rules above, as sign-off
+# does. The layout tool's own engine also counts each via's landing pad beyond the end of its wire, so it
+# read the top's merge paths 61 to 108 ps slower than sign-off (runs/31). Its routed repair still does.
+ROUTED_EXTRACT_EXE = openroad -no_splash
+ROUTED_EXTRACT_TCL = $(PSE_ROOT)/flow/common/extract_routed.tcl
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(MAX_RC_RULES) $(MIN_RC_RULES)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,6 +1,6 @@
 set corner $::env(CORR_CORNER)
-foreach name {CORR_ODB CORR_SDC CORR_ENDPOINTS_OUT} {
-  if {![info exists ::env($name)]} {
+foreach name {CORR_ODB CORR_SDC CORR_SPEF CORR_ENDPOINTS CORR_POINTS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 970 "timing correlation: $name is not set"
   }
 }
@@ -8,47 +8,37 @@ foreach library $::env(CORR_LIBS) {
   read_liberty $library
 }
 read_db $::env(CORR_ODB)
-
-# either a SPEF as read, or the layout tool's own extraction as the flow sets it up
-source [file join [file dirname [info script]] .. flow common cut_resistance.tcl]
-if {[info exists ::env(CORR_SPEF)] && $::env(CORR_SPEF) ne ""} {
-  read_spef $::env(CORR_SPEF)
-  set source spef
-} else {
-  extract_parasitics -for_timing -ext_model_file $::env(CORR_RULES)
-  set source extraction
-}
+read_spef $::env(CORR_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CORR_SDC)
 set_propagated_clock [all_clocks]
 
-# the endpoints: read from a list, or the worst ones of this session
-set check [expr {$corner eq "slow" ? "max" : "min"}]
-if {[info exists ::env(CORR_ENDPOINTS_IN)] && $::env(CORR_ENDPOINTS_IN) ne ""} {
-  set handle [open $::env(CORR_ENDPOINTS_IN)]
-  set endpoints [split [string trim [read $handle]] \n]
-  close $handle
-} else {
-  set ranked {}
-  foreach path [find_timing_paths -path_delay $check -group_path_count $::env(CORR_COUNT) -endpoint_path_count 1] {
-    lappend ranked [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  set endpoints [lmap entry [lrange [lsort -real -index 1 $ranked] 0 $::env(CORR_COUNT)-1] {lindex $entry 0}]
-  set handle [open $::env(CORR_ENDPOINTS_OUT) w]
-  puts $handle [join $endpoints \n]
-  close $handle
-}
+# sign-off's worst endpoints, one a line with its slack there
+set handle [open $::env(CORR_ENDPOINTS)]
+set endpoints [lmap line [split [string trim [read $handle]] \n] {lindex [split $line \t] 0}]
+close $handle
 if {[llength $endpoints] == 0} {
-  utl::error FLW 971 "timing correlation: no endpoints"
+  utl::error FLW 971 "timing correlation: no endpoints in $::env(CORR_ENDPOINTS)"
+}
+
+# A SPEF that lacks nets leaves their drivers at zero load, so the count is compared between the sessions.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+  utl::error FLW 974 "timing correlation: no count of drivers without parasitics"
 }
 
 # one line a path point: endpoint, pin, arrival
+set check [expr {$corner eq "slow" ? "max" : "min"}]
 set output [open $::env(CORR_POINTS) w]
-puts $output "source\t$source"
+puts $output "source\t[file tail $::env(CORR_SPEF)]"
+puts $output "unannotated\t$bare"
 foreach endpoint $endpoints {
   set target [get_pins -quiet $endpoint]
   if {[llength $target] == 0} {
     set target [get_ports -quiet $endpoint]
+  }
+  if {[llength $target] == 0} {
+    utl::error FLW 973 "timing correlation: $endpoint is neither a pin nor a port"
   }
   set paths [find_timing_paths -path_delay $check -to $target -group_path_count 1]
   if {[llength $paths] != 1} {
@@ -63,4 +53,4 @@ foreach endpoint $endpoints {
   }
 }
 close $output
-puts "timing correlation: [llength $endpoints] endpoints from $source written to $::env(CORR_POINTS)"
+puts "timing correlation: [llength $endpoints] endpoints on [file tail $::env(CORR_SPEF)] written to $::env(CORR_POINTS)"
