@@ -183,3 +183,96 @@ correlation-%:
 	python3 $(PSE_ROOT)/scripts/correlate_table.py --signoff $(CORR_DIR)/$*.signoff.tsv \
 	  --reference $(CORR_DIR)/$*.signoff_spef.tsv --other $(CORR_DIR)/$*.flow.tsv --limit 0.030 \
 	  >$(CORR_DIR)/$*.table; status=$$?; cat $(CORR_DIR)/$*.table; exit $$status
+
+# Power and area of the signed layouts: sign-off's power of each level split by kind, group and unit,
+# the workload's phases measured on netlist runs of the simulator, activity, area, repair cells and
+# their slack. TOP_SIGNOFF_OUT and TILE_SIGNOFF_OUT name the sign-off runs that are read.
+.PHONY: power-analysis power-sessions
+ANALYSIS_DIR = $(BUILD_DIR)/analysis
+POWER_SCRIPTS = $(PSE_ROOT)/scripts/power
+# Sign-off's database is read by the open timer that wrote it: the layout tool refuses its schema, and
+# from its DEF gave 7 to 35% less power per window than sign-off's totals for the same activity.
+POWER_TIMER = openroad -no_splash
+POWER_SESSION_JOBS ?= 3
+POWER_RUN_NAME ?= run 32
+POWER_TABLES = $(PSE_ROOT)/doc/power_area_tables.rst
+POWER_TOP_NETLIST = $(TOP_SIGNOFF_OUT)/layout/final.v
+POWER_TILE_NETLIST = $(TILE_SIGNOFF_OUT)/layout/final.v
+POWER_MACRO_LIBS = $(ANALYSIS_DIR)/libs/$(SRAM_NAME)_typ_1p20V_25C.lib $(ANALYSIS_DIR)/libs/pse_tile_typ.lib
+POWER_LIBS_top = $(TYPICAL_LIBERTY) $(POWER_MACRO_LIBS)
+POWER_LIBS_tile = $(TYPICAL_LIBERTY)
+POWER_SIGNOFF_top = $(TOP_SIGNOFF_OUT)
+POWER_SIGNOFF_tile = $(TILE_SIGNOFF_OUT)
+SLACK_LIBS_pse_top = $(SLOW_LIBERTY) $(TOP_SRAM_LIBS_slow) $(TILE_VIEWS)/pse_tile_slow.lib
+SLACK_LIBS_pse_tile = $(SLOW_LIBERTY)
+SLACK_SIGNOFF_pse_top = $(TOP_SIGNOFF_OUT)
+SLACK_SIGNOFF_pse_tile = $(TILE_SIGNOFF_OUT)
+POWER_TILE_LOGS = $(sort $(wildcard $(TILE_WORK)/logs/$(PLATFORM)/pse_tile/base/*.log))
+POWER_TOP_LOGS = $(sort $(wildcard $(TOP_WORK)/logs/$(PLATFORM)/pse_top/base/*.log)) \
+  $(wildcard $(TOP_WORK)/logs/$(PLATFORM)/pse_top/eco/6_0_eco.log) \
+  $(wildcard $(TOP_WORK)/logs/$(PLATFORM)/pse_top/metal/6_0_metal.log)
+
+$(ANALYSIS_DIR)/rtl/rtl.log: $(TOP_RELEASE_RTL) $(PSE_ROOT)/tb/pse_tb.sv $(wildcard $(PSE_ROOT)/tests/cases/workload/*) \
+    $(POWER_SCRIPTS)/phase_probe.sv $(POWER_SCRIPTS)/count_probe.sv
+	$(call power_rtl_run,$(ANALYSIS_DIR)/rtl)
+
+$(ANALYSIS_DIR)/windows.tsv: $(ANALYSIS_DIR)/rtl/rtl.log $(POWER_SCRIPTS)/phases.py
+	python3 $(POWER_SCRIPTS)/phases.py windows --log $< --out $@
+
+$(ANALYSIS_DIR)/netlist/runs.done: $(ANALYSIS_DIR)/windows.tsv $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
+	$(call power_netlist_runs,$<,$(ANALYSIS_DIR)/netlist,$(POWER_TOP_NETLIST),$(POWER_TILE_NETLIST))
+	touch $@
+
+$(ANALYSIS_DIR)/activity/phases.txt: $(ANALYSIS_DIR)/netlist/runs.done $(POWER_SCRIPTS)/phases.py $(POWER_SCRIPTS)/saif.py
+	rm -rf $(ANALYSIS_DIR)/activity
+	python3 $(POWER_SCRIPTS)/phases.py activity --windows $(ANALYSIS_DIR)/windows.tsv \
+	  --saif-dir $(ANALYSIS_DIR)/netlist --out-dir $(ANALYSIS_DIR)/activity
+
+# The timer drops the activity set on pins behind a macro's clocked outputs, so the macros' views are read
+# with those arcs made combinational, as sign-off's power check reads them.
+$(ANALYSIS_DIR)/libs/$(SRAM_NAME)_typ_1p20V_25C.lib: $(TOP_SRAM_LIBS_typ)
+$(ANALYSIS_DIR)/libs/pse_tile_typ.lib: $(TILE_VIEWS)/pse_tile_typ.lib
+$(POWER_MACRO_LIBS):
+	@mkdir -p $(dir $@)
+	sed -E 's/timing_type\s*:\s*"?(rising|falling)_edge"?/timing_type : combinational/' $< >$@
+	grep -q 'timing_type : combinational' $@
+
+# one timer session a phase and level, on sign-off's layout and typical parasitics
+$(ANALYSIS_DIR)/sessions/%.tsv: $(ANALYSIS_DIR)/activity/phases.txt $(POWER_SCRIPTS)/window_power.tcl \
+    $(POWER_MACRO_LIBS)
+	@mkdir -p $(dir $@)
+	level=$(lastword $(subst ., ,$*)); case $$level in top) signoff=$(POWER_SIGNOFF_top); libs="$(POWER_LIBS_top)";; \
+	  tile) signoff=$(POWER_SIGNOFF_tile); libs="$(POWER_LIBS_tile)";; esac; \
+	  POWER_LIBS="$$libs" POWER_ODB=$$signoff/layout/final.odb POWER_SPEF=$$signoff/parasitics/typ_1p20V_25C.spef \
+	  POWER_MODE_SDC=$$signoff/power/mode.sdc POWER_ACTIVITY=$(ANALYSIS_DIR)/activity/$*.tcl POWER_TABLE=$@.tmp \
+	  $(POWER_TIMER) -threads 1 -exit $(POWER_SCRIPTS)/window_power.tcl >$(ANALYSIS_DIR)/sessions/$*.log 2>&1 \
+	  || { tail -5 $(ANALYSIS_DIR)/sessions/$*.log; exit 1; }
+	grep '^POWER pins' $(ANALYSIS_DIR)/sessions/$*.log
+	mv $@.tmp $@
+
+power-sessions: $(ANALYSIS_DIR)/activity/phases.txt
+	$(MAKE) --no-print-directory -j $(POWER_SESSION_JOBS) \
+	  $$(sed 's|.*|$(ANALYSIS_DIR)/sessions/&.top.tsv $(ANALYSIS_DIR)/sessions/&.tile.tsv|' $<)
+
+# worst setup slack through each cell, sign-off's slow corner and parasitics
+define power_slack
+$(ANALYSIS_DIR)/slack/$(1).tsv: $(POWER_SCRIPTS)/slack.tcl $(SLACK_SIGNOFF_$(1))/report.json
+	@mkdir -p $$(dir $$@)
+	SLACK_LIBS="$(SLACK_LIBS_$(1))" SLACK_ODB=$(SLACK_SIGNOFF_$(1))/layout/final.odb \
+	  SLACK_SPEF=$(SLACK_SIGNOFF_$(1))/parasitics/slow_1p08V_125C.spef \
+	  SLACK_SDC=$(SLACK_SIGNOFF_$(1))/timing/func/slow_1p08V_125C/effective.sdc SLACK_TABLE=$$@.tmp \
+	  $(POWER_TIMER) -threads $(NUM_CORES) -exit $$< >$(ANALYSIS_DIR)/slack/$(1).log 2>&1 \
+	  || { tail -5 $(ANALYSIS_DIR)/slack/$(1).log; exit 1; }
+	grep '^SLACK' $(ANALYSIS_DIR)/slack/$(1).log
+	mv $$@.tmp $$@
+endef
+$(foreach level,pse_tile pse_top,$(eval $(call power_slack,$(level))))
+
+power-analysis: power-sessions $(ANALYSIS_DIR)/slack/pse_tile.tsv $(ANALYSIS_DIR)/slack/pse_top.tsv
+	python3 $(POWER_SCRIPTS)/report.py --tile-signoff $(TILE_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT) \
+	  --analysis $(ANALYSIS_DIR) $(addprefix --liberty ,$(POWER_LIBS_top)) \
+	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef) \
+	  --tile-synth $(TILE_RESULTS)/1_2_yosys.v --top-synth $(TOP_RESULTS)/1_2_yosys.v \
+	  $(addprefix --tile-log ,$(POWER_TILE_LOGS)) $(addprefix --top-log ,$(POWER_TOP_LOGS)) \
+	  --run "$(POWER_RUN_NAME)" --out $(ANALYSIS_DIR)/power_area_tables.rst
+	cp $(ANALYSIS_DIR)/power_area_tables.rst $(POWER_TABLES)

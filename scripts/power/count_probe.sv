@@ -1,0 +1,262 @@
+module power_count_probe;
+
+  import pse_pkg::*;
+
+  localparam int LANE_KEY_BITS = TIME_BITS;
+  localparam int TILE_KEY_BITS = TIME_BITS + TILE_SRC_BITS;
+  localparam int TOP_KEY_BITS = 1 + TIME_BITS + SRC_BITS;
+
+  // clock gates, enabled edges against all edges of their clock
+  longint clk_edges = 0;
+  longint pclk_edges = 0;
+  longint generator_enabled [TILES][LANES_PER_TILE][2];
+  longint tile_seed_enabled [TILES];
+  longint loader_word_enabled = 0;
+  longint hold_enabled = 0;
+  longint setting_enabled = 0;
+  longint seed_word_enabled [32];
+
+  // sram accesses by buffer and tile
+  longint sram_reads [2][TILES];
+  longint sram_writes [2][TILES];
+  longint sweep_starts = 0;
+
+  // data bits of the slot registers: toggles in valid slots, toggles that clear or fill an
+  // empty slot, and the toggles that remain if an empty slot held its last data
+  typedef struct {
+    longint valid_toggles;
+    longint empty_toggles;
+    longint held_toggles;
+    longint slot_cycles;
+    longint empty_cycles;
+  } slot_count_t;
+
+  slot_count_t lane_slots;
+  slot_count_t tile_slots;
+  slot_count_t e10_slots;
+  slot_count_t e11_slots;
+  slot_count_t drive_slots;
+
+  logic [LANE_SLOTS*LANE_KEY_BITS-1:0] lane_held [TILES][LANES_PER_TILE];
+  logic [LANE_SLOTS*LANE_KEY_BITS-1:0] lane_last [TILES][LANES_PER_TILE];
+  logic [LANE_SLOTS-1:0]               lane_valid_last [TILES][LANES_PER_TILE];
+  logic [TILE_SLOTS*TILE_KEY_BITS-1:0] tile_held [TILES];
+  logic [TILE_SLOTS*TILE_KEY_BITS-1:0] tile_last [TILES];
+  logic [TILE_SLOTS-1:0]               tile_valid_last [TILES];
+  logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_held [3];
+  logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_last [3];
+
+  initial begin
+    foreach (generator_enabled[t, l, g]) generator_enabled[t][l][g] = 0;
+    foreach (tile_seed_enabled[t]) tile_seed_enabled[t] = 0;
+    foreach (seed_word_enabled[w]) seed_word_enabled[w] = 0;
+    foreach (sram_reads[b, k]) begin
+      sram_reads[b][k] = 0;
+      sram_writes[b][k] = 0;
+    end
+    lane_slots = '{default: 0};
+    tile_slots = '{default: 0};
+    e10_slots = '{default: 0};
+    e11_slots = '{default: 0};
+    drive_slots = '{default: 0};
+    foreach (lane_held[t, l]) begin
+      lane_held[t][l] = '0;
+      lane_last[t][l] = '0;
+      lane_valid_last[t][l] = '0;
+    end
+    foreach (tile_held[t]) begin
+      tile_held[t] = '0;
+      tile_last[t] = '0;
+      tile_valid_last[t] = '0;
+    end
+    foreach (top_held[s]) begin
+      top_held[s] = '0;
+      top_last[s] = '0;
+    end
+  end
+
+  // one slot array: count its data toggles and update the held copy
+  function automatic void count_slots(inout slot_count_t count, input int slots, input int bits,
+                                      input logic [1023:0] valid_now, input logic [1023:0] valid_before,
+                                      input logic [4095:0] data_now, input logic [4095:0] data_before,
+                                      inout logic [4095:0] held);
+    logic [4095:0] mask;
+    logic [4095:0] held_next;
+    for (int slot = 0; slot < slots; slot++) begin
+      mask = ((4096'(1) << bits) - 1) << (slot * bits);
+      held_next = valid_now[slot] ? ((held & ~mask) | (data_now & mask)) : held;
+      if (valid_now[slot] && valid_before[slot])
+        count.valid_toggles += $countones((data_now ^ data_before) & mask);
+      else
+        count.empty_toggles += $countones((data_now ^ data_before) & mask);
+      count.held_toggles += $countones((held_next ^ held) & mask);
+      held = held_next;
+      count.slot_cycles++;
+      count.empty_cycles += !valid_now[slot];
+    end
+  endfunction
+
+  function automatic logic [1023:0] key_valid(input logic [4095:0] keys, input int slots, input int bits);
+    logic [1023:0] valid = '0;
+    for (int slot = 0; slot < slots; slot++)
+      valid[slot] = !keys[slot * bits + bits - 1];
+    return valid;
+  endfunction
+
+  // top keys without their invalid bit, as the data that an empty slot could hold
+  function automatic logic [4095:0] key_data(input logic [4095:0] keys, input int slots, input int bits);
+    logic [4095:0] data = keys;
+    for (int slot = 0; slot < slots; slot++)
+      data[slot * bits + bits - 1] = 1'b0;
+    return data;
+  endfunction
+
+  always @(posedge pse_tb.clk) begin
+    if (pse_tb.rst_n && !pse_tb.test_mode) begin
+      clk_edges++;
+      if (pse_tb.dut.u_sweep.accept)
+        sweep_starts++;
+      loader_word_enabled += pse_tb.dut.u_loader.u_word_gate.enable;
+    end
+  end
+
+  always @(posedge pse_tb.pclk) begin
+    if (pse_tb.presetn && !pse_tb.test_mode) begin
+      pclk_edges++;
+      hold_enabled += pse_tb.dut.u_cdc_command.u_hold_gate.enable;
+      setting_enabled += pse_tb.dut.u_apb_regs.u_setting_gate.enable;
+    end
+  end
+
+  for (genvar w = 0; w < 32; w++) begin : g_seed_word
+    always @(posedge pse_tb.pclk) begin
+      if (pse_tb.presetn && !pse_tb.test_mode)
+        seed_word_enabled[w] += pse_tb.dut.u_apb_regs.g_seed_word[w].u_gate.enable;
+    end
+  end
+
+  `define POWER_TILE(T) \
+    always @(posedge pse_tb.clk) begin \
+      logic [4095:0] held; \
+      if (pse_tb.rst_n && !pse_tb.test_mode) begin \
+        tile_seed_enabled[T] += pse_tb.dut.u_tile``T.u_seed_clock_gate.enable; \
+        generator_enabled[T][0][0] += pse_tb.dut.u_tile``T.g_lane[0].u_lane.u_generator0.u_clock_gate.enable; \
+        generator_enabled[T][0][1] += pse_tb.dut.u_tile``T.g_lane[0].u_lane.u_generator1.u_clock_gate.enable; \
+        generator_enabled[T][1][0] += pse_tb.dut.u_tile``T.g_lane[1].u_lane.u_generator0.u_clock_gate.enable; \
+        generator_enabled[T][1][1] += pse_tb.dut.u_tile``T.g_lane[1].u_lane.u_generator1.u_clock_gate.enable; \
+        held = 4096'(lane_held[T][0]); \
+        count_slots(lane_slots, LANE_SLOTS, LANE_KEY_BITS, 1024'(pse_tb.dut.u_tile``T.g_lane[0].u_lane.out_valid), \
+                    1024'(lane_valid_last[T][0]), 4096'(pse_tb.dut.u_tile``T.g_lane[0].u_lane.out_time), \
+                    4096'(lane_last[T][0]), held); \
+        lane_held[T][0] = held[LANE_SLOTS*LANE_KEY_BITS-1:0]; \
+        held = 4096'(lane_held[T][1]); \
+        count_slots(lane_slots, LANE_SLOTS, LANE_KEY_BITS, 1024'(pse_tb.dut.u_tile``T.g_lane[1].u_lane.out_valid), \
+                    1024'(lane_valid_last[T][1]), 4096'(pse_tb.dut.u_tile``T.g_lane[1].u_lane.out_time), \
+                    4096'(lane_last[T][1]), held); \
+        lane_held[T][1] = held[LANE_SLOTS*LANE_KEY_BITS-1:0]; \
+        held = 4096'(tile_held[T]); \
+        count_slots(tile_slots, TILE_SLOTS, TILE_KEY_BITS, 1024'(pse_tb.dut.u_tile``T.ev_valid), 1024'(tile_valid_last[T]), \
+                    4096'(tile_data(pse_tb.dut.u_tile``T.ev_time, pse_tb.dut.u_tile``T.ev_src)), 4096'(tile_last[T]), held); \
+        tile_held[T] = held[TILE_SLOTS*TILE_KEY_BITS-1:0]; \
+      end \
+      lane_last[T][0] = pse_tb.dut.u_tile``T.g_lane[0].u_lane.out_time; \
+      lane_last[T][1] = pse_tb.dut.u_tile``T.g_lane[1].u_lane.out_time; \
+      lane_valid_last[T][0] = pse_tb.dut.u_tile``T.g_lane[0].u_lane.out_valid; \
+      lane_valid_last[T][1] = pse_tb.dut.u_tile``T.g_lane[1].u_lane.out_valid; \
+      tile_last[T] = tile_data(pse_tb.dut.u_tile``T.ev_time, pse_tb.dut.u_tile``T.ev_src); \
+      tile_valid_last[T] = pse_tb.dut.u_tile``T.ev_valid; \
+    end
+
+  function automatic logic [TILE_SLOTS*TILE_KEY_BITS-1:0] tile_data(input logic [TILE_SLOTS*TIME_BITS-1:0] times,
+                                                                   input logic [TILE_SLOTS*TILE_SRC_BITS-1:0] sources);
+    logic [TILE_SLOTS*TILE_KEY_BITS-1:0] data;
+    for (int slot = 0; slot < TILE_SLOTS; slot++)
+      data[slot*TILE_KEY_BITS +: TILE_KEY_BITS] = {times[slot*TIME_BITS +: TIME_BITS], sources[slot*TILE_SRC_BITS +: TILE_SRC_BITS]};
+    return data;
+  endfunction
+
+  `POWER_TILE(0)
+  `POWER_TILE(1)
+  `POWER_TILE(2)
+  `POWER_TILE(3)
+
+  // merge stage registers and drive lines
+  always @(posedge pse_tb.clk) begin
+    logic [4095:0] held;
+    logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] drive_keys;
+    for (int slot = 0; slot < DRIVE_SLOTS; slot++)
+      drive_keys[slot*TOP_KEY_BITS +: TOP_KEY_BITS] = {!pse_tb.drv_slot_valid[slot],
+        pse_tb.drv_slot_time[slot*TIME_BITS +: TIME_BITS], pse_tb.drv_slot_src[slot*SRC_BITS +: SRC_BITS]};
+    if (pse_tb.rst_n && !pse_tb.test_mode) begin
+      held = 4096'(top_held[0]);
+      count_slots(e10_slots, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(pse_tb.dut.u_merge.e10_keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_valid(4096'(top_last[0]), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_data(4096'(pse_tb.dut.u_merge.e10_keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_data(4096'(top_last[0]), DRIVE_SLOTS, TOP_KEY_BITS), held);
+      top_held[0] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
+      held = 4096'(top_held[1]);
+      count_slots(e11_slots, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(pse_tb.dut.u_merge.e11_keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_valid(4096'(top_last[1]), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_data(4096'(pse_tb.dut.u_merge.e11_keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_data(4096'(top_last[1]), DRIVE_SLOTS, TOP_KEY_BITS), held);
+      top_held[1] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
+      held = 4096'(top_held[2]);
+      count_slots(drive_slots, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(drive_keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_valid(4096'(top_last[2]), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_data(4096'(drive_keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                  key_data(4096'(top_last[2]), DRIVE_SLOTS, TOP_KEY_BITS), held);
+      top_held[2] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
+    end
+    top_last[0] = pse_tb.dut.u_merge.e10_keys;
+    top_last[1] = pse_tb.dut.u_merge.e11_keys;
+    top_last[2] = drive_keys;
+  end
+
+  // sram pins as the macros see them
+  `define POWER_SRAM(B, K) \
+    always @(posedge pse_tb.clk) begin \
+      if (pse_tb.rst_n && !pse_tb.test_mode && pse_tb.dut.u_sram_b``B``_k``K.u_macro.A_MEN) begin \
+        if (pse_tb.dut.u_sram_b``B``_k``K.u_macro.A_WEN) \
+          sram_writes[B][K]++; \
+        else \
+          sram_reads[B][K]++; \
+      end \
+    end
+
+  `POWER_SRAM(0, 0)
+  `POWER_SRAM(0, 1)
+  `POWER_SRAM(0, 2)
+  `POWER_SRAM(0, 3)
+  `POWER_SRAM(1, 0)
+  `POWER_SRAM(1, 1)
+  `POWER_SRAM(1, 2)
+  `POWER_SRAM(1, 3)
+
+  function automatic void print_slots(string stage, slot_count_t count);
+    $display("COUNT slots %s %0d %0d %0d %0d %0d", stage, count.valid_toggles, count.empty_toggles, count.held_toggles,
+             count.slot_cycles, count.empty_cycles);
+  endfunction
+
+  final begin
+    $display("COUNT edges clk %0d", clk_edges);
+    $display("COUNT edges pclk %0d", pclk_edges);
+    $display("COUNT sweeps %0d", sweep_starts);
+    foreach (generator_enabled[t, l, g])
+      $display("COUNT gate u_tile%0d.g_lane[%0d].u_lane.u_generator%0d clk %0d", t, l, g, generator_enabled[t][l][g]);
+    foreach (tile_seed_enabled[t])
+      $display("COUNT gate u_tile%0d.u_seed_clock_gate clk %0d", t, tile_seed_enabled[t]);
+    $display("COUNT gate u_loader.u_word_gate clk %0d", loader_word_enabled);
+    $display("COUNT gate u_cdc_command.u_hold_gate pclk %0d", hold_enabled);
+    $display("COUNT gate u_apb_regs.u_setting_gate pclk %0d", setting_enabled);
+    foreach (seed_word_enabled[w])
+      $display("COUNT gate u_apb_regs.g_seed_word[%0d].u_gate pclk %0d", w, seed_word_enabled[w]);
+    foreach (sram_reads[b, k])
+      $display("COUNT sram u_sram_b%0d_k%0d %0d %0d", b, k, sram_reads[b][k], sram_writes[b][k]);
+    print_slots("lane", lane_slots);
+    print_slots("tile", tile_slots);
+    print_slots("e10", e10_slots);
+    print_slots("e11", e11_slots);
+    print_slots("drive", drive_slots);
+  end
+
+endmodule
