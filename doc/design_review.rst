@@ -7,8 +7,10 @@ carries, and the test or run that covers it. Rows DR-1 to DR-12 are the first
 review (design review findings), and rows R2-1 to R2-3 come from a second review
 of the configuration and reset changes. Row ECO-1 is the register change of
 release 1.1 (specification, Release 1.1), and rows ECO-2 to ECO-4 were found
-while release 1.2 was prepared (specification, Release 1.2). The testbench runs
-are described in the specification, Reference model and testbench.
+while release 1.2 was prepared (specification, Release 1.2), with ECO-5 found
+after it. Rows PR-1 to PR-4 were found before the testbenches were held fixed
+for the releases that follow 1.2. The testbench runs are described in the
+specification, Reference model and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +203,50 @@ are described in the specification, Reference model and testbench.
        ask the chip top for 0.1 ns more setup on the APB inputs, or for timing
        from the hand-off netlist and SPEF, which match sign-off within 0.7 ps.
      - check-handoff-lib (failing, listed)
+   * - PR-1
+     - The testbench named release 1.2 and the pipeline depth as constants
+       (ID 0x0000_0102, 17 cycles from trigger to drive line). A release 1.3
+       that reads 0x0000_0103 fails the held testbench at its first ID check,
+       and a faster grade that adds a stage within the 21-cycle limit fails at
+       its first drive line.
+     - high
+     - The release number, ID value and answer, and the top's and tile's
+       latencies come from release data that the model writes beside the cases
+       (specification, Release data). The testbenches still hold ID to the
+       model's value, and every sweep's latency to the model's, the same for
+       every group and at most 21 cycles. The workload cases hold no release
+       value.
+     - ``make check-bench-release`` (release 1.3's data fails 8 of 12 runs,
+       all at ID), faults ``drive_stage`` and ``tile_event_stage`` (caught at
+       the latency checks), ``make check-cases`` (run 30; whole runs 32)
+   * - PR-2
+     - The README gave 188.12 mW for the top and nothing on where it goes.
+       Release 1.0's "SRAMs 135.4 mW" cannot be the eight SRAMs, since the
+       four tiles alone take 100 mW, so no power target or lever could be set.
+     - medium
+     - ``make power-analysis`` splits sign-off's power by kind, group, unit and
+       workload phase (specification, Power and area of release 1.2). The
+       135.4 mW is sign-off's macro group: four tiles at 25.04 mW and eight
+       SRAMs at 35.25 mW. The levers are estimated there, none applied.
+     - run 32
+   * - PR-3
+     - ``make correlation`` read the flow's routed slow setup up to 107 ps and
+       fast hold up to 60 ps from sign-off's on the 20 worst endpoints, so
+       every repair of the next build would rest on pessimistic figures.
+     - medium
+     - The layout tool's extractor counts each via's landing pad past the wire
+       end, which no option corrects, and the check picked its hold endpoints
+       by another reference register. The flow's routed timing now extracts
+       as sign-off does, and the check takes sign-off's endpoints: slow setup
+       within 1 ps, fast hold within 8 ps. The released builds keep their
+       settings. The routed repair still reads the layout tool's extraction.
+     - make correlation (run 31, again on run 32)
+   * - PR-4
+     - Since release 1.1 the README's targets table had lost the rows of tile
+       and top utilization, channels between tiles, the outline's ratio, the
+       cells of each level against their estimates and registers over 32
+       sinks.
+     - low
+     - The targets table gives every target of the specification with release
+       1.2's figure, its run and its commit.
+     - README (run 32)

@@ -800,6 +800,280 @@ TopMetal1 and TopMetal2 over the whole die. TopMetal1 crosses the tiles' Metal5
 pins and joins them. The static IR drop of 3% per rail is shared as 1% in the
 tile and 2% at the top.
 
+Power and area of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the sign-off runs of release 1.2 (run 32) at the
+typical corner, split and extended by ``make power-analysis``. The full tables,
+per lane and per instance kind, are in ``doc/power_area_tables.rst``. Sign-off
+measures each level on its own workload and counts each tile at the top with
+the tile's own run. The tile's testbench keeps the tile busy 97% of the time,
+the top's workload 71%, so the tiles draw less in the top's workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Power (mW)
+     - Tile (own workload)
+     - Top (sign-off)
+     - Top (tiles in its workload)
+   * - Internal, switching, leakage of the level's own cells
+     - 14.87, 10.17, 0.004
+     - 66.80, 21.15, 0.012
+     - 66.82, 21.21, 0.012
+   * - Clock tree and gates
+     - 3.19
+     - 12.36
+     - 12.36
+   * - Registers
+     - 10.59
+     - 24.98
+     - 24.99
+   * - Logic
+     - 11.26
+     - 15.38
+     - 15.44
+   * - Macros: eight SRAMs, four tiles
+     -
+     - 35.25, 100.16
+     - 35.25, 83.31
+   * - Total
+     - 25.04
+     - 188.12
+     - 171.35
+
+The macro group of the top, 135.41 mW, is the four tiles at 25.04 mW each and
+the eight SRAMs at 35.25 mW. This is the figure that release 1.0's README
+called the SRAMs' power.
+
+Units
+^^^^^
+
+Logic without a register name belongs to the registers that it feeds, or,
+where it feeds only ports and macro pins, to those that feed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tile unit, both lanes
+     - mW, tile workload
+     - mW, top workload
+     - Cell area (um2)
+   * - Samplers A, B and C
+     - 10.32
+     - 8.16
+     - 146,681
+   * - Generators
+     - 3.24
+     - 2.40
+     - 31,165
+   * - Dead-time filter
+     - 2.47
+     - 2.34
+     - 30,031
+   * - Prefix sum and window
+     - 1.27
+     - 1.17
+     - 14,899
+   * - Lane input stage
+     - 1.15
+     - 1.08
+     - 11,230
+   * - Signal draw
+     - 0.59
+     - 0.53
+     - 5,356
+   * - Tile sort
+     - 1.49
+     - 1.54
+     - 18,601
+   * - Staged seeds and group line
+     - 1.25
+     - 0.50
+     - 27,173
+   * - Clock tree buffers and gates
+     - 3.19
+     - 3.06
+     - 5,590
+   * - Reset tree and scan logic
+     - 0.08
+     - 0.06
+     - 5,550
+   * - Tile
+     - 25.04
+     - 20.83
+     - 296,495
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Top unit
+     - mW
+     - Cell area (um2)
+   * - Eight SRAMs (b1 read in 7 sweeps, b0 in 5)
+     - 35.25 (4.99 and 3.83 each)
+     - 1,212,843
+   * - Clock tree buffers and gates
+     - 12.36
+     - 34,817
+   * - Merge E10, E11, E12 (three levels each)
+     - 8.99, 8.97, 8.18
+     - 88,450, 101,830, 95,945
+   * - Four feeders
+     - 8.56
+     - 73,180
+   * - Loader
+     - 2.92
+     - 14,407
+   * - Configuration and sweep
+     - 0.96
+     - 29,457
+   * - APB registers and crossings
+     - 0.76
+     - 170,802
+   * - Scan logic, reset tree, merge group fields
+     - 0.69, 0.09, 0.24
+     - 13,435, 13,752, 2,546
+   * - Spare cells
+     - 0.00
+     - 24,095
+
+Phases of the workload
+^^^^^^^^^^^^^^^^^^^^^^
+
+The workload's sweeps run back to back, so it has no gap between laser cycles.
+The rest of the run loads the first map, configures and ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 14 14 18
+
+   * - Phase
+     - Time
+     - Total (mW)
+     - Clock tree (mW)
+     - Registers (mW)
+     - Energy
+   * - sweeps with loading
+     - 59.5%
+     - 213.07
+     - 25.16
+     - 72.52
+     - 73.9%
+   * - sweeps alone
+     - 11.9%
+     - 198.01
+     - 25.05
+     - 71.90
+     - 13.8%
+   * - loading alone
+     - 23.8%
+     - 81.74
+     - 23.27
+     - 41.70
+     - 11.3%
+   * - configuration
+     - 2.9%
+     - 65.31
+     - 23.22
+     - 41.25
+     - 1.1%
+   * - idle and reset
+     - 2.0%
+     - 62.6 to 64.0
+     - 23.2
+     - 38.7 to 40.3
+     - 0.7%
+
+An idle cycle costs 62.6 mW, almost all of it the clock tree and registers
+that take every edge with unchanged data. The SRAMs draw 0.41 mW with no
+access.
+
+Activity
+^^^^^^^^
+
+* The generator gates are open 71.5% of the ``clk`` edges, the loader's 83.6%,
+  the tiles' seed gates 0.2% and the APB gates 0.1 to 0.2% of ``pclk``.
+* Outside sweeps every register of the lanes, tile sort, feeders and merge
+  takes its edges with unchanged data: 36 to 44% of such edges fall outside
+  sweeps, the rest are bits whose next value equals the last.
+* An empty slot is cleared to zero, so an event that follows it toggles from
+  zero. Holding the last data in empty slots would save 10.1% of the data
+  toggles at the lane outputs, 10.5% at the tile outputs, 9.1% at E10 and 6.7%
+  at E11. The drive lines must stay zero.
+* A sweep reads 2,048 SRAM words, the minimum, and each loaded word is written
+  once.
+
+Area and repair
+^^^^^^^^^^^^^^^
+
+Of the standard cells, 87.6% of the tile's area and 76.4% of the top's is drive
+1. Scan flops add 22,455 um2 to the tile and 82,192 um2 to the top over plain
+flops. The top holds 3,596 timing repair buffers, 3,251 electrical repair
+buffers, 2,668 cells rebuilt by repair, 1,835 resized cells, 1,747 hold buffers
+and 1,425 clock tree cells; the tile 1,615, 223, 0, 962, 8 and 366. Of the
+timing repair buffers, 1,722 at the top and 741 in each tile sit on paths with
+more than 1 ns of slow-corner setup slack, and only 22 repair cells of both
+levels lie within 0.157 ns of sign-off's slack, the margin by which the flow's
+extraction and repair reads timing worse.
+
+Levers
+^^^^^^
+
+None is applied. Savings count all four tiles and rest on the top's workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Lever
+     - mW
+     - um2
+     - Rests on
+   * - Clock gates on the lane, tile sort, feeder and merge stages, closed
+       outside sweeps
+     - 15.5
+     - -2,067
+     - registers' unchanged edges outside sweeps (10.5 mW) and the tree below
+       the gates (5.0 mW); 54 mW of the 62.6 mW of each idle cycle, so the
+       saving grows with the gaps between laser cycles
+   * - Shallower clock trees without single-load repeaters
+     - 2.95
+     - 8,542
+     - 467 tree cells that drive one other tree cell
+   * - Empty slots keep their last data (lane outputs, tile sort, E10, E11)
+     - up to 3.0
+     - 0
+     - the share of toggles saved, applied to each stage's whole power
+   * - Seed, group-line and relay registers on gated clocks
+     - 1.8
+     - 0
+     - their unchanged edges
+   * - The APB seed registers serve as the command's hold registers
+     - 0.00
+     - 65,034
+     - 1,024 hold registers of ``u_cdc_command``, with seed writes held off
+       while a command is in flight
+   * - Timing repair buffers removed on paths over 1 ns of slack
+     - 0.42
+     - 34,552
+     - 2,964 cells in the tiles and 1,722 at the top; the wires stay
+   * - Resized cells taken back on paths over 1 ns of slack
+     - 0.24
+     - 3,010
+     - 128 cells in the tiles and 295 at the top
+   * - Repair on sign-off's extraction instead of the flow's pessimistic one
+     - up to 0.01
+     - up to 263
+     - 22 repair cells within 0.157 ns of sign-off's slack
+   * - SRAM enables
+     - 0
+     - 0
+     - accesses are already the minimum
+
 Sizes
 ~~~~~
 

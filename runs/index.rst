@@ -313,7 +313,7 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      - top 675,730 (15 spare cells used), frozen kept with layers
    * - 30
      - both, function
-     -
+     - ada5290
      - bench, coverage, mutants, faults, gate level
      -
      -
@@ -321,3 +321,23 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      -
      - testbenches read release data, latency checked against it
+   * - 31
+     - top, flow's routed timing against sign-off's
+     - af7c7ca
+     - release 1.2 layout, make correlation
+     - flow +0.123, sign-off +0.124
+     -
+     - fast within 8 ps
+     -
+     -
+     - 20 worst paths within 1 ps (layout tool's extraction 108 ps)
+   * - 32
+     - both, whole sign-off at the head, power and area
+     - ada5290
+     - whole sign-off, power analysis
+     - tile +0.378, top +0.124
+     - 0
+     - tile +0.074, top +0.094
+     -
+     - 0, DRC clean
+     - top 675,730, tile 296,495; 188.12 mW signed, 171.35 mW with the tiles in the top's workload
