@@ -44,7 +44,9 @@ checkout rebuilds byte for byte (top GDS sha256 79d4da13..., DEF a4b80280...,
 tile GDS 60e11281...); they also passed their release runs (`--release`) in
 run 29. The figures of the project's own checks (flat timing, stage report,
 hand-off, correlation, power analysis) were made at commit 19704ca on run 32's
-folders. Every figure names its run in [runs/](runs/index.rst).
+folders. A CI run (`.ci/run`) on a clean clone of commit 6292019 passed in 21
+minutes and rebuilt the tile, 1.1 and 1.2 GDS and the 1.2 DEF byte for byte.
+Every figure names its run in [runs/](runs/index.rst).
 
 | Target (specification) | Limit | Release 1.2 | Run | Commit |
 |---|---|---|---|---|
