@@ -3,28 +3,32 @@ import argparse
 import sys
 
 
-def read_points(path):
-    slacks = {}
-    points = {}
-    source = None
-    bare = None
+def table_lines(path):
     try:
         handle = open(path)
     except OSError as error:
         raise SystemExit("correlate_table: %s" % error)
     with handle:
         for number, line in enumerate(handle, 1):
-            words = line.rstrip("\n").split("\t")
-            if words[0] == "source" and len(words) == 2:
-                source = words[1]
-            elif words[0] == "unannotated" and len(words) == 2:
-                bare = int(words[1])
-            elif words[0] == "slack" and len(words) == 3:
-                slacks[words[1]] = float(words[2])
-            elif words[0] == "point" and len(words) == 4:
-                points.setdefault(words[1], []).append((words[2], float(words[3])))
-            else:
-                raise SystemExit("correlate_table: %s line %d cannot be read" % (path, number))
+            yield number, line.rstrip("\n").split("\t")
+
+
+def read_points(path):
+    slacks = {}
+    points = {}
+    source = None
+    bare = None
+    for number, words in table_lines(path):
+        if words[0] == "source" and len(words) == 2:
+            source = words[1]
+        elif words[0] == "unannotated" and len(words) == 2:
+            bare = int(words[1])
+        elif words[0] == "slack" and len(words) == 3:
+            slacks[words[1]] = float(words[2])
+        elif words[0] == "point" and len(words) == 4:
+            points.setdefault(words[1], []).append((words[2], float(words[3])))
+        else:
+            raise SystemExit("correlate_table: %s line %d cannot be read" % (path, number))
     if source is None or bare is None or not slacks:
         raise SystemExit("correlate_table: %s holds no paths" % path)
     pointless = sorted(set(slacks) - set(points))
@@ -36,16 +40,10 @@ def read_points(path):
 
 def read_signoff(path):
     slacks = {}
-    try:
-        handle = open(path)
-    except OSError as error:
-        raise SystemExit("correlate_table: %s" % error)
-    with handle:
-        for number, line in enumerate(handle, 1):
-            words = line.rstrip("\n").split("\t")
-            if len(words) != 2:
-                raise SystemExit("correlate_table: %s line %d cannot be read" % (path, number))
-            slacks[words[0]] = float(words[1])
+    for number, words in table_lines(path):
+        if len(words) != 2:
+            raise SystemExit("correlate_table: %s line %d cannot be read" % (path, number))
+        slacks[words[0]] = float(words[1])
     if not slacks:
         raise SystemExit("correlate_table: %s holds no endpoints" % path)
     return slacks

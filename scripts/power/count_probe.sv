@@ -180,32 +180,27 @@ module power_count_probe;
   `POWER_TILE(2)
   `POWER_TILE(3)
 
+  // one merge stage or the drive lines, against their keys of the cycle before
+  function automatic void count_top_stage(inout slot_count_t count, input int stage,
+                                          input logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] keys);
+    logic [4095:0] held;
+    held = 4096'(top_held[stage]);
+    count_slots(count, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                key_valid(4096'(top_last[stage]), DRIVE_SLOTS, TOP_KEY_BITS), key_data(4096'(keys), DRIVE_SLOTS, TOP_KEY_BITS),
+                key_data(4096'(top_last[stage]), DRIVE_SLOTS, TOP_KEY_BITS), held);
+    top_held[stage] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
+  endfunction
+
   // merge stage registers and drive lines
   always @(posedge pse_tb.clk) begin
-    logic [4095:0] held;
     logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] drive_keys;
     for (int slot = 0; slot < DRIVE_SLOTS; slot++)
       drive_keys[slot*TOP_KEY_BITS +: TOP_KEY_BITS] = {!pse_tb.drv_slot_valid[slot],
         pse_tb.drv_slot_time[slot*TIME_BITS +: TIME_BITS], pse_tb.drv_slot_src[slot*SRC_BITS +: SRC_BITS]};
     if (pse_tb.rst_n && !pse_tb.test_mode) begin
-      held = 4096'(top_held[0]);
-      count_slots(e10_slots, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(pse_tb.dut.u_merge.e10_keys), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_valid(4096'(top_last[0]), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_data(4096'(pse_tb.dut.u_merge.e10_keys), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_data(4096'(top_last[0]), DRIVE_SLOTS, TOP_KEY_BITS), held);
-      top_held[0] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
-      held = 4096'(top_held[1]);
-      count_slots(e11_slots, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(pse_tb.dut.u_merge.e11_keys), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_valid(4096'(top_last[1]), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_data(4096'(pse_tb.dut.u_merge.e11_keys), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_data(4096'(top_last[1]), DRIVE_SLOTS, TOP_KEY_BITS), held);
-      top_held[1] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
-      held = 4096'(top_held[2]);
-      count_slots(drive_slots, DRIVE_SLOTS, TOP_KEY_BITS, key_valid(4096'(drive_keys), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_valid(4096'(top_last[2]), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_data(4096'(drive_keys), DRIVE_SLOTS, TOP_KEY_BITS),
-                  key_data(4096'(top_last[2]), DRIVE_SLOTS, TOP_KEY_BITS), held);
-      top_held[2] = held[DRIVE_SLOTS*TOP_KEY_BITS-1:0];
+      count_top_stage(e10_slots, 0, pse_tb.dut.u_merge.e10_keys);
+      count_top_stage(e11_slots, 1, pse_tb.dut.u_merge.e11_keys);
+      count_top_stage(drive_slots, 2, drive_keys);
     end
     top_last[0] = pse_tb.dut.u_merge.e10_keys;
     top_last[1] = pse_tb.dut.u_merge.e11_keys;
