@@ -131,6 +131,12 @@ at the window's end exits 1, so the status file is checked instead).
 Not done or estimated
 ~~~~~~~~~~~~~~~~~~~~~
 
+- The power sessions run in OpenROAD's timer, not the layout tool: the
+  layout tool refuses sign-off's database (a newer schema), and from its DEF
+  it gave 7 to 35% less power per window than the timer that matches
+  sign-off's totals, for the same activity (idle tile 5.64 against 8.02 mW,
+  sweeps at the top 86.96 against 93.62 mW). That trial failed and is not
+  used.
 - Glitches are not counted: the activity comes from zero-delay netlist runs,
   as sign-off's does.
 - The phases' energies add up to 11,657.6 nJ against 11,557.4 nJ for the
