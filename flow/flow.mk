@@ -1,12 +1,28 @@
 PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD_DIR ?= $(PSE_ROOT)/build
-SYNTH_DIR ?= $(BUILD_DIR)/synth
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = ihp-sg13g2
 PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 NUM_CORES = 4
 export FLOW_HOME NUM_CORES
+
+# Layouts. LAYOUT=head, the default, builds the head's release in build/$(HEAD_RELEASE) with the scripts
+# under flow/$(HEAD_RELEASE). LAYOUT=released rebuilds the released layouts in build/ with the scripts that
+# made them, which are never edited: the 1.0 tile (flow/pse_tile) from release 1.0's sources, the 1.0 top
+# (flow/pse_top), its 1.1 ECO and its 1.2 metal-only change (flow/eco), with flow/common shared by them.
+HEAD_RELEASE = 1.3
+LAYOUT ?= head
+ifeq ($(LAYOUT),released)
+LAYOUT_BUILD = $(BUILD_DIR)
+LAYOUT_FLOW = $(PSE_ROOT)/flow
+else ifeq ($(LAYOUT),head)
+LAYOUT_BUILD = $(BUILD_DIR)/$(HEAD_RELEASE)
+LAYOUT_FLOW = $(PSE_ROOT)/flow/$(HEAD_RELEASE)
+else
+$(error LAYOUT is head or released, not $(LAYOUT))
+endif
+SYNTH_DIR ?= $(LAYOUT_BUILD)/synth
 
 # views read by synthesis
 SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -16,16 +32,23 @@ CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 export SLOW_LIBERTY SRAM_SLOW_LIBERTY TECH_LEF CELL_LEF SRAM_LEF
 
-# sources by level
-PSE_TILE_RTL = $(addprefix $(PSE_ROOT)/rtl/, \
-  pse_pkg.sv pse_clock_gate.sv pse_reset_relay.sv pse_xorshift64.sv \
+# sources by level, the head's
+TILE_RTL_FILES = pse_pkg.sv pse_clock_gate.sv pse_reset_relay.sv pse_xorshift64.sv \
   pse_exp_sampler.sv pse_dead_time_filter.sv pse_lane.sv \
-  pse_compare_exchange.sv pse_merge_level.sv pse_tile_sort.sv pse_tile.sv)
-
-PSE_TOP_RTL = $(PSE_TILE_RTL) $(addprefix $(PSE_ROOT)/rtl/, \
-  pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
+  pse_compare_exchange.sv pse_merge_level.sv pse_tile_sort.sv pse_tile.sv
+TOP_RTL_FILES = $(TILE_RTL_FILES) pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
   pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
-  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv)
+  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv
+PSE_TILE_RTL = $(addprefix $(PSE_ROOT)/rtl/,$(TILE_RTL_FILES))
+PSE_TOP_RTL = $(addprefix $(PSE_ROOT)/rtl/,$(TOP_RTL_FILES))
+
+# sources of releases 1.0 to 1.2, each level's in the order that their layouts were synthesized from
+RELEASED_TILE_RTL_FILES = pse_pkg.sv pse_clock_gate.sv pse_reset_relay.sv pse_xorshift64.sv \
+  pse_exp_sampler.sv pse_dead_time_filter.sv pse_lane.sv \
+  pse_compare_exchange.sv pse_merge_level.sv pse_tile_sort.sv pse_tile.sv
+RELEASED_TOP_RTL_FILES = $(RELEASED_TILE_RTL_FILES) pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
+  pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
+  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv
 
 PSE_TILE_SDC = $(PSE_ROOT)/constraints/pse_tile.sdc
 PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
@@ -34,23 +57,31 @@ PSE_TOP_SDC = $(PSE_ROOT)/constraints/pse_top.sdc
 # sources into release R's, so release R's RTL is the head's with the rtl/ part of every newer record
 # applied, newest first. Records are never edited. The testbench and the model at the head serve every
 # release from the model's release data, so the records' tb/ and model/ parts are history only.
-HEAD_RELEASE = 1.2
 RELEASE_DIR = $(BUILD_DIR)/releases
 OLDER_RELEASES := $(shell printf '%s\n' $(basename $(notdir $(wildcard $(PSE_ROOT)/releases/*.patch))) | sort -rV)
 $(if $(filter $(HEAD_RELEASE),$(OLDER_RELEASES)),$(error releases/ has a record of $(HEAD_RELEASE), the head's release))
 RELEASES = $(HEAD_RELEASE) $(OLDER_RELEASES)
 release_src = $(RELEASE_DIR)/$(1)
-release_top_rtl = $(patsubst $(PSE_ROOT)/%,$(call release_src,$(1))/%,$(PSE_TOP_RTL))
+release_tile_rtl = $(addprefix $(call release_src,$(1))/rtl/,$(RELEASED_TILE_RTL_FILES))
+release_top_rtl = $(addprefix $(call release_src,$(1))/rtl/,$(RELEASED_TOP_RTL_FILES))
 releases_down_to = $(if $(2),$(firstword $(2)) \
   $(if $(filter $(1),$(firstword $(2))),,$(call releases_down_to,$(1),$(wordlist 2,$(words $(2)),$(2)))))
 release_records = $(if $(filter-out $(HEAD_RELEASE),$(1)),\
   $(patsubst %,$(PSE_ROOT)/releases/%.patch,$(call releases_down_to,$(1),$(OLDER_RELEASES))))
 
-# The 1.0 top is the ECO's start and is synthesized from release 1.0's sources. The tile has not
-# changed since release 1.0 and is synthesized from the head's, which must equal that release's.
+# The released layouts: the 1.0 tile and the 1.0 top, the ECO's start, each from release 1.0's sources.
+# The head's layouts are synthesized from the head's.
+ifeq ($(LAYOUT),released)
 TOP_BASE_RELEASE = 1.0
-TOP_BASE_RTL = $(call release_top_rtl,$(TOP_BASE_RELEASE))
 TILE_RELEASE = 1.0
+TOP_BASE_RTL = $(call release_top_rtl,$(TOP_BASE_RELEASE))
+TILE_SYNTH_RTL = $(call release_tile_rtl,$(TILE_RELEASE))
+else
+TOP_BASE_RELEASE = $(HEAD_RELEASE)
+TILE_RELEASE = $(HEAD_RELEASE)
+TOP_BASE_RTL = $(PSE_TOP_RTL)
+TILE_SYNTH_RTL = $(PSE_TILE_RTL)
+endif
 
 # a picture of a layout's DEF, drawn offscreen: $(1) the LEFs it needs
 define draw_picture
@@ -61,17 +92,17 @@ endef
 TOP_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
 
 # tile layout
-TILE_WORK = $(BUILD_DIR)/pse_tile
+TILE_WORK = $(LAYOUT_BUILD)/pse_tile
 TILE_RESULTS = $(TILE_WORK)/results/$(PLATFORM)/pse_tile/base
 TILE_REPORTS = $(TILE_WORK)/reports/$(PLATFORM)/pse_tile/base
-TILE_CONFIG = $(PSE_ROOT)/flow/pse_tile/config.mk
+TILE_CONFIG = $(LAYOUT_FLOW)/pse_tile/config.mk
 # The stages of a level read the common scripts that its settings and own scripts name, and those that
 # these source in turn. View, netlist, report and picture writers feed no stage.
-stage_scripts = $(sort $(wildcard $(addprefix $(PSE_ROOT)/flow/common/,$(shell cd $(PSE_ROOT)/flow/common && \
+stage_scripts = $(sort $(wildcard $(addprefix $(LAYOUT_FLOW)/common/,$(shell cd $(LAYOUT_FLOW)/common && \
   found=$$(grep -oh 'common/[A-Za-z0-9_]*\.tcl' $(1) | sed 's|^common/||' | sort -u); \
   while more=$$({ printf '%s\n' $$found; grep -oh '[A-Za-z0-9_]*\.tcl' $$found 2>/dev/null; } | sort -u); \
     [ "$$more" != "$$(printf '%s\n' $$found)" ]; do found=$$more; done; echo $$found))))
-TILE_STAGE_FILES = $(TILE_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_tile/*.tcl)
+TILE_STAGE_FILES = $(TILE_CONFIG) $(wildcard $(LAYOUT_FLOW)/pse_tile/*.tcl)
 TILE_FLOW_INPUTS = $(TILE_STAGE_FILES) $(call stage_scripts,$(TILE_STAGE_FILES)) $(PSE_ROOT)/tools/extraction.tcl \
   $(PSE_TILE_SDC)
 TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
@@ -80,7 +111,7 @@ TILE_FLOW = $(FLOW_MAKE) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK)
 # Stages depend on content stamps rather than file dates. A stamp is rewritten only when the hash of
 # its inputs, or the settings text given as $(3), changes, so a new checkout of unchanged sources
 # redoes no stage.
-STAMP_DIR = $(BUILD_DIR)/stamps
+STAMP_DIR = $(LAYOUT_BUILD)/stamps
 stamp = $(STAMP_DIR)/$(1).sha
 define content_stamp
 $(STAMP_DIR)/$(1).sha: FORCE
@@ -115,30 +146,35 @@ $(RELEASE_DIR)/%/applied.txt: $(call stamp,release-%)
 	rm -f $@.part
 	mv $@.tmp $@
 
-# A source that the head and the tile's release share is copied from the head, so an edit at the head
-# reaches that release's copy too. The copy's tile sources are therefore also held to their hash, the
-# sha256 of their sha256sum lines in PSE_TILE_RTL order.
+# A source that the head and an older release share is copied from the head, so an edit at the head
+# that no record undoes would reach that release's copy too. The released tile's sources are therefore
+# held to their hash, the sha256 of their sha256sum lines in synthesis order.
 TILE_SOURCES_SHA256 = e52519a39b0c5547c16955d80489b9db8be4d7883d3bf14f9b14e0d7cdab080e
-check-tile-release: $(call release_src,$(TILE_RELEASE))/applied.txt
-	@changed=; for file in $(PSE_TILE_RTL:$(PSE_ROOT)/%=%); do \
-	  cmp -s $(PSE_ROOT)/$$file $(call release_src,$(TILE_RELEASE))/$$file || changed="$$changed $$file"; \
-	done; \
-	test -z "$$changed" || { echo "the tile is release $(TILE_RELEASE)'s, but the head differs in$$changed"; exit 1; }
-	@sum=$$(cd $(call release_src,$(TILE_RELEASE)) && sha256sum $(PSE_TILE_RTL:$(PSE_ROOT)/%=%) | sha256sum | cut -d' ' -f1); \
+check-tile-release: $(call release_src,1.0)/applied.txt
+	@sum=$$(cd $(call release_src,1.0) && sha256sum $(addprefix rtl/,$(RELEASED_TILE_RTL_FILES)) | sha256sum | cut -d' ' -f1); \
 	  test "$$sum" = "$(TILE_SOURCES_SHA256)" || \
-	  { echo "the tile's sources are not release $(TILE_RELEASE)'s: their hash is $$sum"; exit 1; }
+	  { echo "the tile's sources are not release 1.0's: their hash is $$sum"; exit 1; }
 
-$(eval $(call content_stamp,synth-tile,$(PSE_TILE_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,synth-tile,$(TILE_SYNTH_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl))
 $(eval $(call content_stamp,synth-top,$(TOP_BASE_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
 $(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
+ifeq ($(LAYOUT),released)
 $(call stamp,synth-tile): check-tile-release
 $(call stamp,synth-top): $(call release_src,$(TOP_BASE_RELEASE))/applied.txt
+endif
 
 # The top as released. Release 1.2 is the metal-only change's layout (flow/eco/metal.mk) on release
-# 1.1's, which is the ECO's (flow/eco/eco.mk) on the 1.0 layout under base/. The checks below read it
-# with the head's sources.
+# 1.1's, which is the ECO's (flow/eco/eco.mk) on the 1.0 layout under base/. The head's top is the
+# last stage of its own flow. The checks below read the top with its release's sources.
+ifeq ($(LAYOUT),released)
 TOP_RELEASE_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/metal
+TOP_RELEASE_WORK = $(BUILD_DIR)/metal/pse_top
+TOP_RELEASE_RTL = $(call release_top_rtl,1.2)
+else
+TOP_RELEASE_RESULTS = $(TOP_RESULTS)
+TOP_RELEASE_WORK = $(TOP_WORK)
 TOP_RELEASE_RTL = $(PSE_TOP_RTL)
+endif
 
 include $(PSE_ROOT)/tools/tools.mk
 
@@ -193,13 +229,15 @@ route-tile: $(TILE_RESULTS)/5_route.odb
 final-tile: $(TILE_WORK)/final.def $(TILE_WORK)/final.gds tile-views
 
 # top layout: tile views, floorplan and placement
-TOP_WORK ?= $(BUILD_DIR)/pse_top
+TOP_WORK ?= $(LAYOUT_BUILD)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
-TOP_CONFIG = $(PSE_ROOT)/flow/pse_top/config.mk
-TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(PSE_ROOT)/flow/pse_top/*.tcl)
-TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(PSE_ROOT)/tools/routed_repair.tcl \
+TOP_CONFIG = $(LAYOUT_FLOW)/pse_top/config.mk
+TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
+# the head's flow reads its own SDC on top of the top's constraints
+TOP_FLOW_SDC = $(if $(filter head,$(LAYOUT)),$(PSE_ROOT)/constraints/pse_top.flow.sdc)
+TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
   $(PSE_ROOT)/tools/extraction.tcl \
-  $(PSE_TOP_SDC)
+  $(PSE_TOP_SDC) $(TOP_FLOW_SDC)
 # the top's layout settings count by value, with the build's own paths left out
 TOP_STAGE_SETTINGS = $(subst $(PSE_ROOT)/,,$(subst $(BUILD_DIR)/,build/,$(TOP_LAYOUT_SETTINGS)))
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
@@ -368,13 +406,15 @@ $(TOP_WORK)/routed.png: $(TOP_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tc
 
 pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
 
-# the top as released is the metal-only change's layout
-$(BUILD_DIR)/metal/pse_top/routed.png: $(BUILD_DIR)/metal/pse_top/final.def $(PSE_ROOT)/flow/common/picture.tcl
+# the top as released, which for 1.2 is the metal-only change's layout
+ifneq ($(TOP_RELEASE_WORK),$(TOP_WORK))
+$(TOP_RELEASE_WORK)/routed.png: $(TOP_RELEASE_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tcl
 	$(call draw_picture,$(TOP_PICTURE_LEFS))
+endif
 
-doc-images: $(TILE_WORK)/routed.png $(BUILD_DIR)/metal/pse_top/routed.png
+doc-images: $(TILE_WORK)/routed.png $(TOP_RELEASE_WORK)/routed.png
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
-	cp $(BUILD_DIR)/metal/pse_top/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
+	cp $(TOP_RELEASE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
 
 # Hand-off views of both levels, one folder a level, each with its manifest. Extracted wires and the
 # constraints' port references are sign-off's corners, so the hand-off needs that level's sign-off run
@@ -389,8 +429,8 @@ TILE_HANDOFF_ODB ?= $(TILE_RESULTS)/6_final.odb
 TILE_HANDOFF_DEF ?= $(TILE_WORK)/final.def
 TILE_HANDOFF_GDS ?= $(TILE_WORK)/final.gds
 TOP_HANDOFF_ODB ?= $(TOP_RELEASE_RESULTS)/6_final.odb
-TOP_HANDOFF_DEF ?= $(BUILD_DIR)/metal/pse_top/final.def
-TOP_HANDOFF_GDS ?= $(BUILD_DIR)/metal/pse_top/final.gds
+TOP_HANDOFF_DEF ?= $(TOP_RELEASE_WORK)/final.def
+TOP_HANDOFF_GDS ?= $(TOP_RELEASE_WORK)/final.gds
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
 SIGNOFF_CORNER_fast = fast_1p32V_m40C
@@ -561,5 +601,7 @@ check-handoff-lib: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/M
 
 check-handoff-lib-%:
 	$(call check_handoff_lib,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)))
+ifeq ($(LAYOUT),released)
 include $(PSE_ROOT)/flow/eco/eco.mk
 include $(PSE_ROOT)/flow/eco/metal.mk
+endif

@@ -15,11 +15,12 @@ $(eval $(call content_stamp,eco-metal-top,$(METAL_FLOW_INPUTS),$(METAL_START_GDS
 .PHONY: eco-metal-top synth-metal
 eco-metal-top: $(METAL_WORK)/final.def $(METAL_WORK)/final.gds $(METAL_WORK)/spares.tsv $(METAL_SYNTH_DIR)/pse_top.v
 
-# the head's RTL, synthesized as the earlier netlists were, for sign-off's equivalence check
-$(eval $(call content_stamp,synth-metal,$(PSE_TOP_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
+# release 1.2's RTL, synthesized as the earlier netlists were, for sign-off's equivalence check
+$(eval $(call content_stamp,synth-metal,$(TOP_RELEASE_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
+$(call stamp,synth-metal): $(call release_src,1.2)/applied.txt
 
 $(METAL_SYNTH_DIR)/pse_top.v: $(call stamp,synth-metal)
-	$(call synthesize,pse_top,$(METAL_SYNTH_DIR),$(PSE_TOP_SDC),$(PSE_TOP_RTL))
+	$(call synthesize,pse_top,$(METAL_SYNTH_DIR),$(PSE_TOP_SDC),$(TOP_RELEASE_RTL))
 
 synth-metal: $(METAL_SYNTH_DIR)/pse_top.v
 
