@@ -11,10 +11,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 # the layout tool's own extraction settings, read wherever the flow loads a design
 export EXTRACTION_SETUP = $(PSE_ROOT)/tools/extraction.tcl
 
-# The top's merge stages end near the period, and repair at global route left -0.43 ns. After detailed
-# routing the layout tool repairs on extracted wires and routes the changed nets again (runs/14).
+# The released top's merge stages end near the period, and repair at global route left -0.43 ns. After
+# detailed routing the layout tool repairs on extracted wires and routes the changed nets again (runs/14).
+ifeq ($(LAYOUT),released)
+TOP_LAYOUT_HOOKS = $(PSE_ROOT)/tools/routed_repair.tcl
 TOP_LAYOUT_SETTINGS = POST_DETAIL_ROUTE_TCL=$(PSE_ROOT)/tools/routed_repair.tcl ROUTED_MAX_RULES=$(MAX_RC_RULES) \
   ROUTED_MIN_RULES=$(MIN_RC_RULES) ROUTED_AREA_PER_PERIOD=20 ROUTED_SETUP_MARGIN=0.05 ROUTED_HOLD_MARGIN=0.10
+endif
 
 # synthesis of a level: $(1) level, $(2) folder, $(3) SDC, $(4) sources
 define synthesize
@@ -25,7 +28,7 @@ endef
 
 # synthesis, one netlist a level, the top from its base release's sources
 $(SYNTH_DIR)/pse_tile.v: $(call stamp,synth-tile)
-	$(call synthesize,pse_tile,$(SYNTH_DIR),$(PSE_TILE_SDC),$(PSE_TILE_RTL))
+	$(call synthesize,pse_tile,$(SYNTH_DIR),$(PSE_TILE_SDC),$(TILE_SYNTH_RTL))
 
 $(SYNTH_DIR)/pse_top.v: $(call stamp,synth-top)
 	$(call synthesize,pse_top,$(SYNTH_DIR),$(PSE_TOP_SDC),$(TOP_BASE_RTL))
