@@ -30,6 +30,7 @@ help:
 	@echo "make bench-lanes1  the testbench runs at one lane per tile"
 	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
 	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
+	@echo "make clock-tree-report  clock tree figures of a layout (TREE_LEVEL, TREE_LAYOUT, TREE_SPEF)"
 	@echo "make signoff       every level from its sources, the whole sign-off runs, flat timing, stage reports"
 
 test: ci
@@ -121,6 +122,19 @@ check-slack-top: $(TOP_WORK)/placed_timing.txt
 frozen-top: eco-metal-top
 	$(SIGNOFF) run signoff/pse_top.toml --only frozen --out $(CI_DIR)/top-frozen -j $(SIGNOFF_JOBS)
 
+# Layouts of the releases, rebuilt and held to releases/layouts.tsv: the released ones with the frozen
+# scripts (LAYOUT=released), the head's with its own flow.
+.PHONY: released-layouts check-released-layouts check-head-layouts
+RELEASED_LAYOUTS = 1.0 1.1 1.2
+released-layouts:
+	$(MAKE) --no-print-directory LAYOUT=released final-tile final-top eco-top eco-metal-top
+
+check-released-layouts: released-layouts
+	python3 scripts/check_layouts.py --table releases/layouts.tsv $(RELEASED_LAYOUTS)
+
+check-head-layouts: final-tile final-top
+	python3 scripts/check_layouts.py --table releases/layouts.tsv $(HEAD_RELEASE)
+
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
@@ -183,6 +197,41 @@ correlation-%:
 	python3 $(PSE_ROOT)/scripts/correlate_table.py --signoff $(CORR_DIR)/$*.signoff.tsv \
 	  --reference $(CORR_DIR)/$*.signoff_spef.tsv --other $(CORR_DIR)/$*.flow.tsv --limit 0.030 \
 	  >$(CORR_DIR)/$*.table; status=$$?; cat $(CORR_DIR)/$*.table; exit $$status
+
+# Clock tree figures of one layout, after its tree is built: cells by type and level, single-load cells,
+# fanout, insertion delay and skew by corner, gated against free registers, and the clock group's power at
+# the typical corner with clock activity alone. TREE_SPEF pairs corners with extracted files; without it
+# the wires are placement estimates. The table goes to build/checks/clock_tree/TREE_NAME.tsv.
+.PHONY: clock-tree-report
+TREE_DIR = $(CHECKS_DIR)/clock_tree
+TREE_LEVEL ?= tile
+TREE_LAYOUT ?= $(TILE_RESULTS)/4_cts.odb
+TREE_NAME ?= $(TREE_LEVEL)
+TREE_THREADS ?= 3
+# sign-off's own database is read by OpenROAD (TREE_EXE="openroad -no_splash")
+TREE_EXE ?= $(LAYOUT_EXE)
+TREE_SPEF ?=
+TREE_SDC_tile = $(PSE_TILE_SDC)
+TREE_SDC_top = $(PSE_TOP_SDC)
+TREE_LEFS_tile = $(TECH_LEF) $(CELL_LEF)
+TREE_LEFS_top = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
+TREE_SRAM_LIBS_slow = $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib
+TREE_SRAM_LIBS_typ = $(TOP_SRAM_LIBS_typ)
+TREE_SRAM_LIBS_fast = $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib
+tree_libs = $(CELL_LIBS_$(2)) $(if $(filter top,$(1)),$(TREE_SRAM_LIBS_$(2)) $(TILE_VIEWS)/pse_tile_$(2).lib)
+# corner and file pairs of a sign-off run's extraction
+tree_signoff_spef = slow $(1)/parasitics/$(SIGNOFF_CORNER_slow).spef typ $(1)/parasitics/$(SIGNOFF_CORNER_typ).spef \
+  fast $(1)/parasitics/$(SIGNOFF_CORNER_fast).spef
+
+clock-tree-report:
+	@mkdir -p $(TREE_DIR)
+	TREE_LAYOUT=$(TREE_LAYOUT) TREE_SDC=$(TREE_SDC_$(TREE_LEVEL)) TREE_LEFS="$(TREE_LEFS_$(TREE_LEVEL))" \
+	  TREE_LIBS_SLOW="$(call tree_libs,$(TREE_LEVEL),slow)" TREE_LIBS_TYP="$(call tree_libs,$(TREE_LEVEL),typ)" \
+	  TREE_LIBS_FAST="$(call tree_libs,$(TREE_LEVEL),fast)" TREE_SPEF="$(TREE_SPEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TREE_TABLE=$(TREE_DIR)/$(TREE_NAME).tsv \
+	  $(TREE_EXE) -threads $(TREE_THREADS) -exit $(PSE_ROOT)/scripts/clock_tree_report.tcl \
+	  >$(TREE_DIR)/$(TREE_NAME).log 2>&1 || { grep -h 'ERROR\|Error' $(TREE_DIR)/$(TREE_NAME).log; exit 1; }
+	@grep '^tree' $(TREE_DIR)/$(TREE_NAME).log | grep -v ' level [0-9]'
 
 # Power and area of the signed layouts: sign-off's power of each level split by kind, group and unit,
 # the workload's phases measured on netlist runs of the simulator, activity, area, repair cells and

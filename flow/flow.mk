@@ -233,11 +233,9 @@ TOP_WORK ?= $(LAYOUT_BUILD)/pse_top
 TOP_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pse_top/base
 TOP_CONFIG = $(LAYOUT_FLOW)/pse_top/config.mk
 TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
-# the head's flow reads its own SDC on top of the top's constraints
-TOP_FLOW_SDC = $(if $(filter head,$(LAYOUT)),$(PSE_ROOT)/constraints/pse_top.flow.sdc)
 TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
   $(PSE_ROOT)/tools/extraction.tcl \
-  $(PSE_TOP_SDC) $(TOP_FLOW_SDC)
+  $(PSE_TOP_SDC)
 # the top's layout settings count by value, with the build's own paths left out
 TOP_STAGE_SETTINGS = $(subst $(PSE_ROOT)/,,$(subst $(BUILD_DIR)/,build/,$(TOP_LAYOUT_SETTINGS)))
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
@@ -349,7 +347,13 @@ $(BUILD_DIR)/rules/rcx_%.rules: $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROO
 # does. The layout tool's own engine also counts each via's landing pad beyond the end of its wire, so it
 # read the top's merge paths 61 to 108 ps slower than sign-off (runs/31). Its routed repair still does.
 ROUTED_EXTRACT_EXE = openroad -no_splash
-ROUTED_EXTRACT_TCL = $(PSE_ROOT)/flow/common/extract_routed.tcl
+ROUTED_EXTRACT_TCL = $(LAYOUT_FLOW)/common/extract_routed.tcl
+# the head's routed repair extracts with it (flow/1.3/common/routed_repair.tcl)
+ifeq ($(LAYOUT),head)
+export ROUTED_EXTRACT_EXE ROUTED_EXTRACT_TCL
+export ROUTED_MAX_RULES = $(MAX_RC_RULES)
+export ROUTED_MIN_RULES = $(MIN_RC_RULES)
+endif
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(MAX_RC_RULES) $(MIN_RC_RULES)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -405,6 +409,28 @@ $(TOP_WORK)/routed.png: $(TOP_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tc
 	$(call draw_picture,$(TOP_PICTURE_LEFS))
 
 pictures: $(TILE_WORK)/routed.png $(TOP_WORK)/routed.png
+
+# The top's abstract of each release, written as the hand-off's is, from the routed layout and its own
+# slow extraction, so that a release's pins can be compared with the last one's without its sign-off.
+TOP_PIN_VIEW_DIR = $(TOP_RELEASE_WORK)/views
+$(TOP_PIN_VIEW_DIR)/pse_top.lef: $(TOP_RELEASE_RESULTS)/6_final.odb $(PSE_ROOT)/flow/common/abstract.tcl \
+    $(PSE_ROOT)/flow/common/lef_antenna.py $(PSE_TOP_SDC) $(TILE_VIEWS)/pse_tile.lef
+	@mkdir -p $(dir $@)
+	$(call write_views,pse_top,slow,$(call handoff_libs,pse_top,slow),$<,$(TOP_RELEASE_RESULTS)/6_final.spef,$(PSE_TOP_SDC),$(TOP_PIN_VIEW_DIR),1,$(TOP_VIEW_MACRO_LEFS))
+
+.PHONY: top-pin-view check-lef-pins
+top-pin-view: $(TOP_PIN_VIEW_DIR)/pse_top.lef
+
+# The chip top takes the head's LEFs in place of the released ones: every pin keeps its name, direction,
+# layer and shapes, and each macro its size. The released views are rebuilt with LAYOUT=released.
+RELEASED_TILE_LEF = $(BUILD_DIR)/pse_tile/views/pse_tile.lef
+RELEASED_TOP_LEF = $(BUILD_DIR)/metal/pse_top/views/pse_top.lef
+check-lef-pins: $(TILE_VIEW_DIR)/pse_tile.lef $(TOP_PIN_VIEW_DIR)/pse_top.lef
+	$(MAKE) --no-print-directory LAYOUT=released $(RELEASED_TILE_LEF) $(RELEASED_TOP_LEF)
+	python3 $(PSE_ROOT)/scripts/compare_lef_pins.py --cell pse_tile --released $(RELEASED_TILE_LEF) \
+	  --new $(TILE_VIEW_DIR)/pse_tile.lef
+	python3 $(PSE_ROOT)/scripts/compare_lef_pins.py --cell pse_top --released $(RELEASED_TOP_LEF) \
+	  --new $(TOP_PIN_VIEW_DIR)/pse_top.lef
 
 # the top as released, which for 1.2 is the metal-only change's layout
 ifneq ($(TOP_RELEASE_WORK),$(TOP_WORK))

@@ -6,3 +6,4 @@ set_global_routing_layer_adjustment Metal4 [expr {[info exists ::env(METAL4_ADJU
 if {$::env(MAX_ROUTING_LAYER) ne "Metal4"} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
+source $::env(PSE_FLOW)/common/grt_margin.tcl

@@ -70,9 +70,13 @@ proc clock_port {iterm} {
   return ""
 }
 
-# scan flops with their clock ports and placed centres
+# Scan flops with their clock ports and placed centres. Spare flops have their clock on a tie cell
+# until a metal-only change uses them, so they join no chain.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \

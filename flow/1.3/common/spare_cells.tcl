@@ -602,7 +602,14 @@ foreach inst $spares {
   }
 }
 
-# legalize the spares alone, every other cell locked
+# Legalize the spares alone, every other cell locked. Before placement the spares stand on free sites
+# of their rows already, and a legalizer would also take up the cells that are not placed yet.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
 set kept {}
 set spare_names [dict create]
 foreach inst $spares {
@@ -615,7 +622,9 @@ foreach inst [$block getInsts] {
   lappend kept [list $inst [$inst getPlacementStatus] [$inst getLocation]]
   $inst setPlacementStatus LOCKED
 }
-detailed_placement
+if {$unplaced == 0} {
+  detailed_placement
+}
 set moved 0
 foreach item $kept {
   lassign $item inst status location

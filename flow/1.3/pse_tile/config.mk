@@ -87,8 +87,30 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -max_skew 0.2
 export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_tile/route.tcl
+# repair after global routing only where the estimate misses by more than 0.3 ns
+export GRT_SETUP_MARGIN = -0.3
+
+# After detailed routing, timing repair on OpenROAD's extraction, one corner a file, as sign-off extracts,
+# then repair buffers and upsized cells on paths with over 1 ns of setup slack taken back in order of
+# delay gained per area saved, while setup and hold keep the margins below.
+export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/common/routed_stage.tcl
+export ROUTED_ROUNDS = 2
+export ROUTED_SETUP_MARGIN = 0.03
+export ROUTED_HOLD_MARGIN = 0.05
+export RECOVER_DIR = $(RESULTS_DIR)/recover
+export RECOVER_SYNTH_NETLIST = $(SYNTH_NETLIST_FILES)
+export RECOVER_KEEP_SETUP = 0.02
+export RECOVER_KEEP_HOLD = 0.03
 
 # the flow's own static drop, at the typical supply, against the tile's 1% share
 export PWR_NETS_VOLTAGES = VDD 1.2
 export GND_NETS_VOLTAGES = VSS 0.0
 export POST_FINAL_REPORT_TCL = $(PSE_FLOW)/pse_tile/final_report.tcl
+
+# After the tree is built, single-load tree cells are removed and the rest sized down while every clock
+# pin's slew and each clock's skew allow (common/clock_tree_trim.tcl).
+export TREE_TRIM_CORNER = slow
+export TREE_TRIM_SINK_SLEW = 0.10
+export TREE_TRIM_TREE_SLEW = 0.15
+export TREE_TRIM_FANOUT = 8
+export TREE_TRIM_MAX_SKEW = 0.15

@@ -9,7 +9,7 @@ export PLATFORM = ihp-sg13g2
 # synthesis runs ahead of the flow, with the tiles and SRAMs as black boxes
 export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_top.sv
 export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.3/synth/pse_top.v
-export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.flow.sdc
+export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.sdc
 export PSE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
 
@@ -57,6 +57,12 @@ export MACRO_PLACEMENT_TCL = $(PSE_FLOW)/pse_top/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PSE_FLOW)/pse_top/rows.tcl
 export PDN_TCL = $(PSE_FLOW)/pse_top/pdn.tcl
+
+# Spare groups for later metal-only releases go in on the grid before any cell is placed, so that the
+# read channels and the merge band get theirs on the grid too; placement then works round them.
+export POST_PDN_TCL = $(PSE_FLOW)/common/spare_cells.tcl
+export SPARE_DISTANCE = 150
+export SPARE_TABLE = $(WORK_HOME)/spares.tsv
 
 # Scan: chains 0 to 15 run through a tile's chain first and then top clk flops, and pclk takes chains
 # 18 and 19, so no chain is much longer than another. Flops are stitched by location after a first
@@ -108,6 +114,8 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
+# repair after global routing only where the estimate misses by more than 0.3 ns
+export GRT_SETUP_MARGIN = -0.3
 
 # routing and fill
 # Signals run north to south on Metal2 and Metal4 only, and the merge column's key buses and the
@@ -133,3 +141,25 @@ export POST_CTS_TCL = $(PSE_FLOW)/pse_top/post_cts.tcl
 
 # global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/route.tcl
+
+# Repair after detailed routing on OpenROAD's extraction, one corner a file, as sign-off extracts. Two
+# rounds at most, each routed again and extracted; setup and hold margins against that extraction.
+export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/common/routed_stage.tcl
+export ROUTED_ROUNDS = 2
+export ROUTED_SETUP_MARGIN = 0.03
+export ROUTED_HOLD_MARGIN = 0.05
+
+# Repair buffers and upsized cells on paths with over 1 ns of setup slack are taken back after the
+# routed repair, in order of delay gained per area saved, while setup and hold keep the margins below.
+export RECOVER_DIR = $(RESULTS_DIR)/recover
+export RECOVER_SYNTH_NETLIST = $(SYNTH_NETLIST_FILES)
+export RECOVER_KEEP_SETUP = 0.02
+export RECOVER_KEEP_HOLD = 0.03
+
+# After the tree is built, single-load tree cells are removed and the rest sized down while every clock
+# pin's slew and each clock's skew allow (common/clock_tree_trim.tcl).
+export TREE_TRIM_CORNER = slow
+export TREE_TRIM_SINK_SLEW = 0.10
+export TREE_TRIM_TREE_SLEW = 0.15
+export TREE_TRIM_FANOUT = 8
+export TREE_TRIM_MAX_SKEW = 0.15

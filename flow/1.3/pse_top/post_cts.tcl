@@ -112,10 +112,14 @@ foreach pin [clock_pins_of [get_cells $::env(RESET_SYNC_CELLS)]] {
 estimate_parasitics -placement
 report_clock_figures tree
 
+source $::env(PSE_FLOW)/common/clock_tree_trim.tcl
+
 # repair with the port budgets counted from the tree
 source $::env(PSE_FLOW)/common/load_constraints.tcl
 estimate_parasitics -placement
-repair_timing_helper
+source $::env(PSE_FLOW)/common/tree_repair.tcl
+estimate_parasitics -placement
+source $::env(PSE_FLOW)/common/shift_hold.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
