@@ -51,7 +51,7 @@ define scan_shift
 	  test $$chains -eq 0 && test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' sim.log
 endef
 
-.PHONY: scan-shift-tile scan-shift-top reset-sim stage-report-tile stage-report-top
+.PHONY: scan-shift-tile scan-shift-top reset-sim gate-activity stage-report-tile stage-report-top
 
 scan-shift-tile: $(CHECKS_DIR)/netlists/pse_tile.v
 	$(call scan_shift,pse_tile,$^,0,)
@@ -70,6 +70,20 @@ reset-sim:
 	    >seed_$$seed.log 2>&1; status=$$?; echo "seed $$seed:"; grep -v ': warning:' seed_$$seed.log; \
 	  test $$status -eq 0 && grep -q '^RESET SIM PASS' seed_$$seed.log || exit 1; \
 	done
+
+# Clock gates on the workload: each gate's open edges against its clock's edges, and the data toggles of the
+# merge's held slots against clearing them
+GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity
+
+gate-activity:
+	rm -rf $(GATE_ACTIVITY_DIR)
+	mkdir -p $(GATE_ACTIVITY_DIR)
+	cd $(PSE_ROOT) && $(SIM_EXE) sim $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(TOP_RELEASE_RTL) tb/pse_tb.sv \
+	  scripts/power/gate_probe.sv --top pse_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=workload \
+	  >$(GATE_ACTIVITY_DIR)/rtl.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(GATE_ACTIVITY_DIR)/rtl.log \
+	  || { grep -h -i -e '^bench' -e 'error' $(GATE_ACTIVITY_DIR)/rtl.log | head -n 8; echo "the workload fails on the RTL"; exit 1; }
+	python3 $(PSE_ROOT)/scripts/power/gate_activity.py $(GATE_ACTIVITY_DIR)/rtl.log | tee $(GATE_ACTIVITY_DIR)/gates.txt
 
 # Pipeline stages and cloned registers on a routed layout. The release figures time sign-off's own
 # layout and slow extraction, and the session's worst setup slack must then match sign-off's within
