@@ -17,12 +17,16 @@ help:
 	@echo "make check-cases   the committed case folders against a fresh generation"
 	@echo "make check-bench-release  the testbench with the next release's data must fail at its ID check"
 	@echo "make bench         testbench runs on the RTL under sign-off"
-	@echo "make place-tile    synthesis, floorplan and placement of the tile"
+	@echo "make place-tile    synthesis, floorplan and placement of the head's tile, in build/1.3"
 	@echo "make place-top     the same for the top, on the tile's views"
-	@echo "make final-top     the top's clock tree, routing, repair on extracted wires and GDS"
-	@echo "make release-sources  each release's rtl/, tb/ and model/ in build/releases, from releases/"
-	@echo "make eco-top       the ECO on the 1.0 routed top: new cones, spare cells, rerouted nets, GDS"
-	@echo "make eco-metal-top the metal-only change on the 1.1 routed top: spare cells wired, metal up to Metal3"
+	@echo "make final-tile    the tile's clock tree, routing, repair on extracted wires, GDS and views"
+	@echo "make final-top     the same for the top"
+	@echo "make check-head-layouts      the head's layouts against their hashes in releases/layouts.tsv"
+	@echo "make check-released-layouts  releases 1.0 to 1.2 rebuilt with their own scripts, against their hashes"
+	@echo "make check-lef-pins  the head's LEFs keep the released pins and sizes"
+	@echo "make release-sources  each release's rtl/ in build/releases, from releases/"
+	@echo "make LAYOUT=released eco-top        the 1.1 ECO on the 1.0 routed top"
+	@echo "make LAYOUT=released eco-metal-top  the 1.2 metal-only change on the 1.1 routed top"
 	@echo "make handoff       both levels' views with their manifests, in build/handoff, after sign-off"
 	@echo "                   and the stage reports (make stage-report-tile, -top) of the signed layouts"
 	@echo "make check-handoff-sdc  the hand-off netlists, wires and constraints against sign-off's slack"
@@ -58,7 +62,7 @@ check-cases:
 # fail at an ID check and nowhere else. The workload case must not change with the release. The
 # design check also wants the files that the design names beside the sources.
 RELEASE_CHECK_DIR = $(CI_DIR)/bench-release
-RELEASE_CHECK_AS = 1.3
+RELEASE_CHECK_AS = 1.4
 RELEASE_CHECK_ID = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import pse_model; \
   print("%08x" % pse_model.release_facts(pse_model.parse_release("$(RELEASE_CHECK_AS)")).id_value)')
 check-bench-release:
@@ -117,11 +121,6 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
-# the metal-only change's layout against the 1.1 routed top that it started from
-.PHONY: frozen-top
-frozen-top: eco-metal-top
-	$(SIGNOFF) run signoff/pse_top.toml --only frozen --out $(CI_DIR)/top-frozen -j $(SIGNOFF_JOBS)
-
 # Layouts of the releases, rebuilt and held to releases/layouts.tsv: the released ones with the frozen
 # scripts (LAYOUT=released), the head's with its own flow.
 .PHONY: released-layouts check-released-layouts check-head-layouts
@@ -139,12 +138,13 @@ check-head-layouts: final-tile final-top
 ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top final-top eco-top eco-metal-top frozen-top \
+    place-top check-floorplan-top check-slack-top early-top final-top check-head-layouts \
+    check-released-layouts check-lef-pins \
     equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
 	@echo "CI PASS"
 
 # every level from its sources, the whole sign-off of each, then flat timing across them
-signoff: final-tile final-top eco-top eco-metal-top
+signoff: final-tile final-top
 	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) flat-timing stage-report-tile stage-report-top

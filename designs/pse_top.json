@@ -3,6 +3,7 @@
   "files": [
     "rtl/pse_pkg.sv",
     "rtl/pse_clock_gate.sv",
+    "rtl/pse_tie.sv",
     "rtl/pse_sync.sv",
     "rtl/pse_reset_relay.sv",
     "rtl/pse_sram_512x64.sv",

@@ -532,7 +532,7 @@ The slave follows APB3 with 12-bit byte addresses and 32-bit registers.
      -
      - [7:0]
      - MINOR
-     - 2
+     - 3
      - minor release of the part
    * - 0x100 + 8g
      - SEED_LO[g]
@@ -582,11 +582,12 @@ An access to an unmapped address completes with ``apb_pslverr`` = 1 and
 ``apb_prdata`` = 0 and has no effect. A write to a read-only register is ignored
 and completes without error.
 
-ID reads 0x0000_0102 on a release 1.2 part. Releases 1.0 and 1.1 have no ID
-register, so an access to 0x01C completes there with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0, as at any unmapped address. That read tells a release 1.2
-part from the earlier ones, and a host must treat a part that fails it as one
-whose DROPPED_TRIGGERS may wrap. ID is a constant of the APB domain. It reads its value
+ID reads 0x0000_0103 on a release 1.3 part and 0x0000_0102 on a release 1.2
+part. Releases 1.0 and 1.1 have no ID register, so an access to 0x01C completes
+there with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, as at any unmapped
+address. That read tells a release 1.2 or later part from the earlier ones,
+and a host must treat a part that fails it as one whose DROPPED_TRIGGERS may
+wrap. ID is a constant of the APB domain. It reads its value
 while ``rst_n`` is low and in the first access after ``rst_n`` rises. While
 ``presetn`` is low no access completes, as at every address, and the first
 access after ``presetn`` reads ID normally, with the wait states given under

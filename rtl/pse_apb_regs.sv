@@ -35,9 +35,10 @@ module pse_apb_regs (
   localparam logic [11:0] COMMIT_SWEEP_ADDR     = 12'h018;
   localparam logic [11:0] ID_ADDR               = 12'h01C;
 
-  // release read at ID, the minor field changeable in metal alone (specification, Release 1.2)
+  // release read at ID
   localparam logic [7:0] ID_MAJOR = 8'd1;
-  localparam logic [7:0] ID_MINOR = 8'd2;
+  localparam logic [7:0] ID_MINOR = 8'd3;
+  localparam logic [15:0] ID_VALUE = {ID_MAJOR, ID_MINOR};
 
   // transfer start
   // A transfer is taken up at its setup phase, or at its first access cycle when the
@@ -135,6 +136,17 @@ module pse_apb_regs (
     end
   end
 
+  // ID bits, one tie cell each, so that a later release can move a bit in metal alone
+  logic [15:0] id_bits;
+
+  for (genvar index = 0; index < 16; index++) begin : g_id
+    pse_tie #(
+      .VALUE (ID_VALUE[index])
+    ) u_tie (
+      .value (id_bits[index])
+    );
+  end
+
   // read mux
   logic [31:0] read_value;
 
@@ -160,7 +172,7 @@ module pse_apb_regs (
       read_value[15:0] = status_word[64:49];
     end
     if (hit_id) begin
-      read_value[15:0] = {ID_MAJOR, ID_MINOR};
+      read_value[15:0] = id_bits;
     end
     if (hit_seed) begin
       read_value = seeds[32*seed_word +: 32];
@@ -258,25 +270,44 @@ module pse_apb_regs (
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
+  logic        transfer_end;
+  logic        read_clk;
+
+  assign transfer_end = !apb_psel || (apb_penable && pready_q);
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       transfer_open <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
-      prdata_q <= '0;
     end else if (start) begin
       transfer_open <= 1'b1;
       pready_q <= !control_start;
       pslverr_q <= !mapped;
-      prdata_q <= apb_pwrite ? '0 : read_value;
-    end else if (!apb_psel || (apb_penable && pready_q)) begin
+    end else if (transfer_end) begin
       transfer_open <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
-      prdata_q <= '0;
     end else if (control_complete) begin
       pready_q <= 1'b1;
+    end
+  end
+
+  // read data, loaded at the start of a transfer and cleared at its end
+  pse_clock_gate u_read_gate (
+    .clk     (pclk),
+    .enable  (start || (transfer_open && transfer_end)),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge presetn) begin
+    if (!presetn) begin
+      prdata_q <= '0;
+    end else if (start && !apb_pwrite) begin
+      prdata_q <= read_value;
+    end else begin
+      prdata_q <= '0;
     end
   end
 

@@ -1,6 +1,7 @@
 module pse_cdc_status (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [64:0] core_status,
 
   input  logic        pclk,
@@ -57,10 +58,17 @@ module pse_cdc_status (
   end
 
   // no reset: rst_n alone must not change a sample that the apb side may be capturing
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hold_status <= core_status;
-    end
+  logic hold_clk;
+
+  pse_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_status <= core_status;
   end
 
   // apb capture
@@ -88,21 +96,34 @@ module pse_cdc_status (
 
   // The first capture after presetn may hold a sample taken long before, so it is only
   // acknowledged. While the core is in reset the registers read as its reset values.
+  logic status_clk;
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       acknowledge_q <= 1'b0;
       primed_q <= 1'b0;
-      status_q <= '0;
     end else begin
       acknowledge_q <= request_sync;
       if (capture) begin
         primed_q <= 1'b1;
       end
-      if (!running_sync) begin
-        status_q <= '0;
-      end else if (capture && primed_q) begin
-        status_q <= hold_status;
-      end
+    end
+  end
+
+  pse_clock_gate u_status_gate (
+    .clk     (pclk),
+    .enable  (!running_sync || (capture && primed_q)),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge presetn) begin
+    if (!presetn) begin
+      status_q <= '0;
+    end else if (!running_sync) begin
+      status_q <= '0;
+    end else begin
+      status_q <= hold_status;
     end
   end
 

@@ -1,6 +1,7 @@
 module pse_config (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          command_valid,
   input  logic          command_commit,
@@ -46,6 +47,8 @@ module pse_config (
   logic [3:0] seed_index;
   logic       commit_q;
   logic       restart_q;
+  logic       seed_clk;
+  logic       pend_clk;
 
   // command sequence
   // A commit drops pend_valid as it starts and waits in LOCK for one cycle at least, so a
@@ -108,14 +111,27 @@ module pse_config (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_we <= '0;
-      seed_sel <= '0;
-      seed_data <= '0;
     end else if (state == SEED) begin
       seed_we <= 4'b0001 << seed_index[3:2];
-      seed_sel <= seed_index[1:0];
-      seed_data <= command_seeds[64*seed_index +: 64];
     end else begin
       seed_we <= '0;
+    end
+  end
+
+  pse_clock_gate u_seed_gate (
+    .clk     (clk),
+    .enable  (state == SEED),
+    .scan_en (scan_en),
+    .gclk    (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_sel <= '0;
+      seed_data <= '0;
+    end else begin
+      seed_sel <= seed_index[1:0];
+      seed_data <= command_seeds[64*seed_index +: 64];
     end
   end
 
@@ -125,18 +141,31 @@ module pse_config (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
-      pend_dead_time <= '0;
-      pend_buffer_select <= 1'b0;
       cfg_ready <= 1'b0;
     end else if (state == APPLY && commit_q) begin
       pend_valid <= 1'b1;
-      pend_dead_time <= command_dead_time;
-      pend_buffer_select <= command_buffer_select;
       cfg_ready <= 1'b1;
     end else if (state == IDLE && command_valid && command_commit) begin
       pend_valid <= 1'b0;
     end else if (sweep_take) begin
       pend_valid <= 1'b0;
+    end
+  end
+
+  pse_clock_gate u_pend_gate (
+    .clk     (clk),
+    .enable  (state == APPLY && commit_q),
+    .scan_en (scan_en),
+    .gclk    (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_dead_time <= '0;
+      pend_buffer_select <= 1'b0;
+    end else begin
+      pend_dead_time <= command_dead_time;
+      pend_buffer_select <= command_buffer_select;
     end
   end
 

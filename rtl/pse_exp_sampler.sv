@@ -1,5 +1,6 @@
 module pse_exp_sampler (
-  input  logic        clk,
+  input  logic        fit_clk,
+  input  logic        scale_clk,
   input  logic        rst_n,
   input  logic [23:0] uniform,
   input  logic [9:0]  gap,
@@ -75,7 +76,7 @@ module pse_exp_sampler (
   assign slope_product = C1[segment] * fraction;
   assign log_mantissa = C0[segment] + 16'(slope_product[21:12]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       zeros_e4 <= '0;
       log_mantissa_e4 <= '0;
@@ -92,7 +93,7 @@ module pse_exp_sampler (
   // scale and truncate
   assign scaled = 31'(neg_log) * 31'(gap);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       gap_time <= '0;
     end else begin

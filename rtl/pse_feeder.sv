@@ -3,6 +3,7 @@ module pse_feeder
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  sweep_valid,
   input  logic [GROUP_BITS-1:0] sweep_addr,
   input  logic                  sweep_half,
@@ -61,22 +62,106 @@ module pse_feeder
   logic                  fd_commit_q;
   logic [WORD_BITS-1:0]  fd_entry_q;
 
-  // pair copy of the sweep register
+  // stage gates
+  // Each stage's fields take an edge while a read arrives and one more after the last, so
+  // the group address follows the sweep's 0 between sweeps. The read registers load only
+  // for a read of their own buffer, and the front select passes the held word.
+  logic read_clk;
+  logic access_clk;
+  logic data_clk;
+  logic read0_clk;
+  logic read1_clk;
+  logic feed_clk;
+
+  pse_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (sweep_valid | read_valid_q),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  pse_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (read_valid_q | access_valid_q),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  pse_clock_gate u_read0_gate (
+    .clk     (clk),
+    .enable  (access_valid_q & ~access_buffer_q),
+    .scan_en (scan_en),
+    .gclk    (read0_clk)
+  );
+
+  pse_clock_gate u_read1_gate (
+    .clk     (clk),
+    .enable  (access_valid_q & access_buffer_q),
+    .scan_en (scan_en),
+    .gclk    (read1_clk)
+  );
+
+  pse_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (access_valid_q | data_valid_q),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  pse_clock_gate u_feed_gate (
+    .clk     (clk),
+    .enable  (data_valid_q | fd_valid_q),
+    .scan_en (scan_en),
+    .gclk    (feed_clk)
+  );
+
+  // valid and flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
-      read_buffer_q <= 1'b0;
-      read_addr_q <= '0;
       read_first_q <= 1'b0;
       read_last_q <= 1'b0;
       read_commit_q <= 1'b0;
+      access_valid_q <= 1'b0;
+      access_first_q <= 1'b0;
+      access_last_q <= 1'b0;
+      access_commit_q <= 1'b0;
+      data_valid_q <= 1'b0;
+      data_first_q <= 1'b0;
+      data_last_q <= 1'b0;
+      data_commit_q <= 1'b0;
+      fd_valid_q <= 1'b0;
+      fd_first_q <= 1'b0;
+      fd_last_q <= 1'b0;
+      fd_commit_q <= 1'b0;
     end else begin
       read_valid_q <= sweep_valid;
-      read_buffer_q <= sweep_buffer;
-      read_addr_q <= sweep_addr;
       read_first_q <= sweep_first;
       read_last_q <= sweep_last;
       read_commit_q <= sweep_commit;
+      access_valid_q <= read_valid_q;
+      access_first_q <= read_first_q;
+      access_last_q <= read_last_q;
+      access_commit_q <= read_commit_q;
+      data_valid_q <= access_valid_q;
+      data_first_q <= access_first_q;
+      data_last_q <= access_last_q;
+      data_commit_q <= access_commit_q;
+      fd_valid_q <= data_valid_q;
+      fd_first_q <= data_first_q;
+      fd_last_q <= data_last_q;
+      fd_commit_q <= data_commit_q;
+    end
+  end
+
+  // pair copy of the sweep register
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_buffer_q <= 1'b0;
+      read_addr_q <= '0;
+    end else begin
+      read_buffer_q <= sweep_buffer;
+      read_addr_q <= sweep_addr;
     end
   end
 
@@ -94,62 +179,50 @@ module pse_feeder
   assign sram1_addr = write1 ? write_addr : read_addr_q;
 
   // control beside the sram access
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_valid_q <= 1'b0;
       access_buffer_q <= 1'b0;
       access_group_q <= '0;
-      access_first_q <= 1'b0;
-      access_last_q <= 1'b0;
-      access_commit_q <= 1'b0;
     end else begin
-      access_valid_q <= read_valid_q;
       access_buffer_q <= read_buffer_q;
       access_group_q <= read_addr_q;
-      access_first_q <= read_first_q;
-      access_last_q <= read_last_q;
-      access_commit_q <= read_commit_q;
     end
   end
 
   // read registers at the sram pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read0_clk or negedge rst_n) begin
     if (!rst_n) begin
       read0_data_q <= '0;
-      read1_data_q <= '0;
-      data_valid_q <= 1'b0;
-      front_select_q <= 1'b0;
-      data_group_q <= '0;
-      data_first_q <= 1'b0;
-      data_last_q <= 1'b0;
-      data_commit_q <= 1'b0;
     end else begin
       read0_data_q <= sram0_rdata;
+    end
+  end
+
+  always_ff @(posedge read1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_data_q <= '0;
+    end else begin
       read1_data_q <= sram1_rdata;
-      data_valid_q <= access_valid_q;
+    end
+  end
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_select_q <= 1'b0;
+      data_group_q <= '0;
+    end else begin
       front_select_q <= access_buffer_q;
       data_group_q <= access_group_q;
-      data_first_q <= access_first_q;
-      data_last_q <= access_last_q;
-      data_commit_q <= access_commit_q;
     end
   end
 
   // front select into the feeder register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge feed_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fd_valid_q <= 1'b0;
       fd_group_q <= '0;
-      fd_first_q <= 1'b0;
-      fd_last_q <= 1'b0;
-      fd_commit_q <= 1'b0;
       fd_entry_q <= '0;
     end else begin
-      fd_valid_q <= data_valid_q;
       fd_group_q <= data_group_q;
-      fd_first_q <= data_first_q;
-      fd_last_q <= data_last_q;
-      fd_commit_q <= data_commit_q;
       fd_entry_q <= front_select_q ? read1_data_q : read0_data_q;
     end
   end
@@ -161,16 +234,34 @@ module pse_feeder
     logic data_half_q;
     logic fd_half_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         read_half_q <= 1'b0;
-        access_half_q <= 1'b0;
-        data_half_q <= 1'b0;
-        fd_half_q <= 1'b0;
       end else begin
         read_half_q <= sweep_half;
+      end
+    end
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_half_q <= 1'b0;
+      end else begin
         access_half_q <= read_half_q;
+      end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data_half_q <= 1'b0;
+      end else begin
         data_half_q <= access_half_q;
+      end
+    end
+
+    always_ff @(posedge feed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fd_half_q <= 1'b0;
+      end else begin
         fd_half_q <= data_half_q;
       end
     end
@@ -186,6 +277,9 @@ module pse_feeder
   assign fd_last = fd_last_q;
   assign fd_commit = fd_commit_q;
   assign fd_entry = fd_entry_q;
+
+  // tile input rule: no group outside a word
+  feed_idle_zero : assert property (@(posedge clk) disable iff (!rst_n) !fd_valid_q |-> fd_group_q == '0 && !fd_first_q && !fd_last_q && !fd_commit_q);
 
   // a read and a write never meet on one sram
   read_write_apart_b0 : assert property (@(posedge clk) disable iff (!rst_n) !(read0 && write0));

@@ -30,6 +30,7 @@ module pse_loader
   logic [GROUP_BITS-1:0] addr_q;
   logic [WORD_BITS-1:0]  word_q;
   logic                  word_clk;
+  logic                  count_clk;
 
   // ready rules
   // a pending set that targets the back buffer stops the load, and so does the swap cycle
@@ -38,7 +39,14 @@ module pse_loader
   assign accept = ld_valid & ld_ready;
 
   // count and back buffer
-  always_ff @(posedge clk or negedge rst_n) begin
+  pse_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (accept | loader_restart | swap),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       back_q <= 1'b1;
       count_q <= '0;
@@ -48,28 +56,24 @@ module pse_loader
       end
       if (loader_restart | swap) begin
         count_q <= '0;
-      end else if (accept) begin
+      end else begin
         count_q <= count_q + 1'b1;
       end
     end
   end
 
-  // write request: word i goes to sram i mod 4, address i / 4
+  // write strobes: word i goes to sram i mod 4, address i / 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_q <= '0;
-      buffer_q <= 1'b0;
-      addr_q <= '0;
     end else begin
       for (int k = 0; k < TILES; k++) begin
         strobe_q[k] <= accept & (count_q[1:0] == 2'(k));
       end
-      buffer_q <= back_q;
-      addr_q <= count_q[GROUP_BITS+1:2];
     end
   end
 
-  // word register
+  // word, buffer and address of the write
   pse_clock_gate u_word_gate (
     .clk     (clk),
     .enable  (accept),
@@ -79,8 +83,12 @@ module pse_loader
 
   always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
+      buffer_q <= 1'b0;
+      addr_q <= '0;
       word_q <= '0;
     end else begin
+      buffer_q <= back_q;
+      addr_q <= count_q[GROUP_BITS+1:2];
       word_q <= ld_data;
     end
   end

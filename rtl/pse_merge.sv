@@ -3,6 +3,7 @@ module pse_merge
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic [TILE_SLOTS-1:0]               tile0_ev_valid,
   input  logic [TILE_SLOTS*TIME_BITS-1:0]     tile0_ev_time,
@@ -31,9 +32,9 @@ module pse_merge
   output logic [DRIVE_SLOTS*SRC_BITS-1:0]     drv_slot_src
 );
 
-  localparam int KEY_BITS = 1 + TIME_BITS + SRC_BITS;
+  localparam int DATA_BITS = TIME_BITS + SRC_BITS;
+  localparam int KEY_BITS = 1 + DATA_BITS;
   localparam int KEYS_WIDTH = DRIVE_SLOTS * KEY_BITS;
-  localparam logic [KEY_BITS-1:0] EMPTY_KEY = {1'b1, {(KEY_BITS-1){1'b0}}};
 
   // levels 1 to 4 merge the tile pairs, levels 5 to 9 the two halves
   localparam int LEVELS = 9;
@@ -48,11 +49,16 @@ module pse_merge
   logic [TILES*TILE_SLOTS*TIME_BITS-1:0]     tile_time;
   logic [TILES*TILE_SLOTS*TILE_SRC_BITS-1:0] tile_src;
 
-  logic [KEYS_WIDTH-1:0] level_in [LEVELS];
-  logic [KEYS_WIDTH-1:0] level_out [LEVELS];
-  logic [KEYS_WIDTH-1:0] e10_keys;
-  logic [KEYS_WIDTH-1:0] e11_keys;
-  logic [KEYS_WIDTH-1:0] final_keys;
+  logic [KEYS_WIDTH-1:0]  level_in [LEVELS];
+  logic [KEYS_WIDTH-1:0]  level_out [LEVELS];
+  logic [DRIVE_SLOTS-1:0] empty_in [LEVELS];
+  logic [DRIVE_SLOTS-1:0] empty_out [LEVELS];
+  logic [KEYS_WIDTH-1:0]  e10_keys;
+  logic [KEYS_WIDTH-1:0]  e11_keys;
+  logic [DRIVE_SLOTS-1:0] e10_empty;
+  logic [DRIVE_SLOTS-1:0] e11_empty;
+  logic [DRIVE_SLOTS-1:0] final_valid;
+  logic [KEYS_WIDTH-1:0]  final_keys;
 
   logic                  e10_group_valid;
   logic [GROUP_BITS-1:0] e10_group;
@@ -62,25 +68,28 @@ module pse_merge
   logic [GROUP_BITS-1:0] e11_group;
   logic                  e11_first;
   logic                  e11_last;
+  logic                  e10_group_clk;
+  logic                  e11_group_clk;
+  logic                  drive_group_clk;
 
   // tile lists in slot order
   assign tile_valid = {tile3_ev_valid, tile2_ev_valid, tile1_ev_valid, tile0_ev_valid};
   assign tile_time = {tile3_ev_time, tile2_ev_time, tile1_ev_time, tile0_ev_time};
   assign tile_src = {tile3_ev_src, tile2_ev_src, tile1_ev_src, tile0_ev_src};
 
-  // keys {invalid, time, 8*tile + src}, tile bits cleared in empty slots
+  // keys {invalid, time, 8*tile + src}
   for (genvar slot = 0; slot < DRIVE_SLOTS; slot++) begin : g_key
     localparam logic [SRC_BITS-TILE_SRC_BITS-1:0] TILE = (SRC_BITS-TILE_SRC_BITS)'(slot / TILE_SLOTS);
 
-    logic                                valid;
-    logic [SRC_BITS-TILE_SRC_BITS-1:0]   tile_masked;
-
-    assign valid = tile_valid[slot];
-    assign tile_masked = TILE & {(SRC_BITS-TILE_SRC_BITS){valid}};
-    assign level_in[0][slot*KEY_BITS +: KEY_BITS] = {~valid, tile_time[slot*TIME_BITS +: TIME_BITS], tile_masked, tile_src[slot*TILE_SRC_BITS +: TILE_SRC_BITS]};
+    assign level_in[0][slot*KEY_BITS +: KEY_BITS] = {~tile_valid[slot], tile_time[slot*TIME_BITS +: TIME_BITS], TILE, tile_src[slot*TILE_SRC_BITS +: TILE_SRC_BITS]};
   end
 
+  assign empty_in[0] = ~tile_valid;
+
   // merge network
+  // Every valid key sorts below every empty one, so the slots that hold valid keys after
+  // a level follow from the invalid bits alone. The same levels on one-bit keys give them
+  // in a few gates, early enough for the slot gates' enables.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     pse_merge_level #(
       .SLOTS    (DRIVE_SLOTS),
@@ -92,75 +101,199 @@ module pse_merge
       .out_keys (level_out[level])
     );
 
+    pse_merge_level #(
+      .SLOTS    (DRIVE_SLOTS),
+      .KEY_BITS (1),
+      .BLOCK    (LEVEL_BLOCK[level]),
+      .DISTANCE (LEVEL_DISTANCE[level])
+    ) u_empty (
+      .in_keys  (empty_in[level]),
+      .out_keys (empty_out[level])
+    );
+
     if (level == E10_LEVELS) begin : g_from_e10
       assign level_in[level] = e10_keys;
+      assign empty_in[level] = e10_empty;
     end else if (level == E11_LEVELS) begin : g_from_e11
       assign level_in[level] = e11_keys;
+      assign empty_in[level] = e11_empty;
     end else if (level > 0) begin : g_chain
       assign level_in[level] = level_out[level-1];
+      assign empty_in[level] = empty_out[level-1];
     end
   end
 
   assign final_keys = level_out[LEVELS-1];
+  assign final_valid = ~empty_out[LEVELS-1];
 
-  // stage registers E10 and E11
+  // slot flags of E10 and E11
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e10_keys <= {DRIVE_SLOTS{EMPTY_KEY}};
-      e11_keys <= {DRIVE_SLOTS{EMPTY_KEY}};
+      e10_empty <= '1;
+      e11_empty <= '1;
     end else begin
-      e10_keys <= level_out[E10_LEVELS-1];
-      e11_keys <= level_out[E11_LEVELS-1];
+      e10_empty <= empty_out[E10_LEVELS-1];
+      e11_empty <= empty_out[E11_LEVELS-1];
     end
   end
 
-  // group fields beside the slots, cleared outside sweeps
+  // slot data of E10 and E11, one gate a slot
+  // An empty slot takes no edge and keeps the data of its last event, so the next event
+  // toggles only the bits that differ. Those data sort last behind the invalid bit.
+  for (genvar slot = 0; slot < DRIVE_SLOTS; slot++) begin : g_slot
+    logic                 e10_clk;
+    logic                 e11_clk;
+    logic [DATA_BITS-1:0] e10_data_q;
+    logic [DATA_BITS-1:0] e11_data_q;
+
+    pse_clock_gate u_e10_gate (
+      .clk     (clk),
+      .enable  (~empty_out[E10_LEVELS-1][slot]),
+      .scan_en (scan_en),
+      .gclk    (e10_clk)
+    );
+
+    always_ff @(posedge e10_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        e10_data_q <= '0;
+      end else begin
+        e10_data_q <= level_out[E10_LEVELS-1][slot*KEY_BITS +: DATA_BITS];
+      end
+    end
+
+    pse_clock_gate u_e11_gate (
+      .clk     (clk),
+      .enable  (~empty_out[E11_LEVELS-1][slot]),
+      .scan_en (scan_en),
+      .gclk    (e11_clk)
+    );
+
+    always_ff @(posedge e11_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        e11_data_q <= '0;
+      end else begin
+        e11_data_q <= level_out[E11_LEVELS-1][slot*KEY_BITS +: DATA_BITS];
+      end
+    end
+
+    assign e10_keys[slot*KEY_BITS +: KEY_BITS] = {e10_empty[slot], e10_data_q};
+    assign e11_keys[slot*KEY_BITS +: KEY_BITS] = {e11_empty[slot], e11_data_q};
+  end
+
+  // group flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e10_group_valid <= 1'b0;
-      e10_group <= '0;
       e10_first <= 1'b0;
       e10_last <= 1'b0;
       e11_group_valid <= 1'b0;
-      e11_group <= '0;
       e11_first <= 1'b0;
       e11_last <= 1'b0;
     end else begin
       e10_group_valid <= tile0_ev_group_valid;
-      e10_group <= tile0_ev_group & {GROUP_BITS{tile0_ev_group_valid}};
-      e10_first <= tile0_ev_first & tile0_ev_group_valid;
-      e10_last <= tile0_ev_last & tile0_ev_group_valid;
+      e10_first <= tile0_ev_first;
+      e10_last <= tile0_ev_last;
       e11_group_valid <= e10_group_valid;
-      e11_group <= e10_group;
       e11_first <= e10_first;
       e11_last <= e10_last;
     end
   end
 
-  // drive-line registers, wired straight to the ports
-  always_ff @(posedge clk or negedge rst_n) begin
+  // group address, held between sweeps at E10 and E11
+  pse_clock_gate u_e10_group_gate (
+    .clk     (clk),
+    .enable  (tile0_ev_group_valid),
+    .scan_en (scan_en),
+    .gclk    (e10_group_clk)
+  );
+
+  always_ff @(posedge e10_group_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drv_valid <= 1'b0;
-      drv_group <= '0;
-      drv_first <= 1'b0;
-      drv_last <= 1'b0;
-      drv_slot_valid <= '0;
-      drv_slot_time <= '0;
-      drv_slot_src <= '0;
+      e10_group <= '0;
     end else begin
-      drv_valid <= e11_group_valid;
-      drv_group <= e11_group;
-      drv_first <= e11_first;
-      drv_last <= e11_last;
-      for (int slot = 0; slot < DRIVE_SLOTS; slot++) begin
-        drv_slot_valid[slot] <= ~final_keys[slot*KEY_BITS + KEY_BITS - 1];
-        drv_slot_time[slot*TIME_BITS +: TIME_BITS] <= final_keys[slot*KEY_BITS + SRC_BITS +: TIME_BITS];
-        drv_slot_src[slot*SRC_BITS +: SRC_BITS] <= final_keys[slot*KEY_BITS +: SRC_BITS];
-      end
+      e10_group <= tile0_ev_group;
     end
   end
 
-  // tile list checks
+  pse_clock_gate u_e11_group_gate (
+    .clk     (clk),
+    .enable  (e10_group_valid),
+    .scan_en (scan_en),
+    .gclk    (e11_group_clk)
+  );
+
+  always_ff @(posedge e11_group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e11_group <= '0;
+    end else begin
+      e11_group <= e10_group;
+    end
+  end
+
+  // drive-line flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drv_valid <= 1'b0;
+      drv_first <= 1'b0;
+      drv_last <= 1'b0;
+      drv_slot_valid <= '0;
+    end else begin
+      drv_valid <= e11_group_valid;
+      drv_first <= e11_first;
+      drv_last <= e11_last;
+      drv_slot_valid <= final_valid;
+    end
+  end
+
+  // drive-line group, cleared once after the last batch
+  pse_clock_gate u_drive_group_gate (
+    .clk     (clk),
+    .enable  (e11_group_valid | drv_valid),
+    .scan_en (scan_en),
+    .gclk    (drive_group_clk)
+  );
+
+  always_ff @(posedge drive_group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drv_group <= '0;
+    end else begin
+      drv_group <= e11_group & {GROUP_BITS{e11_group_valid}};
+    end
+  end
+
+  // drive-line slots, wired straight to the ports
+  // A slot's gate opens for an event and once more after it, so an empty slot reads 0.
+  // The clear mask comes from the one-bit levels, so only the AND is added to the compare path.
+  for (genvar slot = 0; slot < DRIVE_SLOTS; slot++) begin : g_drive
+    logic                 drive_clk;
+    logic [TIME_BITS-1:0] time_q;
+    logic [SRC_BITS-1:0]  src_q;
+    logic [DATA_BITS-1:0] data;
+
+    assign data = final_keys[slot*KEY_BITS +: DATA_BITS] & {DATA_BITS{final_valid[slot]}};
+
+    pse_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (final_valid[slot] | drv_slot_valid[slot]),
+      .scan_en (scan_en),
+      .gclk    (drive_clk)
+    );
+
+    always_ff @(posedge drive_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        time_q <= '0;
+        src_q <= '0;
+      end else begin
+        time_q <= data[SRC_BITS +: TIME_BITS];
+        src_q <= data[SRC_BITS-1:0];
+      end
+    end
+
+    assign drv_slot_time[slot*TIME_BITS +: TIME_BITS] = time_q;
+    assign drv_slot_src[slot*SRC_BITS +: SRC_BITS] = src_q;
+  end
+
+  // tile lists at the inputs: interface rule
   for (genvar slot = 0; slot < DRIVE_SLOTS; slot++) begin : g_tile_check
     localparam int INDEX = slot % TILE_SLOTS;
 
@@ -170,7 +303,7 @@ module pse_merge
 
     tile_empty_zero: assert property (
       @(posedge clk) disable iff (!rst_n)
-      tile_valid[slot] || key == EMPTY_KEY
+      tile_valid[slot] || (tile_time[slot*TIME_BITS +: TIME_BITS] == '0 && tile_src[slot*TILE_SRC_BITS +: TILE_SRC_BITS] == '0)
     );
 
     tile_outside_sweep: assert property (
@@ -185,5 +318,54 @@ module pse_merge
       );
     end
   end
+
+  // inner stages: an empty slot keeps its data, and a stage without a group holds no event
+  for (genvar slot = 0; slot < DRIVE_SLOTS; slot++) begin : g_inner_check
+    e10_empty_held: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      e10_empty[slot] |-> $stable(g_slot[slot].e10_data_q)
+    );
+
+    e11_empty_held: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      e11_empty[slot] |-> $stable(g_slot[slot].e11_data_q)
+    );
+  end
+
+  e10_empty_outside_sweep: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    e10_group_valid || e10_empty == '1
+  );
+
+  e11_empty_outside_sweep: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    e11_group_valid || e11_empty == '1
+  );
+
+  // drive lines: interface rule
+  for (genvar slot = 0; slot < DRIVE_SLOTS; slot++) begin : g_drive_check
+    drive_empty_zero: assert property (
+      @(posedge clk) disable iff (!rst_n)
+      drv_slot_valid[slot] || (drv_slot_time[slot*TIME_BITS +: TIME_BITS] == '0 && drv_slot_src[slot*SRC_BITS +: SRC_BITS] == '0)
+    );
+
+    if (slot < DRIVE_SLOTS - 1) begin : g_pair
+      drive_empty_last: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        drv_slot_valid[slot] || !drv_slot_valid[slot+1]
+      );
+
+      drive_sorted: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !drv_slot_valid[slot+1] || {drv_slot_time[slot*TIME_BITS +: TIME_BITS], drv_slot_src[slot*SRC_BITS +: SRC_BITS]} <
+          {drv_slot_time[(slot+1)*TIME_BITS +: TIME_BITS], drv_slot_src[(slot+1)*SRC_BITS +: SRC_BITS]}
+      );
+    end
+  end
+
+  drive_outside_sweep: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    drv_valid || (drv_slot_valid == '0 && drv_group == '0 && !drv_first && !drv_last)
+  );
 
 endmodule

@@ -3,6 +3,7 @@ module pse_sweep
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 trigger,
   input  logic                 cfg_ready,
   input  logic                 pend_valid,
@@ -46,10 +47,16 @@ module pse_sweep
   logic [15:0]           sweep_count_q;
   logic [15:0]           dropped_q;
   logic [15:0]           commit_sweep_q;
+  logic                  drop;
+  logic                  addr_clk;
+  logic                  set_clk;
+  logic                  count_clk;
+  logic                  dropped_clk;
 
   // acceptance
   assign accept = trigger & cfg_ready & (~valid_q | last_q);
   assign take = accept & pend_valid;
+  assign drop = trigger & ~accept & ~(&dropped_q);
 
   // read order
   // at one lane per tile every address is read twice, half 0 then half 1
@@ -74,35 +81,57 @@ module pse_sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      addr_q <= '0;
       first_q <= 1'b0;
       last_q <= 1'b0;
       commit_q <= 1'b0;
     end else begin
       valid_q <= accept | (valid_q & ~last_q);
-      if (step) begin
-        addr_q <= addr_q + 1'b1;
-      end
       first_q <= accept;
       last_q <= ending;
       commit_q <= take;
     end
   end
 
+  pse_clock_gate u_addr_gate (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .gclk    (addr_clk)
+  );
+
+  always_ff @(posedge addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_q <= '0;
+    end else begin
+      addr_q <= addr_q + 1'b1;
+    end
+  end
+
   // applied set
-  always_ff @(posedge clk or negedge rst_n) begin
+  pse_clock_gate u_set_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
     if (!rst_n) begin
       front_q <= 1'b0;
       dead_time_q <= '0;
       commit_sweep_q <= '0;
+    end else begin
+      front_q <= pend_buffer_select;
+      dead_time_q <= pend_dead_time;
+      commit_sweep_q <= sweep_count_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       take_q <= 1'b0;
       swap_q <= 1'b0;
     end else begin
-      if (take) begin
-        front_q <= pend_buffer_select;
-        dead_time_q <= pend_dead_time;
-        commit_sweep_q <= sweep_count_q + 1'b1;
-      end
       take_q <= take;
       swap_q <= take & (pend_buffer_select ^ front_q);
     end
@@ -120,18 +149,34 @@ module pse_sweep
   end
 
   // counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  pse_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count_q <= '0;
+    end else begin
+      sweep_count_q <= sweep_count_q + 1'b1;
+    end
+  end
+
+  // saturates, so that a polled count never reads as a clean run (specification, Release 1.1)
+  pse_clock_gate u_dropped_gate (
+    .clk     (clk),
+    .enable  (drop),
+    .scan_en (scan_en),
+    .gclk    (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dropped_q <= '0;
     end else begin
-      if (accept) begin
-        sweep_count_q <= sweep_count_q + 1'b1;
-      end
-      // saturates, so that a polled count never reads as a clean run (specification, Release 1.1)
-      if (trigger & ~accept & ~(&dropped_q)) begin
-        dropped_q <= dropped_q + 1'b1;
-      end
+      dropped_q <= dropped_q + 1'b1;
     end
   end
 

@@ -39,9 +39,9 @@ module pse_tile
   logic                      rst_sort_n;
   logic                      rst_control_n;
 
-  logic        seed_clk;
   logic [63:0] seed [SEEDS];
 
+  logic                                   line_clk;
   logic [GROUP_DELAY-1:0]                 line_valid;
   logic [GROUP_DELAY-1:0][GROUP_BITS-1:0] line_group;
   logic [GROUP_DELAY-1:0]                 line_first;
@@ -82,37 +82,57 @@ module pse_tile
     .rst_used_n (rst_control_n)
   );
 
-  // staged seeds, index 2*lane + generator
-  pse_clock_gate u_seed_clock_gate (
-    .clk     (clk),
-    .enable  (seed_we),
-    .scan_en (scan_en),
-    .gclk    (seed_clk)
-  );
+  // staged seeds, index 2*lane + generator, a gate each
+  for (genvar index = 0; index < SEEDS; index++) begin : g_seed
+    logic        seed_clk;
+    logic [63:0] seed_q;
 
-  always_ff @(posedge seed_clk or negedge rst_control_n) begin
-    if (!rst_control_n) begin
-      for (int index = 0; index < SEEDS; index++) begin
-        seed[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < SEEDS; index++) begin
-        if (seed_sel == 2'(index)) begin
-          seed[index] <= seed_data;
-        end
+    pse_clock_gate u_seed_gate (
+      .clk     (clk),
+      .enable  (seed_we && seed_sel == 2'(index)),
+      .scan_en (scan_en),
+      .gclk    (seed_clk)
+    );
+
+    always_ff @(posedge seed_clk or negedge rst_control_n) begin
+      if (!rst_control_n) begin
+        seed_q <= '0;
+      end else begin
+        seed_q <= seed_data;
       end
     end
+
+    assign seed[index] = seed_q;
+
+    seed_gated: assert property (
+      @(posedge clk) disable iff (rst_control_n !== 1'b1)
+      $past(seed_we && seed_sel == 2'(index)) || $stable(seed[index])
+    );
   end
 
   // group fields ride beside the lanes
+  // The fields are 0 outside words, so the line needs its clock only while a word is on it.
+  pse_clock_gate u_line_gate (
+    .clk     (clk),
+    .enable  (fd_valid || line_valid != '0),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_control_n) begin
     if (!rst_control_n) begin
       line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[GROUP_DELAY-2:0], fd_valid};
+    end
+  end
+
+  always_ff @(posedge line_clk or negedge rst_control_n) begin
+    if (!rst_control_n) begin
       line_group <= '0;
       line_first <= '0;
       line_last <= '0;
     end else begin
-      line_valid <= {line_valid[GROUP_DELAY-2:0], fd_valid};
       line_group <= {line_group[GROUP_DELAY-2:0], fd_group};
       line_first <= {line_first[GROUP_DELAY-2:0], fd_first};
       line_last <= {line_last[GROUP_DELAY-2:0], fd_last};
@@ -135,11 +155,17 @@ module pse_tile
     always_ff @(posedge clk or negedge rst_control_n) begin
       if (!rst_control_n) begin
         next_half_q <= 1'b0;
-        line_half <= '0;
       end else begin
         if (fd_valid) begin
           next_half_q <= ~feed_half;
         end
+      end
+    end
+
+    always_ff @(posedge line_clk or negedge rst_control_n) begin
+      if (!rst_control_n) begin
+        line_half <= '0;
+      end else begin
         line_half <= {line_half[GROUP_DELAY-2:0], feed_half};
       end
     end
@@ -181,6 +207,7 @@ module pse_tile
   pse_tile_sort u_sort (
     .clk        (clk),
     .rst_n      (rst_sort_n),
+    .scan_en    (scan_en),
     .lane_valid (lane_valid),
     .lane_time  (lane_time),
     .lane_half  (lane_half),
@@ -194,6 +221,12 @@ module pse_tile
   lanes_idle: assert property (
     @(posedge clk) disable iff (rst_control_n !== 1'b1)
     line_valid[GROUP_DELAY-2] || lane_valid == '0
+  );
+
+  // the group line changes only after an edge with its gate open
+  line_gated: assert property (
+    @(posedge clk) disable iff (rst_control_n !== 1'b1)
+    $past(fd_valid || line_valid != '0) || $stable({line_group, line_first, line_last})
   );
 
 endmodule

@@ -45,6 +45,8 @@ module pse_top
   logic                  rst_merge_n;
   logic                  rst_config_n;
   logic                  rst_apb_n;
+  logic                  relay_clk;
+  logic                  relay_state_n;
 
   // trigger and sweep
   logic                  trigger;
@@ -142,8 +144,22 @@ module pse_top
   );
 
   // core reset relays
+  // The relays take edges while the synchronized reset is low and once after it rises, then
+  // hold 1. The enable reads its own copy of the relays, because their outputs pass rst_n
+  // itself in test mode.
+  pse_clock_gate u_relay_gate (
+    .clk     (clk),
+    .enable  (~core_sync_n | ~relay_state_n),
+    .scan_en (scan_en),
+    .gclk    (relay_clk)
+  );
+
+  always_ff @(posedge relay_clk) begin
+    relay_state_n <= core_sync_n;
+  end
+
   pse_reset_relay u_relay_tile0 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -151,7 +167,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_tile1 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -159,7 +175,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_tile2 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -167,7 +183,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_tile3 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -175,7 +191,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_feeder0 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -183,7 +199,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_feeder1 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -191,7 +207,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_feeder2 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -199,7 +215,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_feeder3 (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -207,7 +223,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_trigger (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -215,7 +231,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_sweep (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -223,7 +239,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_loader (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -231,7 +247,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_merge (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -239,7 +255,7 @@ module pse_top
   );
 
   pse_reset_relay u_relay_config (
-    .clk        (clk),
+    .clk        (relay_clk),
     .test_mode  (test_mode),
     .rst_port_n (rst_n),
     .upstream_n (core_sync_n),
@@ -267,6 +283,7 @@ module pse_top
   pse_sweep u_sweep (
     .clk                (clk),
     .rst_n              (rst_sweep_n),
+    .scan_en            (scan_en),
     .trigger            (trigger),
     .cfg_ready          (cfg_ready),
     .pend_valid         (pend_valid),
@@ -368,6 +385,7 @@ module pse_top
   pse_cdc_status u_cdc_status (
     .clk          (clk),
     .rst_n        (rst_config_n),
+    .scan_en      (scan_en),
     .core_status  (core_status),
     .pclk         (pclk),
     .presetn      (rst_apb_n),
@@ -379,6 +397,7 @@ module pse_top
   pse_config u_config (
     .clk                   (clk),
     .rst_n                 (rst_config_n),
+    .scan_en               (scan_en),
     .command_valid         (core_valid),
     .command_commit        (core_commit),
     .command_restart       (core_restart),
@@ -411,6 +430,7 @@ module pse_top
   pse_feeder u_feeder0 (
     .clk          (clk),
     .rst_n        (rst_feeder_n[0]),
+    .scan_en      (scan_en),
     .sweep_valid  (sweep_valid),
     .sweep_addr   (sweep_addr),
     .sweep_half   (sweep_half),
@@ -441,6 +461,7 @@ module pse_top
   pse_feeder u_feeder1 (
     .clk          (clk),
     .rst_n        (rst_feeder_n[1]),
+    .scan_en      (scan_en),
     .sweep_valid  (sweep_valid),
     .sweep_addr   (sweep_addr),
     .sweep_half   (sweep_half),
@@ -471,6 +492,7 @@ module pse_top
   pse_feeder u_feeder2 (
     .clk          (clk),
     .rst_n        (rst_feeder_n[2]),
+    .scan_en      (scan_en),
     .sweep_valid  (sweep_valid),
     .sweep_addr   (sweep_addr),
     .sweep_half   (sweep_half),
@@ -501,6 +523,7 @@ module pse_top
   pse_feeder u_feeder3 (
     .clk          (clk),
     .rst_n        (rst_feeder_n[3]),
+    .scan_en      (scan_en),
     .sweep_valid  (sweep_valid),
     .sweep_addr   (sweep_addr),
     .sweep_half   (sweep_half),
@@ -718,6 +741,7 @@ module pse_top
   pse_merge u_merge (
     .clk                  (clk),
     .rst_n                (rst_merge_n),
+    .scan_en              (scan_en),
     .tile0_ev_valid       (ev_valid[0]),
     .tile0_ev_time        (ev_time[0]),
     .tile0_ev_src         (ev_src[0]),

@@ -2,9 +2,18 @@ include = "signoff/pse_tile.limits.toml"
 design = "designs/pse_tile.json"
 
 [files]
-synth = "build/synth/pse_tile.v"
-def = "build/pse_tile/final.def"
-gds = "build/pse_tile/final.gds"
+synth = "build/1.3/synth/pse_tile.v"
+def = "build/1.3/pse_tile/final.def"
+gds = "build/1.3/pse_tile/final.gds"
+
+# release 1.3's power and area on the tile's own workload (1.2: 25.04 mW, 296,495 um2)
+[[goal]]
+figure = "power_mw"
+max = 24.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 296495
 
 [[mode]]
 name = "func"
@@ -68,4 +77,9 @@ reason = "scan flops are swapped in and chained by the layout flow"
 # one register stage more on the event outputs must fail the tile testbench at its latency check
 [[fault]]
 patch = "tests/faults/tile_event_stage.patch"
+fails = "bench"
+
+# the lane's entry gate opening one cycle late must fail the tile testbench
+[[fault]]
+patch = "tests/faults/tile_gate_late.patch"
 fails = "bench"

@@ -4,12 +4,27 @@ design = "designs/pse_top.json"
 patience = 3
 
 [vars]
-tile_views = "build/pse_tile/views"
+tile_views = "build/1.3/pse_tile/views"
 
 [files]
-synth = "build/metal/synth/pse_top.v"
-def = "build/metal/pse_top/final.def"
-gds = "build/metal/pse_top/final.gds"
+synth = "build/1.3/synth/pse_top.v"
+def = "build/1.3/pse_top/final.def"
+gds = "build/1.3/pse_top/final.gds"
+
+# release 1.3's power and area on the top's workload, each tile counted from its own run (1.2: own cells
+# 52.71 mW, all 188.12 mW, 675,730 um2)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 44.0
+
+[[goal]]
+figure = "power_mw"
+max = 176.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 675730
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -17,7 +32,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the routed tile: its views, its GDS and its own sign-off run
 [[macro]]
 name = "pse_tile"
-gds = "build/pse_tile/final.gds"
+gds = "build/1.3/pse_tile/final.gds"
 report = "build/signoff/pse_tile/report.json"
 lef = "$tile_views/pse_tile.lef"
 lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
@@ -54,19 +69,12 @@ scheme = "qualified"
 from = ["u_cdc_status.hold_status"]
 reason = "status words in core-domain hold registers that stay unchanged while a transfer is in flight; the APB side copies them on its synchronized request"
 
-# Release 1.2 changes the 1.1 routed top in metal only: every cell stays, and the masks above Metal3 too
-[frozen]
-start = "build/eco/pse_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 adds the ID register on release 1.1's spare cells, with wires and vias up to Metal3 alone"
-
 # the saturation of DROPPED_TRIGGERS turned back into the 1.0 wrap must fail the testbench
 [[fault]]
 patch = "tests/faults/dropped_triggers_wrap.patch"
 fails = "bench"
 
-# the minor field of ID at 3 instead of 2 must fail the testbench
+# the minor field of ID at 2, release 1.2's value, instead of 3 must fail the testbench
 [[fault]]
 patch = "tests/faults/id_minor_bit.patch"
 fails = "bench"
@@ -74,4 +82,14 @@ fails = "bench"
 # one register stage more on the drive-line path must fail the testbench at its latency check
 [[fault]]
 patch = "tests/faults/drive_stage.patch"
+fails = "bench"
+
+# an E10 slot gate that opens one cycle late must fail the testbench
+[[fault]]
+patch = "tests/faults/merge_gate_late.patch"
+fails = "bench"
+
+# an empty drive slot that shows the data held in the last merge stage must fail the testbench
+[[fault]]
+patch = "tests/faults/held_slot_drive.patch"
 fails = "bench"

@@ -1,0 +1,17 @@
+module pse_tie #(
+  parameter bit VALUE = 1'b0
+) (
+  output logic value
+);
+
+  if (VALUE) begin : g_high
+    sg13g2_tiehi u_cell (
+      .L_HI (value)
+    );
+  end else begin : g_low
+    sg13g2_tielo u_cell (
+      .L_LO (value)
+    );
+  end
+
+endmodule
