@@ -36,7 +36,7 @@ export SLOW_LIBERTY SRAM_SLOW_LIBERTY TECH_LEF CELL_LEF SRAM_LEF
 TILE_RTL_FILES = pse_pkg.sv pse_clock_gate.sv pse_reset_relay.sv pse_xorshift64.sv \
   pse_exp_sampler.sv pse_dead_time_filter.sv pse_lane.sv \
   pse_compare_exchange.sv pse_merge_level.sv pse_tile_sort.sv pse_tile.sv
-TOP_RTL_FILES = $(TILE_RTL_FILES) pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
+TOP_RTL_FILES = $(TILE_RTL_FILES) pse_tie.sv pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
   pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
   pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv
 PSE_TILE_RTL = $(addprefix $(PSE_ROOT)/rtl/,$(TILE_RTL_FILES))
@@ -90,6 +90,10 @@ define draw_picture
 	test -s $@
 endef
 TOP_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
+
+# extraction rules scaled to sign-off's corners (below), which the routed stages read
+MAX_RC_RULES = $(BUILD_DIR)/rules/rcx_max.rules
+MIN_RC_RULES = $(BUILD_DIR)/rules/rcx_min.rules
 
 # tile layout
 TILE_WORK = $(LAYOUT_BUILD)/pse_tile
@@ -209,7 +213,7 @@ check-floorplan-tile: $(TILE_WORK)/placed.def
 # the hand-off read carries one fixed time, so a rebuild from unchanged inputs gives the same bytes.
 GDS_TIME = $(PSE_ROOT)/flow/common/gds_time.py
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/3_place.odb
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/3_place.odb | $(MAX_RC_RULES) $(MIN_RC_RULES)
 	$(TILE_FLOW) do-cts do-route
 
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.spef &: $(TILE_RESULTS)/5_route.odb
@@ -335,8 +339,6 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 
 # Sign-off times the slow corner with the extraction rules' capacitance scaled by 1.12 and the fast one
 # scaled by 0.88, so the repair after detailed routing extracts with run-time copies scaled the same way.
-MAX_RC_RULES = $(BUILD_DIR)/rules/rcx_max.rules
-MIN_RC_RULES = $(BUILD_DIR)/rules/rcx_min.rules
 RC_FACTOR_max = 1.12
 RC_FACTOR_min = 0.88
 $(BUILD_DIR)/rules/rcx_%.rules: $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROOT)/flow/common/scale_rules.py

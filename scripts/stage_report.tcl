@@ -38,12 +38,12 @@ set stages [dict create \
   pse_tile {
     E4 {*u_sampler_*.zeros_e4* *u_sampler_*.log_mantissa_e4*}
     E5 {*u_sampler_*.gap_time*}
-    E9 {u_sort.ev_valid* u_sort.ev_time* u_sort.ev_src*}
+    E9 {u_sort.ev_valid* u_sort.ev_time* u_sort.ev_src* u_sort.g_slot*.time_q* u_sort.g_slot*.src_q*}
   } \
   pse_top {
-    E10 {u_merge.e10_*}
-    E11 {u_merge.e11_*}
-    E12 {u_merge.drv_*}
+    E10 {u_merge.e10_* u_merge.g_slot*.e10_*}
+    E11 {u_merge.e11_* u_merge.g_slot*.e11_*}
+    E12 {u_merge.drv_* u_merge.g_drive*.time_q* u_merge.g_drive*.src_q*}
   }]
 if {![dict exists $stages $design]} {
   utl::error FLW 944 "stage report: no pipeline stages are listed for $design"

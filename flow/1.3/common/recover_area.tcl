@@ -25,6 +25,7 @@ set limit_margin [expr {[setting RECOVER_LIMIT_MARGIN 10] / 100.0}]
 set max_fanout [setting RECOVER_MAX_FANOUT 8]
 set most_sinks [setting RECOVER_MOST_SINKS 32]
 set batch_size [setting RECOVER_BATCH 64]
+set max_span [setting RECOVER_MAX_SPAN 0]
 set recover_threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
 set block [ord::get_db_block]
 file mkdir $::env(RECOVER_DIR)
@@ -137,6 +138,22 @@ proc logic_loads {net} {
     if {![$iterm isInputSignal]} continue
     set iterm
   }]
+}
+
+# half-perimeter of the pins of some nets together, in um
+proc pins_span {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
 
 # Leaves reached from a register output through buffers and inverters, as the cloning step counts them.
@@ -328,7 +345,8 @@ foreach inst [$block getInsts] {
 }
 
 # candidates: repair buffers to take out, larger cells to step down, by delay bought per area
-set repair_buffer {^(rebuffer|fanout|load_slew|max_cap|max_length|wire)\d+$}
+set repair_buffer [expr {[info exists ::env(RECOVER_BUFFERS)] ? $::env(RECOVER_BUFFERS) :
+  {^(rebuffer|fanout|load_slew|max_cap|max_length|wire)\d+$}}]
 set candidates {}
 set seen [dict create buffers 0 sized 0]
 foreach inst [$block getInsts] {
@@ -352,10 +370,23 @@ foreach inst [$block getInsts] {
     set out_net [$output getNet]
     set driver [$in_net getFirstOutput]
     if {$driver eq "NULL" || [llength [$in_net getBTerms]] > 0 || [llength [$out_net getBTerms]] > 0} continue
+    # cells and nets that a step of the flow fixed, such as the reset tree's, stay as they are
+    if {[$in_net isDoNotTouch] || [$out_net isDoNotTouch]} continue
+    set held 0
+    foreach net [list $in_net $out_net] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+          set held 1
+        }
+      }
+    }
+    if {$held} continue
     # the driver's other loads take the buffer's load too, so the driver's slack counts
     set driver_setup [pin_value $driver slack_max]
     if {$driver_setup eq "" || $driver_setup < $candidate_setup} continue
     if {[logic_loads $in_net] - 1 + [logic_loads $out_net] > $max_fanout} continue
+    # a buffer that splits a long wire keeps the slew within its limit, so it stays
+    if {$max_span > 0 && [pins_span [list $in_net $out_net]] > $max_span} continue
     set delay [expr {[pin_value $output arrival_max] - [pin_value $input arrival_max]}]
     set fast_delay [expr {[pin_value $output arrival_min] - [pin_value $input arrival_min]}]
     if {$setup < $candidate_setup || $hold - $fast_delay < $candidate_hold} continue

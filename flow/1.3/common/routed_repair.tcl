@@ -1,7 +1,8 @@
 # Repair after detailed routing on OpenROAD's extraction of the routed layout, which reads the top's
 # worst paths within a few ps of sign-off (make correlation); the layout tool's own extraction read
 # them up to 108 ps slow (runs/31). Each round extracts both corners from the written DEF, repairs
-# setup, hold and the chains' hold with scan_en high, and routes again the nets whose pins changed.
+# slew and capacitance, setup, hold and the chains' hold with scan_en high, and routes again the nets
+# whose pins changed.
 global routed_block routed_round
 set routed_block [ord::get_db_block]
 source $::env(PSE_FLOW)/common/load_constraints.tcl
@@ -90,6 +91,7 @@ for {set routed_round 1} {$routed_round <= $::env(ROUTED_ROUNDS)} {incr routed_r
   if {[info exists ::env(ROUTED_RECOVER_TCL)] && $::env(ROUTED_RECOVER_TCL) ne ""} {
     source $::env(ROUTED_RECOVER_TCL)
   }
+  repair_design
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN)

@@ -3,4 +3,6 @@
 if {$::env(ROUTED_ROUNDS) > 0} {
   source $::env(PSE_FLOW)/common/routed_repair.tcl
 }
-source $::env(PSE_FLOW)/common/recover_area.tcl
+if {$::env(RECOVER_AREA)} {
+  source $::env(PSE_FLOW)/common/recover_area.tcl
+}

@@ -97,6 +97,7 @@ export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/common/routed_stage.tcl
 export ROUTED_ROUNDS = 2
 export ROUTED_SETUP_MARGIN = 0.03
 export ROUTED_HOLD_MARGIN = 0.05
+export RECOVER_AREA = 1
 export RECOVER_DIR = $(RESULTS_DIR)/recover
 export RECOVER_SYNTH_NETLIST = $(SYNTH_NETLIST_FILES)
 export RECOVER_KEEP_SETUP = 0.02
@@ -114,3 +115,10 @@ export TREE_TRIM_SINK_SLEW = 0.10
 export TREE_TRIM_TREE_SLEW = 0.15
 export TREE_TRIM_FANOUT = 8
 export TREE_TRIM_MAX_SKEW = 0.15
+
+# Once the tree is built, each chain is ordered by clock branch, gate subtrees together, and by place
+# within a branch (common/scan_reorder.tcl); its ports and length stay. A step to another gate's branch
+# counts as 100 um more wire.
+export SCAN_REORDER_ORDER = branch
+export SCAN_REORDER_SLACK = 4
+export SCAN_REORDER_GATE_PENALTY = 100

@@ -149,12 +149,19 @@ export ROUTED_ROUNDS = 2
 export ROUTED_SETUP_MARGIN = 0.03
 export ROUTED_HOLD_MARGIN = 0.05
 
-# Repair buffers and upsized cells on paths with over 1 ns of setup slack are taken back after the
-# routed repair, in order of delay gained per area saved, while setup and hold keep the margins below.
+# Area recovery after the routed repair is left out at the top. Tried on the first 1.3 top, it took out
+# 2,515 um2 of timing buffers on slack-rich paths, but once those nets were routed again setup fell from
+# +0.047 to -0.200 ns with 6 slew and 2 capacitance misses, which its estimates between batches missed.
+export RECOVER_AREA = 0
 export RECOVER_DIR = $(RESULTS_DIR)/recover
 export RECOVER_SYNTH_NETLIST = $(SYNTH_NETLIST_FILES)
 export RECOVER_KEEP_SETUP = 0.02
 export RECOVER_KEEP_HOLD = 0.03
+# Only timing repair's buffers are taken out at the top: its slew and capacitance buffers sit on long
+# wires, where every trial removal broke a limit.
+export RECOVER_BUFFERS = ^rebuffer\d+$$
+export RECOVER_BATCH = 128
+export RECOVER_MAX_SPAN = 150
 
 # After the tree is built, single-load tree cells are removed and the rest sized down while every clock
 # pin's slew and each clock's skew allow (common/clock_tree_trim.tcl).
@@ -163,3 +170,10 @@ export TREE_TRIM_SINK_SLEW = 0.10
 export TREE_TRIM_TREE_SLEW = 0.15
 export TREE_TRIM_FANOUT = 8
 export TREE_TRIM_MAX_SKEW = 0.15
+
+# Once the tree is built, each chain is ordered by clock branch, gate subtrees together, and by place
+# within a branch (common/scan_reorder.tcl); its ports and length stay. A step to another gate's branch
+# counts as 100 um more wire.
+export SCAN_REORDER_ORDER = branch
+export SCAN_REORDER_SLACK = 4
+export SCAN_REORDER_GATE_PENALTY = 100

@@ -113,6 +113,7 @@ estimate_parasitics -placement
 report_clock_figures tree
 
 source $::env(PSE_FLOW)/common/clock_tree_trim.tcl
+source $::env(PSE_FLOW)/common/scan_reorder.tcl
 
 # repair with the port budgets counted from the tree
 source $::env(PSE_FLOW)/common/load_constraints.tcl

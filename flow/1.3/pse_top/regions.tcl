@@ -144,16 +144,18 @@ fence loader [list [list $west_left [$core yMin] $west_right $apb_bottom] \
 # named after a register have no data pin and are skipped.
 set band_bottom [expr {[$core yMin] + round([$core dy] * $::env(MERGE_BAND_BOTTOM))}]
 set band_top [expr {[$core yMin] + round([$core dy] * $::env(MERGE_BAND_TOP))}]
-set key_bits [expr {1 + 14 + 5}]
+# Each E10 slot holds its data registers below the slot's clock gate and its empty flag on the free clock.
 set north_ends {}
 set south_ends {}
-foreach inst [instances_of {^u_merge\.e10_keys\\?\[}] {
-  regexp {e10_keys\\?\[(\d+)\\?\]} [$inst getName] -> bit
+foreach inst [concat [instances_of {^u_merge\.g_slot\\?\[\d+\\?\]\.e10_data_q}] [instances_of {^u_merge\.e10_empty\\?\[}]] {
+  if {![regexp {g_slot\\?\[(\d+)\\?\]} [$inst getName] -> slot]} {
+    regexp {e10_empty\\?\[(\d+)\\?\]} [$inst getName] -> slot
+  }
   set pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input && name == D"]
   if {[llength $pin] != 1} {
     continue
   }
-  if {$bit / $key_bits < 16} {
+  if {$slot < 16} {
     lappend north_ends $pin
   } else {
     lappend south_ends $pin
