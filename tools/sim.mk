@@ -150,7 +150,8 @@ define lanes1_bench
 	done; test -z "$$failed" || { echo "runs failed at one lane per tile:$$failed"; exit 1; }
 endef
 
-# Workload runs for the power analysis. The RTL run prints the phase marks and the probe's counts. Each
+# Workload runs for the power analysis, in the folder that holds the cases of the release analysed
+# (POWER_CASES_ROOT). The RTL run prints the phase marks and the probe's counts. Each
 # netlist run writes the activity of one window, from the window's start to its end, at which the run
 # stops. Registers and the SRAM models start at 0 in the netlist runs, because the scan chains of the
 # layout carry the SRAMs' unwritten read data to scan_out and the bench stops on an unknown output.
@@ -159,8 +160,8 @@ POWER_SIM_JOBS ?= 4
 # $(1) folder
 define power_rtl_run
 	mkdir -p $(1)
-	cd $(PSE_ROOT) && $(SIM_EXE) sim $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(TOP_RELEASE_RTL) tb/pse_tb.sv \
-	  scripts/power/phase_probe.sv scripts/power/count_probe.sv --top pse_tb --top power_phase_probe \
+	cd $(POWER_CASES_ROOT) && $(SIM_EXE) sim $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(POWER_RTL) $(PSE_ROOT)/tb/pse_tb.sv \
+	  $(PSE_ROOT)/scripts/power/phase_probe.sv $(PSE_ROOT)/scripts/power/count_probe.sv --top pse_tb --top power_phase_probe \
 	  --top power_count_probe --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=workload >$(1)/rtl.log 2>&1; \
 	  status=$$?; test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/rtl.log \
 	  || { grep -h -i -e '^bench' -e 'error' $(1)/rtl.log | head -n 8; echo "the workload fails on the RTL"; exit 1; }
@@ -171,9 +172,9 @@ endef
 define power_netlist_runs
 	mkdir -p $(2)
 	rm -f $(2)/window_*
-	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(PSE_ROOT)/rtl/pse_pkg.sv $(3) $(4) \
+	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(filter %/pse_pkg.sv,$(POWER_RTL)) $(3) $(4) \
 	  $(PSE_ROOT)/tb/pse_tb.sv $(PSE_ROOT)/scripts/power/phase_probe.sv >$(2)/files.f
-	cd $(PSE_ROOT) && tail -n +2 $(1) | { \
+	cd $(POWER_CASES_ROOT) && tail -n +2 $(1) | { \
 	  while IFS=$$'\t' read -r window phase from to limit; do \
 	    while [ $$(jobs -rp | wc -l) -ge $(POWER_SIM_JOBS) ]; do wait -n; done; \
 	    $(SIM_EXE) sim -f $(2)/files.f --top pse_tb --top power_phase_probe -nospecify -initreg 0 --x-initial 0 \

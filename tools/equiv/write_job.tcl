@@ -59,6 +59,12 @@ if {[llength $option(-reset)] > 0} {
 # a second clock. The rule is turned off, and glitches on clocks and clears go unchecked here.
 puts $file "control_rule: off"
 
+# The copy of the core reset relays that enables their clock gate has no reset, like the relays, so
+# after the reset edges it holds the same value in both designs only if the prover chooses it so.
+if {[llength $option(-reset)] > 0} {
+  puts $file "unset_registers: chosen_after_reset"
+}
+
 # budget and outputs
 puts $file "threads: $option(-threads)"
 puts $file "budget_wall_s: $option(-budget)"
