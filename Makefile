@@ -35,6 +35,8 @@ help:
 	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
 	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
 	@echo "make clock-tree-report  clock tree figures of a layout (TREE_LEVEL, TREE_LAYOUT, TREE_SPEF)"
+	@echo "make power-analysis  power and area of the signed layouts against release 1.2's tables"
+	@echo "                   (TILE_SIGNOFF_OUT, TOP_SIGNOFF_OUT, POWER_LAYOUT_BUILD, POWER_TABLES)"
 	@echo "make signoff       every level from its sources, the whole sign-off runs, flat timing, stage reports"
 
 test: ci
@@ -235,16 +237,24 @@ clock-tree-report:
 
 # Power and area of the signed layouts: sign-off's power of each level split by kind, group and unit,
 # the workload's phases measured on netlist runs of the simulator, activity, area, repair cells and
-# their slack. TOP_SIGNOFF_OUT and TILE_SIGNOFF_OUT name the sign-off runs that are read.
-.PHONY: power-analysis power-sessions
+# their slack, against release 1.2's tables. TOP_SIGNOFF_OUT and TILE_SIGNOFF_OUT name the sign-off runs
+# that are read, POWER_LAYOUT_BUILD the layout build that they signed (its synthesis, logs and tile
+# views), and POWER_RTL the sources of the RTL run that marks the phases.
+.PHONY: power-analysis power-sessions gate-sessions
 ANALYSIS_DIR = $(BUILD_DIR)/analysis
 POWER_SCRIPTS = $(PSE_ROOT)/scripts/power
 # Sign-off's database is read by the open timer that wrote it: the layout tool refuses its schema, and
 # from its DEF gave 7 to 35% less power per window than sign-off's totals for the same activity.
 POWER_TIMER = openroad -no_splash
 POWER_SESSION_JOBS ?= 3
-POWER_RUN_NAME ?= run 32
-POWER_TABLES = $(PSE_ROOT)/doc/power_area_tables.rst
+POWER_RUN_NAME ?= trial run
+POWER_BASELINE = $(PSE_ROOT)/doc/power_area_tables.rst
+POWER_TABLES ?= $(PSE_ROOT)/doc/power_area_tables_$(HEAD_RELEASE).rst
+POWER_RTL ?= $(TOP_RELEASE_RTL)
+POWER_LAYOUT_BUILD ?= $(LAYOUT_BUILD)
+POWER_TILE_WORK = $(POWER_LAYOUT_BUILD)/pse_tile
+POWER_TOP_WORK = $(POWER_LAYOUT_BUILD)/pse_top
+POWER_TILE_VIEWS = $(POWER_TILE_WORK)/views
 POWER_TOP_NETLIST = $(TOP_SIGNOFF_OUT)/layout/final.v
 POWER_TILE_NETLIST = $(TILE_SIGNOFF_OUT)/layout/final.v
 POWER_MACRO_LIBS = $(ANALYSIS_DIR)/libs/$(SRAM_NAME)_typ_1p20V_25C.lib $(ANALYSIS_DIR)/libs/pse_tile_typ.lib
@@ -252,16 +262,25 @@ POWER_LIBS_top = $(TYPICAL_LIBERTY) $(POWER_MACRO_LIBS)
 POWER_LIBS_tile = $(TYPICAL_LIBERTY)
 POWER_SIGNOFF_top = $(TOP_SIGNOFF_OUT)
 POWER_SIGNOFF_tile = $(TILE_SIGNOFF_OUT)
-SLACK_LIBS_pse_top = $(SLOW_LIBERTY) $(TOP_SRAM_LIBS_slow) $(TILE_VIEWS)/pse_tile_slow.lib
+SLACK_LIBS_pse_top = $(SLOW_LIBERTY) $(TOP_SRAM_LIBS_slow) $(POWER_TILE_VIEWS)/pse_tile_slow.lib
 SLACK_LIBS_pse_tile = $(SLOW_LIBERTY)
 SLACK_SIGNOFF_pse_top = $(TOP_SIGNOFF_OUT)
 SLACK_SIGNOFF_pse_tile = $(TILE_SIGNOFF_OUT)
-POWER_TILE_LOGS = $(sort $(wildcard $(TILE_WORK)/logs/$(PLATFORM)/pse_tile/base/*.log))
-POWER_TOP_LOGS = $(sort $(wildcard $(TOP_WORK)/logs/$(PLATFORM)/pse_top/base/*.log)) \
-  $(wildcard $(TOP_WORK)/logs/$(PLATFORM)/pse_top/eco/6_0_eco.log) \
-  $(wildcard $(TOP_WORK)/logs/$(PLATFORM)/pse_top/metal/6_0_metal.log)
+POWER_TILE_LOGS = $(sort $(wildcard $(POWER_TILE_WORK)/logs/$(PLATFORM)/pse_tile/base/*.log))
+POWER_TOP_LOGS = $(sort $(wildcard $(POWER_TOP_WORK)/logs/$(PLATFORM)/pse_top/base/*.log)) \
+  $(wildcard $(POWER_TOP_WORK)/logs/$(PLATFORM)/pse_top/eco/6_0_eco.log) \
+  $(wildcard $(POWER_TOP_WORK)/logs/$(PLATFORM)/pse_top/metal/6_0_metal.log)
 
-$(ANALYSIS_DIR)/rtl/rtl.log: $(TOP_RELEASE_RTL) $(PSE_ROOT)/tb/pse_tb.sv $(wildcard $(PSE_ROOT)/tests/cases/workload/*) \
+# The bench reads its cases from tests/cases below its working folder, so the runs start in a folder with
+# the workload and the release data of POWER_RELEASE.
+POWER_RELEASE ?= $(HEAD_RELEASE)
+POWER_CASES_ROOT = $(ANALYSIS_DIR)/bench
+$(POWER_CASES_ROOT)/tests/cases/release/release.hex: $(wildcard $(PSE_ROOT)/model/*.py)
+	rm -rf $(POWER_CASES_ROOT)
+	python3 $(PSE_ROOT)/model/gen_cases.py --root $(POWER_CASES_ROOT)/tests/cases --release $(POWER_RELEASE) workload
+	diff -r -q $(PSE_ROOT)/tests/cases/workload $(POWER_CASES_ROOT)/tests/cases/workload
+
+$(ANALYSIS_DIR)/rtl/rtl.log: $(POWER_RTL) $(PSE_ROOT)/tb/pse_tb.sv $(POWER_CASES_ROOT)/tests/cases/release/release.hex \
     $(POWER_SCRIPTS)/phase_probe.sv $(POWER_SCRIPTS)/count_probe.sv
 	$(call power_rtl_run,$(ANALYSIS_DIR)/rtl)
 
@@ -280,7 +299,7 @@ $(ANALYSIS_DIR)/activity/phases.txt: $(ANALYSIS_DIR)/netlist/runs.done $(POWER_S
 # The timer drops the activity set on pins behind a macro's clocked outputs, so the macros' views are read
 # with those arcs made combinational, as sign-off's power check reads them.
 $(ANALYSIS_DIR)/libs/$(SRAM_NAME)_typ_1p20V_25C.lib: $(TOP_SRAM_LIBS_typ)
-$(ANALYSIS_DIR)/libs/pse_tile_typ.lib: $(TILE_VIEWS)/pse_tile_typ.lib
+$(ANALYSIS_DIR)/libs/pse_tile_typ.lib: $(POWER_TILE_VIEWS)/pse_tile_typ.lib
 $(POWER_MACRO_LIBS):
 	@mkdir -p $(dir $@)
 	sed -E 's/timing_type\s*:\s*"?(rising|falling)_edge"?/timing_type : combinational/' $< >$@
@@ -303,6 +322,29 @@ power-sessions: $(ANALYSIS_DIR)/activity/phases.txt
 	$(MAKE) --no-print-directory -j $(POWER_SESSION_JOBS) \
 	  $$(sed 's|.*|$(ANALYSIS_DIR)/sessions/&.top.tsv $(ANALYSIS_DIR)/sessions/&.tile.tsv|' $<)
 
+# Sign-off's own power of each level again, on its own activity, with the clocks below one lever's gates
+# at the rate of the gates' inputs: stage gates, gates of rarely written registers, or both new kinds. What these
+# sessions add to sign-off's figure is the saving of those gates.
+GATE_LEVERS = stage rare new
+$(ANALYSIS_DIR)/gates/%.tsv: $(POWER_SCRIPTS)/gate_open.tcl $(POWER_SCRIPTS)/units.py $(POWER_MACRO_LIBS)
+	@mkdir -p $(dir $@)
+	level=$(lastword $(subst ., ,$*)); lever=$(firstword $(subst ., ,$*)); \
+	  case $$level in top) signoff=$(POWER_SIGNOFF_top); libs="$(POWER_LIBS_top)";; \
+	  tile) signoff=$(POWER_SIGNOFF_tile); libs="$(POWER_LIBS_tile)";; esac; \
+	  python3 $(POWER_SCRIPTS)/units.py gates --instances $$signoff/power/instances.tsv --levers $$lever \
+	    --out $(ANALYSIS_DIR)/gates/$*.list && \
+	  POWER_LIBS="$$libs" POWER_ODB=$$signoff/layout/final.odb POWER_SPEF=$$signoff/parasitics/typ_1p20V_25C.spef \
+	  POWER_PORTS_SDC=$$signoff/power/ports.sdc POWER_ACTIVITY=$$signoff/activity/activity.tcl \
+	  POWER_GATES=$(ANALYSIS_DIR)/gates/$*.list POWER_TABLE=$@.tmp \
+	  $(POWER_TIMER) -threads 1 -exit $(POWER_SCRIPTS)/gate_open.tcl >$(ANALYSIS_DIR)/gates/$*.log 2>&1 \
+	  || { tail -5 $(ANALYSIS_DIR)/gates/$*.log; exit 1; }
+	grep '^GATES' $(ANALYSIS_DIR)/gates/$*.log
+	mv $@.tmp $@
+
+gate-sessions: $(POWER_MACRO_LIBS)
+	$(MAKE) --no-print-directory -j $(POWER_SESSION_JOBS) \
+	  $(foreach lever,$(GATE_LEVERS),$(foreach level,tile top,$(ANALYSIS_DIR)/gates/$(lever).$(level).tsv))
+
 # worst setup slack through each cell, sign-off's slow corner and parasitics
 define power_slack
 $(ANALYSIS_DIR)/slack/$(1).tsv: $(POWER_SCRIPTS)/slack.tcl $(SLACK_SIGNOFF_$(1))/report.json
@@ -317,11 +359,13 @@ $(ANALYSIS_DIR)/slack/$(1).tsv: $(POWER_SCRIPTS)/slack.tcl $(SLACK_SIGNOFF_$(1))
 endef
 $(foreach level,pse_tile pse_top,$(eval $(call power_slack,$(level))))
 
-power-analysis: power-sessions $(ANALYSIS_DIR)/slack/pse_tile.tsv $(ANALYSIS_DIR)/slack/pse_top.tsv
+power-analysis: power-sessions gate-sessions $(ANALYSIS_DIR)/slack/pse_tile.tsv $(ANALYSIS_DIR)/slack/pse_top.tsv
 	python3 $(POWER_SCRIPTS)/report.py --tile-signoff $(TILE_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT) \
 	  --analysis $(ANALYSIS_DIR) $(addprefix --liberty ,$(POWER_LIBS_top)) \
-	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef) \
-	  --tile-synth $(TILE_RESULTS)/1_2_yosys.v --top-synth $(TOP_RESULTS)/1_2_yosys.v \
+	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(POWER_TILE_VIEWS)/pse_tile.lef) \
+	  --tile-synth $(POWER_TILE_WORK)/results/$(PLATFORM)/pse_tile/base/1_2_yosys.v \
+	  --top-synth $(POWER_TOP_WORK)/results/$(PLATFORM)/pse_top/base/1_2_yosys.v \
 	  $(addprefix --tile-log ,$(POWER_TILE_LOGS)) $(addprefix --top-log ,$(POWER_TOP_LOGS)) \
-	  --run "$(POWER_RUN_NAME)" --out $(ANALYSIS_DIR)/power_area_tables.rst
+	  --baseline $(POWER_BASELINE) --release $(POWER_RELEASE) \
+	  --run "$(POWER_RUN_NAME)" --command "make power-analysis" --out $(ANALYSIS_DIR)/power_area_tables.rst
 	cp $(ANALYSIS_DIR)/power_area_tables.rst $(POWER_TABLES)

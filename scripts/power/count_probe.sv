@@ -1,3 +1,33 @@
+// Edges are counted with both resets released and test_mode low, as the phases are marked.
+function automatic bit power_counting();
+  return pse_tb.rst_n && pse_tb.presetn && !pse_tb.test_mode;
+endfunction
+
+// every clock gate of the design, wherever it is placed and however it is named
+module power_gate_count (
+  input logic clk,
+  input logic enable
+);
+
+  longint edges = 0;
+  longint open_edges = 0;
+
+  always @(posedge clk) begin
+    if (power_counting()) begin
+      edges++;
+      open_edges += enable;
+    end
+  end
+
+  final $display("COUNT gate %m %0d %0d", edges, open_edges);
+
+endmodule
+
+bind pse_clock_gate power_gate_count u_power_count (
+  .clk    (clk),
+  .enable (enable)
+);
+
 module power_count_probe;
 
   import pse_pkg::*;
@@ -6,15 +36,9 @@ module power_count_probe;
   localparam int TILE_KEY_BITS = TIME_BITS + TILE_SRC_BITS;
   localparam int TOP_KEY_BITS = 1 + TIME_BITS + SRC_BITS;
 
-  // clock gates, enabled edges against all edges of their clock
+  // edges of both clocks outside reset; each clock gate counts its own through the bound counter
   longint clk_edges = 0;
   longint pclk_edges = 0;
-  longint generator_enabled [TILES][LANES_PER_TILE][2];
-  longint tile_seed_enabled [TILES];
-  longint loader_word_enabled = 0;
-  longint hold_enabled = 0;
-  longint setting_enabled = 0;
-  longint seed_word_enabled [32];
 
   // sram accesses by buffer and tile
   longint sram_reads [2][TILES];
@@ -47,9 +71,6 @@ module power_count_probe;
   logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_last [3];
 
   initial begin
-    foreach (generator_enabled[t, l, g]) generator_enabled[t][l][g] = 0;
-    foreach (tile_seed_enabled[t]) tile_seed_enabled[t] = 0;
-    foreach (seed_word_enabled[w]) seed_word_enabled[w] = 0;
     foreach (sram_reads[b, k]) begin
       sram_reads[b][k] = 0;
       sram_writes[b][k] = 0;
@@ -112,38 +133,22 @@ module power_count_probe;
   endfunction
 
   always @(posedge pse_tb.clk) begin
-    if (pse_tb.rst_n && !pse_tb.test_mode) begin
+    if (power_counting()) begin
       clk_edges++;
       if (pse_tb.dut.u_sweep.accept)
         sweep_starts++;
-      loader_word_enabled += pse_tb.dut.u_loader.u_word_gate.enable;
     end
   end
 
   always @(posedge pse_tb.pclk) begin
-    if (pse_tb.presetn && !pse_tb.test_mode) begin
+    if (power_counting())
       pclk_edges++;
-      hold_enabled += pse_tb.dut.u_cdc_command.u_hold_gate.enable;
-      setting_enabled += pse_tb.dut.u_apb_regs.u_setting_gate.enable;
-    end
-  end
-
-  for (genvar w = 0; w < 32; w++) begin : g_seed_word
-    always @(posedge pse_tb.pclk) begin
-      if (pse_tb.presetn && !pse_tb.test_mode)
-        seed_word_enabled[w] += pse_tb.dut.u_apb_regs.g_seed_word[w].u_gate.enable;
-    end
   end
 
   `define POWER_TILE(T) \
     always @(posedge pse_tb.clk) begin \
       logic [4095:0] held; \
-      if (pse_tb.rst_n && !pse_tb.test_mode) begin \
-        tile_seed_enabled[T] += pse_tb.dut.u_tile``T.u_seed_clock_gate.enable; \
-        generator_enabled[T][0][0] += pse_tb.dut.u_tile``T.g_lane[0].u_lane.u_generator0.u_clock_gate.enable; \
-        generator_enabled[T][0][1] += pse_tb.dut.u_tile``T.g_lane[0].u_lane.u_generator1.u_clock_gate.enable; \
-        generator_enabled[T][1][0] += pse_tb.dut.u_tile``T.g_lane[1].u_lane.u_generator0.u_clock_gate.enable; \
-        generator_enabled[T][1][1] += pse_tb.dut.u_tile``T.g_lane[1].u_lane.u_generator1.u_clock_gate.enable; \
+      if (power_counting()) begin \
         held = 4096'(lane_held[T][0]); \
         count_slots(lane_slots, LANE_SLOTS, LANE_KEY_BITS, 1024'(pse_tb.dut.u_tile``T.g_lane[0].u_lane.out_valid), \
                     1024'(lane_valid_last[T][0]), 4096'(pse_tb.dut.u_tile``T.g_lane[0].u_lane.out_time), \
@@ -197,7 +202,7 @@ module power_count_probe;
     for (int slot = 0; slot < DRIVE_SLOTS; slot++)
       drive_keys[slot*TOP_KEY_BITS +: TOP_KEY_BITS] = {!pse_tb.drv_slot_valid[slot],
         pse_tb.drv_slot_time[slot*TIME_BITS +: TIME_BITS], pse_tb.drv_slot_src[slot*SRC_BITS +: SRC_BITS]};
-    if (pse_tb.rst_n && !pse_tb.test_mode) begin
+    if (power_counting()) begin
       count_top_stage(e10_slots, 0, pse_tb.dut.u_merge.e10_keys);
       count_top_stage(e11_slots, 1, pse_tb.dut.u_merge.e11_keys);
       count_top_stage(drive_slots, 2, drive_keys);
@@ -210,7 +215,7 @@ module power_count_probe;
   // sram pins as the macros see them
   `define POWER_SRAM(B, K) \
     always @(posedge pse_tb.clk) begin \
-      if (pse_tb.rst_n && !pse_tb.test_mode && pse_tb.dut.u_sram_b``B``_k``K.u_macro.A_MEN) begin \
+      if (power_counting() && pse_tb.dut.u_sram_b``B``_k``K.u_macro.A_MEN) begin \
         if (pse_tb.dut.u_sram_b``B``_k``K.u_macro.A_WEN) \
           sram_writes[B][K]++; \
         else \
@@ -236,15 +241,6 @@ module power_count_probe;
     $display("COUNT edges clk %0d", clk_edges);
     $display("COUNT edges pclk %0d", pclk_edges);
     $display("COUNT sweeps %0d", sweep_starts);
-    foreach (generator_enabled[t, l, g])
-      $display("COUNT gate u_tile%0d.g_lane[%0d].u_lane.u_generator%0d clk %0d", t, l, g, generator_enabled[t][l][g]);
-    foreach (tile_seed_enabled[t])
-      $display("COUNT gate u_tile%0d.u_seed_clock_gate clk %0d", t, tile_seed_enabled[t]);
-    $display("COUNT gate u_loader.u_word_gate clk %0d", loader_word_enabled);
-    $display("COUNT gate u_cdc_command.u_hold_gate pclk %0d", hold_enabled);
-    $display("COUNT gate u_apb_regs.u_setting_gate pclk %0d", setting_enabled);
-    foreach (seed_word_enabled[w])
-      $display("COUNT gate u_apb_regs.g_seed_word[%0d].u_gate pclk %0d", w, seed_word_enabled[w]);
     foreach (sram_reads[b, k])
       $display("COUNT sram u_sram_b%0d_k%0d %0d %0d", b, k, sram_reads[b][k], sram_writes[b][k]);
     print_slots("lane", lane_slots);

@@ -3,6 +3,10 @@ import re
 from pathlib import Path
 
 
+# the unit of a clock gate is the unit of its registers under this prefix
+GATE_PREFIX = "clock gates of "
+
+
 class AnalysisError(Exception):
     pass
 
@@ -149,7 +153,11 @@ class Attribution:
                 continue
             if instance in self.clock_instances:
                 cell = cells.get(master)
-                self._set(instance, {"clock gates" if cell and cell.clock_gate else "clock tree buffers": 1.0}, "clock")
+                if cell and cell.clock_gate:
+                    served = unit_by_name(instance, named)
+                    self._set(instance, {GATE_PREFIX + served if served else "clock gates": 1.0}, "clock")
+                else:
+                    self._set(instance, {"clock tree buffers": 1.0}, "clock")
                 continue
             cell = cells.get(master)
             if cell is None or cell.sequential or master in self.macros:

@@ -5,6 +5,7 @@ import re
 import sys
 from pathlib import Path
 
+import compare
 import netlist
 import saif
 import units
@@ -345,7 +346,7 @@ def read_counts(path):
     text = need(path, "RTL run log").read_text()
     counts = {
         "edges": {clock: int(value) for clock, value in re.findall(r"^COUNT edges (\w+) (\d+)$", text, re.M)},
-        "gates": [(name, clock, int(value)) for name, clock, value in re.findall(r"^COUNT gate (\S+) (\w+) (\d+)$", text, re.M)],
+        "gates": [(name, int(edges), int(opened)) for name, edges, opened in re.findall(r"^COUNT gate (\S+) (\d+) (\d+)$", text, re.M)],
         "srams": [(name, int(reads), int(writes)) for name, reads, writes in re.findall(r"^COUNT sram (\S+) (\d+) (\d+)$", text, re.M)],
         "slots": [(stage, *map(int, rest)) for stage, *rest in re.findall(r"^COUNT slots (\w+) (\d+) (\d+) (\d+) (\d+) (\d+)$", text, re.M)],
         "sweeps": re.search(r"^COUNT sweeps (\d+)$", text, re.M),
@@ -359,17 +360,41 @@ def read_counts(path):
     return counts
 
 
-def gate_table(counts):
-    table = Table("Clock gates: share of their clock's edges with the gate open", ["Gates", "Clock", "Count",
-                                                                                  "Enabled (mean)", "Range"],
-                  "RTL run of the workload with the counting probe, edges outside reset.")
+def gate_name(path):
+    """A gate's instance in the layout, from the path of its counter in the bench."""
+    name = re.sub(r"^pse_tb\.dut\.", "", path)
+    return re.sub(r"\.u_power_count$", ".u_cell", name)
+
+
+def gate_table(counts, levels):
+    table = Table("Clock gates: share of their clock's edges with the gate open",
+                  ["Gates", "Clock", "Lever", "Count", "Enabled (mean)", "Range", "Power (mW)"],
+                  "RTL run of the workload with a counter bound into every clock gate, edges with both resets "
+                  "released. Power is the gates' own cells in sign-off's run of their level, all four tiles.")
+    power = {}
+    for level in levels:
+        factor = TILES if level.name == "pse_tile" else 1
+        for name, row in level.rows.items():
+            if level.cells.get(row.cell) and level.cells[row.cell].clock_gate:
+                power[name if level.name == "pse_top" else f"u_tileN.{name}"] = row.total * factor
     kinds = collections.OrderedDict()
-    for name, clock, value in counts["gates"]:
-        kind = re.sub(r"u_tile\d", "u_tileN", re.sub(r"\[\d+\]", "[N]", re.sub(r"generator\d", "generatorN", name)))
-        kinds.setdefault((kind, clock), []).append(value / counts["edges"][clock])
-    for (kind, clock), shares in kinds.items():
-        table.add(kind, clock, str(len(shares)), f"{100 * sum(shares) / len(shares):.1f}%",
-                  f"{100 * min(shares):.1f}% to {100 * max(shares):.1f}%")
+    for path, edges, opened in counts["gates"]:
+        name = gate_name(path)
+        clock = min(counts["edges"], key=lambda clock: abs(counts["edges"][clock] - edges))
+        kind = re.sub(r"\[\d+\]", "[N]", re.sub(r"u_tile\d", "u_tileN", name))
+        kind = re.sub(r"(generator|feeder|read|_e)\d+", r"\1N", kind)
+        tile_free = re.sub(r"^u_tile\d\.", "", name)
+        lever = units.gate_lever(tile_free)
+        entry = kinds.setdefault((kind, clock), [lever, [], 0.0])
+        entry[1].append(opened / edges if edges else 0.0)
+        if not name.startswith("u_tile"):
+            entry[2] += power.get(name, 0.0)
+        elif name.startswith("u_tile0."):
+            entry[2] += power.get("u_tileN." + tile_free, 0.0)
+    for (kind, clock), (lever, shares, watts) in kinds.items():
+        table.add(re.sub(r"\.u_cell$", "", kind), clock, lever, str(len(shares)),
+                  f"{100 * sum(shares) / len(shares):.1f}%", f"{100 * min(shares):.1f}% to {100 * max(shares):.1f}%",
+                  mw(watts))
     return table
 
 
@@ -634,7 +659,9 @@ def main(argv=None):
     parser.add_argument("--top-synth", required=True)
     parser.add_argument("--tile-log", action="append", default=[])
     parser.add_argument("--top-log", action="append", default=[])
-    parser.add_argument("--run", default="run 31", help="the name of the sign-off run in the captions")
+    parser.add_argument("--run", default="trial run", help="the name of the sign-off run in the captions")
+    parser.add_argument("--baseline", required=True, help="the earlier release's generated tables")
+    parser.add_argument("--release", required=True, help="the release of the signed layouts")
     parser.add_argument("--command", default="make power-analysis")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance-mw", type=float, default=0.05)
@@ -680,7 +707,7 @@ def build(arguments):
     flops, flop_savings = flop_table([(top, 1), (tile, TILES)], phase_nets, sessions, idle_phase)
     slots, slot_savings = slot_table(counts)
     srams, reads, writes = sram_table(counts)
-    sections.append(("Activity", [gate_table(counts), flops, slots, srams]))
+    sections.append(("Activity", [gate_table(counts, [tile, top]), flops, slots, srams]))
 
     area, area_figures = area_tables([tile, top], sizes)
     for name, (placed, figure) in area_figures.items():
@@ -696,6 +723,16 @@ def build(arguments):
     levers = levers_of(tile, top, sessions, duration, flop_savings, slot_savings, tile_top_classes, recover,
                        repeaters, sizes["sg13g2_slgcp_1"], sizes)
     sections.append(("Levers", [lever_table(levers)]))
+
+    baseline = compare.Baseline(arguments.baseline)
+    names = ["Release " + previous_release(arguments.release), "Release " + arguments.release]
+    here = compare.current([table for _, tables in sections for table in tables],
+                           {name: placed for name, (placed, _) in area_figures.items()})
+    comparison = [compare.headline(baseline, here, names, Table), compare.kinds_and_groups(baseline, here, names, Table)]
+    comparison += compare.units(baseline, here, names, Table)
+    comparison.append(compare.phases(baseline, here, names, Table))
+    comparison.append(measured_levers(baseline, here, names, tile, top, analysis, counts, recover, sizes))
+    sections.insert(0, (f"{names[0]} against {names[1]}", comparison))
 
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
@@ -718,6 +755,186 @@ def build(arguments):
             (tsv / f"{name}.tsv").write_text(table.tsv())
     print(f"wrote {out}")
     return 0
+
+
+def previous_release(release):
+    major, minor = (int(part) for part in release.split("."))
+    if minor == 0:
+        raise AnalysisError(f"no earlier release to compare {release} with")
+    return f"{major}.{minor - 1}"
+
+
+def read_activity_tcl(path):
+    """Sign-off's activity of each pin: transitions a second and the share of time high."""
+    text = need(path, "sign-off activity").read_text()
+    found = {}
+    for name, density, duty in re.findall(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', text, re.M):
+        found[re.sub(r"\\(.)", r"\1", name)] = (float(density), float(duty))
+    if not found:
+        raise AnalysisError(f"{path} sets no activity")
+    return found
+
+
+def gate_session(analysis, lever, level):
+    return netlist.read_instance_power(analysis / "gates" / f"{lever}.{level}.tsv")
+
+
+def measured_levers(old, new, names, tile, top, analysis, counts, recover, sizes):
+    """Each lever's estimate in the earlier release, that estimate on sign-off's workloads, and its share of
+    the measured difference between the releases."""
+    table = Table("Levers: estimate against measurement", [
+        "Lever", f"{names[0]} estimate (mW)", "Estimate on sign-off's workloads (mW)", "Measured (mW)",
+        "Estimated area (um2)", "Measured area (um2)", "Measured as"],
+        "Savings are positive, at the typical corner. The measurement follows sign-off, which counts the tile on "
+        "its own workload (four times) and the top on its own, so the estimates, made on the top's workload with "
+        "the tiles at its activity, are made again on those workloads. Gates are measured by opening them on "
+        "the signed layouts with sign-off's activity: every pin below them takes the clock of their input.")
+    levers = old.rows("Levers for the next release")
+
+    def estimate(prefix):
+        found = [row for row in levers if row["Lever"].startswith(prefix)]
+        if not found:
+            raise AnalysisError(f"{old.path}: no lever starting '{prefix}'")
+        return (sum(compare.number(row["Saving (mW)"], old.path) for row in found),
+                sum(compare.number(row["Saving (um2)"], old.path) for row in found))
+
+    flops = old.rows("Registers clocked while their data does not change")
+
+    def flop_power(level, unit_names, columns):
+        return sum(compare.number(row[column], old.path) for row in flops
+                   if row["Level"].startswith(level) and row["Unit"] in unit_names for column in columns)
+
+    # the tiles' idle share in their own run and in the top's workload
+    tile_activity = read_activity_tcl(tile.folder / "activity" / "activity.tcl")
+    if "fd_valid" not in tile_activity:
+        raise AnalysisError("sign-off's tile activity has no fd_valid")
+    own_idle = 1.0 - tile_activity["fd_valid"][1]
+    run_duration, run_nets = saif.read_table(analysis / "activity" / "run.tile.tsv")
+    top_idle = 1.0 - run_nets["fd_valid"][0] / run_duration
+    ratio = own_idle / top_idle if top_idle > 0 else 0.0
+
+    # gates opened on the signed layouts, and the area of their cells
+    opened, gate_area = {}, {}
+    for lever in ("stage", "rare", "new"):
+        gate_area[lever] = 0.0
+        for level, factor in ((tile, TILES), (top, 1)):
+            path = analysis / "gates" / f"{lever}.{level.name[4:]}.list"
+            if not path.is_file():
+                raise AnalysisError(f"gate list {path} is missing")
+            listed = path.read_text().split()
+            gate_area[lever] -= factor * sum(sizes[level.design.masters[name]] for name in listed)
+        for level in (tile, top):
+            log = need(analysis / "gates" / f"{lever}.{level.name[4:]}.log", "gate session log").read_text()
+            before = re.search(r"^GATES signoff_mw ([\d.]+)$", log, re.M)
+            signed = mw(sum(row.total for row in level.rows.values()))
+            if not before or abs(float(before.group(1)) - signed) > 0.01:
+                raise AnalysisError(f"the {lever} gate session of {level.name} starts from "
+                                    f"{before.group(1) if before else 'no'} mW, sign-off's instances add up to {signed:.4f}")
+        tile_rows, top_rows = gate_session(analysis, lever, "tile"), gate_session(analysis, lever, "top")
+        opened[lever] = (TILES * (sum(row.total for row in tile_rows.values()) - sum(r.total for r in tile.rows.values()))
+                         + sum(row.total for row in top_rows.values()) - sum(r.total for r in top.rows.values()))
+        if lever == "new":
+            tree_open = (TILES * sum(row.total for name, row in tile_rows.items()
+                                     if "clock tree buffers" in tile.attribution.shares.get(name, {}))
+                         + sum(row.total for name, row in top_rows.items()
+                               if "clock tree buffers" in top.attribution.shares.get(name, {})))
+
+    # stage gates
+    gated = set(units.UNIT_CLASSES_GATED)
+    stage_mw, stage_um2 = estimate("Clock gates on the lane")
+    top_part = flop_power("pse_top", gated, ["Power outside sweeps (mW)"])
+    tile_part = flop_power("pse_tile", gated, ["Power outside sweeps (mW)"])
+    tree_part = stage_mw - top_part - tile_part
+    again = top_part + tile_part * ratio + tree_part * (top_part + tile_part * ratio) / (top_part + tile_part)
+    table.add("Stage clock gates", stage_mw, again, mw(opened["stage"]), stage_um2, gate_area["stage"],
+              f"the stage gates opened; the estimate's tile part ({tile_part:.2f} mW of registers and its share of "
+              f"the tree) scaled by the tiles' idle share, {100 * own_idle:.1f}% in their own run against "
+              f"{100 * top_idle:.1f}% in the top's workload")
+
+    # rarely written registers
+    rare_mw, _ = estimate("Seed, group-line and relay")
+    table.add("Rarely written registers on gated clocks", rare_mw, rare_mw, mw(opened["rare"]), "", gate_area["rare"],
+              "their gates opened; the estimate counts every unchanged edge of the run, so it stands on "
+              "either workload")
+
+    # held slots
+    held = "Empty slots keep their last"
+    held_mw, _ = estimate(held)
+    slots_old = {row["Stage"]: row for row in old.rows("Data toggles of the slot registers")}
+    slots_new = {stage: (valid, empty) for stage, valid, empty, _, _, _ in counts["slots"]}
+    stage_units = {"lane": ("pse_tile", "dead-time filter"), "tile": ("pse_tile", "tile sort"),
+                   "e10": ("pse_top", "merge E10 (levels 1 to 3)"), "e11": ("pse_top", "merge E11 (levels 4 to 6)")}
+    again_held = measured_held = 0.0
+    parts = []
+    for stage, (level, unit) in stage_units.items():
+        if stage not in slots_old or stage not in slots_new:
+            raise AnalysisError(f"no slot toggles of the {stage} stage in both releases")
+        share = compare.number(slots_old[stage]["Saving"], old.path) / 100
+        if level == "pse_tile":
+            before = TILES * old.value("Power of the tile by unit", "Tile (mW)", Unit=unit)
+            after = TILES * new.value("Power of the tile by unit", "Tile (mW)", Unit=unit)
+        else:
+            before = old.value("Power of the top by unit", "Total (mW)", Unit=unit)
+            after = new.value("Power of the top by unit", "Total (mW)", Unit=unit)
+        toggles_old = sum(compare.number(slots_old[stage][column], old.path)
+                          for column in ("In valid slots", "Clearing or filling an empty slot"))
+        toggles_new = sum(slots_new[stage])
+        again_held += before * share
+        saved = after * (toggles_old - toggles_new) / toggles_new if toggles_new else 0.0
+        measured_held += saved
+        parts.append(f"{stage} {100 * (toggles_old - toggles_new) / toggles_old:.0f}%")
+    table.add("Empty slots keep their data", held_mw, again_held, measured_held, "", "",
+              "each stage's power scaled by the fall in its slot registers' data toggles (" + ", ".join(parts)
+              + "), the rule of the estimate")
+
+    # clock trees
+    tree_mw, tree_um2 = estimate("Shallower clock trees")
+    tree_old = TILES * old.value("Clock tree cells", "Power (mW)", Level="pse_tile") + \
+        old.value("Clock tree cells", "Power (mW)", Level="pse_top")
+    area_old = TILES * old.value("Clock tree cells", "Area (um2)", Level="pse_tile") + \
+        old.value("Clock tree cells", "Area (um2)", Level="pse_top")
+    area_new = TILES * new.value("Clock tree cells", "Area (um2)", Level="pse_tile") + \
+        new.value("Clock tree cells", "Area (um2)", Level="pse_top")
+    table.add("Leaner clock trees", tree_mw, tree_mw, tree_old - mw(tree_open), tree_um2, area_old - area_new,
+              f"clock tree buffers, {tree_old:.2f} mW against {mw(tree_open):.2f} mW with the new gates open")
+
+    # repair
+    measured_repair = 0.0
+    for kind, prefix, name in (("timing repair buffers", "Timing repair buffers on paths", "Repair buffers taken back"),
+                               ("resized cells", "Resized cells on paths", "Resized cells taken back")):
+        estimate_mw, estimate_um2 = estimate(prefix)
+        sides = []
+        for side in (old, new):
+            values = [0.0, 0.0]
+            for level, factor in (("pse_tile", TILES), ("pse_top", 1)):
+                rows = [row for row in side.rows("Repair cells in the signed layouts")
+                        if row["Level"] == level and row["Kind"] == kind]
+                for row in rows:
+                    values[0] += factor * compare.number(row["Power (mW)"], side.path)
+                    values[1] += factor * compare.number(row["Area (um2)"], side.path)
+            sides.append(values)
+        measured_repair += sides[0][0] - sides[1][0]
+        table.add(name, estimate_mw, estimate_mw, sides[0][0] - sides[1][0], estimate_um2, sides[0][1] - sides[1][1],
+                  f"power and area of all {kind}, {sides[0][0]:.2f} against {sides[1][0]:.2f} mW, which also "
+                  "holds the repair left out where no path missed")
+    tight_mw, tight_um2 = estimate("Repair against sign-off's extraction")
+    tight_now = sum(values[5] * (TILES if level == "pse_tile" else 1) for (level, _), values in recover.items())
+    tight_area = sum(values[4] * (TILES if level == "pse_tile" else 1) for (level, _), values in recover.items())
+    table.add("Repair on sign-off's extraction", tight_mw, tight_mw, tight_mw - mw(tight_now), tight_um2,
+              tight_um2 - tight_area, f"repair cells within {PESSIMISM_NS:g} ns of sign-off's slack, "
+              f"{mw(tight_now):.2f} mW and {tight_area:,.0f} um2 left; part of the repair rows above")
+
+    # what the levers leave of the difference
+    total_old = old.value("Power by kind", "Total (mW)", Level="pse_top")
+    total_new = new.value("Power by kind", "Total (mW)", Level="pse_top")
+    split = mw(opened["new"]) + (tree_old - mw(tree_open)) + measured_held + measured_repair
+    table.add("All new gates together", stage_mw + rare_mw, "", mw(opened["new"]), "", gate_area["new"],
+              "the stage and rare gates opened in one session; the sum below takes this figure")
+    table.add("Remainder", "", "", total_old - total_new - split, "", "",
+              f"sign-off's top with four tiles, {total_old:.2f} against {total_new:.2f} mW, less the gates, tree, "
+              "held slots and repair rows")
+    table.add("Difference", "", "", total_old - total_new, "", "", "sign-off's top with four tiles")
+    return table
 
 
 # one gate a lane stage (input, sampler E4, sampler E5, draw, prefix sum, filter E7, filter output) and the
@@ -743,14 +960,21 @@ def levers_of(tile, top, sessions, duration, flop_savings, slot_savings, tile_to
         tree += sum(row.total for name, row in top_rows.items()
                     if top.attribution.shares.get(name, {}).get("clock tree buffers")) * _gated_share(top)
         tree_outside += tree * duration[phase] / run_ps
+    stage_gated = any(units.unit_class(units.gated_unit(unit) or "") in gated_units
+                      for level in (tile, top) for shares in level.attribution.shares.values() for unit in shares)
+    if stage_gated:
+        rows.append(["Stage registers still on the free clock, gated outside sweeps", f"{mw(flops_outside):.1f}", "",
+                     "their edges with no change outside sweeps; the stages' own gates are in place, and the tree "
+                     "above them runs on every edge"])
     gate_area = STAGE_GATES * gate_size
-    rows.append(["Clock gates on the lane, tile sort, feeder and merge stages, closed outside sweeps",
-                 f"{mw(flops_outside + tree_outside):.1f}", f"-{gate_area:,.0f}",
-                 f"registers' edges with no change outside sweeps ({mw(flops_outside):.1f} mW) and the tree below "
-                 f"the gates in those phases ({mw(tree_outside):.1f} mW); "
-                 f"{100 * (1 - (duration.get('sweep', 0) + duration.get('sweep_load', 0)) / run_ps):.0f}% of this "
-                 f"workload has no sweep, and the saving grows with the gaps between laser cycles; area for "
-                 f"{STAGE_GATES} gates without their enables"])
+    if not stage_gated:
+        rows.append(["Clock gates on the lane, tile sort, feeder and merge stages, closed outside sweeps",
+                     f"{mw(flops_outside + tree_outside):.1f}", f"-{gate_area:,.0f}",
+                     f"registers' edges with no change outside sweeps ({mw(flops_outside):.1f} mW) and the tree below "
+                     f"the gates in those phases ({mw(tree_outside):.1f} mW); "
+                     f"{100 * (1 - (duration.get('sweep', 0) + duration.get('sweep_load', 0)) / run_ps):.0f}% of "
+                     f"this workload has no sweep, and the saving grows with the gaps between laser cycles; area for "
+                     f"{STAGE_GATES} gates without their enables"])
     rarely = sum(within + outside for (level, unit), (outside, within) in flop_savings.items()
                  if unit in ("tile seeds and group line", "reset tree"))
     rows.append(["Seed, group-line and relay registers on gated clocks", f"{mw(rarely):.1f}", "",

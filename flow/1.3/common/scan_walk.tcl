@@ -51,7 +51,25 @@ proc scan_walk::walk {bterm} {
   set tail ""
   set head ""
   set seen [dict create]
+  # The tail must lead to the scan output alone: a cell on the way whose output also feeds other
+  # loads serves the function, and moving its input would take those loads along.
+  set exclusive 1
+  set exclusive_consumer $bterm
   while {1} {
+    if {$net ne "NULL" && [llength $flops] == 0 && $exclusive} {
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 1} {
+        set exclusive_consumer $consumer
+      } else {
+        set exclusive 0
+        set exclusive_consumer $consumer
+      }
+    }
     if {$net eq "NULL"} {
       return -code error "[$bterm getName]: [expr {[llength $flops] ? {a scan input} : {the port}}] is unconnected"
     }
@@ -75,7 +93,7 @@ proc scan_walk::walk {bterm} {
         return -code error "[$bterm getName]: [$inst getName] joins the chain from $pin"
       }
       if {$tail eq ""} {
-        set tail $consumer
+        set tail $exclusive_consumer
       }
       lappend flops $inst
       set consumer [$inst findITerm SCD]

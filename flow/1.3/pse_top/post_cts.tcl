@@ -3,20 +3,37 @@ source $::env(PSE_FLOW)/common/load_constraints.tcl
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# tree nets from a sink up through buffers
+# Tree nets from a sink up through buffers, inverters and clock gates that carry the clock's own edge.
+# A net below a gate carries the gated clock, so only nets above the topmost gate on the way count, and
+# a net behind an odd number of inverters carries the inverted clock and does not count.
 proc tree_nets_above {pin} {
   set nets {}
+  set inverted 0
   set net [[sta::sta_to_db_pin $pin] getNet]
-  while {$net ne "NULL"} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
-    lappend nets $net
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set nets {}
+      set inverted 0
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    if {!$inverted} {
+      lappend nets $net
+    }
+    if {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf* $master]} {
+      break
+    }
     set input [lindex [lmap term [[$driver getInst] getITerms] {
       expr {[$term isInputSignal] ? $term : [continue]}
     }] 0]
-    if {$input eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    if {$input eq ""} {
       break
     }
     set net [$input getNet]
@@ -30,7 +47,6 @@ proc tree_nets_above {pin} {
 # net's driver, which keeps the long wire to the pin off the register tree.
 proc hang_clock_pin {term references sinks advance} {
   set block [ord::get_db_block]
-  set leaf_driver [[[sta::sta_to_db_pin [lindex $sinks 0]] getNet] getFirstOutput]
   set target [expr {[lindex [clock_spread $references slow] 0] - $advance}]
   set candidates {}
   foreach pin $sinks {
@@ -43,8 +59,24 @@ proc hang_clock_pin {term references sinks advance} {
     }
   }
 
+  if {[dict size $candidates] == 0} {
+    set seen {}
+    foreach net [tree_nets_above [lindex $sinks 0]] {
+      lappend seen "[$net getName] ([llength [$net getITerms]] pins)"
+    }
+    utl::error FLW 965 "no free clock tree net above the registers of [[$term getInst] getName]: [join $seen {, }]"
+  }
+  # the new buffer takes the master of the tree buffers above the sinks
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach net [dict keys $candidates] {
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} {
+      set buffer_master $master
+      break
+    }
+  }
   set base [string map {.u_macro {} . _ $ _ / _} [[$term getInst] getName]]
-  set buffer [odb::dbInst_create $block [[$leaf_driver getInst] getMaster] "${base}_clock_buf"]
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_clock_buf"]
   set buffer_net [odb::dbNet_create $block "${base}_clock"]
   $buffer_net setSigType CLOCK
   foreach other [$buffer getITerms] {
