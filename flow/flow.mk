@@ -423,14 +423,13 @@ $(TOP_PIN_VIEW_DIR)/pse_top.lef: $(TOP_RELEASE_RESULTS)/6_final.odb $(PSE_ROOT)/
 .PHONY: top-pin-view check-lef-pins
 top-pin-view: $(TOP_PIN_VIEW_DIR)/pse_top.lef
 
-# The chip top takes the head's LEFs in place of the released ones: every pin keeps its name, direction,
-# layer and shapes, and each macro its size. The released views are rebuilt with LAYOUT=released.
-RELEASED_TILE_LEF = $(BUILD_DIR)/pse_tile/views/pse_tile.lef
+# The chip top takes the head's top LEF in place of the released one: every pin keeps its name,
+# direction, layer and shapes, and the block its size. The released view is rebuilt with
+# LAYOUT=released. The tile is inside the top, whose layout is rebuilt around its pins, so its pins
+# are placed afresh for each release.
 RELEASED_TOP_LEF = $(BUILD_DIR)/metal/pse_top/views/pse_top.lef
-check-lef-pins: $(TILE_VIEW_DIR)/pse_tile.lef $(TOP_PIN_VIEW_DIR)/pse_top.lef
-	$(MAKE) --no-print-directory LAYOUT=released $(RELEASED_TILE_LEF) $(RELEASED_TOP_LEF)
-	python3 $(PSE_ROOT)/scripts/compare_lef_pins.py --cell pse_tile --released $(RELEASED_TILE_LEF) \
-	  --new $(TILE_VIEW_DIR)/pse_tile.lef
+check-lef-pins: $(TOP_PIN_VIEW_DIR)/pse_top.lef
+	$(MAKE) --no-print-directory LAYOUT=released $(RELEASED_TOP_LEF)
 	python3 $(PSE_ROOT)/scripts/compare_lef_pins.py --cell pse_top --released $(RELEASED_TOP_LEF) \
 	  --new $(TOP_PIN_VIEW_DIR)/pse_top.lef
 
