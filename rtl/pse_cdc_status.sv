@@ -76,6 +76,7 @@ module pse_cdc_status (
   logic        running_sync;
   logic        capture;
   logic        primed_q;
+  logic        snapshot_load;
   logic [64:0] status_q;
 
   pse_sync u_request_sync (
@@ -93,6 +94,7 @@ module pse_cdc_status (
   );
 
   assign capture = request_sync != acknowledge_q;
+  assign snapshot_load = running_sync && capture && primed_q;
 
   // The first capture after presetn may hold a sample taken long before, so it is only
   // acknowledged. While the core is in reset the registers read as its reset values.
@@ -117,13 +119,16 @@ module pse_cdc_status (
     .gclk    (status_clk)
   );
 
+  // The gate opens for a snapshot or while the core is in reset, and every edge that is not a snapshot
+  // of the running core clears the word. The synchronized running flag thus reaches the word through
+  // one gate, and its synchronizer stage drives no wide fan-out of its own.
   always_ff @(posedge status_clk or negedge presetn) begin
     if (!presetn) begin
       status_q <= '0;
-    end else if (!running_sync) begin
-      status_q <= '0;
-    end else begin
+    end else if (snapshot_load) begin
       status_q <= hold_status;
+    end else begin
+      status_q <= '0;
     end
   end
 
