@@ -136,12 +136,23 @@ check-released-layouts: released-layouts
 check-head-layouts: final-tile final-top
 	python3 scripts/check_layouts.py --table releases/layouts.tsv $(HEAD_RELEASE)
 
+# the head's spare cells, as the flow placed them, for the integration notes
+.PHONY: spare-table
+spare-table: $(TOP_RELEASE_RESULTS)/6_final.odb
+	cp $(TOP_WORK)/spares.tsv $(PSE_ROOT)/doc/pse_top_spare_cells_$(HEAD_RELEASE).tsv
+
+# every ID bit on a tie cell of its own in the head's routed top
+.PHONY: check-id-ties
+check-id-ties: $(TOP_RELEASE_RESULTS)/6_final.odb
+	CHECK_ODB=$< CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
+	  $(LAYOUT_EXE) -exit $(PSE_ROOT)/scripts/check_id_ties.tcl
+
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
     place-top check-floorplan-top check-slack-top early-top final-top check-head-layouts \
-    check-released-layouts check-lef-pins \
+    check-released-layouts check-lef-pins check-id-ties \
     equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
 	@echo "CI PASS"
 

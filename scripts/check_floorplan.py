@@ -799,9 +799,12 @@ def check_top_chains(report, config, design, masters, rtl):
             mixed.append(f"chain {chain} on {dict(clocks)}, wanted {clock}")
         if flops[-1] in first_stages:
             ends.append(f"chain {chain} ends on {flops[-1]}")
-    missing = sorted(scan_flops - chained)
+    # spare flops have their clock on a tie cell until a metal-only change uses them
+    spares = {flop for flop in scan_flops - chained if flop.startswith("spare_")}
+    missing = sorted(scan_flops - chained - spares)
     report.check("chains", not problems and not missing,
-                 f"top chains {lengths}, {len(missing)} flops on no chain {missing[:2]}; {problems[:2]}")
+                 f"top chains {lengths}, {len(missing)} flops on no chain {missing[:2]}, "
+                 f"{len(spares)} spare flops held off; {problems[:2]}")
     report.check("chain_clocks", lengths and not mixed,
                  f"chains {', '.join(f'{chain} on {clock}' for chain, clock in sorted(domains.items()))}; "
                  f"{len(mixed)} mixed {mixed[:2]}")

@@ -39,6 +39,8 @@ export TILE_CHANNEL = 30
 export CORE_MARGIN = 10
 export SRAM_HALO = 20
 export PRE_FLOORPLAN_TCL = $(PSE_FLOW)/pse_top/outline.tcl
+# the ID bits' tie cells are held ahead of the flow's tie repair (pse_top/id_ties.tcl)
+export FOOTPRINT_TCL = $(PSE_FLOW)/pse_top/id_ties.tcl
 # the core of releases 1.0 to 1.2, which fixes the die, the pins and the macros' places for the chip top
 export TOP_CORE_SIZE = 2583.36 1988.28
 
