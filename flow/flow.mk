@@ -175,8 +175,8 @@ TOP_RELEASE_RESULTS = $(BUILD_DIR)/pse_top/results/$(PLATFORM)/pse_top/metal
 TOP_RELEASE_WORK = $(BUILD_DIR)/metal/pse_top
 TOP_RELEASE_RTL = $(call release_top_rtl,1.2)
 else
-TOP_RELEASE_RESULTS = $(TOP_RESULTS)
-TOP_RELEASE_WORK = $(TOP_WORK)
+TOP_RELEASE_RESULTS = $(LAYOUT_BUILD)/pse_top/results/$(PLATFORM)/pse_top/base
+TOP_RELEASE_WORK = $(LAYOUT_BUILD)/pse_top
 TOP_RELEASE_RTL = $(PSE_TOP_RTL)
 endif
 

@@ -37,7 +37,7 @@ TOP_RULES = [
     (r"^u_cdc_(command|status)\.", "crossings"),
     (r"^u_sync_apb\.", "crossings"),
     (r"^u_(config|sweep|trigger)\.", "configuration and sweep"),
-    (r"^(u_relay_|u_sync_core\.)", "reset tree"),
+    (r"^(u_relay_|u_sync_core\.|relay_state_n)", "reset tree"),
     (r"^spare_", "spare cells"),
 ]
 
