@@ -9,7 +9,8 @@ of the configuration and reset changes. Row ECO-1 is the register change of
 release 1.1 (specification, Release 1.1), and rows ECO-2 to ECO-4 were found
 while release 1.2 was prepared (specification, Release 1.2), with ECO-5 found
 after it. Rows PR-1 to PR-4 were found before the testbenches were held fixed
-for the releases that follow 1.2. The testbench runs are described in the
+for the releases that follow 1.2, and rows R13-1 to R13-8 while release 1.3
+was built (specification, Release 1.3). The testbench runs are described in the
 specification, Reference model and testbench.
 
 .. list-table::
@@ -250,3 +251,70 @@ specification, Reference model and testbench.
      - The targets table gives every target of the specification with release
        1.2's figure, its run and its commit.
      - README (run 32)
+   * - R13-1
+     - A stage's clock gate that opens one cycle late loads the stage one batch
+       late: the lane's entry register keeps the last word after a gap, and an
+       E10 slot keeps the previous batch.
+     - high
+     - Each gate's enable is the valid flag arriving at the stage (or held
+       where a slot must clear), taken before the gate's latch; the RTL
+       asserts that every gated group changes only while its gate is open.
+     - faults ``tile_gate_late`` and ``merge_gate_late`` fail the benches (run
+       34)
+   * - R13-2
+     - An empty slot that keeps its data inside the pipeline reaches a port
+       with that data: a drive slot that empties shows the time and source
+       held at E11 (slot 26: time 9457, source 15).
+     - high
+     - The tile output and the drive-line registers clear the data of every
+       empty slot, with one more gate edge after an event; the RTL asserts the
+       cleared rule at both.
+     - fault ``held_slot_drive`` fails the top bench (run 34)
+   * - R13-3
+     - The chain reorder after the tree took as a chain's tail the input of a
+       buffer that also fed ``u_tile0/seed_data[44]``, so the tile's seed input
+       moved onto a feeder register (273 registers and 13 drive-line bits
+       differed from the RTL, the workload failed on the netlist).
+     - high
+     - A chain's tail is the last pin whose path serves the scan output alone;
+       every chain is walked against its plan after the edit.
+     - sign-off's equiv, rtl and gate-level checks (runs 33, 34)
+   * - R13-4
+     - The SRAM clock pins were hung from a tree net below the read
+       registers' clock gate, so each SRAM took the gated clock.
+     - high
+     - The hang takes only nets above the topmost gate on the way to the root
+       that carry the clock's own edge.
+     - sign-off's equiv (``A_CLK``) and the workload on the netlist (runs 33,
+       34)
+   * - R13-5
+     - The gated status word took the synchronized running flag as a select
+       of all 65 bits; the layout cloned the synchronizer's second stage for
+       the 32-sink rule, and the first stage then fed three registers.
+     - high
+     - The word loads through one gate of the flag, the capture and
+       ``primed_q``, with the same value on every gated edge.
+     - crossings check (run 34), top bench
+   * - R13-6
+     - The flow's tie repair replaced the 16 ID tie cells with ties shared by
+       several bits (bits 2 to 7 on one tie-low), so a metal change of one
+       bit would change six.
+     - medium
+     - The ID tie cells are held ahead of the tie repair, and ``make
+       check-id-ties`` requires 16 ties with one pin each on the routed top.
+     - make check-id-ties (run 34), CI
+   * - R13-7
+     - Area recovery at the top took out 2,515 um2 of timing buffers, but the
+       rerouted nets broke setup by 0.200 ns, with six slew and two
+       capacitance misses that its estimates between batches did not see.
+     - medium
+     - Recovery runs in the tile only; the top relies on repair that acts
+       only where a path misses.
+     - run 33
+   * - R13-8
+     - The testbench with the next release's data checked release 1.3's data,
+       which release 1.3 itself now passes.
+     - low
+     - ``make check-bench-release`` writes release 1.4's data, which must fail
+       at the ID checks alone.
+     - make check-bench-release (CI)

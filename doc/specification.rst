@@ -275,11 +275,18 @@ Ordering key and merges
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Slots are ordered by the key {invalid, time[13:0], src}, compared as an unsigned
-number. An empty slot has invalid = 1, time = 0 and src = 0, so empty slots sort
-last and are identical. The keys of valid events are unique. Every list that
-enters or leaves a merge is sorted under the key with its empty slots last, and
-the RTL asserts this at the lane outputs, the tile outputs and the drive-line
-registers.
+number. The keys of valid events are unique, and every empty slot sorts last on
+its invalid bit. Every list that enters or leaves a merge is sorted under the
+key with its empty slots last.
+
+At the tile outputs and the drive lines an empty slot has time 0 and source 0,
+so the empty slots that the chip top and the top's merge see are identical.
+Inside the pipeline an empty slot keeps the time and source of the last event
+that it held, from release 1.3 on, so that the next event toggles only the bits
+that differ: in the lanes, the tile sort's inner levels, and the top's E10 and
+E11 registers. The tile output register and the drive-line registers clear the
+time and source of every empty slot. The RTL asserts the held rule inside the
+pipeline and the cleared rule at the tile outputs and the drive-line registers.
 
 .. list-table::
    :header-rows: 1
@@ -588,6 +595,88 @@ read path and eases hold on the SRAM inputs. The drive-line registers are
 balanced among themselves for the port skew. ``pclk`` has a small tree of its own
 in the west band.
 
+Clock tree
+~~~~~~~~~~
+
+Each level's tree is built by the layout flow's tree builder from the clock
+port to the register clock pins and the clock gates, with clusters of at most
+eight sinks and repeaters at most 100 um apart, since the library's fanout
+limit of 8 binds the clock too. A clock gate is a sink of the tree above it and
+the root of a subtree of its own, and the builder balances the gated branches
+against the free ones. At the top the SRAM clock pins and the core reset
+synchronizer are hung on their own buffers afterwards, from a free net above
+any gate, 0.4 ns and 0.35 ns ahead of the registers they serve.
+
+From release 1.3 on, a trim follows the builder
+(``flow/1.3/common/clock_tree_trim.tcl``). It removes each buffer that drives a
+single tree cell and moves its load up, and each inverter pair of that kind,
+then steps every tree cell down one size at a time. An edit stands only while
+each register clock pin's slew stays within 0.10 ns and every other tree pin's
+within 0.15 ns at the slow corner, each clock's skew within the larger of its
+own and 0.15 ns, and no net drives more than eight pins. The cells above the
+SRAM and tile clock pins and the hung buffers stay. Gated and free branches are
+balanced by that skew bound alone. ``make clock-tree-report`` gives each
+level's figures from the routed database and sign-off's parasitics.
+
+.. list-table:: Tile tree, release 1.2 (run 32's parasitics) and 1.3 (run 34)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - tree cells (buffers and inverters), clock gates
+     - 366, 5
+     - 435, 47
+   * - cells that drive a single tree cell
+     - 27
+     - 47, and 46 gates that drive one cell
+   * - insertion delay at slow, min / mean / max (ns)
+     - 0.996 / 1.059 / 1.163
+     - 1.016 / 1.113 / 1.194
+   * - skew slow / typical / fast (ns)
+     - 0.167 / - / -
+     - 0.178 / 0.116 / 0.075
+   * - gated against free registers, slow: mean, skew (ns)
+     - -
+     - +0.022, 0.178
+   * - clock group power, typical, clock activity alone, gates open (mW)
+     - 3.605
+     - 3.249
+
+.. list-table:: Top tree, release 1.2 (run 32's parasitics) and 1.3 (run 34)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - tree cells ``clk``, ``pclk``; clock gates
+     - 783, 642; 35
+     - 1,223, 722; 169
+   * - cells that drive a single tree cell
+     - 359
+     - 476, and 169 gates that drive one cell
+   * - ``clk`` insertion delay at slow, min / mean / max (ns)
+     - 3.163 / 3.478 / 3.580
+     - 3.282 / 3.767 / 4.057
+   * - ``clk`` skew slow / typical / fast (ns)
+     - 0.417 / - / -
+     - 0.775 / 0.430 / 0.249
+   * - ``clk`` gated against free registers, slow: mean, skew (ns)
+     - -
+     - +0.089, 0.775
+   * - clock group power, typical, clock activity alone, gates open (mW)
+     - 15.626
+     - 15.075
+
+The trim has not reached its aim of no cell that drives a single tree cell.
+Most of those left are inverter pairs and balancing cells whose removal would
+move a branch by more than the skew bound, and the first cell below each gate.
+The gates added to the top widened its ``clk`` skew from 0.417 to 0.775 ns,
+which the routed repair and sign-off's slack absorb, but which the next release
+should balance with a tree designed around the gates.
+
 Resets
 ~~~~~~
 
@@ -683,6 +772,15 @@ a chain of one clock domain. The flow swaps the registers after the floorplan an
 stitches the chains by location after a first global placement. In RTL the
 ``scan_out`` outputs are tied to 0 and ``scan_in`` is unread.
 
+From release 1.3 on, once the clock tree is built, each chain is ordered again by
+clock branch: the registers below one clock gate follow each other, each leaf
+net's registers in order of place, and a step to another gate's branch counts as
+100 um of wire. A chain keeps its scan ports, its clock domain and its length
+within four registers, and a synchronizer's first stage is still followed by its
+own second stage. The clock gates pass every edge while ``scan_en`` is high, so
+the flow repairs the chains' hold with ``scan_en`` held at 1 as well as the
+functional hold at 0, after the tree and after routing. No lockup latch is used.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 14 62
@@ -705,22 +803,132 @@ Clock gates
 ~~~~~~~~~~~
 
 Every clock gate is ``pse_clock_gate`` around ``sg13g2_slgcp_1``, with its test
-enable (SCE) on ``scan_en`` so that every gated register shifts.
+enable (SCE) on ``scan_en``, so every gated register shifts in scan mode. From
+release 1.3 on, the data registers of a pipeline stage take an edge only while
+the stage receives valid data, or, where the interface rule applies, while a slot
+that held an event must be cleared. Valid bits, slot flags and the first, last
+and commit flags stay on the free clock, which clears them. Every enable comes
+from registers through a few gates, so the gate's latch has it well before the
+rising edge. Registers that change seldom (configuration, counters, status, the
+core reset relays) have gates of their own.
 
-.. list-table::
+.. list-table:: Gates of the tile (per lane where the gate is a lane's)
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 36 26 8
 
-   * - Gated registers
+   * - Gate
+     - Registers below it
      - Enable
-   * - generator states of a lane (G0 and G1)
-     - valid pixel at the E3 input, or seed apply
-   * - staged seeds of a tile (four registers of 64 bits)
-     - ``seed_we`` and the matching ``seed_sel``
-   * - RW registers of the APB register file
-     - a write to the register
-   * - loader word register
-     - a word accepted
+     - Flops
+   * - lane, ``u_generator0``, ``u_generator1``
+     - generator states G0, G1
+     - valid pixel at the E3 input
+     - 64 each
+   * - lane, ``u_entry_gate``
+     - E3 entry
+     - valid pixel at the E3 input
+     - 32
+   * - lane, ``u_dead_time_e3_gate``, ``u_dead_time_e6_gate``
+     - dead time taken at E3 and E6
+     - word with ``fd_first`` and ``fd_commit``, and that word at E5
+     - 14 each
+   * - lane, ``u_fit_gate``
+     - E4 gap and the E4 registers of samplers A, B and C
+     - valid pixel at E3 with a gap other than 0
+     - 73
+   * - lane, ``u_scale_gate``
+     - E5 results of samplers A, B and C
+     - ambient events at E4
+     - 45
+   * - lane, ``u_signal_e4_gate``, ``u_signal_e5_gate``
+     - signal time at E4 and E5
+     - valid pixel at E3 with draw < prob, then signal valid at E4
+     - 14 each
+   * - lane, ``u_events_e6_gate``, ``u_last_event_e6_gate``
+     - E6 times of events 0 to 2, and of event 3
+     - ambient or signal events at E5, and both at E5
+     - 42, 14
+   * - filter, ``u_early_e7_gate``, ``u_last_e7_gate``
+     - E7 times and spacings of events 0 to 2, and of event 3
+     - event 0 valid at E6, and event 3 valid at E6
+     - 45, 17
+   * - filter, ``g_slot[s].u_slot_gate``
+     - lane output time of slot s (E8)
+     - slot s filled by packing
+     - 14 each
+   * - tile sort, ``g_slot[s].u_slot_gate``
+     - ``ev_time`` and ``ev_src`` of slot s (E9)
+     - slot s valid in the merged list, or ``ev_valid`` of slot s
+     - 17 each
+   * - tile, ``g_seed[i].u_seed_gate``
+     - staged seed i
+     - ``seed_we`` and ``seed_sel`` = i
+     - 64 each
+   * - tile, ``u_line_gate``
+     - group, first and last fields of the group line
+     - ``fd_valid`` or any word on the line
+     - 77
+
+.. list-table:: Gates of the top
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Gate
+     - Registers below it
+     - Enable
+   * - feeder ``u_read_gate``, ``u_access_gate``, ``u_data_gate``,
+       ``u_feed_gate``
+     - buffer bit and group of E-1, E0 and E1, ``fd_group`` and ``fd_entry``
+     - valid arriving or valid held, so the group returns to 0 after a sweep
+   * - feeder ``u_read0_gate``, ``u_read1_gate``
+     - the read register of one buffer (64 bits)
+     - a read of that buffer at E0
+   * - merge ``g_slot[s].u_e10_gate``, ``g_slot[s].u_e11_gate``
+     - time and source of slot s at E10 and E11
+     - slot s holds an event after the stage's three levels
+   * - merge ``g_drive[s].u_gate``
+     - time and source of drive-line slot s
+     - an event in slot s now or in the last cycle
+   * - merge group gates
+     - group address at E10, E11 and E12
+     - group valid arriving (E12: arriving or held)
+   * - sweep ``u_addr_gate``, ``u_set_gate``, ``u_count_gate``,
+       ``u_dropped_gate``
+     - read address, applied settings and COMMIT_SWEEP, SWEEP_COUNT,
+       DROPPED_TRIGGERS
+     - address step, a sweep that applies settings, accept, a counted drop
+   * - loader ``u_count_gate``, ``u_word_gate``
+     - count and back buffer, write word with its buffer and address
+     - accept, restart or swap, and accept
+   * - configuration ``u_seed_gate``, ``u_pend_gate``
+     - ``seed_sel`` and ``seed_data``, pending dead time and select
+     - seed transfer, and APPLY of a COMMIT
+   * - status crossing ``u_hold_gate``, ``u_status_gate``
+     - ``hold_status`` (``clk``), ``status_q`` (``pclk``)
+     - a sample taken, and a capture or the core in reset
+   * - APB ``u_read_gate``, ``u_setting_gate``, ``g_seed_word[w].u_gate``
+     - ``prdata``, dead time and buffer select, seed words
+     - start or end of a transfer, a write to the register
+   * - ``u_relay_gate``
+     - the core reset relays and their copy ``relay_state_n``
+     - synchronized reset low, or the copy still low
+
+The tile has 47 gates (5 in release 1.2) and the top's own netlist 169 (35 in
+release 1.2). Inside the lane and the tile sort an empty slot keeps
+the time of the last event that it held, and its key takes the slot's fixed
+source, so empty keys differ but still sort last on the invalid bit. The merged
+list's valid slots are decoded from the two lane lists, which are prefixes, and
+drive both ``ev_valid`` and the slot gates. At E10 and E11 an empty slot takes
+no edge, and only its invalid bit is set; which slots hold events after a level
+follows from the invalid bits alone, through the merge levels applied to one-bit
+keys. The tile output and the drive lines keep the interface rule: the data of
+each slot are ANDed with its valid bit, and its gate opens once more after an
+event, so an empty slot reads time 0 and source 0.
+
+Not gated: the trigger capture and its relays (three registers beside the east
+pin, where the enable would lengthen the path), the APB reset relay (one
+register), the synchronizers, and the tiles' own relays (four registers, whose
+enable would come from the asynchronous ``rst_n``).
 
 Floorplan
 ---------
@@ -1236,6 +1444,47 @@ of these accesses.
        the middle of the register read-back (config_phase, both ``pclk``
        phases)
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 recovers power on new layouts of both levels, built from changed
+RTL. The photon stream, the ports, the pin names, layers and places, the
+outline, the latencies, the register map and the interface rules are release
+1.2's. The ID register reads 0x0000_0103. The changes are these:
+
+* clock gates on the pipeline stages and on registers that are rarely written
+  (Clock gates), and empty slots that keep their data inside the pipeline
+  (Ordering key and merges);
+* a clock tree at each level from which single-load cells are removed and whose
+  cells are sized down within the slew, skew and fanout limits (Clock tree);
+* scan chains ordered by clock branch once the tree is built, with their hold
+  repaired with ``scan_en`` high (Test-mode bypass and scan);
+* timing repair after the tree and after global routing only where a path
+  misses, a repair after detailed routing on the extraction that sign-off uses,
+  and, in the tile, the repair buffers and upsized cells on paths with more than
+  1 ns of slack taken back after routing (Power and area of release 1.3);
+* 119 spare-cell groups at the top, placed on a 150 um grid in every region,
+  the SRAM read channels included, before any other cell is placed, and each
+  of the 16 ID bits from a tie cell of its own (``pse_tie``), so that any bit
+  can change in metal alone.
+
+Both levels are built from the head's sources with the scripts under
+``flow/1.3``. The top keeps release 1.2's core of 2,583.36 x 1,988.28 um, so its
+die, its pins and the places of its macros stay, and ``make check-lef-pins``
+compares both levels' LEFs with release 1.2's pin by pin. The released layouts
+(the 1.0 tile and top, the 1.1 ECO and the 1.2 metal-only change) keep the
+scripts that made them under ``flow/`` and are rebuilt with ``make
+LAYOUT=released``. The record ``releases/1.2.patch`` turns release 1.3's
+``rtl/``, ``tb/`` and ``model/`` into release 1.2's, and ``make
+check-released-layouts`` holds every released layout to its hash in
+``releases/layouts.tsv``. The tile's sources at the head no longer equal
+release 1.0's, so the released tile is synthesized from release 1.0's copy,
+whose tile sources are held to their hash.
+
+The testbenches are release 1.2's, byte for byte, and check ID against the
+release data (0x0000_0103 with ``apb_pslverr`` = 0). ``make check-bench-release``
+runs them with release 1.4's data, which must fail at the ID checks alone.
+
 Timing plan
 -----------
 
@@ -1387,9 +1636,9 @@ column, from the kit's signal wire RC of about 2.07 ohm and 0.173 fF per um.
      - 6.64 ns
      - 85.0%
    * - E9
-     - launch 0.40, three levels 5.72, wire 0.20
-     - 6.32 ns
-     - 80.9%
+     - launch 0.40, three levels 5.72, clearing of empty slots 0.21, wire 0.20
+     - 6.53 ns
+     - 83.6%
    * - E10
      - launch 0.40, tile edge to merge column 0.45, three levels 5.72
      - 6.57 ns
@@ -1400,10 +1649,10 @@ column, from the kit's signal wire RC of about 2.07 ohm and 0.173 fF per um.
      - 6.57 ns
      - 84.1%
    * - E12
-     - launch 0.40, three levels 5.72, spread over the drive-line registers
-       0.30
-     - 6.42 ns
-     - 82.2%
+     - launch 0.40, three levels 5.72, clearing of empty slots 0.21, spread
+       over the drive-line registers 0.30
+     - 6.63 ns
+     - 84.9%
 
 A stage is required by 7.19 ns (92.0%), the period less uncertainty and setup.
 With the 5% OCV derate on the data path an underated arrival above about 6.85 ns
@@ -1533,11 +1782,11 @@ every group, sweep and run. A trigger without ``drv_first`` by 21 cycles after i
 read fails as well. The figures below take the read start from line 4.
 
 ``make check-bench-release`` copies ``rtl/``, ``tb/``, ``tests/``, ``designs/``,
-``signoff/`` and ``model/`` into ``build/ci/bench-release/``, writes release
-1.3's data there, checks that the workload case is unchanged, and runs the
-design and bench checks of the top's sign-off in the copy. It passes only when
-the bench fails and every failing run fails at an ID check that expects
-0x0000_0103.
+``signoff/`` and ``model/`` into ``build/ci/bench-release/``, writes the next
+release's data there (1.4 at release 1.3), checks that the workload case is
+unchanged, and runs the design and bench checks of the top's sign-off in the
+copy. It passes only when the bench fails and every failing run fails at an ID
+check that expects the next release's ID (0x0000_0104).
 
 The testbench drives the design as a host would. It loads the maps through the
 ``ld_*`` stream into the back buffer, writes each set into the APB registers and

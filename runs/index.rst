@@ -341,3 +341,23 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      - 0, DRC clean
      - top 675,730, tile 296,495; 188.12 mW signed, 171.35 mW with the tiles in the top's workload
+   * - 33
+     - both, release 1.3 builds
+     - 2956385
+     - trials and fixes
+     -
+     -
+     -
+     -
+     -
+     - tile 23.17 mW; recovery set aside at the top
+   * - 34
+     - both, release 1.3 sign-off
+     - 8745375
+     - whole and release sign-off, power analysis
+     - tile +0.073, top +0.037
+     - 0
+     - tile +0.074, top +0.096
+     -
+     - 0, DRC clean
+     - tile 286,913, top 668,784; 169.53 mW signed, 148.45 mW supply budget
