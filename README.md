@@ -53,7 +53,7 @@ clean clone of 8745375 passed in 35 minutes and rebuilt every release's layouts
 to their hashes.
 Every figure names its run in [runs/](runs/index.rst).
 
-| Target (specification) | Limit | Release 1.2 (run 32) | Release 1.3 (run 34) |
+| Target (specification) | Limit | Release 1.2 (run 32, commit ada5290; project checks at 19704ca) | Release 1.3 (run 34 and its project checks, commit 8745375) |
 |---|---|---|---|
 | Core clock `clk`, APB clock `pclk` | 7.8125 ns, 0.25 / 0.05 ns uncertainty; 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass |
 | Top, setup func slow / typ / fast | at least 0 | +0.124 / +1.531 / +1.861 ns | +0.037 / +1.244 / +1.739 ns |
