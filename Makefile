@@ -17,12 +17,14 @@ help:
 	@echo "make check-cases   the committed case folders against a fresh generation"
 	@echo "make check-bench-release  the testbench with the next release's data must fail at its ID check"
 	@echo "make bench         testbench runs on the RTL under sign-off"
-	@echo "make place-tile    synthesis, floorplan and placement of the head's tile, in build/1.3"
+	@echo "make place-tile    synthesis, floorplan and placement of the head's tile, in build/$(HEAD_RELEASE)"
 	@echo "make place-top     the same for the top, on the tile's views"
 	@echo "make final-tile    the tile's clock tree, routing, repair on extracted wires, GDS and views"
 	@echo "make final-top     the same for the top"
 	@echo "make check-head-layouts      the head's layouts against their hashes in releases/layouts.tsv"
-	@echo "make check-released-layouts  releases 1.0 to 1.2 rebuilt with their own scripts, against their hashes"
+	@echo "make check-newest-release    the newest declared release rebuilt, against its hashes (CI)"
+	@echo "make check-released-layouts  every declared release rebuilt with its own scripts, against its hashes"
+	@echo "make record-1.3    release 1.3's record, from the head's sources and 1.3's"
 	@echo "make check-lef-pins  the head's LEFs keep the released pins and sizes"
 	@echo "make release-sources  each release's rtl/ in build/releases, from releases/"
 	@echo "make LAYOUT=released eco-top        the 1.1 ECO on the 1.0 routed top"
@@ -64,7 +66,7 @@ check-cases:
 # fail at an ID check and nowhere else. The workload case must not change with the release. The
 # design check also wants the files that the design names beside the sources.
 RELEASE_CHECK_DIR = $(CI_DIR)/bench-release
-RELEASE_CHECK_AS = 1.4
+RELEASE_CHECK_AS = 1.5
 RELEASE_CHECK_ID = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import pse_model; \
   print("%08x" % pse_model.release_facts(pse_model.parse_release("$(RELEASE_CHECK_AS)")).id_value)')
 check-bench-release:
@@ -123,18 +125,50 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
-# Layouts of the releases, rebuilt and held to releases/layouts.tsv: the released ones with the frozen
-# scripts (LAYOUT=released), the head's with its own flow.
-.PHONY: released-layouts check-released-layouts check-head-layouts
+# Layouts of the releases, rebuilt and held to releases/layouts.tsv: 1.0 to 1.2 with the frozen scripts
+# (LAYOUT=released), 1.3 on in a tree of their own (release-tree-layouts-R), the head's with its own flow.
+# Continuous integration rebuilds the newest release alone; every release is rebuilt at each declaration.
+.PHONY: released-layouts check-released-layouts check-head-layouts check-newest-release
 RELEASED_LAYOUTS = 1.0 1.1 1.2
+NEWEST_RELEASE := $(shell awk -F'\t' 'NR > 1 {print $$1}' releases/layouts.tsv | sort -V | tail -n 1)
 released-layouts:
 	$(MAKE) --no-print-directory LAYOUT=released final-tile final-top eco-top eco-metal-top
 
-check-released-layouts: released-layouts
-	python3 scripts/check_layouts.py --table releases/layouts.tsv $(RELEASED_LAYOUTS)
+check-released-layouts: released-layouts $(foreach release,$(TREE_RELEASES),release-tree-layouts-$(release))
+	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(RELEASED_LAYOUTS) $(TREE_RELEASES)
 
 check-head-layouts: final-tile final-top
-	python3 scripts/check_layouts.py --table releases/layouts.tsv $(HEAD_RELEASE)
+	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(HEAD_RELEASE)
+
+ifeq ($(NEWEST_RELEASE),$(HEAD_RELEASE))
+check-newest-release: check-head-layouts
+else
+check-newest-release: release-tree-layouts-$(NEWEST_RELEASE)
+	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(NEWEST_RELEASE)
+endif
+
+# The record of release 1.3 turns the head's files under TREE_PATHS into the declared release's, with the
+# head's flow folder in place of 1.3's. It is written again at every commit that changes what it covers,
+# until release 1.4 is declared.
+.PHONY: record-1.3 check-record-1.3
+RECORD_OUT ?= releases/1.3.patch
+RECORD_1.3_COMMIT = 780f827affed0a656a4e6289ef64f9fcb42ad72e
+RECORD_DIR = $(CI_DIR)/record
+record-1.3:
+	rm -rf $(RECORD_DIR)
+	mkdir -p $(RECORD_DIR)/1.3
+	git -C $(PSE_ROOT) archive $(RECORD_1.3_COMMIT) $(TREE_PATHS) | tar -x -C $(RECORD_DIR)/1.3
+	mv $(RECORD_DIR)/1.3/flow/1.3 $(RECORD_DIR)/1.3/flow/head
+	test -z "$$(git -C $(PSE_ROOT) status --porcelain --untracked-files=all -- $(TREE_PATHS) | grep '^??')" \
+	  || { echo "untracked files under $(TREE_PATHS)"; exit 1; }
+	RECORD_PATHS="$(TREE_PATHS)" scripts/release_record.sh 1.3=$(RECORD_DIR)/1.3 $(HEAD_RELEASE)=$(PSE_ROOT) \
+	  >$(RECORD_OUT)
+
+# the committed record against one written afresh, so that no change at the head goes unrecorded
+check-record-1.3:
+	$(MAKE) --no-print-directory record-1.3 RECORD_OUT=$(CI_DIR)/1.3.patch
+	cmp releases/1.3.patch $(CI_DIR)/1.3.patch || { diff releases/1.3.patch $(CI_DIR)/1.3.patch | head -20; \
+	  echo "releases/1.3.patch is not the record of the head's files: make record-1.3"; exit 1; }
 
 # the head's spare cells, as the flow placed them, for the integration notes
 .PHONY: spare-table
@@ -151,8 +185,8 @@ check-id-ties: $(TOP_RELEASE_RESULTS)/6_final.odb
 ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top final-top check-head-layouts \
-    check-released-layouts check-lef-pins check-id-ties \
+    place-top check-floorplan-top check-slack-top early-top final-top check-record-1.3 check-newest-release \
+    check-lef-pins check-id-ties \
     equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
 	@echo "CI PASS"
 

@@ -1,5 +1,21 @@
+# Speed grades. The flow's configuration and each sign-off configuration set PSE_CLK_PERIOD, and the
+# 128 MHz part's period stands without it. The tile keeps about 1.8 ns from its clock to the ev_* pins
+# at both, and the top's first merge stage takes what is left of the period.
+set grades {
+  7.8125 {event_output 5.8}
+  7.1428 {event_output 5.1}
+}
+set clk_period 7.8125
+if {[info exists ::env(PSE_CLK_PERIOD)]} {
+  set clk_period $::env(PSE_CLK_PERIOD)
+}
+if {![dict exists $grades $clk_period]} {
+  error "no speed grade has a clk period of $clk_period ns"
+}
+set grade [dict get $grades $clk_period]
+
 # core clock
-create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -23,10 +39,9 @@ set west_inputs [get_ports {fd_* cfg_* seed_*}]
 set_input_delay {*}$outside -max 2.5 $west_inputs
 set_input_delay {*}$outside -min 0.0 $west_inputs
 
-# The tile output register feeds the top's first merge stage of three compare-exchange levels (about 5.1 ns
-# and setup at the slow corner), so the top keeps 5.8 ns and the tile has 1.76 ns from its clock to the pin.
+# The tile output register feeds the top's first merge stage, which keeps the budget of the grade.
 set east_outputs [get_ports ev_*]
-set_output_delay {*}$outside -max 5.8 $east_outputs
+set_output_delay {*}$outside -max [dict get $grade event_output] $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # south edge, from the top's relays and scan ports

@@ -1,5 +1,21 @@
+# Speed grades. The flow's configuration and each sign-off configuration set PSE_CLK_PERIOD, and the
+# 128 MHz part's period stands without it. The other functional ports and the crossing bound follow the
+# grade, while the east ports keep the pulse generators' fixed capture time.
+set grades {
+  7.8125 {core_port 3.9 crossing 7.8}
+  7.1428 {core_port 3.6 crossing 7.1}
+}
+set clk_period 7.8125
+if {[info exists ::env(PSE_CLK_PERIOD)]} {
+  set clk_period $::env(PSE_CLK_PERIOD)
+}
+if {![dict exists $grades $clk_period]} {
+  error "no speed grade has a clk period of $clk_period ns"
+}
+set grade [dict get $grades $clk_period]
+
 # core and apb clocks
-create_clock -name clk -period 7.8125 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
@@ -49,9 +65,9 @@ for {set chain 0} {$chain < 18} {incr chain} {
 }
 set core_inputs [get_ports $core_inputs]
 set core_outputs [get_ports $core_outputs]
-set_input_delay {*}$core_edge -max 3.9 $core_inputs
+set_input_delay {*}$core_edge -max [dict get $grade core_port] $core_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_inputs
-set_output_delay {*}$core_edge -max 3.9 $core_outputs
+set_output_delay {*}$core_edge -max [dict get $grade core_port] $core_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_outputs
 set_input_delay {*}$apb_edge -max 3.9 [get_ports {presetn scan_in[18] scan_in[19]}]
 set_input_delay {*}$apb_edge -min 0.0 [get_ports {presetn scan_in[18] scan_in[19]}]
@@ -60,8 +76,8 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[18] scan_out[19]}]
 
 # clk and pclk are asynchronous, and every crossing ends on a pse_sync first stage or on a hold register
 # that a handshake keeps still, so only the spread of each word is bounded, by one core period.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # the synchronizers, not the timer, settle the crossings, so no hold check applies across them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -44,9 +44,18 @@ set_output_delay {*}$apb_edge -max 20.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # The tester drives clk and pclk from separate pins, and a chain never mixes the two, so paths between
-# them are bounded as in use, by one core period, and not timed for hold.
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# them are bounded as in use, by one core period of the grade (PSE_CLK_PERIOD, 128 MHz without it), and
+# not timed for hold.
+set crossing_bounds {7.8125 7.8 7.1428 7.1}
+set clk_period 7.8125
+if {[info exists ::env(PSE_CLK_PERIOD)]} {
+  set clk_period $::env(PSE_CLK_PERIOD)
+}
+if {![dict exists $crossing_bounds $clk_period]} {
+  error "no speed grade has a clk period of $clk_period ns"
+}
+set_max_delay [dict get $crossing_bounds $clk_period] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay [dict get $crossing_bounds $clk_period] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # the synchronizers, not the timer, settle paths between the two tester clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -52,7 +52,7 @@
   "macros": [],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/pse_tile/config.mk",
+    "config": "flow/head/pse_tile/config.mk",
     "sdc": [
       "constraints/pse_tile.sdc"
     ]

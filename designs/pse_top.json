@@ -84,7 +84,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/pse_top/config.mk",
+    "config": "flow/head/pse_top/config.mk",
     "sdc": [
       "constraints/pse_top.sdc"
     ]

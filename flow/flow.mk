@@ -8,19 +8,31 @@ NUM_CORES = 4
 export FLOW_HOME NUM_CORES
 
 # Layouts. LAYOUT=head, the default, builds the head's release in build/$(HEAD_RELEASE) with the scripts
-# under flow/$(HEAD_RELEASE). LAYOUT=released rebuilds the released layouts in build/ with the scripts that
+# under flow/head. LAYOUT=released rebuilds the released layouts of 1.0 to 1.2 in build/ with the scripts that
 # made them, which are never edited: the 1.0 tile (flow/pse_tile) from release 1.0's sources, the 1.0 top
 # (flow/pse_top), its 1.1 ECO and its 1.2 metal-only change (flow/eco), with flow/common shared by them.
-HEAD_RELEASE = 1.3
+# Releases from 1.3 on are rebuilt from a tree of their own (release-tree-layouts-R, below).
+HEAD_RELEASE = 1.4
 LAYOUT ?= head
 ifeq ($(LAYOUT),released)
 LAYOUT_BUILD = $(BUILD_DIR)
 LAYOUT_FLOW = $(PSE_ROOT)/flow
 else ifeq ($(LAYOUT),head)
 LAYOUT_BUILD = $(BUILD_DIR)/$(HEAD_RELEASE)
-LAYOUT_FLOW = $(PSE_ROOT)/flow/$(HEAD_RELEASE)
+LAYOUT_FLOW = $(PSE_ROOT)/flow/head
 else
 $(error LAYOUT is head or released, not $(LAYOUT))
+endif
+
+# The constraints take the clk period of a speed grade from PSE_CLK_PERIOD and stand at 128 MHz without
+# it, as the released layouts were built.
+# it, as the released layouts were built. The head's stages count the period among their settings.
+ifeq ($(LAYOUT),head)
+export PSE_CLK_PERIOD = 7.8125
+HEAD_PERIOD_STAMP = clk period $(PSE_CLK_PERIOD)
+else
+unexport PSE_CLK_PERIOD
+HEAD_PERIOD_STAMP =
 endif
 SYNTH_DIR ?= $(LAYOUT_BUILD)/synth
 
@@ -150,6 +162,47 @@ $(RELEASE_DIR)/%/applied.txt: $(call stamp,release-%)
 	rm -f $@.part
 	mv $@.tmp $@
 
+# Releases from 1.3 on keep their scripts, constraints and settings in their records too, and are rebuilt
+# in a tree of their own: the head's files under TREE_PATHS with every record down to the release applied
+# whole, the head's flow folder under the name that the release gave it, and build/ linked to the head's
+# build folder. The tree's own make then builds the release's layouts where the release built them.
+TREE_RELEASES = 1.3
+TREE_PATHS = rtl tb model flow constraints designs tools scripts Makefile
+TREE_FLOW_1.3 = flow/1.3
+release_tree = $(RELEASE_DIR)/$(1)/tree
+TREE_HEAD_FILES := $(addprefix $(PSE_ROOT)/,$(shell cd $(PSE_ROOT) && find $(TREE_PATHS) -type f \
+  -not -path '*/__pycache__/*' | LC_ALL=C sort))
+$(foreach release,$(TREE_RELEASES),\
+  $(eval $(call content_stamp,release-tree-$(release),$(TREE_HEAD_FILES) $(PSE_ROOT)/releases/layouts.tsv \
+    $(call release_records,$(release)))))
+
+.PHONY: release-trees
+release-trees: $(foreach release,$(TREE_RELEASES),$(call release_tree,$(release))/applied.txt)
+
+$(RELEASE_DIR)/%/tree/applied.txt: $(call stamp,release-tree-%)
+	rm -rf $(@D)
+	mkdir -p $(@D)/releases
+	cd $(PSE_ROOT) && cp --parents $(TREE_HEAD_FILES:$(PSE_ROOT)/%=%) $(@D)/
+	cp $(PSE_ROOT)/releases/layouts.tsv \
+	  $(filter-out $(call release_records,$*),$(wildcard $(PSE_ROOT)/releases/*.patch)) $(@D)/releases/
+	: >$@.tmp
+	for record in $(call release_records,$*); do \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(@D) <$$record \
+	    || { echo "$$record does not apply on the way to release $*"; exit 1; }; \
+	  echo "$$(sha256sum <$$record | cut -d' ' -f1) $${record#$(PSE_ROOT)/}" >>$@.tmp; \
+	done
+	$(if $(TREE_FLOW_$*),mv $(@D)/flow/head $(@D)/$(TREE_FLOW_$*))
+	ln -sfn $(BUILD_DIR) $(@D)/build
+	mv $@.tmp $@
+
+# the tree's make, free of the head's settings
+tree_make = cd $(call release_tree,$(1)) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u PSE_CLK_PERIOD \
+  $(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR)
+
+.PHONY: release-tree-layouts-%
+release-tree-layouts-%: $(RELEASE_DIR)/%/tree/applied.txt
+	$(call tree_make,$*) final-tile final-top
+
 # A source that the head and an older release share is copied from the head, so an edit at the head
 # that no record undoes would reach that release's copy too. The released tile's sources are therefore
 # held to their hash, the sha256 of their sha256sum lines in synthesis order.
@@ -159,9 +212,9 @@ check-tile-release: $(call release_src,1.0)/applied.txt
 	  test "$$sum" = "$(TILE_SOURCES_SHA256)" || \
 	  { echo "the tile's sources are not release 1.0's: their hash is $$sum"; exit 1; }
 
-$(eval $(call content_stamp,synth-tile,$(TILE_SYNTH_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl))
-$(eval $(call content_stamp,synth-top,$(TOP_BASE_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl))
-$(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS)))
+$(eval $(call content_stamp,synth-tile,$(TILE_SYNTH_RTL) $(PSE_TILE_SDC) $(PSE_ROOT)/tools/synth.tcl,$(HEAD_PERIOD_STAMP)))
+$(eval $(call content_stamp,synth-top,$(TOP_BASE_RTL) $(PSE_TOP_SDC) $(PSE_ROOT)/tools/synth.tcl,$(HEAD_PERIOD_STAMP)))
+$(eval $(call content_stamp,tile-flow,$(TILE_FLOW_INPUTS),$(HEAD_PERIOD_STAMP)))
 ifeq ($(LAYOUT),released)
 $(call stamp,synth-tile): check-tile-release
 $(call stamp,synth-top): $(call release_src,$(TOP_BASE_RELEASE))/applied.txt
@@ -294,7 +347,7 @@ $(SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< >$@
 	grep -q 'max_capacitance  : 0.064' $@
 
-$(eval $(call content_stamp,top-flow,$(TOP_FLOW_INPUTS),$$(TOP_STAGE_SETTINGS)))
+$(eval $(call content_stamp,top-flow,$(TOP_FLOW_INPUTS),$$(TOP_STAGE_SETTINGS)$(if $(HEAD_PERIOD_STAMP), $(HEAD_PERIOD_STAMP))))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/pse_top.v $(call stamp,top-flow) $(TOP_VIEWS)
 	$(TOP_FLOW) do-yosys do-1_synth do-floorplan
@@ -350,7 +403,7 @@ $(BUILD_DIR)/rules/rcx_%.rules: $(PLATFORM_DIR)/IHP_rcx_patterns.rules $(PSE_ROO
 # read the top's merge paths 61 to 108 ps slower than sign-off (runs/31). Its routed repair still does.
 ROUTED_EXTRACT_EXE = openroad -no_splash
 ROUTED_EXTRACT_TCL = $(LAYOUT_FLOW)/common/extract_routed.tcl
-# the head's routed repair extracts with it (flow/1.3/common/routed_repair.tcl)
+# the head's routed repair extracts with it (flow/head/common/routed_repair.tcl)
 ifeq ($(LAYOUT),head)
 export ROUTED_EXTRACT_EXE ROUTED_EXTRACT_TCL
 export ROUTED_MAX_RULES = $(MAX_RC_RULES)
@@ -423,15 +476,25 @@ $(TOP_PIN_VIEW_DIR)/pse_top.lef: $(TOP_RELEASE_RESULTS)/6_final.odb $(PSE_ROOT)/
 .PHONY: top-pin-view check-lef-pins
 top-pin-view: $(TOP_PIN_VIEW_DIR)/pse_top.lef
 
-# The chip top takes the head's top LEF in place of the released one: every pin keeps its name,
-# direction, layer and shapes, and the block its size. The released view is rebuilt with
-# LAYOUT=released. The tile is inside the top, whose layout is rebuilt around its pins, so its pins
-# are placed afresh for each release.
-RELEASED_TOP_LEF = $(BUILD_DIR)/metal/pse_top/views/pse_top.lef
+# The chip top takes the head's top LEF in place of a released one: every pin keeps its name, direction,
+# layer and shapes, and the block its size. LEF_PIN_RELEASES names the releases compared, each view
+# rebuilt with that release's own scripts: 1.3 in continuous integration, 1.2 and 1.3 at a declaration.
+# The tile is inside the top, whose layout is rebuilt around its pins, so its pins are placed afresh for
+# each release.
+LEF_PIN_RELEASES ?= 1.3
+released_top_lef_1.2 = $(BUILD_DIR)/metal/pse_top/views/pse_top.lef
+released_top_lef_1.3 = $(BUILD_DIR)/1.3/pse_top/views/pse_top.lef
 check-lef-pins: $(TOP_PIN_VIEW_DIR)/pse_top.lef
-	$(MAKE) --no-print-directory LAYOUT=released $(RELEASED_TOP_LEF)
-	python3 $(PSE_ROOT)/scripts/compare_lef_pins.py --cell pse_top --released $(RELEASED_TOP_LEF) \
-	  --new $(TOP_PIN_VIEW_DIR)/pse_top.lef
+	$(if $(filter 1.2,$(LEF_PIN_RELEASES)),$(MAKE) --no-print-directory LAYOUT=released $(released_top_lef_1.2))
+	$(if $(filter 1.3,$(LEF_PIN_RELEASES)),$(MAKE) --no-print-directory $(call release_tree,1.3)/applied.txt \
+	  && $(call tree_make,1.3) top-pin-view)
+	status=0; for release in $(LEF_PIN_RELEASES); do \
+	  case $$release in 1.2) lef=$(released_top_lef_1.2);; 1.3) lef=$(released_top_lef_1.3);; \
+	    *) echo "no top view of release $$release"; exit 1;; esac; \
+	  echo "pins against release $$release"; \
+	  python3 $(PSE_ROOT)/scripts/compare_lef_pins.py --cell pse_top --released $$lef \
+	    --new $(TOP_PIN_VIEW_DIR)/pse_top.lef || status=1; \
+	done; exit $$status
 
 # the top as released, which for 1.2 is the metal-only change's layout
 ifneq ($(TOP_RELEASE_WORK),$(TOP_WORK))

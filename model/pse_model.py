@@ -314,7 +314,7 @@ class StatusCounters:
 # releases
 
 # release of the part, read at ID (major in [15:8], minor in [7:0])
-RELEASE = (1, 3)
+RELEASE = (1, 4)
 FIRST_ID_RELEASE = (1, 2)
 
 # Port timing in clk edges, each entry holding from its release until the next one: from the edge that

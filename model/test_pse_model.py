@@ -327,14 +327,16 @@ class Registers(unittest.TestCase):
     UNMAPPED = (0x020, 0x01D, 0x01E, 0x005, 0x00A, 0x080, 0x0FC, 0x180, 0x107, 0x800, 0xFFC)
 
     def test_id_value(self):
-        self.assertEqual(model.RELEASE, (1, 3))
-        self.assertEqual(model.id_value(), 0x0000_0103)
+        self.assertEqual(model.RELEASE, (1, 4))
+        self.assertEqual(model.id_value(), 0x0000_0104)
+        self.assertEqual(model.id_value((1, 3)), 0x103)
         self.assertEqual(model.id_value((1, 2)), 0x102)
         with self.assertRaises(ValueError):
             model.id_value((1, 256))
 
     def test_id_by_release(self):
-        self.assertEqual(model.RegisterFile().read(0x01C), (0x103, 0))
+        self.assertEqual(model.RegisterFile().read(0x01C), (0x104, 0))
+        self.assertEqual(model.RegisterFile((1, 3)).read(0x01C), (0x103, 0))
         self.assertEqual(model.RegisterFile((1, 2)).read(0x01C), (0x102, 0))
         for release in ((1, 0), (1, 1)):
             registers = model.RegisterFile(release)
@@ -349,7 +351,7 @@ class Registers(unittest.TestCase):
         for g in range(16):
             self.assertEqual(registers.read(0x100 + 8 * g), (0, 0))
             self.assertEqual(registers.read(0x104 + 8 * g), (0, 0))
-        self.assertEqual(registers.read(0x01C), (0x103, 0))
+        self.assertEqual(registers.read(0x01C), (0x104, 0))
 
     def test_unmapped(self):
         registers = model.RegisterFile()
@@ -389,7 +391,7 @@ class Registers(unittest.TestCase):
             address = next(key for key, value in model.REGISTER_NAMES.items() if value == name)
             self.assertEqual(registers.write(address, 0xFFFFFFFF), (0, 0))
         self.assertEqual([registers.read(address) for address in range(0, 0x200, 4)], before)
-        self.assertEqual(registers.read(0x01C), (0x103, 0))
+        self.assertEqual(registers.read(0x01C), (0x104, 0))
 
     def test_status_fields(self):
         registers = model.RegisterFile()
@@ -411,14 +413,15 @@ class Registers(unittest.TestCase):
         self.assertEqual(registers.read(0x104), (0, 0))
         self.assertEqual(registers.read(0x00C), (0, 0))
         self.assertEqual(registers.read(0x010), (0, 0))
-        self.assertEqual(registers.read(0x01C), (0x103, 0))
+        self.assertEqual(registers.read(0x01C), (0x104, 0))
 
 
 class Releases(unittest.TestCase):
 
     def test_facts(self):
         facts = model.release_facts()
-        self.assertEqual(facts, model.ReleaseFacts(0x103, 0x103, 0, 3, 5, 17, 6))
+        self.assertEqual(facts, model.ReleaseFacts(0x104, 0x104, 0, 3, 5, 17, 6))
+        self.assertEqual(model.release_facts((1, 3))[3:], facts[3:])
         self.assertEqual(facts.trigger_to_drive - facts.trigger_to_read, 12)
         self.assertEqual(model.release_facts((1, 2)).id_value, 0x102)
         for release in ((1, 0), (1, 1)):

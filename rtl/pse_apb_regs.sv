@@ -37,7 +37,7 @@ module pse_apb_regs (
 
   // release read at ID
   localparam logic [7:0] ID_MAJOR = 8'd1;
-  localparam logic [7:0] ID_MINOR = 8'd3;
+  localparam logic [7:0] ID_MINOR = 8'd4;
   localparam logic [15:0] ID_VALUE = {ID_MAJOR, ID_MINOR};
 
   // transfer start

@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser(description="rebuilt layouts against the hashes of their releases")
 parser.add_argument("--table", required=True)
 parser.add_argument("--root", default=".")
+parser.add_argument("--build", help="build folder that stands for the table's build/")
 parser.add_argument("releases", nargs="+")
 args = parser.parse_args()
 
@@ -24,6 +25,8 @@ for release in args.releases:
         failed += 1
     for row in entries:
         path = os.path.join(args.root, row["file"])
+        if args.build and row["file"].startswith("build/"):
+            path = os.path.join(args.build, row["file"][len("build/"):])
         if not os.path.isfile(path):
             print(f"release {release} {row['layout']}: {row['file']} was not built")
             failed += 1

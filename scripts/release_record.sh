@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # usage: scripts/release_record.sh OLD=TREE NEW=TREE >releases/OLD.patch
+# RECORD_PATHS names the folders and files that the record covers (default: rtl tb model).
 set -euo pipefail
 export LC_ALL=C TZ=UTC
 
@@ -12,10 +13,10 @@ old_tree=$(realpath -e "${1#*=}")
 new_release=${2%%=*}
 new_tree=$(realpath -e "${2#*=}")
 
-folders="rtl tb model"
+folders=${RECORD_PATHS:-rtl tb model}
 for tree in "$old_tree" "$new_tree"; do
   for folder in $folders; do
-    test -d "$tree/$folder" || { echo "$tree has no $folder/" >&2; exit 1; }
+    test -e "$tree/$folder" || { echo "$tree has no $folder" >&2; exit 1; }
   done
 done
 
@@ -26,16 +27,22 @@ trap 'rm -rf "$work"' EXIT
 ln -s "$new_tree" "$work/a"
 ln -s "$old_tree" "$work/b"
 
-echo "release $old_release's rtl/, tb/ and model/ from release $new_release's, written by scripts/release_record.sh"
+listed=$(for folder in $folders; do if [ -d "$new_tree/$folder" ]; then echo "$folder/"; else echo "$folder"; fi; done \
+  | paste -sd, - | sed 's/,/, /g')
+echo "release $old_release's $listed from release $new_release's, written by scripts/release_record.sh"
 cd "$work"
 for folder in $folders; do
   status=0
-  diff -ruN -x __pycache__ "a/$folder" "b/$folder" >"$folder.diff" || status=$?
+  diff -ruN -x __pycache__ "a/$folder" "b/$folder" >"${folder//\//_}.diff" || status=$?
   if [ $status -gt 1 ]; then
-    echo "diff of $folder/ failed" >&2
+    echo "diff of $folder failed" >&2
     exit 1
+  fi
+  # a single file gets the command line that a folder's sections carry
+  if [ -f "a/$folder" ] && [ -s "${folder//\//_}.diff" ]; then
+    sed -i "1i diff -ruN -x __pycache__ a/$folder b/$folder" "${folder//\//_}.diff"
   fi
   # File dates are left out, so that the same trees give the same record. The epoch date of an absent
   # file stays, because patch takes it as the sign to create or delete that file.
-  sed -E '/^(---|\+\+\+) [^\t]*\t1970-01-01 00:00:00/!s/^((---|\+\+\+) [^\t]*)\t.*$/\1/' "$folder.diff"
+  sed -E '/^(---|\+\+\+) [^\t]*\t1970-01-01 00:00:00/!s/^((---|\+\+\+) [^\t]*)\t.*$/\1/' "${folder//\//_}.diff"
 done

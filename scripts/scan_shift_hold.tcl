@@ -14,7 +14,7 @@ foreach library $::env(SHIFT_LIBS) {
 }
 read_db $::env(SHIFT_ODB)
 set ::clock_tree_built 1
-source $::env(PSE_ROOT)/flow/1.3/common/load_constraints.tcl
+source $::env(PSE_ROOT)/flow/head/common/load_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -2,26 +2,30 @@ include = "signoff/pse_tile.limits.toml"
 design = "designs/pse_tile.json"
 
 [files]
-synth = "build/1.3/synth/pse_tile.v"
-def = "build/1.3/pse_tile/final.def"
-gds = "build/1.3/pse_tile/final.gds"
+synth = "build/1.4/synth/pse_tile.v"
+def = "build/1.4/pse_tile/final.def"
+gds = "build/1.4/pse_tile/final.gds"
 
-# release 1.3's power and area on the tile's own workload (1.2: 25.04 mW, 296,495 um2)
+# release 1.3's power goal on the tile's own workload (1.3: 23.17 mW), and cell area at most 5% above 1.3's
+# 286,913 um2
 [[goal]]
 figure = "power_mw"
 max = 24.3
 
 [[goal]]
 figure = "cell_area_um2"
-max = 296495
+max = 301250
 
+# the 128 MHz grade's period (constraints, Speed grades)
 [[mode]]
 name = "func"
 sdc = ["constraints/pse_tile.func.sdc"]
+vars = { PSE_CLK_PERIOD = "7.8125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pse_tile.shift.sdc"]
+vars = { PSE_CLK_PERIOD = "7.8125" }
 
 # port budgets from the top's floorplan and clock plan (specification, Timing budgets)
 [[timing.port]]

@@ -4,15 +4,15 @@ design = "designs/pse_top.json"
 patience = 3
 
 [vars]
-tile_views = "build/1.3/pse_tile/views"
+tile_views = "build/1.4/pse_tile/views"
 
 [files]
-synth = "build/1.3/synth/pse_top.v"
-def = "build/1.3/pse_top/final.def"
-gds = "build/1.3/pse_top/final.gds"
+synth = "build/1.4/synth/pse_top.v"
+def = "build/1.4/pse_top/final.def"
+gds = "build/1.4/pse_top/final.gds"
 
-# release 1.3's power and area on the top's workload, each tile counted from its own run (1.2: own cells
-# 52.71 mW, all 188.12 mW, 675,730 um2)
+# release 1.3's power goals on the top's workload, each tile counted from its own run (1.3: own cells
+# 41.59 mW, all 169.53 mW), and cell area at most 5% above 1.3's 668,784 um2
 [[goal]]
 figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
@@ -24,7 +24,7 @@ max = 176.5
 
 [[goal]]
 figure = "cell_area_um2"
-max = 675730
+max = 702200
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -32,18 +32,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the routed tile: its views, its GDS and its own sign-off run
 [[macro]]
 name = "pse_tile"
-gds = "build/1.3/pse_tile/final.gds"
+gds = "build/1.4/pse_tile/final.gds"
 report = "build/signoff/pse_tile/report.json"
 lef = "$tile_views/pse_tile.lef"
 lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
 
+# the 128 MHz grade's period (constraints, Speed grades)
 [[mode]]
 name = "func"
 sdc = ["constraints/pse_top.func.sdc"]
+vars = { PSE_CLK_PERIOD = "7.8125" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pse_top.shift.sdc"]
+vars = { PSE_CLK_PERIOD = "7.8125" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,5 @@
 PSE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../../..)
-export PSE_FLOW = $(PSE_ROOT)/flow/1.3
+export PSE_FLOW = $(PSE_ROOT)/flow/head
 export PSE_ROOT
 
 export DESIGN_NAME = pse_top
@@ -8,7 +8,7 @@ export PLATFORM = ihp-sg13g2
 
 # synthesis runs ahead of the flow, with the tiles and SRAMs as black boxes
 export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_top.sv
-export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.3/synth/pse_top.v
+export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.4/synth/pse_top.v
 export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.sdc
 export PSE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
@@ -16,11 +16,11 @@ export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
 # Hardened tile and SRAM views. The SRAM's Liberty gives the read data's capacitance limit in farads
 # (6.4e-14) under a pF unit, which no wire meets, so repair buffered every read pin. The flow reads
 # copies with the limit at 0.064 pF, the last load of the SRAM's own delay tables.
-TILE_VIEWS ?= $(PSE_ROOT)/build/1.3/pse_tile/views
-SRAM_VIEWS ?= $(PSE_ROOT)/build/1.3/pse_top/sram_views
+TILE_VIEWS ?= $(PSE_ROOT)/build/1.4/pse_tile/views
+SRAM_VIEWS ?= $(PSE_ROOT)/build/1.4/pse_top/sram_views
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/pse_tile.lef
-TILE_GDS ?= $(PSE_ROOT)/build/1.3/pse_tile/final.gds
+TILE_GDS ?= $(PSE_ROOT)/build/1.4/pse_tile/final.gds
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_GDS)
 
 # corners, each with its macro views

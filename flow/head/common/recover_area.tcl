@@ -1,5 +1,5 @@
 # The flow sources its hooks from within a proc, and the procs below share these names.
-global hold_floor limit_margin max_fanout most_sinks recover_threads setup_floor spef_files spef_index \
+global hold_floor limit_margin max_fanout most_sinks setup_floor spef_files spef_index \
   start_cap_share start_slew_share last_figures
 
 # settings
@@ -26,7 +26,6 @@ set max_fanout [setting RECOVER_MAX_FANOUT 8]
 set most_sinks [setting RECOVER_MOST_SINKS 32]
 set batch_size [setting RECOVER_BATCH 64]
 set max_span [setting RECOVER_MAX_SPAN 0]
-set recover_threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
 set block [ord::get_db_block]
 file mkdir $::env(RECOVER_DIR)
 
@@ -39,26 +38,8 @@ if {$candidate_setup <= $keep_setup || $candidate_hold <= $keep_hold} {
     (setup $candidate_setup against $keep_setup ns, hold $candidate_hold against $keep_hold ns)"
 }
 
-# extraction of the routed wires, each corner with its own rules, by the routed timing's extractor
-proc extract_routed {tag} {
-  set def $::env(RECOVER_DIR)/$tag.def
-  write_def $def
-  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]]
-  foreach scene {slow fast} rules [list $::env(ROUTED_MAX_RULES) $::env(ROUTED_MIN_RULES)] {
-    set spef $::env(RECOVER_DIR)/${tag}_$scene.spef
-    set log $::env(RECOVER_DIR)/${tag}_$scene.extract.log
-    file delete $spef
-    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef EXTRACT_SETUP= \
-        {*}$::env(ROUTED_EXTRACT_EXE) -threads $::recover_threads -exit $::env(ROUTED_EXTRACT_TCL) >$log 2>@1}] \
-        || ![file exists $spef]} {
-      utl::error FLW 1324 "area recovery: extraction of $tag for $scene failed, see $log"
-    }
-    read_spef -corner $scene $spef
-    dict set ::spef_files $scene $spef
-  }
-}
+source $::env(PSE_FLOW)/common/routed_extraction.tcl
 
-# SPEF nets by name, so that the nets changed by a batch can be left to the estimate
 proc index_spef {scene} {
   set handle [open [dict get $::spef_files $scene]]
   set text [read $handle]
@@ -319,9 +300,8 @@ if {[dict size $synthesized] == 0} {
 }
 
 # timing on the routed extraction before any change
-set spef_files [dict create]
 set spef_index [dict create]
-extract_routed recover_start
+set spef_files [routed_extract $::env(RECOVER_DIR) recover_start]
 foreach scene {slow fast} {
   index_spef $scene
 }
@@ -520,7 +500,7 @@ foreach inst [$block getInsts] {
     set end_area [expr {$end_area + [cell_area [$inst getMaster]]}]
   }
 }
-extract_routed recover_end
+set spef_files [routed_extract $::env(RECOVER_DIR) recover_end]
 set end_failures [check_state end {}]
 
 # one line a figure: name, before, after

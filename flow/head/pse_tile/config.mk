@@ -1,5 +1,5 @@
 PSE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../../..)
-export PSE_FLOW = $(PSE_ROOT)/flow/1.3
+export PSE_FLOW = $(PSE_ROOT)/flow/head
 
 export DESIGN_NAME = pse_tile
 export DESIGN_NICKNAME = pse_tile
@@ -8,7 +8,7 @@ export NUM_CORES = 4
 
 # synthesis runs ahead of the flow, which takes its netlist as it is
 export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_tile.sv
-export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.3/synth/pse_tile.v
+export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.4/synth/pse_tile.v
 export SDC_FILE = $(PSE_ROOT)/constraints/pse_tile.sdc
 export PSE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl

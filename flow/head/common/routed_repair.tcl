@@ -7,24 +7,7 @@ global routed_block routed_round
 set routed_block [ord::get_db_block]
 source $::env(PSE_FLOW)/common/load_constraints.tcl
 
-proc routed_extract {stem} {
-  set def $::env(RESULTS_DIR)/$stem.def
-  write_def $def
-  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-  foreach scene {slow fast} rules [list $::env(ROUTED_MAX_RULES) $::env(ROUTED_MIN_RULES)] {
-    set spef $::env(RESULTS_DIR)/${stem}_$scene.spef
-    set log $::env(LOG_DIR)/${stem}_$scene.log
-    set ::env(EXTRACT_LEFS) $lefs
-    set ::env(EXTRACT_DEF) $def
-    set ::env(EXTRACT_RULES) $rules
-    set ::env(EXTRACT_SPEF) $spef
-    if {[catch {exec {*}$::env(ROUTED_EXTRACT_EXE) -threads $::env(NUM_CORES) -exit $::env(ROUTED_EXTRACT_TCL) \
-        >& $log} message]} {
-      utl::error FLW 1401 "routed extraction of $scene stopped: $message (see $log)"
-    }
-    read_spef -corner $scene $spef
-  }
-}
+source $::env(PSE_FLOW)/common/routed_extraction.tcl
 
 proc routed_figures {stage} {
   foreach scene {slow fast} {
@@ -78,7 +61,7 @@ proc routed_reroute {before} {
 
 source $::env(PSE_FLOW)/common/routing_layers.tcl
 source $::env(PSE_FLOW)/common/global_route.tcl
-routed_extract routed_0
+routed_extract $::env(RESULTS_DIR) routed_0
 routed_figures "before repair"
 for {set routed_round 1} {$routed_round <= $::env(ROUTED_ROUNDS)} {incr routed_round} {
   set setup [worst_slack -max -scene slow]
@@ -102,6 +85,6 @@ for {set routed_round 1} {$routed_round <= $::env(ROUTED_ROUNDS)} {incr routed_r
   if {[routed_reroute $before] == 0} {
     break
   }
-  routed_extract routed_$routed_round
+  routed_extract $::env(RESULTS_DIR) routed_$routed_round
   routed_figures "round $routed_round"
 }

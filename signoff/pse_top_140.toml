@@ -1,0 +1,98 @@
+include = "signoff/pse_top_140.limits.toml"
+design = "designs/pse_top_140.json"
+# the top is large: every tool gets three times its usual time
+patience = 3
+
+[vars]
+tile_views = "build/1.4/pse_tile/views"
+
+[files]
+synth = "build/1.4/synth/pse_top.v"
+def = "build/1.4/pse_top/final.def"
+gds = "build/1.4/pse_top/final.gds"
+
+# release 1.3's power goals on the top's workload scaled to 140 MHz (x 140 / 128), each tile counted from
+# its own 140 MHz run, and cell area at most 5% above 1.3's 668,784 um2
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 48.1
+
+[[goal]]
+figure = "power_mw"
+max = 193.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 702200
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the routed tile: its views, its GDS and its own 140 MHz sign-off run
+[[macro]]
+name = "pse_tile"
+gds = "build/1.4/pse_tile/final.gds"
+report = "build/signoff/pse_tile_140/report.json"
+lef = "$tile_views/pse_tile.lef"
+lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
+
+# the 140 MHz grade's period (constraints, Speed grades)
+[[mode]]
+name = "func"
+sdc = ["constraints/pse_top.func.sdc"]
+vars = { PSE_CLK_PERIOD = "7.1428" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pse_top.shift.sdc"]
+vars = { PSE_CLK_PERIOD = "7.1428" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow; the clock gates' test enables follow scan_en"
+
+# clock-domain crossings (specification, Staged registers and COMMIT; Status transfer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_command.acknowledge_q", "u_cdc_command.busy_q", "u_cdc_command.request_q", "u_cdc_status.acknowledge_q",
+  "u_cdc_status.request_q", "u_cdc_status.running_q", "u_config.cfg_ready"]
+reason = "handshake toggles of the command and status transfers, the running flag and the core's ready flag, each into a two-stage pse_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_command.hold_seeds", "u_cdc_command.hold_restart", "u_cdc_command.hold_dead_time",
+  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit"]
+reason = "COMMIT payload in pclk hold registers that stay unchanged until the core's acknowledge has returned; the core takes it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.hold_status"]
+reason = "status words in core-domain hold registers that stay unchanged while a transfer is in flight; the APB side copies them on its synchronized request"
+
+# the saturation of DROPPED_TRIGGERS turned back into the 1.0 wrap must fail the testbench
+[[fault]]
+patch = "tests/faults/dropped_triggers_wrap.patch"
+fails = "bench"
+
+# the minor field of ID at 2, release 1.2's value, instead of 3 must fail the testbench
+[[fault]]
+patch = "tests/faults/id_minor_bit.patch"
+fails = "bench"
+
+# one register stage more on the drive-line path must fail the testbench at its latency check
+[[fault]]
+patch = "tests/faults/drive_stage.patch"
+fails = "bench"
+
+# an E10 slot gate that opens one cycle late must fail the testbench
+[[fault]]
+patch = "tests/faults/merge_gate_late.patch"
+fails = "bench"
+
+# an empty drive slot that shows the data held in the last merge stage must fail the testbench
+[[fault]]
+patch = "tests/faults/held_slot_drive.patch"
+fails = "bench"

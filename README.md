@@ -18,6 +18,12 @@ network.
 
 ## Status
 
+The head is release 1.4 in progress, a 140 MHz speed grade on one new layout of
+both levels signed at 140 and 128 MHz (specification, Release 1.4). Its layouts
+are not yet signed, so the figures below are release 1.3's. The head's flow
+lives in `flow/head`, and the constraints take the grade's clock period from
+`PSE_CLK_PERIOD` (128 MHz without it).
+
 Release 1.3, declared by the commit that adds run 34's record (its layouts
 are those of commit 8745375). It recovers power on new layouts of both levels, built from changed
 RTL: clock gates on the pipeline stages and on rarely written registers, empty
@@ -36,11 +42,15 @@ outline, latencies and register map are release 1.2's; the ID register reads
 | 1.0 | 218f777 | 7603235 | 7522039a... | 60e11281... |
 
 A clone may carry no tags, so the releases are named by commit. Every layout
-rebuilds byte for byte from a clean checkout: the head's with `flow/1.3`, the
-released ones with the scripts that made them (`make LAYOUT=released`), each
-held to its hash in `releases/layouts.tsv`. `rtl/` holds release 1.3's RTL, and
-each older release's is rebuilt from the `rtl/` part of its record in
-`releases/` (`make release-sources`). The testbenches and workload cases are
+rebuilds byte for byte from a clean checkout, held to its hash in
+`releases/layouts.tsv`: releases 1.0 to 1.2 with the frozen scripts that made
+them (`make LAYOUT=released`), release 1.3 in a tree of its own that its record
+`releases/1.3.patch` makes from the head's `rtl/`, `flow/`, `constraints/`,
+`designs/`, `tools/` and `scripts/` (`make release-tree-layouts-1.3`). `rtl/`
+holds the head's RTL, and each older release's is rebuilt from the `rtl/` part of
+its record (`make release-sources`). Continuous integration rebuilds the newest
+release and the head; `make check-released-layouts` rebuilds every release and
+runs at each declaration. The testbenches and workload cases are
 release 1.2's byte for byte; the release data that the model writes beside the
 cases gives the ID value and latencies (specification, Release data).
 
@@ -140,10 +150,12 @@ in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make test` | the continuous-integration checks (`.ci/run` calls it) |
 | `make bench` | the testbench on the RTL under sign-off |
-| `make place-tile`, `make place-top` | synthesis, floorplan and placement of the head's level, in `build/1.3/` |
+| `make place-tile`, `make place-top` | synthesis, floorplan and placement of the head's level, in `build/1.4/` |
 | `make final-tile`, `make final-top` | a level's clock tree, routing, repair on the routed extraction, GDS (and the tile's views) |
-| `make check-head-layouts`, `make check-released-layouts` | the head's layouts, and releases 1.0 to 1.2 rebuilt with their own scripts (`make LAYOUT=released ...`), against `releases/layouts.tsv` |
-| `make check-lef-pins`, `make check-id-ties` | the head's top LEF against release 1.2's pin by pin; every ID bit on a tie cell of its own |
+| `make check-newest-release` | the newest declared release rebuilt against `releases/layouts.tsv` (continuous integration) |
+| `make check-head-layouts`, `make check-released-layouts` | the head's layouts, and every declared release rebuilt with its own scripts (1.0 to 1.2 with `make LAYOUT=released ...`, 1.3 on in their trees), against `releases/layouts.tsv` |
+| `make record-1.3` | release 1.3's record, written again from the head's files and 1.3's commit |
+| `make check-lef-pins`, `make check-id-ties` | the head's top LEF against release 1.3's pin by pin (`LEF_PIN_RELEASES="1.2 1.3"` adds 1.2's); every ID bit on a tie cell of its own |
 | `make release-sources` | every release's `rtl/` in `build/releases/`, the older ones rebuilt from their records |
 | `make LAYOUT=released eco-top`, `make LAYOUT=released eco-metal-top` | releases 1.1 and 1.2: the ECO on the 1.0 routed top and the metal-only change on the 1.1 top |
 | `make signoff` | both levels from their sources, their whole sign-off runs, flat timing and the stage reports |
@@ -156,7 +168,7 @@ in [tools/README.rst](tools/README.rst).
 | `make correlation` | the flow's routed timing of the head's top against sign-off's, on sign-off's 20 worst endpoints |
 | `make cases` | the testbenches' case files and release data, from the reference model |
 | `make check-cases` | the committed case folders against a fresh generation |
-| `make check-bench-release` | the testbench with release 1.4's data on the head's RTL, which must fail at its ID checks |
+| `make check-bench-release` | the testbench with release 1.5's data on the head's RTL, which must fail at its ID checks |
 | `make model-check` | the reference model's unit tests |
 
 `build/` holds every result and is never committed. Stages are redone when the
@@ -167,15 +179,15 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the newest release, one module per file |
-| `releases/` | one record per older release, which turns the next newer release's sources into its own and never changes (its `rtl/` part is applied), and the hashes of every release's layouts |
+| `releases/` | one record per older release, which turns the next newer release's sources into its own (from 1.3 on its scripts, constraints and settings too), and the hashes of every release's layouts; a declared record never changes, and 1.3's is written again until 1.4 is declared |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches, with the release data in `release/` |
 | `tests/faults/` | planted faults that sign-off's fault check must see the testbenches catch |
 | `doc/` | specification, interface, design review, integration notes |
-| `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts and settings by level: `flow/1.3/` the head's, `flow/pse_tile`, `flow/pse_top`, `flow/common` and `flow/eco` those of the released layouts, which are not changed |
-| `signoff/` | sign-off configuration, locked limits, pending misses |
+| `constraints/` | SDC by level and mode, each for both speed grades |
+| `flow/` | layout scripts and settings by level: `flow/head/` the head's, `flow/pse_tile`, `flow/pse_top`, `flow/common` and `flow/eco` those of releases 1.0 to 1.2, which are not changed |
+| `signoff/` | sign-off configuration of each level and grade (`pse_tile`, `pse_top` at 128 MHz, `pse_tile_140`, `pse_top_140`), locked limits, pending misses |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each |
 | `tools/` | tool-specific scripts, make include and versions |
