@@ -1485,6 +1485,210 @@ The testbenches are release 1.2's, byte for byte, and check ID against the
 release data (0x0000_0103 with ``apb_pslverr`` = 0). ``make check-bench-release``
 runs them with release 1.4's data, which must fail at the ID checks alone.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds a 140 MHz speed grade. One new layout of each level is signed
+at two clock periods: 7.1428 ns for the fast part and 7.8125 ns, the clock of
+this specification, for the standard part. The photon stream, ports, pins and
+their places, outline, latencies (12 cycles from rate-map read to drive line,
+17 from trigger to drive line, 6 from tile word to tile events), throughput and
+register map are release 1.3's. The ID register reads 0x0000_0104.
+
+Speed grades
+^^^^^^^^^^^^
+
+The constraints of each level and mode are one file for both grades. Each takes
+the ``clk`` period from the variable ``PSE_CLK_PERIOD`` and the values that
+follow the grade from a table keyed by it, and stands at the 128 MHz values
+without it, as the layouts of releases 1.0 to 1.3 were built. The layout flow
+sets the 140 MHz period, and every sign-off configuration sets the period of
+its grade (``signoff/pse_tile.toml`` and ``pse_top.toml`` at 128 MHz,
+``pse_tile_140.toml`` and ``pse_top_140.toml`` at 140 MHz, on the same GDS, DEF
+and netlists).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - 128 MHz
+     - 140 MHz
+   * - ``clk`` period
+     - 7.8125 ns
+     - 7.1428 ns
+   * - ``drv_*`` output and ``laser_trig`` input budget
+     - 5.08 ns
+     - 5.08 ns
+   * - loader stream, APB, ``pclk``
+     - 3.5 ns, 10 ns, 20 ns
+     - 3.5 ns, 10 ns, 20 ns
+   * - other functional ports of the top
+     - 3.9 ns
+     - 3.6 ns
+   * - bound of the clock-domain crossings, both modes
+     - 7.8 ns
+     - 7.1 ns
+   * - tile ``ev_*`` output budget (the top's part)
+     - 5.8 ns
+     - 5.1 ns
+   * - tile ``fd_*``, ``cfg_*``, ``seed_*`` input budget
+     - 2.5 ns
+     - 2.5 ns
+
+The pulse generators capture the drive lines at a fixed time after the clock
+edge, so the east port keeps 5.08 ns at 140 MHz. That leaves 1.81 ns from the
+mean clock to a ``drv_*`` pin after uncertainty, which the drive-line registers
+at the pins meet with a clock spread of at most 0.3 ns against the mean, and
+about 1.45 ns from ``laser_trig`` to its register at the pin.
+
+Stage plan
+^^^^^^^^^^
+
+Scaled to 7.1428 ns, release 1.3's routed stages sit at E4 100.3, E5 100.5, E9
+95.9, E10 99.1, E11 103.6 and E12 104.4%. The setup limit of a stage's arrival
+at 140 MHz is about 6.6 ns in the tile and 6.8 ns at the top, and the stage
+report holds every sampler, tile merge and top merge stage between 70% and 100%
+of both periods, from 5.47 ns to that limit. The top merge's three stages hold
+21.93 ns of routed arrival, and three stages hold about 20.5 ns at 140 MHz, so
+the merge takes a fourth register. The latencies must not change, so the
+register comes from the feeder, whose E2 boundary has room.
+
+The estimates below use the cell delays of Stage estimates. The placed figures
+are trial placements at 7.1428 ns with ideal clocks and the SRAM clocks 1.1 ns
+early, synthesized against the same period, and measured as the stage report
+measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 11 15 16
+
+   * - Stage
+     - Logic (release 1.4)
+     - Estimate
+     - Share of 7.8125 / 7.1428
+     - Placed, ns (1.3's RTL)
+   * - E1
+     - read register at the SRAM pins 0.40, front select 0.32, channel to the
+       tile pin 0.45 (the tile's 2.5 ns input budget)
+     - 1.17
+     - feed budget
+     - 2.09 to 2.21 ns to ``fd_entry``
+   * - E4 (tile)
+     - as in 1.3: leading zeros, normalize, segment fit, lnf
+     - 6.49
+     - 83.1 / 90.9%
+     - 6.32, routed 6.49
+   * - E5 (tile)
+     - as in 1.3: nlu, scale multiply and truncation
+     - 6.64
+     - 85.0 / 93.0%
+     - 6.23, routed 6.37
+   * - E9 (tile)
+     - as in 1.3: tile merge, three levels, clearing, ``ev_*``
+     - 6.53
+     - 83.6 / 91.4%
+     - 5.91, routed 6.29
+   * - E9
+     - tile launch 0.40, tile edge to merge column 0.45, levels 1 and 2 3.82
+     - 4.67
+     - 59.8 / 65.4%
+     - 5.69
+   * - E10
+     - launch 0.40, levels 3 and 4 3.82, halves to the middle 0.45
+     - 4.67
+     - 59.8 / 65.4%
+     - 5.76 (5.79, levels 1 to 3)
+   * - E11
+     - launch 0.40, levels 5 and 6 3.82, level 7 compared by the upper and the
+       lower ten bits of each key 1.17
+     - 5.39
+     - 69.0 / 75.5%
+     - 5.83 (5.82, levels 4 to 6)
+   * - E12
+     - launch 0.40, join of the halves 0.25, exchange select 0.50, levels 8
+       and 9 3.82, clearing 0.21, spread to the drive-line registers 0.30
+     - 5.48
+     - 70.1 / 76.7%
+     - 5.84 (5.85, levels 7 to 9)
+
+The feed register at E2 is removed. The read registers at the SRAM pins drive
+each tile's ``fd_*`` pins through the front-buffer select, which is held in four
+copies, each beside a quarter of the word, and the read control (valid, group,
+first, last and commit) is registered beside them at E1. Each SRAM pair sits
+beside its tile, and the top's constraints keep the feed to the tile's 2.5 ns
+input budget. The tile takes each word at E2 and registers its ``ev_*`` outputs
+at E8, one edge earlier than in 1.3, so the tile keeps its latency of 6 edges.
+Inside the tile the registers keep the names of 1.3, whose edge suffixes count
+from the tile's input register as E3.
+
+The merge spreads its nine levels over four stages. E9 carries the tile outputs
+to the merge column and applies levels 1 and 2 beside each tile pair. E10
+applies levels 3 and 4 and carries the lists to the middle of the column. E11
+applies levels 5 and 6 and compares the upper and the lower ten bits of each key
+pair of level 7 separately, and the three results (upper greater, upper equal,
+lower greater) are registered beside the keys. E12 joins them into the exchange
+of level 7, applies levels 8 and 9, clears the empty slots and loads the
+drive-line registers. The E9 to E11 registers hold the data of empty slots, and
+the drive-line registers clear them. The feeders and the merge have 3,336 flops
+against 2,944 in 1.3, and the top 198 clock gates against 169.
+
+The tile keeps release 1.3's RTL and stages. Synthesized against 7.1428 ns, its
+sampler stages place at 6.23 to 6.32 ns and route at 6.37 to 6.49 ns (the
+layout tool's extraction), inside the window.
+Four ways of moving sampler logic into E6 to E8 were tried and dropped, since
+none lowered E4 or E5 at placement (run 35): the segment product registered at
+E4 with the C0 sum in E5; a parallel leading-zero count; e ln 2 folded into E4
+with the prefix sum moved into E5; and a gap register per sampler. Splitting the
+tile merge's first level across E8 and E9 gained 0.16 ns for eight flops and a
+gate and was not taken either.
+
+SRAM clocks
+^^^^^^^^^^^
+
+At 7.1428 ns the read path of the SRAM read budget leaves about -0.33 ns before
+the early SRAM clock is counted, with the same figures from the kit's slow
+Liberty: 7.1428 less 0.25 ns uncertainty, 0.36 ns setup of the read register,
+6.53 ns from ``A_CLK`` to ``A_DOUT`` and 0.33 ns of OCV on it. The SRAM clocks are
+therefore hung on the register tree 1.1 ns ahead of their read registers (1.0 to
+1.2 ns), which gives back release 1.3's read margin of about 0.64 to 0.84 ns.
+Each SRAM hangs from a tree net above its read registers through a buffer every
+400 um, and its ``A_CLK`` slew stays under 0.15 ns.
+
+The SRAM inputs then have the period less the advance. The slow Liberty asks
+-1.27 to -0.07 ns of setup on ``A_ADDR``, -1.10 to -0.31 ns on ``A_DIN`` and
+``A_BM``, and up to 0.97 ns on ``A_MEN``, ``A_WEN`` and ``A_REN`` (0.85 ns at the
+slews that occur), on the loader's write paths as on the reads, which leaves
+more than 4 ns for their logic and wire. The fast Liberty asks at most 0.64 ns
+of hold on ``A_ADDR`` and 0.67 ns on the enables, which the early clock covers
+with its whole advance.
+
+Clock trees
+^^^^^^^^^^^
+
+Release 1.3's top skew grew from 0.417 to 0.775 ns because its trim bounded skew
+by the larger of the tree's own skew and 0.15 ns, where the tree's skew counted
+the reset synchronizer hung 0.35 ns early: the bound became 0.48 ns, and the
+trim shortened some gated subtrees by that much. The gates themselves moved the
+gated registers' mean only +0.077 ns against the free ones. From release 1.4 on:
+
+* the trim counts skew without the hung registers, so its bound is 0.15 ns;
+* the reset synchronizer stays on the tree, since its paths to the relays kept
+  2.9 ns of setup slack and its early clock only cut the ``rst_n`` recovery
+  check to 0.93 ns;
+* the SRAM clocks are hung after the trim, and a balance step then sizes the
+  drivers of the nets they tap and each leaf driver whose registers sit more than
+  0.04 ns off the clock's mean, while the skew is over 0.08 ns;
+* the trim removes single-load cells before it sizes at the top, and sizes first
+  in the tile, where that drew 0.2 mW less clock power for the same skew; every
+  single-load cell that remains is listed with its reason (slew, skew,
+  polarity, fanout, fixed, gate);
+* the tile's tree is built without timing-driven skew, which at 7.1428 ns built
+  970 cells for 1,548 sinks against 415.
+
+The aims at the slow corner are a top ``clk`` skew of at most 0.42 ns and a tile
+skew of at most 0.18 ns, with the drive-line registers within 0.3 ns of the mean.
+
 Timing plan
 -----------
 
