@@ -31,36 +31,34 @@ module pse_feeder
   output logic [WORD_BITS-1:0]  fd_entry
 );
 
-  logic                  read_valid_q;
-  logic                  read_buffer_q;
-  logic [GROUP_BITS-1:0] read_addr_q;
-  logic                  read_first_q;
-  logic                  read_last_q;
-  logic                  read_commit_q;
-  logic                  read0;
-  logic                  read1;
-  logic                  write0;
-  logic                  write1;
-  logic                  access_valid_q;
-  logic                  access_buffer_q;
-  logic [GROUP_BITS-1:0] access_group_q;
-  logic                  access_first_q;
-  logic                  access_last_q;
-  logic                  access_commit_q;
-  logic [WORD_BITS-1:0]  read0_data_q;
-  logic [WORD_BITS-1:0]  read1_data_q;
-  logic                  data_valid_q;
-  logic                  front_select_q;
-  logic [GROUP_BITS-1:0] data_group_q;
-  logic                  data_first_q;
-  logic                  data_last_q;
-  logic                  data_commit_q;
-  logic                  fd_valid_q;
-  logic [GROUP_BITS-1:0] fd_group_q;
-  logic                  fd_first_q;
-  logic                  fd_last_q;
-  logic                  fd_commit_q;
-  logic [WORD_BITS-1:0]  fd_entry_q;
+  // copies of the front select, one for each quarter of the word
+  localparam int SELECT_COPIES = 4;
+  localparam int SELECT_SPAN = WORD_BITS / SELECT_COPIES;
+
+  logic                     read_valid_q;
+  logic                     read_buffer_q;
+  logic [GROUP_BITS-1:0]    read_addr_q;
+  logic                     read_first_q;
+  logic                     read_last_q;
+  logic                     read_commit_q;
+  logic                     read0;
+  logic                     read1;
+  logic                     write0;
+  logic                     write1;
+  logic                     access_valid_q;
+  logic                     access_buffer_q;
+  logic [GROUP_BITS-1:0]    access_group_q;
+  logic                     access_first_q;
+  logic                     access_last_q;
+  logic                     access_commit_q;
+  logic [WORD_BITS-1:0]     read0_data_q;
+  logic [WORD_BITS-1:0]     read1_data_q;
+  logic                     data_valid_q;
+  logic [SELECT_COPIES-1:0] front_select_q;
+  logic [GROUP_BITS-1:0]    data_group_q;
+  logic                     data_first_q;
+  logic                     data_last_q;
+  logic                     data_commit_q;
 
   // stage gates
   // Each stage's fields take an edge while a read arrives and one more after the last, so
@@ -71,7 +69,6 @@ module pse_feeder
   logic data_clk;
   logic read0_clk;
   logic read1_clk;
-  logic feed_clk;
 
   pse_clock_gate u_read_gate (
     .clk     (clk),
@@ -108,13 +105,6 @@ module pse_feeder
     .gclk    (data_clk)
   );
 
-  pse_clock_gate u_feed_gate (
-    .clk     (clk),
-    .enable  (data_valid_q | fd_valid_q),
-    .scan_en (scan_en),
-    .gclk    (feed_clk)
-  );
-
   // valid and flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,10 +120,6 @@ module pse_feeder
       data_first_q <= 1'b0;
       data_last_q <= 1'b0;
       data_commit_q <= 1'b0;
-      fd_valid_q <= 1'b0;
-      fd_first_q <= 1'b0;
-      fd_last_q <= 1'b0;
-      fd_commit_q <= 1'b0;
     end else begin
       read_valid_q <= sweep_valid;
       read_first_q <= sweep_first;
@@ -147,10 +133,6 @@ module pse_feeder
       data_first_q <= access_first_q;
       data_last_q <= access_last_q;
       data_commit_q <= access_commit_q;
-      fd_valid_q <= data_valid_q;
-      fd_first_q <= data_first_q;
-      fd_last_q <= data_last_q;
-      fd_commit_q <= data_commit_q;
     end
   end
 
@@ -206,25 +188,23 @@ module pse_feeder
     end
   end
 
+  // control beside the read registers
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_select_q <= 1'b0;
+      front_select_q <= '0;
       data_group_q <= '0;
     end else begin
-      front_select_q <= access_buffer_q;
+      front_select_q <= {SELECT_COPIES{access_buffer_q}};
       data_group_q <= access_group_q;
     end
   end
 
-  // front select into the feeder register
-  always_ff @(posedge feed_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fd_group_q <= '0;
-      fd_entry_q <= '0;
-    end else begin
-      fd_group_q <= data_group_q;
-      fd_entry_q <= front_select_q ? read1_data_q : read0_data_q;
-    end
+  // front select straight into the tile
+  // The read registers drive the tile's feed pins through the select alone, so the tile takes the
+  // word at E2. Each select copy serves the quarter of the read registers beside it.
+  for (genvar quarter = 0; quarter < SELECT_COPIES; quarter++) begin : g_select
+    assign fd_entry[quarter*SELECT_SPAN +: SELECT_SPAN] = front_select_q[quarter] ?
+      read1_data_q[quarter*SELECT_SPAN +: SELECT_SPAN] : read0_data_q[quarter*SELECT_SPAN +: SELECT_SPAN];
   end
 
   // half bit beside the group at one lane per tile
@@ -232,7 +212,6 @@ module pse_feeder
     logic read_half_q;
     logic access_half_q;
     logic data_half_q;
-    logic fd_half_q;
 
     always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -258,28 +237,22 @@ module pse_feeder
       end
     end
 
-    always_ff @(posedge feed_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fd_half_q <= 1'b0;
-      end else begin
-        fd_half_q <= data_half_q;
-      end
-    end
-
-    assign fd_half = fd_half_q;
+    assign fd_half = data_half_q;
   end else begin : g_whole
     assign fd_half = 1'b0;
   end
 
-  assign fd_valid = fd_valid_q;
-  assign fd_group = fd_group_q;
-  assign fd_first = fd_first_q;
-  assign fd_last = fd_last_q;
-  assign fd_commit = fd_commit_q;
-  assign fd_entry = fd_entry_q;
+  assign fd_valid = data_valid_q;
+  assign fd_group = data_group_q;
+  assign fd_first = data_first_q;
+  assign fd_last = data_last_q;
+  assign fd_commit = data_commit_q;
 
   // tile input rule: no group outside a word
-  feed_idle_zero : assert property (@(posedge clk) disable iff (!rst_n) !fd_valid_q |-> fd_group_q == '0 && !fd_first_q && !fd_last_q && !fd_commit_q);
+  feed_idle_zero : assert property (@(posedge clk) disable iff (!rst_n) !data_valid_q |-> data_group_q == '0 && !data_first_q && !data_last_q && !data_commit_q);
+
+  // the select copies never differ
+  select_copies_equal : assert property (@(posedge clk) disable iff (!rst_n) front_select_q == '0 || front_select_q == '1);
 
   // a read and a write never meet on one sram
   read_write_apart_b0 : assert property (@(posedge clk) disable iff (!rst_n) !(read0 && write0));

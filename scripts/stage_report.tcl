@@ -41,8 +41,9 @@ set stages [dict create \
     E9 {u_sort.ev_valid* u_sort.ev_time* u_sort.ev_src* u_sort.g_slot*.time_q* u_sort.g_slot*.src_q*}
   } \
   pse_top {
+    E9 {u_merge.e9_* u_merge.g_slot*.e9_*}
     E10 {u_merge.e10_* u_merge.g_slot*.e10_*}
-    E11 {u_merge.e11_* u_merge.g_slot*.e11_*}
+    E11 {u_merge.e11_* u_merge.g_slot*.e11_* u_merge.g_split*}
     E12 {u_merge.drv_* u_merge.g_drive*.time_q* u_merge.g_drive*.src_q*}
   }]
 if {![dict exists $stages $design]} {
