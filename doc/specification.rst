@@ -1616,8 +1616,11 @@ The feed register at E2 is removed. The read registers at the SRAM pins drive
 each tile's ``fd_*`` pins through the front-buffer select, which is held in four
 copies, each beside a quarter of the word, and the read control (valid, group,
 first, last and commit) is registered beside them at E1. Each SRAM pair sits
-beside its tile, and the top's constraints keep the feed to the tile's 2.5 ns
-input budget. The tile takes each word at E2 and registers its ``ev_*`` outputs
+beside its tile. The top times the feed through the tile's timing views, whose
+setup at each ``fd_*`` pin is the tile's own path from the pin, and flat timing
+across both levels checks the boundary. A ``set_max_delay`` of 2.5 ns on the
+tile pins was tried and dropped: the timer adds the view's setup at the pin to
+the bound, so it asked up to 2 ns more than the budget (run 35). The tile takes each word at E2 and registers its ``ev_*`` outputs
 at E8, one edge earlier than in 1.3, so the tile keeps its latency of 6 edges.
 Inside the tile the registers keep the names of 1.3, whose edge suffixes count
 from the tile's input register as E3.

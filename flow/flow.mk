@@ -25,10 +25,12 @@ $(error LAYOUT is head or released, not $(LAYOUT))
 endif
 
 # The constraints take the clk period of a speed grade from PSE_CLK_PERIOD and stand at 128 MHz without
-# it, as the released layouts were built.
-# it, as the released layouts were built. The head's stages count the period among their settings.
+# it, as the released layouts were built. The head closes at the 140 MHz grade, and its stages count the
+# period among their settings.
 ifeq ($(LAYOUT),head)
-export PSE_CLK_PERIOD = 7.8125
+export PSE_CLK_PERIOD = 7.1428
+# the stage report judges every stage against both grades' periods, from the one extraction
+STAGE_PERIODS = 7.8125
 HEAD_PERIOD_STAMP = clk period $(PSE_CLK_PERIOD)
 else
 unexport PSE_CLK_PERIOD

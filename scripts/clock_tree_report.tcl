@@ -59,6 +59,9 @@ if {[info exists ::env(TREE_SPEF)] && $::env(TREE_SPEF) ne ""} {
 set block [ord::get_db_block]
 set design [$block getName]
 set table_file [open $::env(TREE_TABLE) w]
+set single_file [open [file rootname $::env(TREE_TABLE)].single.tsv w]
+puts $single_file [join {clock cell master load distance_um reason} \t]
+set repeat_distance [expr {[info exists ::env(TREE_REPEAT_UM)] ? $::env(TREE_REPEAT_UM) : 50}]
 proc figure {clock corner name value} {
   puts $::table_file [join [list $clock $corner $name $value] \t]
 }
@@ -110,17 +113,18 @@ proc output_of {inst} {
 }
 
 # Walks a clock from its source net. Tree cells are buffers, inverters and clock gates. Each sink records
-# the nearest gate above it, and each tree cell its level (tree cells from the root, itself included).
+# the nearest gate above it and the dont_touch buffer it hangs from, if any, and each tree cell its level
+# (tree cells from the root, itself included). A hung sink is put early or late on purpose.
 proc walk_clock {net} {
   set ::cells {}
   set ::sinks {}
   set ::macro_pins {}
   set ::others {}
   set ::tree_nets [list $net]
-  set queue [list [list $net 0 -]]
+  set queue [list [list $net 0 - -]]
   while {[llength $queue] > 0} {
     set queue [lassign $queue item]
-    lassign $item net level gate
+    lassign $item net level gate hung
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} {
         continue
@@ -136,10 +140,12 @@ proc walk_clock {net} {
         dict set ::cells [$inst getName] [list $role [[$inst getMaster] getName] [expr {$level + 1}] $net]
         if {$output ne ""} {
           lappend ::tree_nets [$output getNet]
-          lappend queue [list [$output getNet] [expr {$level + 1}] [expr {$role eq "gate" ? [$inst getName] : $gate}]]
+          set below_hung [expr {$role eq "buffer" && [$inst isDoNotTouch] ? [$inst getName] : $hung}]
+          lappend queue [list [$output getNet] [expr {$level + 1}] [expr {$role eq "gate" ? [$inst getName] : $gate}] \
+            $below_hung]
         }
       } elseif {$role eq "register" && [get_property [sta_pin $term] is_register_clock]} {
-        lappend ::sinks [list [sta_pin $term] $gate $level]
+        lappend ::sinks [list [sta_pin $term] $gate $level $hung]
       } elseif {$role eq "macro"} {
         lappend ::macro_pins [sta_pin $term]
       } else {
@@ -252,6 +258,7 @@ foreach clock [all_clocks] {
   # Buffers and inverters whose only load is another buffer or inverter, as the power tables count them;
   # those that feed a single gate, and gates that feed a single cell, are counted apart.
   set single {}
+  set reasons {}
   set into_gate 0
   set gate_single 0
   dict for {cell data} $::cells {
@@ -263,17 +270,39 @@ foreach clock [all_clocks] {
     if {[llength $loads] != 1 || ![dict exists $::cells [[[lindex $loads 0] getInst] getName]]} {
       continue
     }
-    set load_role [lindex [dict get $::cells [[[lindex $loads 0] getInst] getName]] 0]
+    set load_inst [[lindex $loads 0] getInst]
+    set load_role [lindex [dict get $::cells [$load_inst getName]] 0]
     if {[lindex $data 0] eq "gate"} {
       incr gate_single
     } elseif {$load_role eq "gate"} {
       incr into_gate
     } else {
       dict lappend single [lindex $data 1] $cell
+      # the reason a single-load cell is there, as far as its place in the tree tells
+      set inst [$block findInst $cell]
+      set distance [expr {([tcl::mathfunc::abs [expr {[lindex [$inst getLocation] 0] - [lindex [$load_inst getLocation] 0]}]] \
+        + [tcl::mathfunc::abs [expr {[lindex [$inst getLocation] 1] - [lindex [$load_inst getLocation] 1]}]]) \
+        / double([$block getDbUnitsPerMicron])}]
+      if {[$load_inst isDoNotTouch]} {
+        set reason hung
+      } elseif {$distance >= $repeat_distance} {
+        set reason repeater
+      } elseif {[lindex $data 0] eq "inverter" && $load_role eq "inverter"} {
+        set reason inverter_pair
+      } else {
+        set reason delay
+      }
+      dict incr reasons $reason
+      puts $single_file [join [list $name $cell [lindex $data 1] [$load_inst getName] [format %.1f $distance] $reason] \t]
     }
   }
   set count [tcl::mathop::+ 0 {*}[lmap {master names} $single { llength $names }]]
   figure $name - single_load_cells $count
+  foreach reason {repeater inverter_pair delay hung} {
+    figure $name - single_load_$reason [expr {[dict exists $reasons $reason] ? [dict get $reasons $reason] : 0}]
+  }
+  puts "tree $name single-load cells by reason: [join [lmap {reason number} $reasons { list $reason $number }] {, }]\
+    (repeater: its load at least $repeat_distance um away; hung: it feeds a hung buffer)"
   figure $name - single_load_into_gate $into_gate
   figure $name - gates_into_one_cell $gate_single
   figure $name - largest_fanout $widest
@@ -314,10 +343,15 @@ foreach clock [all_clocks] {
     set times {}
     set gated_times {}
     set free_times {}
+    set balanced_times {}
     foreach sink $::sinks {
-      lassign $sink pin gate
+      lassign $sink pin gate level hung
       set time [clock_arrival $pin $name $corner]
+      set ::arrival($corner,$pin) $time
       lappend times $time
+      if {$hung eq "-"} {
+        lappend balanced_times $time
+      }
       if {$gate eq "-"} {
         lappend free_times $time
       } else {
@@ -343,6 +377,89 @@ foreach clock [all_clocks] {
         $free_mean [expr {$gated_mean - $free_mean}] $apart]
     }
     puts $line
+    if {[llength $balanced_times] < [llength $times]} {
+      lassign [spread $balanced_times] low mean high
+      figure $name $corner balanced_skew [expr {$high - $low}]
+      figure $name $corner balanced_mean $mean
+      puts [format "tree %s %s without the %d hung registers: min %.3f mean %.3f max %.3f, skew %.3f ns" $name \
+        $corner [expr {[llength $times] - [llength $balanced_times]}] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  set ::clock_mean($name) [lindex [spread [lmap sink $::sinks {
+    expr {[lindex $sink 3] eq "-" ? $::arrival(slow,[lindex $sink 0]) : [continue]}
+  }]] 1]
+
+  # where the slow skew comes from: the registers at either end, the gates, and the distance from the root
+  if {"slow" in $corners} {
+    set mean $::clock_mean($name)
+    set ranked [lsort -real -index 1 [lmap sink $::sinks {
+      list [lindex $sink 0] $::arrival(slow,[lindex $sink 0]) [lindex $sink 1] [lindex $sink 3]
+    }]]
+    foreach {label part} [list earliest [lrange $ranked 0 4] latest [lreverse [lrange $ranked end-4 end]]] {
+      foreach item $part {
+        lassign $item pin time gate hung
+        set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+        puts [format "tree %s slow %s %s %+.3f ns (gate %s%s) at %.0f %.0f um" $name $label [get_full_name $pin] \
+          [expr {$time - $mean}] $gate [expr {$hung eq "-" ? "" : ", hung from $hung"}] \
+          {*}[lmap value $location { expr {$value / double([$block getDbUnitsPerMicron])} }]]
+      }
+    }
+
+    set gate_rows {}
+    foreach {cell data} $::cells {
+      if {[lindex $data 0] ne "gate"} {
+        continue
+      }
+      set clock_pin [sta::find_pin $cell/CLK]
+      set gated_pin [sta::find_pin $cell/GCLK]
+      set times {}
+      foreach sink $::sinks {
+        if {[lindex $sink 1] eq $cell} {
+          lappend times $::arrival(slow,[lindex $sink 0])
+        }
+      }
+      if {[llength $times] == 0} {
+        continue
+      }
+      set at_clock [clock_arrival $clock_pin $name slow]
+      set at_gated [clock_arrival $gated_pin $name slow]
+      lassign [spread $times] low register_mean high
+      lappend gate_rows [list $cell $at_clock [expr {$at_gated - $at_clock}] [expr {$register_mean - $at_gated}] \
+        [expr {$register_mean - $mean}] [expr {$high - $low}]]
+    }
+    if {[llength $gate_rows] > 0} {
+      foreach {index label} {1 "CLK pin" 2 "gate delay" 3 "subtree below the gate" 4 "register mean off the clock's" 5 "skew inside"} {
+        lassign [spread [lmap row $gate_rows { lindex $row $index }]] low middle high
+        puts [format "tree %s slow gates, %s: min %.3f mean %.3f max %.3f ns" $name $label $low $middle $high]
+      }
+      figure $name slow gate_delay_mean [lindex [spread [lmap row $gate_rows { lindex $row 2 }]] 1]
+      foreach row [lrange [lsort -real -decreasing -index 4 $gate_rows] 0 2] {
+        puts [format "tree %s slow latest gate %s: CLK %.3f, delay %.3f, subtree %.3f, registers %+.3f ns" $name \
+          [lindex $row 0] {*}[lrange $row 1 4]]
+      }
+      foreach row [lrange [lsort -real -index 4 $gate_rows] 0 2] {
+        puts [format "tree %s slow earliest gate %s: CLK %.3f, delay %.3f, subtree %.3f, registers %+.3f ns" $name \
+          [lindex $row 0] {*}[lrange $row 1 4]]
+      }
+    }
+
+    # mean arrival by distance from the clock's source, in 500 um steps
+    if {[llength [$net getBTerms]] > 0} {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set source_x [$box xMin]
+      set source_y [$box yMin]
+      set bins {}
+      foreach sink $::sinks {
+        lassign [[[sta::sta_to_db_pin [lindex $sink 0]] getInst] getLocation] x y
+        set bin [expr {int((abs($x - $source_x) + abs($y - $source_y)) / double([$block getDbUnitsPerMicron]) / 500)}]
+        dict lappend bins $bin [expr {$::arrival(slow,[lindex $sink 0]) - $mean}]
+      }
+      foreach bin [lsort -integer [dict keys $bins]] {
+        lassign [spread [dict get $bins $bin]] low middle high
+        puts [format "tree %s slow %4d to %4d um from the source: %4d registers, %+.3f to %+.3f, mean %+.3f ns" \
+          $name [expr {$bin * 500}] [expr {$bin * 500 + 500}] [llength [dict get $bins $bin]] $low $high $middle]
+      }
+    }
   }
 
   # the timer gives one slew a pin, the largest over the corners
@@ -363,7 +480,136 @@ foreach clock [all_clocks] {
     }
   }
   set clock_sinks($name) $::sinks
+  foreach sink $::sinks {
+    set sink_clock([lindex $sink 0]) $name
+  }
   set clock_cells($name) $::cells
+}
+
+# Registers on port paths against the clock's mean, as sign-off's clocks check takes them, and the distance
+# from an input pin to its first register. TREE_PORTS lists name, port pattern and direction, by default
+# the east ports of the top and the feed and event ports of the tile.
+proc worst_slack_to {pins corner side} {
+  with_output_to_variable text {report_checks -to $pins -scene $corner -path_delay $side -format end -digits 4}
+  if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+    utl::error FLW 998 "clock tree report: no $side path to [get_full_name [lindex $pins 0]] and the rest at $corner"
+  }
+  return $slack
+}
+
+if {[info exists ::env(TREE_PORTS)]} {
+  set port_groups $::env(TREE_PORTS)
+} elseif {$design eq "pse_top"} {
+  set port_groups {drv drv_* out laser_trig laser_trig in}
+} else {
+  set port_groups {ev ev_* out fd fd_* in}
+}
+foreach {group pattern direction} $port_groups {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    utl::error FLW 999 "clock tree report: no port matches $pattern (TREE_PORTS)"
+  }
+  if {$direction eq "in"} {
+    set ends [get_fanout -flat -endpoints_only -from $ports]
+  } else {
+    set ends [get_fanin -flat -startpoints_only -to $ports]
+  }
+  set pins {}
+  foreach end $ends {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_property $end instance] -filter "is_register_clock == 1"] {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] == 0} {
+    utl::error FLW 999 "clock tree report: no register on the paths of $pattern"
+  }
+  foreach corner $corners {
+    set offsets {}
+    foreach pin $pins {
+      if {![info exists sink_clock($pin)]} {
+        utl::error FLW 999 "clock tree report: [get_full_name $pin] of $group is on no walked clock"
+      }
+      set clock $sink_clock($pin)
+      lappend offsets $::arrival($corner,$pin)
+    }
+    set mean [lindex [spread [lmap sink $clock_sinks($clock) {
+      expr {[lindex $sink 3] eq "-" ? $::arrival($corner,[lindex $sink 0]) : [continue]}
+    }]] 1]
+    set offsets [lmap time $offsets { expr {$time - $mean} }]
+    lassign [spread $offsets] low middle high
+    set worst [expr {max(abs($low), abs($high))}]
+    figure $group $corner port_registers [llength $pins]
+    figure $group $corner port_offset_min $low
+    figure $group $corner port_offset_max $high
+    figure $group $corner port_offset_worst $worst
+    puts [format "tree %s %s %d registers on %s ports, %+.3f to %+.3f ns off the %s mean (worst %.3f)" $group $corner \
+      [llength $pins] $pattern $low $high $clock $worst]
+  }
+  if {$direction eq "in"} {
+    set far 0.0
+    foreach port $ports {
+      set box [[$block findBTerm [get_full_name $port]] getBBox]
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set far [expr {max($far, (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double([$block getDbUnitsPerMicron]))}]
+      }
+    }
+    figure $group - port_register_distance_um $far
+    puts [format "tree %s registers at most %.1f um from their pins" $group $far]
+  }
+}
+
+# SRAM clocks against their read registers, and the setup and hold of the SRAM inputs that the advance moves
+set memories [get_cells -quiet -filter "is_memory == 1" *]
+foreach macro $memories {
+  set name [get_full_name $macro]
+  set clock_pin [sta::find_pin $name/A_CLK]
+  set reads {}
+  set read_ends {}
+  foreach pin [get_fanout -flat -endpoints_only -from [get_pins -of_objects $macro -filter "direction == output"]] {
+    if {![get_property $pin is_port]} {
+      lappend reads {*}[get_pins -quiet -of_objects [get_property $pin instance] -filter "is_register_clock == 1"]
+      lappend read_ends $pin
+    }
+  }
+  if {[llength $reads] == 0} {
+    utl::error FLW 999 "clock tree report: $name feeds no register"
+  }
+  set line [format "tree %s A_CLK slew %.3f ns;" $name [get_property $clock_pin slew_max_rise]]
+  foreach corner $corners {
+    set at [clock_arrival $clock_pin clk $corner]
+    set advance [expr {[lindex [spread [lmap pin $reads { clock_arrival $pin clk $corner }]] 1] - $at}]
+    figure $name $corner sram_advance $advance
+    append line [format " %s %.3f ahead of %d read registers," $corner $advance [llength $reads]]
+  }
+  puts [string trimright $line ,]
+  set line "tree $name slack"
+  foreach {corner side label} {slow max setup fast min hold} {
+    if {$corner in $corners} {
+      set slack [worst_slack_to $read_ends $corner $side]
+      figure $name $corner read_$label $slack
+      append line [format " read %s %s %.3f," $label $corner $slack]
+    }
+  }
+  foreach group {A_ADDR A_DIN A_MEN A_WEN A_REN} {
+    set pins [get_pins -quiet $name/$group*]
+    if {[llength $pins] == 0} {
+      utl::error FLW 999 "clock tree report: $name has no $group pins"
+    }
+    foreach {corner side label} {slow max setup fast min hold} {
+      if {$corner ni $corners} {
+        continue
+      }
+      set slack [worst_slack_to $pins $corner $side]
+      figure $name $corner ${group}_$label $slack
+      append line [format " %s %s %s %.3f," $group $label $corner $slack]
+    }
+  }
+  puts [string trimright $line ,]
 }
 
 # Clock power at the typical corner with clock activity only: data inputs still, every gate open.
@@ -390,3 +636,4 @@ figure - typ clock_switching_mw [expr {$switching * 1e3}]
 puts [format "tree typ clock group power %.3f mW (internal %.3f, switching %.3f), registers %.3f mW, clock activity\
   only, gates open" [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$registers * 1e3}]]
 close $table_file
+close $single_file

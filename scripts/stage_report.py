@@ -131,6 +131,8 @@ def main():
     parser.add_argument("--signoff-report", default="")
     parser.add_argument("--signed-def", default="", help="the layout sign-off signed, where its run read several")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--period", type=float, action="append", default=[],
+                        help="another clock period (ns) whose window each stage must lie in, from the same arrivals")
     arguments = parser.parse_args()
 
     try:
@@ -151,10 +153,16 @@ def main():
 
     failed = []
     period = float(header["period_ns"])
+    periods = [period] + [other for other in arguments.period if other <= 0 or abs(other - period) > 1e-6]
+    if any(other <= 0 for other in periods):
+        print("stage_report: a period must be positive")
+        print("STAGE REPORT CANNOT RUN")
+        return 2
     session = float(header["worst_setup_slack_ns"])
     out = [f"Stage report of {header['design']}", ""]
     out.append(f"Layout {header.get('layout', '?')}, parasitics {header.get('parasitics', '?')}, slow corner, "
-               f"period {period:.4f} ns, window {WINDOW[0]:.0%} to {WINDOW[1]:.0%}.")
+               f"period {period:.4f} ns, window {WINDOW[0]:.0%} to {WINDOW[1]:.0%}"
+               + (f" of each of {', '.join(f'{other:.4f}' for other in periods)} ns." if len(periods) > 1 else "."))
     if signoff is None:
         out.append(f"Worst setup slack {session:+.4f} ns, not compared with sign-off (no sign-off report given).")
     else:
@@ -173,7 +181,8 @@ def main():
         out.append("No signed layout is named, so the hand-off takes no copy of this report.")
     out.append("")
 
-    out.append(f"{'Stage':6} {'Registers':>9} {'Timed':>6} {'Tied':>5} {'Arrival ns':>10} {'Share':>6} "
+    share_heads = " ".join(f"{'%' + format(other, '.4f'):>7}" for other in periods)
+    out.append(f"{'Stage':6} {'Registers':>9} {'Timed':>6} {'Tied':>5} {'Arrival ns':>10} {share_heads} "
                f"{'Slack ns':>8}  {'In window':9}  Worst register")
     listed = header["stages"].split()
     found = [stage["name"] for stage in stages]
@@ -186,15 +195,17 @@ def main():
                        f"{stage['patterns']}")
             failed.append(f"stage {name} matches no register")
             continue
-        share = stage["arrival"] / period
-        inside = WINDOW[0] <= share <= WINDOW[1]
+        shares = [stage["arrival"] / other for other in periods]
+        inside = all(WINDOW[0] <= share <= WINDOW[1] for share in shares)
+        share_text = " ".join(f"{share:7.1%}" for share in shares)
         out.append(f"{name:6} {stage['count']:9d} {stage['timed']:6d} {stage['tied']:5d} {stage['arrival']:10.3f} "
-                   f"{share:6.1%} {stage['slack']:8.3f}  {'yes' if inside else 'no':9}  {stage['register']}")
+                   f"{share_text} {stage['slack']:8.3f}  {'yes' if inside else 'no':9}  {stage['register']}")
         if stage["timed"] + stage["tied"] != stage["count"]:
             failed.append(f"stage {name}: {stage['count'] - stage['timed'] - stage['tied']} registers end no "
                           f"timed path")
-        if not inside:
-            failed.append(f"stage {name} at {share:.1%} of the period")
+        for share, other in zip(shares, periods):
+            if not WINDOW[0] <= share <= WINDOW[1]:
+                failed.append(f"stage {name} at {share:.1%} of {other:.4f} ns")
     out.append("")
 
     wide = sorted(((count, register, pin) for (register, pin), count in sinks.items() if count > MOST_SINKS),

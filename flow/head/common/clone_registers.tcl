@@ -101,6 +101,50 @@ proc place_near {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# A copy's input joins the original's net. A held net (the top's reset tree) is let go for the join, and
+# where it already drives the fan-out limit, the pin joins the nearest held net that drives the same kind
+# of pin and has room.
+proc connect_input {iterm net location} {
+  set limit 8
+  set pin_name [[$iterm getMTerm] getName]
+  set target $net
+  if {[$net isDoNotTouch] && [llength [input_pins $net]] >= $limit} {
+    set target ""
+    set best ""
+    foreach other [[ord::get_db_block] getNets] {
+      if {![$other isDoNotTouch] || $other eq $net} {
+        continue
+      }
+      set loads [input_pins $other]
+      if {[llength $loads] == 0 || [llength $loads] >= $limit \
+          || [lsearch -exact [lmap load $loads { [$load getMTerm] getName }] $pin_name] < 0} {
+        continue
+      }
+      set driver [$other getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set target $other
+      }
+    }
+    if {$target eq ""} {
+      utl::error FLW 919 "no held net with room for $pin_name of a copy beside [$net getName]"
+    }
+  }
+  set held [$target isDoNotTouch]
+  $target setDoNotTouch 0
+  $iterm connect $target
+  $target setDoNotTouch $held
+}
+
+proc input_pins {net} {
+  return [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+}
+
 proc copy_power {from to} {
   foreach iterm [$from getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] ne "NULL"} {
@@ -285,7 +329,7 @@ proc split_register {original output leaves cells count {local 0}} {
     set clone [odb::dbInst_create $block $master "${name}_clone_$number"]
     foreach iterm [$original getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        connect_input [$clone findITerm [[$iterm getMTerm] getName]] [$iterm getNet] [centroid [lindex $groups $index]]
       }
     }
     copy_power $original $clone

@@ -13,6 +13,12 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "scan enable net $::env(SCAN_ENABLE) not found"
 }
 
+# nets held from repair are let go while their flops are swapped, and held again afterwards
+set held_nets [lmap net [$block getNets] { expr {[$net isDoNotTouch] ? $net : [continue]} }]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -34,5 +40,8 @@ foreach inst [$block getInsts] {
   }
   [$twin findITerm SCE] connect $scan_enable
   incr swapped
+}
+foreach net $held_nets {
+  $net setDoNotTouch 1
 }
 utl::info FLW 902 "$swapped flops swapped for scan flops"

@@ -83,9 +83,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # tree, routing and final report
 # Without a bound on skew the tree builder trades skew for slack, which moves the registers on port paths
-# away from the mean arrival that the port budgets count from.
+# away from the mean arrival that the port budgets count from. Timed at 7.1428 ns it also built 970 tree
+# cells for the 1,548 sinks, against 415 with -no_timing at the same skew after the trim.
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew 0.2
+  -max_skew 0.2 -no_timing
 export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_tile/route.tcl
 # repair after global routing only where the estimate misses by more than 0.3 ns
 export GRT_SETUP_MARGIN = -0.3
@@ -115,6 +116,17 @@ export TREE_TRIM_SINK_SLEW = 0.10
 export TREE_TRIM_TREE_SLEW = 0.15
 export TREE_TRIM_FANOUT = 8
 export TREE_TRIM_MAX_SKEW = 0.15
+# Sizing first: removal first left the tile's clock power 0.20 mW higher for six fewer single-load
+# cells, with the same skew.
+export TREE_TRIM_ORDER = size remove
+
+# Then each leaf whose registers sit more than CLOCK_BALANCE_WINDOW off the clock's mean has its driver
+# sized toward it, or a delay buffer where an early leaf is already at the smallest size, while the
+# clock's skew is over CLOCK_BALANCE_SKEW (common/clock_balance.tcl).
+export CLOCK_BALANCE_WINDOW = 0.04
+export CLOCK_BALANCE_SKEW = 0.08
+export CLOCK_BALANCE_ROUNDS = 4
+export CLOCK_BALANCE_DELAY_CELL = sg13g2_buf_1
 
 # Once the tree is built, each chain is ordered by clock branch, gate subtrees together, and by place
 # within a branch (common/scan_reorder.tcl); its ports and length stay. A step to another gate's branch

@@ -74,6 +74,7 @@ proc report_clock_figures {stage} {
     pclk_registers [clock_pins_of [get_cells -of_objects [all_registers -rise_clock pclk -edge_triggered -clock_pins]]] \
     drv [port_registers drv_* out] \
     laser_trig [port_registers laser_trig in] \
+    rst_n [port_registers rst_n in] \
     ld [port_registers {ld_valid ld_data* ld_ready} in] \
     ld_ready [port_registers ld_ready out] \
     apb [port_registers {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*} in] \
@@ -92,6 +93,9 @@ proc report_clock_figures {stage} {
     # SRAM clocks against their own read registers
     foreach macro [get_cells -hierarchical -filter "is_memory == 1" *] {
       set clock_pin [get_pins [get_full_name $macro]/A_CLK]
+      if {[[sta::sta_to_db_pin $clock_pin] getNet] eq "NULL"} {
+        continue
+      }
       set reads {}
     foreach pin [get_fanout -flat -endpoints_only -from [get_pins -of_objects $macro -filter "direction == output"]] {
       if {![get_property $pin is_port]} {

@@ -130,15 +130,25 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # clock tree and repair after it
 # The SRAM clock pins are off the net while the tree is built and join it after, ahead of their
-# read registers by SRAM_CLOCK_ADVANCE at the slow corner, which leaves the read path its wire and
-# skew. The tile clk pins stay on, and the builder reaches each early by the tile's insertion delay.
+# read registers by SRAM_CLOCK_ADVANCE at the slow corner. At 7.1428 ns the read path is 0.33 ns
+# short without it, so the advance covers that and the wire and skew of the channel. Each SRAM hangs
+# from a tree net through a buffer every HANG_SPAN um, since the nets that early lie far from the
+# macros. The tile clk pins stay on, and the builder reaches each early by the tile's insertion delay.
 export SRAM TILE_VIEWS
 export PRE_CTS_TCL = $(PSE_FLOW)/pse_top/cts.tcl
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -max_skew 0.15
-export SRAM_CLOCK_ADVANCE = 0.4
+export SRAM_CLOCK_ADVANCE = 1.1
+export HANG_SPAN = 400
+export HANG_TAP_BUFFER = sg13g2_buf_2
+export HANG_BUFFER = sg13g2_buf_8
+export HANG_STAGE_DELAY = 0.15
+export HANG_MAX_SLEW = 0.15
+# The synchronizer's paths to the relays kept 2.9 ns of setup slack in run 34, while its early clock cut
+# the rst_n recovery check to 0.93 ns and made it the port-skew outlier (0.485 of 0.5 ns). It stays on
+# the tree; a value above 0 hangs it that much early again.
 export RESET_SYNC_CELLS = u_sync_core.q*
-export RESET_SYNC_ADVANCE = 0.35
+export RESET_SYNC_ADVANCE = 0
 export POST_CTS_TCL = $(PSE_FLOW)/pse_top/post_cts.tcl
 
 # global and detailed routing
@@ -172,6 +182,18 @@ export TREE_TRIM_SINK_SLEW = 0.10
 export TREE_TRIM_TREE_SLEW = 0.15
 export TREE_TRIM_FANOUT = 8
 export TREE_TRIM_MAX_SKEW = 0.15
+# Removal first: sizing first left the top's clk skew at 0.207 against 0.163 ns for the same clock
+# power.
+export TREE_TRIM_ORDER = remove size
+
+# Once the SRAMs hang from the trimmed tree, the drivers of the nets they tap are sized up for the added
+# load, and each leaf whose registers sit more than CLOCK_BALANCE_WINDOW off the clock's mean has its
+# driver sized toward it, or a delay buffer where an early leaf is already at the smallest size, while
+# the clock's skew is over CLOCK_BALANCE_SKEW (common/clock_balance.tcl).
+export CLOCK_BALANCE_WINDOW = 0.04
+export CLOCK_BALANCE_SKEW = 0.08
+export CLOCK_BALANCE_ROUNDS = 4
+export CLOCK_BALANCE_DELAY_CELL = sg13g2_buf_1
 
 # Once the tree is built, each chain is ordered by clock branch, gate subtrees together, and by place
 # within a branch (common/scan_reorder.tcl); its ports and length stay. A step to another gate's branch

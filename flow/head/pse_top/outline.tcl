@@ -157,3 +157,6 @@ utl::info FLW 996 [format "west band %.2f um (%.0f um2), merge column %.2f um (%
 utl::info FLW 997 [format "SRAM to tile %.2f um (%.0f um2 of other logic)" $sram_gap $other_area]
 utl::info FLW 998 [format "tile channel %.2f um, read channel %.2f um (feeder %.0f um2), SRAM back gap %.2f um" \
   $tile_channel $read_channel $feeder_area $back_gap]
+
+# the relays' reset nets, held from the floorplan's repair on
+source $::env(PSE_FLOW)/pse_top/reset_hold.tcl

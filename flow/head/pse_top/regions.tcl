@@ -91,6 +91,7 @@ for {set k 0} {$k < 4} {incr k} {
   foreach sram [list $upper $lower] {
     lappend sram_pins {*}[get_pins -of_objects [sta::db_inst_to_sta $sram] -filter "direction == input"]
   }
+  lappend sram_pins {*}[get_pins u_tile$k/fd_*]
   fence feeder$k [list [list [[$upper getBBox] xMin] [expr {[[$lower getBBox] yMax] + $halo}] \
     [[[macro u_tile$k] getBBox] xMin] [expr {[[$upper getBBox] yMin] - $halo}]]] \
     [unit_cells [list u_feeder$k u_relay_feeder$k] $sram_pins]
@@ -136,20 +137,30 @@ fence apb [list [list $west_left $apb_bottom $west_right $apb_top]] $apb_cells
 fence loader [list [list $west_left [$core yMin] $west_right $apb_bottom] \
   [list $west_left $apb_top $west_right [$core yMax]]] [unit_cells {u_loader u_relay_loader}]
 
-# Merge network in the east column, placed by its data flow. The first three levels sort each tile
-# pair beside it, so the E10 logic of tiles 0 and 1 stays north and that of tiles 2 and 3 south. From
-# E10 on, the levels pair the two halves, so the E10 registers, E11 and the last levels sit in the
-# middle band beside the drive-line pins. As one fence over the whole column, compare-exchanges of
+# Merge network in the east column, placed by its data flow. The first four levels, in E9 and E10, sort
+# each tile pair beside it, so the E9 registers and the logic of both stages of tiles 0 and 1 stay north
+# and those of tiles 2 and 3 south. From level 5 on, the levels pair the two halves, so the E10
+# registers, E11 and the last levels sit in the middle band beside the drive-line pins. As one fence over the whole column, compare-exchanges of
 # the distance-16 level went to either end and their paths ran the column twice (runs/19). Tie cells
 # named after a register have no data pin and are skipped.
 set band_bottom [expr {[$core yMin] + round([$core dy] * $::env(MERGE_BAND_BOTTOM))}]
 set band_top [expr {[$core yMin] + round([$core dy] * $::env(MERGE_BAND_TOP))}]
-# Each E10 slot holds its data registers below the slot's clock gate and its empty flag on the free clock.
+# Each E9 and E10 slot holds its data registers below the slot's clock gate and its empty flag on the free
+# clock. The E9 registers stay beside their tile pair with the cones of both stages.
 set north_ends {}
 set south_ends {}
-foreach inst [concat [instances_of {^u_merge\.g_slot\\?\[\d+\\?\]\.e10_data_q}] [instances_of {^u_merge\.e10_empty\\?\[}]] {
+set north_registers {}
+set south_registers {}
+foreach inst [concat [instances_of {^u_merge\.g_slot\\?\[\d+\\?\]\.e(9|10)_data_q}] [instances_of {^u_merge\.e(9|10)_empty\\?\[}]] {
   if {![regexp {g_slot\\?\[(\d+)\\?\]} [$inst getName] -> slot]} {
-    regexp {e10_empty\\?\[(\d+)\\?\]} [$inst getName] -> slot
+    regexp {e(?:9|10)_empty\\?\[(\d+)\\?\]} [$inst getName] -> slot
+  }
+  if {[regexp {e9_} [$inst getName]]} {
+    if {$slot < 16} {
+      lappend north_registers $inst
+    } else {
+      lappend south_registers $inst
+    }
   }
   set pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input && name == D"]
   if {[llength $pin] != 1} {
@@ -177,8 +188,11 @@ proc cone_cells {ends} {
   return $cells
 }
 set merge_left [$tile1 xMax]
-fence merge_north [list [list $merge_left $band_top $east_right [$core yMax]]] [cone_cells $north_ends]
-fence merge_south [list [list $merge_left [$core yMin] $east_right $band_bottom]] [cone_cells $south_ends]
+foreach inst [concat $north_registers $south_registers] {
+  dict set fenced $inst 1
+}
+fence merge_north [list [list $merge_left $band_top $east_right [$core yMax]]] [concat $north_registers [cone_cells $north_ends]]
+fence merge_south [list [list $merge_left [$core yMin] $east_right $band_bottom]] [concat $south_registers [cone_cells $south_ends]]
 fence merge [list [list $merge_left $band_bottom $east_right $band_top]] [unit_cells {u_merge u_relay_merge}]
 
 # sweep controller east of the SRAM column at mid-height, where the relayed trigger arrives

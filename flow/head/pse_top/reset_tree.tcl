@@ -2,6 +2,7 @@
 set clone_procs_only 1
 source [file join $::env(PSE_FLOW) common clone_registers.tcl]
 set clone_procs_only 0
+source $::env(PSE_FLOW)/pse_top/reset_nets.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -169,20 +170,12 @@ proc build {prefix group_plan repeaters group} {
 foreach relay $relays {
   set ::reset_tree_buffers {}
 
-  # The destination reset leaves the relay through the test-mode multiplexer, so the tree's root net is
-  # the one among the relay's output and its loads' outputs that reaches the most reset pins.
-  set output [[$relay findITerm Q] getNet]
-  set candidates [list $output]
-  foreach iterm [$output getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential]} {
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-          lappend candidates [$pin getNet]
-        }
-      }
-    }
+  # The nets were held from the floorplan through global placement (reset_hold.tcl), and the tree below
+  # takes them over. Its root net is the one among them that reaches the most reset pins.
+  foreach net [reset_nets $relay] {
+    $net setDoNotTouch 0
   }
+  set candidates [reset_nets $relay]
   set root ""
   set loads {}
   foreach net $candidates {
