@@ -118,7 +118,8 @@ define stage_report
 	  $(LAYOUT_EXE) -threads $(SIM_THREADS) -exit $(PSE_ROOT)/scripts/stage_report.tcl \
 	  >$(CHECKS_DIR)/stage_report/$(1).log 2>&1 || { cat $(CHECKS_DIR)/stage_report/$(1).log; exit 1; }
 	python3 $(PSE_ROOT)/scripts/stage_report.py --table $(CHECKS_DIR)/stage_report/$(1).table \
-	  $(addprefix --clone-log ,$(7)) $(if $(8),--signoff-report $(8) --signed-def $(9)) --report $(CHECKS_DIR)/stage_report/$(1).rpt
+	  $(addprefix --clone-log ,$(7)) $(if $(8),--signoff-report $(8) --signed-def $(9)) $(addprefix --period ,$(STAGE_PERIODS)) \
+	  --report $(CHECKS_DIR)/stage_report/$(1).rpt
 endef
 
 stage-report-tile: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TILE_ODB) $(CHECK_TILE_SPEF))
