@@ -201,7 +201,7 @@ signoff: final-tile final-top
 # in the layout tool, one on sign-off's parasitics so that each path can be compared point by point.
 # CORR_EXTRACTOR=layout times the layout tool's own extraction, which the routed repair uses.
 .PHONY: correlation
-CORR_DIR = $(BUILD_DIR)/checks/correlation
+CORR_DIR = $(BUILD_DIR)/checks/correlation$(GRADE_SUFFIX)
 CORR_EXTRACTOR = routed
 CORR_DEF = $(TOP_HANDOFF_DEF)
 CORR_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
@@ -217,7 +217,7 @@ CORR_SETUP_routed =
 CORR_SETUP_layout = $(EXTRACTION_SETUP)
 # $(1) corner, $(2) SPEF, $(3) points file
 define correlation_session
-	CORR_CORNER=$(1) CORR_LIBS="$(CORR_LIBS_$(1))" CORR_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb CORR_SDC=$(TOP_FUNC_SDC) \
+	PSE_CLK_PERIOD=$(CHECK_PERIOD) CORR_CORNER=$(1) CORR_LIBS="$(CORR_LIBS_$(1))" CORR_ODB=$(TOP_RELEASE_RESULTS)/6_final.odb CORR_SDC=$(TOP_FUNC_SDC) \
 	  CORR_SPEF=$(2) CORR_ENDPOINTS=$(CORR_DIR)/$(1).signoff.tsv CORR_POINTS=$(3) \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/correlate_timing.tcl >$(3).log 2>&1 \
 	  || { tail -5 $(3).log; exit 1; }
@@ -272,7 +272,7 @@ tree_signoff_spef = slow $(1)/parasitics/$(SIGNOFF_CORNER_slow).spef typ $(1)/pa
 
 clock-tree-report:
 	@mkdir -p $(TREE_DIR)
-	TREE_LAYOUT=$(TREE_LAYOUT) TREE_SDC=$(TREE_SDC_$(TREE_LEVEL)) TREE_LEFS="$(TREE_LEFS_$(TREE_LEVEL))" \
+	PSE_CLK_PERIOD=$(CHECK_PERIOD) TREE_LAYOUT=$(TREE_LAYOUT) TREE_SDC=$(TREE_SDC_$(TREE_LEVEL)) TREE_LEFS="$(TREE_LEFS_$(TREE_LEVEL))" \
 	  TREE_LIBS_SLOW="$(call tree_libs,$(TREE_LEVEL),slow)" TREE_LIBS_TYP="$(call tree_libs,$(TREE_LEVEL),typ)" \
 	  TREE_LIBS_FAST="$(call tree_libs,$(TREE_LEVEL),fast)" TREE_SPEF="$(TREE_SPEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  TREE_TABLE=$(TREE_DIR)/$(TREE_NAME).tsv \

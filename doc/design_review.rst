@@ -9,8 +9,9 @@ of the configuration and reset changes. Row ECO-1 is the register change of
 release 1.1 (specification, Release 1.1), and rows ECO-2 to ECO-4 were found
 while release 1.2 was prepared (specification, Release 1.2), with ECO-5 found
 after it. Rows PR-1 to PR-4 were found before the testbenches were held fixed
-for the releases that follow 1.2, and rows R13-1 to R13-8 while release 1.3
-was built (specification, Release 1.3). The testbench runs are described in the
+for the releases that follow 1.2, rows R13-1 to R13-8 while release 1.3
+was built (specification, Release 1.3), and rows R14-1 to R14-13 while release
+1.4 was planned and built (specification, Release 1.4). The testbench runs are described in the
 specification, Reference model and testbench.
 
 .. list-table::
@@ -318,3 +319,115 @@ specification, Reference model and testbench.
      - ``make check-bench-release`` writes release 1.4's data, which must fail
        at the ID checks alone.
      - make check-bench-release (CI)
+   * - R14-1
+     - The README's 1.3 column gave sign-off's 72.1% of the top's core with
+       SRAMs and tiles, where the 1.2 column gave the project's measure
+       (61.8% placed, 64.2% routed), so the columns could not be compared.
+     - low
+     - Every column gives the project's measure: the tile's cells over its
+       core, the top's own cells with the SRAM halos over the core outside
+       the tiles, placed and routed.
+     - README (runs 34 and 36), ``scripts/check_floorplan.py``
+   * - R14-2
+     - Scaled to 7.1428 ns, release 1.3's three top merge stages need 21.93 ns
+       of arrival where three stages hold about 20.5 ns, so the merge cannot
+       close at 140 MHz without another register.
+     - high
+     - The merge runs in four stages (E9 to E12, level 7 split across E11 and
+       E12) and the feeder's E2 register is removed, so the latency stays 12
+       cycles.
+     - stage report at both periods, top bench and gate-level runs (run 36)
+   * - R14-3
+     - A stage placed under 70% of the period at 128 MHz carries more
+       registers than its logic needs, and the 70% floor of the stage report
+       applies at both periods.
+     - medium
+     - The stage report judges each stage against 7.8125 and 7.1428 ns from one
+       extraction, and the plan keeps every stage above 5.47 ns.
+     - ``make stage-report-tile``, ``stage-report-top`` (run 36, CI)
+   * - R14-4
+     - Changing ``constraints/`` or ``designs/`` for the new grade would
+       change the inputs of the released layouts, which read them too, and
+       their GDS hashes with them.
+     - high
+     - The period is a variable whose default is 1.3's value, and release
+       1.3's record covers those folders, so its tree is rebuilt from its own
+       constraints.
+     - ``make check-released-layouts`` (run 36), ``check-record-1.3`` (CI)
+   * - R14-5
+     - The pulse generators capture the drive lines at a fixed time, so the
+       east port keeps 5.08 ns at 140 MHz and leaves 1.81 ns from the mean
+       clock to a ``drv_*`` pin; a drive-line register 0.3 ns late misses it.
+     - high
+     - The drive-line registers stand at the pins, and their clocks are held
+       within 0.3 ns of the mean at every corner.
+     - sign-off's clocks and slack checks at both grades, clock tree report
+       (run 36)
+   * - R14-6
+     - A crossing bound of 7.8 ns is longer than one 140 MHz period.
+     - medium
+     - The bound follows the grade (7.1 ns at 140 MHz) in both modes, which
+       also meets the 128 MHz limit.
+     - sign-off's sdc and constrained checks at both grades (run 36)
+   * - R14-7
+     - At 7.1428 ns the floorplan's repair and timing-driven placement built
+       their own buffer trees on the relays' reset nets, and the reset tree
+       then stopped (FLW-0972).
+     - medium
+     - The reset nets behind the test-mode multiplexer are held from the
+       floorplan until the reset tree builds them; scan swapping releases a
+       held net only while it swaps.
+     - the top's layout build (run 35), sign-off's crossings and recovery
+       slack (run 36)
+   * - R14-8
+     - A ``set_max_delay`` of 2.5 ns on the tile's ``fd_*`` pins asked up to
+       2 ns more than the budget, because the timer adds the tile view's setup
+       at the pin to the bound.
+     - medium
+     - The feed is timed through the tile's timing views, and flat timing
+       checks the boundary.
+     - ``make flat-timing`` at both grades (run 36)
+   * - R14-9
+     - Release 1.3's tree trim bounded skew by the tree's own skew, which
+       counted the reset synchronizer hung 0.35 ns early, so the bound became
+       0.48 ns and the top's skew grew to 0.775 ns.
+     - medium
+     - The trim counts skew without the hung registers, and the synchronizer
+       stays on the tree. The top's skew is 0.589 ns at slow against the aim
+       of 0.42 ns, which stays open (run 35).
+     - ``make clock-tree-report``, sign-off's clock_skew figure (run 36)
+   * - R14-10
+     - A record of release 1.3 written before a change to the head's scripts
+       no longer turns the head's files into 1.3's, and the tree then fails
+       to apply or builds other layouts.
+     - medium
+     - ``make check-record-1.3`` writes the record from the head and 1.3's
+       files and compares it with the committed one.
+     - ``make check-record-1.3`` (CI)
+   * - R14-11
+     - The floorplan check derived the top's outline from the synthesized
+       area, and 1.4's larger merge derives a core 9 um wider than the
+       released one that the flow keeps.
+     - low
+     - Where the configuration keeps the released core, the check holds the
+       core to it and reports the derived size, and the utilization check
+       bounds its density.
+     - ``make check-floorplan-top`` (CI), failing on a wrong kept core (run 36)
+   * - R14-12
+     - Flat timing read the top's SDC on the flat netlist, where the port
+       reference is chosen among the tiles' registers too: at 140 MHz it chose
+       ``u_tile0/u_sort.g_slot[4].time_q[8]``, 0.5 ns earlier than the top's own
+       registers, and read -0.199 ns on ``drv_slot_time[438]``.
+     - medium
+     - Flat timing reads the constraints that the top's sign-off run timed each
+       corner with, port references included.
+     - ``make flat-timing`` at both grades (run 36)
+   * - R14-13
+     - At 128 MHz the tile's worst setup path is an ``ev_*`` output, which the
+       layout tool's timer read 47 ps short of sign-off, so the stage report's
+       comparison with sign-off failed.
+     - low
+     - The stage report times sign-off's DEF and extraction in OpenROAD's own
+       timer, as sign-off does; the flow's layouts in CI stay with the layout
+       tool.
+     - ``make stage-report-tile`` at both grades (run 36)

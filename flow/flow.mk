@@ -28,14 +28,26 @@ endif
 # it, as the released layouts were built. The head closes at the 140 MHz grade, and its stages count the
 # period among their settings.
 ifeq ($(LAYOUT),head)
-export PSE_CLK_PERIOD = 7.1428
-# the stage report judges every stage against both grades' periods, from the one extraction
-STAGE_PERIODS = 7.8125
+override export PSE_CLK_PERIOD = 7.1428
 HEAD_PERIOD_STAMP = clk period $(PSE_CLK_PERIOD)
 else
 unexport PSE_CLK_PERIOD
 HEAD_PERIOD_STAMP =
 endif
+
+# The checks of the signed layouts (stage report, flat timing, correlation, clock tree report, hand-off)
+# run at one speed grade a call, GRADE=140 or GRADE=128, on that grade's sign-off runs and into folders
+# of their own. Their sessions take the grade's period explicitly, so the layouts keep theirs. The
+# stage report judges every stage against the other grade's period too, from the one extraction.
+GRADE ?= $(if $(filter head,$(LAYOUT)),140,128)
+GRADE_PERIOD_128 = 7.8125
+GRADE_PERIOD_140 = 7.1428
+CHECK_PERIOD = $(GRADE_PERIOD_$(GRADE))
+$(if $(CHECK_PERIOD),,$(error GRADE is 128 or 140, not $(GRADE)))
+STAGE_PERIODS = $(if $(filter head,$(LAYOUT)),$(filter-out $(CHECK_PERIOD),$(GRADE_PERIOD_128) $(GRADE_PERIOD_140)))
+GRADE_SUFFIX_128 =
+GRADE_SUFFIX_140 = _140
+GRADE_SUFFIX = $(GRADE_SUFFIX_$(GRADE))
 SYNTH_DIR ?= $(LAYOUT_BUILD)/synth
 
 # views read by synthesis
@@ -326,7 +338,7 @@ CELL_LIBS_slow = $(SLOW_LIBERTY)
 CELL_LIBS_fast = $(FAST_LIBERTY)
 CELL_LIBS_typ = $(TYPICAL_LIBERTY)
 define write_views
-	ABSTRACT_CELL=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(3)" ABSTRACT_ODB=$(4) ABSTRACT_SPEF=$(5) \
+	$(if $(10),PSE_CLK_PERIOD=$(10) )ABSTRACT_CELL=$(1) ABSTRACT_CORNER=$(2) ABSTRACT_LIBS="$(3)" ABSTRACT_ODB=$(4) ABSTRACT_SPEF=$(5) \
 	  ABSTRACT_SDC=$(6) ABSTRACT_VIEWS=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ABSTRACT_LEF=$(if $(filter 1,$(8)),$(7)/$(1)_unchecked.lef) ABSTRACT_DEF=$(7)/$(1)_abstract.def \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/abstract.tcl
@@ -435,11 +447,13 @@ route-top: $(TOP_RESULTS)/5_route.odb
 
 final-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 
-# flat timing across both levels, on the sign-off runs' netlists and extracted wires
+# Flat timing across both levels, on the sign-off runs' netlists and extracted wires, with the constraints
+# that the top's sign-off run timed each corner with. The top's SDC would pick its port reference among
+# the tiles' registers too once they are flat, and so move every port budget (0.24 ns on drv_* at 140 MHz).
 .PHONY: flat-timing
-FLAT_DIR = $(BUILD_DIR)/checks/flat_timing
-TILE_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_tile
-TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_top
+FLAT_DIR = $(BUILD_DIR)/checks/flat_timing$(GRADE_SUFFIX)
+TILE_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_tile$(GRADE_SUFFIX)
+TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_top$(GRADE_SUFFIX)
 FLAT_SLOW_LIBS = $(SLOW_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 FLAT_FAST_LIBS = $(FAST_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
@@ -448,7 +462,8 @@ flat-timing:
 	@status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; spef=slow_1p08V_125C; \
 	  else libs="$(FLAT_FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_FUNC_SDC) \
+	  PSE_CLK_PERIOD=$(CHECK_PERIOD) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_SDC=$(TOP_SIGNOFF_OUT)/timing/func/$$spef/effective.sdc \
 	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    FLAT_TILE_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v FLAT_TILE_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/flat_timing.tcl >$(FLAT_DIR)/$$corner.rpt 2>&1 \
@@ -513,8 +528,8 @@ doc-images: $(TILE_WORK)/routed.png $(TOP_RELEASE_WORK)/routed.png
 # on the same layout, and fails otherwise. Each level's layout and sign-off run are named here, so that
 # a level can be handed off from another routed database.
 .PHONY: handoff handoff-tile handoff-top handoff-views check-handoff-sdc check-handoff-lib
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_LOGS = $(CHECKS_DIR)/handoff_logs
+HANDOFF_DIR = $(BUILD_DIR)/handoff$(GRADE_SUFFIX)
+HANDOFF_LOGS = $(CHECKS_DIR)/handoff_logs$(GRADE_SUFFIX)
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 TILE_HANDOFF_ODB ?= $(TILE_RESULTS)/6_final.odb
@@ -541,7 +556,7 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .physical.v .s
 # The hand-off Liberty of each level and corner is written from that corner's sign-off extraction, one
 # session a corner, into a folder of its own. The tile's views in TILE_VIEW_DIR, which the top's layout
 # reads, stay as they are. The top's abstract comes from its slow session.
-HANDOFF_VIEW_DIR ?= $(BUILD_DIR)/handoff_views
+HANDOFF_VIEW_DIR ?= $(BUILD_DIR)/handoff_views$(GRADE_SUFFIX)
 
 # $(1) level, $(2) corner, $(3) routed database, $(4) sign-off run, $(5) SDC, $(6) 1 to write the abstract,
 # $(7) LEFs of the macros inside
@@ -551,7 +566,7 @@ $(HANDOFF_VIEW_DIR)/$(1)/$(1)_$(2).lib $(if $(filter 1,$(6)),$(HANDOFF_VIEW_DIR)
     $(if $(filter 1,$(6)),$(PSE_ROOT)/flow/common/lef_antenna.py $(7)) \
     $(if $(filter pse_top,$(1)),$(HANDOFF_VIEW_DIR)/pse_tile/pse_tile_$(2).lib)
 	@mkdir -p $(HANDOFF_VIEW_DIR)/$(1)
-	$$(call write_views,$(1),$(2),$$(call handoff_view_libs,$(1),$(2)),$(3),$(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(5),$(HANDOFF_VIEW_DIR)/$(1),$(6),$(7))
+	$$(call write_views,$(1),$(2),$$(call handoff_view_libs,$(1),$(2)),$(3),$(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(5),$(HANDOFF_VIEW_DIR)/$(1),$(6),$(7),$(CHECK_PERIOD))
 endef
 
 TOP_VIEW_MACRO_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
@@ -584,7 +599,7 @@ $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1)/$(1).$(mode).%.sdc: $(2) $(5)/report.json $(PSE_ROOT)/constraints/$(1).$(mode).sdc \
     $(PSE_ROOT)/flow/common/handoff_sdc.tcl
 	@mkdir -p $$(dir $$@) $(HANDOFF_LOGS)
-	HANDOFF_LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_ODB=$(2) \
+	PSE_CLK_PERIOD=$(CHECK_PERIOD) HANDOFF_LIBS="$$(call handoff_libs,$(1),$$*)" HANDOFF_ODB=$(2) \
 	  HANDOFF_SPEF=$(5)/parasitics/$$(SIGNOFF_CORNER_$$*).spef HANDOFF_MODE_SDC=$(PSE_ROOT)/constraints/$(1).$(mode).sdc \
 	  HANDOFF_SDC=$$@ $$(LAYOUT_EXE) -threads $$(NUM_CORES) -exit $(PSE_ROOT)/flow/common/handoff_sdc.tcl \
 	  >$(HANDOFF_LOGS)/$$(notdir $$@).log 2>&1 || { cat $(HANDOFF_LOGS)/$$(notdir $$@).log; rm -f $$@; exit 1; }
@@ -594,9 +609,9 @@ $(HANDOFF_DIR)/$(1)/$(1).$(mode).%.sdc: $(2) $(5)/report.json $(PSE_ROOT)/constr
 # that it timed this layout and sign-off's slow extraction of it.
 $(HANDOFF_DIR)/$(1)/$(1).stage.rpt: FORCE
 	@mkdir -p $$(dir $$@)
-	@test -s $(CHECKS_DIR)/stage_report/$(1).rpt || \
-	  { echo "no stage report of $(1) in $(CHECKS_DIR)/stage_report: make stage-report-$(1:pse_%=%) first"; exit 1; }
-	cp $(CHECKS_DIR)/stage_report/$(1).rpt $$@
+	@test -s $(STAGE_REPORT_DIR)/$(1).rpt || \
+	  { echo "no stage report of $(1) in $(STAGE_REPORT_DIR): make stage-report-$(1:pse_%=%) GRADE=$(GRADE) first"; exit 1; }
+	cp $(STAGE_REPORT_DIR)/$(1).rpt $$@
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.tsv: $(call handoff_files,$(1)) $(4) $(PSE_ROOT)/flow/common/handoff_manifest.py
 	python3 $(PSE_ROOT)/flow/common/handoff_manifest.py --level $(1) --dir $(HANDOFF_DIR)/$(1) \
@@ -625,7 +640,7 @@ handoff: handoff-tile handoff-top
 # sign-off's worst setup and hold within 5 ps. The check runs in OpenROAD's own timer, as sign-off does,
 # because the layout tool derates the register clock pin that an output delay counts from and credits
 # its common path, and so reads the tile's output paths up to 46 ps apart from sign-off (runs/22).
-CHECK_HANDOFF_DIR = $(CHECKS_DIR)/handoff_sdc
+CHECK_HANDOFF_DIR = $(CHECKS_DIR)/handoff_sdc$(GRADE_SUFFIX)
 HANDOFF_TIMER = openroad -no_splash
 handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top,$(1)),$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)
 define check_handoff_sdc
@@ -635,7 +650,7 @@ define check_handoff_sdc
 	    typ) name=$(SIGNOFF_CORNER_typ); libs="$(call handoff_libs,$(1),typ)";; \
 	    fast) name=$(SIGNOFF_CORNER_fast); libs="$(call handoff_libs,$(1),fast)";; esac; \
 	  log=$(CHECK_HANDOFF_DIR)/$(1).$$mode.$$corner.log; \
-	  CHECK_CELL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$name CHECK_LIBS="$$libs" CHECK_LEFS="$(call handoff_lefs,$(1))" \
+	  PSE_CLK_PERIOD=$(CHECK_PERIOD) CHECK_CELL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$name CHECK_LIBS="$$libs" CHECK_LEFS="$(call handoff_lefs,$(1))" \
 	    CHECK_REPORT=$(2)/report.json \
 	    CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef \
 	    CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$corner.sdc \
@@ -654,7 +669,7 @@ check-handoff-sdc: $(HANDOFF_DIR)/pse_tile/MANIFEST.tsv $(HANDOFF_DIR)/pse_top/M
 # that the view stands for. The tile's view is written with neither mode's case analysis, so both modes
 # count, and the top's holds scan_en and test_mode at 0, so only func counts. An optimistic arc hides a
 # miss at the next level and is held to 3 ps, a pessimistic one costs margin and is held to 20 ps.
-CHECK_HANDOFF_LIB_DIR = $(CHECKS_DIR)/handoff_lib
+CHECK_HANDOFF_LIB_DIR = $(CHECKS_DIR)/handoff_lib$(GRADE_SUFFIX)
 HANDOFF_LIB_CORNERS = slow fast
 HANDOFF_LIB_OPTIMISM_PS = 3
 HANDOFF_LIB_PESSIMISM_PS = 20
@@ -671,7 +686,7 @@ define check_handoff_lib
 	@mkdir -p $(CHECK_HANDOFF_LIB_DIR)
 	@figures=; for mode in $(HANDOFF_LIB_MODES_$(1)); do \
 	  out=$(CHECK_HANDOFF_LIB_DIR)/$(1).$$mode.$(2); rm -f $$out.tsv; \
-	  LIBCHECK_CELL=$(1) LIBCHECK_MODE=$$mode LIBCHECK_CORNER=$(SIGNOFF_CORNER_$(2)) \
+	  PSE_CLK_PERIOD=$(CHECK_PERIOD) LIBCHECK_CELL=$(1) LIBCHECK_MODE=$$mode LIBCHECK_CORNER=$(SIGNOFF_CORNER_$(2)) \
 	    LIBCHECK_DELAY=$(HANDOFF_LIB_DELAY_$(2)) LIBCHECK_LIBS="$(call handoff_lib_libs,$(1),$(2))" \
 	    LIBCHECK_LEFS="$(call handoff_lib_lefs,$(1))" LIBCHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v \
 	    LIBCHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef LIBCHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$(2).sdc \

@@ -562,8 +562,8 @@ def check_top_outline(report, config, design, masters, tech, synth_area):
     halo_area = len(srams) * (sram["width"] + 2 * halo) * (sram["height"] + 2 * halo)
     tile_area = len(tiles) * tile["width"] * tile["height"]
     core_area = tile_area + (cell_area + halo_area) / utilization
-    width = math.ceil(math.sqrt(aspect * core_area) / site_width - 1e-9) * site_width
-    height = math.ceil(core_area / width / row_height - 1e-9) * row_height
+    derived_width = math.ceil(math.sqrt(aspect * core_area) / site_width - 1e-9) * site_width
+    derived_height = math.ceil(core_area / derived_width / row_height - 1e-9) * row_height
     margin_x = math.ceil(margin / site_width - 1e-9) * site_width
     margin_y = math.ceil(margin / row_height - 1e-9) * row_height
 
@@ -572,13 +572,24 @@ def check_top_outline(report, config, design, masters, tech, synth_area):
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     die = design["die"]
     expected_die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
+    # a later release keeps the released core, and the utilization check below bounds its density
+    kept = config.get("TOP_CORE_SIZE", "").split()
+    if kept:
+        width, height = (float(value) for value in kept)
+        source = f"the released {width:.2f} x {height:.2f} um kept (the rule derives {derived_width:.2f} x " \
+            f"{derived_height:.2f} um from {cell_area:.0f} um2 of cells)"
+    else:
+        width, height = derived_width, derived_height
+        source = f"derived {width:.2f} x {height:.2f} um from {cell_area:.0f} um2 of cells"
     passed = abs(core[0] - margin_x) < 1e-3 and abs(core[1] - margin_y) < 1e-3 \
-        and all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die)) \
-        and abs(core_width - width) <= site_width + 1e-3 and abs(core_height - height) <= row_height + 1e-3
+        and all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die))
+    if kept:
+        passed = passed and abs(core_width - width) < 1e-3 and abs(core_height - height) < 1e-3
+    else:
+        passed = passed and abs(core_width - width) <= site_width + 1e-3 and abs(core_height - height) <= row_height + 1e-3
     report.check("outline", passed,
-                 f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), derived "
-                 f"{width:.2f} x {height:.2f} um from {cell_area:.0f} um2 of cells; die {die[2]:.2f} x {die[3]:.2f} um, "
-                 f"margins {margin_x:.2f} and {margin_y:.2f} um")
+                 f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), {source}; "
+                 f"die {die[2]:.2f} x {die[3]:.2f} um, margins {margin_x:.2f} and {margin_y:.2f} um")
 
     die_ratio = (die[2] - die[0]) / (die[3] - die[1])
     core_ratio = core_width / core_height

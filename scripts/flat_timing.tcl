@@ -19,9 +19,12 @@ foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
-# the top's constraints, with port delays from the mean arrival on the built tree
+# the top's constraints as its sign-off run timed them
+# sign-off writes them with capacitance in fF
 set ::clock_tree_built 1
+set_cmd_units -capacitance fF
 read_sdc $::env(FLAT_SDC)
+set_cmd_units -capacitance pF
 set_propagated_clock [all_clocks]
 
 # every path, then the paths across each tile's edge

@@ -58,7 +58,7 @@ dict for {stage patterns} [dict get $stages $design] {
   set registers {}
   foreach pattern $patterns {
     foreach cell [get_cells -quiet $pattern] {
-      if {[get_property [get_property $cell liberty_cell] is_sequential]} {
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
         lappend registers $cell
       }
     }
@@ -83,7 +83,7 @@ dict for {stage patterns} [dict get $stages $design] {
       if {$arrival > $worst} {
         set worst $arrival
         set worst_slack [expr {[$end slack] * 1e9}]
-        set worst_register [get_full_name [get_property [get_property $end endpoint] instance]]
+        set worst_register [regsub {/[^/]+$} [get_full_name [$end pin]] {}]
       }
     }
   }
