@@ -111,15 +111,21 @@ STAGE_TOP_CLONE_LOGS ?= $(TOP_RESULTS)/clones_sinks.tsv $(TOP_RESULTS)/clones_ti
 
 # $(1) level, $(2) layout, $(3) SPEF, $(4) SDC, $(5) libraries, $(6) LEFs, $(7) clone logs,
 # $(8) sign-off report or empty, $(9) the DEF it signed
+STAGE_REPORT_DIR = $(CHECKS_DIR)/stage_report$(GRADE_SUFFIX)
+# Sign-off's DEF and extraction are timed in OpenROAD's own timer, as sign-off times them. The layout tool
+# derates the register clock pin that an output delay counts from, and read the tile's ev_* paths 47 ps
+# short of sign-off at 128 MHz.
+STAGE_TIMER_signoff = openroad -no_splash
+STAGE_TIMER_flow = $(LAYOUT_EXE)
 define stage_report
-	mkdir -p $(CHECKS_DIR)/stage_report
-	STAGE_LAYOUT=$(2) STAGE_SPEF=$(3) STAGE_SDC=$(4) STAGE_LIBS="$(5)" STAGE_LEFS="$(6)" \
-	  STAGE_TABLE=$(CHECKS_DIR)/stage_report/$(1).table \
-	  $(LAYOUT_EXE) -threads $(SIM_THREADS) -exit $(PSE_ROOT)/scripts/stage_report.tcl \
-	  >$(CHECKS_DIR)/stage_report/$(1).log 2>&1 || { cat $(CHECKS_DIR)/stage_report/$(1).log; exit 1; }
-	python3 $(PSE_ROOT)/scripts/stage_report.py --table $(CHECKS_DIR)/stage_report/$(1).table \
+	mkdir -p $(STAGE_REPORT_DIR)
+	PSE_CLK_PERIOD=$(CHECK_PERIOD) STAGE_LAYOUT=$(2) STAGE_SPEF=$(3) STAGE_SDC=$(4) STAGE_LIBS="$(5)" STAGE_LEFS="$(6)" \
+	  STAGE_TABLE=$(STAGE_REPORT_DIR)/$(1).table \
+	  $(STAGE_TIMER_$(STAGE_FROM)) -threads $(SIM_THREADS) -exit $(PSE_ROOT)/scripts/stage_report.tcl \
+	  >$(STAGE_REPORT_DIR)/$(1).log 2>&1 || { cat $(STAGE_REPORT_DIR)/$(1).log; exit 1; }
+	python3 $(PSE_ROOT)/scripts/stage_report.py --table $(STAGE_REPORT_DIR)/$(1).table \
 	  $(addprefix --clone-log ,$(7)) $(if $(8),--signoff-report $(8) --signed-def $(9)) $(addprefix --period ,$(STAGE_PERIODS)) \
-	  --report $(CHECKS_DIR)/stage_report/$(1).rpt
+	  --report $(STAGE_REPORT_DIR)/$(1).rpt
 endef
 
 stage-report-tile: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TILE_ODB) $(CHECK_TILE_SPEF))
