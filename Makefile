@@ -37,8 +37,11 @@ help:
 	@echo "make flat-timing   flat timing across both levels, after their sign-off runs"
 	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
 	@echo "make clock-tree-report  clock tree figures of a layout (TREE_LEVEL, TREE_LAYOUT, TREE_SPEF)"
-	@echo "make power-analysis  power and area of the signed layouts against release 1.2's tables"
-	@echo "                   (TILE_SIGNOFF_OUT, TOP_SIGNOFF_OUT, POWER_LAYOUT_BUILD, POWER_TABLES)"
+	@echo "make power-analysis  power and area of the signed layouts at 128 and 140 MHz against release 1.3's"
+	@echo "                   tables (TILE_SIGNOFF_OUT_128, TOP_SIGNOFF_OUT_128, TILE_SIGNOFF_OUT_140, TOP_SIGNOFF_OUT_140,"
+	@echo "                   POWER_GRADES, POWER_LAYOUT_BUILD, POWER_RUN_NAME, POWER_TABLES)"
+	@echo "make power-rtl     the RTL run of the power analysis and its counts alone (POWER_GRADE 128 or 140)"
+	@echo "make gate-activity  clock gates and slot registers on the workload (GATE_ACTIVITY_GRADE 128 or 140)"
 	@echo "make signoff       every level from its sources, the whole sign-off runs, flat timing, stage reports"
 
 test: ci
@@ -148,8 +151,9 @@ check-newest-release: release-tree-layouts-$(NEWEST_RELEASE)
 endif
 
 # The record of release 1.3 turns the head's files under TREE_PATHS into the declared release's, with the
-# head's flow folder in place of 1.3's. It is written again at every commit that changes what it covers,
-# until release 1.4 is declared.
+# head's flow folder in place of 1.3's. It was written again at every commit that changed what it covers
+# up to the declaration of release 1.4, whose files it now turns into 1.3's. The first change after 1.4
+# needs a record of 1.4, and this check then writes 1.3's record from 1.4's files.
 .PHONY: record-1.3 check-record-1.3
 RECORD_OUT ?= releases/1.3.patch
 RECORD_1.3_COMMIT = 780f827affed0a656a4e6289ef64f9fcb42ad72e
@@ -280,54 +284,101 @@ clock-tree-report:
 	  >$(TREE_DIR)/$(TREE_NAME).log 2>&1 || { grep -h 'ERROR\|Error' $(TREE_DIR)/$(TREE_NAME).log; exit 1; }
 	@grep '^tree' $(TREE_DIR)/$(TREE_NAME).log | grep -v ' level [0-9]'
 
-# Power and area of the signed layouts: sign-off's power of each level split by kind, group and unit,
-# the workload's phases measured on netlist runs of the simulator, activity, area, repair cells and
-# their slack, against release 1.2's tables. TOP_SIGNOFF_OUT and TILE_SIGNOFF_OUT name the sign-off runs
-# that are read, POWER_LAYOUT_BUILD the layout build that they signed (its synthesis, logs and tile
-# views), and POWER_RTL the sources of the RTL run that marks the phases.
-.PHONY: power-analysis power-sessions gate-sessions
-ANALYSIS_DIR = $(BUILD_DIR)/analysis
+# Power and area of the signed layouts at each speed grade: sign-off's power of each level split by kind,
+# group and unit, the workload's phases measured on netlist runs of the simulator at the grade's clock,
+# activity, area, repair cells and their slack, against release 1.3's tables. TOP_SIGNOFF_OUT_128 and
+# TILE_SIGNOFF_OUT_128 name the 128 MHz sign-off runs that are read, TOP_SIGNOFF_OUT_140 and TILE_SIGNOFF_OUT_140
+# the 140 MHz ones, POWER_LAYOUT_BUILD the layout build that all of them signed (its synthesis, logs and
+# tile views), and POWER_RTL the sources of the RTL runs that mark the phases. POWER_GRADES names the grades
+# analysed again; the tables of both grades are then joined into POWER_TABLES.
+.PHONY: power-analysis power-grade power-tables power-rtl power-sessions gate-sessions
 POWER_SCRIPTS = $(PSE_ROOT)/scripts/power
 # Sign-off's database is read by the open timer that wrote it: the layout tool refuses its schema, and
 # from its DEF gave 7 to 35% less power per window than sign-off's totals for the same activity.
 POWER_TIMER = openroad -no_splash
 POWER_SESSION_JOBS ?= 3
-POWER_RUN_NAME ?= trial run
-POWER_BASELINE = $(PSE_ROOT)/doc/power_area_tables.rst
+POWER_RELEASE ?= $(HEAD_RELEASE)
+POWER_BASELINE = $(PSE_ROOT)/doc/power_area_tables_1.3.rst
 POWER_TABLES ?= $(PSE_ROOT)/doc/power_area_tables_$(HEAD_RELEASE).rst
 POWER_RTL ?= $(TOP_RELEASE_RTL)
 POWER_LAYOUT_BUILD ?= $(LAYOUT_BUILD)
 POWER_TILE_WORK = $(POWER_LAYOUT_BUILD)/pse_tile
 POWER_TOP_WORK = $(POWER_LAYOUT_BUILD)/pse_top
 POWER_TILE_VIEWS = $(POWER_TILE_WORK)/views
-POWER_TOP_NETLIST = $(TOP_SIGNOFF_OUT)/layout/final.v
-POWER_TILE_NETLIST = $(TILE_SIGNOFF_OUT)/layout/final.v
+
+# Speed grades. The phases are counted in cycles, so every simulator run of a grade runs at its clock, and
+# the power of a grade is read from its own sign-off runs and their goals.
+POWER_GRADES ?= 128 140
+POWER_GRADE ?= 128
+POWER_PERIOD_NS_128 = 7.8125
+POWER_PERIOD_NS_140 = 7.1428
+POWER_PERIOD_NS = $(POWER_PERIOD_NS_$(POWER_GRADE))
+$(if $(POWER_PERIOD_NS),,$(error POWER_GRADE is 128 or 140, not $(POWER_GRADE)))
+POWER_CONFIG_SUFFIX_128 =
+POWER_CONFIG_SUFFIX_140 = _140
+TILE_SIGNOFF_OUT_128 ?= $(BUILD_DIR)/signoff/pse_tile
+TOP_SIGNOFF_OUT_128 ?= $(BUILD_DIR)/signoff/pse_top
+TILE_SIGNOFF_OUT_140 ?= $(BUILD_DIR)/signoff/pse_tile_140
+TOP_SIGNOFF_OUT_140 ?= $(BUILD_DIR)/signoff/pse_top_140
+POWER_SIGNOFF_tile_128 = $(TILE_SIGNOFF_OUT_128)
+POWER_SIGNOFF_top_128 = $(TOP_SIGNOFF_OUT_128)
+POWER_SIGNOFF_tile_140 = $(TILE_SIGNOFF_OUT_140)
+POWER_SIGNOFF_top_140 = $(TOP_SIGNOFF_OUT_140)
+POWER_SIGNOFF_tile = $(POWER_SIGNOFF_tile_$(POWER_GRADE))
+POWER_SIGNOFF_top = $(POWER_SIGNOFF_top_$(POWER_GRADE))
+POWER_CONFIG_tile = $(PSE_ROOT)/signoff/pse_tile$(POWER_CONFIG_SUFFIX_$(POWER_GRADE)).toml
+POWER_CONFIG_top = $(PSE_ROOT)/signoff/pse_top$(POWER_CONFIG_SUFFIX_$(POWER_GRADE)).toml
+POWER_RUN_NAME ?= trial run
+POWER_RUN_NAME_128 ?= $(POWER_RUN_NAME)
+POWER_RUN_NAME_140 ?= $(POWER_RUN_NAME)
+
+ANALYSIS_ROOT = $(BUILD_DIR)/analysis
+ANALYSIS_DIR = $(ANALYSIS_ROOT)/$(POWER_RELEASE)-$(POWER_GRADE)
+POWER_TOP_NETLIST = $(POWER_SIGNOFF_top)/layout/final.v
+POWER_TILE_NETLIST = $(POWER_SIGNOFF_tile)/layout/final.v
 POWER_MACRO_LIBS = $(ANALYSIS_DIR)/libs/$(SRAM_NAME)_typ_1p20V_25C.lib $(ANALYSIS_DIR)/libs/pse_tile_typ.lib
 POWER_LIBS_top = $(TYPICAL_LIBERTY) $(POWER_MACRO_LIBS)
 POWER_LIBS_tile = $(TYPICAL_LIBERTY)
-POWER_SIGNOFF_top = $(TOP_SIGNOFF_OUT)
-POWER_SIGNOFF_tile = $(TILE_SIGNOFF_OUT)
 SLACK_LIBS_pse_top = $(SLOW_LIBERTY) $(TOP_SRAM_LIBS_slow) $(POWER_TILE_VIEWS)/pse_tile_slow.lib
 SLACK_LIBS_pse_tile = $(SLOW_LIBERTY)
-SLACK_SIGNOFF_pse_top = $(TOP_SIGNOFF_OUT)
-SLACK_SIGNOFF_pse_tile = $(TILE_SIGNOFF_OUT)
+SLACK_SIGNOFF_pse_top = $(POWER_SIGNOFF_top)
+SLACK_SIGNOFF_pse_tile = $(POWER_SIGNOFF_tile)
 POWER_TILE_LOGS = $(sort $(wildcard $(POWER_TILE_WORK)/logs/$(PLATFORM)/pse_tile/base/*.log))
 POWER_TOP_LOGS = $(sort $(wildcard $(POWER_TOP_WORK)/logs/$(PLATFORM)/pse_top/base/*.log)) \
   $(wildcard $(POWER_TOP_WORK)/logs/$(PLATFORM)/pse_top/eco/6_0_eco.log) \
   $(wildcard $(POWER_TOP_WORK)/logs/$(PLATFORM)/pse_top/metal/6_0_metal.log)
 
-# The bench reads its cases from tests/cases below its working folder, so the runs start in a folder with
-# the workload and the release data of POWER_RELEASE.
-POWER_RELEASE ?= $(HEAD_RELEASE)
-POWER_CASES_ROOT = $(ANALYSIS_DIR)/bench
-$(POWER_CASES_ROOT)/tests/cases/release/release.hex: $(wildcard $(PSE_ROOT)/model/*.py)
-	rm -rf $(POWER_CASES_ROOT)
-	python3 $(PSE_ROOT)/model/gen_cases.py --root $(POWER_CASES_ROOT)/tests/cases --release $(POWER_RELEASE) workload
-	diff -r -q $(PSE_ROOT)/tests/cases/workload $(POWER_CASES_ROOT)/tests/cases/workload
+# The bench reads its cases from tests/cases below its working folder, so a release's runs start in a
+# folder with the workload and that release's data.
+RELEASE_CASES_DIR = $(ANALYSIS_ROOT)/cases
+release_cases = $(RELEASE_CASES_DIR)/$(1)
+POWER_CASES_ROOT = $(call release_cases,$(POWER_RELEASE))
+$(RELEASE_CASES_DIR)/%/tests/cases/release/release.hex: $(wildcard $(PSE_ROOT)/model/*.py)
+	rm -rf $(RELEASE_CASES_DIR)/$*
+	python3 $(PSE_ROOT)/model/gen_cases.py --root $(RELEASE_CASES_DIR)/$*/tests/cases --release $* workload
+	diff -r -q $(PSE_ROOT)/tests/cases/workload $(RELEASE_CASES_DIR)/$*/tests/cases/workload
+
+# Clock gates and slot registers on the workload of the head's RTL (make gate-activity). The probe names the
+# head's merge stages, so it compiles with no older release.
+GATE_ACTIVITY_GRADE ?= $(POWER_GRADE)
+GATE_ACTIVITY_PERIOD_NS = $(POWER_PERIOD_NS_$(GATE_ACTIVITY_GRADE))
+GATE_ACTIVITY_RTL = $(POWER_RTL)
+GATE_ACTIVITY_CASES = $(call release_cases,$(HEAD_RELEASE))
+GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity/$(GATE_ACTIVITY_GRADE)
+GATE_ACTIVITY_STAGES = lane,tile,e9,e10,e11,drive
+gate-activity: $(GATE_ACTIVITY_CASES)/tests/cases/release/release.hex
 
 $(ANALYSIS_DIR)/rtl/rtl.log: $(POWER_RTL) $(PSE_ROOT)/tb/pse_tb.sv $(POWER_CASES_ROOT)/tests/cases/release/release.hex \
     $(POWER_SCRIPTS)/phase_probe.sv $(POWER_SCRIPTS)/count_probe.sv
-	$(call power_rtl_run,$(ANALYSIS_DIR)/rtl)
+	$(call power_rtl_run,$(ANALYSIS_DIR)/rtl,$(POWER_RTL),$(POWER_CASES_ROOT),$(POWER_PERIOD_NS))
+
+# the RTL run and its windows alone, which need no sign-off run
+power-rtl: $(ANALYSIS_DIR)/windows.tsv
+	python3 $(POWER_SCRIPTS)/gate_activity.py $(ANALYSIS_DIR)/rtl/rtl.log --stages $(GATE_ACTIVITY_STAGES) \
+	  >$(ANALYSIS_DIR)/rtl/gates.txt
+	grep -h -e 'sweeps compared' -e '^FIGURE' $(ANALYSIS_DIR)/rtl/rtl.log
+	grep 'slot data toggles' $(ANALYSIS_DIR)/rtl/gates.txt
+	echo "$$(($$(wc -l <$<) - 1)) windows in $<"
 
 $(ANALYSIS_DIR)/windows.tsv: $(ANALYSIS_DIR)/rtl/rtl.log $(POWER_SCRIPTS)/phases.py
 	python3 $(POWER_SCRIPTS)/phases.py windows --log $< --out $@
@@ -350,9 +401,10 @@ $(POWER_MACRO_LIBS):
 	sed -E 's/timing_type\s*:\s*"?(rising|falling)_edge"?/timing_type : combinational/' $< >$@
 	grep -q 'timing_type : combinational' $@
 
-# one timer session a phase and level, on sign-off's layout and typical parasitics
+# one timer session a phase and level, on sign-off's layout and typical parasitics, once both runs are done
+POWER_REPORTS = $(POWER_SIGNOFF_top)/report.json $(POWER_SIGNOFF_tile)/report.json
 $(ANALYSIS_DIR)/sessions/%.tsv: $(ANALYSIS_DIR)/activity/phases.txt $(POWER_SCRIPTS)/window_power.tcl \
-    $(POWER_MACRO_LIBS)
+    $(POWER_MACRO_LIBS) $(POWER_REPORTS)
 	@mkdir -p $(dir $@)
 	level=$(lastword $(subst ., ,$*)); case $$level in top) signoff=$(POWER_SIGNOFF_top); libs="$(POWER_LIBS_top)";; \
 	  tile) signoff=$(POWER_SIGNOFF_tile); libs="$(POWER_LIBS_tile)";; esac; \
@@ -371,7 +423,8 @@ power-sessions: $(ANALYSIS_DIR)/activity/phases.txt
 # at the rate of the gates' inputs: stage gates, gates of rarely written registers, or both new kinds. What these
 # sessions add to sign-off's figure is the saving of those gates.
 GATE_LEVERS = stage rare new
-$(ANALYSIS_DIR)/gates/%.tsv: $(POWER_SCRIPTS)/gate_open.tcl $(POWER_SCRIPTS)/units.py $(POWER_MACRO_LIBS)
+$(ANALYSIS_DIR)/gates/%.tsv: $(POWER_SCRIPTS)/gate_open.tcl $(POWER_SCRIPTS)/units.py $(POWER_MACRO_LIBS) \
+    $(POWER_REPORTS)
 	@mkdir -p $(dir $@)
 	level=$(lastword $(subst ., ,$*)); lever=$(firstword $(subst ., ,$*)); \
 	  case $$level in top) signoff=$(POWER_SIGNOFF_top); libs="$(POWER_LIBS_top)";; \
@@ -404,13 +457,27 @@ $(ANALYSIS_DIR)/slack/$(1).tsv: $(POWER_SCRIPTS)/slack.tcl $(SLACK_SIGNOFF_$(1))
 endef
 $(foreach level,pse_tile pse_top,$(eval $(call power_slack,$(level))))
 
-power-analysis: power-sessions gate-sessions $(ANALYSIS_DIR)/slack/pse_tile.tsv $(ANALYSIS_DIR)/slack/pse_top.tsv
-	python3 $(POWER_SCRIPTS)/report.py --tile-signoff $(TILE_SIGNOFF_OUT) --top-signoff $(TOP_SIGNOFF_OUT) \
+# one grade's tables, in its analysis folder
+power-grade: power-sessions gate-sessions $(ANALYSIS_DIR)/slack/pse_tile.tsv $(ANALYSIS_DIR)/slack/pse_top.tsv
+	python3 $(POWER_SCRIPTS)/report.py --tile-signoff $(POWER_SIGNOFF_tile) --top-signoff $(POWER_SIGNOFF_top) \
+	  --tile-config $(POWER_CONFIG_tile) --top-config $(POWER_CONFIG_top) \
+	  --tile-def $(POWER_TILE_WORK)/final.def --top-def $(POWER_TOP_WORK)/final.def \
+	  --grade $(POWER_GRADE) --period-ns $(POWER_PERIOD_NS) \
 	  --analysis $(ANALYSIS_DIR) $(addprefix --liberty ,$(POWER_LIBS_top)) \
 	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(POWER_TILE_VIEWS)/pse_tile.lef) \
 	  --tile-synth $(POWER_TILE_WORK)/results/$(PLATFORM)/pse_tile/base/1_2_yosys.v \
 	  --top-synth $(POWER_TOP_WORK)/results/$(PLATFORM)/pse_top/base/1_2_yosys.v \
 	  $(addprefix --tile-log ,$(POWER_TILE_LOGS)) $(addprefix --top-log ,$(POWER_TOP_LOGS)) \
 	  --baseline $(POWER_BASELINE) --release $(POWER_RELEASE) \
-	  --run "$(POWER_RUN_NAME)" --command "make power-analysis" --out $(ANALYSIS_DIR)/power_area_tables.rst
-	cp $(ANALYSIS_DIR)/power_area_tables.rst $(POWER_TABLES)
+	  --run "$(POWER_RUN_NAME_$(POWER_GRADE))" --out $(ANALYSIS_DIR)/power_area_tables.rst
+
+# both grades' tables in one file, whichever grades this run analysed again
+power-tables:
+	python3 $(POWER_SCRIPTS)/report.py join --command "make power-analysis" --out $(POWER_TABLES) \
+	  $(foreach grade,128 140,--grade $(grade) $(ANALYSIS_ROOT)/$(POWER_RELEASE)-$(grade)/power_area_tables.rst)
+
+power-analysis:
+	for grade in $(POWER_GRADES); do \
+	  $(MAKE) --no-print-directory power-grade POWER_GRADE=$$grade || exit 1; \
+	done
+	$(MAKE) --no-print-directory power-tables

@@ -12,6 +12,8 @@ module power_gate_count (
   longint edges = 0;
   longint open_edges = 0;
 
+  initial power_count_probe.gates_bound++;
+
   always @(posedge clk) begin
     if (power_counting()) begin
       edges++;
@@ -37,6 +39,7 @@ module power_count_probe;
   localparam int TOP_KEY_BITS = 1 + TIME_BITS + SRC_BITS;
 
   // edges of both clocks outside reset; each clock gate counts its own through the bound counter
+  int     gates_bound = 0;
   longint clk_edges = 0;
   longint pclk_edges = 0;
 
@@ -46,17 +49,20 @@ module power_count_probe;
   longint sweep_starts = 0;
 
   // data bits of the slot registers: toggles in valid slots, toggles that clear or fill an
-  // empty slot, and the toggles that remain if an empty slot held its last data
+  // empty slot, and the toggles there would be if every empty slot held its last data, or if
+  // every empty slot were cleared to zero
   typedef struct {
     longint valid_toggles;
     longint empty_toggles;
     longint held_toggles;
+    longint cleared_toggles;
     longint slot_cycles;
     longint empty_cycles;
   } slot_count_t;
 
   slot_count_t lane_slots;
   slot_count_t tile_slots;
+  slot_count_t e9_slots;
   slot_count_t e10_slots;
   slot_count_t e11_slots;
   slot_count_t drive_slots;
@@ -67,8 +73,8 @@ module power_count_probe;
   logic [TILE_SLOTS*TILE_KEY_BITS-1:0] tile_held [TILES];
   logic [TILE_SLOTS*TILE_KEY_BITS-1:0] tile_last [TILES];
   logic [TILE_SLOTS-1:0]               tile_valid_last [TILES];
-  logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_held [3];
-  logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_last [3];
+  logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_held [4];
+  logic [DRIVE_SLOTS*TOP_KEY_BITS-1:0] top_last [4];
 
   initial begin
     foreach (sram_reads[b, k]) begin
@@ -77,6 +83,7 @@ module power_count_probe;
     end
     lane_slots = '{default: 0};
     tile_slots = '{default: 0};
+    e9_slots = '{default: 0};
     e10_slots = '{default: 0};
     e11_slots = '{default: 0};
     drive_slots = '{default: 0};
@@ -103,14 +110,19 @@ module power_count_probe;
                                       inout logic [4095:0] held);
     logic [4095:0] mask;
     logic [4095:0] held_next;
+    logic [4095:0] cleared_now;
+    logic [4095:0] cleared_before;
     for (int slot = 0; slot < slots; slot++) begin
       mask = ((4096'(1) << bits) - 1) << (slot * bits);
       held_next = valid_now[slot] ? ((held & ~mask) | (data_now & mask)) : held;
+      cleared_now = valid_now[slot] ? (data_now & mask) : '0;
+      cleared_before = valid_before[slot] ? (data_before & mask) : '0;
       if (valid_now[slot] && valid_before[slot])
         count.valid_toggles += $countones((data_now ^ data_before) & mask);
       else
         count.empty_toggles += $countones((data_now ^ data_before) & mask);
       count.held_toggles += $countones((held_next ^ held) & mask);
+      count.cleared_toggles += $countones(cleared_now ^ cleared_before);
       held = held_next;
       count.slot_cycles++;
       count.empty_cycles += !valid_now[slot];
@@ -203,13 +215,15 @@ module power_count_probe;
       drive_keys[slot*TOP_KEY_BITS +: TOP_KEY_BITS] = {!pse_tb.drv_slot_valid[slot],
         pse_tb.drv_slot_time[slot*TIME_BITS +: TIME_BITS], pse_tb.drv_slot_src[slot*SRC_BITS +: SRC_BITS]};
     if (power_counting()) begin
-      count_top_stage(e10_slots, 0, pse_tb.dut.u_merge.e10_keys);
-      count_top_stage(e11_slots, 1, pse_tb.dut.u_merge.e11_keys);
-      count_top_stage(drive_slots, 2, drive_keys);
+      count_top_stage(e9_slots, 0, pse_tb.dut.u_merge.e9_keys);
+      count_top_stage(e10_slots, 1, pse_tb.dut.u_merge.e10_keys);
+      count_top_stage(e11_slots, 2, pse_tb.dut.u_merge.e11_keys);
+      count_top_stage(drive_slots, 3, drive_keys);
     end
-    top_last[0] = pse_tb.dut.u_merge.e10_keys;
-    top_last[1] = pse_tb.dut.u_merge.e11_keys;
-    top_last[2] = drive_keys;
+    top_last[0] = pse_tb.dut.u_merge.e9_keys;
+    top_last[1] = pse_tb.dut.u_merge.e10_keys;
+    top_last[2] = pse_tb.dut.u_merge.e11_keys;
+    top_last[3] = drive_keys;
   end
 
   // sram pins as the macros see them
@@ -233,11 +247,12 @@ module power_count_probe;
   `POWER_SRAM(1, 3)
 
   function automatic void print_slots(string stage, slot_count_t count);
-    $display("COUNT slots %s %0d %0d %0d %0d %0d", stage, count.valid_toggles, count.empty_toggles, count.held_toggles,
-             count.slot_cycles, count.empty_cycles);
+    $display("COUNT slots %s %0d %0d %0d %0d %0d %0d", stage, count.valid_toggles, count.empty_toggles, count.held_toggles,
+             count.cleared_toggles, count.slot_cycles, count.empty_cycles);
   endfunction
 
   final begin
+    $display("COUNT gates %0d", gates_bound);
     $display("COUNT edges clk %0d", clk_edges);
     $display("COUNT edges pclk %0d", pclk_edges);
     $display("COUNT sweeps %0d", sweep_starts);
@@ -245,6 +260,7 @@ module power_count_probe;
       $display("COUNT sram u_sram_b%0d_k%0d %0d %0d", b, k, sram_reads[b][k], sram_writes[b][k]);
     print_slots("lane", lane_slots);
     print_slots("tile", tile_slots);
+    print_slots("e9", e9_slots);
     print_slots("e10", e10_slots);
     print_slots("e11", e11_slots);
     print_slots("drive", drive_slots);

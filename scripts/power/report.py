@@ -1,11 +1,14 @@
 import argparse
 import collections
+import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import compare
+import gate_activity
 import netlist
 import saif
 import units
@@ -18,7 +21,7 @@ PHASE_ORDER = ["reset", "load", "configuration", "sweep_load", "sweep", "idle"]
 PHASE_NAMES = {"reset": "reset", "load": "loading alone", "configuration": "configuration",
                "sweep_load": "sweeps with loading", "sweep": "sweeps alone", "idle": "idle (no sweep, load or access)",
                "run": "whole run"}
-CLK_PERIOD_NS = 7.8125
+SLOT_STAGES = ["lane", "tile", "e9", "e10", "e11", "drive"]
 IDLE_SLACK_NS = 1.0
 # the flow's extraction reads slow setup up to 107 ps worse than sign-off's (make correlation, run 29), and the
 # top's routed repair keeps 0.05 ns in hand
@@ -96,7 +99,7 @@ class Table:
 # sign-off's run of a level
 
 class Level:
-    def __init__(self, name, folder, cells):
+    def __init__(self, name, folder, cells, config, layout_def, period_ns):
         self.name = name
         self.folder = Path(folder)
         report = json.loads(need(self.folder / "report.json", "sign-off report").read_text())
@@ -104,6 +107,27 @@ class Level:
         if not isinstance(self.figures, dict) or "power_mw" not in self.figures:
             raise AnalysisError(f"{self.folder}/report.json has no power_mw figure")
         self.verdict = report.get("verdict", "")
+        self.version = report.get("version", "")
+        self.config = Path(config)
+        self.goals = read_goals(self.config)
+        if report.get("name") != self.config.stem:
+            raise AnalysisError(f"{self.folder}/report.json is a run of {report.get('name')}, not of {self.config.stem}")
+        if report.get("not_run") or report.get("early"):
+            raise AnalysisError(f"{self.folder}/report.json is a partial run, which left out {report.get('not_run')}")
+        period = self.figures.get("period_clk_ns")
+        if period is None or abs(float(period) - period_ns) > 1e-4:
+            raise AnalysisError(f"{self.folder}/report.json signs clk at {period} ns, not {period_ns} ns")
+        self.checks = report.get("checks", {})
+
+        # the run must have signed the layout that the tables describe, never an earlier release's
+        files = report.get("inputs", {})
+        digest = hashlib.sha256(need(layout_def, "layout DEF").read_bytes()).hexdigest()
+        signed = [path for path, value in files.items() if path.endswith("/final.def") and value == digest]
+        if not signed:
+            defs = ", ".join(f"{path} {value[:8]}" for path, value in files.items() if path.endswith(".def"))
+            raise AnalysisError(f"{self.folder} did not sign {layout_def} ({digest[:8]}); its DEF: {defs or 'none'}")
+        self.signed_def = (signed[0], digest)
+        self.files = files
         self.rows = netlist.read_instance_power(self.folder / "power" / "instances.tsv")
         self.groups = netlist.read_clock_groups(self.folder / "power" / "clocks.log")
         self.design = netlist.read_def(self.folder / "layout" / "final.def")
@@ -282,7 +306,7 @@ def read_windows(path):
     return rows
 
 
-def phase_tables(tile, top, analysis, run):
+def phase_tables(tile, top, analysis, run, period_ns):
     windows = read_windows(analysis / "windows.tsv")
     duration = collections.defaultdict(int)
     count = collections.Counter()
@@ -314,7 +338,7 @@ def phase_tables(tile, top, analysis, run):
         total = own + sram + tiles
         energy = total * duration[phase] * 1e-12 * 1e9
         energies[phase] = energy
-        table.add(PHASE_NAMES[phase], str(count[phase]), int(round(duration[phase] / 1000 / CLK_PERIOD_NS)),
+        table.add(PHASE_NAMES[phase], str(count[phase]), int(round(duration[phase] / 1000 / period_ns)),
                   f"{100 * duration[phase] / duration['run']:.1f}%", mw(own), mw(sram), mw(tiles), mw(total), energy,
                   f"{100 * energy / energies['run']:.1f}%" if "run" in energies else "")
     # the run's share column is filled once its energy is known
@@ -343,27 +367,29 @@ def phase_tables(tile, top, analysis, run):
 # activity
 
 def read_counts(path):
-    text = need(path, "RTL run log").read_text()
+    try:
+        edges, gates, slots = gate_activity.read_log(need(path, "RTL run log"), SLOT_STAGES)
+    except gate_activity.LogError as error:
+        raise AnalysisError(f"{path}: {error}")
+    text = Path(path).read_text(errors="replace")
     counts = {
-        "edges": {clock: int(value) for clock, value in re.findall(r"^COUNT edges (\w+) (\d+)$", text, re.M)},
-        "gates": [(name, int(edges), int(opened)) for name, edges, opened in re.findall(r"^COUNT gate (\S+) (\d+) (\d+)$", text, re.M)],
+        "edges": edges,
+        "gates": [(name, edges, opened) for name, (edges, opened, _) in gates.items()],
         "srams": [(name, int(reads), int(writes)) for name, reads, writes in re.findall(r"^COUNT sram (\S+) (\d+) (\d+)$", text, re.M)],
-        "slots": [(stage, *map(int, rest)) for stage, *rest in re.findall(r"^COUNT slots (\w+) (\d+) (\d+) (\d+) (\d+) (\d+)$", text, re.M)],
+        "slots": [(stage, *slots[stage]) for stage in SLOT_STAGES],
         "sweeps": re.search(r"^COUNT sweeps (\d+)$", text, re.M),
         "words": re.search(r"(\d+) loader words", text),
     }
-    if not counts["edges"] or not counts["gates"] or len(counts["srams"]) != 8 or len(counts["slots"]) != 5 \
-            or not counts["sweeps"] or not counts["words"]:
-        raise AnalysisError(f"{path} lacks some COUNT lines of the probe")
+    if len(counts["srams"]) != 8 or not counts["sweeps"] or not counts["words"]:
+        raise AnalysisError(f"{path} lacks the SRAM, sweep or loader counts of the probe")
     counts["sweeps"] = int(counts["sweeps"].group(1))
     counts["words"] = int(counts["words"].group(1))
     return counts
 
 
 def gate_name(path):
-    """A gate's instance in the layout, from the path of its counter in the bench."""
-    name = re.sub(r"^pse_tb\.dut\.", "", path)
-    return re.sub(r"\.u_power_count$", ".u_cell", name)
+    """A gate's instance in the layout, from the path of its counter below the design."""
+    return path + ".u_cell"
 
 
 def gate_table(counts, levels):
@@ -382,7 +408,9 @@ def gate_table(counts, levels):
         name = gate_name(path)
         clock = min(counts["edges"], key=lambda clock: abs(counts["edges"][clock] - edges))
         kind = re.sub(r"\[\d+\]", "[N]", re.sub(r"u_tile\d", "u_tileN", name))
-        kind = re.sub(r"(generator|feeder|read|_e)\d+", r"\1N", kind)
+        # the merge's gates stay apart by stage
+        kind = re.sub(r"(generator|feeder|read)\d+", r"\1N", kind)
+        kind = kind if kind.startswith("u_merge.") else re.sub(r"_e\d+", "_eN", kind)
         tile_free = re.sub(r"^u_tile\d\.", "", name)
         lever = units.gate_lever(tile_free)
         entry = kinds.setdefault((kind, clock), [lever, [], 0.0])
@@ -411,16 +439,35 @@ def sram_table(counts):
 
 
 def slot_table(counts):
+    """The slot registers' data toggles as built, and the stages that hold or clear an empty slot's data."""
+    holding, clearing = [], []
+    for stage, valid, empty, held, cleared, _, _ in counts["slots"]:
+        actual = valid + empty
+        if actual == held:
+            holding.append(stage)
+        elif actual == cleared:
+            clearing.append(stage)
+        else:
+            raise AnalysisError(f"the {stage} slots toggle {actual} times, neither held ({held}) nor cleared ({cleared})")
     table = Table("Data toggles of the slot registers", ["Stage", "In valid slots", "Clearing or filling an empty slot",
-                                                         "If empty slots held their data", "Saving", "Empty slot-cycles"],
-                  "Time and source bits of every slot register, RTL run of the workload. An empty slot is cleared "
-                  "to zero, so an event that follows an empty slot toggles from zero.")
+                                                         "If empty slots held their data", "Saving",
+                                                         "If empty slots were cleared", "Saved against clearing",
+                                                         "Empty slot-cycles"],
+                  "Time and source bits of every slot register, RTL run of the workload. Stages "
+                  f"{_stage_list(holding)} hold the data of an empty slot, and stages {_stage_list(clearing)} clear "
+                  "it to zero, so there an event that follows an empty slot toggles from zero. Saving is what "
+                  "holding would save where a stage clears.")
     savings = {}
-    for stage, valid, empty, held, slots, empty_slots in counts["slots"]:
+    for stage, valid, empty, held, cleared, slots, empty_slots in counts["slots"]:
         actual = valid + empty
         savings[stage] = 1 - held / actual if actual else 0.0
-        table.add(stage, valid, empty, held, f"{100 * savings[stage]:.1f}%", f"{100 * empty_slots / slots:.1f}%")
-    return table, savings
+        table.add(stage, valid, empty, held, f"{100 * savings[stage]:.1f}%", cleared,
+                  f"{100 * (cleared - actual) / cleared:.1f}%" if cleared else "", f"{100 * empty_slots / slots:.1f}%")
+    return table, savings, clearing
+
+
+def _stage_list(stages):
+    return " and ".join([", ".join(stages[:-1]), stages[-1]] if len(stages) > 1 else stages) or "none"
 
 
 SWEEP_PHASES = ("sweep", "sweep_load")
@@ -649,9 +696,19 @@ def lever_table(context):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="power and area tables of the signed layouts")
+    argv = sys.argv[1:] if argv is None else argv
+    if argv[:1] == ["join"]:
+        return join(argv[1:])
+    parser = argparse.ArgumentParser(description="power and area tables of the signed layouts at one speed grade; "
+                                                 "'join' puts the grades' tables into one file")
     parser.add_argument("--tile-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
+    parser.add_argument("--tile-config", required=True, help="the sign-off configuration of the tile's run")
+    parser.add_argument("--top-config", required=True, help="the sign-off configuration of the top's run")
+    parser.add_argument("--tile-def", required=True, help="the tile's DEF that the runs must have signed")
+    parser.add_argument("--top-def", required=True, help="the top's DEF that the runs must have signed")
+    parser.add_argument("--grade", required=True, help="the speed grade in MHz")
+    parser.add_argument("--period-ns", type=float, required=True, help="the grade's clk period")
     parser.add_argument("--analysis", required=True, help="folder of the runs, sessions and slack tables")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
@@ -659,10 +716,9 @@ def main(argv=None):
     parser.add_argument("--top-synth", required=True)
     parser.add_argument("--tile-log", action="append", default=[])
     parser.add_argument("--top-log", action="append", default=[])
-    parser.add_argument("--run", default="trial run", help="the name of the sign-off run in the captions")
+    parser.add_argument("--run", default="trial run", help="the name of the sign-off runs in the captions")
     parser.add_argument("--baseline", required=True, help="the earlier release's generated tables")
     parser.add_argument("--release", required=True, help="the release of the signed layouts")
-    parser.add_argument("--command", default="make power-analysis")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance-mw", type=float, default=0.05)
     arguments = parser.parse_args(argv)
@@ -675,10 +731,20 @@ def main(argv=None):
 
 def build(arguments):
     analysis = Path(arguments.analysis)
+    period = arguments.period_ns
     cells = netlist.read_liberty(arguments.liberty)
     sizes = netlist.read_lef_sizes(arguments.lef)
-    tile = Level("pse_tile", arguments.tile_signoff, cells)
-    top = Level("pse_top", arguments.top_signoff, cells)
+    tile = Level("pse_tile", arguments.tile_signoff, cells, arguments.tile_config, arguments.tile_def, period)
+    top = Level("pse_top", arguments.top_signoff, cells, arguments.top_config, arguments.top_def, period)
+    tile_report = hashlib.sha256((tile.folder / "report.json").read_bytes()).hexdigest()
+    counted = [path for path in top.files if path.endswith("/report.json")]
+    if not counted or any(top.files[path] != tile_report for path in counted):
+        raise AnalysisError(f"the top's run {top.folder} did not count the tile's run {tile.folder} "
+                            f"(it read {', '.join(counted) or 'no tile report'})")
+    baseline = compare.Baseline(arguments.baseline, arguments.grade)
+    if baseline.release != previous_release(arguments.release):
+        raise AnalysisError(f"{arguments.baseline} holds release {baseline.release}'s tables, not "
+                            f"{previous_release(arguments.release)}'s")
     run = arguments.run
     sections = []
 
@@ -688,7 +754,7 @@ def build(arguments):
     sections.append(("Breakdown", tables))
     macro = macro_group(tile, top, run)
 
-    phases, sessions, duration, (summed, run_energy) = phase_tables(tile, top, analysis, run)
+    phases, sessions, duration, (summed, run_energy) = phase_tables(tile, top, analysis, run, period)
     if abs(summed - run_energy) > 0.02 * run_energy:
         raise AnalysisError(f"the phases' energies add up to {summed:.2f} nJ, the whole run's to {run_energy:.2f} nJ")
     own_here = mw(sum(row.total for row in sessions["run"][0].values()))
@@ -700,14 +766,20 @@ def build(arguments):
     sections.append(("Units", [macro, tile_table, top_table]))
     sections.append(("Phases", phases))
 
+    # the RTL run that marked the phases must have run at the grade's clock
     counts = read_counts(analysis / "rtl" / "rtl.log")
+    outside_reset = sum(end - start for phase, start, end in read_windows(analysis / "windows.tsv") if phase != "reset")
+    if abs(counts["edges"]["clk"] - outside_reset / 1000 / period) > 2:
+        raise AnalysisError(f"the RTL run counts {counts['edges']['clk']} clk edges outside reset, its windows "
+                            f"{outside_reset / 1000 / period:.0f} at {period} ns")
     phase_nets = {(key, phase): saif.read_table(analysis / "activity" / f"{phase}.{key}.tsv")
                   for key in ("top", "tile") for phase in sessions}
     idle_phase = {"pse_top": "idle", "pse_tile": "load"}
     flops, flop_savings = flop_table([(top, 1), (tile, TILES)], phase_nets, sessions, idle_phase)
-    slots, slot_savings = slot_table(counts)
+    slots, slot_savings, clearing = slot_table(counts)
     srams, reads, writes = sram_table(counts)
-    sections.append(("Activity", [gate_table(counts, [tile, top]), flops, slots, srams]))
+    sections.append(("Activity", [gate_table(counts, [tile, top]), gate_savings(tile, top, analysis, sizes), flops,
+                                  slots, srams]))
 
     area, area_figures = area_tables([tile, top], sizes)
     for name, (placed, figure) in area_figures.items():
@@ -720,32 +792,39 @@ def build(arguments):
     tree, repeaters = clock_tree_table([tile, top], sizes)
     sections.append(("Area", area + repairs + [tree, scan_table([tile, top], sizes)]))
 
-    levers = levers_of(tile, top, sessions, duration, flop_savings, slot_savings, tile_top_classes, recover,
+    levers = levers_of(tile, top, sessions, duration, flop_savings, slot_savings, clearing, tile_top_classes, recover,
                        repeaters, sizes["sg13g2_slgcp_1"], sizes)
     sections.append(("Levers", [lever_table(levers)]))
 
-    baseline = compare.Baseline(arguments.baseline)
-    names = ["Release " + previous_release(arguments.release), "Release " + arguments.release]
+    grade = arguments.grade
+    names = [f"Release {baseline.release} ({baseline.grade} MHz, {baseline.run})",
+             f"Release {arguments.release} ({grade} MHz, {run})"]
     here = compare.current([table for _, tables in sections for table in tables],
                            {name: placed for name, (placed, _) in area_figures.items()})
-    comparison = [compare.headline(baseline, here, names, Table), compare.kinds_and_groups(baseline, here, names, Table)]
+    comparison = [goal_table([tile, top], run), compare.headline(baseline, here, names, Table),
+                  compare.kinds_and_groups(baseline, here, names, Table)]
     comparison += compare.units(baseline, here, names, Table)
     comparison.append(compare.phases(baseline, here, names, Table))
-    comparison.append(measured_levers(baseline, here, names, tile, top, analysis, counts, recover, sizes))
+    comparison.append(release_changes(baseline, here, names))
+    comparison.append(compare.levers(baseline, here, names, Table))
     sections.insert(0, (f"{names[0]} against {names[1]}", comparison))
 
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    text = [f".. Generated by {arguments.command} from the sign-off runs of both levels ({run}); do not edit.", ""]
+    heading = f"{grade} MHz"
+    text = [f".. {heading}: the sign-off runs of both levels ({run})", "", heading, "=" * len(heading), ""]
     for title, tables in sections:
         text += [title, "-" * len(title), ""]
         text += [table.rst() for table in tables]
     notes = [f"placed cell area of {name}: {placed:,.1f} um2 here, sign-off's cell_area_um2 {float(figure):,.1f}"
              for name, (placed, figure) in area_figures.items()]
+    notes += [f"{level.name} signed by {level.folder.name} ({level.config.name}, sign-off {level.version}, verdict "
+              f"{level.verdict}): {level.signed_def[0]} {level.signed_def[1][:12]}" for level in (tile, top)]
     text += ["Checks", "------", "", *[f"* {note}" for note in notes],
              f"* phases add up to {summed:.2f} nJ against {run_energy:.2f} nJ for the whole run",
              f"* the whole run's activity gives the top {own_here:.3f} mW without its tiles, sign-off's "
-             f"{own_signoff:.3f} mW ({own_here - own_signoff:+.3f} mW)", ""]
+             f"{own_signoff:.3f} mW ({own_here - own_signoff:+.3f} mW)",
+             f"* instances against sign-off's figures within {worst:.4f} mW", ""]
     out.write_text("\n".join(text))
     tsv = out.with_suffix(".tsv.d")
     tsv.mkdir(exist_ok=True)
@@ -757,6 +836,64 @@ def build(arguments):
     return 0
 
 
+def read_goals(config):
+    """The [[goal]] entries of a sign-off configuration and of the files that it includes, which sit beside the
+    project's signoff/ folder."""
+    settings = tomllib.loads(need(config, "sign-off configuration").read_text())
+    included = settings.get("include", [])
+    goals = []
+    for name in [included] if isinstance(included, str) else included:
+        goals += read_goals(Path(config).resolve().parent.parent / name)
+    return goals + settings.get("goal", [])
+
+
+def goal_table(levels, run):
+    table = Table("Goals", ["Level", "Figure", "Goal (at most)", "Signed", "Margin", "Sign-off's goals check"],
+                  f"The power and area goals of each level's sign-off configuration against the figures of its "
+                  f"run ({run}).")
+    for level in levels:
+        goals = [goal for goal in level.goals if goal["figure"].endswith(("_mw", "_um2"))]
+        if not any(goal["figure"].endswith("_mw") for goal in goals):
+            raise AnalysisError(f"{level.config} sets no power goal")
+        judged = {item["name"]: item["status"] for item in level.checks.get("goals", {}).get("items", [])}
+        for goal in goals:
+            if "max" not in goal:
+                raise AnalysisError(f"{level.config}: the goal on {goal['figure']} has no upper bound")
+            value = level.figure(goal["figure"])
+            limit = float(goal["max"])
+            status = judged.get(goal["figure"])
+            if status not in ("pass", "fail") or (status == "pass") != (value <= limit):
+                raise AnalysisError(f"{level.folder}/report.json: the goals check says {status or 'nothing'} "
+                                    f"of {goal['figure']} {value:.4f} against at most {limit}")
+            table.add(level.name, goal["figure"], limit, value, limit - value, status)
+    return table
+
+
+def join(argv):
+    parser = argparse.ArgumentParser(prog="report.py join", description="the grades' tables in one file")
+    parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("MHZ", "TABLES"))
+    parser.add_argument("--command", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args(argv)
+    runs, parts = [], []
+    try:
+        for grade, path in arguments.grade:
+            lines = need(path, f"tables of the {grade} MHz grade").read_text().splitlines()
+            first = re.fullmatch(rf"\.\. {grade} MHz: the sign-off runs of both levels \((.+)\)", lines[0])
+            if not first:
+                raise AnalysisError(f"{path} does not hold the {grade} MHz tables")
+            runs.append(f"{grade} MHz: {first.group(1)}")
+            parts += lines + [""]
+    except AnalysisError as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
+    text = [f".. Generated by {arguments.command} from the sign-off runs of both levels at each grade "
+            f"({'; '.join(runs)}); do not edit.", "", *parts]
+    Path(arguments.out).write_text("\n".join(text).rstrip("\n") + "\n")
+    print(f"wrote {arguments.out}")
+    return 0
+
+
 def previous_release(release):
     major, minor = (int(part) for part in release.split("."))
     if minor == 0:
@@ -764,186 +901,96 @@ def previous_release(release):
     return f"{major}.{minor - 1}"
 
 
-def read_activity_tcl(path):
-    """Sign-off's activity of each pin: transitions a second and the share of time high."""
-    text = need(path, "sign-off activity").read_text()
-    found = {}
-    for name, density, duty in re.findall(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$', text, re.M):
-        found[re.sub(r"\\(.)", r"\1", name)] = (float(density), float(duty))
-    if not found:
-        raise AnalysisError(f"{path} sets no activity")
-    return found
-
-
 def gate_session(analysis, lever, level):
     return netlist.read_instance_power(analysis / "gates" / f"{lever}.{level}.tsv")
 
 
-def measured_levers(old, new, names, tile, top, analysis, counts, recover, sizes):
-    """Each lever's estimate in the earlier release, that estimate on sign-off's workloads, and its share of
-    the measured difference between the releases."""
-    table = Table("Levers: estimate against measurement", [
-        "Lever", f"{names[0]} estimate (mW)", "Estimate on sign-off's workloads (mW)", "Measured (mW)",
-        "Estimated area (um2)", "Measured area (um2)", "Measured as"],
-        "Savings are positive, at the typical corner. The measurement follows sign-off, which counts the tile on "
-        "its own workload (four times) and the top on its own, so the estimates, made on the top's workload with "
-        "the tiles at its activity, are made again on those workloads. Gates are measured by opening them on "
-        "the signed layouts with sign-off's activity: every pin below them takes the clock of their input.")
-    levers = old.rows("Levers for the next release")
-
-    def estimate(prefix):
-        found = [row for row in levers if row["Lever"].startswith(prefix)]
-        if not found:
-            raise AnalysisError(f"{old.path}: no lever starting '{prefix}'")
-        return (sum(compare.number(row["Saving (mW)"], old.path) for row in found),
-                sum(compare.number(row["Saving (um2)"], old.path) for row in found))
-
-    flops = old.rows("Registers clocked while their data does not change")
-
-    def flop_power(level, unit_names, columns):
-        return sum(compare.number(row[column], old.path) for row in flops
-                   if row["Level"].startswith(level) and row["Unit"] in unit_names for column in columns)
-
-    # the tiles' idle share in their own run and in the top's workload
-    tile_activity = read_activity_tcl(tile.folder / "activity" / "activity.tcl")
-    if "fd_valid" not in tile_activity:
-        raise AnalysisError("sign-off's tile activity has no fd_valid")
-    own_idle = 1.0 - tile_activity["fd_valid"][1]
-    run_duration, run_nets = saif.read_table(analysis / "activity" / "run.tile.tsv")
-    top_idle = 1.0 - run_nets["fd_valid"][0] / run_duration
-    ratio = own_idle / top_idle if top_idle > 0 else 0.0
-
-    # gates opened on the signed layouts, and the area of their cells
-    opened, gate_area = {}, {}
-    for lever in ("stage", "rare", "new"):
-        gate_area[lever] = 0.0
+def gate_savings(tile, top, analysis, sizes):
+    """What the clock gates save on the signed layouts: each lever's gates opened, on sign-off's workloads."""
+    table = Table("Clock gates opened on the signed layouts", ["Gates", "Gates in the tile", "Gates at the top",
+                                                              "Saving (mW)", "Their area (um2)"],
+                  "Sign-off's power of each level again with sign-off's own activity, every pin below the "
+                  "opened gates at the rate of their clock input. The saving counts the tile four times, as "
+                  "sign-off does at the top.")
+    for lever, name in (("stage", "stage clock gates"), ("rare", "gates of rarely written registers"),
+                        ("new", "both kinds together")):
+        counts, area, opened = [], 0.0, 0.0
         for level, factor in ((tile, TILES), (top, 1)):
-            path = analysis / "gates" / f"{lever}.{level.name[4:]}.list"
-            if not path.is_file():
-                raise AnalysisError(f"gate list {path} is missing")
-            listed = path.read_text().split()
-            gate_area[lever] -= factor * sum(sizes[level.design.masters[name]] for name in listed)
-        for level in (tile, top):
-            log = need(analysis / "gates" / f"{lever}.{level.name[4:]}.log", "gate session log").read_text()
+            key = level.name[4:]
+            listed = need(analysis / "gates" / f"{lever}.{key}.list", "gate list").read_text().split()
+            unknown = [gate for gate in listed if gate not in level.design.masters]
+            if unknown:
+                raise AnalysisError(f"the {lever} gate list of {level.name} names {unknown[0]}, which is not in the layout")
+            counts.append(len(listed))
+            area += factor * sum(sizes[level.design.masters[gate]] for gate in listed)
+            log = need(analysis / "gates" / f"{lever}.{key}.log", "gate session log").read_text()
             before = re.search(r"^GATES signoff_mw ([\d.]+)$", log, re.M)
             signed = mw(sum(row.total for row in level.rows.values()))
             if not before or abs(float(before.group(1)) - signed) > 0.01:
                 raise AnalysisError(f"the {lever} gate session of {level.name} starts from "
                                     f"{before.group(1) if before else 'no'} mW, sign-off's instances add up to {signed:.4f}")
-        tile_rows, top_rows = gate_session(analysis, lever, "tile"), gate_session(analysis, lever, "top")
-        opened[lever] = (TILES * (sum(row.total for row in tile_rows.values()) - sum(r.total for r in tile.rows.values()))
-                         + sum(row.total for row in top_rows.values()) - sum(r.total for r in top.rows.values()))
-        if lever == "new":
-            tree_open = (TILES * sum(row.total for name, row in tile_rows.items()
-                                     if "clock tree buffers" in tile.attribution.shares.get(name, {}))
-                         + sum(row.total for name, row in top_rows.items()
-                               if "clock tree buffers" in top.attribution.shares.get(name, {})))
+            rows = gate_session(analysis, lever, key)
+            opened += factor * (sum(row.total for row in rows.values()) - sum(row.total for row in level.rows.values()))
+        table.add(name, counts[0], counts[1], mw(opened), area)
+    return table
 
-    # stage gates
-    gated = set(units.UNIT_CLASSES_GATED)
-    stage_mw, stage_um2 = estimate("Clock gates on the lane")
-    top_part = flop_power("pse_top", gated, ["Power outside sweeps (mW)"])
-    tile_part = flop_power("pse_tile", gated, ["Power outside sweeps (mW)"])
-    tree_part = stage_mw - top_part - tile_part
-    again = top_part + tile_part * ratio + tree_part * (top_part + tile_part * ratio) / (top_part + tile_part)
-    table.add("Stage clock gates", stage_mw, again, mw(opened["stage"]), stage_um2, gate_area["stage"],
-              f"the stage gates opened; the estimate's tile part ({tile_part:.2f} mW of registers and its share of "
-              f"the tree) scaled by the tiles' idle share, {100 * own_idle:.1f}% in their own run against "
-              f"{100 * top_idle:.1f}% in the top's workload")
 
-    # rarely written registers
-    rare_mw, _ = estimate("Seed, group-line and relay")
-    table.add("Rarely written registers on gated clocks", rare_mw, rare_mw, mw(opened["rare"]), "", gate_area["rare"],
-              "their gates opened; the estimate counts every unchanged edge of the run, so it stands on "
-              "either workload")
+def release_changes(old, new, names):
+    """The merge stage that release 1.4 added, the feed register that it removed and the clock trees."""
+    table = Table("What the release changed", ["Item", names[0], names[1], "Change"],
+                  "The top on its own workload and the clock trees of both levels, each figure from the tables of "
+                  "its release. A unit holds its registers, the logic that they feed and its clock gates.")
 
-    # held slots
-    held = "Empty slots keep their last"
-    held_mw, _ = estimate(held)
-    slots_old = {row["Stage"]: row for row in old.rows("Data toggles of the slot registers")}
-    slots_new = {stage: (valid, empty) for stage, valid, empty, _, _, _ in counts["slots"]}
-    stage_units = {"lane": ("pse_tile", "dead-time filter"), "tile": ("pse_tile", "tile sort"),
-                   "e10": ("pse_top", "merge E10 (levels 1 to 3)"), "e11": ("pse_top", "merge E11 (levels 4 to 6)")}
-    again_held = measured_held = 0.0
-    parts = []
-    for stage, (level, unit) in stage_units.items():
-        if stage not in slots_old or stage not in slots_new:
-            raise AnalysisError(f"no slot toggles of the {stage} stage in both releases")
-        share = compare.number(slots_old[stage]["Saving"], old.path) / 100
-        if level == "pse_tile":
-            before = TILES * old.value("Power of the tile by unit", "Tile (mW)", Unit=unit)
-            after = TILES * new.value("Power of the tile by unit", "Tile (mW)", Unit=unit)
-        else:
-            before = old.value("Power of the top by unit", "Total (mW)", Unit=unit)
-            after = new.value("Power of the top by unit", "Total (mW)", Unit=unit)
-        toggles_old = sum(compare.number(slots_old[stage][column], old.path)
-                          for column in ("In valid slots", "Clearing or filling an empty slot"))
-        toggles_new = sum(slots_new[stage])
-        again_held += before * share
-        saved = after * (toggles_old - toggles_new) / toggles_new if toggles_new else 0.0
-        measured_held += saved
-        parts.append(f"{stage} {100 * (toggles_old - toggles_new) / toggles_old:.0f}%")
-    table.add("Empty slots keep their data", held_mw, again_held, measured_held, "", "",
-              "each stage's power scaled by the fall in its slot registers' data toggles (" + ", ".join(parts)
-              + "), the rule of the estimate")
+    def top_units(side, pattern):
+        power = sum(value for unit, value in side.column("Power of the top by unit", "Unit", "Total (mW)").items()
+                    if re.search(pattern, unit))
+        area = sum(compare.number(row["Area (um2)"], side.path) for row in side.rows("Cell area by unit")
+                   if row["Level"] == "pse_top" and re.search(pattern, row["Unit"]))
+        registers = sum(compare.number(row["Registers"], side.path)
+                        for row in side.rows("Registers clocked while their data does not change")
+                        if row["Level"] == "pse_top" and re.search(pattern, row["Unit"]))
+        return power, area, registers
 
-    # clock trees
-    tree_mw, tree_um2 = estimate("Shallower clock trees")
-    tree_old = TILES * old.value("Clock tree cells", "Power (mW)", Level="pse_tile") + \
-        old.value("Clock tree cells", "Power (mW)", Level="pse_top")
-    area_old = TILES * old.value("Clock tree cells", "Area (um2)", Level="pse_tile") + \
-        old.value("Clock tree cells", "Area (um2)", Level="pse_top")
-    area_new = TILES * new.value("Clock tree cells", "Area (um2)", Level="pse_tile") + \
-        new.value("Clock tree cells", "Area (um2)", Level="pse_top")
-    table.add("Leaner clock trees", tree_mw, tree_mw, tree_old - mw(tree_open), tree_um2, area_old - area_new,
-              f"clock tree buffers, {tree_old:.2f} mW against {mw(tree_open):.2f} mW with the new gates open")
-
-    # repair
-    measured_repair = 0.0
-    for kind, prefix, name in (("timing repair buffers", "Timing repair buffers on paths", "Repair buffers taken back"),
-                               ("resized cells", "Resized cells on paths", "Resized cells taken back")):
-        estimate_mw, estimate_um2 = estimate(prefix)
-        sides = []
+    merge = r"^(clock gates of )?merge "
+    feeders = r"^(clock gates of )?feeders?( \d)?$"
+    for label, pattern in (("merge, every stage with its gates and group fields", merge), ("feeders, all four", feeders)):
+        before, after = top_units(old, pattern), top_units(new, pattern)
+        for index, what in enumerate(("power (mW)", "cell area (um2)", "registers")):
+            if what == "registers":
+                table.add(f"{label}, {what}", int(before[index]), int(after[index]), int(after[index] - before[index]))
+            else:
+                table.add(f"{label}, {what}", before[index], after[index], after[index] - before[index])
+    stages = sorted({unit for side in (old, new) for unit in side.column("Power of the top by unit", "Unit", "Total (mW)")
+                     if re.match(r"^merge E\d+ ", unit)}, key=lambda unit: (int(re.match(r"^merge E(\d+)", unit).group(1)),
+                                                                         unit not in old.column(
+                                                                             "Power of the top by unit", "Unit", "Total (mW)")))
+    for unit in stages:
+        values = []
         for side in (old, new):
-            values = [0.0, 0.0]
-            for level, factor in (("pse_tile", TILES), ("pse_top", 1)):
-                rows = [row for row in side.rows("Repair cells in the signed layouts")
-                        if row["Level"] == level and row["Kind"] == kind]
-                for row in rows:
-                    values[0] += factor * compare.number(row["Power (mW)"], side.path)
-                    values[1] += factor * compare.number(row["Area (um2)"], side.path)
-            sides.append(values)
-        measured_repair += sides[0][0] - sides[1][0]
-        table.add(name, estimate_mw, estimate_mw, sides[0][0] - sides[1][0], estimate_um2, sides[0][1] - sides[1][1],
-                  f"power and area of all {kind}, {sides[0][0]:.2f} against {sides[1][0]:.2f} mW, which also "
-                  "holds the repair left out where no path missed")
-    tight_mw, tight_um2 = estimate("Repair against sign-off's extraction")
-    tight_now = sum(values[5] * (TILES if level == "pse_tile" else 1) for (level, _), values in recover.items())
-    tight_area = sum(values[4] * (TILES if level == "pse_tile" else 1) for (level, _), values in recover.items())
-    table.add("Repair on sign-off's extraction", tight_mw, tight_mw, tight_mw - mw(tight_now), tight_um2,
-              tight_um2 - tight_area, f"repair cells within {PESSIMISM_NS:g} ns of sign-off's slack, "
-              f"{mw(tight_now):.2f} mW and {tight_area:,.0f} um2 left; part of the repair rows above")
-
-    # what the levers leave of the difference
-    total_old = old.value("Power by kind", "Total (mW)", Level="pse_top")
-    total_new = new.value("Power by kind", "Total (mW)", Level="pse_top")
-    split = mw(opened["new"]) + (tree_old - mw(tree_open)) + measured_held + measured_repair
-    table.add("All new gates together", stage_mw + rare_mw, "", mw(opened["new"]), "", gate_area["new"],
-              "the stage and rare gates opened in one session; the sum below takes this figure")
-    table.add("Remainder", "", "", total_old - total_new - split, "", "",
-              f"sign-off's top with four tiles, {total_old:.2f} against {total_new:.2f} mW, less the gates, tree, "
-              "held slots and repair rows")
-    table.add("Difference", "", "", total_old - total_new, "", "", "sign-off's top with four tiles")
+            found = side.column("Power of the top by unit", "Unit", "Total (mW)")
+            values.append(found[unit] + found.get("clock gates of " + unit, 0.0) if unit in found else None)
+        table.add(f"{unit} with its gates, power (mW)", *[value if value is not None else "" for value in values],
+                  values[1] - values[0] if None not in values else "")
+    for level in ("pse_tile", "pse_top"):
+        for column, what in (("Cells", "cells"), ("Power (mW)", "power (mW)"), ("Driving one tree cell", "single-load cells")):
+            before = old.value("Clock tree cells", column, Level=level)
+            after = new.value("Clock tree cells", column, Level=level)
+            if column == "Power (mW)":
+                table.add(f"clock tree of {level}, {what}", before, after, after - before)
+            else:
+                table.add(f"clock tree of {level}, {what}", int(before), int(after), int(after - before))
     return table
 
 
 # one gate a lane stage (input, sampler E4, sampler E5, draw, prefix sum, filter E7, filter output) and the
-# tile sort in each tile, and one for each feeder and merge stage at the top
-STAGE_GATES = TILES * (2 * 7 + 1) + 4 + 3
+# tile sort in each tile, and one for each feeder and merge stage (E9 to E12) at the top
+STAGE_GATES = TILES * (2 * 7 + 1) + 4 + 4
+SLOT_LABELS = {"lane": "the lane outputs", "tile": "the tile outputs", "e9": "E9", "e10": "E10", "e11": "E11",
+               "drive": "the drive lines"}
 
 
-def levers_of(tile, top, sessions, duration, flop_savings, slot_savings, tile_top_classes, recover, repeaters,
-              gate_size, sizes):
+def levers_of(tile, top, sessions, duration, flop_savings, slot_savings, clearing, tile_top_classes, recover,
+              repeaters, gate_size, sizes):
     rows = []
     run_top, run_tile = sessions["run"]
     run_ps = duration["run"]
@@ -980,23 +1027,26 @@ def levers_of(tile, top, sessions, duration, flop_savings, slot_savings, tile_to
     rows.append(["Seed, group-line and relay registers on gated clocks", f"{mw(rarely):.1f}", "",
                  "their edges with no change, whole run"])
 
-    # empty slots
+    # empty slots that are still cleared ahead of the drive lines, which must stay zero
     parts, saving = [], 0.0
-    for stage, name in (("lane", "dead-time filter"), ("tile", "tile sort")):
-        saving += tile_top_classes.get(name, [0, 0, 0, 0])[3] * TILES * slot_savings[stage]
+    run_sums = by_class(unit_sums(run_top, top.attribution))
+    stage_units = [("lane", tile_top_classes, "dead-time filter", TILES), ("tile", tile_top_classes, "tile sort", TILES)]
+    stage_units += [(stage, run_sums, unit, 1) for stage, unit in units.MERGE_STAGES.items()]
+    for stage, sums, unit, factor in stage_units:
+        if unit not in sums:
+            raise AnalysisError(f"no power of the unit {unit} on the top's workload")
+        saving += sums[unit][3] * factor * slot_savings[stage]
         parts.append(f"{stage} {100 * slot_savings[stage]:.0f}%")
-    run_sums = unit_sums(run_top, top.attribution)
-    for stage, unit in (("e10", "merge E10 (levels 1 to 3)"), ("e11", "merge E11 (levels 4 to 6)")):
-        saving += run_sums.get(unit, [0, 0, 0, 0])[3] * slot_savings[stage]
-        parts.append(f"{stage} {100 * slot_savings[stage]:.0f}%")
-    rows.append(["Empty slots keep their last time and source instead of zero (lane outputs, tile sort, E10 and "
-                 "E11; the drive lines stay zero)", f"up to {mw(saving):.1f}", "about 0",
-                 "Data toggles of the slot registers (" + ", ".join(parts) + "), taken as the share of each "
-                 "stage's whole power, so an upper bound"])
+    cleared = [SLOT_LABELS[stage] for stage in clearing if stage != "drive"]
+    rows.append(["Empty slots keep their last time and source where a stage still clears them ("
+                 + (" and ".join(cleared) or "none") + "; the drive lines stay zero)", f"up to {mw(saving):.1f}",
+                 "about 0", "Data toggles of the slot registers (" + ", ".join(parts) + "), taken as the share of "
+                 "each stage's whole power, so an upper bound"])
 
     # srams
-    sram_idle = sum(row.total for name, row in sessions["idle"][0].items()
-                    if top.design.masters.get(name) == SRAM_MASTER) if "idle" in sessions else 0.0
+    if "idle" not in sessions:
+        raise AnalysisError("the workload has no idle phase to measure the SRAMs without access")
+    sram_idle = sum(row.total for name, row in sessions["idle"][0].items() if top.design.masters.get(name) == SRAM_MASTER)
     rows.append(["SRAM enables", "0", "0", "reads a sweep are the minimum 2,048 and each word is written once; "
                  f"with no access the eight SRAMs draw {mw(sram_idle):.2f} mW"])
 

@@ -2,6 +2,14 @@ import re
 
 from netlist import GATE_PREFIX
 
+# Merge stages by the levels ahead of their registers. Level 7 is compared by key halves ahead of the E11
+# registers and exchanged after them.
+MERGE_E9 = "merge E9 (levels 1 and 2)"
+MERGE_E10 = "merge E10 (levels 3 and 4)"
+MERGE_E11 = "merge E11 (levels 5 and 6, level 7 compares)"
+MERGE_E12 = "merge E12 (levels 7 to 9)"
+MERGE_STAGES = {"e9": MERGE_E9, "e10": MERGE_E10, "e11": MERGE_E11}
+
 # registers, macros and clock gates by name, first match wins; \1 and \2 take the lane, tile or buffer
 LANE_RULES = [
     (r"^g_lane\[(\d)\]\.u_lane\.u_generator\d\.", r"lane \1 generators"),
@@ -28,10 +36,11 @@ TOP_RULES = [
     (r"^u_sram_b(\d)_k(\d)\.", r"SRAM b\1 k\2"),
     (r"^u_feeder(\d)\.", r"feeder \1"),
     (r"^u_loader\.", "loader"),
-    (r"^u_merge\.(e10_keys|e10_empty|g_slot\[\d+\]\.(e10_|u_e10_gate\.))", "merge E10 (levels 1 to 3)"),
-    (r"^u_merge\.(e11_keys|e11_empty|g_slot\[\d+\]\.(e11_|u_e11_gate\.))", "merge E11 (levels 4 to 6)"),
-    (r"^u_merge\.(drv_slot_|g_drive\[)", "merge E12 (levels 7 to 9)"),
-    (r"^u_merge\.(e1[01]_(group|first|last)|drv_(valid|group|first|last)|u_(e1[01]|drive)_group_gate\.)",
+    (r"^u_merge\.(e9_keys|e9_empty|g_slot\[\d+\]\.(e9_|u_e9_gate\.))", MERGE_E9),
+    (r"^u_merge\.(e10_keys|e10_empty|g_slot\[\d+\]\.(e10_|u_e10_gate\.))", MERGE_E10),
+    (r"^u_merge\.(e11_keys|e11_empty|g_slot\[\d+\]\.(e11_|u_e11_gate\.)|g_split\[\d+\]\.)", MERGE_E11),
+    (r"^u_merge\.(drv_slot_|g_drive\[)", MERGE_E12),
+    (r"^u_merge\.(e(9|10|11)_(group|first|last)|drv_(valid|group|first|last)|u_(e9|e10|e11|drive)_group_gate\.)",
      "merge group fields"),
     (r"^u_apb_regs\.", "APB registers"),
     (r"^u_cdc_(command|status)\.", "crossings"),
@@ -65,9 +74,10 @@ UNIT_CLASSES = [
     (r"^tile seeds", "tile seeds and group line"),
     (r"^SRAM ", "SRAMs"),
     (r"^feeder ", "feeders"),
-    (r"^merge E10", "merge E10 (levels 1 to 3)"),
-    (r"^merge E11", "merge E11 (levels 4 to 6)"),
-    (r"^merge E12", "merge E12 (levels 7 to 9)"),
+    (r"^merge E9 ", MERGE_E9),
+    (r"^merge E10 ", MERGE_E10),
+    (r"^merge E11 ", MERGE_E11),
+    (r"^merge E12 ", MERGE_E12),
     (r"^merge group", "merge group fields"),
 ]
 
@@ -93,8 +103,8 @@ def rules_for(level):
 
 # stages whose registers hold no data outside sweeps, which one clock gate a stage could stop
 UNIT_CLASSES_GATED = ["sampler A", "sampler B", "sampler C", "signal draw", "prefix sum and window",
-                      "dead-time filter", "lane input stage", "tile sort", "feeders", "merge E10 (levels 1 to 3)",
-                      "merge E11 (levels 4 to 6)", "merge E12 (levels 7 to 9)", "merge group fields"]
+                      "dead-time filter", "lane input stage", "tile sort", "feeders", MERGE_E9, MERGE_E10, MERGE_E11,
+                      MERGE_E12, "merge group fields"]
 
 # Clock gates by the lever of release 1.3 that placed them, first match wins. Gates that release 1.2
 # already had are kept apart, so that the new gates' saving can be measured with those left as they are.
