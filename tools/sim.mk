@@ -71,19 +71,13 @@ reset-sim:
 	  test $$status -eq 0 && grep -q '^RESET SIM PASS' seed_$$seed.log || exit 1; \
 	done
 
-# Clock gates on the workload: each gate's open edges against its clock's edges, and the data toggles of the
-# merge's held slots against clearing them
-GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity
-
+# Clock gates on the workload, from the power analysis's RTL run and counters: each gate's open edges
+# against its clock's edges, and the data toggles of every slot stage as built, held and cleared
 gate-activity:
 	rm -rf $(GATE_ACTIVITY_DIR)
-	mkdir -p $(GATE_ACTIVITY_DIR)
-	cd $(PSE_ROOT) && $(SIM_EXE) sim $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(TOP_RELEASE_RTL) tb/pse_tb.sv \
-	  scripts/power/gate_probe.sv --top pse_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=workload \
-	  >$(GATE_ACTIVITY_DIR)/rtl.log 2>&1; status=$$?; \
-	  test $$status -eq 0 && grep -q '^BENCH PASS' $(GATE_ACTIVITY_DIR)/rtl.log \
-	  || { grep -h -i -e '^bench' -e 'error' $(GATE_ACTIVITY_DIR)/rtl.log | head -n 8; echo "the workload fails on the RTL"; exit 1; }
-	python3 $(PSE_ROOT)/scripts/power/gate_activity.py $(GATE_ACTIVITY_DIR)/rtl.log | tee $(GATE_ACTIVITY_DIR)/gates.txt
+	$(call power_rtl_run,$(GATE_ACTIVITY_DIR),$(GATE_ACTIVITY_RTL),$(GATE_ACTIVITY_CASES),$(GATE_ACTIVITY_PERIOD_NS))
+	python3 $(PSE_ROOT)/scripts/power/gate_activity.py $(GATE_ACTIVITY_DIR)/rtl.log --stages $(GATE_ACTIVITY_STAGES) \
+	  >$(GATE_ACTIVITY_DIR)/gates.txt; status=$$?; cat $(GATE_ACTIVITY_DIR)/gates.txt; exit $$status
 
 # Pipeline stages and cloned registers on a routed layout. The release figures time sign-off's own
 # layout and slow extraction, and the session's worst setup slack must then match sign-off's within
@@ -158,18 +152,19 @@ define lanes1_bench
 endef
 
 # Workload runs for the power analysis, in the folder that holds the cases of the release analysed
-# (POWER_CASES_ROOT). The RTL run prints the phase marks and the probe's counts. Each
-# netlist run writes the activity of one window, from the window's start to its end, at which the run
-# stops. Registers and the SRAM models start at 0 in the netlist runs, because the scan chains of the
-# layout carry the SRAMs' unwritten read data to scan_out and the bench stops on an unknown output.
+# (POWER_CASES_ROOT), at the grade's clock period. The RTL run prints the phase marks and the probe's
+# counts. Each netlist run writes the activity of one window, from the window's start to its end, at
+# which the run stops. Registers and the SRAM models start at 0 in the netlist runs, because the scan
+# chains of the layout carry the SRAMs' unwritten read data to scan_out and the bench stops on an
+# unknown output.
 POWER_SIM_JOBS ?= 4
 
-# $(1) folder
+# $(1) folder, $(2) RTL sources, $(3) folder of the cases, $(4) clk period in ns
 define power_rtl_run
 	mkdir -p $(1)
-	cd $(POWER_CASES_ROOT) && $(SIM_EXE) sim $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(POWER_RTL) $(PSE_ROOT)/tb/pse_tb.sv \
+	cd $(3) && $(SIM_EXE) sim $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(2) $(PSE_ROOT)/tb/pse_tb.sv \
 	  $(PSE_ROOT)/scripts/power/phase_probe.sv $(PSE_ROOT)/scripts/power/count_probe.sv --top pse_tb --top power_phase_probe \
-	  --top power_count_probe --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=workload >$(1)/rtl.log 2>&1; \
+	  --top power_count_probe --seed $(SIM_SEED) --threads $(SIM_THREADS) +test=workload +period_ns=$(4) >$(1)/rtl.log 2>&1; \
 	  status=$$?; test $$status -eq 0 && grep -q '^BENCH PASS' $(1)/rtl.log \
 	  || { grep -h -i -e '^bench' -e 'error' $(1)/rtl.log | head -n 8; echo "the workload fails on the RTL"; exit 1; }
 endef
@@ -185,7 +180,7 @@ define power_netlist_runs
 	  while IFS=$$'\t' read -r window phase from to limit; do \
 	    while [ $$(jobs -rp | wc -l) -ge $(POWER_SIM_JOBS) ]; do wait -n; done; \
 	    $(SIM_EXE) sim -f $(2)/files.f --top pse_tb --top power_phase_probe -nospecify -initreg 0 --x-initial 0 \
-	      --seed $(SIM_SEED) --threads 1 +test=workload --activity $(2)/window_$$window.saif \
+	      --seed $(SIM_SEED) --threads 1 +test=workload +period_ns=$(POWER_PERIOD_NS) --activity $(2)/window_$$window.saif \
 	      --activity-scope pse_tb.dut --activity-from $$from $${limit:+-timeout $$limit} \
 	      --status $(2)/window_$$window.status --status-ended >$(2)/window_$$window.log 2>&1 & \
 	  done; wait; }
