@@ -15,6 +15,11 @@ Ports of pse_top
 Budgets are external input and output delays relative to the port's clock in
 the functional mode. Every input is driven by an ``sg13g2_buf_4`` and every port
 is loaded with 20 fF. In the shift mode every port has a budget of 20 ns. The
+table gives the 128 MHz part. From release 1.4 the same block is also sold as a
+140 MHz part, whose ``clk`` period is 7.1428 ns and whose 3.9 ns budgets become
+3.6 ns. The drive lines, ``laser_trig``, the loader stream, APB and ``pclk`` keep
+their budgets in both parts, since the pulse generators capture the drive lines
+at a fixed time after the clock edge. The
 reset behaviour holds from the fourth edge of the domain's clock after the reset
 falls until the logic behind the port is out of reset.
 
@@ -223,9 +228,11 @@ The tile budgets are referred to the tile's register clock, which is the tile's
 ``clk`` pin delayed by the tile's own insertion delay. The top's clock tree
 advances the pin by that delay, so that clock edge coincides with the top's
 registers. The remainder of each period belongs to the top. The feed leaves
-the feeder register one period ahead across a channel of at most 30 um, so the
-top keeps 2.5 ns of it. The tile output register feeds the top's first merge
-stage of three compare-exchange levels, so the top keeps 5.8 ns. In the shift
+the SRAM read registers one period ahead through the front-buffer select and a
+channel of at most 30 um, so the top keeps 2.5 ns of it. The tile output
+register feeds the top's first merge stage of two compare-exchange levels, so
+the top keeps 5.8 ns at 128 MHz and 5.1 ns at 140 MHz. The 3.9 ns budgets below
+are 3.6 ns at 140 MHz. In the shift
 mode every tile port has a budget of 20 ns. The port ``fd_half`` of one lane
 per tile is not built.
 
@@ -582,8 +589,9 @@ An access to an unmapped address completes with ``apb_pslverr`` = 1 and
 ``apb_prdata`` = 0 and has no effect. A write to a read-only register is ignored
 and completes without error.
 
-ID reads 0x0000_0103 on a release 1.3 part and 0x0000_0102 on a release 1.2
-part. Releases 1.0 and 1.1 have no ID register, so an access to 0x01C completes
+ID reads 0x0000_0104 on a release 1.4 part of either speed grade, 0x0000_0103
+on a release 1.3 part and 0x0000_0102 on a release 1.2 part. The grade is not
+encoded, since the two parts carry the same layout. Releases 1.0 and 1.1 have no ID register, so an access to 0x01C completes
 there with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, as at any unmapped
 address. That read tells a release 1.2 or later part from the earlier ones,
 and a host must treat a part that fails it as one whose DROPPED_TRIGGERS may
@@ -607,7 +615,8 @@ Drive-line batch
 ----------------
 
 During a sweep ``drv_valid`` is 1 for 512 consecutive cycles, one batch per group
-in group order. Each batch holds the events of the group's eight pixels in 32
+in group order, which takes 4.0 us on the 128 MHz part and 3.66 us on the 140 MHz
+part. The latencies in cycles are the same on both parts. Each batch holds the events of the group's eight pixels in 32
 slots, sorted by the key {invalid, time, src}.
 
 .. list-table::

@@ -608,7 +608,7 @@ synchronizer are hung on their own buffers afterwards, from a free net above
 any gate, 0.4 ns and 0.35 ns ahead of the registers they serve.
 
 From release 1.3 on, a trim follows the builder
-(``flow/1.3/common/clock_tree_trim.tcl``). It removes each buffer that drives a
+(``clock_tree_trim.tcl`` in the head's flow). It removes each buffer that drives a
 single tree cell and moves its load up, and each inverter pair of that kind,
 then steps every tree cell down one size at a time. An edit stands only while
 each register clock pin's slew stays within 0.10 ns and every other tree pin's
@@ -1468,8 +1468,8 @@ outline, the latencies, the register map and the interface rules are release
   of the 16 ID bits from a tie cell of its own (``pse_tie``), so that any bit
   can change in metal alone.
 
-Both levels are built from the head's sources with the scripts under
-``flow/1.3``. The top keeps release 1.2's core of 2,583.36 x 1,988.28 um, so its
+Both levels were built from the head's sources with the scripts under
+``flow/1.3``, which release 1.4 keeps in the record ``releases/1.3.patch``. The top keeps release 1.2's core of 2,583.36 x 1,988.28 um, so its
 die, its pins and the places of its macros stay, and ``make check-lef-pins``
 compares both levels' LEFs with release 1.2's pin by pin. The released layouts
 (the 1.0 tile and top, the 1.1 ECO and the 1.2 metal-only change) keep the
@@ -1691,6 +1691,175 @@ gated registers' mean only +0.077 ns against the free ones. From release 1.4 on:
 
 The aims at the slow corner are a top ``clk`` skew of at most 0.42 ns and a tile
 skew of at most 0.18 ns, with the drive-line registers within 0.3 ns of the mean.
+
+The signed trees (run 36, ``make clock-tree-report`` on the routed layouts with
+sign-off's extraction) against release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.3 (run 34)
+     - 1.4 (run 36)
+   * - tile tree cells, clock gates
+     - 435, 47
+     - 415, 47
+   * - tile cells that drive a single tree cell
+     - 47
+     - 63 (repeaters 33, inverter pairs 20, balancing 10)
+   * - tile ``clk`` insertion at slow, min / mean / max (ns)
+     - 1.016 / 1.113 / 1.194
+     - 1.254 / 1.332 / 1.428
+   * - tile skew slow / typical / fast (ns)
+     - 0.178 / 0.116 / 0.075
+     - 0.174 / 0.115 / 0.081
+   * - tile gated against free registers, slow: mean, skew (ns)
+     - +0.022, 0.178
+     - +0.021, 0.159
+   * - top tree cells ``clk``, ``pclk``; clock gates
+     - 1,223, 722; 169
+     - 1,547, 732; 198
+   * - top cells that drive a single tree cell, ``clk`` and ``pclk``
+     - 476
+     - 437 and 196 (repeaters 379, inverter pairs 80, balancing 174)
+   * - top ``clk`` insertion at slow, min / mean / max (ns)
+     - 3.282 / 3.767 / 4.057
+     - 3.058 / 3.271 / 3.647
+   * - top ``clk`` skew slow / typical / fast (ns)
+     - 0.775 / 0.430 / 0.249
+     - 0.589 / 0.336 / 0.191
+   * - top ``clk`` gated against free registers, slow: mean, skew (ns)
+     - +0.089, 0.775
+     - +0.023, 0.589
+   * - drive-line registers off the ``clk`` mean, slow / typical / fast (ns)
+     - up to 0.485
+     - -0.136 to +0.041 / -0.066 to +0.026 / -0.031 to +0.023
+   * - clock group power, typical, clock activity alone, gates open (mW)
+     - tile 3.249, top 15.075
+     - tile 3.711, top 15.735
+
+A single-load cell is kept as a repeater where its load is at least 50 um away,
+as one of an inverter pair that holds the polarity, or as a balancing cell whose
+removal moves its branch beyond the skew bound. The top has 29 more gates (the
+fourth merge stage) and 324 more ``clk`` tree cells, most of them on the merge
+column's new stage.
+
+The tile meets its skew aim. The top's ``clk`` skew of 0.589 ns misses the aim
+of 0.42 ns. Its latest registers are the read registers and the free data
+registers of the feeder beside the clock source (``u_feeder3``, +0.34 to +0.38
+ns off the mean), whose branch runs along the row of read registers at the SRAM
+pins. Routed, each stage of that branch is 0.04 to 0.07 ns slower than the
+placement estimate that the trim and the balance judge, 0.41 to 0.44 ns in all,
+where other branches differ by 0.02 to 0.13 ns. Hanging the read registers'
+gates earlier and a tighter slew bound on the trim were tried and dropped (run
+35). The skew costs no slack at either grade, since the feeder's paths have
+room, and is listed in ``signoff/pending``.
+
+Results at 7.1428 ns
+^^^^^^^^^^^^^^^^^^^^
+
+The stage report of the signed layouts (run 36) times sign-off's DEF and slow
+extraction and judges each stage against both periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Stage
+     - Arrival (ns)
+     - Share of 7.1428 / 7.8125
+     - Slack at 140 MHz (ns)
+     - Estimate (ns)
+   * - E4 (tile)
+     - 6.553
+     - 91.7 / 83.9%
+     - +0.037
+     - 6.49
+   * - E5 (tile)
+     - 6.437
+     - 90.1 / 82.4%
+     - +0.139
+     - 6.64
+   * - E9 (tile)
+     - 6.245
+     - 87.4 / 79.9%
+     - +0.333
+     - 6.53
+   * - E9
+     - 5.955
+     - 83.4 / 76.2%
+     - +0.636
+     - 4.67
+   * - E10
+     - 6.173
+     - 86.4 / 79.0%
+     - +0.318
+     - 4.67
+   * - E11
+     - 6.674
+     - 93.4 / 85.4%
+     - +0.061
+     - 5.39
+   * - E12
+     - 6.672
+     - 93.4 / 85.4%
+     - +0.043
+     - 5.48
+
+No register drives more than 32 sinks (widest 23 in the tile, 22 at the top).
+The top merge's stages came out 0.8 to 1.3 ns above their estimates, because
+the estimates counted the merge levels at their synthesized delay without the
+repair buffers and wire of a 2 mm column.
+
+Each SRAM clock runs 1.17 to 1.43 ns ahead of its read registers at slow. The
+read paths keep at least 0.85 ns of setup slack at slow and 1.67 ns of hold at
+fast. At the SRAM inputs the least setup slack at slow is 0.61 ns (``A_DIN``),
+1.21 ns (``A_ADDR``, ``A_MEN``), 1.67 ns (``A_WEN``) and 1.94 ns (``A_REN``),
+and the least hold slack at fast 0.26 ns (``A_ADDR``) and 0.29 ns (``A_DIN``).
+
+Power and area of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The goals of release 1.3 stand at 128 MHz, and scaled by 140/128 at 140 MHz.
+The tile keeps 1.3's RTL, and its cell area grew 4.4% over 1.3's at the
+tighter period; the area tables split the growth by kind of cell. Sign-off's figures at the typical corner (run 36):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.3 (run 34)
+     - 1.4, 128 MHz
+     - 1.4, 140 MHz
+   * - tile power (goal)
+     - 23.17 mW
+     - 23.56 mW (24.3)
+     - 25.77 mW (26.6)
+   * - top's own cells (goal)
+     - 41.59 mW
+     - 42.28 mW (44.0)
+     - 46.10 mW (48.1)
+   * - top (goal)
+     - 169.53 mW
+     - 171.77 mW (176.5)
+     - 187.63 mW (193.0)
+   * - supply budget, top's workload with the tiles at its activity
+     - 148.45 mW
+     - 150.26 mW
+     - 163.90 mW
+   * - idle cycle
+     - 10.15 mW
+     - 10.96 mW
+     - 11.94 mW
+   * - cell area tile, top (goals 301,250 and 702,200 um2)
+     - 286,913, 668,784 um2
+     - 299,559, 681,287 um2
+     - the same layout
+
+``doc/power_area_tables_1.4.rst`` (``make power-analysis``) splits these by
+kind, group, unit and workload phase at both grades.
 
 Timing plan
 -----------

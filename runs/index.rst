@@ -361,3 +361,23 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      - 0, DRC clean
      - tile 286,913, top 668,784; 169.53 mW signed, 148.45 mW supply budget
+   * - 35
+     - both, release 1.4 builds at 140 MHz
+     - 6cfd369
+     - RTL trials at placement, routed builds, skew attempts
+     - tile +0.035, top +0.034 (flow)
+     - 0
+     - tile +0.103, top +0.105 (flow)
+     -
+     -
+     - top clk skew 0.542 ns (flow), two attempts dropped
+   * - 36
+     - both, release 1.4 sign-off at 140 and 128 MHz
+     - 6cfd369
+     - whole and release sign-off of both grades, project checks, power analysis
+     - 140 MHz tile +0.036, top +0.043; 128 MHz tile +0.447, top +0.712
+     - 0
+     - tile +0.116, top +0.105
+     -
+     - 0, DRC clean
+     - tile 299,559, top 681,287; 25.77 / 187.63 mW at 140 MHz, 23.56 / 171.77 mW at 128 MHz
