@@ -15,7 +15,9 @@ Every power and area goal of both grades is met.
    SIGNOFF PASS pse_top_140: 31 passed; not applicable: frozen, rebuilt, record
    SIGNOFF PASS pse_top: 31 passed; not applicable: frozen, rebuilt, record
    SIGNOFF PASS pse_tile_140: 30 passed; not applicable: frozen, macros, rebuilt, levels (--release)
-   SIGNOFF PASS pse_tile: 30 passed (--release)
+   SIGNOFF PASS pse_tile: 30 passed; not applicable: frozen, macros, rebuilt, levels (--release)
+   SIGNOFF PASS pse_top_140: 32 passed; not applicable: frozen, rebuilt (--release)
+   SIGNOFF PASS pse_top: 32 passed; not applicable: frozen, rebuilt (--release)
    figures: top 140 MHz power_mw=187.63 own_power_mw=46.104 setup_slack_ns=0.042669 hold_slack_ns=0.10531
    figures: top 128 MHz power_mw=171.77 own_power_mw=42.285 setup_slack_ns=0.71237 hold_slack_ns=0.10531
    figures: tile 140 MHz power_mw=25.768 setup_slack_ns=0.035692; 128 MHz power_mw=23.559 setup_slack_ns=0.44691
@@ -89,6 +91,22 @@ Each ran with the scripts of commit c0f04ab (the power analysis with those of
   slack at least 0.853 ns at 140 MHz.
 * ``make power-analysis POWER_RUN_NAME="run 36"`` wrote
   ``doc/power_area_tables_1.4.rst`` (both grades against 1.3's tables).
+
+At the declaration, on a clean clone of commit c0f04ab, ``make
+check-released-layouts`` rebuilt releases 1.0 to 1.3 from an empty build folder
+to their hashes in 25 minutes, and ``make check-lef-pins LEF_PIN_RELEASES="1.2
+1.3"`` found the top's 848 pins and 899 shapes as in both releases. The same
+clone rebuilt the 1.4 top (GDS 2eead1be...), as did a CI run on a clean clone
+of commit 93d7b4c, and ``make check-id-ties`` passed there (16 tie cells, one pin
+each).
+
+::
+
+   release 1.0 tile: build/pse_tile/final.gds 60e11281... as released
+   release 1.2 top: build/metal/pse_top/final.def a4b80280... as released
+   release 1.3 top: build/1.3/pse_top/final.gds 78b5f30b... as released
+   release 1.4 top: build/1.4/pse_top/final.gds 2eead1be... as released
+   LEF PINS PASS pse_top: size 2603.52 x 2010.96, 848 pins and 899 shapes as released
 
 Two of these checks failed at first and were fixed before the figures above.
 Flat timing read the top's SDC on the flat netlist, which chose its port

@@ -50,16 +50,15 @@ them (`make LAYOUT=released`), release 1.3 in a tree of its own that its record
 `rtl/` part of its record (`make release-sources`). Continuous integration
 rebuilds the newest release, which is now the head, and checks its hashes;
 `make check-released-layouts` rebuilds releases 1.0 to 1.3 and runs at each
-declaration (for 1.4 on a clean clone of c0f04ab; run 36 gives the result). The testbenches and
+declaration: for 1.4 on a clean clone of c0f04ab, where releases 1.0 to 1.3 rebuilt to their hashes in 25 minutes (run 36). The testbenches and
 workload cases are release 1.2's byte for byte; the release data that the
 model writes beside the cases gives the ID value and latencies (specification,
 Release data).
 
 Both levels pass their whole sign-off runs (SIGNOFF PASS) at both grades on
 the 1.4 layouts of commit 6cfd369 (run 36), the tile first in each grade, with
-every power and area goal of both grades met. The tile passes its release runs
-(`--release`) at both grades; the top's release runs were still running at the
-commit that declares 1.4, and run 36 gives their result. The project's own checks (flat timing, stage report, hand-off,
+every power and area goal of both grades met, and their release runs
+(`--release`) at both grades as well. The project's own checks (flat timing, stage report, hand-off,
 correlation, clock tree) were run with the scripts of commit c0f04ab and the
 power analysis with those of commit 2834b2f, on run 36's folders, each grade
 with `GRADE=140` or `GRADE=128`.
@@ -82,8 +81,8 @@ Every figure names its run in [runs/](runs/index.rst).
 | Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same |
 | Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 |
 | ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same |
-| Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; LEF pins as 1.2's and 1.3's (make check-lef-pins) | the same layout |
-| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.8% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout |
+| Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout |
+| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout |
 | Channels between tiles | at most 30 um | 29.82 um | 29.82 um | 29.82 um |
 | Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same |
 | Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same |
@@ -96,7 +95,7 @@ Every figure names its run in [runs/](runs/index.rst).
 | SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same |
 | Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels |
 | Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) |
-| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.4 from committed files to its hashes (releases/layouts.tsv); 1.0 to 1.3 by make check-released-layouts (run 36) | the same |
+| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same |
 
 Excerpts of the reports (run 36):
 
@@ -106,6 +105,7 @@ SIGNOFF PASS pse_tile: 29 passed; not applicable: frozen, macros, rebuilt, level
 SIGNOFF PASS pse_top_140: 31 passed; not applicable: frozen, rebuilt, record
 SIGNOFF PASS pse_top: 31 passed; not applicable: frozen, rebuilt, record
 SIGNOFF PASS pse_tile_140: 30 passed (--release); SIGNOFF PASS pse_tile: 30 passed (--release)
+SIGNOFF PASS pse_top_140: 32 passed (--release); SIGNOFF PASS pse_top: 32 passed (--release)
 PASS  goals   7 of 7 items passed (top 140 MHz: own_power_mw 46.10, power_mw 187.63, cell_area_um2 681,287)
 PASS  goals   3 of 3 items passed (tile 140 MHz: power_mw 25.77, cell_area_um2 299,559)
 flat slow setup WNS 0.032, fast hold WNS 0.105 ns (140 MHz)
