@@ -151,9 +151,9 @@ check-newest-release: release-tree-layouts-$(NEWEST_RELEASE)
 endif
 
 # The record of release 1.3 turns the head's files under TREE_PATHS into the declared release's, with the
-# head's flow folder in place of 1.3's. It was written again at every commit that changed what it covers
-# up to the declaration of release 1.4, whose files it now turns into 1.3's. The first change after 1.4
-# needs a record of 1.4, and this check then writes 1.3's record from 1.4's files.
+# head's flow folder in place of 1.3's. It is written again at every commit that changes what it covers
+# while the head is release 1.4. Once the head moves on, a record of 1.4 comes first, and this one is
+# written from 1.4's files.
 .PHONY: record-1.3 check-record-1.3
 RECORD_OUT ?= releases/1.3.patch
 RECORD_1.3_COMMIT = 780f827affed0a656a4e6289ef64f9fcb42ad72e

@@ -189,7 +189,7 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the newest release, one module per file |
-| `releases/` | one record per older release, which turns the next newer release's sources into its own (from 1.3 on its scripts, constraints and settings too), and the hashes of every release's layouts; a declared record never changes; 1.3's turns release 1.4's files into 1.3's |
+| `releases/` | one record per older release, which turns the next newer release's sources into its own (from 1.3 on its scripts, constraints and settings too), and the hashes of every release's layouts; a record never changes once the head has moved past the next release; 1.3's is written again while the head is 1.4 |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches, with the release data in `release/` |
