@@ -108,6 +108,21 @@ each).
    release 1.4 top: build/1.4/pse_top/final.gds 2eead1be... as released
    LEF PINS PASS pse_top: size 2603.52 x 2010.96, 848 pins and 899 shapes as released
 
+The CI run on a clean clone of 93d7b4c rebuilt both levels to their hashes and
+passed every step up to ``equiv-tile``, which ended INCONCLUSIVE after its 600 s
+budget on 4 threads, with three other runs on the machine. The same job on 8
+threads proved the tile EQUIVALENT in about 400 s, so the equivalence now runs
+on 8 threads with 1,800 s (commit f843547). On that clone at commit 2cae29d the
+remaining CI steps passed in 11 minutes: ``equiv-tile`` and ``equiv-top``
+EQUIVALENT, SCAN SHIFT PASS (tile 4 chains, top 20 chains), STAGE REPORT PASS
+on the flow's layouts, and ``check-record-1.3``. A whole CI run at 2cae29d was
+not repeated.
+
+::
+
+   [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out   (4 threads, 600 s)
+   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate     (8 threads)
+
 Two of these checks failed at first and were fixed before the figures above.
 Flat timing read the top's SDC on the flat netlist, which chose its port
 reference among the tiles' registers and read -0.199 ns on ``drv_slot_time``

@@ -61,7 +61,11 @@ every power and area goal of both grades met, and their release runs
 (`--release`) at both grades as well. The project's own checks (flat timing, stage report, hand-off,
 correlation, clock tree) were run with the scripts of commit c0f04ab and the
 power analysis with those of commit 2834b2f, on run 36's folders, each grade
-with `GRADE=140` or `GRADE=128`.
+with `GRADE=140` or `GRADE=128`. A CI run (`.ci/run`) on a clean clone of
+93d7b4c passed every step up to the tile's equivalence, whose proof ran out of
+its 600 s budget on 4 threads while three other runs loaded the machine; with 8
+threads and 1,800 s (commit f843547) the remaining steps, both equivalences
+included, passed on that clone at commit 2cae29d, in 71 minutes in all.
 Every figure names its run in [runs/](runs/index.rst).
 
 | Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) |
