@@ -38,10 +38,9 @@ help:
 	@echo "make correlation   the flow's routed timing against sign-off's on the worst paths"
 	@echo "make clock-tree-report  clock tree figures of a layout (TREE_LEVEL, TREE_LAYOUT, TREE_SPEF)"
 	@echo "make power-analysis  power and area of the signed layouts at 128 and 140 MHz against release 1.3's"
-	@echo "                   tables (TILE_SIGNOFF_OUT_128, TOP_SIGNOFF_OUT_128, TILE_SIGNOFF_OUT_140, TOP_SIGNOFF_OUT_140,"
-	@echo "                   POWER_GRADES, POWER_LAYOUT_BUILD, POWER_RUN_NAME, POWER_TABLES)"
-	@echo "make power-rtl     the RTL run of the power analysis and its counts alone (POWER_GRADE 128 or 140)"
-	@echo "make gate-activity  clock gates and slot registers on the workload (GATE_ACTIVITY_GRADE 128 or 140)"
+	@echo "                   tables (SIGNOFF_DIR, POWER_GRADES, POWER_LAYOUT_BUILD, POWER_RUN_NAME, POWER_TABLES)"
+	@echo "make power-rtl     the RTL run of the power analysis and its counts alone (GRADE 128 or 140)"
+	@echo "make gate-activity  clock gates and slot registers on the workload (GRADE 128 or 140)"
 	@echo "make signoff       every level from its sources, the whole sign-off runs, flat timing, stage reports"
 
 test: ci
@@ -153,9 +152,10 @@ endif
 # The record of release 1.3 turns the head's files under TREE_PATHS into the declared release's, with the
 # head's flow folder in place of 1.3's. It is written again at every commit that changes what it covers
 # while the head is release 1.4. Once the head moves on, a record of 1.4 comes first, and this one is
-# written from 1.4's files.
+# written from 1.4's files. Its tools/ part names the tools and stands in tools/releases/.
 .PHONY: record-1.3 check-record-1.3
 RECORD_OUT ?= releases/1.3.patch
+RECORD_TOOLS_OUT ?= tools/releases/1.3.patch
 RECORD_1.3_COMMIT = 780f827affed0a656a4e6289ef64f9fcb42ad72e
 RECORD_DIR = $(CI_DIR)/record
 record-1.3:
@@ -165,14 +165,19 @@ record-1.3:
 	mv $(RECORD_DIR)/1.3/flow/1.3 $(RECORD_DIR)/1.3/flow/head
 	test -z "$$(git -C $(PSE_ROOT) status --porcelain --untracked-files=all -- $(TREE_PATHS) | grep '^??')" \
 	  || { echo "untracked files under $(TREE_PATHS)"; exit 1; }
-	RECORD_PATHS="$(TREE_PATHS)" scripts/release_record.sh 1.3=$(RECORD_DIR)/1.3 $(HEAD_RELEASE)=$(PSE_ROOT) \
-	  >$(RECORD_OUT)
+	RECORD_PATHS="$(filter-out tools,$(TREE_PATHS))" scripts/release_record.sh 1.3=$(RECORD_DIR)/1.3 \
+	  $(HEAD_RELEASE)=$(PSE_ROOT) >$(RECORD_OUT)
+	@mkdir -p $(dir $(RECORD_TOOLS_OUT))
+	RECORD_PATHS=tools RECORD_EXCLUDE=releases scripts/release_record.sh 1.3=$(RECORD_DIR)/1.3 \
+	  $(HEAD_RELEASE)=$(PSE_ROOT) >$(RECORD_TOOLS_OUT)
 
 # the committed record against one written afresh, so that no change at the head goes unrecorded
 check-record-1.3:
-	$(MAKE) --no-print-directory record-1.3 RECORD_OUT=$(CI_DIR)/1.3.patch
-	cmp releases/1.3.patch $(CI_DIR)/1.3.patch || { diff releases/1.3.patch $(CI_DIR)/1.3.patch | head -20; \
-	  echo "releases/1.3.patch is not the record of the head's files: make record-1.3"; exit 1; }
+	$(MAKE) --no-print-directory record-1.3 RECORD_OUT=$(CI_DIR)/1.3.patch RECORD_TOOLS_OUT=$(CI_DIR)/1.3.tools.patch
+	@for pair in releases/1.3.patch:$(CI_DIR)/1.3.patch tools/releases/1.3.patch:$(CI_DIR)/1.3.tools.patch; do \
+	  cmp $${pair%%:*} $${pair#*:} || { diff $${pair%%:*} $${pair#*:} | head -20; \
+	    echo "$${pair%%:*} is not the record of the head's files: make record-1.3"; exit 1; }; \
+	done
 
 # the head's spare cells, as the flow placed them, for the integration notes
 .PHONY: spare-table
@@ -286,11 +291,11 @@ clock-tree-report:
 
 # Power and area of the signed layouts at each speed grade: sign-off's power of each level split by kind,
 # group and unit, the workload's phases measured on netlist runs of the simulator at the grade's clock,
-# activity, area, repair cells and their slack, against release 1.3's tables. TOP_SIGNOFF_OUT_128 and
-# TILE_SIGNOFF_OUT_128 name the 128 MHz sign-off runs that are read, TOP_SIGNOFF_OUT_140 and TILE_SIGNOFF_OUT_140
-# the 140 MHz ones, POWER_LAYOUT_BUILD the layout build that all of them signed (its synthesis, logs and
-# tile views), and POWER_RTL the sources of the RTL runs that mark the phases. POWER_GRADES names the grades
-# analysed again; the tables of both grades are then joined into POWER_TABLES.
+# activity, area, repair cells and their slack, against release 1.3's tables. Each grade reads its own
+# sign-off runs (TILE_SIGNOFF_OUT and TOP_SIGNOFF_OUT, in SIGNOFF_DIR by grade), POWER_LAYOUT_BUILD names
+# the layout build that all of them signed (its synthesis, logs and tile views), and POWER_RTL the sources
+# of the RTL runs that mark the phases. POWER_GRADES names the grades analysed again; the tables of both
+# grades are then joined into POWER_TABLES.
 .PHONY: power-analysis power-grade power-tables power-rtl power-sessions gate-sessions
 POWER_SCRIPTS = $(PSE_ROOT)/scripts/power
 # Sign-off's database is read by the open timer that wrote it: the layout tool refuses its schema, and
@@ -306,34 +311,21 @@ POWER_TILE_WORK = $(POWER_LAYOUT_BUILD)/pse_tile
 POWER_TOP_WORK = $(POWER_LAYOUT_BUILD)/pse_top
 POWER_TILE_VIEWS = $(POWER_TILE_WORK)/views
 
-# Speed grades. The phases are counted in cycles, so every simulator run of a grade runs at its clock, and
-# the power of a grade is read from its own sign-off runs and their goals.
+# Speed grades, one a call (GRADE, as for the other checks of signed layouts). The phases are counted in
+# cycles, so every simulator run of a grade runs at its clock, and the power of a grade is read from its
+# own sign-off runs and their goals.
 POWER_GRADES ?= 128 140
-POWER_GRADE ?= 128
-POWER_PERIOD_NS_128 = 7.8125
-POWER_PERIOD_NS_140 = 7.1428
-POWER_PERIOD_NS = $(POWER_PERIOD_NS_$(POWER_GRADE))
-$(if $(POWER_PERIOD_NS),,$(error POWER_GRADE is 128 or 140, not $(POWER_GRADE)))
-POWER_CONFIG_SUFFIX_128 =
-POWER_CONFIG_SUFFIX_140 = _140
-TILE_SIGNOFF_OUT_128 ?= $(BUILD_DIR)/signoff/pse_tile
-TOP_SIGNOFF_OUT_128 ?= $(BUILD_DIR)/signoff/pse_top
-TILE_SIGNOFF_OUT_140 ?= $(BUILD_DIR)/signoff/pse_tile_140
-TOP_SIGNOFF_OUT_140 ?= $(BUILD_DIR)/signoff/pse_top_140
-POWER_SIGNOFF_tile_128 = $(TILE_SIGNOFF_OUT_128)
-POWER_SIGNOFF_top_128 = $(TOP_SIGNOFF_OUT_128)
-POWER_SIGNOFF_tile_140 = $(TILE_SIGNOFF_OUT_140)
-POWER_SIGNOFF_top_140 = $(TOP_SIGNOFF_OUT_140)
-POWER_SIGNOFF_tile = $(POWER_SIGNOFF_tile_$(POWER_GRADE))
-POWER_SIGNOFF_top = $(POWER_SIGNOFF_top_$(POWER_GRADE))
-POWER_CONFIG_tile = $(PSE_ROOT)/signoff/pse_tile$(POWER_CONFIG_SUFFIX_$(POWER_GRADE)).toml
-POWER_CONFIG_top = $(PSE_ROOT)/signoff/pse_top$(POWER_CONFIG_SUFFIX_$(POWER_GRADE)).toml
+POWER_PERIOD_NS = $(CHECK_PERIOD)
+POWER_SIGNOFF_tile = $(TILE_SIGNOFF_OUT)
+POWER_SIGNOFF_top = $(TOP_SIGNOFF_OUT)
+POWER_CONFIG_tile = $(PSE_ROOT)/signoff/pse_tile$(GRADE_SUFFIX).toml
+POWER_CONFIG_top = $(PSE_ROOT)/signoff/pse_top$(GRADE_SUFFIX).toml
 POWER_RUN_NAME ?= trial run
 POWER_RUN_NAME_128 ?= $(POWER_RUN_NAME)
 POWER_RUN_NAME_140 ?= $(POWER_RUN_NAME)
 
 ANALYSIS_ROOT = $(BUILD_DIR)/analysis
-ANALYSIS_DIR = $(ANALYSIS_ROOT)/$(POWER_RELEASE)-$(POWER_GRADE)
+ANALYSIS_DIR = $(ANALYSIS_ROOT)/$(POWER_RELEASE)-$(GRADE)
 POWER_TOP_NETLIST = $(POWER_SIGNOFF_top)/layout/final.v
 POWER_TILE_NETLIST = $(POWER_SIGNOFF_tile)/layout/final.v
 POWER_MACRO_LIBS = $(ANALYSIS_DIR)/libs/$(SRAM_NAME)_typ_1p20V_25C.lib $(ANALYSIS_DIR)/libs/pse_tile_typ.lib
@@ -360,11 +352,10 @@ $(RELEASE_CASES_DIR)/%/tests/cases/release/release.hex: $(wildcard $(PSE_ROOT)/m
 
 # Clock gates and slot registers on the workload of the head's RTL (make gate-activity). The probe names the
 # head's merge stages, so it compiles with no older release.
-GATE_ACTIVITY_GRADE ?= $(POWER_GRADE)
-GATE_ACTIVITY_PERIOD_NS = $(POWER_PERIOD_NS_$(GATE_ACTIVITY_GRADE))
+GATE_ACTIVITY_PERIOD_NS = $(CHECK_PERIOD)
 GATE_ACTIVITY_RTL = $(POWER_RTL)
 GATE_ACTIVITY_CASES = $(call release_cases,$(HEAD_RELEASE))
-GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity/$(GATE_ACTIVITY_GRADE)
+GATE_ACTIVITY_DIR = $(CHECKS_DIR)/gate_activity/$(GRADE)
 GATE_ACTIVITY_STAGES = lane,tile,e9,e10,e11,drive
 gate-activity: $(GATE_ACTIVITY_CASES)/tests/cases/release/release.hex
 
@@ -462,14 +453,14 @@ power-grade: power-sessions gate-sessions $(ANALYSIS_DIR)/slack/pse_tile.tsv $(A
 	python3 $(POWER_SCRIPTS)/report.py --tile-signoff $(POWER_SIGNOFF_tile) --top-signoff $(POWER_SIGNOFF_top) \
 	  --tile-config $(POWER_CONFIG_tile) --top-config $(POWER_CONFIG_top) \
 	  --tile-def $(POWER_TILE_WORK)/final.def --top-def $(POWER_TOP_WORK)/final.def \
-	  --grade $(POWER_GRADE) --period-ns $(POWER_PERIOD_NS) \
+	  --grade $(GRADE) --period-ns $(POWER_PERIOD_NS) \
 	  --analysis $(ANALYSIS_DIR) $(addprefix --liberty ,$(POWER_LIBS_top)) \
 	  $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(POWER_TILE_VIEWS)/pse_tile.lef) \
 	  --tile-synth $(POWER_TILE_WORK)/results/$(PLATFORM)/pse_tile/base/1_2_yosys.v \
 	  --top-synth $(POWER_TOP_WORK)/results/$(PLATFORM)/pse_top/base/1_2_yosys.v \
 	  $(addprefix --tile-log ,$(POWER_TILE_LOGS)) $(addprefix --top-log ,$(POWER_TOP_LOGS)) \
 	  --baseline $(POWER_BASELINE) --release $(POWER_RELEASE) \
-	  --run "$(POWER_RUN_NAME_$(POWER_GRADE))" --out $(ANALYSIS_DIR)/power_area_tables.rst
+	  --run "$(POWER_RUN_NAME_$(GRADE))" --out $(ANALYSIS_DIR)/power_area_tables.rst
 
 # both grades' tables in one file, whichever grades this run analysed again
 power-tables:
@@ -478,6 +469,6 @@ power-tables:
 
 power-analysis:
 	for grade in $(POWER_GRADES); do \
-	  $(MAKE) --no-print-directory power-grade POWER_GRADE=$$grade || exit 1; \
+	  $(MAKE) --no-print-directory power-grade GRADE=$$grade || exit 1; \
 	done
 	$(MAKE) --no-print-directory power-tables

@@ -37,7 +37,8 @@ endif
 
 # The checks of the signed layouts (stage report, flat timing, correlation, clock tree report, hand-off)
 # run at one speed grade a call, GRADE=140 or GRADE=128, on that grade's sign-off runs and into folders
-# of their own. Their sessions take the grade's period explicitly, so the layouts keep theirs. The
+# of their own, and so does the power analysis of each grade. Sessions that read the constraints take
+# the grade's period explicitly, so the layouts keep theirs. The
 # stage report judges every stage against the other grade's period too, from the one extraction.
 GRADE ?= $(if $(filter head,$(LAYOUT)),140,128)
 GRADE_PERIOD_128 = 7.8125
@@ -94,6 +95,9 @@ releases_down_to = $(if $(2),$(firstword $(2)) \
   $(if $(filter $(1),$(firstword $(2))),,$(call releases_down_to,$(1),$(wordlist 2,$(words $(2)),$(2)))))
 release_records = $(if $(filter-out $(HEAD_RELEASE),$(1)),\
   $(patsubst %,$(PSE_ROOT)/releases/%.patch,$(call releases_down_to,$(1),$(OLDER_RELEASES))))
+# A record's tools/ part names the tools, so it stands in tools/releases/ under the record's name.
+tree_records = $(foreach record,$(call release_records,$(1)),$(record) \
+  $(wildcard $(PSE_ROOT)/tools/releases/$(notdir $(record))))
 
 # The released layouts: the 1.0 tile and the 1.0 top, the ECO's start, each from release 1.0's sources.
 # The head's layouts are synthesized from the head's.
@@ -185,10 +189,10 @@ TREE_PATHS = rtl tb model flow constraints designs tools scripts Makefile
 TREE_FLOW_1.3 = flow/1.3
 release_tree = $(RELEASE_DIR)/$(1)/tree
 TREE_HEAD_FILES := $(addprefix $(PSE_ROOT)/,$(shell cd $(PSE_ROOT) && find $(TREE_PATHS) -type f \
-  -not -path '*/__pycache__/*' | LC_ALL=C sort))
+  -not -path '*/__pycache__/*' -not -path 'tools/releases/*' | LC_ALL=C sort))
 $(foreach release,$(TREE_RELEASES),\
   $(eval $(call content_stamp,release-tree-$(release),$(TREE_HEAD_FILES) $(PSE_ROOT)/releases/layouts.tsv \
-    $(call release_records,$(release)))))
+    $(call tree_records,$(release)))))
 
 .PHONY: release-trees
 release-trees: $(foreach release,$(TREE_RELEASES),$(call release_tree,$(release))/applied.txt)
@@ -200,7 +204,7 @@ $(RELEASE_DIR)/%/tree/applied.txt: $(call stamp,release-tree-%)
 	cp $(PSE_ROOT)/releases/layouts.tsv \
 	  $(filter-out $(call release_records,$*),$(wildcard $(PSE_ROOT)/releases/*.patch)) $(@D)/releases/
 	: >$@.tmp
-	for record in $(call release_records,$*); do \
+	for record in $(call tree_records,$*); do \
 	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(@D) <$$record \
 	    || { echo "$$record does not apply on the way to release $*"; exit 1; }; \
 	  echo "$$(sha256sum <$$record | cut -d' ' -f1) $${record#$(PSE_ROOT)/}" >>$@.tmp; \
@@ -452,8 +456,9 @@ final-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
 # the tiles' registers too once they are flat, and so move every port budget (0.24 ns on drv_* at 140 MHz).
 .PHONY: flat-timing
 FLAT_DIR = $(BUILD_DIR)/checks/flat_timing$(GRADE_SUFFIX)
-TILE_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_tile$(GRADE_SUFFIX)
-TOP_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/pse_top$(GRADE_SUFFIX)
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+TILE_SIGNOFF_OUT ?= $(SIGNOFF_DIR)/pse_tile$(GRADE_SUFFIX)
+TOP_SIGNOFF_OUT ?= $(SIGNOFF_DIR)/pse_top$(GRADE_SUFFIX)
 FLAT_SLOW_LIBS = $(SLOW_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 FLAT_FAST_LIBS = $(FAST_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
@@ -462,8 +467,7 @@ flat-timing:
 	@status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; spef=slow_1p08V_125C; \
 	  else libs="$(FLAT_FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
-	  PSE_CLK_PERIOD=$(CHECK_PERIOD) FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
-	    FLAT_SDC=$(TOP_SIGNOFF_OUT)/timing/func/$$spef/effective.sdc \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SIGNOFF_OUT)/timing/func/$$spef/effective.sdc \
 	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    FLAT_TILE_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v FLAT_TILE_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/flat_timing.tcl >$(FLAT_DIR)/$$corner.rpt 2>&1 \
@@ -650,7 +654,7 @@ define check_handoff_sdc
 	    typ) name=$(SIGNOFF_CORNER_typ); libs="$(call handoff_libs,$(1),typ)";; \
 	    fast) name=$(SIGNOFF_CORNER_fast); libs="$(call handoff_libs,$(1),fast)";; esac; \
 	  log=$(CHECK_HANDOFF_DIR)/$(1).$$mode.$$corner.log; \
-	  PSE_CLK_PERIOD=$(CHECK_PERIOD) CHECK_CELL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$name CHECK_LIBS="$$libs" CHECK_LEFS="$(call handoff_lefs,$(1))" \
+	  CHECK_CELL=$(1) CHECK_MODE=$$mode CHECK_CORNER=$$name CHECK_LIBS="$$libs" CHECK_LEFS="$(call handoff_lefs,$(1))" \
 	    CHECK_REPORT=$(2)/report.json \
 	    CHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v CHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef \
 	    CHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$$corner.sdc \
@@ -686,7 +690,7 @@ define check_handoff_lib
 	@mkdir -p $(CHECK_HANDOFF_LIB_DIR)
 	@figures=; for mode in $(HANDOFF_LIB_MODES_$(1)); do \
 	  out=$(CHECK_HANDOFF_LIB_DIR)/$(1).$$mode.$(2); rm -f $$out.tsv; \
-	  PSE_CLK_PERIOD=$(CHECK_PERIOD) LIBCHECK_CELL=$(1) LIBCHECK_MODE=$$mode LIBCHECK_CORNER=$(SIGNOFF_CORNER_$(2)) \
+	  LIBCHECK_CELL=$(1) LIBCHECK_MODE=$$mode LIBCHECK_CORNER=$(SIGNOFF_CORNER_$(2)) \
 	    LIBCHECK_DELAY=$(HANDOFF_LIB_DELAY_$(2)) LIBCHECK_LIBS="$(call handoff_lib_libs,$(1),$(2))" \
 	    LIBCHECK_LEFS="$(call handoff_lib_lefs,$(1))" LIBCHECK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).physical.v \
 	    LIBCHECK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef LIBCHECK_SDC=$(HANDOFF_DIR)/$(1)/$(1).$$mode.$(2).sdc \

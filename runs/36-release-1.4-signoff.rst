@@ -116,12 +116,8 @@ on 8 threads with 1,800 s (commit f843547). On that clone at commit 2cae29d the
 remaining CI steps passed in 11 minutes: ``equiv-tile`` and ``equiv-top``
 EQUIVALENT, SCAN SHIFT PASS (tile 4 chains, top 20 chains), STAGE REPORT PASS
 on the flow's layouts, and ``check-record-1.3``. A whole CI run at 2cae29d was
-not repeated.
-
-::
-
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out   (4 threads, 600 s)
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate     (8 threads)
+not repeated. The checker's verdicts of both attempts are kept among the tools'
+log excerpts (``tools/logs``).
 
 Two of these checks failed at first and were fixed before the figures above.
 Flat timing read the top's SDC on the flat netlist, which chose its port

@@ -581,12 +581,10 @@ def check_top_outline(report, config, design, masters, tech, synth_area):
     else:
         width, height = derived_width, derived_height
         source = f"derived {width:.2f} x {height:.2f} um from {cell_area:.0f} um2 of cells"
+    slack_x, slack_y = (0.0, 0.0) if kept else (site_width, row_height)
     passed = abs(core[0] - margin_x) < 1e-3 and abs(core[1] - margin_y) < 1e-3 \
-        and all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die))
-    if kept:
-        passed = passed and abs(core_width - width) < 1e-3 and abs(core_height - height) < 1e-3
-    else:
-        passed = passed and abs(core_width - width) <= site_width + 1e-3 and abs(core_height - height) <= row_height + 1e-3
+        and all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die)) \
+        and abs(core_width - width) <= slack_x + 1e-3 and abs(core_height - height) <= slack_y + 1e-3
     report.check("outline", passed,
                  f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), {source}; "
                  f"die {die[2]:.2f} x {die[3]:.2f} um, margins {margin_x:.2f} and {margin_y:.2f} um")

@@ -19,8 +19,7 @@ foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
-# the top's constraints as its sign-off run timed them
-# sign-off writes them with capacitance in fF
+# the top's constraints as its sign-off run timed them, written with capacitance in fF
 set ::clock_tree_built 1
 set_cmd_units -capacitance fF
 read_sdc $::env(FLAT_SDC)

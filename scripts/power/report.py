@@ -285,7 +285,7 @@ def top_units(tile, top, run):
                                                "Share"],
                   f"The top's workload ({run}), typical corner. Tiles count with their own run's power, so their "
                   "internal, switching and leakage columns hold only their pins at the top.")
-    for name in sorted(sums, key=lambda unit: -sums[unit][3]):
+    for name in sorted(sums, key=lambda unit: (-sums[unit][3], unit)):
         values = sums[name]
         table.add(name, mw(values[0]), mw(values[1]), mw(values[2]), mw(values[3]), f"{100 * values[3] / total:.1f}%")
     table.add("top", mw(sum(v[0] for v in sums.values())), mw(sum(v[1] for v in sums.values())),
@@ -522,7 +522,7 @@ def flop_table(levels, phase_nets, sessions, idle_phase):
             values[3] += outside
             values[4] += outside * energy / (run_duration * 1e-12)
             values[5] += within * energy / (run_duration * 1e-12)
-        for unit in sorted(per_unit, key=lambda name: -(per_unit[name][4] + per_unit[name][5])):
+        for unit in sorted(per_unit, key=lambda name: (-(per_unit[name][4] + per_unit[name][5]), name)):
             registers, edges, unchanged, outside, power_outside, power_within = per_unit[unit]
             table.add(level.name + (f" (x{factor})" if factor > 1 else ""), unit, int(registers * factor),
                       f"{100 * unchanged / edges:.1f}%" if edges else "",
@@ -558,7 +558,7 @@ def area_tables(levels, sizes):
             drives[drive if drive is not None else "tie cells"][0] += 1
             drives[drive if drive is not None else "tie cells"][1] += sizes[master]
         core = sum(value for unit, value in area.items() if unit != "fill and tap")
-        for unit in sorted(area, key=lambda name: -area[name]):
+        for unit in sorted(area, key=lambda name: (-area[name], name)):
             unit_table.add(level.name, unit, int(round(cells[unit])), area[unit],
                            f"{100 * area[unit] / core:.1f}%" if unit != "fill and tap" else "")
         standard = sum(value[1] for value in drives.values())
@@ -640,7 +640,7 @@ def repair_tables(levels, sizes, synth, slacks, logs):
                 scan = before.replace("sg13g2_dfrbp", "sg13g2_sdfrbp").replace("sg13g2_dfrbpq", "sg13g2_sdfrbpq")
                 if scan != master:
                     groups["resized cells"].append((instance, sizes[master] - sizes.get(before, 0.0)))
-        for kind in sorted(groups, key=lambda name: -len(groups[name])):
+        for kind in sorted(groups, key=lambda name: (-len(groups[name]), name)):
             members = groups[kind]
             loose = [(instance, area) for instance, area in members
                      if isinstance(slack.get(instance), float) and slack[instance] > IDLE_SLACK_NS]

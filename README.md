@@ -45,7 +45,7 @@ rebuilds byte for byte from a clean checkout, held to its hash in
 them (`make LAYOUT=released`), release 1.3 in a tree of its own that its record
 `releases/1.3.patch` makes from the head's `rtl/`, `tb/`, `model/`, `flow/`,
 `constraints/`, `designs/`, `tools/`, `scripts/` and `Makefile`
-(`make release-tree-layouts-1.3`), and release 1.4 with the head's own flow.
+(`make release-tree-layouts-1.3`; the record's `tools/` part is `tools/releases/1.3.patch`), and release 1.4 with the head's own flow.
 `rtl/` holds the head's RTL, and each older release's is rebuilt from the
 `rtl/` part of its record (`make release-sources`). Continuous integration
 rebuilds the newest release, which is now the head, and checks its hashes;
@@ -204,4 +204,4 @@ content of their inputs changes.
 | `signoff/` | sign-off configuration of each level and grade (`pse_tile`, `pse_top` at 128 MHz, `pse_tile_140`, `pse_top_140`), locked limits, pending misses |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each |
-| `tools/` | tool-specific scripts, make include and versions |
+| `tools/` | tool-specific scripts, make include, versions, log excerpts, and the `tools/` part of each record from 1.3 on (`tools/releases/`) |
