@@ -70,7 +70,8 @@ Project checks
 --------------
 
 Each ran with the scripts of commit c0f04ab (the power analysis with those of
-2834b2f) on these folders, once a grade (``GRADE=140`` and ``GRADE=128``):
+2834b2f, and again with 629aff6's, which gave the same figures with tied rows
+ordered by name) on these folders, once a grade (``GRADE=140`` and ``GRADE=128``):
 
 * ``make stage-report-tile``, ``stage-report-top``: STAGE REPORT PASS at both
   grades, worst setup within 0.1 ps of sign-off's. At 140 MHz tile E4 91.7, E5

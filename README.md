@@ -60,7 +60,7 @@ the 1.4 layouts of commit 6cfd369 (run 36), the tile first in each grade, with
 every power and area goal of both grades met, and their release runs
 (`--release`) at both grades as well. The project's own checks (flat timing, stage report, hand-off,
 correlation, clock tree) were run with the scripts of commit c0f04ab and the
-power analysis with those of commit 2834b2f, on run 36's folders, each grade
+power analysis with those of commit 629aff6, on run 36's folders, each grade
 with `GRADE=140` or `GRADE=128`. A CI run (`.ci/run`) on a clean clone of
 93d7b4c passed every step up to the tile's equivalence, whose proof ran out of
 its 600 s budget on 4 threads while three other runs loaded the machine; with 8
