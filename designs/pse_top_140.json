@@ -2,6 +2,7 @@
   "top": "pse_top",
   "files": [
     "rtl/pse_pkg.sv",
+    "rtl/pse_part_64x64.sv",
     "rtl/pse_clock_gate.sv",
     "rtl/pse_tie.sv",
     "rtl/pse_sync.sv",

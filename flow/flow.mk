@@ -63,7 +63,7 @@ export SLOW_LIBERTY SRAM_SLOW_LIBERTY TECH_LEF CELL_LEF SRAM_LEF
 TILE_RTL_FILES = pse_pkg.sv pse_clock_gate.sv pse_reset_relay.sv pse_xorshift64.sv \
   pse_exp_sampler.sv pse_dead_time_filter.sv pse_lane.sv \
   pse_compare_exchange.sv pse_merge_level.sv pse_tile_sort.sv pse_tile.sv
-TOP_RTL_FILES = $(TILE_RTL_FILES) pse_tie.sv pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
+TOP_RTL_FILES = $(TILE_RTL_FILES) pse_part_64x64.sv pse_tie.sv pse_sync.sv pse_sram_512x64.sv pse_merge.sv \
   pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
   pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv
 PSE_TILE_RTL = $(addprefix $(PSE_ROOT)/rtl/,$(TILE_RTL_FILES))

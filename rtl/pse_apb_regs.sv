@@ -1,4 +1,6 @@
-module pse_apb_regs (
+module pse_apb_regs
+  import pse_part::*;
+(
   input  logic          pclk,
   input  logic          presetn,
   input  logic          scan_en,
@@ -22,7 +24,7 @@ module pse_apb_regs (
   input  logic          command_acknowledged,
   input  logic          core_configured,
 
-  input  logic [64:0]   status_word,
+  input  logic [STATUS_BITS-1:0] status_word,
   input  logic          status_snapshot
 );
 
@@ -34,11 +36,6 @@ module pse_apb_regs (
   localparam logic [11:0] DROPPED_TRIGGERS_ADDR = 12'h014;
   localparam logic [11:0] COMMIT_SWEEP_ADDR     = 12'h018;
   localparam logic [11:0] ID_ADDR               = 12'h01C;
-
-  // release read at ID
-  localparam logic [7:0] ID_MAJOR = 8'd1;
-  localparam logic [7:0] ID_MINOR = 8'd4;
-  localparam logic [15:0] ID_VALUE = {ID_MAJOR, ID_MINOR};
 
   // transfer start
   // A transfer is taken up at its setup phase, or at its first access cycle when the
@@ -137,9 +134,9 @@ module pse_apb_regs (
   end
 
   // ID bits, one tie cell each, so that a later release can move a bit in metal alone
-  logic [15:0] id_bits;
+  logic [ID_TIED_BITS-1:0] id_bits;
 
-  for (genvar index = 0; index < 16; index++) begin : g_id
+  for (genvar index = 0; index < ID_TIED_BITS; index++) begin : g_id
     pse_tie #(
       .VALUE (ID_VALUE[index])
     ) u_tie (
@@ -160,19 +157,19 @@ module pse_apb_regs (
     end
     if (hit_status) begin
       read_value[4:0] = status_word[4:0];
-      read_value[27:16] = status_word[16:5];
+      read_value[16 +: LOAD_COUNT_BITS] = status_word[5 +: LOAD_COUNT_BITS];
     end
     if (hit_sweep_count) begin
-      read_value[15:0] = status_word[32:17];
+      read_value[15:0] = status_word[STATUS_BITS-48 +: 16];
     end
     if (hit_dropped_triggers) begin
-      read_value[15:0] = status_word[48:33];
+      read_value[15:0] = status_word[STATUS_BITS-32 +: 16];
     end
     if (hit_commit_sweep) begin
-      read_value[15:0] = status_word[64:49];
+      read_value[15:0] = status_word[STATUS_BITS-16 +: 16];
     end
     if (hit_id) begin
-      read_value[15:0] = id_bits;
+      read_value[ID_TIED_BITS-1:0] = id_bits;
     end
     if (hit_seed) begin
       read_value = seeds[32*seed_word +: 32];

@@ -1,12 +1,14 @@
-module pse_cdc_status (
+module pse_cdc_status
+  import pse_part::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [64:0] core_status,
+  input  logic [STATUS_BITS-1:0] core_status,
 
   input  logic        pclk,
   input  logic        presetn,
-  output logic [64:0] apb_status,
+  output logic [STATUS_BITS-1:0] apb_status,
   output logic        apb_snapshot
 );
 
@@ -38,7 +40,7 @@ module pse_cdc_status (
   logic        acknowledge_q;
   logic        acknowledge_sync;
   logic        load;
-  logic [64:0] hold_status;
+  logic [STATUS_BITS-1:0] hold_status;
 
   pse_sync u_acknowledge_sync (
     .clk   (clk),
@@ -77,7 +79,7 @@ module pse_cdc_status (
   logic        capture;
   logic        primed_q;
   logic        snapshot_load;
-  logic [64:0] status_q;
+  logic [STATUS_BITS-1:0] status_q;
 
   pse_sync u_request_sync (
     .clk   (pclk),

@@ -1,4 +1,6 @@
-module pse_config (
+module pse_config
+  import pse_part::*;
+(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
@@ -28,10 +30,10 @@ module pse_config (
   input  logic [15:0]   sweep_count,
   input  logic [15:0]   dropped_triggers,
   input  logic [15:0]   commit_sweep,
-  input  logic [11:0]   load_count,
+  input  logic [LOAD_COUNT_BITS-1:0] load_count,
   input  logic          back_full,
 
-  output logic [64:0]   status_word
+  output logic [STATUS_BITS-1:0] status_word
 );
 
   typedef enum logic [2:0] {

@@ -1,11 +1,12 @@
 module pse_feeder
   import pse_pkg::*;
+  import pse_part::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  sweep_valid,
-  input  logic [GROUP_BITS-1:0] sweep_addr,
+  input  logic [MAP_GROUP_BITS-1:0] sweep_addr,
   input  logic                  sweep_half,
   input  logic                  sweep_buffer,
   input  logic                  sweep_first,
@@ -13,17 +14,17 @@ module pse_feeder
   input  logic                  sweep_commit,
   input  logic                  write_strobe,
   input  logic                  write_buffer,
-  input  logic [GROUP_BITS-1:0] write_addr,
+  input  logic [MAP_GROUP_BITS-1:0] write_addr,
   output logic                  sram0_enable,
   output logic                  sram0_write,
-  output logic [GROUP_BITS-1:0] sram0_addr,
+  output logic [MAP_GROUP_BITS-1:0] sram0_addr,
   input  logic [WORD_BITS-1:0]  sram0_rdata,
   output logic                  sram1_enable,
   output logic                  sram1_write,
-  output logic [GROUP_BITS-1:0] sram1_addr,
+  output logic [MAP_GROUP_BITS-1:0] sram1_addr,
   input  logic [WORD_BITS-1:0]  sram1_rdata,
   output logic                  fd_valid,
-  output logic [GROUP_BITS-1:0] fd_group,
+  output logic [MAP_GROUP_BITS-1:0] fd_group,
   output logic                  fd_half,
   output logic                  fd_first,
   output logic                  fd_last,
@@ -37,7 +38,7 @@ module pse_feeder
 
   logic                     read_valid_q;
   logic                     read_buffer_q;
-  logic [GROUP_BITS-1:0]    read_addr_q;
+  logic [MAP_GROUP_BITS-1:0] read_addr_q;
   logic                     read_first_q;
   logic                     read_last_q;
   logic                     read_commit_q;
@@ -47,7 +48,7 @@ module pse_feeder
   logic                     write1;
   logic                     access_valid_q;
   logic                     access_buffer_q;
-  logic [GROUP_BITS-1:0]    access_group_q;
+  logic [MAP_GROUP_BITS-1:0] access_group_q;
   logic                     access_first_q;
   logic                     access_last_q;
   logic                     access_commit_q;
@@ -55,7 +56,7 @@ module pse_feeder
   logic [WORD_BITS-1:0]     read1_data_q;
   logic                     data_valid_q;
   logic [SELECT_COPIES-1:0] front_select_q;
-  logic [GROUP_BITS-1:0]    data_group_q;
+  logic [MAP_GROUP_BITS-1:0] data_group_q;
   logic                     data_first_q;
   logic                     data_last_q;
   logic                     data_commit_q;

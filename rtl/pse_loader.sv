@@ -1,5 +1,6 @@
 module pse_loader
   import pse_pkg::*;
+  import pse_part::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -16,18 +17,18 @@ module pse_loader
   input  logic                  front_buffer,
   output logic [TILES-1:0]      write_strobe,
   output logic                  write_buffer,
-  output logic [GROUP_BITS-1:0] write_addr,
+  output logic [MAP_GROUP_BITS-1:0] write_addr,
   output logic [WORD_BITS-1:0]  write_data,
-  output logic [11:0]           load_count,
+  output logic [LOAD_COUNT_BITS-1:0] load_count,
   output logic                  back_full
 );
 
   logic                  accept;
   logic                  back_q;
-  logic [11:0]           count_q;
+  logic [LOAD_COUNT_BITS-1:0] count_q;
   logic [TILES-1:0]      strobe_q;
   logic                  buffer_q;
-  logic [GROUP_BITS-1:0] addr_q;
+  logic [MAP_GROUP_BITS-1:0] addr_q;
   logic [WORD_BITS-1:0]  word_q;
   logic                  word_clk;
   logic                  count_clk;
@@ -35,7 +36,7 @@ module pse_loader
   // ready rules
   // a pending set that targets the back buffer stops the load, and so does the swap cycle
   // itself, because the count and back buffer change one edge after the sweep takes the set
-  assign ld_ready = cfg_ready & ~cmd_busy & ~count_q[11] & ~(pend_valid & (pend_buffer_select == back_q)) & ~swap;
+  assign ld_ready = cfg_ready & ~cmd_busy & ~count_q[LOAD_COUNT_BITS-1] & ~(pend_valid & (pend_buffer_select == back_q)) & ~swap;
   assign accept = ld_valid & ld_ready;
 
   // count and back buffer
@@ -88,7 +89,7 @@ module pse_loader
       word_q <= '0;
     end else begin
       buffer_q <= back_q;
-      addr_q <= count_q[GROUP_BITS+1:2];
+      addr_q <= count_q[MAP_GROUP_BITS+1:2];
       word_q <= ld_data;
     end
   end
@@ -98,7 +99,7 @@ module pse_loader
   assign write_addr = addr_q;
   assign write_data = word_q;
   assign load_count = count_q;
-  assign back_full = count_q[11];
+  assign back_full = count_q[LOAD_COUNT_BITS-1];
 
   // writes go to the back buffer only
   write_to_back : assert property (@(posedge clk) disable iff (!rst_n) (strobe_q != '0) |-> (buffer_q != front_buffer));

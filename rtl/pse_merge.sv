@@ -1,5 +1,6 @@
 module pse_merge
   import pse_pkg::*;
+  import pse_part::*;
 (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -19,12 +20,12 @@ module pse_merge
   input  logic [TILE_SLOTS*TILE_SRC_BITS-1:0] tile3_ev_src,
 
   input  logic                                tile0_ev_group_valid,
-  input  logic [GROUP_BITS-1:0]               tile0_ev_group,
+  input  logic [MAP_GROUP_BITS-1:0]           tile0_ev_group,
   input  logic                                tile0_ev_first,
   input  logic                                tile0_ev_last,
 
   output logic                                drv_valid,
-  output logic [GROUP_BITS-1:0]               drv_group,
+  output logic [MAP_GROUP_BITS-1:0]           drv_group,
   output logic                                drv_first,
   output logic                                drv_last,
   output logic [DRIVE_SLOTS-1:0]              drv_slot_valid,
@@ -69,15 +70,15 @@ module pse_merge
   logic [KEYS_WIDTH-1:0]  final_keys;
 
   logic                  e9_group_valid;
-  logic [GROUP_BITS-1:0] e9_group;
+  logic [MAP_GROUP_BITS-1:0] e9_group;
   logic                  e9_first;
   logic                  e9_last;
   logic                  e10_group_valid;
-  logic [GROUP_BITS-1:0] e10_group;
+  logic [MAP_GROUP_BITS-1:0] e10_group;
   logic                  e10_first;
   logic                  e10_last;
   logic                  e11_group_valid;
-  logic [GROUP_BITS-1:0] e11_group;
+  logic [MAP_GROUP_BITS-1:0] e11_group;
   logic                  e11_first;
   logic                  e11_last;
   logic                  e9_group_clk;
@@ -372,7 +373,7 @@ module pse_merge
     if (!rst_n) begin
       drv_group <= '0;
     end else begin
-      drv_group <= e11_group & {GROUP_BITS{e11_group_valid}};
+      drv_group <= e11_group & {MAP_GROUP_BITS{e11_group_valid}};
     end
   end
 

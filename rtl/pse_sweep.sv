@@ -1,5 +1,6 @@
 module pse_sweep
   import pse_pkg::*;
+  import pse_part::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -10,7 +11,7 @@ module pse_sweep
   input  logic                 pend_buffer_select,
   input  logic [TIME_BITS-1:0] pend_dead_time,
   output logic                 sweep_valid,
-  output logic [GROUP_BITS-1:0] sweep_addr,
+  output logic [MAP_GROUP_BITS-1:0] sweep_addr,
   output logic                 sweep_half,
   output logic                 sweep_first,
   output logic                 sweep_last,
@@ -32,7 +33,7 @@ module pse_sweep
   logic                  accept;
   logic                  take;
   logic                  valid_q;
-  logic [GROUP_BITS-1:0] addr_q;
+  logic [MAP_GROUP_BITS-1:0] addr_q;
   logic                  half_q;
   logic                  step;
   logic                  ending;
@@ -70,11 +71,11 @@ module pse_sweep
     end
 
     assign step = valid_q & half_q;
-    assign ending = valid_q & ~half_q & (addr_q == GROUP_BITS'(GROUPS - 1));
+    assign ending = valid_q & ~half_q & (addr_q == MAP_GROUP_BITS'(MAP_GROUPS - 1));
   end else begin : g_whole
     assign half_q = 1'b0;
     assign step = valid_q;
-    assign ending = valid_q & (addr_q == GROUP_BITS'(GROUPS - 2));
+    assign ending = valid_q & (addr_q == MAP_GROUP_BITS'(MAP_GROUPS - 2));
   end
 
   // read address and flags

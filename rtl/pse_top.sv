@@ -1,5 +1,15 @@
-module pse_top
+// The 128 x 64 part is this top with its own package, read with PSE_PART_128X64 defined.
+`ifdef PSE_PART_128X64
+`define PSE_TOP_MODULE pse_top_128x64
+`define PSE_SRAM_MODULE pse_sram_1024x64
+`else
+`define PSE_TOP_MODULE pse_top
+`define PSE_SRAM_MODULE pse_sram_512x64
+`endif
+
+module `PSE_TOP_MODULE
   import pse_pkg::*;
+  import pse_part::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -26,7 +36,7 @@ module pse_top
   output logic                             apb_pslverr,
 
   output logic                             drv_valid,
-  output logic [GROUP_BITS-1:0]            drv_group,
+  output logic [MAP_GROUP_BITS-1:0]        drv_group,
   output logic                             drv_first,
   output logic                             drv_last,
   output logic [DRIVE_SLOTS-1:0]           drv_slot_valid,
@@ -51,7 +61,7 @@ module pse_top
   // trigger and sweep
   logic                  trigger;
   logic                  sweep_valid;
-  logic [GROUP_BITS-1:0] sweep_addr;
+  logic [MAP_GROUP_BITS-1:0] sweep_addr;
   logic                  sweep_half;
   logic                  sweep_first;
   logic                  sweep_last;
@@ -83,8 +93,8 @@ module pse_top
   logic [TIME_BITS-1:0]  core_dead_time;
   logic                  core_buffer_select;
   logic                  core_done;
-  logic [64:0]           core_status;
-  logic [64:0]           apb_status;
+  logic [STATUS_BITS-1:0] core_status;
+  logic [STATUS_BITS-1:0] apb_status;
   logic                  apb_snapshot;
 
   // configuration
@@ -101,27 +111,27 @@ module pse_top
   // loader
   logic [TILES-1:0]      write_strobe;
   logic                  write_buffer;
-  logic [GROUP_BITS-1:0] write_addr;
+  logic [MAP_GROUP_BITS-1:0] write_addr;
   logic [WORD_BITS-1:0]  write_data;
-  logic [11:0]           load_count;
+  logic [LOAD_COUNT_BITS-1:0] load_count;
   logic                  back_full;
 
   // sram pins, by buffer and tile
   logic                  sram_enable [2][TILES];
   logic                  sram_write [2][TILES];
-  logic [GROUP_BITS-1:0] sram_addr [2][TILES];
+  logic [MAP_GROUP_BITS-1:0] sram_addr [2][TILES];
   logic [WORD_BITS-1:0]  sram_rdata [2][TILES];
 
   // tile feed and results
   logic [TILES-1:0]                     fd_valid;
-  logic [GROUP_BITS-1:0]                fd_group [TILES];
+  logic [MAP_GROUP_BITS-1:0]            fd_group [TILES];
   logic [TILES-1:0]                     fd_half;
   logic [TILES-1:0]                     fd_first;
   logic [TILES-1:0]                     fd_last;
   logic [TILES-1:0]                     fd_commit;
   logic [WORD_BITS-1:0]                 fd_entry [TILES];
   logic                                 tile0_ev_group_valid;
-  logic [GROUP_BITS-1:0]                tile0_ev_group;
+  logic [MAP_GROUP_BITS-1:0]            tile0_ev_group;
   logic                                 tile0_ev_first;
   logic                                 tile0_ev_last;
   logic [TILE_SLOTS-1:0]                ev_valid [TILES];
@@ -552,7 +562,7 @@ module pse_top
   );
 
   // rate-map srams
-  pse_sram_512x64 u_sram_b0_k0 (
+  `PSE_SRAM_MODULE u_sram_b0_k0 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][0]),
@@ -562,7 +572,7 @@ module pse_top
     .rdata     (sram_rdata[0][0])
   );
 
-  pse_sram_512x64 u_sram_b0_k1 (
+  `PSE_SRAM_MODULE u_sram_b0_k1 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][1]),
@@ -572,7 +582,7 @@ module pse_top
     .rdata     (sram_rdata[0][1])
   );
 
-  pse_sram_512x64 u_sram_b0_k2 (
+  `PSE_SRAM_MODULE u_sram_b0_k2 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][2]),
@@ -582,7 +592,7 @@ module pse_top
     .rdata     (sram_rdata[0][2])
   );
 
-  pse_sram_512x64 u_sram_b0_k3 (
+  `PSE_SRAM_MODULE u_sram_b0_k3 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][3]),
@@ -592,7 +602,7 @@ module pse_top
     .rdata     (sram_rdata[0][3])
   );
 
-  pse_sram_512x64 u_sram_b1_k0 (
+  `PSE_SRAM_MODULE u_sram_b1_k0 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][0]),
@@ -602,7 +612,7 @@ module pse_top
     .rdata     (sram_rdata[1][0])
   );
 
-  pse_sram_512x64 u_sram_b1_k1 (
+  `PSE_SRAM_MODULE u_sram_b1_k1 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][1]),
@@ -612,7 +622,7 @@ module pse_top
     .rdata     (sram_rdata[1][1])
   );
 
-  pse_sram_512x64 u_sram_b1_k2 (
+  `PSE_SRAM_MODULE u_sram_b1_k2 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][2]),
@@ -622,7 +632,7 @@ module pse_top
     .rdata     (sram_rdata[1][2])
   );
 
-  pse_sram_512x64 u_sram_b1_k3 (
+  `PSE_SRAM_MODULE u_sram_b1_k3 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][3]),
@@ -641,7 +651,7 @@ module pse_top
     .scan_in        (scan_in[3:0]),
     .scan_out       (scan_out[3:0]),
     .fd_valid       (fd_valid[0]),
-    .fd_group       (fd_group[0]),
+    .fd_group       (fd_group[0][GROUP_BITS-1:0]),
     .fd_first       (fd_first[0]),
     .fd_last        (fd_last[0]),
     .fd_commit      (fd_commit[0]),
@@ -651,7 +661,7 @@ module pse_top
     .seed_sel       (seed_sel),
     .seed_data      (seed_data),
     .ev_group_valid (tile0_ev_group_valid),
-    .ev_group       (tile0_ev_group),
+    .ev_group       (tile0_ev_group[GROUP_BITS-1:0]),
     .ev_first       (tile0_ev_first),
     .ev_last        (tile0_ev_last),
     .ev_valid       (ev_valid[0]),
@@ -667,7 +677,7 @@ module pse_top
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4]),
     .fd_valid       (fd_valid[1]),
-    .fd_group       (fd_group[1]),
+    .fd_group       (fd_group[1][GROUP_BITS-1:0]),
     .fd_first       (fd_first[1]),
     .fd_last        (fd_last[1]),
     .fd_commit      (fd_commit[1]),
@@ -693,7 +703,7 @@ module pse_top
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8]),
     .fd_valid       (fd_valid[2]),
-    .fd_group       (fd_group[2]),
+    .fd_group       (fd_group[2][GROUP_BITS-1:0]),
     .fd_first       (fd_first[2]),
     .fd_last        (fd_last[2]),
     .fd_commit      (fd_commit[2]),
@@ -719,7 +729,7 @@ module pse_top
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12]),
     .fd_valid       (fd_valid[3]),
-    .fd_group       (fd_group[3]),
+    .fd_group       (fd_group[3][GROUP_BITS-1:0]),
     .fd_first       (fd_first[3]),
     .fd_last        (fd_last[3]),
     .fd_commit      (fd_commit[3]),
@@ -736,6 +746,25 @@ module pse_top
     .ev_time        (ev_time[3]),
     .ev_src         (ev_src[3])
   );
+
+  // group bits above the tile's
+  // They ride beside tile 0's group line from the same feed register, through as many registers
+  // (E2 to E8), so that the merge takes every bit of one group at E9.
+  if (MAP_GROUP_BITS > GROUP_BITS) begin : g_group_line
+    localparam int LINE_STAGES = 7;
+
+    logic [LINE_STAGES-1:0][MAP_GROUP_BITS-GROUP_BITS-1:0] line_q;
+
+    always_ff @(posedge clk or negedge rst_merge_n) begin
+      if (!rst_merge_n) begin
+        line_q <= '0;
+      end else begin
+        line_q <= {line_q[LINE_STAGES-2:0], fd_group[0][MAP_GROUP_BITS-1:GROUP_BITS]};
+      end
+    end
+
+    assign tile0_ev_group[MAP_GROUP_BITS-1:GROUP_BITS] = line_q[LINE_STAGES-1];
+  end
 
   // top merge into the drive-line registers
   pse_merge u_merge (
@@ -771,3 +800,6 @@ module pse_top
   assign scan_out[SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS] = '0;
 
 endmodule
+
+`undef PSE_TOP_MODULE
+`undef PSE_SRAM_MODULE
