@@ -1,0 +1,104 @@
+include = "signoff/pse_top_128x64.limits.toml"
+design = "designs/pse_top_128x64.json"
+# the top is large: every tool gets three times its usual time
+patience = 3
+
+[vars]
+tile_views = "build/1.4/pse_tile/views"
+
+[files]
+synth = "build/1.5/synth/pse_top_128x64.v"
+def = "build/1.5/pse_top_128x64/final.def"
+gds = "build/1.5/pse_top_128x64/final.gds"
+
+# the derivative's goals on its own workload, each tile counted from its own run: own cells at most
+# 47.5 mW, and cell area at most 5% above release 1.4's top (681,287 um2)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 47.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 715350
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# release 1.4's routed tile: its views, its GDS and its own 128 MHz sign-off run
+[[macro]]
+name = "pse_tile"
+gds = "build/1.4/pse_tile/final.gds"
+report = "build/signoff/pse_tile/report.json"
+lef = "$tile_views/pse_tile.lef"
+lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
+
+# 128 MHz, the derivative's only grade
+[[mode]]
+name = "func"
+sdc = ["constraints/pse_top_128x64.func.sdc"]
+vars = { PSE_CLK_PERIOD = "7.8125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pse_top_128x64.shift.sdc"]
+vars = { PSE_CLK_PERIOD = "7.8125" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the layout flow; the clock gates' test enables follow scan_en"
+
+# clock-domain crossings (specification, Staged registers and COMMIT; Status transfer)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_command.acknowledge_q", "u_cdc_command.busy_q", "u_cdc_command.request_q", "u_cdc_status.acknowledge_q",
+  "u_cdc_status.request_q", "u_cdc_status.running_q", "u_config.cfg_ready"]
+reason = "handshake toggles of the command and status transfers, the running flag and the core's ready flag, each into a two-stage pse_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_command.hold_seeds", "u_cdc_command.hold_restart", "u_cdc_command.hold_dead_time",
+  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit"]
+reason = "COMMIT payload in pclk hold registers that stay unchanged until the core's acknowledge has returned; the core takes it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.hold_status"]
+reason = "status words in core-domain hold registers that stay unchanged while a transfer is in flight; the APB side copies them on its synchronized request"
+
+# group bit 9 one register short of the tile's group line must fail the group-order check
+[[fault]]
+patch = "tests/faults/group_line_short.patch"
+fails = "bench"
+
+# a load count without its bit 12 must fail the loader checks of a full 4,096-word load
+[[fault]]
+patch = "tests/faults/load_count_bit12.patch"
+fails = "bench"
+
+# the ID's part field at 0, the standard part's, must fail every ID check
+[[fault]]
+patch = "tests/faults/id_part_zero.patch"
+fails = "bench"
+
+# the saturation of DROPPED_TRIGGERS turned back into the 1.0 wrap must fail the testbench
+[[fault]]
+patch = "tests/faults/dropped_triggers_wrap.patch"
+fails = "bench"
+
+# one register stage more on the drive-line path must fail the testbench at its latency check
+[[fault]]
+patch = "tests/faults/drive_stage.patch"
+fails = "bench"
+
+# an E10 slot gate that opens one cycle late must fail the testbench
+[[fault]]
+patch = "tests/faults/merge_gate_late.patch"
+fails = "bench"
+
+# an empty drive slot that shows the data held in the last merge stage must fail the testbench
+[[fault]]
+patch = "tests/faults/held_slot_drive.patch"
+fails = "bench"
