@@ -716,3 +716,4 @@ ifeq ($(LAYOUT),released)
 include $(PSE_ROOT)/flow/eco/eco.mk
 include $(PSE_ROOT)/flow/eco/metal.mk
 endif
+include $(PSE_ROOT)/flow/pse_top_128x64.mk

@@ -688,6 +688,120 @@ def check_top_macros(report, config, design, masters, tech, core):
                  f"buffer 1; {len(faults)} faults {faults[:3]}")
 
 
+def check_row_outline(report, config, design, masters, tech, synth_area):
+    """The 128 x 64 part: the row of two SRAM columns fixes the width, 62% the height."""
+    core, site_width, row_height = row_box(design, tech)
+    tiles, srams = top_macros(design, masters)
+    tile = masters[design["components"][tiles[min(tiles)]][0]]
+    sram = masters[design["components"][srams[min(srams)]][0]]
+    utilization = float(config["TOP_UTILIZATION"])
+    aspect = float(config["TOP_ASPECT"])
+    tolerance = float(config["TOP_ASPECT_TOLERANCE"])
+    halo = float(config["SRAM_HALO"])
+    margin = float(config["CORE_MARGIN"])
+
+    # the row: west band, two SRAMs with halos, the gap of two halos, the tile and the merge column
+    cell_area = sum(float(value) for value in open(synth_area).read().split())
+    halo_area = len(srams) * (sram["width"] + 2 * halo) * (sram["height"] + 2 * halo)
+    tile_area = len(tiles) * tile["width"] * tile["height"]
+    core_area = tile_area + (cell_area + halo_area) / utilization
+    row = float(config["WEST_BAND"]) + 2 * (sram["width"] + 2 * halo) + 2 * halo + tile["width"] \
+        + float(config["MERGE_COLUMN"])
+    width = math.ceil(row / site_width - 1e-9) * site_width
+    height = math.ceil(core_area / width / row_height - 1e-9) * row_height
+    margin_x = math.ceil(margin / site_width - 1e-9) * site_width
+    margin_y = math.ceil(margin / row_height - 1e-9) * row_height
+
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    die = design["die"]
+    expected_die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
+    passed = abs(core[0] - margin_x) < 1e-3 and abs(core[1] - margin_y) < 1e-3 \
+        and all(abs(a - b) < 1e-3 for a, b in zip(die, expected_die)) \
+        and abs(core_width - width) <= 1e-3 and abs(core_height - height) <= row_height + 1e-3
+    report.check("outline", passed,
+                 f"core {core_width:.2f} x {core_height:.2f} um at ({core[0]:.2f}, {core[1]:.2f}), the row "
+                 f"{width:.2f} um wide and {height:.2f} um high for {cell_area:.0f} um2 of cells at "
+                 f"{100 * utilization:.0f}%; die {die[2]:.2f} x {die[3]:.2f} um, margins {margin_x:.2f} and {margin_y:.2f} um")
+
+    die_ratio = (die[2] - die[0]) / (die[3] - die[1])
+    core_ratio = core_width / core_height
+    report.check("aspect", all(abs(ratio - aspect) <= tolerance for ratio in (die_ratio, core_ratio)),
+                 f"die {die_ratio:.4f}:1 and core {core_ratio:.4f}:1 east to west, target {aspect}:1 "
+                 f"within {tolerance}")
+    return core
+
+
+def check_row_macros(report, config, design, masters, tech, core):
+    """The 128 x 64 part: each row's SRAM pair side by side above its read channel, west of the tile."""
+    tiles, srams = top_macros(design, masters)
+    halo = float(config["SRAM_HALO"])
+    channel = float(config["TILE_CHANNEL"])
+    grid = tech["grid"]
+    if not grid:
+        raise InputError("no MANUFACTURINGGRID in the LEF")
+    _, site_width, row_height = row_box(design, tech)
+    expected_tiles = range(4)
+    expected_srams = [(buffer, k) for k in expected_tiles for buffer in (0, 1)]
+
+    missing = [f"u_tile{k}" for k in expected_tiles if k not in tiles] \
+        + [f"u_sram_b{buffer}_k{k}" for buffer, k in expected_srams if (buffer, k) not in srams]
+    extra = [name for name, (master, *_) in design["components"].items()
+             if masters[master]["class"] == "BLOCK" and name not in tiles.values() and name not in srams.values()]
+    wrong = []
+    for name in list(tiles.values()) + list(srams.values()):
+        _, status, x, y, _ = design["components"][name]
+        box = footprint(design, masters, name)
+        if status != "FIXED":
+            wrong.append(f"{name} {status}")
+        elif box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+            wrong.append(f"{name} outside the core")
+        elif any(abs(value / grid - round(value / grid)) > 1e-6 for value in (x, y)):
+            wrong.append(f"{name} at ({x}, {y}) off the {grid} um grid")
+    report.check("macros_placed", not missing and not extra and not wrong,
+                 f"{len(tiles)} tiles and {len(srams)} SRAMs, {len(missing)} missing {missing[:3]}, "
+                 f"{len(extra)} other macros {extra[:3]}, {len(wrong)} not fixed in the core on the grid {wrong[:3]}")
+
+    wanted = {name: "R0" for name in list(tiles.values()) + list(srams.values())}
+    off = [f"{name} {orientation(design['components'][name][4])}, wanted {orient}"
+           for name, orient in wanted.items() if orientation(design["components"][name][4]) != orient]
+    report.check("macro_orientation", not off, f"tiles and SRAMs at R0, {len(off)} off {off[:3]}")
+
+    def pins_south(name):
+        master = design["components"][name][0]
+        boxes = masters[master]["pin_boxes"].values()
+        if not boxes:
+            raise InputError(f"{master} has no signal pins in the LEF")
+        return sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes) < masters[master]["height"] / 2
+
+    faults = []
+    for k in expected_tiles:
+        if k not in tiles or (0, k) not in srams or (1, k) not in srams:
+            continue
+        tile = footprint(design, masters, tiles[k])
+        west = footprint(design, masters, srams[(0, k)])
+        east = footprint(design, masters, srams[(1, k)])
+        stripe = [tile[1] - channel / 2, tile[3] + channel / 2]
+        read_channel = west[1] - halo - (stripe[0] + (halo if k < 3 else 0.0))
+        gap = tile[0] - east[2]
+        if not (pins_south(srams[(0, k)]) and pins_south(srams[(1, k)])):
+            faults.append(f"row {k}: SRAM pins not on the south edge")
+        if abs(west[1] - east[1]) > 1e-3:
+            faults.append(f"row {k}: SRAMs not level ({west[1]}, {east[1]})")
+        if not 2 * halo - 1e-3 <= east[0] - west[2] <= 2 * halo + site_width + 1e-3:
+            faults.append(f"row {k}: buffer 1 SRAM {east[0] - west[2]:.2f} um east of buffer 0, wanted {2 * halo:.0f} "
+                          f"to {2 * halo + site_width:.2f}")
+        if west[1] - halo < stripe[0] - 1e-3 or west[3] + halo > stripe[1] + 1e-3:
+            faults.append(f"row {k}: SRAMs with halos {west[1] - halo:.2f} to {west[3] + halo:.2f} outside stripe "
+                          f"{stripe[0]:.2f} to {stripe[1]:.2f}")
+        if read_channel < 2 * row_height - 1e-3:
+            faults.append(f"row {k}: read channel {read_channel:.2f} um, less than two rows")
+        if not 2 * halo - 1e-3 <= gap <= SRAM_TILE_GAP:
+            faults.append(f"row {k}: {gap:.2f} um west of u_tile{k}, wanted {2 * halo:.0f} to {SRAM_TILE_GAP:.0f}")
+    report.check("sram_rows", not faults,
+                 f"each row's SRAMs side by side in its tile's stripe, buffer 0 west, pins south over the "
+                 f"read channel; {len(faults)} faults {faults[:3]}")
+
+
 def check_halos(report, config, design, masters):
     _, srams = top_macros(design, masters)
     halo = float(config["SRAM_HALO"])
@@ -824,10 +938,16 @@ def check_top_chains(report, config, design, masters, rtl):
 def check_top(report, config, design, masters, tech, limits, lef_vias, args):
     if not args.rtl:
         raise InputError("the top's chain check needs --rtl")
-    core = check_top_outline(report, config, design, masters, tech, args.synth_area)
+    if config.get("DESIGN_NAME") == "pse_top_128x64":
+        core = check_row_outline(report, config, design, masters, tech, args.synth_area)
+    else:
+        core = check_top_outline(report, config, design, masters, tech, args.synth_area)
     check_top_utilization(report, config, design, masters, core)
     check_keepouts(report, design, masters, core)
-    check_top_macros(report, config, design, masters, tech, core)
+    if config.get("DESIGN_NAME") == "pse_top_128x64":
+        check_row_macros(report, config, design, masters, tech, core)
+    else:
+        check_top_macros(report, config, design, masters, tech, core)
     check_halos(report, config, design, masters)
     check_channels(report, config, design, masters)
     check_pins(report, config, design, TOP_PIN_SIDES)
@@ -857,7 +977,7 @@ def main():
         for master, *_ in design["components"].values():
             if master not in masters:
                 raise InputError(f"cell {master} is in no LEF given")
-        if config.get("DESIGN_NAME") == "pse_top":
+        if config.get("DESIGN_NAME") in ("pse_top", "pse_top_128x64"):
             check_top(report, config, design, masters, tech, limits, lef_vias, args)
         else:
             core = check_outline(report, config, design, masters, args.synth_area)

@@ -9,7 +9,9 @@ export PLATFORM = ihp-sg13g2
 # synthesis runs ahead of the flow, with the tiles and SRAMs as black boxes
 export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_top.sv
 export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.5/synth/pse_top_128x64.v
-export SDC_FILE = $(PSE_ROOT)/constraints/pse_top_128x64.sdc
+# The flow copies its SDC away from the constraints folder, so it reads the standard top's, which the
+# derivative's includes, with the derivative's period given by the build.
+export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.sdc
 export PSE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
 
@@ -17,7 +19,7 @@ export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
 # (6.4e-14) under a pF unit, which no wire meets, so repair buffered every read pin. The flow reads
 # copies with the limit at 0.064 pF, the last load of the SRAM's own delay tables.
 TILE_VIEWS ?= $(PSE_ROOT)/build/1.4/pse_tile/views
-SRAM_VIEWS ?= $(PSE_ROOT)/build/1.4/pse_top/sram_views
+SRAM_VIEWS ?= $(PSE_ROOT)/build/1.5/pse_top_128x64/sram_views
 SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/pse_tile.lef
 TILE_GDS ?= $(PSE_ROOT)/build/1.4/pse_tile/final.gds
@@ -30,19 +32,23 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pse_tile_fast.lib
 
-# The outline is derived in outline.tcl from the netlist and the macro views: the top's own cells
-# (scan flops counted) with the SRAMs and their halos fill 62% of the core outside the tiles, at
-# 1.3:1, east to west. Tiles are stacked with channels of at most 30 um between them.
+# The outline is derived in outline.tcl from the netlist and the macro views. Each tile row holds its
+# two SRAMs side by side, which with release 1.4's west band and merge column fixes the core's width,
+# and the height puts the top's own cells (scan flops counted) with the SRAMs and their halos at 62%
+# of the core outside the tiles. The aspect ratio that follows (specification, Derivative floorplan)
+# is held to within the tolerance. Tiles are stacked with channels of at most 30 um between them.
 export TOP_UTILIZATION = 0.62
-export TOP_ASPECT = 1.3
+export WEST_BAND = 255.84
+export MERGE_COLUMN = 418.08
+export TOP_ASPECT = 1.73
+export TOP_ASPECT_TOLERANCE = 0.03
 export TILE_CHANNEL = 30
 export CORE_MARGIN = 10
 export SRAM_HALO = 20
-export PRE_FLOORPLAN_TCL = $(PSE_FLOW)/pse_top/outline.tcl
-# the ID bits' tie cells are held ahead of the flow's tie repair (pse_top/id_ties.tcl)
-export FOOTPRINT_TCL = $(PSE_FLOW)/pse_top/id_ties.tcl
-# the core of releases 1.0 to 1.2, which fixes the die, the pins and the macros' places for the chip top
-export TOP_CORE_SIZE = 2583.36 1988.28
+export PRE_FLOORPLAN_TCL = $(PSE_FLOW)/pse_top_128x64/outline.tcl
+# the ID bits' tie cells, part field included, are held ahead of the flow's tie repair
+export FOOTPRINT_TCL = $(PSE_FLOW)/pse_top_128x64/id_ties.tcl
+export ID_TIES = 32
 
 # tracks on the cells' grid, and signal layers
 export MAKE_TRACKS = $(PSE_FLOW)/common/tracks.tcl
@@ -54,8 +60,8 @@ export MAX_ROUTING_LAYER = Metal5
 # the SRAM halos are hard blockages, so the macro placer adds no halo of its own (it would close
 # the channels between the tiles).
 export POST_FLOORPLAN_TCL = $(PSE_FLOW)/common/scan_swap.tcl
-export IO_CONSTRAINTS = $(PSE_FLOW)/pse_top/pins.tcl
-export MACRO_PLACEMENT_TCL = $(PSE_FLOW)/pse_top/macros.tcl
+export IO_CONSTRAINTS = $(PSE_FLOW)/pse_top_128x64/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PSE_FLOW)/pse_top_128x64/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(PSE_FLOW)/pse_top/rows.tcl
 export PDN_TCL = $(PSE_FLOW)/pse_top/pdn.tcl
@@ -85,7 +91,7 @@ export PRE_RESIZE_TCL = $(PSE_FLOW)/pse_top/reset_tree.tcl
 # SRAM read registers and east port registers fixed at their pins, then the units fenced into their
 # bands and channels until the cells are legal
 export POST_MACRO_PLACE_TCL = $(PSE_FLOW)/pse_top/registers.tcl
-export POST_TAPCELL_TCL = $(PSE_FLOW)/pse_top/regions.tcl
+export POST_TAPCELL_TCL = $(PSE_FLOW)/pse_top_128x64/regions.tcl
 export PORT_BUFFER_STRIP = 10
 export POST_DETAIL_PLACE_TCL = $(PSE_FLOW)/pse_top/detail_place.tcl
 

@@ -1,0 +1,111 @@
+# The 128 x 64 derivative (release 1.5): the top's RTL with its own part package and 1024x64 SRAMs,
+# laid out anew around the head's tile, which is release 1.4's. It runs at 128 MHz only, so every
+# stage and check of it takes that period whatever the head's grade.
+DERIV = pse_top_128x64
+DERIV_RELEASE = 1.5
+DERIV_PERIOD = 7.8125
+DERIV_BUILD = $(BUILD_DIR)/$(DERIV_RELEASE)
+DERIV_SYNTH_DIR = $(DERIV_BUILD)/synth
+DERIV_DEFINES = PSE_PART_128X64
+DERIV_RTL_FILES = $(TILE_RTL_FILES) pse_part_128x64.sv pse_tie.sv pse_sync.sv pse_sram_1024x64.sv pse_merge.sv \
+  pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
+  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv
+DERIV_RTL = $(addprefix $(PSE_ROOT)/rtl/,$(DERIV_RTL_FILES))
+DERIV_SDC = $(PSE_ROOT)/constraints/$(DERIV).sdc
+DERIV_FUNC_SDC = $(PSE_ROOT)/constraints/$(DERIV).func.sdc
+DERIV_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+DERIV_SRAM_LEF = $(PLATFORM_DIR)/lef/$(DERIV_SRAM).lef
+DERIV_SRAM_SLOW_LIBERTY = $(PLATFORM_DIR)/lib/$(DERIV_SRAM)_slow_1p08V_125C.lib
+DERIV_ENV = PSE_CLK_PERIOD=$(DERIV_PERIOD) SRAM_SLOW_LIBERTY=$(DERIV_SRAM_SLOW_LIBERTY) SRAM_LEF=$(DERIV_SRAM_LEF)
+
+# synthesis
+$(eval $(call content_stamp,synth-$(DERIV),$(DERIV_RTL) $(DERIV_SDC) $(PSE_ROOT)/constraints/pse_top.sdc \
+  $(PSE_ROOT)/tools/synth.tcl,defines $(DERIV_DEFINES) period $(DERIV_PERIOD)))
+
+$(DERIV_SYNTH_DIR)/$(DERIV).v: override PSE_CLK_PERIOD = $(DERIV_PERIOD)
+$(DERIV_SYNTH_DIR)/$(DERIV).v: export SRAM_SLOW_LIBERTY = $(DERIV_SRAM_SLOW_LIBERTY)
+$(DERIV_SYNTH_DIR)/$(DERIV).v: export SRAM_LEF = $(DERIV_SRAM_LEF)
+$(DERIV_SYNTH_DIR)/$(DERIV).v: export SYNTH_DEFINES = $(DERIV_DEFINES)
+$(DERIV_SYNTH_DIR)/$(DERIV).v: $(call stamp,synth-$(DERIV))
+	$(call synthesize,$(DERIV),$(DERIV_SYNTH_DIR),$(DERIV_SDC),$(DERIV_RTL))
+
+.PHONY: synth-deriv
+synth-deriv: $(DERIV_SYNTH_DIR)/$(DERIV).v
+
+# layout
+DERIV_WORK = $(DERIV_BUILD)/$(DERIV)
+DERIV_RESULTS = $(DERIV_WORK)/results/$(PLATFORM)/$(DERIV)/base
+DERIV_CONFIG = $(LAYOUT_FLOW)/$(DERIV)/config.mk
+DERIV_SRAM_VIEWS = $(DERIV_WORK)/sram_views
+DERIV_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_VIEWS)/pse_tile_fast.lib \
+  $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_fast_1p32V_m55C.lib
+# the derivative's own floorplan scripts, and the standard top's that it shares
+DERIV_STAGE_FILES = $(DERIV_CONFIG) $(wildcard $(LAYOUT_FLOW)/$(DERIV)/*.tcl) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
+DERIV_FLOW_INPUTS = $(DERIV_STAGE_FILES) $(call stage_scripts,$(DERIV_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
+  $(PSE_ROOT)/tools/extraction.tcl $(DERIV_SDC) $(PSE_ROOT)/constraints/pse_top.sdc
+DERIV_FLOW = $(DERIV_ENV) $(FLOW_MAKE) DESIGN_CONFIG=$(DERIV_CONFIG) WORK_HOME=$(DERIV_WORK) \
+  TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_WORK)/final.gds SRAM_VIEWS=$(DERIV_SRAM_VIEWS) $(TOP_LAYOUT_SETTINGS)
+DERIV_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(DERIV_SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
+
+$(eval $(call content_stamp,$(DERIV)-flow,$(DERIV_FLOW_INPUTS),$$(TOP_STAGE_SETTINGS) period $(DERIV_PERIOD)))
+
+$(DERIV_SRAM_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< >$@
+	grep -q 'max_capacitance  : 0.064' $@
+
+$(DERIV_RESULTS)/2_floorplan.odb: $(DERIV_SYNTH_DIR)/$(DERIV).v $(call stamp,$(DERIV)-flow) $(DERIV_VIEWS)
+	$(DERIV_FLOW) do-yosys do-1_synth do-floorplan
+
+$(DERIV_RESULTS)/3_place.odb: $(DERIV_RESULTS)/2_floorplan.odb
+	$(DERIV_FLOW) do-place
+
+$(DERIV_RESULTS)/4_cts.odb: $(DERIV_RESULTS)/3_place.odb
+	$(DERIV_FLOW) do-cts
+
+$(DERIV_RESULTS)/5_1_grt.odb: $(DERIV_RESULTS)/4_cts.odb
+	$(DERIV_FLOW) do-grt
+
+$(DERIV_RESULTS)/5_route.odb: $(DERIV_RESULTS)/5_1_grt.odb $(MAX_RC_RULES) $(MIN_RC_RULES)
+	$(DERIV_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(DERIV_RESULTS)/6_final.odb $(DERIV_RESULTS)/6_final.def $(DERIV_RESULTS)/6_final.spef &: $(DERIV_RESULTS)/5_route.odb
+	$(DERIV_FLOW) do-finish
+
+$(DERIV_RESULTS)/6_final.gds: $(DERIV_RESULTS)/6_final.def $(TILE_WORK)/final.gds
+	$(DERIV_FLOW) do-gds
+
+$(DERIV_WORK)/final.def: $(DERIV_RESULTS)/6_final.def
+	cp $< $@
+
+$(DERIV_WORK)/final.gds: $(DERIV_RESULTS)/6_final.gds $(GDS_TIME)
+	python3 $(GDS_TIME) $< $@
+
+$(DERIV_WORK)/placed.def: $(DERIV_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/write_def.tcl
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_def.tcl
+
+$(DERIV_WORK)/placed_timing.txt: $(DERIV_RESULTS)/3_place.odb $(PSE_ROOT)/flow/common/report_placed.tcl $(DERIV_FUNC_SDC)
+	PSE_CLK_PERIOD=$(DERIV_PERIOD) LAYOUT_ODB=$< LAYOUT_SDC=$(DERIV_FUNC_SDC) LAYOUT_CORNER=slow PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(SLOW_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib" \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/report_placed.tcl >$@.tmp 2>&1 \
+	  && mv $@.tmp $@ && grep '^placed_' $@
+
+$(DERIV_WORK)/placed.png: $(DERIV_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
+	$(call draw_picture,$(DERIV_PICTURE_LEFS))
+
+$(DERIV_WORK)/routed.png: $(DERIV_WORK)/final.def $(PSE_ROOT)/flow/common/picture.tcl
+	$(call draw_picture,$(DERIV_PICTURE_LEFS))
+
+.PHONY: floorplan-deriv place-deriv cts-deriv grt-deriv route-deriv final-deriv check-floorplan-deriv
+floorplan-deriv: $(DERIV_RESULTS)/2_floorplan.odb
+place-deriv: $(DERIV_WORK)/placed.def $(DERIV_WORK)/placed_timing.txt $(DERIV_WORK)/placed.png
+cts-deriv: $(DERIV_RESULTS)/4_cts.odb
+grt-deriv: $(DERIV_RESULTS)/5_1_grt.odb
+route-deriv: $(DERIV_RESULTS)/5_route.odb
+final-deriv: $(DERIV_WORK)/final.def $(DERIV_WORK)/final.gds
+
+check-floorplan-deriv: $(DERIV_WORK)/placed.def
+	python3 $(PSE_ROOT)/scripts/check_floorplan.py --config $(DERIV_CONFIG) --def $< \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(DERIV_SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef \
+	  --limits $(PSE_ROOT)/signoff/$(DERIV).limits.toml --synth-area $(DERIV_SYNTH_DIR)/$(DERIV).area \
+	  --rtl $(PSE_ROOT)/rtl
