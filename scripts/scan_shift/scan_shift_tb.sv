@@ -29,8 +29,9 @@ module scan_shift_tb;
   always #(PERIOD / 2) clk = ~clk;
 
   // shift mode: both clocks at 40 ns, resets held high
+  // SCAN_SHIFT_TOP names the top level (pse_top or pse_top_128x64)
 `ifdef SCAN_SHIFT_TOP
-  pse_top u_dut (
+  `SCAN_SHIFT_TOP u_dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .pclk           (clk),
