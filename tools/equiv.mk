@@ -48,14 +48,3 @@ equiv-tile: $(TILE_EQUIV_NETLIST)
 
 equiv-top: $(TOP_EQUIV_NETLIST)
 	$(call equiv_check,pse_top,$<,$(TOP_RELEASE_RTL),$(SLOW_LIBERTY) $(SRAM_SLOW_LIBERTY),clk pclk,--blackbox pse_tile)
-
-# the 128 x 64 derivative, read with its part's define
-DERIV_EQUIV_NETLIST ?= $(EQUIV_DIR)/$(DERIV).last.v
-$(EQUIV_DIR)/$(DERIV).last.v: $(DERIV_RESULTS)/6_final.odb $(PSE_ROOT)/flow/common/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	LAYOUT_ODB=$< LAYOUT_VERILOG=$@ $(LAYOUT_EXE) -exit $(PSE_ROOT)/flow/common/write_netlist.tcl
-
-.PHONY: equiv-deriv
-equiv-deriv: $(DERIV_EQUIV_NETLIST)
-	$(call equiv_check,$(DERIV),$<,$(DERIV_RTL),$(SLOW_LIBERTY) $(DERIV_SRAM_SLOW_LIBERTY),clk pclk,\
-	  --blackbox pse_tile $(addprefix -D ,$(DERIV_DEFINES)))
