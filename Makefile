@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 4
 CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: help test ci model-check cases check-cases check-bench-release bench bench-tile function function-tile \
+  bench-deriv function-deriv check-slack-deriv early-deriv check-tile-1.4 \
   early-tile early-top check-slack-tile check-slack-top signoff
 
 help:
@@ -21,7 +22,10 @@ help:
 	@echo "make place-top     the same for the top, on the tile's views"
 	@echo "make final-tile    the tile's clock tree, routing, repair on extracted wires, GDS and views"
 	@echo "make final-top     the same for the top"
-	@echo "make check-head-layouts      the head's layouts against their hashes in releases/layouts.tsv"
+	@echo "make place-deriv   synthesis, floorplan and placement of the 128 x 64 derivative, in build/1.5"
+	@echo "make final-deriv   its clock tree, routing, repair, GDS (check-floorplan-deriv, check-tile-1.4 too)"
+	@echo "make bench-deriv, function-deriv, equiv-deriv, scan-shift-deriv, stage-report-deriv  its checks"
+	@echo "make check-head-layouts      the head's layouts of both parts against releases/layouts.tsv"
 	@echo "make check-newest-release    the newest declared release rebuilt, against its hashes (CI)"
 	@echo "make check-released-layouts  every declared release rebuilt with its own scripts, against its hashes"
 	@echo "make record-1.3    release 1.3's record, from the head's sources and 1.3's"
@@ -102,6 +106,13 @@ function-tile:
 	$(SIGNOFF) run signoff/pse_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/tile-function -j $(SIGNOFF_JOBS)
 
+bench-deriv:
+	$(SIGNOFF) run signoff/pse_top_128x64.toml --only lock,design,bench --out $(CI_DIR)/deriv-bench -j $(SIGNOFF_JOBS)
+
+function-deriv:
+	$(SIGNOFF) run signoff/pse_top_128x64.toml --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/deriv-function -j $(SIGNOFF_JOBS)
+
 # one lane per tile: the RTL and the cases at LANES_PER_TILE = 1, then the testbench runs
 .PHONY: bench-lanes1
 bench-lanes1:
@@ -127,20 +138,38 @@ check-slack-tile: $(TILE_WORK)/placed_timing.txt
 check-slack-top: $(TOP_WORK)/placed_timing.txt
 	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
 
+check-slack-deriv: $(DERIV_WORK)/placed_timing.txt
+	python3 scripts/check_slack.py --level $(DERIV) --report $< --pending signoff/pending
+
+early-deriv: $(DERIV_WORK)/placed.def
+	$(SIGNOFF) run signoff/$(DERIV).toml --early $< --out $(CI_DIR)/deriv-early -j $(SIGNOFF_JOBS)
+
+# The derivative reuses release 1.4's hardened tile: its sources (pse_pkg included) must be 1.4's byte
+# for byte, held to the sha256 of their sha256sum lines in synthesis order, and its layout is 1.4's,
+# held to the release table by check-head-layouts.
+TILE_SOURCES_1.4_SHA256 = 0b939637b5cbda9db23f8dc4aae430ec8bad892e062d64d85b57be5e961cdbf6
+check-tile-1.4:
+	@sum=$$(sha256sum $(addprefix rtl/,$(TILE_RTL_FILES)) | sha256sum | cut -d' ' -f1); \
+	  test "$$sum" = "$(TILE_SOURCES_1.4_SHA256)" || \
+	  { echo "the tile's sources are not release 1.4's: their hash is $$sum"; exit 1; }; \
+	  echo "the tile's sources are release 1.4's ($${sum:0:8}...)"
+
 # Layouts of the releases, rebuilt and held to releases/layouts.tsv: 1.0 to 1.2 with the frozen scripts
 # (LAYOUT=released), 1.3 on in a tree of their own (release-tree-layouts-R), the head's with its own flow.
-# Continuous integration rebuilds the newest release alone; every release is rebuilt at each declaration.
+# The head builds both parts: the standard part's newest release and the 128 x 64 derivative's.
+# Continuous integration rebuilds the newest layouts of both; every release is rebuilt at each declaration.
 .PHONY: released-layouts check-released-layouts check-head-layouts check-newest-release
 RELEASED_LAYOUTS = 1.0 1.1 1.2
-NEWEST_RELEASE := $(shell awk -F'\t' 'NR > 1 {print $$1}' releases/layouts.tsv | sort -V | tail -n 1)
+NEWEST_RELEASE := $(shell awk -F'\t' 'NR > 1 && ($$2 == "tile" || $$2 == "top") {print $$1}' releases/layouts.tsv \
+  | sort -V | tail -n 1)
 released-layouts:
 	$(MAKE) --no-print-directory LAYOUT=released final-tile final-top eco-top eco-metal-top
 
 check-released-layouts: released-layouts $(foreach release,$(TREE_RELEASES),release-tree-layouts-$(release))
 	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(RELEASED_LAYOUTS) $(TREE_RELEASES)
 
-check-head-layouts: final-tile final-top
-	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(HEAD_RELEASE)
+check-head-layouts: final-tile final-top final-deriv
+	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(HEAD_RELEASE) $(DERIV_RELEASE)
 
 ifeq ($(NEWEST_RELEASE),$(HEAD_RELEASE))
 check-newest-release: check-head-layouts
@@ -184,19 +213,24 @@ check-record-1.3:
 spare-table: $(TOP_RELEASE_RESULTS)/6_final.odb
 	cp $(TOP_WORK)/spares.tsv $(PSE_ROOT)/doc/pse_top_spare_cells_$(HEAD_RELEASE).tsv
 
-# every ID bit on a tie cell of its own in the head's routed top
+# every ID bit on a tie cell of its own in the head's routed tops of both parts
 .PHONY: check-id-ties
-check-id-ties: $(TOP_RELEASE_RESULTS)/6_final.odb
-	CHECK_ODB=$< CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
+check-id-ties: $(TOP_RELEASE_RESULTS)/6_final.odb $(DERIV_RESULTS)/6_final.odb
+	CHECK_ODB=$< CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" CHECK_ID_BITS=16 \
+	  $(LAYOUT_EXE) -exit $(PSE_ROOT)/scripts/check_id_ties.tcl
+	CHECK_ODB=$(DERIV_RESULTS)/6_final.odb CHECK_ID_BITS=32 \
+	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(DERIV_SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef" \
 	  $(LAYOUT_EXE) -exit $(PSE_ROOT)/scripts/check_id_ties.tcl
 
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top final-top check-record-1.3 check-newest-release \
-    check-lef-pins check-id-ties \
-    equiv-tile equiv-top scan-shift-tile scan-shift-top stage-report-tile stage-report-top
+    place-top check-floorplan-top check-slack-top early-top final-top check-record-1.3 \
+    function-deriv check-tile-1.4 place-deriv check-floorplan-deriv check-slack-deriv early-deriv final-deriv \
+    check-newest-release check-lef-pins check-id-ties \
+    equiv-tile equiv-top equiv-deriv scan-shift-tile scan-shift-top scan-shift-deriv \
+    stage-report-tile stage-report-top stage-report-deriv
 	@echo "CI PASS"
 
 # every level from its sources, the whole sign-off of each, then flat timing across them

@@ -1861,6 +1861,201 @@ tighter period; the area tables split the growth by kind of cell. Sign-off's fig
 ``doc/power_area_tables_1.4.rst`` (``make power-analysis``) splits these by
 kind, group, unit and workload phase at both grades.
 
+Release 1.5: the 128 x 64 derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a second part for sensors of 128 x 64 pixels. Its rate map holds
+8,192 entries, a sweep reads 1,024 groups in 1,024 cycles (8.0 us at 128 MHz),
+and triggers 1,024 cycles apart are all accepted. The entry format, the mapping
+of pixels to lanes (group p / 8, tile (p mod 8) / 2, lane p mod 2), the tiles,
+the merge, the 32-slot batch, clocks, modes, port budgets and latencies (12
+cycles from read to drive line, 17 from trigger, 6 in the tile) are the
+standard part's, so one pulse-generator program serves both parts. The
+derivative runs at 128 MHz only. The standard 64 x 64 part keeps release 1.4's
+RTL, netlists and layouts at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Level
+     - Module
+     - Sign-off configuration
+   * - tile
+     - ``pse_tile`` of release 1.4, as hardened
+     - ``signoff/pse_tile.toml`` (its 128 MHz run)
+   * - derivative top
+     - ``pse_top_128x64``
+     - ``signoff/pse_top_128x64.toml``
+
+Part package
+^^^^^^^^^^^^
+
+The top's own units take the map's sizes and the ID from a package of their own,
+``pse_part``, with one file a part. No tile file reads it, so ``pse_pkg`` and
+every tile file stay release 1.4's byte for byte and the tile's ports keep its
+9-bit group. ``rtl/pse_top.sv`` elaborates as ``pse_top_128x64`` when
+``PSE_PART_128X64`` is defined, with ``rtl/pse_part_128x64.sv`` and the 1024x64
+SRAM wrapper in its file list (``designs/pse_top_128x64.json``). The standard
+part's synthesized netlist from these sources is release 1.4's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Constant of ``pse_part``
+     - 64 x 64
+     - 128 x 64
+   * - ``MAP_GROUPS``, ``MAP_GROUP_BITS``
+     - 512, 9
+     - 1,024, 10
+   * - ``LOAD_WORDS``, ``LOAD_COUNT_BITS``
+     - 2,048, 12
+     - 4,096, 13
+   * - ``STATUS_BITS``
+     - 65
+     - 66
+   * - ``ID_VALUE``, ``ID_TIED_BITS``
+     - 0x0000_0104, 16
+     - 0x0001_0105, 32
+
+The loader writes word i of a map to SRAM i mod 4 at address i / 4 and takes
+exactly 4,096 words a buffer. The status load count is 13 bits wide and reads
+at STATUS[28:16]. ID reads the part in bits 31:16, 1 for the derivative, from a
+tie cell a bit; the standard part's upper half reads 0 without cells, as in
+release 1.4. ``drv_group`` is 10 bits.
+
+Group bit 9
+^^^^^^^^^^^
+
+The tile's group line is seven registers, E2 to E8, from the feeder's feed
+register (E1), and the merge samples ``ev_group`` at E9. The tile carries bits
+8:0 only, so bit 9 rides past ``u_tile0`` on a line of seven top registers
+(``g_group_line.line_q``) fed from ``u_feeder0``'s feed register. A line one
+register short would give group 511 the bit 9 of group 512 and group 1,023 that
+of the next sweep's group 0, so two batches a sweep would carry the wrong group.
+The line is clocked freely: its input is 0 outside a sweep, and seven registers
+cost less than a gate of their own.
+
+Floorplan
+^^^^^^^^^
+
+A 1024x64 SRAM is 784.48 x 336.46 um, 376.46 um tall with its 20 um halos. That
+is less than the tile pitch of 468.30 um (a 438.48 um tile and a 29.82 um
+channel), while a stacked pair (752.92 um) is not. Each tile row therefore holds
+its key's two SRAMs side by side, buffer 0 west and buffer 1 east, both at R0
+with their pins on the south edge, over a read channel of 91.84 um that runs
+under both to the tile's west edge. The channel holds the 128 read registers at
+the SRAM output pins, the front select, the feed registers and the pair's
+address and write multiplexers. The rest of the row is release 1.4's: the west
+band of the loader, APB registers and crossings, the gap to the tile with the
+sweep controller, the tile and the merge column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Quantity (first synthesis, floorplan log)
+     - Value
+   * - Row: west band 255.84 + 2 x (784.48 + 40) + gap 40 + tile 1,044.96 +
+       merge column 418.08 um, on the 0.48 um site grid
+     - 3,408.00 um
+   * - Top's own cell area with scan flops
+     - 543,513 um2
+   * - SRAMs with halos, 8 x 824.48 x 376.46 um
+     - 2,483,070 um2
+   * - Tiles, 4 x 1,044.96 x 438.48 um
+     - 1,832,776 um2
+   * - Core, 1,832,776 + (543,513 + 2,483,070) / 0.62
+     - 6,714,361 um2
+   * - Core height, 6,714,361 / 3,408.00 um in 3.78 um rows
+     - 1,973.16 um (522 rows)
+   * - Core, aspect
+     - 3,408.00 x 1,973.16 um, 1.727:1
+   * - Die, with the margins of 10.08 and 11.34 um
+     - 3,428.16 x 1,995.84 um, 6.842 mm2
+
+The row is 3,408 um wide whatever the height, so the standard part's 1.3:1 does
+not carry over. A 1.3:1 core of the same area would be about 2,955 um wide and
+cannot hold the row, and a 1.3:1 core that holds it would be 3,408 x 2,621 um
+(a die of about 9.1 mm2) with the top at about 43%. The derivative's outline is
+therefore the row's width by the height at which the top's own cells, SRAMs and
+halos fill 62% of the core outside the tiles, which gives 1.727:1. The outline
+script holds the aspect to 1.73 within 0.03, and ``make check-floorplan-deriv``
+derives the row and the height again and holds the die, the pairs, the read
+channels and the gap to each tile to them. The limits hold the die to at most
+7.0 mm2. The channels between tiles stay 29.82 um, and the grid, layers, static
+drop shares and pin edges are the standard part's: drive lines and
+``laser_trig`` on the east edge in slot order (``drv_group`` gains one pin in
+the middle group), loader and APB on the west, the rest on the south.
+
+SRAM read budget
+^^^^^^^^^^^^^^^^
+
+The figures come from the kit's slow Liberty of the 1024x64 macro
+(``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib``) and of the cells. Its
+setup and hold tables equal the 512x64 macro's. Only the clock-to-output time
+is longer, 7.16 to 7.58 ns over the tables and 7.27 (fall) to 7.40 ns (rise) at
+0.11 ns of clock slew and 34 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - ns
+     - Left at 7.8125
+     - Left at 7.1428
+   * - Period less 0.25 ns setup uncertainty
+     -
+     - 7.56
+     - 6.89
+   * - ``sg13g2_sdfrbp_1`` D setup
+     - 0.36
+     - 7.20
+     - 6.53
+   * - ``A_CLK`` to ``A_DOUT``, rising output
+     - 7.40
+     - -0.20
+     - -0.87
+   * - 5% OCV on the clock-to-output time
+     - 0.37
+     - -0.57
+     - -1.24
+   * - SRAM clock ahead of the read registers
+     - -1.0 to -1.2
+     - 0.43 to 0.63
+     - -0.24 to -0.04
+
+The read path is 0.57 ns short before the early SRAM clock is counted, so the
+SRAM clocks hang on the register tree 1.1 ns ahead of their read registers, as
+in release 1.4, which leaves 0.43 to 0.63 ns for wire, skew and clock-path OCV.
+At 7.1428 ns nothing is left even with that advance, and a larger one would
+take the address and enable setup below, so the derivative has no 140 MHz grade
+without a longer read latency.
+
+With the advance the SRAM inputs have the period less 1.1 ns. The slow Liberty
+asks -1.27 to -0.07 ns of setup on ``A_ADDR``, -1.10 to -0.31 ns on ``A_DIN``,
+and up to 0.97 ns on ``A_MEN`` and ``A_WEN`` and 0.65 ns on ``A_REN``, on the
+loader's write paths as on the reads. That leaves more than 5.4 ns for their
+logic and wire, including the 824 um that the write bus runs further east to
+the buffer 1 SRAMs. The fast Liberty asks at most 0.64 ns of hold on ``A_ADDR``
+and 0.49 ns on the enables, which the early clock covers. The read paths' slack
+is in every slow sign-off report of the derivative.
+
+Clock plan
+^^^^^^^^^^
+
+The trees are built as in release 1.4: the SRAM clock pins off the net while the
+tree is built and hung 1.1 ns early after the trim, a balance step on the taps
+and leaves, the tiles' ``clk`` pins reached early by their insertion delay from
+the tile's views. The read channels are 1,649 um long instead of 784 um, and in
+release 1.4 the feeder branch beside the clock source routed 0.41 to 0.44 ns
+slower than the placement estimates that the trim and balance judge. The
+derivative's ``clk`` skew aim at the slow corner is therefore 0.50 ns, with the
+drive-line registers within 0.3 ns of the ``clk`` mean.
+
+
 Timing plan
 -----------
 

@@ -523,9 +523,10 @@ $(TOP_RELEASE_WORK)/routed.png: $(TOP_RELEASE_WORK)/final.def $(PSE_ROOT)/flow/c
 	$(call draw_picture,$(TOP_PICTURE_LEFS))
 endif
 
-doc-images: $(TILE_WORK)/routed.png $(TOP_RELEASE_WORK)/routed.png
+doc-images: $(TILE_WORK)/routed.png $(TOP_RELEASE_WORK)/routed.png $(BUILD_DIR)/1.5/pse_top_128x64/routed.png
 	cp $(TILE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_tile_routed.png
 	cp $(TOP_RELEASE_WORK)/routed.png $(PSE_ROOT)/doc/images/pse_top_routed.png
+	cp $(BUILD_DIR)/1.5/pse_top_128x64/routed.png $(PSE_ROOT)/doc/images/pse_top_128x64_routed.png
 
 # Hand-off views of both levels, one folder a level, each with its manifest. Extracted wires and the
 # constraints' port references are sign-off's corners, so the hand-off needs that level's sign-off run

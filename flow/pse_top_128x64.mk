@@ -109,3 +109,4 @@ check-floorplan-deriv: $(DERIV_WORK)/placed.def
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(DERIV_SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef \
 	  --limits $(PSE_ROOT)/signoff/$(DERIV).limits.toml --synth-area $(DERIV_SYNTH_DIR)/$(DERIV).area \
 	  --rtl $(PSE_ROOT)/rtl
+include $(PSE_ROOT)/tools/deriv.mk

@@ -1,6 +1,6 @@
-# Each of the 16 ID bits must come from a tie cell of its own that drives one pin alone, so that a
-# metal-only release changes one bit by moving one connection.
-foreach name {CHECK_ODB CHECK_LEFS} {
+# Each ID bit (16 in the standard part, 32 with the derivative's part field) must come from a tie cell of
+# its own that drives one pin alone, so that a metal-only release changes one bit by moving one connection.
+foreach name {CHECK_ODB CHECK_LEFS CHECK_ID_BITS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 1610 "ID tie check: $name is not set"
   }
@@ -37,8 +37,8 @@ foreach inst [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
     puts $line
   }
 }
-if {$found != 16 || $failed > 0} {
+if {$found != $::env(CHECK_ID_BITS) || $failed > 0} {
   puts "ID TIES FAIL: $found tie cells found, $failed of them wrong"
   exit 1
 }
-puts "ID TIES PASS: 16 tie cells, one pin each"
+puts "ID TIES PASS: $found tie cells, one pin each"

@@ -46,6 +46,8 @@ set stages [dict create \
     E11 {u_merge.e11_* u_merge.g_slot*.e11_* u_merge.g_split*}
     E12 {u_merge.drv_* u_merge.g_drive*.time_q* u_merge.g_drive*.src_q*}
   }]
+# the derivative's merge is the standard top's
+dict set stages pse_top_128x64 [dict get $stages pse_top]
 if {![dict exists $stages $design]} {
   utl::error FLW 944 "stage report: no pipeline stages are listed for $design"
 }

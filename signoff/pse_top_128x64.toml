@@ -22,6 +22,14 @@ max = 47.5
 figure = "cell_area_um2"
 max = 715350
 
+# The whole top at the placed trial's estimate plus 5% (specification, Release 1.5, Budgets): release
+# 1.4's own cells (42.28 mW) scaled by the trial's 8.5% more own-cell power than 1.4's tree-built top at
+# one activity (45.88 mW), the tiles' 94.23 mW, and the SRAMs' 35.25 mW scaled by the 1024x64 macro's
+# read energy against the 512x64's in the kit's Liberty (91.83 and 68.90 pJ, 46.98 mW): 187.09 mW.
+[[goal]]
+figure = "power_mw"
+max = 196.4
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
