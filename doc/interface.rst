@@ -676,6 +676,51 @@ cycles apart (1,024 at one lane) are therefore all accepted and their sweeps
 follow each other without a gap. Any other trigger is dropped and increments
 DROPPED_TRIGGERS, which stops at 0xFFFF.
 
+The 128 x 64 part
+-----------------
+
+The derivative for sensors of 128 x 64 pixels (``pse_top_128x64``, release 1.5)
+has the ports, pins, edges, clocks, budgets, protocols and register map of
+``pse_top`` except for the entries below. Its tiles are release 1.4's
+``pse_tile`` with the ports given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - 64 x 64 part
+     - 128 x 64 part
+   * - ``drv_group``
+     - 9 bits, 0 to 511
+     - 10 bits, 0 to 1,023
+   * - groups and cycles a sweep
+     - 512
+     - 1,024 (8.0 us at 128 MHz)
+   * - triggers accepted back to back
+     - 512 cycles apart
+     - 1,024 cycles apart
+   * - words of a full load (``ld_*``)
+     - 2,048
+     - 4,096, word i to SRAM i mod 4 at address i / 4
+   * - STATUS LOAD_COUNT
+     - [27:16], 0 to 2,048
+     - [28:16], 0 to 4,096
+   * - ID, reset value
+     - 0x0000_0104
+     - 0x0001_0105
+   * - clock grades
+     - 128 and 140 MHz
+     - 128 MHz
+
+ID gains a part field in bits 31:16: 0 on the 64 x 64 part, whose upper half has
+always read 0, and 1 on the 128 x 64 part. A host tells the parts apart by that
+field and then takes the map size, the group width and the load count's width
+from it. The latencies (12 cycles from read to drive line, 17 from trigger to
+drive line) and the drive-line batch are the same, so a trigger that arrives
+while a sweep runs is dropped until the sweep's last read, 1,024 cycles after
+its first.
+
 Requests that meet
 ------------------
 

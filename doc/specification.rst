@@ -2055,6 +2055,37 @@ slower than the placement estimates that the trim and balance judge. The
 derivative's ``clk`` skew aim at the slow corner is therefore 0.50 ns, with the
 drive-line registers within 0.3 ns of the ``clk`` mean.
 
+Budgets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Budget
+   * - top's own cells
+     - 28,000 cells estimated, at most 56,000 (24,964 at synthesis)
+   * - own cell area
+     - at most 715,350 um2, 5% above release 1.4's 681,287 um2
+   * - own-cell power, derivative's workload, 128 MHz
+     - at most 47.5 mW (release 1.4's 42.28 mW, about 3 mW for a tree and
+       read data across a die 32% wider, and 5%)
+   * - whole top's power, same workload
+     - at most 196.4 mW, the estimate below and 5%
+   * - ``clk`` skew at slow
+     - at most 0.50 ns
+   * - throughput
+     - 1,024 cycles a sweep with 8 lanes, one pixel a cycle a lane
+
+The whole top's estimate comes from the placed trial with its clock tree (run
+37). At one activity on every input and register, the trial's own cells draw
+46.63 mW against 42.97 mW for release 1.4's top (``scripts/power/placed_estimate.tcl``,
+typical corner), 8.5% more, which scales 1.4's 42.28 mW to 45.88 mW. The tiles
+count with their own run's 23.56 mW each, 94.23 mW. The SRAMs take 1.4's 35.25
+mW scaled by the kit's Liberty: a read of the 1024x64 macro costs 91.83 pJ
+against 68.90 pJ, and a write 110.92 pJ against 80.02 pJ, at the same access
+rate, so reads give 46.98 mW. The sum is 187.09 mW.
 
 Timing plan
 -----------

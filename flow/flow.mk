@@ -461,13 +461,14 @@ TILE_SIGNOFF_OUT ?= $(SIGNOFF_DIR)/pse_tile$(GRADE_SUFFIX)
 TOP_SIGNOFF_OUT ?= $(SIGNOFF_DIR)/pse_top$(GRADE_SUFFIX)
 FLAT_SLOW_LIBS = $(SLOW_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 FLAT_FAST_LIBS = $(FAST_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+FLAT_TOP_DESIGN = pse_top
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; spef=slow_1p08V_125C; \
 	  else libs="$(FLAT_FAST_LIBS)"; spef=fast_1p32V_m40C; fi; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SIGNOFF_OUT)/timing/func/$$spef/effective.sdc \
+	  FLAT_CORNER=$$corner FLAT_TOP_DESIGN=$(FLAT_TOP_DESIGN) FLAT_LIBS="$$libs" FLAT_SDC=$(TOP_SIGNOFF_OUT)/timing/func/$$spef/effective.sdc \
 	    FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    FLAT_TILE_NETLIST=$(TILE_SIGNOFF_OUT)/layout/final.v FLAT_TILE_SPEF=$(TILE_SIGNOFF_OUT)/parasitics/$$spef.spef \
 	    $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/flat_timing.tcl >$(FLAT_DIR)/$$corner.rpt 2>&1 \

@@ -109,4 +109,32 @@ check-floorplan-deriv: $(DERIV_WORK)/placed.def
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(DERIV_SRAM_LEF) --lef $(TILE_VIEWS)/pse_tile.lef \
 	  --limits $(PSE_ROOT)/signoff/$(DERIV).limits.toml --synth-area $(DERIV_SYNTH_DIR)/$(DERIV).area \
 	  --rtl $(PSE_ROOT)/rtl
+# Checks of the signed derivative, on its sign-off run (DERIV_SIGNOFF_OUT) and the head's tile run at
+# 128 MHz: flat timing across both levels, the flow's routed timing against sign-off's, and the clock
+# tree figures on sign-off's extraction.
+DERIV_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DERIV)
+DERIV_LIBS_slow = $(SLOW_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib
+DERIV_LIBS_fast = $(FAST_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_fast_1p32V_m55C.lib
+DERIV_LIBS_typ = $(TYPICAL_LIBERTY) $(PLATFORM_DIR)/lib/$(DERIV_SRAM)_typ_1p20V_25C.lib
+DERIV_CHECK_SETTINGS = GRADE=128 TOP_SIGNOFF_OUT=$(DERIV_SIGNOFF_OUT) TILE_SIGNOFF_OUT=$(BUILD_DIR)/signoff/pse_tile
+
+.PHONY: flat-timing-deriv correlation-deriv clock-tree-report-deriv
+flat-timing-deriv:
+	$(MAKE) --no-print-directory flat-timing $(DERIV_CHECK_SETTINGS) FLAT_DIR=$(BUILD_DIR)/checks/flat_timing_$(DERIV) \
+	  FLAT_TOP_DESIGN=$(DERIV) FLAT_SLOW_LIBS="$(DERIV_LIBS_slow)" FLAT_FAST_LIBS="$(DERIV_LIBS_fast)"
+
+correlation-deriv:
+	$(MAKE) --no-print-directory correlation $(DERIV_CHECK_SETTINGS) CORR_DIR=$(BUILD_DIR)/checks/correlation_$(DERIV) \
+	  TOP_RELEASE_RESULTS=$(DERIV_RESULTS) TOP_FUNC_SDC=$(DERIV_FUNC_SDC) CORR_DEF=$(DERIV_WORK)/final.def \
+	  CORR_LEFS="$(DERIV_PICTURE_LEFS)" CORR_LIBS_slow="$(DERIV_LIBS_slow) $(TILE_VIEWS)/pse_tile_slow.lib" \
+	  CORR_LIBS_fast="$(DERIV_LIBS_fast) $(TILE_VIEWS)/pse_tile_fast.lib"
+
+clock-tree-report-deriv:
+	$(MAKE) --no-print-directory clock-tree-report GRADE=128 TREE_LEVEL=top TREE_NAME=$(DERIV) \
+	  TREE_LAYOUT=$(DERIV_RESULTS)/6_final.odb TREE_SDC_top=$(DERIV_SDC) TREE_LEFS_top="$(DERIV_PICTURE_LEFS)" \
+	  TREE_SRAM_LIBS_slow=$(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib \
+	  TREE_SRAM_LIBS_typ=$(PLATFORM_DIR)/lib/$(DERIV_SRAM)_typ_1p20V_25C.lib \
+	  TREE_SRAM_LIBS_fast=$(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_fast_1p32V_m55C.lib \
+	  TREE_SPEF="$(call tree_signoff_spef,$(DERIV_SIGNOFF_OUT))"
+
 include $(PSE_ROOT)/tools/deriv.mk

@@ -381,3 +381,13 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      - 0, DRC clean
      - tile 299,559, top 681,287; 25.77 / 187.63 mW at 140 MHz, 23.56 / 171.77 mW at 128 MHz
+   * - 37
+     - derivative, first layout
+     - 9252737
+     - routed, GDS; sign-off slack, electrical, clocks
+     - +0.245
+     - 0
+     - +0.117
+     - 2,211 at global route
+     - 0
+     - 4,632,827 with macros (flow)

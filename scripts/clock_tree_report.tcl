@@ -499,7 +499,7 @@ proc worst_slack_to {pins corner side} {
 
 if {[info exists ::env(TREE_PORTS)]} {
   set port_groups $::env(TREE_PORTS)
-} elseif {$design eq "pse_top"} {
+} elseif {[string match pse_top* $design]} {
   set port_groups {drv drv_* out laser_trig laser_trig in}
 } else {
   set port_groups {ev ev_* out fd fd_* in}

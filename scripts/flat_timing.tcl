@@ -2,7 +2,7 @@ set corner $::env(FLAT_CORNER)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
 foreach name {FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_SDC} {
-  if {![file readable $::env($name)]} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     utl::error FLW 980 "flat timing at $corner: cannot read $::env($name) ($name)"
   }
 }
@@ -13,7 +13,7 @@ foreach library $::env(FLAT_LIBS) {
 }
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design pse_top
+link_design $::env(FLAT_TOP_DESIGN)
 read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
