@@ -10,8 +10,9 @@ release 1.1 (specification, Release 1.1), and rows ECO-2 to ECO-4 were found
 while release 1.2 was prepared (specification, Release 1.2), with ECO-5 found
 after it. Rows PR-1 to PR-4 were found before the testbenches were held fixed
 for the releases that follow 1.2, rows R13-1 to R13-8 while release 1.3
-was built (specification, Release 1.3), and rows R14-1 to R14-13 while release
-1.4 was planned and built (specification, Release 1.4). The testbench runs are described in the
+was built (specification, Release 1.3), rows R14-1 to R14-13 while release
+1.4 was planned and built (specification, Release 1.4), and rows R15-1 to R15-8 for the 128 x 64
+derivative of release 1.5 (specification, Release 1.5: the 128 x 64 derivative). The testbench runs are described in the
 specification, Reference model and testbench.
 
 .. list-table::
@@ -431,3 +432,81 @@ specification, Reference model and testbench.
        timer, as sign-off does; the flow's layouts in CI stay with the layout
        tool.
      - ``make stage-report-tile`` at both grades (run 36)
+   * - R15-1
+     - ``pse_pkg::GROUP_BITS`` sets the tile's ``fd_group`` and ``ev_group`` as
+       well as the top's addresses. Set to 10 for the derivative, the tile
+       elaborates with ports its hardened views lack, and the top's bench
+       never exercises the top's own bit 9; extended with new constants, the
+       tile's RTL changes and its 1.4 run no longer matches.
+     - high
+     - ``pse_pkg`` and every tile file stay release 1.4's byte for byte; the
+       part's sizes and ID are in ``pse_part``, one file a part, which no tile
+       file reads.
+     - sign-off's levels check of the derivative on the 1.4 tile run, ``make
+       check-tile-1.4`` (CI; fails on a changed hash), run 37
+   * - R15-2
+     - The tile's group line is seven registers from the top's feed register.
+       A bit-9 line of six gives group 511 the bit 9 of group 512 and group
+       1,023 that of the next read, so two batches a sweep carry the wrong
+       group.
+     - high
+     - Bit 9 rides from ``u_feeder0``'s feed register through seven top
+       registers (``g_group_line``), and the merge takes all bits at E9.
+     - the derivative's bench checks ``drv_group`` 0 to 1,023 in order, 511
+       and 1,023 explicitly; fault ``tests/faults/group_line_short.patch``
+   * - R15-3
+     - Budgets copied from a die 32% narrower: the skew aim of 0.42 ns was
+       missed in 1.4 (0.589 ns) by a branch that routes slower than the
+       placement estimates, here along read channels of 1,649 um, and the
+       own-cell allowance of 2.1 mW was below the longer tree's cost.
+     - medium
+     - Skew aim 0.50 ns with the clock plan of the specification; own cells at
+       most 47.5 mW; the whole top's goal from the placed trial's estimate
+       plus 5%.
+     - ``make clock-tree-report-deriv`` and sign-off's clock_skew figure (0.375
+       ns, run 37); the power goals in the derivative's sign-off runs
+   * - R15-4
+     - The standard part's 1.3:1 cannot hold the derivative's row: the row
+       needs a core 3,408 um wide, so 1.3:1 gives about 9.1 mm2 with the top at
+       about 43%, and a 1.3:1 core at 62% is about 2,955 um wide.
+     - medium
+     - The outline is the row's width by the height that puts the top at 62%,
+       1.727:1, with the arithmetic in the specification; the outline script
+       and the floorplan check hold it.
+     - ``make check-floorplan-deriv`` (CI; fails on an aspect of 1.3), the
+       die-area goal in the derivative's sign-off run
+   * - R15-5
+     - The derivative's flow copies its SDC away from ``constraints/``, and
+       an SDC that sources the standard top's by a relative path fails there;
+       the same holds for the view writer.
+     - low
+     - The derivative's flow and views read the standard top's SDC at the
+       derivative's period, which the build gives and the flow's stamp
+       records; sign-off reads ``constraints/pse_top_128x64.*.sdc`` in place,
+       which stop on any other period.
+     - run 37
+   * - R15-6
+     - The derivative's status word is one bit wider, so a read mux with fixed
+       bit positions would read SWEEP_COUNT, DROPPED_TRIGGERS and
+       COMMIT_SWEEP one bit off.
+     - medium
+     - The APB read mux takes each count's position from ``STATUS_BITS``.
+     - the derivative's bench (register reads), fault
+       ``tests/faults/load_count_bit12.patch``
+   * - R15-7
+     - The ID's part field is new: a derivative that reads part 0 would be
+       taken by software for the 64 x 64 part and programmed with half its
+       map.
+     - medium
+     - ID 0x0001_0105 on 32 tie cells, one a bit; the standard part keeps
+       0x0000_0104 and its 16 ties.
+     - fault ``tests/faults/id_part_zero.patch``, ``make check-id-ties``
+       (both tops, 16 and 32 ties)
+   * - R15-8
+     - A change of the shared RTL for the derivative could change the
+       standard part's netlist and so its released layouts.
+     - high
+     - The standard part's synthesis from the head's sources is checked to be
+       release 1.4's netlist byte for byte, and its layouts are rebuilt to
+       1.4's hashes.
+     - run 37, ``make check-newest-release`` (CI)

@@ -552,8 +552,11 @@ TOP_SRAM_LIBS_fast = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 TOP_SRAM_LIBS_typ = $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 # Libraries of a level at a corner, $(1) level and $(2) corner. The constraints are written with the tile
 # by the views that the top was signed off with, the top's Liberty with the tile by its hand-off Liberty.
-handoff_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) $(TILE_VIEWS)/pse_tile_$(2).lib)
-handoff_view_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) \
+# each top level's SRAM views and LEF: the standard top's here, the derivative's with its settings
+$(foreach corner,slow typ fast,$(eval LEVEL_SRAM_LIBS_pse_top_$(corner) = $$(TOP_SRAM_LIBS_$(corner))))
+LEVEL_SRAM_LEF_pse_top = $(SRAM_LEF)
+handoff_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top%,$(1)),$(LEVEL_SRAM_LIBS_$(1)_$(2)) $(TILE_VIEWS)/pse_tile_$(2).lib)
+handoff_view_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top%,$(1)),$(LEVEL_SRAM_LIBS_$(1)_$(2)) \
   $(HANDOFF_VIEW_DIR)/pse_tile/pse_tile_$(2).lib)
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .physical.v .stage.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -570,7 +573,7 @@ define handoff_view
 $(HANDOFF_VIEW_DIR)/$(1)/$(1)_$(2).lib $(if $(filter 1,$(6)),$(HANDOFF_VIEW_DIR)/$(1)/$(1).lef) &: $(3) \
     $(4)/report.json $(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef $(5) $(PSE_ROOT)/flow/common/abstract.tcl \
     $(if $(filter 1,$(6)),$(PSE_ROOT)/flow/common/lef_antenna.py $(7)) \
-    $(if $(filter pse_top,$(1)),$(HANDOFF_VIEW_DIR)/pse_tile/pse_tile_$(2).lib)
+    $(if $(filter pse_top%,$(1)),$(HANDOFF_VIEW_DIR)/pse_tile/pse_tile_$(2).lib)
 	@mkdir -p $(HANDOFF_VIEW_DIR)/$(1)
 	$$(call write_views,$(1),$(2),$$(call handoff_view_libs,$(1),$(2)),$(3),$(4)/parasitics/$(SIGNOFF_CORNER_$(2)).spef,$(5),$(HANDOFF_VIEW_DIR)/$(1),$(6),$(7),$(CHECK_PERIOD))
 endef
@@ -648,7 +651,7 @@ handoff: handoff-tile handoff-top
 # its common path, and so reads the tile's output paths up to 46 ps apart from sign-off (runs/22).
 CHECK_HANDOFF_DIR = $(CHECKS_DIR)/handoff_sdc$(GRADE_SUFFIX)
 HANDOFF_TIMER = openroad -no_splash
-handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top,$(1)),$(SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef)
+handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top%,$(1)),$(LEVEL_SRAM_LEF_$(1)) $(TILE_VIEWS)/pse_tile.lef)
 define check_handoff_sdc
 	@mkdir -p $(CHECK_HANDOFF_DIR)
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
@@ -684,8 +687,8 @@ HANDOFF_LIB_MODES_pse_top = func
 HANDOFF_LIB_CONSTANT = scan_en test_mode
 HANDOFF_LIB_DELAY_slow = max
 HANDOFF_LIB_DELAY_fast = min
-handoff_lib_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top,$(1)),$(SRAM_LEF) $(HANDOFF_DIR)/pse_tile/pse_tile.lef)
-handoff_lib_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top,$(1)),$(TOP_SRAM_LIBS_$(2)) \
+handoff_lib_lefs = $(TECH_LEF) $(CELL_LEF) $(if $(filter pse_top%,$(1)),$(LEVEL_SRAM_LEF_$(1)) $(HANDOFF_DIR)/pse_tile/pse_tile.lef)
+handoff_lib_libs = $(CELL_LIBS_$(2)) $(if $(filter pse_top%,$(1)),$(LEVEL_SRAM_LIBS_$(1)_$(2)) \
   $(HANDOFF_DIR)/pse_tile/pse_tile_$(2).lib)
 # $(1) level, $(2) corner
 define check_handoff_lib

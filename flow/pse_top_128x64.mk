@@ -137,4 +137,39 @@ clock-tree-report-deriv:
 	  TREE_SRAM_LIBS_fast=$(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_fast_1p32V_m55C.lib \
 	  TREE_SPEF="$(call tree_signoff_spef,$(DERIV_SIGNOFF_OUT))"
 
+# Hand-off views of the derivative at 128 MHz (make handoff-deriv), beside the tile's of the same grade,
+# from its routed database and its sign-off run. The views are written from the standard top's constraints,
+# which the derivative's include, at the derivative's period: the writer copies its SDC away from the folder.
+$(foreach corner,slow typ fast,$(eval LEVEL_SRAM_LIBS_$(DERIV)_$(corner) = \
+  $$(PLATFORM_DIR)/lib/$(DERIV_SRAM)_$$(SRAM_CORNER_$(corner)).lib))
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+LEVEL_SRAM_LEF_$(DERIV) = $(DERIV_SRAM_LEF)
+HANDOFF_LIB_MODES_$(DERIV) = func
+DERIV_VIEW_MACRO_LEFS = $(DERIV_SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
+DERIV_ODB = $(DERIV_RESULTS)/6_final.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(DERIV),$(corner),$(DERIV_ODB),$(DERIV_SIGNOFF_OUT),$(PSE_TOP_SDC),$(if $(filter slow,$(corner)),1,0),$(DERIV_VIEW_MACRO_LEFS))))
+$(eval $(call handoff_level,$(DERIV),$(DERIV_ODB),$(DERIV_WORK)/final.gds,$(DERIV_WORK)/final.def,$(DERIV_SIGNOFF_OUT)))
+
+$(HANDOFF_DIR)/$(DERIV)/$(DERIV).lef: $(HANDOFF_VIEW_DIR)/$(DERIV)/$(DERIV).lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+.PHONY: handoff-deriv check-handoff-sdc-deriv check-handoff-lib-deriv
+handoff-deriv:
+	$(MAKE) --no-print-directory $(DERIV_CHECK_SETTINGS) $(BUILD_DIR)/handoff/pse_tile/MANIFEST.tsv \
+	  $(BUILD_DIR)/handoff/$(DERIV)/MANIFEST.tsv
+
+check-handoff-sdc-deriv: handoff-deriv
+	$(MAKE) --no-print-directory $(DERIV_CHECK_SETTINGS) check-handoff-sdc-level-$(DERIV)
+
+check-handoff-sdc-level-%:
+	$(call check_handoff_sdc,$*,$(DERIV_SIGNOFF_OUT))
+
+check-handoff-lib-deriv: handoff-deriv
+	@status=0; for corner in $(HANDOFF_LIB_CORNERS); do \
+	  $(MAKE) --no-print-directory $(DERIV_CHECK_SETTINGS) check-handoff-lib-$(DERIV)-$$corner || status=1; \
+	done; exit $$status
+
 include $(PSE_ROOT)/tools/deriv.mk
