@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: help test ci model-check cases check-cases check-bench-release bench bench-tile function function-tile \
-  bench-deriv function-deriv check-slack-deriv early-deriv check-tile-1.4 \
+  bench-deriv function-deriv check-slack-deriv early-deriv check-tile-1.4 check-derived-top \
   early-tile early-top check-slack-tile check-slack-top signoff
 
 help:
@@ -105,6 +105,10 @@ function:
 function-tile:
 	$(SIGNOFF) run signoff/pse_tile.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/tile-function -j $(SIGNOFF_JOBS)
+
+# the derivative's top is written from the standard top's source, and must be what that gives now
+check-derived-top:
+	python3 scripts/derive_top.py --check
 
 bench-deriv:
 	$(SIGNOFF) run signoff/pse_top_128x64.toml --only lock,design,bench --out $(CI_DIR)/deriv-bench -j $(SIGNOFF_JOBS)
@@ -227,7 +231,7 @@ ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
     place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
     place-top check-floorplan-top check-slack-top early-top final-top check-record-1.3 \
-    function-deriv check-tile-1.4 place-deriv check-floorplan-deriv check-slack-deriv early-deriv final-deriv \
+    check-derived-top function-deriv check-tile-1.4 place-deriv check-floorplan-deriv check-slack-deriv early-deriv final-deriv \
     check-newest-release check-lef-pins check-id-ties \
     equiv-tile equiv-top equiv-deriv scan-shift-tile scan-shift-top scan-shift-deriv \
     stage-report-tile stage-report-top stage-report-deriv

@@ -25,12 +25,9 @@
     "rtl/pse_sweep.sv",
     "rtl/pse_loader.sv",
     "rtl/pse_feeder.sv",
-    "rtl/pse_top.sv"
+    "rtl/pse_top_128x64.sv"
   ],
   "inc": [],
-  "defines": [
-    "PSE_PART_128X64"
-  ],
   "clocks": [
     {
       "port": "clk",

@@ -11,7 +11,7 @@ while release 1.2 was prepared (specification, Release 1.2), with ECO-5 found
 after it. Rows PR-1 to PR-4 were found before the testbenches were held fixed
 for the releases that follow 1.2, rows R13-1 to R13-8 while release 1.3
 was built (specification, Release 1.3), rows R14-1 to R14-13 while release
-1.4 was planned and built (specification, Release 1.4), and rows R15-1 to R15-8 for the 128 x 64
+1.4 was planned and built (specification, Release 1.4), and rows R15-1 to R15-9 for the 128 x 64
 derivative of release 1.5 (specification, Release 1.5: the 128 x 64 derivative). The testbench runs are described in the
 specification, Reference model and testbench.
 
@@ -510,3 +510,13 @@ specification, Reference model and testbench.
        release 1.4's netlist byte for byte, and its layouts are rebuilt to
        1.4's hashes.
      - run 37, ``make check-newest-release`` (CI)
+   * - R15-9
+     - With the top's module named by a macro, so that one file served both
+       parts, sign-off could not tell which RTL file holds the top and linked
+       it ahead of the mutated netlist: every mutant ran unmutated and all 30
+       survived, in both parts.
+     - high
+     - Each top is a literal module in a file of its own; the derivative's is
+       written from the standard top's by ``scripts/derive_top.py`` and held
+       to it by ``make check-derived-top`` (CI; fails on a changed line).
+     - the mutant figures of both parts' function runs

@@ -1894,10 +1894,14 @@ Part package
 The top's own units take the map's sizes and the ID from a package of their own,
 ``pse_part``, with one file a part. No tile file reads it, so ``pse_pkg`` and
 every tile file stay release 1.4's byte for byte and the tile's ports keep its
-9-bit group. ``rtl/pse_top.sv`` elaborates as ``pse_top_128x64`` when
-``PSE_PART_128X64`` is defined, with ``rtl/pse_part_128x64.sv`` and the 1024x64
-SRAM wrapper in its file list (``designs/pse_top_128x64.json``). The standard
-part's synthesized netlist from these sources is release 1.4's byte for byte.
+9-bit group. ``rtl/pse_top_128x64.sv`` is written from ``rtl/pse_top.sv`` by
+``scripts/derive_top.py``, which changes only the module's name and the SRAM
+wrapper's, and ``make check-derived-top`` holds the two together. Its file list
+(``designs/pse_top_128x64.json``) takes ``rtl/pse_part_128x64.sv`` and the
+1024x64 SRAM wrapper. Group bit 9's line stands in ``rtl/pse_top.sv`` under a
+condition on the package's group width, so the standard part elaborates without
+it. The standard part's synthesized netlist from these sources is release 1.4's
+byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,5 @@
-# The 128 x 64 derivative (release 1.5): the top's RTL with its own part package and 1024x64 SRAMs,
+# The 128 x 64 derivative (release 1.5): the top's RTL under its own name (scripts/derive_top.py)
+# with its own part package and 1024x64 SRAMs,
 # laid out anew around the head's tile, which is release 1.4's. It runs at 128 MHz only, so every
 # stage and check of it takes that period whatever the head's grade.
 DERIV = pse_top_128x64
@@ -6,10 +7,9 @@ DERIV_RELEASE = 1.5
 DERIV_PERIOD = 7.8125
 DERIV_BUILD = $(BUILD_DIR)/$(DERIV_RELEASE)
 DERIV_SYNTH_DIR = $(DERIV_BUILD)/synth
-DERIV_DEFINES = PSE_PART_128X64
 DERIV_RTL_FILES = $(TILE_RTL_FILES) pse_part_128x64.sv pse_tie.sv pse_sync.sv pse_sram_1024x64.sv pse_merge.sv \
   pse_apb_regs.sv pse_cdc_command.sv pse_cdc_status.sv pse_config.sv \
-  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top.sv
+  pse_trigger.sv pse_sweep.sv pse_loader.sv pse_feeder.sv pse_top_128x64.sv
 DERIV_RTL = $(addprefix $(PSE_ROOT)/rtl/,$(DERIV_RTL_FILES))
 DERIV_SDC = $(PSE_ROOT)/constraints/$(DERIV).sdc
 DERIV_FUNC_SDC = $(PSE_ROOT)/constraints/$(DERIV).func.sdc
@@ -20,12 +20,11 @@ DERIV_ENV = PSE_CLK_PERIOD=$(DERIV_PERIOD) SRAM_SLOW_LIBERTY=$(DERIV_SRAM_SLOW_L
 
 # synthesis
 $(eval $(call content_stamp,synth-$(DERIV),$(DERIV_RTL) $(DERIV_SDC) $(PSE_ROOT)/constraints/pse_top.sdc \
-  $(PSE_ROOT)/tools/synth.tcl,defines $(DERIV_DEFINES) period $(DERIV_PERIOD)))
+  $(PSE_ROOT)/tools/synth.tcl,period $(DERIV_PERIOD)))
 
 $(DERIV_SYNTH_DIR)/$(DERIV).v: override PSE_CLK_PERIOD = $(DERIV_PERIOD)
 $(DERIV_SYNTH_DIR)/$(DERIV).v: export SRAM_SLOW_LIBERTY = $(DERIV_SRAM_SLOW_LIBERTY)
 $(DERIV_SYNTH_DIR)/$(DERIV).v: export SRAM_LEF = $(DERIV_SRAM_LEF)
-$(DERIV_SYNTH_DIR)/$(DERIV).v: export SYNTH_DEFINES = $(DERIV_DEFINES)
 $(DERIV_SYNTH_DIR)/$(DERIV).v: $(call stamp,synth-$(DERIV))
 	$(call synthesize,$(DERIV),$(DERIV_SYNTH_DIR),$(DERIV_SDC),$(DERIV_RTL))
 

@@ -1,13 +1,5 @@
-// The 128 x 64 part is this top with its own package, read with PSE_PART_128X64 defined.
-`ifdef PSE_PART_128X64
-`define PSE_TOP_MODULE pse_top_128x64
-`define PSE_SRAM_MODULE pse_sram_1024x64
-`else
-`define PSE_TOP_MODULE pse_top
-`define PSE_SRAM_MODULE pse_sram_512x64
-`endif
-
-module `PSE_TOP_MODULE
+// rtl/pse_top_128x64.sv, the 128 x 64 part's top, is written from this file (scripts/derive_top.py)
+module pse_top
   import pse_pkg::*;
   import pse_part::*;
 (
@@ -562,7 +554,7 @@ module `PSE_TOP_MODULE
   );
 
   // rate-map srams
-  `PSE_SRAM_MODULE u_sram_b0_k0 (
+  pse_sram_512x64 u_sram_b0_k0 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][0]),
@@ -572,7 +564,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[0][0])
   );
 
-  `PSE_SRAM_MODULE u_sram_b0_k1 (
+  pse_sram_512x64 u_sram_b0_k1 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][1]),
@@ -582,7 +574,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[0][1])
   );
 
-  `PSE_SRAM_MODULE u_sram_b0_k2 (
+  pse_sram_512x64 u_sram_b0_k2 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][2]),
@@ -592,7 +584,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[0][2])
   );
 
-  `PSE_SRAM_MODULE u_sram_b0_k3 (
+  pse_sram_512x64 u_sram_b0_k3 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[0][3]),
@@ -602,7 +594,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[0][3])
   );
 
-  `PSE_SRAM_MODULE u_sram_b1_k0 (
+  pse_sram_512x64 u_sram_b1_k0 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][0]),
@@ -612,7 +604,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[1][0])
   );
 
-  `PSE_SRAM_MODULE u_sram_b1_k1 (
+  pse_sram_512x64 u_sram_b1_k1 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][1]),
@@ -622,7 +614,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[1][1])
   );
 
-  `PSE_SRAM_MODULE u_sram_b1_k2 (
+  pse_sram_512x64 u_sram_b1_k2 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][2]),
@@ -632,7 +624,7 @@ module `PSE_TOP_MODULE
     .rdata     (sram_rdata[1][2])
   );
 
-  `PSE_SRAM_MODULE u_sram_b1_k3 (
+  pse_sram_512x64 u_sram_b1_k3 (
     .clk       (clk),
     .test_mode (test_mode),
     .enable    (sram_enable[1][3]),
@@ -800,6 +792,3 @@ module `PSE_TOP_MODULE
   assign scan_out[SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS] = '0;
 
 endmodule
-
-`undef PSE_TOP_MODULE
-`undef PSE_SRAM_MODULE
