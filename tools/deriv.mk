@@ -26,7 +26,7 @@ stage-report-deriv: $(if $(filter flow,$(STAGE_FROM)),$(DERIV_CHECK_ODB) $(DERIV
 	  $(TECH_LEF) $(CELL_LEF) $(DERIV_SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef,$(DERIV_RESULTS)/clones_sinks.tsv \
 	  $(DERIV_RESULTS)/clones_timing.tsv,$(STAGE_DERIV_SIGNOFF_$(STAGE_FROM)),$(DERIV_WORK)/final.def)
 
-# equivalence, the reference read with the part's define
+# equivalence of its last netlist with the RTL
 DERIV_EQUIV_NETLIST ?= $(EQUIV_DIR)/$(DERIV).last.v
 $(EQUIV_DIR)/$(DERIV).last.v: $(DERIV_RESULTS)/6_final.odb $(PSE_ROOT)/flow/common/write_netlist.tcl
 	@mkdir -p $(dir $@)
@@ -34,5 +34,4 @@ $(EQUIV_DIR)/$(DERIV).last.v: $(DERIV_RESULTS)/6_final.odb $(PSE_ROOT)/flow/comm
 
 .PHONY: equiv-deriv
 equiv-deriv: $(DERIV_EQUIV_NETLIST)
-	$(call equiv_check,$(DERIV),$<,$(DERIV_RTL),$(SLOW_LIBERTY) $(DERIV_SRAM_SLOW_LIBERTY),clk pclk,\
-	  --blackbox pse_tile $(addprefix -D ,$(DERIV_DEFINES)))
+	$(call equiv_check,$(DERIV),$<,$(DERIV_RTL),$(SLOW_LIBERTY) $(DERIV_SRAM_SLOW_LIBERTY),clk pclk,--blackbox pse_tile)

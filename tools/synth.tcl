@@ -14,13 +14,7 @@ set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # sources
-set defines {}
-if {[info exists ::env(SYNTH_DEFINES)]} {
-  foreach define $::env(SYNTH_DEFINES) {
-    lappend defines -define $define
-  }
-}
-read_rtl -top $top -ignore_assertions {*}$defines $sources
+read_rtl -top $top -ignore_assertions $sources
 if {[string match pse_top* $top]} {
   read_rtl -blackbox pse_tile
 }
