@@ -13,7 +13,7 @@ CI_DIR = $(BUILD_DIR)/ci
 help:
 	@echo "make test          the checks that continuous integration runs"
 	@echo "make model-check   the reference model's unit tests"
-	@echo "make cases         regenerate tests/cases and tests/tile_cases from the model"
+	@echo "make cases         regenerate tests/cases, tests/cases_128x64 and tests/tile_cases from the model"
 	@echo "make check-cases   the committed case folders against a fresh generation"
 	@echo "make check-bench-release  the testbench with the next release's data must fail at its ID check"
 	@echo "make bench         testbench runs on the RTL under sign-off"
@@ -51,6 +51,7 @@ model-check:
 
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --part 128x64
 	python3 model/gen_tile_cases.py
 
 # every committed case folder, release data included, must be what the model writes now
@@ -59,16 +60,19 @@ check-cases:
 	rm -rf $(CASES_CHECK_DIR)
 	mkdir -p $(CASES_CHECK_DIR)
 	python3 model/gen_cases.py --root $(CASES_CHECK_DIR)/cases >$(CASES_CHECK_DIR)/cases.log
+	python3 model/gen_cases.py --part 128x64 --root $(CASES_CHECK_DIR)/cases_128x64 >$(CASES_CHECK_DIR)/cases_128x64.log
 	python3 model/gen_tile_cases.py --root $(CASES_CHECK_DIR)/tile_cases >$(CASES_CHECK_DIR)/tile_cases.log
 	diff -r -q tests/cases $(CASES_CHECK_DIR)/cases
+	diff -r -q tests/cases_128x64 $(CASES_CHECK_DIR)/cases_128x64
 	diff -r -q tests/tile_cases $(CASES_CHECK_DIR)/tile_cases
 	@echo "case folders match the model"
 
 # The head's testbench with the next release's data, on the head's RTL in a copy of the sources, must
 # fail at an ID check and nowhere else. The workload case must not change with the release. The
-# design check also wants the files that the design names beside the sources.
+# design check also wants the files that the design names beside the sources. Release 1.5 is the
+# 128 x 64 part's, so the standard part's next release is 1.6.
 RELEASE_CHECK_DIR = $(CI_DIR)/bench-release
-RELEASE_CHECK_AS = 1.5
+RELEASE_CHECK_AS = 1.6
 RELEASE_CHECK_ID = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import pse_model; \
   print("%08x" % pse_model.release_facts(pse_model.parse_release("$(RELEASE_CHECK_AS)")).id_value)')
 check-bench-release:

@@ -31,7 +31,9 @@
     "files": [
       "tb/pse_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/tile_cases"
     ],

@@ -57,7 +57,9 @@
     "files": [
       "tb/pse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

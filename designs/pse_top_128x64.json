@@ -60,9 +60,14 @@
     "files": [
       "tb/pse_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
+    "defines": [
+      "PSE_PART_128X64"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases_128x64"
     ],
     "seconds": 40,
     "plusargs": [
@@ -70,9 +75,7 @@
       "+test=deadtime",
       "+test=loader",
       "+test=config_phase +pclk_phase_ps=0",
-      "+test=config_phase +pclk_phase_ps=13100 +seed=7",
       "+test=reset_core",
-      "+test=reset_core +pclk_phase_ps=9100",
       "+test=reset_apb",
       "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random",

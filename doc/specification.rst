@@ -2055,9 +2055,14 @@ release data). From the command line, ``--case FOLDER``
 writes that case's ``expected.hex`` from its other three files (``--lanes 1``
 for one lane per tile, the package value otherwise), ``--table`` prints C0 and
 C1, and ``--self-check`` runs the model's unit tests (``model/test_pse_model.py``).
+``--part 128x64`` takes the map size of the 128 x 64 part, which the model
+reads, like the other sizes of a part, from the part's package
+(``rtl/pse_part_64x64.sv`` or ``rtl/pse_part_128x64.sv``).
 
 ``model/gen_cases.py`` writes every case folder under ``tests/cases/`` and the
-release data in ``tests/cases/release/``. For each
+release data in ``tests/cases/release/``. With ``--part 128x64`` it writes the
+same cases for the 128 x 64 part, with maps of 4,096 words and full loads of
+4,096 words, under ``tests/cases_128x64/``, with release 1.5's data. For each
 run it replays the loads, register sets, commits, sweeps and resets that the
 testbench performs, tracks the contents of both buffers, and records a refresh as
 a set of its own. Each case function and its testbench task change together.
@@ -2117,7 +2122,10 @@ the release, so a release that keeps the function leaves them byte for byte, and
 only the release data is written anew. ``--release MAJOR.MINOR`` writes the data
 of another release. A release without an entry of its own in the table keeps the
 port timing of the latest release before it, and the model refuses a table
-entry whose latency from read to drive line is over 21 cycles.
+entry whose latency from read to drive line is over 21 cycles. The two parts
+share one line of release numbers: release 1.5 is the 128 x 64 part's, whose ID
+holds the part field 1 (0x0001_0105), and every other release is the standard
+part's, with the part field 0.
 
 .. list-table::
    :header-rows: 1
@@ -2158,11 +2166,12 @@ every group, sweep and run. A trigger without ``drv_first`` by 21 cycles after i
 read fails as well. The figures below take the read start from line 4.
 
 ``make check-bench-release`` copies ``rtl/``, ``tb/``, ``tests/``, ``designs/``,
-``signoff/`` and ``model/`` into ``build/ci/bench-release/``, writes the next
-release's data there (1.4 at release 1.3), checks that the workload case is
-unchanged, and runs the design and bench checks of the top's sign-off in the
-copy. It passes only when the bench fails and every failing run fails at an ID
-check that expects the next release's ID (0x0000_0104).
+``signoff/`` and ``model/`` into ``build/ci/bench-release/``, writes the data of
+the standard part's next release there (1.6 at release 1.4, since 1.5 is the
+128 x 64 part's), checks that the workload case is unchanged, and runs the design
+and bench checks of the top's sign-off in the copy. It passes only when the bench
+fails and every failing run fails at an ID check that expects the next release's
+ID (0x0000_0106).
 
 The testbench drives the design as a host would. It loads the maps through the
 ``ld_*`` stream into the back buffer, writes each set into the APB registers and
@@ -2174,7 +2183,17 @@ compares every drive-line slot with ``expected.hex``. The workload run prints
 start to drive-line load) and ``FIGURE latency_spread_cycles`` (largest less
 smallest latency over all groups). The limits are sweep_cycles x lanes / 4,096
 at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
-``+test=NAME``, and ``+pclk_phase_ps`` shifts the ``pclk`` phase.
+``+test=NAME``, and ``+pclk_phase_ps`` shifts the ``pclk`` phase. In every whole
+sweep the bench checks ``drv_group`` at the last group before each wrap of the
+tile's 9-bit group (511, and 1,023 on the 128 x 64 part) and prints a line
+that names them, and a run fails if any whole sweep lacks it.
+
+The 128 x 64 part runs the same bench with ``PSE_PART_128X64`` defined, which
+selects ``pse_top_128x64`` and ``tests/cases_128x64/``, and takes the sizes from
+its package: 1,024 groups and 1,024 cycles a sweep, loads of 4,096 words, a
+13-bit load count in STATUS and ID 0x0001_0105. Its design file leaves out the
+second ``pclk`` phase of config_phase and reset_core, whose crossings are the
+standard part's, so that its runs stay under 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -2189,7 +2208,8 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
      - dead times that remove a middle event in one or both lanes
    * - loader
      - select writes at several offsets of a load, an overlong load, a load
-       without trigger, LOAD_RESTART in mid-load
+       without trigger, LOAD_RESTART in mid-load, and LOAD_RESTART while a set
+       is pending and other values are staged
    * - config_phase
      - seed and dead-time writes and commits at random times during sweeps, run
        at two ``pclk`` phases against the same expected output
@@ -2210,7 +2230,8 @@ at most 1, a latency of at most 21 and a spread of 0. The run is chosen with
        count (release 1.0 counted through the wrap and had no pulses)
    * - registers
      - register map with ID, unmapped accesses, seeds of all zeros and all
-       ones, the largest dead time
+       ones, the largest dead time, and ID in the first access after a
+       ``presetn`` pulse
    * - capture
      - ``presetn`` held over a sweep while SWEEP_COUNT is read, then both resets
        released in capture mode (``test_mode`` 1, ``scan_en`` 0): an APB read

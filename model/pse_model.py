@@ -16,7 +16,6 @@ SEGMENTS = 64
 
 TILES = 4
 GENERATORS = 16
-GROUPS = 512
 MAP_WORDS = 2048
 LANE_SLOTS = 4
 TILE_SLOTS = 8
@@ -27,7 +26,12 @@ NO_SET = 0xFF
 EMPTY = (0, 0, 0)
 
 MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
-PACKAGE_PATH = os.path.normpath(os.path.join(MODEL_DIR, os.pardir, "rtl", "pse_pkg.sv"))
+RTL_DIR = os.path.normpath(os.path.join(MODEL_DIR, os.pardir, "rtl"))
+PACKAGE_PATH = os.path.join(RTL_DIR, "pse_pkg.sv")
+
+# parts built from the one top, each sized by its own package
+PARTS = ("64x64", "128x64")
+DEFAULT_PART = "64x64"
 
 
 class ModelError(Exception):
@@ -78,6 +82,75 @@ def read_package(path=PACKAGE_PATH):
 
     _package_cache[path] = constants
     return dict(constants)
+
+
+def part_package_path(part=DEFAULT_PART):
+    if part not in PARTS:
+        raise ModelError(f"no part named {part}, only {', '.join(PARTS)}")
+    return os.path.join(RTL_DIR, f"pse_part_{part}.sv")
+
+
+Part = collections.namedtuple("Part", "name map_groups map_words load_count_bits id_value id_tied_bits")
+_part_cache = {}
+
+
+def _constant_value(text):
+    # an integer, a sized literal or a concatenation of sized literals
+    text = text.replace("_", "").strip()
+    if re.fullmatch(r"\d+", text):
+        return int(text), None
+    literal = re.fullmatch(r"(\d+)'([dhDH])([0-9a-fA-F]+)", text)
+    if literal:
+        return int(literal.group(3), 10 if literal.group(2) in "dD" else 16), int(literal.group(1))
+    concatenation = re.fullmatch(r"\{(.*)\}", text)
+    if concatenation:
+        value, width = 0, 0
+        for item in concatenation.group(1).split(","):
+            field, size = _constant_value(item)
+            if size is None or field >> size:
+                raise ValueError(item)
+            value, width = (value << size) | field, width + size
+        return value, width
+    raise ValueError(text)
+
+
+def read_part(part=DEFAULT_PART, path=None):
+    if path is None:
+        path = part_package_path(part)
+    path = os.path.abspath(path)
+    if path in _part_cache:
+        return _part_cache[path]
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ModelError(f"cannot read the part package {path}: {error.strerror}")
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+    values = {}
+    for name in ("MAP_GROUPS", "MAP_GROUP_BITS", "LOAD_WORDS", "LOAD_COUNT_BITS", "ID_TIED_BITS", "ID_VALUE"):
+        found = re.findall(r"localparam\s+(?:int|logic\s*\[\s*31\s*:\s*0\s*\])\s+" + name + r"\s*=\s*([^;]+);", text)
+        if len(found) != 1:
+            raise ModelError(f"{path}: expected one value for {name}, found {len(found)}")
+        try:
+            values[name], _ = _constant_value(found[0])
+        except ValueError:
+            raise ModelError(f"{path}: {name} = {found[0].strip()} is not a constant the model reads")
+
+    groups, words, count_bits = values["MAP_GROUPS"], values["LOAD_WORDS"], values["LOAD_COUNT_BITS"]
+    if groups != 1 << values["MAP_GROUP_BITS"]:
+        raise ModelError(f"{path}: MAP_GROUPS = {groups} does not fill MAP_GROUP_BITS = {values['MAP_GROUP_BITS']}")
+    if words != TILES * groups:
+        raise ModelError(f"{path}: LOAD_WORDS = {words} is not {TILES} words a group of {groups}")
+    # the count reaches LOAD_WORDS exactly, and its top bit is BACK_FULL
+    if words != 1 << (count_bits - 1):
+        raise ModelError(f"{path}: LOAD_COUNT_BITS = {count_bits} does not count to {words}")
+    if values["ID_VALUE"] >> 32 or not 0 < values["ID_TIED_BITS"] <= 32 or values["ID_VALUE"] >> values["ID_TIED_BITS"]:
+        raise ModelError(f"{path}: ID_VALUE {values['ID_VALUE']:#x} does not fit {values['ID_TIED_BITS']} tied bits")
+    facts = Part(part, groups, words, count_bits, values["ID_VALUE"], values["ID_TIED_BITS"])
+    _part_cache[path] = facts
+    return facts
 
 
 def generator_index(tile, lane, gen):
@@ -247,9 +320,9 @@ def top_merge(tile_lists):
 
 # sweep
 
-def sweep(words, states, dead_time, lanes_per_tile=2, tile_lists=None):
-    if len(words) != MAP_WORDS:
-        raise ModelError(f"a map has {len(words)} words, not {MAP_WORDS}")
+def sweep(words, states, dead_time, lanes_per_tile=2, tile_lists=None, map_words=MAP_WORDS):
+    if len(words) != map_words:
+        raise ModelError(f"a map has {len(words)} words, not {map_words}")
     if len(states) != GENERATORS:
         raise ModelError(f"{len(states)} generator states given, not {GENERATORS}")
     if not 0 <= dead_time <= DEAD_TIME_MASK:
@@ -260,7 +333,7 @@ def sweep(words, states, dead_time, lanes_per_tile=2, tile_lists=None):
     states = list(states)
     batches = []
     reads = 2 if lanes_per_tile == 1 else 1
-    for group in range(GROUPS):
+    for group in range(map_words // TILES):
         for half in range(reads):
             tiles = []
             for tile in range(TILES):
@@ -313,9 +386,18 @@ class StatusCounters:
 
 # releases
 
-# release of the part, read at ID (major in [15:8], minor in [7:0])
-RELEASE = (1, 4)
+# Releases of the parts, read at ID (part in [31:16], major in [15:8], minor in [7:0]). The parts share
+# one line of release numbers, and a release belongs to the standard part unless listed below.
+PART_RELEASES = {"64x64": (1, 4), "128x64": (1, 5)}
+RELEASE = PART_RELEASES[DEFAULT_PART]
 FIRST_ID_RELEASE = (1, 2)
+PART_FIELDS = {"64x64": 0, "128x64": 1}
+RELEASE_PARTS = {(1, 5): "128x64"}
+
+
+def release_part(release=RELEASE):
+    return RELEASE_PARTS.get(tuple(release), DEFAULT_PART)
+
 
 # Port timing in clk edges, each entry holding from its release until the next one: from the edge that
 # samples laser_trig to its accept, to the first SRAM read and to the first drive-line load, and from the
@@ -410,7 +492,7 @@ def id_value(release=RELEASE):
     major, minor = release
     if not (0 <= major <= 0xFF and 0 <= minor <= 0xFF):
         raise ValueError(f"release {major}.{minor} does not fit the ID fields")
-    return (major << 8) | minor
+    return (PART_FIELDS[release_part(release)] << 16) | (major << 8) | minor
 
 
 def register_name(address, release=RELEASE):
@@ -433,6 +515,7 @@ class RegisterFile:
     # presetn, and the status copies change only with a snapshot from the core.
     def __init__(self, release=RELEASE):
         self.release = tuple(release)
+        self.load_count_mask = (1 << read_part(release_part(self.release)).load_count_bits) - 1
         self.reset()
 
     def reset(self):
@@ -458,7 +541,7 @@ class RegisterFile:
             value = self.buffer_select
         elif name == "STATUS":
             value = (status.front | status.back_full << 1 | status.pending << 2 | status.sweeping << 3
-                     | status.core_ready << 4 | (status.load_count & 0xFFF) << 16)
+                     | status.core_ready << 4 | (status.load_count & self.load_count_mask) << 16)
         elif name == "SWEEP_COUNT":
             value = status.sweep_count & COUNTER_MASK
         elif name == "DROPPED_TRIGGERS":
@@ -519,16 +602,16 @@ PlanLine = collections.namedtuple("PlanLine", "map_index set_index interrupted")
 ConfigSet = collections.namedtuple("ConfigSet", "seeds dead_time buffer_select")
 
 
-def load_case(folder):
+def load_case(folder, map_words=MAP_WORDS):
     maps_path = os.path.join(folder, "maps.hex")
     configs_path = os.path.join(folder, "configs.hex")
     plan_path = os.path.join(folder, "plan.hex")
 
     # maps
     words = read_hex(maps_path, 16)
-    if not words or len(words) % MAP_WORDS:
-        raise ModelError(f"{maps_path}: {len(words)} lines is not a positive multiple of {MAP_WORDS}")
-    maps = [words[start:start + MAP_WORDS] for start in range(0, len(words), MAP_WORDS)]
+    if not words or len(words) % map_words:
+        raise ModelError(f"{maps_path}: {len(words)} lines is not a positive multiple of {map_words}")
+    maps = [words[start:start + map_words] for start in range(0, len(words), map_words)]
     if len(maps) > 256:
         raise ModelError(f"{maps_path}: {len(maps)} maps, but a plan line can name only 256")
 
@@ -570,13 +653,14 @@ def load_case(folder):
     return maps, configs, plan
 
 
-def run_case(folder, lanes_per_tile=None, output=None, package=PACKAGE_PATH):
+def run_case(folder, lanes_per_tile=None, output=None, package=PACKAGE_PATH, part=DEFAULT_PART):
+    map_words = read_part(part).map_words
     states = default_states(package)
     if lanes_per_tile is None:
         lanes_per_tile = read_package(package)["LANES_PER_TILE"]
     if output is None:
         output = os.path.join(folder, "expected.hex")
-    maps, configs, plan = load_case(folder)
+    maps, configs, plan = load_case(folder, map_words)
 
     dead_time = 0
     lines = []
@@ -588,7 +672,7 @@ def run_case(folder, lanes_per_tile=None, output=None, package=PACKAGE_PATH):
             config = configs[line.set_index]
             states = apply_seeds(config.seeds, package)
             dead_time = config.dead_time
-        batches, states = sweep(maps[line.map_index], states, dead_time, lanes_per_tile)
+        batches, states = sweep(maps[line.map_index], states, dead_time, lanes_per_tile, map_words=map_words)
         lines.extend(f"{slot_word(slot):05x}" for batch in batches for slot in batch)
         sweeps += 1
 
@@ -783,6 +867,8 @@ def main(arguments=None):
     parser.add_argument("--lanes", type=int, choices=(1, 2), help="LANES_PER_TILE (default: the package value)")
     parser.add_argument("--output", metavar="FILE", help="write the expected slots here instead")
     parser.add_argument("--package", metavar="FILE", default=PACKAGE_PATH, help="path of pse_pkg.sv")
+    parser.add_argument("--part", choices=PARTS, default=DEFAULT_PART,
+                        help="part whose map size the case has (default: %(default)s)")
     options = parser.parse_args(arguments)
 
     try:
@@ -791,7 +877,8 @@ def main(arguments=None):
             return 0
         if options.self_check:
             return self_check()
-        output, sweeps, count = run_case(options.case, options.lanes, options.output, options.package)
+        output, sweeps, count = run_case(options.case, options.lanes, options.output, options.package,
+                                          options.part)
         print(f"{output}: {sweeps} sweeps, {count} slots")
         return 0
     except ModelError as error:

@@ -112,6 +112,55 @@ class Generator(unittest.TestCase):
         self.assertTrue(all(0 < state < (1 << 64) for state in states))
 
 
+class Parts(unittest.TestCase):
+
+    PART_TEXT = (
+        "package pse_part;\n"
+        "  localparam int MAP_GROUPS = 1024;\n"
+        "  localparam int MAP_GROUP_BITS = 10;\n"
+        "  localparam int LOAD_WORDS = 4096;\n"
+        "  localparam int LOAD_COUNT_BITS = {count_bits};\n"
+        "  localparam logic [31:0] ID_VALUE = {{16'd1, 8'd1, 8'd5}};\n"
+        "  localparam int ID_TIED_BITS = 32;\n"
+        "endpackage\n")
+
+    def test_project_parts(self):
+        standard = model.read_part("64x64")
+        derivative = model.read_part("128x64")
+        self.assertEqual(standard[1:], (512, 2048, 12, 0x0000_0104, 16))
+        self.assertEqual(derivative[1:], (1024, 4096, 13, 0x0001_0105, 32))
+        self.assertEqual(model.read_part(), standard)
+
+    def test_package_ids_are_the_releases(self):
+        for part, release in model.PART_RELEASES.items():
+            with self.subTest(part):
+                self.assertEqual(model.read_part(part).id_value, model.id_value(release))
+                self.assertEqual(model.release_part(release), part)
+
+    def test_part_parse(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "pse_part_test.sv")
+            with open(path, "w") as handle:
+                handle.write(self.PART_TEXT.format(count_bits=13))
+            self.assertEqual(model.read_part("test", path)[1:], (1024, 4096, 13, 0x0001_0105, 32))
+            broken = os.path.join(folder, "pse_part_short.sv")
+            with open(broken, "w") as handle:
+                handle.write(self.PART_TEXT.format(count_bits=12))
+            with self.assertRaises(model.ModelError):
+                model.read_part("short", broken)
+            with self.assertRaises(model.ModelError):
+                model.read_part("missing", os.path.join(folder, "missing.sv"))
+        with self.assertRaises(model.ModelError):
+            model.read_part("96x64")
+
+    def test_derivative_registers(self):
+        registers = model.RegisterFile((1, 5))
+        self.assertEqual(registers.read(0x01C), (0x0001_0105, 0))
+        registers.snapshot(model.StatusSnapshot(back_full=1, core_ready=1, load_count=4096))
+        self.assertEqual(registers.read(0x00C), (0x1000_0012, 0))
+        self.assertEqual(model.RegisterFile((1, 4)).load_count_mask, 0xFFF)
+
+
 class Table(unittest.TestCase):
 
     def test_end_points(self):
@@ -429,6 +478,12 @@ class Releases(unittest.TestCase):
         with self.assertRaises(model.ModelError):
             model.release_facts((0, 9))
 
+    def test_derivative_release(self):
+        facts = model.release_facts((1, 5))
+        self.assertEqual(facts, model.ReleaseFacts(0x105, 0x0001_0105, 0, 3, 5, 17, 6))
+        self.assertEqual(model.release_facts(model.PART_RELEASES["128x64"]), facts)
+        self.assertEqual(model.release_facts((1, 6)).id_value, 0x0000_0106)
+
     def test_parse(self):
         self.assertEqual(model.parse_release("1.3"), (1, 3))
         for text in ("1", "1.3.1", "a.b", ""):
@@ -534,6 +589,19 @@ class Sweep(unittest.TestCase):
                     state = model.xorshift64(state)
             self.assertEqual(after[g], state)
 
+    def test_idle_map_derivative(self):
+        states = [model.xorshift64(n + 1) for n in range(16)]
+        batches, after = model.sweep([0] * 4096, states, 0, map_words=4096)
+        self.assertEqual(len(batches), 1024)
+        self.assertTrue(all(batch == [(0, 0, 0)] * 32 for batch in batches))
+        for g in range(16):
+            state = states[g]
+            for _ in range(1024):
+                state = model.xorshift64(state)
+            self.assertEqual(after[g], state)
+        with self.assertRaises(model.ModelError):
+            model.sweep([0] * 2048, states, 0, map_words=4096)
+
     def test_pixel_placement(self):
         rng = random.Random(11)
         words = [rng.getrandbits(64) for _ in range(2048)]
@@ -608,6 +676,23 @@ class Runner(unittest.TestCase):
             third, states = model.sweep(words[2048:], states, configs[16])
             expected = [f"{model.slot_word(slot):05x}" for batch in first + second + third for slot in batch]
             self.assertEqual(lines[:-1], expected)
+
+    def test_derivative_case(self):
+        with tempfile.TemporaryDirectory() as folder:
+            rng = random.Random(6)
+            words = [rng.getrandbits(64) for _ in range(4096)]
+            write_lines(os.path.join(folder, "maps.hex"), words, 16)
+            write_lines(os.path.join(folder, "configs.hex"), [], 16)
+            write_lines(os.path.join(folder, "plan.hex"), [0x0000FF00], 8)
+            output, sweeps, count = model.run_case(folder, 2, part="128x64")
+            self.assertEqual((sweeps, count), (1, 1024 * 32))
+            with open(output) as handle:
+                lines = [line for line in handle.read().split("\n") if line and not line.startswith("//")]
+            batches, _ = model.sweep(words, model.default_states(), 0, map_words=4096)
+            self.assertEqual(lines, [f"{model.slot_word(slot):05x}" for batch in batches for slot in batch])
+            write_lines(os.path.join(folder, "maps.hex"), words[:2048], 16)
+            with self.assertRaises(model.ModelError):
+                model.run_case(folder, 2, part="128x64")
 
     def test_first_sweep_defaults(self):
         with tempfile.TemporaryDirectory() as folder:

@@ -1,13 +1,23 @@
+// part under test
+`ifdef PSE_PART_128X64
+`define PSE_TB_TOP pse_top_128x64
+`define PSE_TB_CASES "tests/cases_128x64/"
+`else
+`define PSE_TB_TOP pse_top
+`define PSE_TB_CASES "tests/cases/"
+`endif
+
 module pse_tb;
 
   import pse_pkg::*;
+  import pse_part::*;
 
   timeunit 1ns;
   timeprecision 1ps;
 
   // at one lane per tile every group is read twice, one drive batch a read
   localparam int READS = 2 / LANES_PER_TILE;
-  localparam int BATCHES = GROUPS * READS;
+  localparam int BATCHES = MAP_GROUPS * READS;
   localparam int SLOTS_PER_SWEEP = BATCHES * DRIVE_SLOTS;
   localparam int MAX_MAPS = 32;
   localparam int MAX_CONFIGS = 96;
@@ -19,7 +29,10 @@ module pse_tb;
 
   localparam int SWEEP_PERIOD = BATCHES;
   localparam int READ_TO_DRIVE_LIMIT = 21;
-  localparam int RELEASE_WORDS = 7;
+  localparam string CASE_ROOT = `PSE_TB_CASES;
+  // the tile's group wraps here, and the part's bits above it ride a line of their own
+  localparam int TILE_GROUPS = 1 << GROUP_BITS;
+  localparam int WRAP_GROUPS = MAP_GROUPS / TILE_GROUPS;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_PCLK_CYCLES = 4;
   localparam int RESET_REACH_EDGES = 4;
@@ -49,8 +62,8 @@ module pse_tb;
   localparam logic [31:0] STATUS_PENDING = 32'h0000_0004;
   localparam logic [31:0] STATUS_SWEEPING = 32'h0000_0008;
   localparam logic [31:0] STATUS_CORE_READY = 32'h0000_0010;
-  localparam logic [31:0] STATUS_LOAD_COUNT = 32'h0FFF_0000;
-  localparam logic [31:0] STATUS_ALL = 32'h0FFF_001F;
+  localparam logic [31:0] STATUS_LOAD_COUNT = 32'((64'(1) << LOAD_COUNT_BITS) - 1) << 16;
+  localparam logic [31:0] STATUS_ALL = STATUS_LOAD_COUNT | 32'h0000_001F;
 
   // ports
 
@@ -75,14 +88,14 @@ module pse_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic drv_valid;
-  logic [GROUP_BITS-1:0] drv_group;
+  logic [MAP_GROUP_BITS-1:0] drv_group;
   logic drv_first;
   logic drv_last;
   logic [DRIVE_SLOTS-1:0] drv_slot_valid;
   logic [DRIVE_SLOTS*TIME_BITS-1:0] drv_slot_time;
   logic [DRIVE_SLOTS*SRC_BITS-1:0] drv_slot_src;
 
-  pse_top dut (
+  `PSE_TB_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .pclk           (pclk),
@@ -168,10 +181,10 @@ module pse_tb;
     end
   end
 
-  // release data: release, ID read data, ID pslverr, then clk edges from the laser_trig sample to its
-  // accept, to the first SRAM read and to the first drive-line load
+  // release data
 
-  logic [31:0] release_words [RELEASE_WORDS + 1];
+  `include "pse_release.svh"
+
   logic [31:0] id_value = '0;
   bit id_error = 1'b0;
   int trigger_to_accept = 0;
@@ -181,7 +194,7 @@ module pse_tb;
 
   // case data
 
-  logic [WORD_BITS-1:0] map_words [MAX_MAPS*MAP_WORDS];
+  logic [WORD_BITS-1:0] map_words [MAX_MAPS*LOAD_WORDS];
   logic [63:0] config_lines [MAX_CONFIGS*CONFIG_LINES];
   logic [31:0] plan_lines [MAX_SWEEPS];
   logic [23:0] expected_slots [MAX_SWEEPS*SLOTS_PER_SWEEP];
@@ -202,17 +215,8 @@ module pse_tb;
 
   task automatic read_release();
     string path;
-    path = "tests/cases/release/release.hex";
-    foreach (release_words[i])
-      release_words[i] = '1;
-    if (!file_readable(path))
-      return;
-    $readmemh(path, release_words);
-    for (int i = 0; i < RELEASE_WORDS; i++)
-      if (release_words[i] == '1)
-        fail($sformatf("%s holds %0d values, not %0d", path, i, RELEASE_WORDS));
-    if (release_words[RELEASE_WORDS] != '1)
-      fail($sformatf("%s holds more than %0d values", path, RELEASE_WORDS));
+    path = {CASE_ROOT, "release/release.hex"};
+    read_release_words(path);
     if (failed)
       return;
     id_value = release_words[1];
@@ -237,7 +241,7 @@ module pse_tb;
   task automatic read_case();
     string folder;
     int blocks;
-    folder = {"tests/cases/", case_name, "/"};
+    folder = {CASE_ROOT, case_name, "/"};
     foreach (map_words[i])
       map_words[i] = '0;
     foreach (config_lines[i])
@@ -333,6 +337,8 @@ module pse_tb;
   bit drive_cut = 1'b0;
   int drive_group = 0;
   longint drive_first_edge = 0;
+  int wraps_checked = 0;
+  int sweeps_wraps_checked = 0;
 
   longint latency_min = 1 << 30;
   longint latency_max = -1;
@@ -366,7 +372,7 @@ module pse_tb;
   // loader words and schedule
 
   function automatic void load(int map_index, int first, int count, longint from_cycle = 0);
-    if (map_index >= MAX_MAPS || first + count > MAP_WORDS)
+    if (map_index >= MAX_MAPS || first + count > LOAD_WORDS)
       fail($sformatf("load of map %0d words %0d..%0d is outside the case", map_index, first, first + count - 1));
     if (load_on) begin
       queued_map.push_back(map_index);
@@ -409,7 +415,7 @@ module pse_tb;
 
   task automatic load_wait(string what);
     longint limit;
-    limit = cycle + 4 * MAP_WORDS + 4000;
+    limit = cycle + 4 * LOAD_WORDS + 4000;
     while (load_on) begin
       @(driven);
       if (cycle > limit)
@@ -419,7 +425,7 @@ module pse_tb;
 
   task automatic wait_words(longint count);
     longint limit;
-    limit = cycle + 4 * MAP_WORDS;
+    limit = cycle + 4 * LOAD_WORDS;
     while (words_taken < count) begin
       @(driven);
       if (cycle > limit)
@@ -525,7 +531,7 @@ module pse_tb;
     end
     if (load_on && cycle >= load_from) begin
       ld_valid = 1'b1;
-      ld_data = map_words[load_map*MAP_WORDS + load_word];
+      ld_data = map_words[load_map*LOAD_WORDS + load_word];
       offered_serial = load_serial;
     end else begin
       ld_valid = 1'b0;
@@ -572,6 +578,14 @@ module pse_tb;
     sweep_latency = read_to_drive;
   endfunction
 
+  function automatic string wrap_groups_text();
+    string text;
+    text = "";
+    for (int wrap = 1; wrap <= WRAP_GROUPS; wrap++)
+      text = {text, wrap == 1 ? "" : wrap == WRAP_GROUPS ? " and " : ", ", $sformatf("%0d", wrap * TILE_GROUPS - 1)};
+    return text;
+  endfunction
+
   function automatic void check_drive();
     longint data_edge;
     longint latency;
@@ -587,12 +601,19 @@ module pse_tb;
         drive_cut = sweep_cut.pop_front();
         drive_on = 1'b1;
         drive_group = 0;
+        wraps_checked = 0;
         drive_first_edge = data_edge;
         check_latency(data_edge - drive_trigger - trigger_to_read, drive_trigger);
       end
-      if (drv_group != GROUP_BITS'(drive_group / READS) || drv_first != (drive_group == 0) || drv_last != (drive_group == BATCHES - 1))
+      if (drv_group != MAP_GROUP_BITS'(drive_group / READS) || drv_first != (drive_group == 0) || drv_last != (drive_group == BATCHES - 1))
         fail($sformatf("sweep %0d group %0d: drv_group %0d, drv_first %0d, drv_last %0d",
                        sweeps_compared + sweeps_cut, drive_group, drv_group, drv_first, drv_last));
+      if (drive_group % (TILE_GROUPS * READS) == TILE_GROUPS * READS - 1) begin
+        if (drv_group != MAP_GROUP_BITS'((wraps_checked + 1) * TILE_GROUPS - 1))
+          fail($sformatf("sweep %0d: drv_group %0d where group %0d is due", sweeps_compared + sweeps_cut, drv_group,
+                         (wraps_checked + 1) * TILE_GROUPS - 1));
+        wraps_checked++;
+      end
       latency = data_edge - (drive_trigger + trigger_to_read + drive_group);
       if (latency != sweep_latency)
         fail($sformatf("sweep %0d group %0d: latency %0d cycles from read to drive line, the sweep's first group's is %0d",
@@ -608,6 +629,11 @@ module pse_tb;
       if (drive_group == BATCHES) begin
         if (drive_cut)
           fail($sformatf("plan line %0d was to be cut by a core reset, but it ran whole", drive_plan));
+        if (wraps_checked != WRAP_GROUPS)
+          fail($sformatf("sweep %0d: %0d of the groups %s checked", sweeps_compared + sweeps_cut, wraps_checked,
+                         wrap_groups_text()));
+        $display("sweep %0d: drv_group %s checked", sweeps_compared + sweeps_cut, wrap_groups_text());
+        sweeps_wraps_checked++;
         if (data_edge - drive_first_edge + 1 > sweep_cycles_max)
           sweep_cycles_max = data_edge - drive_first_edge + 1;
         drive_on = 1'b0;
@@ -830,7 +856,10 @@ module pse_tb;
 
   function automatic logic [31:0] status_word(bit front, bit back_full, bit pending, bit sweeping, bit core_ready,
                                               int load_count);
-    return {4'h0, 12'(load_count), 11'h0, core_ready, sweeping, pending, back_full, front};
+    logic [31:0] word;
+    word = STATUS_LOAD_COUNT & (32'(load_count) << 16);
+    word[4:0] = {core_ready, sweeping, pending, back_full, front};
+    return word;
   endfunction
 
   task automatic counters_expect(int sweeps, int commit_sweep, string what);
@@ -1083,7 +1112,7 @@ module pse_tb;
   // runs
 
   task automatic prologue(int map_index, int config_index);
-    load(map_index, 0, MAP_WORDS);
+    load(map_index, 0, LOAD_WORDS);
     load_wait("first map");
     write_set(config_index, 1'b1);
     commit();
@@ -1104,25 +1133,25 @@ module pse_tb;
     for (int i = 0; i < 12; i++)
       schedule_sweep(start + SWEEP_PERIOD * i, maps[i], configs[i]);
     base = words_taken;
-    load(1, 0, MAP_WORDS);
-    load(2, 0, MAP_WORDS);
-    load(3, 0, MAP_WORDS);
+    load(1, 0, LOAD_WORDS);
+    load(2, 0, LOAD_WORDS);
+    load(3, 0, LOAD_WORDS);
 
     wait_cycle(start + SWEEP_PERIOD + 10);
     write_set(2);
     id_in_traffic("in sweep 1 after the writes of set 2");
     wait_cycle(start + SWEEP_PERIOD * 4 + 150);
-    if (words_taken < base + MAP_WORDS)
+    if (words_taken < base + LOAD_WORDS)
       fail("map 1 is not loaded by the middle of sweep 4");
     commit();
-    status_expect(status_word(1, 1, 1, 1, 1, MAP_WORDS), STATUS_ALL, "sweep 4 with map 1 loaded and set 2 pending");
+    status_expect(status_word(1, 1, 1, 1, 1, LOAD_WORDS), STATUS_ALL, "sweep 4 with map 1 loaded and set 2 pending");
 
     wait_cycle(start + SWEEP_PERIOD * 5 + 60);
     status_expect(status_word(0, 0, 0, 1, 1, 0), STATUS_ALL & ~STATUS_LOAD_COUNT, "sweep 5 after the swap");
     counters_expect(6, 6, "sweep 5");
     write_set(3);
     wait_cycle(start + SWEEP_PERIOD * 9 + 150);
-    if (words_taken < base + 2 * MAP_WORDS)
+    if (words_taken < base + 2 * LOAD_WORDS)
       fail("map 2 is not loaded by the middle of sweep 9");
     commit();
 
@@ -1141,7 +1170,7 @@ module pse_tb;
       commit();
       sweep_now(0, config_index);
     end
-    load(1, 0, MAP_WORDS);
+    load(1, 0, LOAD_WORDS);
     load_wait("map 1");
     for (int config_index = 7; config_index <= 8; config_index++) begin
       write_set(config_index);
@@ -1162,9 +1191,9 @@ module pse_tb;
     end
     write_set(config_index);
     commit();
-    load(map_index, offset % MAP_WORDS, 1);
+    load(map_index, offset % LOAD_WORDS, 1);
     hold_ready_low(1'b1, $sformatf("commit after %0d words selects the back buffer", offset));
-    status_expect(status_word(front, offset == MAP_WORDS, 1, 0, 1, offset), STATUS_ALL,
+    status_expect(status_word(front, offset == LOAD_WORDS, 1, 0, 1, offset), STATUS_ALL,
                   $sformatf("commit after %0d words", offset));
     wait_cycle(cycle + 200);
     load_stop();
@@ -1179,14 +1208,14 @@ module pse_tb;
     longint taken;
     start_resets();
 
-    load(0, 0, MAP_WORDS);
+    load(0, 0, LOAD_WORDS);
     load_wait("map 0");
     hold_ready_low(1'b1, "buffer 1 is full");
-    status_expect(status_word(0, 1, 1, 0, 1, MAP_WORDS), STATUS_ALL, "full buffer before the first commit");
+    status_expect(status_word(0, 1, 1, 0, 1, LOAD_WORDS), STATUS_ALL, "full buffer before the first commit");
     write_set(1, 1'b1);
     commit();
     sweep_now(0, 1);
-    load(1, 0, MAP_WORDS);
+    load(1, 0, LOAD_WORDS);
     load_wait("map 1");
     write_set(2);
     commit();
@@ -1195,19 +1224,19 @@ module pse_tb;
     // commit at offsets of a load
     loader_offset(2, 700, 3, 0, 15);
     loader_offset(3, 1, 4, 1, 16);
-    loader_offset(4, 1027, 1, 0, 17);
-    loader_offset(5, 2047, 2, 1, 18);
+    loader_offset(4, LOAD_WORDS / 2 + 3, 1, 0, 17);
+    loader_offset(5, LOAD_WORDS - 1, 2, 1, 18);
     loader_offset(0, 0, 3, 0, 17);
 
     // commit while the stream runs on
     write_set(4);
     base = words_taken;
-    load(6, 0, MAP_WORDS);
+    load(6, 0, LOAD_WORDS);
     wait_words(base + 600);
     commit();
     hold_ready_low(1'b1, "commit in a running load selects the back buffer");
     taken = words_taken - base;
-    status_expect(status_word(1, taken == MAP_WORDS, 1, 0, 1, int'(taken)), STATUS_ALL, "commit in a running load");
+    status_expect(status_word(1, taken == LOAD_WORDS, 1, 0, 1, int'(taken)), STATUS_ALL, "commit in a running load");
     if (words_taken - base != taken)
       fail("loader took words after the commit completed");
     load_stop();
@@ -1215,52 +1244,58 @@ module pse_tb;
 
     // overlong load
     base = words_taken;
-    load(7, 0, MAP_WORDS);
-    load(8, 0, MAP_WORDS);
-    wait_words(base + MAP_WORDS);
+    load(7, 0, LOAD_WORDS);
+    load(8, 0, LOAD_WORDS);
+    wait_words(base + LOAD_WORDS);
     hold_ready_low(1'b1, "buffer full with words waiting");
-    status_expect(status_word(0, 1, 0, 0, 1, MAP_WORDS), STATUS_ALL, "overlong load");
+    status_expect(status_word(0, 1, 0, 0, 1, LOAD_WORDS), STATUS_ALL, "overlong load");
     write_set(3);
     commit();
     wait_cycle(cycle + 100);
-    if (words_taken != base + MAP_WORDS)
-      fail("loader took words past 2048");
+    if (words_taken != base + LOAD_WORDS)
+      fail($sformatf("loader took words past %0d", LOAD_WORDS));
     sweep_now(7, 3);
     load_wait("map 8 after the swap");
-    status_expect(status_word(1, 1, 0, 0, 1, MAP_WORDS), STATUS_ALL, "map 8 loaded");
+    status_expect(status_word(1, 1, 0, 0, 1, LOAD_WORDS), STATUS_ALL, "map 8 loaded");
     write_set(4);
     commit();
     sweep_now(8, 4);
 
     // commit and no trigger
-    load(9, 0, MAP_WORDS);
+    load(9, 0, LOAD_WORDS);
     load_wait("map 9");
     write_set(3);
     commit();
     load(10, 0, 1);
     hold_ready_low(1'b1, "full buffer with a set pending and no trigger");
     wait_cycle(cycle + 3000);
-    status_expect(status_word(0, 1, 1, 0, 1, MAP_WORDS), STATUS_ALL, "no trigger after a full load");
+    status_expect(status_word(0, 1, 1, 0, 1, LOAD_WORDS), STATUS_ALL, "no trigger after a full load");
     load_stop();
+
+    // LOAD_RESTART carries the staged values across, but the pending set stays the one committed
+    apb_write(REG_DEAD_TIME, shadow_dead_time ^ 32'h0000_0155);
+    apb_write(REG_BUFFER_SELECT, shadow_select ^ 32'h0000_0001);
+    restart_load();
+    status_expect(status_word(0, 0, 1, 0, 1, 0), STATUS_ALL, "LOAD_RESTART with a set pending and others staged");
     sweep_now(9, 3);
 
     // restart after 100 words, the new map follows at once
     load(10, 0, 100);
     load_wait("100 words of map 10");
     restart_load();
-    load(11, 0, MAP_WORDS);
+    load(11, 0, LOAD_WORDS);
     load_wait("map 11 after the restart");
-    status_expect(status_word(1, 1, 0, 0, 1, MAP_WORDS), STATUS_ALL, "map 11 after the restart");
+    status_expect(status_word(1, 1, 0, 0, 1, LOAD_WORDS), STATUS_ALL, "map 11 after the restart");
     write_set(4);
     commit();
     sweep_now(11, 4);
 
     // restart of a full buffer
-    load(12, 0, MAP_WORDS);
+    load(12, 0, LOAD_WORDS);
     load_wait("map 12");
     restart_load();
     status_expect(status_word(0, 0, 0, 0, 1, 0), STATUS_ALL, "restart of a full buffer");
-    load(13, 0, MAP_WORDS);
+    load(13, 0, LOAD_WORDS);
     load_wait("map 13 after the restart");
     write_set(3);
     commit();
@@ -1269,11 +1304,11 @@ module pse_tb;
     // a set that keeps the front buffer leaves the load running
     write_set(1);
     base = words_taken;
-    load(14, 0, MAP_WORDS);
+    load(14, 0, LOAD_WORDS);
     wait_words(base + 1000);
     commit();
     load_wait("map 14 across a commit");
-    status_expect(status_word(1, 1, 1, 0, 1, MAP_WORDS), STATUS_ALL, "commit of the front buffer in a load");
+    status_expect(status_word(1, 1, 1, 0, 1, LOAD_WORDS), STATUS_ALL, "commit of the front buffer in a load");
     sweep_now(13, 1);
     write_set(2);
     commit();
@@ -1359,7 +1394,7 @@ module pse_tb;
     write_set(2);
     trigger = cycle + 4;
     schedule_sweep(trigger, 0, NO_CONFIG, 1'b1);
-    load(1, 0, MAP_WORDS);
+    load(1, 0, LOAD_WORDS);
     reset_cycle = trigger + 250;
     core_reset_at = reset_cycle;
     core_release_at = reset_cycle + CORE_RESET_CYCLES;
@@ -1367,7 +1402,7 @@ module pse_tb;
     schedule_drop(reset_cycle + CORE_RESET_CYCLES + 10);
     wait_cycle(reset_cycle);
     load_stop();
-    load(1, 0, MAP_WORDS, reset_cycle + CORE_RESET_CYCLES);
+    load(1, 0, LOAD_WORDS, reset_cycle + CORE_RESET_CYCLES);
     hold_ready_low(1'b1, "after rst_n with a set pending that selects the back buffer");
     wait_cycle(reset_cycle + 2);
     apb_expect(REG_DEAD_TIME, 32'd700, 32'hFFFF_FFFF, "APB register read while rst_n is low");
@@ -1416,7 +1451,7 @@ module pse_tb;
       core_release_at = reset_cycle + CORE_RESET_CYCLES;
       schedule_drop(reset_cycle + CORE_RESET_CYCLES + 1);
       wait_cycle(reset_cycle);
-      load(0, 0, i % 8 == 3 ? MAP_WORDS : 1, reset_cycle + CORE_RESET_CYCLES);
+      load(0, 0, i % 8 == 3 ? LOAD_WORDS : 1, reset_cycle + CORE_RESET_CYCLES);
       id_in_core_reset(i);
       wait (background_done);
       wait_core_ready($sformatf("reset %0d at offset %0d", i, offset));
@@ -1444,7 +1479,7 @@ module pse_tb;
     start_resets();
     prologue(0, 1);
     sweep_now(0, 1);
-    load(1, 0, MAP_WORDS);
+    load(1, 0, LOAD_WORDS);
     load_wait("map 1");
     write_set(2);
     commit();
@@ -1455,7 +1490,7 @@ module pse_tb;
     schedule_sweep(start, 1, NO_CONFIG);
     schedule_sweep(start + SWEEP_PERIOD, 1, NO_CONFIG);
     schedule_sweep(start + 2 * SWEEP_PERIOD, 1, 0);
-    load(2, 0, MAP_WORDS);
+    load(2, 0, LOAD_WORDS);
     stop_writes = 1'b0;
     fork
       begin
@@ -1567,11 +1602,11 @@ module pse_tb;
     for (int i = 0; i < 6; i++)
       schedule_sweep(start + SWEEP_PERIOD * i, i < 5 ? 0 : 1, i == 0 ? 1 : i == 5 ? 2 : NO_CONFIG);
     base = words_taken;
-    load(1, 0, MAP_WORDS);
+    load(1, 0, LOAD_WORDS);
     wait_cycle(start + SWEEP_PERIOD + 10);
     write_set(2);
     wait_cycle(start + SWEEP_PERIOD * 4 + 150);
-    if (words_taken < base + MAP_WORDS)
+    if (words_taken < base + LOAD_WORDS)
       fail("map 1 is not loaded by the middle of sweep 4");
     commit();
     commit_cycles = apb_done_cycle - apb_setup_cycle;
@@ -1582,7 +1617,7 @@ module pse_tb;
     // both resets with random overlap in mid sweep, mid load and mid register writes
     trigger = cycle + 4;
     schedule_sweep(trigger, 1, NO_CONFIG, 1'b1);
-    load(0, 0, MAP_WORDS);
+    load(0, 0, LOAD_WORDS);
     reset_cycle = trigger + 200;
     lead = urandom_range(-RESET_BOTH_LEAD, RESET_BOTH_LAG);
     $display("both resets in mid sweep, presetn %0d clk cycles after rst_n", lead);
@@ -1605,7 +1640,7 @@ module pse_tb;
       begin
         wait_cycle(reset_cycle);
         load_stop();
-        load(0, 0, MAP_WORDS, reset_cycle + CORE_RESET_CYCLES);
+        load(0, 0, LOAD_WORDS, reset_cycle + CORE_RESET_CYCLES);
       end
       begin
         wait_cycle(reset_cycle - RESET_BOTH_LEAD - 1);
@@ -1615,7 +1650,7 @@ module pse_tb;
     id_expect("after both resets in mid sweep");
     wait_core_ready("after both resets in mid sweep");
     load_wait("map 0 after both resets");
-    status_expect(status_word(0, 1, 1, 0, 1, MAP_WORDS), STATUS_ALL, "reset set pending after both resets");
+    status_expect(status_word(0, 1, 1, 0, 1, LOAD_WORDS), STATUS_ALL, "reset set pending after both resets");
     counters_expect(0, 0, "after both resets in mid sweep");
     apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, "trigger in the first cycle after rst_n is ignored");
     for (int register = 0; register < 34; register++)
@@ -1666,7 +1701,7 @@ module pse_tb;
     prologue(0, 1);
     sweep_now(0, 1);
     for (int k = 1; k <= 4; k++) begin
-      load(k, 0, MAP_WORDS);
+      load(k, 0, LOAD_WORDS);
       load_wait($sformatf("map %0d", k));
       write_set(1 + k);
       commit();
@@ -1832,6 +1867,11 @@ module pse_tb;
     status_expect(status_word(1, 0, 1, 0, 1, 0), STATUS_ALL, "CONTROL with COMMIT and LOAD_RESTART");
     load_stop();
     hold_ready_low(1'b0, "");
+
+    // ID in the first access after a presetn pulse, with a swapping set pending
+    @(negedge pclk);
+    id_after_apb_reset("in the first access after presetn in the register run");
+    apb_expect(REG_DEAD_TIME, 32'h0, 32'hFFFF_FFFF, "DEAD_TIME after presetn in the register run");
   endtask
 
   // both resets at once, from any state of a previous run
@@ -1959,6 +1999,9 @@ module pse_tb;
       fail($sformatf("the run made %0d sweeps, the plan has %0d", plan_next, plan_count));
     if (sweeps_compared + sweeps_cut != plan_count)
       fail($sformatf("%0d sweeps checked and %0d cut, the plan has %0d", sweeps_compared, sweeps_cut, plan_count));
+    if (sweeps_wraps_checked != sweeps_compared)
+      fail($sformatf("drv_group %s checked in %0d of %0d whole sweeps", wrap_groups_text(), sweeps_wraps_checked,
+                     sweeps_compared));
     if (failed)
       return;
     $display("%s: %0d sweeps compared bit-exact, %0d cut by reset, %0d loader words, %0d clk cycles",
@@ -2010,6 +2053,8 @@ module pse_tb;
     if (failed)
       return;
     if (test_name == "workload") begin
+      if (sweep_cycles_max != BATCHES)
+        fail($sformatf("a sweep took %0d cycles from first to last read, not %0d", sweep_cycles_max, BATCHES));
       $display("FIGURE sweep_cycles %0d", sweep_cycles_max);
       $display("FIGURE lanes %0d", TILES * LANES_PER_TILE);
       $display("FIGURE latency_cycles %0d", latency_max);
@@ -2022,6 +2067,7 @@ module pse_tb;
       plan_next = 0;
       sweeps_compared = 0;
       sweeps_cut = 0;
+      sweeps_wraps_checked = 0;
       read_case();
       if (failed)
         return;
@@ -2042,3 +2088,6 @@ module pse_tb;
   end
 
 endmodule
+
+`undef PSE_TB_TOP
+`undef PSE_TB_CASES

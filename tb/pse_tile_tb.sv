@@ -11,7 +11,6 @@ module pse_tile_tb;
   localparam int COMPARED_BITS = 184;
   localparam int SLOT_BITS = 20;
   localparam int REPORT_LIMIT = 4;
-  localparam int RELEASE_WORDS = 7;
   localparam int EVENT_WAIT_CYCLES = 64;
 
   // ports
@@ -101,7 +100,6 @@ module pse_tile_tb;
 
   logic [STIMULUS_BITS-1:0] stimulus [MAX_CYCLES];
   logic [RECORD_BITS-1:0] records [MAX_CYCLES];
-  logic [31:0] release_words [RELEASE_WORDS + 1];
   int cycles = 0;
   int record_count = 0;
   int latency = 0;
@@ -117,19 +115,12 @@ module pse_tile_tb;
     return 1'b1;
   endfunction
 
+  `include "pse_release.svh"
+
   task automatic read_release();
     string path;
     path = "tests/tile_cases/release/release.hex";
-    foreach (release_words[i])
-      release_words[i] = '1;
-    if (!file_readable(path))
-      return;
-    $readmemh(path, release_words);
-    for (int i = 0; i < RELEASE_WORDS; i++)
-      if (release_words[i] == '1)
-        fail($sformatf("%s holds %0d values, not %0d", path, i, RELEASE_WORDS));
-    if (release_words[RELEASE_WORDS] != '1)
-      fail($sformatf("%s holds more than %0d values", path, RELEASE_WORDS));
+    read_release_words(path);
     if (failed)
       return;
     latency = int'(release_words[6]);
