@@ -2091,6 +2091,62 @@ mW scaled by the kit's Liberty: a read of the 1024x64 macro costs 91.83 pJ
 against 68.90 pJ, and a write 110.92 pJ against 80.02 pJ, at the same access
 rate, so reads give 46.98 mW. The sum is 187.09 mW.
 
+Results of release 1.5
+^^^^^^^^^^^^^^^^^^^^^^
+
+The derivative's first layout (run 37) closed at 7.8125 ns without a second
+attempt, and its sign-off figures (run 38) against the standard part's at the
+same clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 64 x 64 part, 1.4 at 128 MHz (run 36)
+     - 128 x 64 part, 1.5 (run 38)
+   * - setup slow, hold fast
+     - +0.712, +0.105 ns
+     - +0.245, +0.117 ns
+   * - flat timing, slow setup and fast hold
+     - +0.667, +0.105 ns
+     - +0.244, +0.111 ns
+   * - ``clk`` insertion mean and skew at slow
+     - 3.271, 0.589 ns
+     - 4.205, 0.375 ns
+   * - drive-line registers off the ``clk`` mean, slow
+     - -0.136 to +0.041 ns
+     - -0.051 to +0.078 ns
+   * - SRAM clocks ahead of the read registers, read setup slack at slow
+     - 1.17 to 1.43 ns, at least 0.853 ns at 140 MHz
+     - 1.12 to 1.22 ns, at least 0.590 ns
+   * - merge stages E9 to E12 (flow's extraction for 1.5)
+     - 76.2, 79.0, 85.4, 85.4%
+     - 80.2, 83.9, 90.4, 92.2%
+   * - die, top utilization placed
+     - 2,603.52 x 2,010.96 um, 63.8%
+     - 3,428.16 x 1,995.84 um, 64.1%
+   * - own cell area
+     - 681,287 um2
+     - 688,481 um2 (goal 715,350)
+   * - power, own cells and whole top
+     - 42.28, 171.77 mW
+     - 45.55 (goal 47.5), 186.20 mW (goal 196.4)
+   * - timing repair buffers, and those on paths with over 1 ns of slack
+     - 2,823 over 1 ns
+     - 2,920, 1,983 over 1 ns
+   * - static drop
+     - 0.259%
+     - 0.223%
+
+The skew stays under its aim with the standard top's tree steps unchanged, so
+the clock plan needed no further measure. The read channels' branches run from
+the middle of the south edge along channels of 1,649 um, and their leaves come
+within 0.15 ns below and 0.22 ns above the mean. The derivative's supply budget
+and idle cycle on its own workload were not measured in this release; the
+whole top's sign-off power counts each tile with its own run's 23.56 mW, as for
+the standard part.
+
 Timing plan
 -----------
 

@@ -391,3 +391,13 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      - 2,211 at global route
      - 0
      - 4,632,827 with macros (flow)
+   * - 38
+     - derivative, sign-off at 128 MHz; standard top's head checks
+     - a951f45
+     - whole sign-off of the derivative (first: faults and record failed), function, gate level, equivalence and faults of the standard top with ``--only``, CI on a clean clone
+     - +0.245
+     - 0
+     - +0.117
+     -
+     - 0, DRC clean
+     - 688,481; 45.55 / 186.20 mW

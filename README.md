@@ -9,17 +9,30 @@ filter), and delivers them to the chip top's pulse generators as one sorted
 32-slot drive-line batch per clock cycle, 12 cycles after the rate-map read. It
 is built as two levels: the tile `pse_tile` (two lanes and their sort), placed
 four times, and the top `pse_top` with the SRAMs, the loader, the APB
-registers, the feeders and the merge network.
+registers, the feeders and the merge network. From release 1.5 a derivative
+top, `pse_top_128x64`, serves 128 x 64 sensors with eight 1024x64 SRAMs around
+the same hardened tiles, at 128 MHz.
 
 ![Routed top level](doc/images/pse_top_routed.png)
 
-(The picture is drawn from the routed DEF by `make doc-images`; the tile's is
-`doc/images/pse_tile_routed.png`.)
+(The pictures are drawn from the routed DEFs by `make doc-images`; the tile's is
+`doc/images/pse_tile_routed.png`, the derivative's below.)
+
+![Routed 128 x 64 derivative](doc/images/pse_top_128x64_routed.png)
 
 ## Status
 
-The head is release 1.4, declared by the commit that adds run 36's record. Its
-layouts are those of commit 6cfd369. One layout of each level is signed at two
+The head holds two parts. The standard 64 x 64 part is release 1.4, declared by
+93d7b4c (tag v1.4); the head rebuilds its layouts to 1.4's hashes from its own
+files, and its synthesized netlists are 1.4's byte for byte (run 37). The 128 x
+64 derivative, release 1.5, is built and checked but not yet declared: its first
+layout (commit 9252737's, scripts of 2bcf469) passes sign-off's layout, timing,
+function and goal checks (run 38), and the whole run that gives its verdict is
+named below. Its section of the specification (Release 1.5: the 128 x 64
+derivative) gives the part package, the floorplan arithmetic and the read
+budget, and the integration notes its differences for the chip top.
+
+Release 1.4's layouts are those of commit 6cfd369. One layout of each level is signed at two
 speed grades: 140 MHz (`clk` 7.1428 ns) for the fast part and 128 MHz (7.8125
 ns), the specification's clock, for the standard part (specification, Release
 1.4). The chip top chooses the grade by its `clk` frequency alone. The
@@ -33,7 +46,8 @@ period from `PSE_CLK_PERIOD` (128 MHz without it).
 
 | Release | Declared by commit | Layouts of commit | Top GDS (sha256) | Tile GDS (sha256) |
 |---|---|---|---|---|
-| 1.4 | the commit adding runs/36 | 6cfd369 | 2eead1be... | 1628b5e4... |
+| 1.5 (derivative, `pse_top_128x64`) | not declared | 9252737 | 998fba6e... | 1628b5e4... (1.4's) |
+| 1.4 | 93d7b4c | 6cfd369 | 2eead1be... | 1628b5e4... |
 | 1.3 | 780f827 | 8745375 | 78b5f30b... | 0997f293... |
 | 1.2 | d70c4f5 | f56cdb8 | 79d4da13... | 60e11281... (1.0's) |
 | 1.1 | b87e412 | 236fe47 | 1f26fd16... | 60e11281... (1.0's) |
@@ -68,38 +82,38 @@ threads and 1,800 s (commit f843547) the remaining steps, both equivalences
 included, passed on that clone at commit 2cae29d, in 71 minutes in all.
 Every figure names its run in [runs/](runs/index.rst).
 
-| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) |
-|---|---|---|---|---|
-| Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass |
-| Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns |
-| Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns |
-| Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns |
-| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns |
-| Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout |
-| Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns |
-| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz |
-| Latency, read to drive line | fixed, same for every group, at most 21 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 |
-| Throughput | one pixel a cycle a lane | 512 cycles a sweep, 8 lanes | 512 cycles a sweep (4.0 us), 8 lanes | 512 cycles a sweep (3.66 us), 8 lanes |
-| Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns |
-| Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same |
-| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same |
-| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 |
-| ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same |
-| Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout |
-| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout |
-| Channels between tiles | at most 30 um | 29.82 um | 29.82 um | 29.82 um |
-| Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same |
-| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same |
-| Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW |
-| Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% |
-| Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout |
-| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% |
-| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same |
-| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same |
-| SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels |
-| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) |
-| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same |
+| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Derivative 1.5 at 128 MHz (runs 37 and 38, layouts of 9252737) |
+|---|---|---|---|---| --- |
+| Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | 7.8125 ns only; sdc and crossings checks pass |
+| Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.245 / +1.336 / +1.765 ns |
+| Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns | +0.376 / +0.212 / +0.117 ns |
+| Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns | release 1.4's tile, its 128 MHz run (+0.447 / +0.116 ns) |
+| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | +3.758 / +0.117 ns; 20 chains shifted through the tiles (make scan-shift-deriv) |
+| Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout | 6,082 scan flops, 198 gates |
+| Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns | slow setup +0.244, fast hold +0.111 ns (make flat-timing-deriv, run 37's extraction) |
+| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met (3.9 ns others); port skew 0.223 ns, drive-line registers -0.051 to +0.078 ns off the mean |
+| Latency, read to drive line | fixed, same for every group, at most 21 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 |
+| Throughput | one pixel a cycle a lane | 512 cycles a sweep, 8 lanes | 512 cycles a sweep (4.0 us), 8 lanes | 512 cycles a sweep (3.66 us), 8 lanes | 1,024 cycles a sweep (8.0 us), 8 lanes, 8,192 pixels |
+| Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 14/14 and 20/20 on the derivative's bench (10 runs) |
+| Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | 99.4 / 99.0% |
+| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | 27/30, 16/20 (survivors in run 38) |
+| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | 7 of 7 in run 38 (bit-9 line, load count bit 12, ID part field, and four shared) |
+| ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same | 0x0001_0105, 32 tie cells, one a bit |
+| Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout | 1.727:1 from the row (specification, Release 1.5); 3,428.16 x 1,995.84 um (6.842 mm2, limit 7.0); the standard part's edges, 10 drv_group pins |
+| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | top 64.1% placed (62% target) |
+| Channels between tiles | at most 30 um | 29.82 um | 29.82 um | 29.82 um | 29.82 um |
+| Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same | top 24,964 (at 7.8125 ns; estimate 28,000, limit 56,000) |
+| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | 688,481 um2 (goal 715,350) |
+| Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 45.55 (47.5), top 186.20 mW (196.4), tiles from their own run |
+| Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.223% |
+| Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout | clean |
+| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | top E9 80.2, E10 83.9, E11 90.4, E12 92.2% (flow's extraction, run 37) |
+| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (widest 22) |
+| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.375 ns (aim 0.50); 217 single-load cells, each with its reason |
+| SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.12 to 1.22 ns early; read setup slack at least 0.590 ns |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for the signed run yet |
+| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run |
+| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | 1.5 on a clean clone (run 37, CI trial) |
 
 Excerpts of the reports (run 36):
 
@@ -151,6 +165,26 @@ Open:
   corner and shift mode are not correlated.
 - The reset_core ID read and the 1.1-data bench items of release 1.2 stand.
 
+Open for the 128 x 64 derivative (release 1.5, not declared):
+
+- Its whole sign-off run is named in run 38; its `--release` run has not been
+  made, nor the declaration, nor `make check-released-layouts` for releases
+  1.0 to 1.4 at a declaration.
+- Its hand-off views are wired (`make handoff-deriv`, `check-handoff-sdc-deriv`,
+  `check-handoff-lib-deriv`) but not written from the signed run, and
+  `make correlation-deriv` has not been run.
+- Its supply budget, idle cycle and power by phase on its own workload are not
+  measured; the integration notes give the power goal's estimate instead.
+- The merge stages come from the flow's extraction (run 37), not from sign-off's.
+- Mutant survivors 10, 14, 19, 99, 103, 104 and 108 are explained in run 38; 108
+  by reasoning alone. The tile's 27, 90 and 94 show only on inputs that the
+  interface forbids.
+- The standard part's whole and `--release` runs at both grades were not
+  repeated at the head. Its layouts are 1.4's byte for byte and its netlists
+  1.4's; the checks that the head's RTL and benches reach were run with `--only`
+  on the standard top (bench 16/16, coverage 99.4 / 98.97%, mutants 27/30 and
+  17/20, gate level 24/24, equivalence, rtl, faults 5 of 5; run 38).
+
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Building and testing
@@ -165,6 +199,9 @@ in [tools/README.rst](tools/README.rst).
 | `make test` | the continuous-integration checks (`.ci/run` calls it) |
 | `make bench` | the testbench on the RTL under sign-off |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of the head's level, in `build/1.4/` |
+| `make place-deriv`, `make final-deriv`, `make check-floorplan-deriv` | the 128 x 64 derivative's layout in `build/1.5/`, on the head's tile, and its floorplan check |
+| `make bench-deriv`, `make function-deriv`, `make equiv-deriv`, `make scan-shift-deriv`, `make stage-report-deriv`, `make flat-timing-deriv`, `make clock-tree-report-deriv`, `make handoff-deriv` | the derivative's checks |
+| `make check-derived-top`, `make check-tile-1.4` | the derivative's top against the one that `scripts/derive_top.py` writes; the tile's sources against release 1.4's |
 | `make final-tile`, `make final-top` | a level's clock tree, routing, repair on the routed extraction, GDS (and the tile's views) |
 | `make check-newest-release` | the newest declared release rebuilt against `releases/layouts.tsv` (continuous integration) |
 | `make check-head-layouts`, `make check-released-layouts` | the head's layouts, and every older declared release rebuilt with its own scripts (1.0 to 1.2 with `make LAYOUT=released ...`, 1.3 in its tree), against `releases/layouts.tsv` |
@@ -192,16 +229,16 @@ content of their inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of the newest release, one module per file |
+| `rtl/` | SystemVerilog RTL of the newest releases, one module per file; `pse_part_64x64.sv` and `pse_part_128x64.sv` hold each part's sizes, and `pse_top_128x64.sv` is written from `pse_top.sv` |
 | `releases/` | one record per older release, which turns the next newer release's sources into its own (from 1.3 on its scripts, constraints and settings too), and the hashes of every release's layouts; a record never changes once the head has moved past the next release; 1.3's is written again while the head is 1.4 |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/`, `tests/tile_cases/` | generated case files read by the testbenches, with the release data in `release/` |
+| `tests/cases/`, `tests/cases_128x64/`, `tests/tile_cases/` | generated case files read by the testbenches (the derivative's in `cases_128x64/`), with the release data in `release/` |
 | `tests/faults/` | planted faults that sign-off's fault check must see the testbenches catch |
 | `doc/` | specification, interface, design review, integration notes |
 | `constraints/` | SDC by level and mode, each for both speed grades |
 | `flow/` | layout scripts and settings by level: `flow/head/` the head's, `flow/pse_tile`, `flow/pse_top`, `flow/common` and `flow/eco` those of releases 1.0 to 1.2, which are not changed |
-| `signoff/` | sign-off configuration of each level and grade (`pse_tile`, `pse_top` at 128 MHz, `pse_tile_140`, `pse_top_140`), locked limits, pending misses |
+| `signoff/` | sign-off configuration of each level and grade (`pse_tile`, `pse_top` at 128 MHz, `pse_tile_140`, `pse_top_140`, and the derivative's `pse_top_128x64`), locked limits, pending misses |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each |
 | `tools/` | tool-specific scripts, make include, versions, log excerpts, and the `tools/` part of each record from 1.3 on (`tools/releases/`) |
