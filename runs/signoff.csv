@@ -42,6 +42,25 @@ pse_top,setup_slack_ns,0.712369
 pse_top,synth_cells,25074
 pse_top,timed_endpoints,36962
 pse_top,wire_length_um,4.86926e+06
+pse_top_128x64,bench_lanes,8
+pse_top_128x64,bench_latency_cycles,12
+pse_top_128x64,bench_latency_spread_cycles,0
+pse_top_128x64,bench_sweep_cycles,1024
+pse_top_128x64,cell_area_um2,688481
+pse_top_128x64,core_area_um2,6.72453e+06
+pse_top_128x64,die_area_um2,6.84206e+06
+pse_top_128x64,excepted_endpoints,620
+pse_top_128x64,exceptions,13
+pse_top_128x64,hold_slack_ns,0.116615
+pse_top_128x64,lane_cycles_per_pixel,1
+pse_top_128x64,max_delays_ns,7.8
+pse_top_128x64,own_power_mw,45.5496
+pse_top_128x64,period_ns,7.8125
+pse_top_128x64,power_mw,186.197
+pse_top_128x64,setup_slack_ns,0.244941
+pse_top_128x64,synth_cells,24964
+pse_top_128x64,timed_endpoints,37102
+pse_top_128x64,wire_length_um,5.30708e+06
 pse_top_140,bench_lanes,8
 pse_top_140,bench_latency_cycles,12
 pse_top_140,bench_latency_spread_cycles,0
