@@ -73,6 +73,25 @@ The faults caught, with the run that caught each::
    merge_gate_late    workload: assertion drive_sorted
    held_slot_drive    workload: assertion drive_empty_zero
 
+Second whole run
+----------------
+
+With the fault's first lines back and ``--record`` given, the whole run passed
+(``build/signoff/pse_top_128x64``, at a951f45's sources)::
+
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  faults       7 of 7 items passed
+   PASS  goals        7 of 7 items passed
+   figures: bench_sweep_cycles=1024 bench_lanes=8 bench_latency_cycles=12 bench_latency_spread_cycles=0
+     synth_cells=24964 die_area_um2=6.8421e+06 cell_area_um2=6.8848e+05 power_mw=186.2
+     setup_slack_ns=0.24494 hold_slack_ns=0.11661 lane_cycles_per_pixel=1 own_power_mw=45.55
+   SIGNOFF PASS pse_top_128x64: 31 passed; not applicable: frozen, rebuilt, record
+
+The record was written by that run (``runs/signoff.csv``, 23f90af). The tile's
+128 MHz run that the levels check read is run 36's, on the same GDS and RTL.
+
 Mutant survivors
 ----------------
 

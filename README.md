@@ -25,10 +25,10 @@ the same hardened tiles, at 128 MHz.
 The head holds two parts. The standard 64 x 64 part is release 1.4, declared by
 93d7b4c (tag v1.4); the head rebuilds its layouts to 1.4's hashes from its own
 files, and its synthesized netlists are 1.4's byte for byte (run 37). The 128 x
-64 derivative, release 1.5, is built and checked but not yet declared: its first
-layout (commit 9252737's, scripts of 2bcf469) passes sign-off's layout, timing,
-function and goal checks (run 38), and the whole run that gives its verdict is
-named below. Its section of the specification (Release 1.5: the 128 x 64
+64 derivative, release 1.5, is built and signed but not yet declared: its first
+layout (commit 9252737's, scripts of 2bcf469) gives SIGNOFF PASS in its whole
+run at 7.8125 ns (run 38, sources of a951f45), with every goal met, after the
+tile's 128 MHz run on the same 1.4 GDS and RTL. Its section of the specification (Release 1.5: the 128 x 64
 derivative) gives the part package, the floorplan arithmetic and the read
 budget, and the integration notes its differences for the chip top.
 
@@ -82,7 +82,7 @@ threads and 1,800 s (commit f843547) the remaining steps, both equivalences
 included, passed on that clone at commit 2cae29d, in 71 minutes in all.
 Every figure names its run in [runs/](runs/index.rst).
 
-| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Derivative 1.5 at 128 MHz (runs 37 and 38, layouts of 9252737) |
+| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Derivative 1.5 at 128 MHz (runs 37 and 38, layouts of 9252737; SIGNOFF PASS) |
 |---|---|---|---|---| --- |
 | Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | 7.8125 ns only; sdc and crossings checks pass |
 | Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.245 / +1.336 / +1.765 ns |
@@ -97,7 +97,7 @@ Every figure names its run in [runs/](runs/index.rst).
 | Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 14/14 and 20/20 on the derivative's bench (10 runs) |
 | Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | 99.4 / 99.0% |
 | Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | 27/30, 16/20 (survivors in run 38) |
-| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | 7 of 7 in run 38 (bit-9 line, load count bit 12, ID part field, and four shared) |
+| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | 7 of 7 (bit-9 line, load count bit 12, ID part field, and four shared) |
 | ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same | 0x0001_0105, 32 tie cells, one a bit |
 | Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout | 1.727:1 from the row (specification, Release 1.5); 3,428.16 x 1,995.84 um (6.842 mm2, limit 7.0); the standard part's edges, 10 drv_group pins |
 | Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | top 64.1% placed (62% target) |
@@ -115,7 +115,16 @@ Every figure names its run in [runs/](runs/index.rst).
 | Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run |
 | Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | 1.5 on a clean clone (run 37, CI trial) |
 
-Excerpts of the reports (run 36):
+Excerpts of the derivative's reports (run 38):
+
+```
+SIGNOFF PASS pse_top_128x64: 31 passed; not applicable: frozen, rebuilt, record
+PASS  goals   7 of 7 items passed (own_power_mw 45.55, power_mw 186.20, cell_area_um2 688,481, die_area_um2 6.842e6)
+clock_skew_ns 0.375  port_skew_ns 0.223  clock_latency_ns 4.205  ir_drop_pct 0.223
+mutants 27 of 30 and 16 of 20 caught; coverage 99.405% lines, 98.973% branches
+```
+
+Excerpts of the standard part's reports (run 36):
 
 ```
 SIGNOFF PASS pse_tile_140: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
@@ -167,9 +176,8 @@ Open:
 
 Open for the 128 x 64 derivative (release 1.5, not declared):
 
-- Its whole sign-off run is named in run 38; its `--release` run has not been
-  made, nor the declaration, nor `make check-released-layouts` for releases
-  1.0 to 1.4 at a declaration.
+- Its `--release` run has not been made, nor the declaration, nor `make
+  check-released-layouts` for releases 1.0 to 1.4 at a declaration.
 - Its hand-off views are wired (`make handoff-deriv`, `check-handoff-sdc-deriv`,
   `check-handoff-lib-deriv`) but not written from the signed run, and
   `make correlation-deriv` has not been run.
