@@ -166,6 +166,16 @@ run 36's. Its other checks that the head's RTL and bench reach were run with
 ``--only`` on the 1.4 layouts (``build/ci/std-head``): rtl, equivalence and
 gate level (24/24) pass.
 
+The tile's whole run was repeated at the head, with the shared release-file
+reader in its bench (``build/signoff/pse_tile``)::
+
+   SIGNOFF PASS pse_tile: 30 passed; not applicable: frozen, macros, rebuilt, levels
+
+with setup +0.447 ns, hold +0.116 ns, power 23.559 mW and cell area 299,559
+um2 as in run 36, coverage 100 / 100% and mutants 29/30 and 18/20. The standard
+top's whole and ``--release`` runs, and the 140 MHz runs of both levels, were
+not repeated at the head.
+
 Continuous integration
 ----------------------
 

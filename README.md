@@ -187,8 +187,9 @@ Open for the 128 x 64 derivative (release 1.5, not declared):
 - Mutant survivors 10, 14, 19, 99, 103, 104 and 108 are explained in run 38; 108
   by reasoning alone. The tile's 27, 90 and 94 show only on inputs that the
   interface forbids.
-- The standard part's whole and `--release` runs at both grades were not
-  repeated at the head. Its layouts are 1.4's byte for byte and its netlists
+- The standard top's whole and `--release` runs at both grades, and the tile's
+  140 MHz and `--release` runs, were not repeated at the head; the tile's whole
+  128 MHz run was (SIGNOFF PASS, 30 passed, run 38). Its layouts are 1.4's byte for byte and its netlists
   1.4's; the checks that the head's RTL and benches reach were run with `--only`
   on the standard top (bench 16/16, coverage 99.4 / 98.97%, mutants 27/30 and
   17/20, gate level 24/24, equivalence, rtl, faults 5 of 5; run 38).
