@@ -2120,9 +2120,9 @@ same clock:
    * - SRAM clocks ahead of the read registers, read setup slack at slow
      - 1.17 to 1.43 ns, at least 0.853 ns at 140 MHz
      - 1.12 to 1.22 ns, at least 0.590 ns
-   * - merge stages E9 to E12 (flow's extraction for 1.5)
+   * - merge stages E9 to E12
      - 76.2, 79.0, 85.4, 85.4%
-     - 80.2, 83.9, 90.4, 92.2%
+     - 82.9, 85.9, 92.6, 93.5%
    * - die, top utilization placed
      - 2,603.52 x 2,010.96 um, 63.8%
      - 3,428.16 x 1,995.84 um, 64.1%
@@ -2138,6 +2138,9 @@ same clock:
    * - static drop
      - 0.259%
      - 0.223%
+   * - flow's routed timing against sign-off, slow and fast
+     - -
+     - 1 ps, 0 ps
 
 The skew stays under its aim with the standard top's tree steps unchanged, so
 the clock plan needed no further measure. The read channels' branches run from

@@ -176,10 +176,23 @@ um2 as in run 36, coverage 100 / 100% and mutants 29/30 and 18/20. The standard
 top's whole and ``--release`` runs, and the 140 MHz runs of both levels, were
 not repeated at the head.
 
+Project checks on the signed layout
+-----------------------------------
+
+* ``make stage-report-deriv`` on sign-off's DEF and slow extraction: E9 6.473
+  ns (82.9%), E10 6.712 (85.9%), E11 7.237 (92.6%), E12 7.307 ns (93.5%),
+  worst setup slack within 0.0 ps of sign-off, widest register 22 sinks.
+* ``make correlation-deriv``: the flow's routed timing within 1 ps at slow and
+  0 ps at fast of sign-off on its 20 worst endpoints.
+* ``make check-handoff-sdc-deriv``: the hand-off SDC at slow and typical reads
+  sign-off's setup and hold within 1.7 ps (the run in progress at the time of
+  this record covered the rest of the corners and the shift mode).
+
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of 2d4de4c with an empty HOME: CI PASS in 4,356 s
-(73 minutes), including the derivative's function run, layout, hashes
+``.ci/run`` on a clean clone with an empty HOME: CI PASS in 4,356 s (73
+minutes) at 2d4de4c and in 4,689 s (78 minutes) at 0293867, while sign-off ran
+beside it. Each run includes the derivative's function run, layout, hashes
 (998fba6e... and e32cceb2...), equivalence, scan shift and stage report, and
 release 1.4's layouts to their hashes.
