@@ -184,9 +184,15 @@ Project checks on the signed layout
   worst setup slack within 0.0 ps of sign-off, widest register 22 sinks.
 * ``make correlation-deriv``: the flow's routed timing within 1 ps at slow and
   0 ps at fast of sign-off on its 20 worst endpoints.
-* ``make check-handoff-sdc-deriv``: the hand-off SDC at slow and typical reads
-  sign-off's setup and hold within 1.7 ps (the run in progress at the time of
-  this record covered the rest of the corners and the shift mode).
+* ``make handoff-deriv``: the derivative's manifest checks 17 files against the
+  signed DEF and GDS and sign-off's PASS, beside the tile's views of its new
+  128 MHz run.
+* ``make check-handoff-sdc-deriv``: the hand-off netlist, wires and SDC read
+  sign-off's setup and hold within 1.7 ps in both modes at every corner.
+* ``make check-handoff-lib-deriv``::
+
+     HANDOFF LIB PASS: pse_top_128x64 max, 1684 arcs, pessimism -1.38 to +9.08 ps
+     HANDOFF LIB PASS: pse_top_128x64 min, 1684 arcs, pessimism -0.76 to +3.43 ps
 
 Continuous integration
 ----------------------

@@ -111,7 +111,7 @@ Every figure names its run in [runs/](runs/index.rst).
 | Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (widest 22) |
 | Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.375 ns (aim 0.50); 217 single-load cells, each with its reason |
 | SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.12 to 1.22 ns early; read setup slack at least 0.590 ns |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for the signed run yet |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifest passes (17 files, sign-off PASS); SDC within 1.7 ps at every mode and corner; Liberty passes slow and fast (make check-handoff-sdc-deriv, check-handoff-lib-deriv) |
 | Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | slow 1 ps, fast 0 ps (make correlation-deriv) |
 | Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | 1.5 on a clean clone (run 37, CI trial) |
 
@@ -178,9 +178,6 @@ Open for the 128 x 64 derivative (release 1.5, not declared):
 
 - Its `--release` run has not been made, nor the declaration, nor `make
   check-released-layouts` for releases 1.0 to 1.4 at a declaration.
-- Its hand-off views are wired (`make handoff-deriv`, `check-handoff-sdc-deriv`,
-  `check-handoff-lib-deriv`) but not written from the signed run, and
-  `make correlation-deriv` has not been run.
 - Its supply budget, idle cycle and power by phase on its own workload are not
   measured; the integration notes give the power goal's estimate instead.
 - Mutant survivors 10, 14, 19, 99, 103, 104 and 108 are explained in run 38; 108
