@@ -114,7 +114,6 @@ check-floorplan-deriv: $(DERIV_WORK)/placed.def
 DERIV_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DERIV)
 DERIV_LIBS_slow = $(SLOW_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib
 DERIV_LIBS_fast = $(FAST_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_fast_1p32V_m55C.lib
-DERIV_LIBS_typ = $(TYPICAL_LIBERTY) $(PLATFORM_DIR)/lib/$(DERIV_SRAM)_typ_1p20V_25C.lib
 DERIV_CHECK_SETTINGS = GRADE=128 TOP_SIGNOFF_OUT=$(DERIV_SIGNOFF_OUT) TILE_SIGNOFF_OUT=$(BUILD_DIR)/signoff/pse_tile
 
 .PHONY: flat-timing-deriv correlation-deriv clock-tree-report-deriv
@@ -155,16 +154,17 @@ $(HANDOFF_DIR)/$(DERIV)/$(DERIV).lef: $(HANDOFF_VIEW_DIR)/$(DERIV)/$(DERIV).lef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-.PHONY: handoff-deriv check-handoff-sdc-deriv check-handoff-lib-deriv
+.PHONY: handoff-deriv check-handoff-sdc-deriv check-handoff-sdc-deriv-views check-handoff-lib-deriv
 handoff-deriv:
 	$(MAKE) --no-print-directory $(DERIV_CHECK_SETTINGS) $(BUILD_DIR)/handoff/pse_tile/MANIFEST.tsv \
 	  $(BUILD_DIR)/handoff/$(DERIV)/MANIFEST.tsv
 
 check-handoff-sdc-deriv: handoff-deriv
-	$(MAKE) --no-print-directory $(DERIV_CHECK_SETTINGS) check-handoff-sdc-level-$(DERIV)
+	$(MAKE) --no-print-directory $(DERIV_CHECK_SETTINGS) check-handoff-sdc-deriv-views
 
-check-handoff-sdc-level-%:
-	$(call check_handoff_sdc,$*,$(DERIV_SIGNOFF_OUT))
+# the check itself, in the recursive make that handoff-deriv's grade settings reach
+check-handoff-sdc-deriv-views:
+	$(call check_handoff_sdc,$(DERIV),$(DERIV_SIGNOFF_OUT))
 
 check-handoff-lib-deriv: handoff-deriv
 	@status=0; for corner in $(HANDOFF_LIB_CORNERS); do \

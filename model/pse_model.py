@@ -43,19 +43,23 @@ class ModelError(Exception):
 _package_cache = {}
 
 
-def read_package(path=PACKAGE_PATH):
-    path = os.path.abspath(path)
-    if path in _package_cache:
-        return dict(_package_cache[path])
+def _package_text(path, kind):
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
-        raise ModelError(f"cannot read the package {path}: {error.strerror}")
+        raise ModelError(f"cannot read the {kind} {path}: {error.strerror}")
 
     # drop comments so that a commented-out value is never taken
     text = re.sub(r"//[^\n]*", "", text)
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    return re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+
+def read_package(path=PACKAGE_PATH):
+    path = os.path.abspath(path)
+    if path in _package_cache:
+        return dict(_package_cache[path])
+    text = _package_text(path, "package")
 
     constants = {}
     found = re.findall(r"localparam\s+int\s+LANES_PER_TILE\s*=\s*(\d+)\s*;", text)
@@ -120,13 +124,7 @@ def read_part(part=DEFAULT_PART, path=None):
     path = os.path.abspath(path)
     if path in _part_cache:
         return _part_cache[path]
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        raise ModelError(f"cannot read the part package {path}: {error.strerror}")
-    text = re.sub(r"//[^\n]*", "", text)
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = _package_text(path, "part package")
 
     values = {}
     for name in ("MAP_GROUPS", "MAP_GROUP_BITS", "LOAD_WORDS", "LOAD_COUNT_BITS", "ID_TIED_BITS", "ID_VALUE"):

@@ -1,7 +1,6 @@
 # Own-cell power of a placed layout with its clock tree, at the typical corner with one activity for
 # every input and register, for comparing two layouts of the same logic before sign-off.
-set dbu_libs [split $::env(ESTIMATE_LIBS)]
-foreach lib $dbu_libs {
+foreach lib $::env(ESTIMATE_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ESTIMATE_ODB)
@@ -22,7 +21,6 @@ set macro_power 0.0
 foreach name $macros {
   set macro_power [expr {$macro_power + [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_corner]] 3]}]
 }
-set clock_power 0.0
 report_power
 puts [format "estimate own_mw %.3f macro_mw %.3f total_mw %.3f" [expr {1e3 * ($total - $macro_power)}] \
   [expr {1e3 * $macro_power}] [expr {1e3 * $total}]]
