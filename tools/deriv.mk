@@ -12,7 +12,6 @@ $(CHECKS_DIR)/netlists/$(DERIV).v: $(DERIV_CHECK_ODB) $(PSE_ROOT)/flow/common/wr
 scan-shift-deriv: $(CHECKS_DIR)/netlists/$(DERIV).v $(if $(filter 1,$(SCAN_TOP_WITH_TILE)),$(CHECKS_DIR)/netlists/pse_tile.v)
 	$(call scan_shift,$(DERIV),$^,$(SCAN_TOP_FIRST_CHAIN),$(DERIV_SRAM_MODEL_FILES) +define+SCAN_SHIFT_TOP=$(DERIV))
 
-DERIV_SIGNOFF_OUT ?= $(SIGNOFF_DIR)/$(DERIV)
 STAGE_DERIV_LAYOUT_signoff = $(DERIV_SIGNOFF_OUT)/layout/final.def
 STAGE_DERIV_SPEF_signoff = $(DERIV_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 STAGE_DERIV_SIGNOFF_signoff = $(DERIV_SIGNOFF_OUT)/report.json
