@@ -174,6 +174,12 @@ Open:
   corner and shift mode are not correlated.
 - The reset_core ID read and the 1.1-data bench items of release 1.2 stand.
 
+Closed for the 128 x 64 derivative (runs 37 and 38): its whole sign-off run at
+128 MHz (SIGNOFF PASS) after the tile's run on the same 1.4 GDS and RTL, with
+every goal met; the skew aim of 0.50 ns; the outline's ratio and die limit; the
+read budget; the stage report, flat timing, correlation and hand-off views on
+the signed layout; its layouts rebuilt byte for byte on a clean clone; CI.
+
 Open for the 128 x 64 derivative (release 1.5, not declared):
 
 - Its `--release` run has not been made, nor the declaration, nor `make
