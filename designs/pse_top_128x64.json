@@ -74,6 +74,7 @@
       "+test=config_phase +pclk_phase_ps=0",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_refresh",
       "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random",
       "+test=triggers",

@@ -70,7 +70,7 @@
       "+test=config_phase +pclk_phase_ps=13100 +seed=7",
       "+test=reset_core",
       "+test=reset_core +pclk_phase_ps=9100",
-      "+test=reset_apb",
+      "+test=reset_apb +then=reset_refresh",
       "+test=reset_both_random +verilator+rand+reset+2 +verilator+seed+5",
       "+test=random",
       "+test=triggers",

@@ -17,6 +17,9 @@ CASE_FOLDERS = {"64x64": "cases", "128x64": "cases_128x64"}
 RESET_CORE_ITERATIONS = 64
 RESET_APB_ITERATIONS = 28
 RESET_BOTH_ITERATIONS = 60
+REFRESH_CORE_RESETS = 2
+REFRESH_APB_RESETS = 5
+REFRESH_CUT_COMMITS = 30
 
 
 def entry(time, prob, gap):
@@ -625,8 +628,46 @@ def case_capture(part):
     return case
 
 
+def case_reset_refresh(part):
+    case = Case("reset_refresh", 1212, part)
+    map_0 = case.add_map(busy_map(case.rng, case.words))
+    seeds = random_seeds(case.rng)
+    front_1 = case.add_config(seeds, 180, 1)
+    front_0 = case.add_config(seeds, 180, 0)
+    cut_sets = [case.add_config(random_seeds(case.rng), 200 + 29 * index, 0) for index in range(REFRESH_CUT_COMMITS)]
+
+    # the same map in both buffers, so that sets differing in the select alone give the same slots
+    prologue(case, map_0, front_1)
+    case.sweep(expect_map=map_0)
+    case.load(map_0, 0, case.words)
+    case.write(front_0)
+    case.commit()
+    case.sweep(expect_map=map_0)
+
+    # BUFFER_SELECT written while a long rst_n is low, to 1 and back to 0
+    for index in range(REFRESH_CORE_RESETS):
+        case.write(front_1 if index % 2 == 0 else front_0)
+        case.reset_core()
+        case.sweep(expect_map=map_0)
+
+    # BUFFER_SELECT written in the first cycles after presetn, staged only
+    for _ in range(REFRESH_APB_RESETS):
+        case.reset_apb()
+        case.apb[17] = 1
+        case.sweep(expect_map=map_0)
+    case.apb[17] = 0
+
+    # COMMIT cut by rst_n near its acknowledge, every second one followed at once by a trigger
+    for index, config in enumerate(cut_sets):
+        case.write(config)
+        case.reset_core()
+        if index % 2 == 1:
+            case.sweep(expect_map=map_0)
+    return case
+
+
 CASES = [case_workload, case_deadtime, case_loader, case_config_phase, case_reset_core, case_reset_apb,
-         case_reset_both_random, case_random, case_triggers, case_registers, case_capture]
+         case_reset_both_random, case_reset_refresh, case_random, case_triggers, case_registers, case_capture]
 
 
 def main(arguments=None):

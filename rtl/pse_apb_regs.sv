@@ -20,9 +20,10 @@ module pse_apb_regs
   output logic [1023:0] command_seeds,
   output logic [13:0]   command_dead_time,
   output logic          command_buffer_select,
+  output logic          command_reset_set,
   input  logic          command_idle,
   input  logic          command_acknowledged,
-  input  logic          core_configured,
+  input  logic          core_in_reset,
 
   input  logic [STATUS_BITS-1:0] status_word,
   input  logic          status_snapshot
@@ -177,6 +178,9 @@ module pse_apb_regs
   end
 
   // command policy
+  // A refresh follows every reset. It waits while the core is held in reset, so that it carries the
+  // registers as they are when rst_n ends, and the one after presetn alone carries the reset set.
+  // A reset of the core cancels the command in flight, which runs again after the refresh.
   typedef enum logic [1:0] {
     POLICY_IDLE,
     POLICY_ACKNOWLEDGE,
@@ -185,29 +189,42 @@ module pse_apb_regs
 
   policy_t policy_state;
   logic    refresh_pending;
+  logic    reset_set;
   logic    control_pending;
   logic    control_commit;
   logic    control_restart;
   logic    serving_control;
   logic    snapshot_seen;
-  logic    refresh_wanted;
   logic    issue_refresh;
   logic    issue_control;
   logic    control_complete;
 
-  assign refresh_wanted   = refresh_pending || !core_configured;
-  assign issue_refresh    = policy_state == POLICY_IDLE && command_idle && refresh_wanted;
-  assign issue_control    = policy_state == POLICY_IDLE && command_idle && !refresh_wanted && control_pending;
+  assign issue_refresh    = policy_state == POLICY_IDLE && command_idle && !core_in_reset && refresh_pending;
+  assign issue_control    = policy_state == POLICY_IDLE && command_idle && !core_in_reset && !refresh_pending &&
+                            control_pending;
 
   // The write completes at the second status snapshot after the acknowledge. The core
   // takes that snapshot after it has seen the first one acknowledged, so it was sampled
   // after the command executed.
-  assign control_complete = policy_state == POLICY_SNAPSHOT && snapshot_seen && status_snapshot;
+  assign control_complete = policy_state == POLICY_SNAPSHOT && snapshot_seen && status_snapshot &&
+                            !core_in_reset && !refresh_pending;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      refresh_pending <= 1'b1;
+      reset_set <= 1'b1;
+    end else if (core_in_reset) begin
+      refresh_pending <= 1'b1;
+      reset_set <= 1'b0;
+    end else if (issue_refresh) begin
+      refresh_pending <= 1'b0;
+      reset_set <= 1'b0;
+    end
+  end
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       policy_state <= POLICY_IDLE;
-      refresh_pending <= 1'b1;
       control_pending <= 1'b0;
       control_commit <= 1'b0;
       control_restart <= 1'b0;
@@ -223,7 +240,6 @@ module pse_apb_regs
       case (policy_state)
         POLICY_IDLE: begin
           if (issue_refresh) begin
-            refresh_pending <= 1'b0;
             serving_control <= 1'b0;
             policy_state <= POLICY_ACKNOWLEDGE;
           end else if (issue_control) begin
@@ -233,7 +249,9 @@ module pse_apb_regs
         end
 
         POLICY_ACKNOWLEDGE: begin
-          if (command_acknowledged) begin
+          if (core_in_reset) begin
+            policy_state <= POLICY_IDLE;
+          end else if (command_acknowledged) begin
             snapshot_seen <= 1'b0;
             policy_state <= serving_control ? POLICY_SNAPSHOT : POLICY_IDLE;
           end
@@ -243,7 +261,9 @@ module pse_apb_regs
           if (status_snapshot) begin
             snapshot_seen <= 1'b1;
           end
-          if (control_complete) begin
+          if (core_in_reset || refresh_pending) begin
+            policy_state <= POLICY_IDLE;
+          end else if (control_complete) begin
             control_pending <= 1'b0;
             policy_state <= POLICY_IDLE;
           end
@@ -262,6 +282,7 @@ module pse_apb_regs
   assign command_seeds         = seeds;
   assign command_dead_time     = dead_time_q;
   assign command_buffer_select = buffer_select_q;
+  assign command_reset_set     = reset_set;
 
   // bus outputs
   logic        pready_q;

@@ -8,9 +8,10 @@ module pse_cdc_command (
   input  logic [1023:0] apb_seeds,
   input  logic [13:0]   apb_dead_time,
   input  logic          apb_buffer_select,
+  input  logic          apb_reset_set,
   output logic          apb_idle,
   output logic          apb_acknowledged,
-  output logic          apb_core_configured,
+  output logic          apb_core_in_reset,
 
   input  logic          clk,
   input  logic          rst_n,
@@ -20,8 +21,8 @@ module pse_cdc_command (
   output logic [1023:0] core_seeds,
   output logic [13:0]   core_dead_time,
   output logic          core_buffer_select,
-  input  logic          core_done,
-  input  logic          core_configured
+  output logic          core_reset_set,
+  input  logic          core_done
 );
 
   // start-up after presetn
@@ -47,6 +48,7 @@ module pse_cdc_command (
   logic [1023:0] hold_seeds;
   logic [13:0]   hold_dead_time;
   logic          hold_buffer_select;
+  logic          hold_reset_set;
 
   pse_clock_gate u_hold_gate (
     .clk     (pclk),
@@ -63,13 +65,17 @@ module pse_cdc_command (
     hold_seeds <= apb_seeds;
     hold_dead_time <= apb_dead_time;
     hold_buffer_select <= apb_buffer_select;
+    hold_reset_set <= apb_reset_set;
   end
 
   // request, raised one cycle after the hold registers load
+  // A reset of the core withdraws it, so that the core never runs after its reset a command that
+  // was loaded before.
   logic launch_q;
   logic request_q;
   logic acknowledge_sync;
   logic busy_sync;
+  logic live_sync;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -79,7 +85,7 @@ module pse_cdc_command (
       launch_q <= apb_issue;
       if (launch_q) begin
         request_q <= 1'b1;
-      end else if (acknowledge_sync) begin
+      end else if (acknowledge_sync || apb_core_in_reset) begin
         request_q <= 1'b0;
       end
     end
@@ -87,6 +93,7 @@ module pse_cdc_command (
 
   assign apb_acknowledged = request_q && acknowledge_sync;
   assign apb_idle = started && !launch_q && !request_q && !acknowledge_sync && !busy_sync;
+  assign apb_core_in_reset = !live_sync;
 
   // core side
   logic request_sync;
@@ -121,6 +128,7 @@ module pse_cdc_command (
   assign core_seeds         = hold_seeds;
   assign core_dead_time     = hold_dead_time;
   assign core_buffer_select = hold_buffer_select;
+  assign core_reset_set     = hold_reset_set;
 
   // back to the apb side
   pse_sync u_acknowledge_sync (
@@ -137,17 +145,19 @@ module pse_cdc_command (
     .q     (busy_sync)
   );
 
-  pse_sync u_configured_sync (
+  // The core's reset reaches the apb side at once and ends there two pclk edges after the core's,
+  // so no completion or request of the apb side lags it.
+  pse_sync u_live_sync (
     .clk   (pclk),
-    .rst_n (presetn),
-    .d     (core_configured),
-    .q     (apb_core_configured)
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (live_sync)
   );
 
   // handshake rules
-  logic [1040:0] hold_payload;
+  logic [1041:0] hold_payload;
 
-  assign hold_payload = {hold_commit, hold_restart, hold_seeds, hold_dead_time, hold_buffer_select};
+  assign hold_payload = {hold_commit, hold_restart, hold_seeds, hold_dead_time, hold_buffer_select, hold_reset_set};
 
   assert property (@(posedge pclk) disable iff (!presetn) apb_issue |-> apb_idle);
 

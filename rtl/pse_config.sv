@@ -11,6 +11,7 @@ module pse_config
   input  logic [1023:0] command_seeds,
   input  logic [13:0]   command_dead_time,
   input  logic          command_buffer_select,
+  input  logic          command_reset_set,
   output logic          command_done,
 
   output logic          cfg_ready,
@@ -127,13 +128,14 @@ module pse_config
     .gclk    (seed_clk)
   );
 
+  // the refresh after presetn carries the reset set, whose seeds of 0 select each generator's reset state
   always_ff @(posedge seed_clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_sel <= '0;
       seed_data <= '0;
     end else begin
       seed_sel <= seed_index[1:0];
-      seed_data <= command_seeds[64*seed_index +: 64];
+      seed_data <= command_reset_set ? '0 : command_seeds[64*seed_index +: 64];
     end
   end
 
@@ -166,8 +168,8 @@ module pse_config
       pend_dead_time <= '0;
       pend_buffer_select <= 1'b0;
     end else begin
-      pend_dead_time <= command_dead_time;
-      pend_buffer_select <= command_buffer_select;
+      pend_dead_time <= command_reset_set ? '0 : command_dead_time;
+      pend_buffer_select <= !command_reset_set && command_buffer_select;
     end
   end
 

@@ -75,15 +75,17 @@ module pse_top_128x64
   logic [1023:0]         command_seeds;
   logic [TIME_BITS-1:0]  command_dead_time;
   logic                  command_buffer_select;
+  logic                  command_reset_set;
   logic                  command_idle;
   logic                  command_acknowledged;
-  logic                  apb_core_configured;
+  logic                  apb_core_in_reset;
   logic                  core_valid;
   logic                  core_commit;
   logic                  core_restart;
   logic [1023:0]         core_seeds;
   logic [TIME_BITS-1:0]  core_dead_time;
   logic                  core_buffer_select;
+  logic                  core_reset_set;
   logic                  core_done;
   logic [STATUS_BITS-1:0] core_status;
   logic [STATUS_BITS-1:0] apb_status;
@@ -350,9 +352,10 @@ module pse_top_128x64
     .command_seeds         (command_seeds),
     .command_dead_time     (command_dead_time),
     .command_buffer_select (command_buffer_select),
+    .command_reset_set     (command_reset_set),
     .command_idle          (command_idle),
     .command_acknowledged  (command_acknowledged),
-    .core_configured       (apb_core_configured),
+    .core_in_reset         (apb_core_in_reset),
     .status_word           (apb_status),
     .status_snapshot       (apb_snapshot)
   );
@@ -368,9 +371,10 @@ module pse_top_128x64
     .apb_seeds           (command_seeds),
     .apb_dead_time       (command_dead_time),
     .apb_buffer_select   (command_buffer_select),
+    .apb_reset_set       (command_reset_set),
     .apb_idle            (command_idle),
     .apb_acknowledged    (command_acknowledged),
-    .apb_core_configured (apb_core_configured),
+    .apb_core_in_reset   (apb_core_in_reset),
     .clk                 (clk),
     .rst_n               (rst_config_n),
     .core_valid          (core_valid),
@@ -379,8 +383,8 @@ module pse_top_128x64
     .core_seeds          (core_seeds),
     .core_dead_time      (core_dead_time),
     .core_buffer_select  (core_buffer_select),
-    .core_done           (core_done),
-    .core_configured     (cfg_ready)
+    .core_reset_set      (core_reset_set),
+    .core_done           (core_done)
   );
 
   // status crossing
@@ -406,6 +410,7 @@ module pse_top_128x64
     .command_seeds         (core_seeds),
     .command_dead_time     (core_dead_time),
     .command_buffer_select (core_buffer_select),
+    .command_reset_set     (core_reset_set),
     .command_done          (core_done),
     .cfg_ready             (cfg_ready),
     .pend_valid            (pend_valid),

@@ -2,9 +2,9 @@ include = "signoff/pse_tile.limits.toml"
 design = "designs/pse_tile.json"
 
 [files]
-synth = "build/1.4/synth/pse_tile.v"
-def = "build/1.4/pse_tile/final.def"
-gds = "build/1.4/pse_tile/final.gds"
+synth = "build/1.6/synth/pse_tile.v"
+def = "build/1.6/pse_tile/final.def"
+gds = "build/1.6/pse_tile/final.gds"
 
 # release 1.3's power goal on the tile's own workload (1.3: 23.17 mW), and cell area at most 5% above 1.3's
 # 286,913 um2

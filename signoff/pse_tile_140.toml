@@ -2,9 +2,9 @@ include = "signoff/pse_tile_140.limits.toml"
 design = "designs/pse_tile_140.json"
 
 [files]
-synth = "build/1.4/synth/pse_tile.v"
-def = "build/1.4/pse_tile/final.def"
-gds = "build/1.4/pse_tile/final.gds"
+synth = "build/1.6/synth/pse_tile.v"
+def = "build/1.6/pse_tile/final.def"
+gds = "build/1.6/pse_tile/final.gds"
 
 # release 1.3's power goal on the tile's own workload scaled to 140 MHz (24.3 x 140 / 128), and cell area
 # at most 5% above 1.3's 286,913 um2

@@ -4,12 +4,12 @@ design = "designs/pse_top.json"
 patience = 3
 
 [vars]
-tile_views = "build/1.4/pse_tile/views"
+tile_views = "build/1.6/pse_tile/views"
 
 [files]
-synth = "build/1.4/synth/pse_top.v"
-def = "build/1.4/pse_top/final.def"
-gds = "build/1.4/pse_top/final.gds"
+synth = "build/1.6/synth/pse_top.v"
+def = "build/1.6/pse_top/final.def"
+gds = "build/1.6/pse_top/final.gds"
 
 # release 1.3's power goals on the top's workload, each tile counted from its own run (1.3: own cells
 # 41.59 mW, all 169.53 mW), and cell area at most 5% above 1.3's 668,784 um2
@@ -32,7 +32,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # the routed tile: its views, its GDS and its own sign-off run
 [[macro]]
 name = "pse_tile"
-gds = "build/1.4/pse_tile/final.gds"
+gds = "build/1.6/pse_tile/final.gds"
 report = "build/signoff/pse_tile/report.json"
 lef = "$tile_views/pse_tile.lef"
 lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
@@ -58,13 +58,13 @@ reason = "scan flops are swapped in and chained by the layout flow; the clock ga
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_command.acknowledge_q", "u_cdc_command.busy_q", "u_cdc_command.request_q", "u_cdc_status.acknowledge_q",
-  "u_cdc_status.request_q", "u_cdc_status.running_q", "u_config.cfg_ready"]
-reason = "handshake toggles of the command and status transfers, the running flag and the core's ready flag, each into a two-stage pse_sync in the other domain"
+  "u_cdc_status.request_q", "u_cdc_status.running_q"]
+reason = "handshake toggles of the command and status transfers, and the running flag, each into a two-stage pse_sync in the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_command.hold_seeds", "u_cdc_command.hold_restart", "u_cdc_command.hold_dead_time",
-  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit"]
+  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit", "u_cdc_command.hold_reset_set"]
 reason = "COMMIT payload in pclk hold registers that stay unchanged until the core's acknowledge has returned; the core takes it on its synchronized request"
 
 [[crossing]]

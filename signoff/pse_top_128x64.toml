@@ -4,7 +4,7 @@ design = "designs/pse_top_128x64.json"
 patience = 3
 
 [vars]
-tile_views = "build/1.4/pse_tile/views"
+tile_views = "build/1.6/pse_tile/views"
 
 [files]
 synth = "build/1.5/synth/pse_top_128x64.v"
@@ -36,7 +36,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # release 1.4's routed tile: its views, its GDS and its own 128 MHz sign-off run
 [[macro]]
 name = "pse_tile"
-gds = "build/1.4/pse_tile/final.gds"
+gds = "build/1.6/pse_tile/final.gds"
 report = "build/signoff/pse_tile/report.json"
 lef = "$tile_views/pse_tile.lef"
 lib = { slow = "$tile_views/pse_tile_slow.lib", typical = "$tile_views/pse_tile_typ.lib", fast = "$tile_views/pse_tile_fast.lib" }
@@ -62,13 +62,13 @@ reason = "scan flops are swapped in and chained by the layout flow; the clock ga
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc_command.acknowledge_q", "u_cdc_command.busy_q", "u_cdc_command.request_q", "u_cdc_status.acknowledge_q",
-  "u_cdc_status.request_q", "u_cdc_status.running_q", "u_config.cfg_ready"]
-reason = "handshake toggles of the command and status transfers, the running flag and the core's ready flag, each into a two-stage pse_sync in the other domain"
+  "u_cdc_status.request_q", "u_cdc_status.running_q"]
+reason = "handshake toggles of the command and status transfers, and the running flag, each into a two-stage pse_sync in the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_command.hold_seeds", "u_cdc_command.hold_restart", "u_cdc_command.hold_dead_time",
-  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit"]
+  "u_cdc_command.hold_buffer_select", "u_cdc_command.hold_commit", "u_cdc_command.hold_reset_set"]
 reason = "COMMIT payload in pclk hold registers that stay unchanged until the core's acknowledge has returned; the core takes it on its synchronized request"
 
 [[crossing]]

@@ -43,6 +43,13 @@ module pse_tb;
   localparam int RESET_BOTH_ITERATIONS = 60;
   localparam int RESET_BOTH_LEAD = 10;
   localparam int RESET_BOTH_LAG = 12;
+  localparam int REFRESH_RESET_CYCLES = 256;
+  localparam int REFRESH_WRITE_CYCLES [2] = '{128, 192};
+  localparam int REFRESH_SETUP_EDGES [5] = '{-2, 0, 2, 5, 8};
+  localparam int REFRESH_CUT_FIRST = 26;
+  localparam int REFRESH_CUT_LAST = 40;
+  localparam int REFRESH_TRIGGER_GAP = 200;
+  localparam int REFRESH_STATUS_PCLK = 12;
   localparam int UNCONFIGURED_TRIGGERS = 65536 + 7;
   localparam logic [31:0] DROPPED_SATURATED = 32'h0000_FFFF;
 
@@ -1575,6 +1582,180 @@ module pse_tb;
     sweep_now(2, 4);
   endtask
 
+  // refresh after resets
+
+  task automatic front_expect(bit front, string what);
+    logic [31:0] data;
+    repeat (STATUS_AGE_PCLK)
+      @(posedge pclk);
+    apb_read(REG_STATUS, data);
+    if (data[0] != front)
+      fail($sformatf("%s: FRONT %0d, expected %0d", what, data[0], front));
+  endtask
+
+  // BUFFER_SELECT written while a long rst_n is low must reach the refresh that follows it
+  task automatic select_in_core_reset(bit select, int write_cycles);
+    longint reset_cycle;
+    string what;
+    what = $sformatf("refresh after rst_n, BUFFER_SELECT %0d written %0d cycles into a %0d-cycle reset", select,
+                     write_cycles, REFRESH_RESET_CYCLES);
+    reset_cycle = cycle + 4;
+    core_reset_at = reset_cycle;
+    core_release_at = reset_cycle + REFRESH_RESET_CYCLES;
+    wait_cycle(reset_cycle + write_cycles);
+    apb_write(REG_BUFFER_SELECT, 32'(select));
+    if (rst_n || apb_waits != 0)
+      fail($sformatf("%s: the write ended with rst_n %0d after %0d wait states", what, rst_n, apb_waits));
+    wait_cycle(reset_cycle + REFRESH_RESET_CYCLES + 1);
+    wait_core_ready(what);
+    sweep_now(0, select ? 1 : 2);
+    front_expect(select, what);
+  endtask
+
+  // The access phase of a transfer whose setup phase ended while presetn was low. The slave takes it
+  // up once out of reset, so the bus is held across the release.
+  task automatic apb_end_across_reset();
+    int waits;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    apb_access_time = $realtime;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      waits++;
+      if (waits > APB_WAIT_LIMIT)
+        fail($sformatf("APB access to %h held across presetn waits for pready", apb_paddr));
+    end while (!presetn || !apb_pready);
+    if (apb_pslverr)
+      fail($sformatf("pslverr on the access to %h held across presetn", apb_paddr));
+    apb_done_cycle = cycle;
+    apb_done_pcycle = pcycle;
+    apb_done_time = $realtime;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_idle_time = $realtime;
+  endtask
+
+  // A BUFFER_SELECT write whose setup phase ends at pclk edge p + setup_edge, p being the first edge
+  // after presetn rises, is staged only. The refresh must carry the reset values.
+  task automatic select_after_apb_reset(int setup_edge);
+    logic [31:0] read_data;
+    bit slave_error;
+    bit aborted;
+    string what;
+    what = $sformatf("refresh after presetn, BUFFER_SELECT 1 written with its setup phase ending at p%s%0d",
+                     setup_edge < 0 ? "-" : "+", setup_edge < 0 ? -setup_edge : setup_edge);
+    @(negedge pclk);
+    apb_reset_assert();
+    fork
+      apb_reset_release();
+      begin
+        repeat (APB_RESET_PCLK_CYCLES + setup_edge)
+          @(negedge pclk);
+        apb_begin(1'b1, REG_BUFFER_SELECT, 32'h1);
+        if (setup_edge < 0)
+          apb_end_across_reset();
+        else begin
+          apb_end(read_data, slave_error, aborted);
+          if (aborted || slave_error)
+            fail($sformatf("%s: the write failed", what));
+        end
+      end
+    join
+    shadow_write(REG_BUFFER_SELECT, 32'h1);
+    wait_cycle(apb_done_cycle + REFRESH_TRIGGER_GAP);
+    sweep_now(0, 0);
+    front_expect(1'b0, what);
+  endtask
+
+  // A COMMIT cut by a minimum rst_n pulse that falls offset clk cycles after the write's access phase
+  // starts. The write must complete with the set pending, so a trigger at the second clk edge after it
+  // is accepted, and a STATUS read 12 pclk cycles after it shows PENDING unless that trigger took the set.
+  // Without the trigger the set stays pending until the next COMMIT replaces it.
+  task automatic commit_cut_by_core_reset(int config_index, int offset, bit early_trigger);
+    realtime setup_time;
+    longint trigger;
+    logic [31:0] data;
+    string what;
+    what = $sformatf("COMMIT cut by rst_n %0d cycles into its access phase, %s", offset,
+                     early_trigger ? "trigger at the second clk edge after it completes" : "no trigger");
+    write_set(config_index, 1'b1);
+    background_done = 1'b0;
+    fork
+      begin
+        commit(1'b0);
+        background_done = 1'b1;
+      end
+    join_none
+    @(apb_setup_event);
+    setup_time = $realtime;
+    @(posedge pclk);
+    core_reset_at = cycle + offset;
+    core_release_at = cycle + offset + CORE_RESET_CYCLES;
+    wait (apb_done_time > setup_time);
+    if (core_release_at >= 0 || cycle <= core_released_cycle)
+      fail($sformatf("%s: the write completed before rst_n ended", what));
+
+    if (early_trigger) begin
+      trigger = apb_done_cycle + 2;
+      schedule_sweep(trigger, 0, config_index);
+      wait_cycle(trigger + trigger_to_drive + 1);
+      if (!drive_on)
+        fail($sformatf("%s: the trigger sampled at edge %0d, %0d after the write completed, is not accepted",
+                       what, trigger, trigger - apb_done_cycle));
+    end
+    wait (background_done);
+    wait (pcycle >= apb_done_pcycle + REFRESH_STATUS_PCLK);
+    apb_read(REG_STATUS, data);
+    // with the early trigger the snapshot may fall before or after its accept
+    if (!data[4] || !(data[2] || (early_trigger && data[3])))
+      fail($sformatf("%s: STATUS %0d pclk cycles after the write completed has PENDING %0d, SWEEPING %0d and CORE_READY %0d, expected PENDING %s and CORE_READY 1",
+                     what, REFRESH_STATUS_PCLK, data[2], data[3], data[4], early_trigger ? "or SWEEPING" : "1"));
+
+    if (early_trigger) begin
+      wait_cycle(trigger + sweep_done);
+      counters_expect(1, 1, what);
+      apb_expect(REG_DROPPED, 32'h0, 32'hFFFF, {what, ": DROPPED_TRIGGERS"});
+    end
+  endtask
+
+  // it may follow another run in the same simulation
+  task automatic run_reset_refresh();
+    int config_index;
+    resets_down();
+    start_resets();
+    prologue(0, 1);
+    sweep_now(0, 1);
+
+    // map 0 in both buffers, so that sets differing in the select alone give the same slots
+    load(0, 0, LOAD_WORDS);
+    load_wait("map 0 into buffer 0");
+    write_set(2);
+    commit();
+    sweep_now(0, 2);
+
+    // writes late in a long rst_n
+    foreach (REFRESH_WRITE_CYCLES[i])
+      select_in_core_reset(i % 2 == 0, REFRESH_WRITE_CYCLES[i]);
+
+    // writes in the first cycles after presetn
+    foreach (REFRESH_SETUP_EDGES[i])
+      select_after_apb_reset(REFRESH_SETUP_EDGES[i]);
+    apb_write(REG_BUFFER_SELECT, 32'h0);
+
+    // COMMIT cut by rst_n near its acknowledge, each offset with and without an early trigger
+    config_index = 3;
+    for (int offset = REFRESH_CUT_FIRST; offset <= REFRESH_CUT_LAST; offset++) begin
+      commit_cut_by_core_reset(config_index, offset, 1'b0);
+      commit_cut_by_core_reset(config_index + 1, offset, 1'b1);
+      config_index += 2;
+    end
+  endtask
+
   task automatic run_reset_both_random();
     longint start;
     longint base;
@@ -2042,6 +2223,7 @@ module pse_tb;
       "config_phase": run_config_phase();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
+      "reset_refresh": run_reset_refresh();
       "reset_both_random": run_reset_both_random();
       "random": run_random();
       "triggers": run_triggers();
@@ -2073,6 +2255,7 @@ module pse_tb;
         return;
       case (test_name)
         "capture": run_capture();
+        "reset_refresh": run_reset_refresh();
         default: fail({"no run named ", test_name});
       endcase
       close_run();
