@@ -135,7 +135,7 @@ stage-report-top: $(if $(filter flow,$(STAGE_FROM)),$(CHECK_TOP_ODB) $(CHECK_TOP
 # exit 0 and print its pass line, because the bench reports a mismatch without a failing exit.
 LANES1_DIR = $(CHECKS_DIR)/lanes1
 LANES1_TB ?= $(PSE_ROOT)/tb/pse_tb.sv
-LANES1_RUNS ?= workload deadtime loader config_phase reset_core reset_apb reset_both_random random triggers registers
+LANES1_RUNS ?= workload deadtime loader config_phase reset_core reset_apb reset_refresh reset_both_random random triggers registers
 
 define lanes1_bench
 	printf '%s\n' $(CELL_MODEL_FILES) $(SRAM_MODEL_FILES) $(addprefix rtl/,$(notdir $(TOP_RELEASE_RTL))) $(LANES1_TB) \
