@@ -9,8 +9,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# the tester holds scan_en high, so every flop loads its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so it is timed as data with the port budget below: the tester switches it
+# between shift and capture, and the scan muxes and clock gates take both values
 # test_mode high takes every reset from the rst_n port, so a shifted 0 never clears a flop
 set_case_analysis 1 [get_ports test_mode]
 

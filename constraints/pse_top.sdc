@@ -55,7 +55,9 @@ set_output_delay {*}$apb_edge -max 10.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # south edge, resets and scan (chains 18 and 19 shift on pclk)
-# func only in the flow: the die-wide scan_en and test_mode nets are timed by the 40 ns shift mode, chain hold after the tree
+# Both test pins stay low in the flow, as in use. The shift mode times scan_en as data, and the routed
+# repair holds the chains and the scan_en tree in that mode. test_mode is static through a test and is
+# held by case analysis in every mode, so it is never timed.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set core_inputs {rst_n scan_en test_mode}
 set core_outputs {}

@@ -10,8 +10,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# the tester holds scan_en high, so every flop loads its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so it is timed as data with the budgets below: the tester switches it between
+# shift and capture, and the scan muxes and clock gates take both values
 # test_mode high takes every reset from its port and holds the SRAMs disabled
 set_case_analysis 1 [get_ports test_mode]
 
@@ -42,6 +42,14 @@ set_input_delay {*}$apb_edge -max 20.0 $apb_inputs
 set_input_delay {*}$apb_edge -min 0.0 $apb_inputs
 set_output_delay {*}$apb_edge -max 20.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
+
+# scan_en, and rst_n through the apb side's view of the core's reset, reach registers of both clocks,
+# so each has a budget against both, and each clock's launch is timed only to its own registers
+set both_clocks [get_ports {scan_en rst_n}]
+set_input_delay {*}$apb_edge -max 20.0 -add_delay $both_clocks
+set_input_delay {*}$apb_edge -min 0.0 -add_delay $both_clocks
+set_false_path -from [get_clocks clk] -through $both_clocks -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through $both_clocks -to [get_clocks clk]
 
 # The tester drives clk and pclk from separate pins, and a chain never mixes the two, so paths between
 # them are bounded as in use, by one core period of the grade (PSE_CLK_PERIOD, 128 MHz without it), and

@@ -15,3 +15,24 @@ foreach scene {slow fast} {
 }
 unset_case_analysis $scan_enable
 source $::env(PSE_FLOW)/common/load_constraints.tcl
+
+# Where the level has a shift mode of its own, its hold is repaired once more in that mode. scan_en is
+# then free and timed as data, so its tree to every scan mux and clock gate is held as sign-off reads it.
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
+  unset_case_analysis $scan_enable
+  read_sdc $::env(SHIFT_SDC)
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  foreach scene {slow fast} {
+    utl::info FLW 972 [format "shift mode hold %s before repair: WNS %.3f TNS %.3f ns" $scene \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach scene {slow fast} {
+    utl::info FLW 973 [format "shift mode hold %s after repair: WNS %.3f TNS %.3f ns" $scene \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  unset_case_analysis [get_ports test_mode]
+  source $::env(PSE_FLOW)/common/load_constraints.tcl
+}
