@@ -102,13 +102,14 @@ proc place_near {inst point} {
 }
 
 # A copy's input joins the original's net. A held net (the top's reset tree) is let go for the join, and
-# where it already drives the fan-out limit, the pin joins the nearest held net that drives the same kind
-# of pin and has room.
+# where it is a leaf of a built tree at the fan-out limit, the pin joins the nearest held net that drives
+# the same kind of pin and has room. A held net beyond the limit is a relay's net before its tree is
+# built, and the tree takes over every reset pin on it, the copy's too.
 proc connect_input {iterm net location} {
   set limit 8
   set pin_name [[$iterm getMTerm] getName]
   set target $net
-  if {[$net isDoNotTouch] && [llength [input_pins $net]] >= $limit} {
+  if {[$net isDoNotTouch] && [llength [input_pins $net]] == $limit} {
     set target ""
     set best ""
     foreach other [[ord::get_db_block] getNets] {

@@ -8,7 +8,7 @@ export NUM_CORES = 4
 
 # synthesis runs ahead of the flow, which takes its netlist as it is
 export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_tile.sv
-export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.4/synth/pse_tile.v
+export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/$(HEAD_RELEASE)/synth/pse_tile.v
 export SDC_FILE = $(PSE_ROOT)/constraints/pse_tile.sdc
 export PSE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl

@@ -8,7 +8,7 @@ export PLATFORM = ihp-sg13g2
 
 # synthesis runs ahead of the flow, with the tiles and SRAMs as black boxes
 export VERILOG_FILES = $(PSE_ROOT)/rtl/pse_top.sv
-export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/1.4/synth/pse_top.v
+export SYNTH_NETLIST_FILES = $(PSE_ROOT)/build/$(HEAD_RELEASE)/synth/pse_top.v
 export SDC_FILE = $(PSE_ROOT)/constraints/pse_top.sdc
 export PSE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
@@ -16,11 +16,11 @@ export LAYER_PARASITICS_FILE = $(PSE_FLOW)/common/load_constraints.tcl
 # Hardened tile and SRAM views. The SRAM's Liberty gives the read data's capacitance limit in farads
 # (6.4e-14) under a pF unit, which no wire meets, so repair buffered every read pin. The flow reads
 # copies with the limit at 0.064 pF, the last load of the SRAM's own delay tables.
-TILE_VIEWS ?= $(PSE_ROOT)/build/1.4/pse_tile/views
-SRAM_VIEWS ?= $(PSE_ROOT)/build/1.4/pse_top/sram_views
+TILE_VIEWS ?= $(PSE_ROOT)/build/$(HEAD_RELEASE)/pse_tile/views
+SRAM_VIEWS ?= $(PSE_ROOT)/build/$(HEAD_RELEASE)/pse_top/sram_views
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_VIEWS)/pse_tile.lef
-TILE_GDS ?= $(PSE_ROOT)/build/1.4/pse_tile/final.gds
+TILE_GDS ?= $(PSE_ROOT)/build/$(HEAD_RELEASE)/pse_tile/final.gds
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(TILE_GDS)
 
 # corners, each with its macro views
@@ -70,13 +70,17 @@ export SPARE_TABLE = $(WORK_HOME)/spares.tsv
 # 18 and 19, so no chain is much longer than another. Flops are stitched by location after a first
 # global placement, one clock domain a chain, counting the tile's flops from its stitch report.
 export SCAN_ENABLE = scan_en
+# the shift mode's constraints, in which the routed repair holds the chains and the scan_en tree
+export SHIFT_SDC = $(PSE_ROOT)/constraints/pse_top.shift.sdc
 export SCAN_CHAIN_CLOCKS = 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk 16 clk 17 clk 18 pclk 19 pclk
 export SCAN_BLOCK_REPORTS = pse_tile $(TILE_VIEWS)/../reports/$(PLATFORM)/pse_tile/base/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
 
-# The merge's reset leaves its relay through a balanced tree built by place before the flow's repair,
-# which had chained 725 buffers up to 46 deep (runs/20).
-export RESET_TREE_RELAYS = u_relay_merge.relay_q*
+# The merge's and the feeders' resets leave their relays through balanced trees built by place before
+# the flow's repair, which had chained 725 buffers up to 46 deep on the merge's (runs/20) and 40 deep on
+# a feeder's, 1.4 ns past its recovery time (runs/39).
+export RESET_TREE_RELAYS = u_relay_merge.relay_q* u_relay_feeder0.relay_q* u_relay_feeder1.relay_q* \
+  u_relay_feeder2.relay_q* u_relay_feeder3.relay_q*
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_SPAN = 400
 export RESET_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
