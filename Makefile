@@ -9,7 +9,8 @@ CI_DIR = $(BUILD_DIR)/ci
 
 .PHONY: help test ci model-check cases check-cases check-bench-release bench bench-tile function function-tile \
   bench-deriv function-deriv check-slack-deriv early-deriv check-tile-1.4 check-derived-top \
-  early-tile early-top check-slack-tile check-slack-top signoff
+  early-tile early-top check-slack-tile check-slack-top check-routed-tile check-routed-top check-routed-deriv \
+  signoff signoff-checks signoff-grade-128 signoff-grade-140
 
 help:
 	@echo "make test          the checks that continuous integration runs"
@@ -28,7 +29,7 @@ help:
 	@echo "make check-head-layouts      the head's layouts of both parts against releases/layouts.tsv"
 	@echo "make check-newest-release    the newest declared release rebuilt, against its hashes (CI)"
 	@echo "make check-released-layouts  every declared release rebuilt with its own scripts, against its hashes"
-	@echo "make record-1.3    release 1.3's record, from the head's sources and 1.3's"
+	@echo "make record-1.4    release 1.4's record, from the head's sources and 1.4's"
 	@echo "make check-lef-pins  the head's LEFs keep the released pins and sizes"
 	@echo "make release-sources  each release's rtl/ in build/releases, from releases/"
 	@echo "make LAYOUT=released eco-top        the 1.1 ECO on the 1.0 routed top"
@@ -45,7 +46,9 @@ help:
 	@echo "                   tables (SIGNOFF_DIR, POWER_GRADES, POWER_LAYOUT_BUILD, POWER_RUN_NAME, POWER_TABLES)"
 	@echo "make power-rtl     the RTL run of the power analysis and its counts alone (GRADE 128 or 140)"
 	@echo "make gate-activity  clock gates and slot registers on the workload (GRADE 128 or 140)"
-	@echo "make signoff       every level from its sources, the whole sign-off runs, flat timing, stage reports"
+	@echo "make check-routed-tile, -top, -deriv  a level's routed slack at slow and fast against signoff/pending"
+	@echo "make signoff       every level from its sources, the whole sign-off run of every configuration, scan"
+	@echo "                   shift, reset simulation, flat timing and stage reports"
 
 test: ci
 
@@ -139,15 +142,25 @@ early-tile: $(TILE_WORK)/placed.def
 early-top: $(TOP_WORK)/placed.def
 	$(SIGNOFF) run signoff/pse_top.toml --early $< --out $(CI_DIR)/top-early -j $(SIGNOFF_JOBS)
 
-# negative placed slack must stand in signoff/pending
-check-slack-tile: $(TILE_WORK)/placed_timing.txt
-	python3 scripts/check_slack.py --level pse_tile --report $< --pending signoff/pending
+# Negative slack, placed or routed, must stand in signoff/pending with its figure and endpoints. A row
+# reads 'placed_setup_pse_top  -0.206 ns on {u_a*/D u_b/Q*} reason', and a routed row covers both corners.
+check-slack-tile: $(TILE_WORK)/placed_timing.txt $(TILE_WORK)/placed_slack.txt
+	python3 scripts/check_slack.py --stage placed --level pse_tile --report $< --slack $(word 2,$^) --pending signoff/pending
 
-check-slack-top: $(TOP_WORK)/placed_timing.txt
-	python3 scripts/check_slack.py --level pse_top --report $< --pending signoff/pending
+check-slack-top: $(TOP_WORK)/placed_timing.txt $(TOP_WORK)/placed_slack.txt
+	python3 scripts/check_slack.py --stage placed --level pse_top --report $< --slack $(word 2,$^) --pending signoff/pending
 
-check-slack-deriv: $(DERIV_WORK)/placed_timing.txt
-	python3 scripts/check_slack.py --level $(DERIV) --report $< --pending signoff/pending
+check-slack-deriv: $(DERIV_WORK)/placed_timing.txt $(DERIV_WORK)/placed_slack.txt
+	python3 scripts/check_slack.py --stage placed --level $(DERIV) --report $< --slack $(word 2,$^) --pending signoff/pending
+
+check-routed-tile: $(TILE_WORK)/routed_slack.txt
+	python3 scripts/check_slack.py --stage routed --level pse_tile --slack $< --pending signoff/pending
+
+check-routed-top: $(TOP_WORK)/routed_slack.txt
+	python3 scripts/check_slack.py --stage routed --level pse_top --slack $< --pending signoff/pending
+
+check-routed-deriv: $(DERIV_WORK)/routed_slack.txt
+	python3 scripts/check_slack.py --stage routed --level $(DERIV) --slack $< --pending signoff/pending
 
 early-deriv: $(DERIV_WORK)/placed.def
 	$(SIGNOFF) run signoff/$(DERIV).toml --early $< --out $(CI_DIR)/deriv-early -j $(SIGNOFF_JOBS)
@@ -164,12 +177,12 @@ check-tile-1.4:
 
 # Layouts of the releases, rebuilt and held to releases/layouts.tsv: 1.0 to 1.2 with the frozen scripts
 # (LAYOUT=released), 1.3 on in a tree of their own (release-tree-layouts-R), the head's with its own flow.
-# The head builds both parts: the standard part's newest release and the 128 x 64 derivative's.
-# Continuous integration rebuilds the newest layouts of both; every release is rebuilt at each declaration.
+# The head builds the standard part's next release and the 128 x 64 derivative. Continuous integration
+# rebuilds both and the newest declared release, from its record; every release is rebuilt at each
+# declaration.
 .PHONY: released-layouts check-released-layouts check-head-layouts check-newest-release
 RELEASED_LAYOUTS = 1.0 1.1 1.2
-NEWEST_RELEASE := $(shell awk -F'\t' 'NR > 1 && ($$2 == "tile" || $$2 == "top") {print $$1}' releases/layouts.tsv \
-  | sort -V | tail -n 1)
+NEWEST_RELEASE := $(firstword $(OLDER_RELEASES))
 released-layouts:
 	$(MAKE) --no-print-directory LAYOUT=released final-tile final-top eco-top eco-metal-top
 
@@ -179,41 +192,36 @@ check-released-layouts: released-layouts $(foreach release,$(TREE_RELEASES),rele
 check-head-layouts: final-tile final-top final-deriv
 	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(HEAD_RELEASE) $(DERIV_RELEASE)
 
-ifeq ($(NEWEST_RELEASE),$(HEAD_RELEASE))
-check-newest-release: check-head-layouts
-else
 check-newest-release: release-tree-layouts-$(NEWEST_RELEASE)
 	python3 scripts/check_layouts.py --table releases/layouts.tsv --build $(BUILD_DIR) $(NEWEST_RELEASE)
-endif
 
-# The record of release 1.3 turns the head's files under TREE_PATHS into the declared release's, with the
-# head's flow folder in place of 1.3's. It is written again at every commit that changes what it covers
-# while the head is release 1.4. Once the head moves on, a record of 1.4 comes first, and this one is
-# written from 1.4's files. Its tools/ part names the tools and stands in tools/releases/.
-.PHONY: record-1.3 check-record-1.3
-RECORD_OUT ?= releases/1.3.patch
-RECORD_TOOLS_OUT ?= tools/releases/1.3.patch
-RECORD_1.3_COMMIT = 780f827affed0a656a4e6289ef64f9fcb42ad72e
+# The record of release 1.4 turns the head's files under TREE_PATHS into those of the last commit that
+# built release 1.4 at the head. It is written again at every commit that changes what it covers, and the
+# record of 1.3 below it stays as 1.4's files left it. Its tools/ part names the tools and stands in
+# tools/releases/.
+.PHONY: record-1.4 check-record-1.4
+RECORD_OUT ?= releases/1.4.patch
+RECORD_TOOLS_OUT ?= tools/releases/1.4.patch
+RECORD_1.4_COMMIT = d29a4c91dd6115ddf22e3414a5ba314ff672ff9a
 RECORD_DIR = $(CI_DIR)/record
-record-1.3:
+record-1.4:
 	rm -rf $(RECORD_DIR)
-	mkdir -p $(RECORD_DIR)/1.3
-	git -C $(PSE_ROOT) archive $(RECORD_1.3_COMMIT) $(TREE_PATHS) | tar -x -C $(RECORD_DIR)/1.3
-	mv $(RECORD_DIR)/1.3/flow/1.3 $(RECORD_DIR)/1.3/flow/head
+	mkdir -p $(RECORD_DIR)/1.4
+	git -C $(PSE_ROOT) archive $(RECORD_1.4_COMMIT) $(TREE_PATHS) | tar -x -C $(RECORD_DIR)/1.4
 	test -z "$$(git -C $(PSE_ROOT) status --porcelain --untracked-files=all -- $(TREE_PATHS) | grep '^??')" \
 	  || { echo "untracked files under $(TREE_PATHS)"; exit 1; }
-	RECORD_PATHS="$(filter-out tools,$(TREE_PATHS))" scripts/release_record.sh 1.3=$(RECORD_DIR)/1.3 \
+	RECORD_PATHS="$(filter-out tools,$(TREE_PATHS))" scripts/release_record.sh 1.4=$(RECORD_DIR)/1.4 \
 	  $(HEAD_RELEASE)=$(PSE_ROOT) >$(RECORD_OUT)
 	@mkdir -p $(dir $(RECORD_TOOLS_OUT))
-	RECORD_PATHS=tools RECORD_EXCLUDE=releases scripts/release_record.sh 1.3=$(RECORD_DIR)/1.3 \
+	RECORD_PATHS=tools RECORD_EXCLUDE=releases scripts/release_record.sh 1.4=$(RECORD_DIR)/1.4 \
 	  $(HEAD_RELEASE)=$(PSE_ROOT) >$(RECORD_TOOLS_OUT)
 
 # the committed record against one written afresh, so that no change at the head goes unrecorded
-check-record-1.3:
-	$(MAKE) --no-print-directory record-1.3 RECORD_OUT=$(CI_DIR)/1.3.patch RECORD_TOOLS_OUT=$(CI_DIR)/1.3.tools.patch
-	@for pair in releases/1.3.patch:$(CI_DIR)/1.3.patch tools/releases/1.3.patch:$(CI_DIR)/1.3.tools.patch; do \
+check-record-1.4:
+	$(MAKE) --no-print-directory record-1.4 RECORD_OUT=$(CI_DIR)/1.4.patch RECORD_TOOLS_OUT=$(CI_DIR)/1.4.tools.patch
+	@for pair in releases/1.4.patch:$(CI_DIR)/1.4.patch tools/releases/1.4.patch:$(CI_DIR)/1.4.tools.patch; do \
 	  cmp $${pair%%:*} $${pair#*:} || { diff $${pair%%:*} $${pair#*:} | head -20; \
-	    echo "$${pair%%:*} is not the record of the head's files: make record-1.3"; exit 1; }; \
+	    echo "$${pair%%:*} is not the record of the head's files: make record-1.4"; exit 1; }; \
 	done
 
 # the head's spare cells, as the flow placed them, for the integration notes
@@ -233,19 +241,42 @@ check-id-ties: $(TOP_RELEASE_RESULTS)/6_final.odb $(DERIV_RESULTS)/6_final.odb
 # a CI run has no sign-off folders, so the stage reports time the flow's own layouts
 ci: STAGE_FROM = flow
 ci: model-check check-cases function function-tile check-bench-release bench-lanes1 reset-sim \
-    place-tile check-floorplan-tile check-slack-tile early-tile final-tile \
-    place-top check-floorplan-top check-slack-top early-top final-top check-record-1.3 \
-    check-derived-top function-deriv check-tile-1.4 place-deriv check-floorplan-deriv check-slack-deriv early-deriv final-deriv \
-    check-newest-release check-lef-pins check-id-ties \
+    place-tile check-floorplan-tile check-slack-tile early-tile final-tile check-routed-tile \
+    place-top check-floorplan-top check-slack-top early-top final-top check-routed-top check-record-1.4 \
+    check-derived-top function-deriv check-tile-1.4 place-deriv check-floorplan-deriv check-slack-deriv early-deriv \
+    final-deriv check-routed-deriv \
+    check-head-layouts check-newest-release check-lef-pins check-id-ties \
     equiv-tile equiv-top equiv-deriv scan-shift-tile scan-shift-top scan-shift-deriv \
     stage-report-tile stage-report-top stage-report-deriv
 	@echo "CI PASS"
 
-# every level from its sources, the whole sign-off of each, then flat timing across them
-signoff: final-tile final-top
-	$(SIGNOFF) run signoff/pse_tile.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/pse_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) flat-timing stage-report-tile stage-report-top
+# Every level from its sources, then the whole sign-off of each configuration, one run at a time and the
+# tile's first, because the tops read its report. The configurations name the layouts under build/ and
+# each run writes build/signoff/NAME, where the tops' macro entries and the checks below read, so the
+# build folder must be the project's own. Scan shift through every chain, the four-state reset simulation,
+# flat timing at both grades and for the derivative, and the stage reports follow. Every step runs even
+# after a failed one, and the target fails at the end.
+SIGNOFF_CONFIGS = pse_tile pse_tile_140 pse_top pse_top_140 pse_top_128x64
+SIGNOFF_FAILED = $(CHECKS_DIR)/signoff_runs.failed
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(shell realpath -m $(BUILD_DIR)) $(shell realpath -m $(SIGNOFF_DIR)),$(shell realpath -m $(PSE_ROOT)/build) $(shell realpath -m $(PSE_ROOT)/build/signoff))
+$(error make signoff needs BUILD_DIR $(PSE_ROOT)/build and SIGNOFF_DIR $(PSE_ROOT)/build/signoff, or links to them)
+endif
+endif
+signoff: final-tile final-top final-deriv
+	@mkdir -p $(CHECKS_DIR)
+	cd $(PSE_ROOT) && failed=; for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$config"; \
+	done; echo "$$failed" >$(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k signoff-checks
+	@failed=$$(cat $(SIGNOFF_FAILED)); test -z "$$failed" || { echo "sign-off failed for:$$failed"; exit 1; }
+
+signoff-checks: scan-shift-tile scan-shift-top scan-shift-deriv reset-sim signoff-grade-128 signoff-grade-140 \
+  flat-timing-deriv stage-report-deriv
+
+# flat timing and stage reports of the tile and the standard top at one speed grade
+signoff-grade-128 signoff-grade-140: signoff-grade-%:
+	$(MAKE) --no-print-directory -k GRADE=$* flat-timing stage-report-tile stage-report-top
 
 # The flow's routed timing of the released top against sign-off's own, on sign-off's 20 worst endpoints of
 # setup at the slow corner and hold at the fast one; a slack more than 30 ps apart fails. Both sessions run

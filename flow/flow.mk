@@ -7,12 +7,13 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
 NUM_CORES = 4
 export FLOW_HOME NUM_CORES
 
-# Layouts. LAYOUT=head, the default, builds the head's release in build/$(HEAD_RELEASE) with the scripts
+# Layouts. LAYOUT=head, the default, builds the head, the standard part's next release, in build/$(HEAD_RELEASE) with the scripts
 # under flow/head. LAYOUT=released rebuilds the released layouts of 1.0 to 1.2 in build/ with the scripts that
 # made them, which are never edited: the 1.0 tile (flow/pse_tile) from release 1.0's sources, the 1.0 top
 # (flow/pse_top), its 1.1 ECO and its 1.2 metal-only change (flow/eco), with flow/common shared by them.
 # Releases from 1.3 on are rebuilt from a tree of their own (release-tree-layouts-R, below).
-HEAD_RELEASE = 1.4
+HEAD_RELEASE = 1.6
+export HEAD_RELEASE
 LAYOUT ?= head
 ifeq ($(LAYOUT),released)
 LAYOUT_BUILD = $(BUILD_DIR)
@@ -184,7 +185,7 @@ $(RELEASE_DIR)/%/applied.txt: $(call stamp,release-%)
 # in a tree of their own: the head's files under TREE_PATHS with every record down to the release applied
 # whole, the head's flow folder under the name that the release gave it, and build/ linked to the head's
 # build folder. The tree's own make then builds the release's layouts where the release built them.
-TREE_RELEASES = 1.3
+TREE_RELEASES = 1.4 1.3
 TREE_PATHS = rtl tb model flow constraints designs tools scripts Makefile
 TREE_FLOW_1.3 = flow/1.3
 release_tree = $(RELEASE_DIR)/$(1)/tree
@@ -310,7 +311,7 @@ TOP_CONFIG = $(LAYOUT_FLOW)/pse_top/config.mk
 TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
 TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
   $(PSE_ROOT)/tools/extraction.tcl \
-  $(PSE_TOP_SDC)
+  $(PSE_TOP_SDC) $(PSE_ROOT)/constraints/pse_top.shift.sdc
 # the top's layout settings count by value, with the build's own paths left out
 TOP_STAGE_SETTINGS = $(subst $(PSE_ROOT)/,,$(subst $(BUILD_DIR)/,build/,$(TOP_LAYOUT_SETTINGS)))
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc
@@ -450,6 +451,42 @@ grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 
 final-top: $(TOP_WORK)/final.def $(TOP_WORK)/final.gds
+
+# Each level's worst slack and every endpoint below zero, placed and routed, for the checks against
+# signoff/pending (make check-slack-tile, check-routed-tile and the like). The placed session times as
+# the placed report does. The routed layout is extracted again as the routed repair extracts it, each
+# corner with its own scaled rules, because the final stage's extraction is the layout tool's own with
+# one set of rules for both corners.
+SLACK_SCRIPT = $(PSE_ROOT)/scripts/slack_endpoints.tcl
+SLACK_RC_SCRIPTS = $(PLATFORM_DIR)/setRC.tcl $(PSE_ROOT)/flow/common/cut_resistance.tcl
+SLACK_RULES_slow = $(MAX_RC_RULES)
+SLACK_RULES_fast = $(MIN_RC_RULES)
+
+# $(1) work folder, $(2) results folder, $(3) SDC, $(4) slow libraries, $(5) fast libraries, $(6) LEFs,
+# $(7) clk period where it is not the head's
+define slack_rules
+$(1)/placed_slack.txt: $(2)/3_place.odb $(SLACK_SCRIPT) $(3)
+	$(if $(7),PSE_CLK_PERIOD=$(7) )SLACK_STAGE=placed SLACK_ODB=$$< SLACK_SDC=$(3) SLACK_LIBS_slow="$(strip $(4))" \
+	  SLACK_RC_SCRIPTS="$(SLACK_RC_SCRIPTS)" SLACK_OUT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(SLACK_SCRIPT) >$$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(1)/routed_slack/%.spef: $(1)/final.def $(MAX_RC_RULES) $(MIN_RC_RULES)
+	@mkdir -p $$(dir $$@)
+	EXTRACT_LEFS="$(strip $(6))" EXTRACT_DEF=$$< EXTRACT_RULES=$$(SLACK_RULES_$$*) EXTRACT_SETUP= EXTRACT_SPEF=$$@ \
+	  $(ROUTED_EXTRACT_EXE) -threads $(NUM_CORES) -exit $(ROUTED_EXTRACT_TCL) >$$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+
+$(1)/routed_slack.txt: $(2)/6_final.odb $(1)/routed_slack/slow.spef $(1)/routed_slack/fast.spef $(SLACK_SCRIPT) $(3)
+	$(if $(7),PSE_CLK_PERIOD=$(7) )SLACK_STAGE=routed SLACK_ODB=$$< SLACK_SDC=$(3) SLACK_LIBS_slow="$(strip $(4))" \
+	  SLACK_LIBS_fast="$(strip $(5))" SLACK_SPEFS="slow $(1)/routed_slack/slow.spef fast $(1)/routed_slack/fast.spef" \
+	  SLACK_OUT=$$@ $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(SLACK_SCRIPT) >$$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	@grep '^wns' $$@
+endef
+
+$(eval $(call slack_rules,$(TILE_WORK),$(TILE_RESULTS),$(PSE_TILE_SDC),$(CELL_LIBS_slow),$(CELL_LIBS_fast),\
+  $(TECH_LEF) $(CELL_LEF)))
+$(eval $(call slack_rules,$(TOP_WORK),$(TOP_RESULTS),$(TOP_FUNC_SDC),\
+  $(SLOW_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,\
+  $(FAST_LIBERTY) $(SRAM_VIEWS)/$(SRAM_NAME)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pse_tile_fast.lib,$(TOP_PICTURE_LEFS)))
 
 # Flat timing across both levels, on the sign-off runs' netlists and extracted wires, with the constraints
 # that the top's sign-off run timed each corner with. The top's SDC would pick its port reference among

@@ -41,7 +41,8 @@ DERIV_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_
 # the derivative's own floorplan scripts, and the standard top's that it shares
 DERIV_STAGE_FILES = $(DERIV_CONFIG) $(wildcard $(LAYOUT_FLOW)/$(DERIV)/*.tcl) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
 DERIV_FLOW_INPUTS = $(DERIV_STAGE_FILES) $(call stage_scripts,$(DERIV_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
-  $(PSE_ROOT)/tools/extraction.tcl $(DERIV_SDC) $(PSE_ROOT)/constraints/pse_top.sdc
+  $(PSE_ROOT)/tools/extraction.tcl $(DERIV_SDC) $(PSE_ROOT)/constraints/pse_top.sdc \
+  $(PSE_ROOT)/constraints/pse_top_128x64.shift.sdc $(PSE_ROOT)/constraints/pse_top.shift.sdc
 DERIV_FLOW = $(DERIV_ENV) $(FLOW_MAKE) DESIGN_CONFIG=$(DERIV_CONFIG) WORK_HOME=$(DERIV_WORK) \
   TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_WORK)/final.gds SRAM_VIEWS=$(DERIV_SRAM_VIEWS) $(TOP_LAYOUT_SETTINGS)
 DERIV_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(DERIV_SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef
@@ -88,6 +89,12 @@ $(DERIV_WORK)/placed_timing.txt: $(DERIV_RESULTS)/3_place.odb $(PSE_ROOT)/flow/c
 	  SLOW_LIBS="$(SLOW_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib" \
 	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/flow/common/report_placed.tcl >$@.tmp 2>&1 \
 	  && mv $@.tmp $@ && grep '^placed_' $@
+
+# worst slack and endpoints below zero, placed and routed
+$(eval $(call slack_rules,$(DERIV_WORK),$(DERIV_RESULTS),$(DERIV_FUNC_SDC),\
+  $(SLOW_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_slow_1p08V_125C.lib $(TILE_VIEWS)/pse_tile_slow.lib,\
+  $(FAST_LIBERTY) $(DERIV_SRAM_VIEWS)/$(DERIV_SRAM)_fast_1p32V_m55C.lib $(TILE_VIEWS)/pse_tile_fast.lib,\
+  $(DERIV_PICTURE_LEFS),$(DERIV_PERIOD)))
 
 $(DERIV_WORK)/placed.png: $(DERIV_WORK)/placed.def $(PSE_ROOT)/flow/common/picture.tcl
 	$(call draw_picture,$(DERIV_PICTURE_LEFS))
