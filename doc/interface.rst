@@ -530,6 +530,13 @@ The slave follows APB3 with 12-bit byte addresses and 32-bit registers.
    * - 0x01C
      - ID
      - RO
+     - [31:16]
+     - PART
+     - 0 (1 on the 128 x 64 part)
+     - part of the family
+   * -
+     -
+     -
      - [15:8]
      - MAJOR
      - 1
@@ -539,7 +546,7 @@ The slave follows APB3 with 12-bit byte addresses and 32-bit registers.
      -
      - [7:0]
      - MINOR
-     - 3
+     - 4 (5 on the 128 x 64 part)
      - minor release of the part
    * - 0x100 + 8g
      - SEED_LO[g]
@@ -568,10 +575,14 @@ COMMIT_SWEEP takes the wrapped sweep number. DROPPED_TRIGGERS saturates at
 status values reset to 0 with ``rst_n`` in the core and with ``presetn`` in
 their readable copies, so after ``presetn`` alone a saturated count reads 0xFFFF
 again from the next snapshot on. A read returns a snapshot that is at most 12
-``pclk`` cycles older than the start of its access phase. Every field of one snapshot is sampled in the same
+``pclk`` cycles older than the start of its access phase, counted from the
+``clk`` edge that samples it. Every field of one snapshot is sampled in the same
 ``clk`` cycle, but two reads can return different snapshots, so STATUS and
 SWEEP_COUNT read one after the other need not agree. After a wrap COMMIT_SWEEP
-can read 0 for a sweep that did apply a set.
+can read 0 for a sweep that did apply a set. At an accept that applies a set,
+FRONT, SWEEPING, SWEEP_COUNT and COMMIT_SWEEP change at the accept edge.
+PENDING clears, and at a swap LOAD_COUNT and BACK_FULL return to 0, one ``clk``
+cycle later, so the snapshot of that cycle shows both.
 
 The slave samples ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` at the rising
 edge that ends the setup phase. A write to an RW register takes effect at that
@@ -597,17 +608,19 @@ address. That read tells a release 1.2 or later part from the earlier ones,
 and a host must treat a part that fails it as one whose DROPPED_TRIGGERS may
 wrap. ID is a constant of the APB domain. It reads its value
 while ``rst_n`` is low and in the first access after ``rst_n`` rises. While
-``presetn`` is low no access completes, as at every address, and the first
-access after ``presetn`` reads ID normally, with the wait states given under
-Requests that meet. A write to ID completes with ``apb_pslverr`` = 0 and
-changes nothing.
+``presetn`` is low an access to ID is treated as at every address (Requests that
+meet, APB access while ``presetn`` is low), and the first access after
+``presetn`` reads ID normally, with the wait states given there. A write to ID
+completes with ``apb_pslverr`` = 0 and changes nothing.
 
 ``apb_pready`` is 1 for every access except a CONTROL write with a command bit
 set. Such a write holds ``apb_pready`` at 0 until the core has executed its
 commands, which takes at most 64 ``clk`` cycles plus 8 ``pclk`` cycles from the
 start of the access phase while the core is out of reset, or twice that if a
-refresh is in flight. A CONTROL write with both bits set executes both commands
-in one transfer, and their order has no visible effect. A CONTROL write with
+refresh is in flight. For a write that starts while ``rst_n`` is low, or that
+``rst_n`` cuts, the bound is twice the figure, counted from the rise of
+``rst_n``. A CONTROL write with both bits set executes both commands in one
+transfer, and their order has no visible effect. A CONTROL write with
 neither bit set completes at once and does nothing. A status read that starts 12
 ``pclk`` cycles or more after a CONTROL write has completed reflects that write.
 
@@ -658,7 +671,8 @@ order. ``ld_valid`` may fall and rise at any cycle.
 * ``rst_n`` is low, or CORE_READY is still 0
 * 2,048 words have been loaded (BACK_FULL)
 * a committed set whose buffer select differs from FRONT is pending
-* a command is executing in the core
+* a command is executing in the core (at most 32 ``clk`` cycles for each
+  command, ending before its CONTROL write completes)
 * a buffer swap is taking effect
 
 The count returns to 0, with BACK_FULL cleared, at a buffer swap and on
@@ -713,10 +727,8 @@ has the ports, pins, edges, clocks, budgets, protocols and register map of
      - 128 and 140 MHz
      - 128 MHz
 
-ID gains a part field in bits 31:16: 0 on the 64 x 64 part, whose upper half has
-always read 0, and 1 on the 128 x 64 part. A host tells the parts apart by that
-field and then takes the map size, the group width and the load count's width
-from it. The latencies (12 cycles from read to drive line, 17 from trigger to
+A host tells the parts apart by the PART field of ID and then takes the map
+size, the group width and the load count's width from it. The latencies (12 cycles from read to drive line, 17 from trigger to
 drive line) and the drive-line batch are the same, so a trigger that arrives
 while a sweep runs is dropped until the sweep's last read, 1,024 cycles after
 its first.
@@ -807,38 +819,40 @@ Requests that meet
        the first set after ``rst_n`` arrives, so COMMIT_SWEEP reads 1 after
        the first sweep.
    * - ``rst_n`` alone during a command
-     - The command is never executed in part. A command that the core had not
-       acknowledged before the reset is executed whole from the hold registers
-       once the core is out of reset, and one whose acknowledge the reset cut
-       before the APB side saw it is executed a second time. The CONTROL write
-       completes only after the core has left reset. Either way the core ends
-       with a pending set equal to the APB registers, from that COMMIT or from
-       the refresh, and with the load counted again from word 0.
+     - The command is never executed in part, and never after the reset from
+       the copy taken before it. Once the core is out of reset it receives the
+       refresh, and then the commands of a CONTROL write that was waiting, which
+       completes after them. The core ends with a pending set equal to the APB
+       registers and with the load counted again from word 0.
    * - APB access while ``rst_n`` is low
      - Served as usual, except that STATUS and the counters read 0 (see APB
        registers) and a CONTROL write with a command bit waits for the core.
    * - CONTROL write while ``rst_n`` is low
-     - The write waits until the core is out of reset and has executed it. The
-       refresh may run before the command, or a COMMIT may itself be the first
-       set, and in both cases the pending set equals the APB registers.
+     - The write waits until the core is out of reset. The refresh runs first,
+       then the write's commands, and the pending set equals the APB registers
+       when the write completes.
    * - ``presetn`` alone during a command
      - The APB transfer ends with the reset. The core executes the command whole
        or drops it whole (LOAD_COUNT shows which, for a LOAD_RESTART). The
        refresh after the reset then makes the reset set pending, replacing any
        set of that command.
    * - Both resets with any overlap, released in either order
-     - A command in flight is dropped or executed whole and then replaced. Once
-       both resets have ended, the core receives the reset set (every RW
-       register 0) as its first set, CORE_READY rises when it arrives, and the
-       next accepted trigger applies it with FRONT 0.
+     - A command in flight is dropped or executed whole and then replaced. The
+       core receives one refresh when the later reset ends. It carries the reset
+       set if ``presetn`` ends last, and the APB registers as they are when
+       ``rst_n`` ends if ``rst_n`` ends last. CORE_READY rises when it arrives,
+       and the next accepted trigger applies it.
    * - APB access while ``presetn`` is low
-     - No transfer completes. A transfer cut by the reset has no effect, except
+     - No transfer completes from the fourth ``pclk`` edge after ``presetn``
+       falls. One that completes before it has the effect of an access made
+       just before the reset. A transfer cut by the reset has no effect, except
        that a write whose setup phase had ended has taken effect before the
        reset cleared its register. A CONTROL write is handled as for
        ``presetn`` alone during a command.
    * - ``presetn`` alone during a sweep
      - Sweeps, loads and drive-line output go on. Status reads return 0 until
-       the first snapshot has arrived. The reset set is applied at the next
+       the first snapshot has arrived, at most 16 ``pclk`` cycles after
+       ``presetn`` rises. The reset set is applied at the next
        accepted trigger (front buffer 0, dead time 0, generators to their reset
        states).
    * - ``rst_n`` alone during a sweep
@@ -856,5 +870,11 @@ Requests that meet
        other than a CONTROL write with a command bit completes at the fifth
        ``pclk`` edge after ``presetn`` rises, with three wait states if its
        setup phase ended at the first.
+   * - RW write soon after ``presetn`` rises
+     - Staged only. The refresh after ``presetn`` carries the reset set, whatever
+       the write's timing.
+   * - RW write as ``rst_n`` ends
+     - A write that completes within 5 ``pclk`` cycles after ``rst_n`` rises
+       may or may not reach the refresh. A later one is staged only.
    * - Loader word in the first cycle after ``rst_n`` rises
      - Not accepted, since ``ld_ready`` stays 0 until CORE_READY.

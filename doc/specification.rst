@@ -166,11 +166,26 @@ states. One step of a state s is::
 with logical 64-bit shifts. Every valid pixel steps both generators exactly once
 and uses the new states, x0 = step(s0) and x1 = step(s1). A cycle without a valid
 pixel leaves the states unchanged. After ``rst_n`` the state of generator g of
-lane l is ``pse_pkg::SEED_DEFAULT_L<l>_G<g>``, the same in every tile. When a
-sweep applies a configuration set, the first pixel of that sweep uses step(s')
-with s' = seed, or s' = the reset state where the seed is 0. Without a new set the
-states carry on from one sweep to the next. On APB and in the case files the
-generator index is g_index = 4 x tile + 2 x lane + gen (0 to 15).
+lane l is ``pse_pkg::SEED_DEFAULT_L<l>_G<g>``, the same in every tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Generator
+     - Lane 0
+     - Lane 1
+   * - G0
+     - ``64'h9E37_79B9_7F4A_7C15``
+     - ``64'h94D0_49BB_1331_11EB``
+   * - G1
+     - ``64'hBF58_476D_1CE4_E5B9``
+     - ``64'hD6E8_FEB8_6659_FD93``
+
+When a sweep applies a configuration set, the first pixel of that sweep uses
+step(s') with s' = seed, or s' = the reset state where the seed is 0. Without a
+new set the states carry on from one sweep to the next. On APB and in the case
+files the generator index is g_index = 4 x tile + 2 x lane + gen (0 to 15).
 
 **Bits used per pixel.**
 
@@ -359,13 +374,39 @@ stays the same.
 Refresh after resets
 ~~~~~~~~~~~~~~~~~~~~
 
-Both sides of the crossing agree on the configuration after every reset. When
-``presetn`` ends, the APB side commits its registers, which then hold their reset
-values. When ``rst_n`` ends, the core raises a level that means "configuration
-needed" and the APB side, seeing it through a synchronizer, commits its current
-registers. Such a refresh is a commit in every respect and is applied at the next
-accepted trigger. Until the core has received its first set after ``rst_n``
+Both sides of the crossing agree on the configuration after every reset. The
+APB side sees the core's reset through a reset synchronizer in the ``pclk``
+domain (``u_live_sync`` in ``pse_cdc_command``), which falls at once with the
+core's reset and rises at the second ``pclk`` edge after it ends. Each reset
+leaves a refresh pending on the APB side, ``presetn`` at its release and
+``rst_n`` as soon as it is seen. The refresh is issued only while the core is out
+of reset, so no refresh waits in the hold registers through a reset of the core.
+Such a refresh is a commit in every respect and is applied at the next accepted
+trigger.
+
+* After ``presetn`` alone, the refresh carries the reset set (seeds 0, dead time
+  0, buffer select 0), whatever has been written since ``presetn`` ended. Those
+  writes are staged.
+* After ``rst_n`` alone, the refresh carries the APB registers as they are when
+  it is issued, at most 5 ``pclk`` cycles after ``rst_n`` rises. An RW write
+  that completes within that window may or may not reach the refresh, and a later
+  one is staged.
+* Where the two resets overlap, the refresh follows the later one. It carries the
+  reset set if ``presetn`` ends last, and the APB registers as they are then if
+  ``rst_n`` ends last.
+
+A reset of the core withdraws the command in flight. The APB side drops its
+request, and a CONTROL write that was waiting goes back to the command policy,
+which issues the refresh and then the write's commands again. The write completes
+from the acknowledge of that second run, so PENDING and CORE_READY are set when it
+completes. The core's reset follows ``rst_n`` through the reset relays by up to
+one ``clk`` cycle, so a write that completes within that time after ``rst_n``
+falls is not cut.
+
+Until the core has received its first set after ``rst_n``
 (CORE_READY, ``cfg_ready``), ``ld_ready`` stays 0 and triggers are dropped.
+CORE_READY rises within 128 ``clk`` cycles plus 16 ``pclk`` cycles after
+``rst_n`` rises, or after the later of the two resets ends where they overlap.
 
 A command that is in flight when either domain is reset is executed whole or
 dropped whole, and never executed with reset data. The outcomes seen at the
@@ -421,9 +462,9 @@ words not yet loaded keep their older contents.
 A read and a write never meet on one SRAM in one cycle. The buffer bit travels
 with every read address and every write, each SRAM belongs to one buffer, and
 ``ld_ready`` is 0 from the moment a swapping set is pending until the swap. After
-a swap at edge A the last read of the old front buffer is captured at A + 1,
-while ``ld_ready`` is 0 in the cycle of the swap, so the first write into that
-buffer is captured at A + 2 at the earliest. The RTL
+a swap at edge A the last read of the old front buffer is captured at A + 1.
+``ld_ready`` is 0 in the cycle after the swap edge A, so the first word into
+that buffer is accepted at A + 2 and captured at A + 3 at the earliest. The RTL
 asserts the separation.
 
 SRAM contents survive both resets.
@@ -579,21 +620,24 @@ Clocks and modes
    * - shift
      - 40 ns
      - 40 ns
+     - timed, 20 ns budget
      - 1
-     - 1
-     - on scan chains
+     - on scan chains and functional paths
 
-Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on both clocks. Setup
+The shift mode times ``scan_en`` as data against both clocks, so the scan
+muxes and clock gates are timed with both values, and ``test_mode`` is held in
+each mode as a pin that is static through a test. Setup uncertainty is 0.25 ns
+and hold uncertainty 0.05 ns on both clocks. Setup
 is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the fast
 and slow corners.
 
 The ``clk`` tree of the top reaches the ``clk`` pin of each tile early by that
 tile's own insertion delay, taken from the tile's timing views at each corner, so
-the tile's registers switch with the top's registers. The SRAM clocks arrive 0.3
-to 0.5 ns ahead of the read registers at the pins, which adds that time to the
-read path and eases hold on the SRAM inputs. The drive-line registers are
-balanced among themselves for the port skew. ``pclk`` has a small tree of its own
-in the west band.
+the tile's registers switch with the top's registers. The SRAM clocks arrive
+ahead of the read registers at the pins by the advance given under Release 1.4,
+SRAM clocks, which adds that time to the read path and eases hold on the SRAM
+inputs. The drive-line registers are balanced among themselves for the port
+skew. ``pclk`` has a small tree of its own in the west band.
 
 Clock tree
 ~~~~~~~~~~
@@ -603,9 +647,9 @@ port to the register clock pins and the clock gates, with clusters of at most
 eight sinks and repeaters at most 100 um apart, since the library's fanout
 limit of 8 binds the clock too. A clock gate is a sink of the tree above it and
 the root of a subtree of its own, and the builder balances the gated branches
-against the free ones. At the top the SRAM clock pins and the core reset
-synchronizer are hung on their own buffers afterwards, from a free net above
-any gate, 0.4 ns and 0.35 ns ahead of the registers they serve.
+against the free ones. At the top the SRAM clock pins are hung on their own
+buffers afterwards, from a free net above any gate, ahead of their read
+registers.
 
 From release 1.3 on, a trim follows the builder
 (``clock_tree_trim.tcl`` in the head's flow). It removes each buffer that drives a
@@ -769,8 +813,9 @@ reaches every register, and a 0 shifted through a relay never clears one.
 
 Every register, relays included, becomes a scan register (``sg13g2_sdfrbp_1``) in
 a chain of one clock domain. The flow swaps the registers after the floorplan and
-stitches the chains by location after a first global placement. In RTL the
-``scan_out`` outputs are tied to 0 and ``scan_in`` is unread.
+stitches the chains by location after a first global placement. In RTL the top's
+``scan_in[15:0]`` and ``scan_out[15:0]`` go straight to the tiles' scan ports,
+and every other scan output is tied to 0.
 
 From release 1.3 on, once the clock tree is built, each chain is ordered again by
 clock branch: the registers below one clock gate follow each other, each leaf
@@ -779,7 +824,9 @@ net's registers in order of place, and a step to another gate's branch counts as
 within four registers, and a synchronizer's first stage is still followed by its
 own second stage. The clock gates pass every edge while ``scan_en`` is high, so
 the flow repairs the chains' hold with ``scan_en`` held at 1 as well as the
-functional hold at 0, after the tree and after routing. No lockup latch is used.
+functional hold at 0, after the tree and after routing. After routing the tops'
+hold is repaired once more with the shift mode's constraints, in which
+``scan_en`` is free. No lockup latch is used.
 
 .. list-table::
    :header-rows: 1
@@ -790,12 +837,12 @@ functional hold at 0, after the tree and after routing. No lockup latch is used.
      - Registers
    * - 4k + c (0 to 15)
      - ``clk``
-     - chain c of tile k, wired straight to ``u_tile<k>`` ``scan_in[c]`` and
-       ``scan_out[c]`` (``TILE_SCAN_CHAINS`` = 4)
-   * - 16 to 18
+     - chain c of tile k (``TILE_SCAN_CHAINS`` = 4), then a share of the top's
+       own ``clk`` registers
+   * - 16, 17
      - ``clk``
-     - the top's own core registers
-   * - 19
+     - the top's own ``clk`` registers
+   * - 18, 19
      - ``pclk``
      - the APB domain registers
 
@@ -2162,7 +2209,7 @@ Timing plan
      - Plan
    * - SRAM to read register
      - about 0.34 ns of wire and skew
-     - registers at the pins, SRAM clocks 0.3 to 0.5 ns early
+     - registers at the pins, SRAM clocks early (Release 1.4, SRAM clocks)
    * - last merge stage to ``drv_*`` pin
      - 2.48 ns from the clock edge
      - drive-line registers at the pins
@@ -2214,9 +2261,6 @@ the macro.
    * - 5% OCV on the clock-to-output time
      - 0.33
      - 0.34
-   * - SRAM clock ahead of the read registers
-     - -0.3 to -0.5
-     - 0.64 to 0.84
 
 About 0.34 ns therefore remains for wire, skew and clock-path OCV before the early
 SRAM clock is counted. At the table's far corner (0.60 ns clock slew and 64 fF)
@@ -2507,6 +2551,13 @@ standard part's, so that its runs stay under 40 s.
        a command transfer, with an access in the first cycle after release
    * - reset_apb
      - ``presetn`` alone in the same way
+   * - reset_refresh
+     - the set that the refresh carries after each reset: BUFFER_SELECT written
+       128 and 192 cycles into a 256-cycle ``rst_n`` pulse, written after a
+       4-cycle ``presetn`` pulse with its setup phase ending from ``pclk`` edge
+       p - 2 to p + 8, and a COMMIT cut by ``rst_n`` 26 to 40 cycles after its
+       access phase starts, once with a status read and once with a trigger
+       after it completes
    * - reset_both_random
      - both resets at their minimum lengths, first at power-on from a random
        start state of every register, then with random overlap in mid-traffic
@@ -2639,6 +2690,14 @@ is applied in part or from reset data shows in the drive-line slots.
      - ``+test=reset_core``, ``+test=reset_core +pclk_phase_ps=9100``
      - 64 pulses at ``clk`` offsets from the setup phase of a COMMIT that step
        from 0 to 3 cycles past its end (a COMMIT takes 52 or 53 cycles)
+   * - the set of the refresh after each reset
+     - ``+test=reset_apb +then=reset_refresh`` (``+test=reset_refresh`` on the
+       128 x 64 part and at one lane per tile)
+     - FRONT after a sweep tells the set apart: the refresh after ``rst_n``
+       carries writes made while it is low, the one after ``presetn`` carries
+       the reset set whatever was written from p - 2 on, and a COMMIT cut by
+       ``rst_n`` completes with PENDING and CORE_READY set and its first trigger
+       accepted
    * - ``presetn`` in each cycle of a transfer between clocks
      - ``+test=reset_apb``
      - 28 pulses at ``pclk`` offsets 0 to 23 from the setup phase of a COMMIT,
