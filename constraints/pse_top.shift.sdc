@@ -43,28 +43,7 @@ set_input_delay {*}$apb_edge -min 0.0 $apb_inputs
 set_output_delay {*}$apb_edge -max 20.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
-# scan_en, and rst_n through the apb side's view of the core's reset, reach registers of both clocks,
-# so each has a budget against both, and each clock's launch is timed only to its own registers
-set both_clocks [get_ports {scan_en rst_n}]
-set_input_delay {*}$apb_edge -max 20.0 -add_delay $both_clocks
-set_input_delay {*}$apb_edge -min 0.0 -add_delay $both_clocks
-set_false_path -from [get_clocks clk] -through $both_clocks -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through $both_clocks -to [get_clocks clk]
-
-# The tester drives clk and pclk from separate pins, and a chain never mixes the two, so paths between
-# them are bounded as in use, by one core period of the grade (PSE_CLK_PERIOD, 128 MHz without it), and
-# not timed for hold.
-set crossing_bounds {7.8125 7.8 7.1428 7.1}
-set clk_period 7.8125
-if {[info exists ::env(PSE_CLK_PERIOD)]} {
-  set clk_period $::env(PSE_CLK_PERIOD)
-}
-if {![dict exists $crossing_bounds $clk_period]} {
-  error "no speed grade has a clk period of $clk_period ns"
-}
-set_max_delay [dict get $crossing_bounds $clk_period] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay [dict get $crossing_bounds $clk_period] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-
-# the synchronizers, not the timer, settle paths between the two tester clocks
+# In shift the tester drives clk and pclk as one clock on two pins, so paths between them are timed as
+# one clock's. A capture pulses one clock at a time, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

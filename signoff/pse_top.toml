@@ -61,6 +61,20 @@ from = ["u_cdc_command.acknowledge_q", "u_cdc_command.busy_q", "u_cdc_command.re
   "u_cdc_status.request_q", "u_cdc_status.running_q"]
 reason = "handshake toggles of the command and status transfers, and the running flag, each into a two-stage pse_sync in the other domain"
 
+# the core's relayed reset clears the apb side's view of it, a two-stage pse_sync whose input is tied high
+[[crossing]]
+scheme = "reset"
+from = ["u_relay_config.relay_q"]
+reason = "the core's reset, asserted at once and released through two pclk stages into the command policy (specification, Refresh after resets)"
+
+# in test mode the relays pass rst_n itself
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc_command.u_live_sync.q", "u_cdc_command.u_live_sync.stage1"]
+modes = ["shift"]
+reason = "in test mode the core's reset is rst_n itself, which clears the apb side's view of it, a two-stage pse_sync whose input is tied high"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_command.hold_seeds", "u_cdc_command.hold_restart", "u_cdc_command.hold_dead_time",
