@@ -624,9 +624,12 @@ Clocks and modes
      - 1
      - on scan chains and functional paths
 
-The shift mode times ``scan_en`` as data against both clocks, so the scan
-muxes and clock gates are timed with both values, and ``test_mode`` is held in
-each mode as a pin that is static through a test. Setup uncertainty is 0.25 ns
+In the shift mode the tester drives ``clk`` and ``pclk`` as one 40 ns clock on
+two pins, and a capture pulses one of them at a time, so paths between them are
+timed as one clock's with no hold check. ``scan_en`` is timed there as data
+against ``clk``, into the registers of both clocks, so the scan muxes and clock
+gates are timed with both values. ``test_mode`` is held in each mode as a pin
+that is static through a test. Setup uncertainty is 0.25 ns
 and hold uncertainty 0.05 ns on both clocks. Setup
 is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, hold at the fast
 and slow corners.
