@@ -44,6 +44,7 @@ set_output_delay {*}$apb_edge -max 20.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # In shift the tester drives clk and pclk as one clock on two pins, so paths between them are timed as
-# one clock's. A capture pulses one clock at a time, so no hold check applies between them.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# one clock's. A capture pulses one clock at a time, so no hold check applies between the two clocks'
+# registers. scan_en and rst_n keep theirs into both.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
+set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]

@@ -827,9 +827,10 @@ net's registers in order of place, and a step to another gate's branch counts as
 within four registers, and a synchronizer's first stage is still followed by its
 own second stage. The clock gates pass every edge while ``scan_en`` is high, so
 the flow repairs the chains' hold with ``scan_en`` held at 1 as well as the
-functional hold at 0, after the tree and after routing. After routing the tops'
-hold is repaired once more with the shift mode's constraints, in which
-``scan_en`` is free. No lockup latch is used.
+functional hold at 0, after the tree and after routing. Each time the tops' hold
+is then repaired once more in the shift mode with ``scan_en`` free. That pass
+gives ``scan_en`` and ``rst_n`` a budget against each clock, so their hold into
+the ``pclk`` registers counts from ``pclk``. No lockup latch is used.
 
 .. list-table::
    :header-rows: 1

@@ -311,7 +311,7 @@ TOP_CONFIG = $(LAYOUT_FLOW)/pse_top/config.mk
 TOP_STAGE_FILES = $(TOP_CONFIG) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
 TOP_FLOW_INPUTS = $(TOP_STAGE_FILES) $(call stage_scripts,$(TOP_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
   $(PSE_ROOT)/tools/extraction.tcl \
-  $(PSE_TOP_SDC) $(PSE_ROOT)/constraints/pse_top.shift.sdc
+  $(PSE_TOP_SDC) $(PSE_ROOT)/constraints/pse_top.shift_hold.sdc
 # the top's layout settings count by value, with the build's own paths left out
 TOP_STAGE_SETTINGS = $(subst $(PSE_ROOT)/,,$(subst $(BUILD_DIR)/,build/,$(TOP_LAYOUT_SETTINGS)))
 TOP_FUNC_SDC = $(PSE_ROOT)/constraints/pse_top.func.sdc

@@ -42,7 +42,7 @@ DERIV_VIEWS = $(TILE_VIEWS)/pse_tile.lef $(TILE_VIEWS)/pse_tile_slow.lib $(TILE_
 DERIV_STAGE_FILES = $(DERIV_CONFIG) $(wildcard $(LAYOUT_FLOW)/$(DERIV)/*.tcl) $(wildcard $(LAYOUT_FLOW)/pse_top/*.tcl)
 DERIV_FLOW_INPUTS = $(DERIV_STAGE_FILES) $(call stage_scripts,$(DERIV_STAGE_FILES)) $(TOP_LAYOUT_HOOKS) \
   $(PSE_ROOT)/tools/extraction.tcl $(DERIV_SDC) $(PSE_ROOT)/constraints/pse_top.sdc \
-  $(PSE_ROOT)/constraints/pse_top_128x64.shift.sdc $(PSE_ROOT)/constraints/pse_top.shift.sdc
+  $(PSE_ROOT)/constraints/pse_top_128x64.shift_hold.sdc $(PSE_ROOT)/constraints/pse_top.shift_hold.sdc
 DERIV_FLOW = $(DERIV_ENV) $(FLOW_MAKE) DESIGN_CONFIG=$(DERIV_CONFIG) WORK_HOME=$(DERIV_WORK) \
   TILE_VIEWS=$(TILE_VIEWS) TILE_GDS=$(TILE_WORK)/final.gds SRAM_VIEWS=$(DERIV_SRAM_VIEWS) $(TOP_LAYOUT_SETTINGS)
 DERIV_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(DERIV_SRAM_LEF) $(TILE_VIEWS)/pse_tile.lef

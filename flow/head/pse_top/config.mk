@@ -70,8 +70,9 @@ export SPARE_TABLE = $(WORK_HOME)/spares.tsv
 # 18 and 19, so no chain is much longer than another. Flops are stitched by location after a first
 # global placement, one clock domain a chain, counting the tile's flops from its stitch report.
 export SCAN_ENABLE = scan_en
-# the shift mode's constraints, in which the routed repair holds the chains and the scan_en tree
-export SHIFT_SDC = $(PSE_ROOT)/constraints/pse_top.shift.sdc
+# the shift mode's constraints for the hold repair after the tree and after routing, in which the chains
+# and the scan_en tree are held
+export SHIFT_SDC = $(PSE_ROOT)/constraints/pse_top.shift_hold.sdc
 export SCAN_CHAIN_CLOCKS = 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk 16 clk 17 clk 18 pclk 19 pclk
 export SCAN_BLOCK_REPORTS = pse_tile $(TILE_VIEWS)/../reports/$(PLATFORM)/pse_tile/base/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
