@@ -2201,6 +2201,49 @@ and idle cycle on its own workload were not measured in this release; the
 whole top's sign-off power counts each tile with its own run's 23.56 mW, as for
 the standard part.
 
+Head layouts after the reset handshake mend
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both tops were laid out anew for the mended handshake (Refresh after resets),
+with the tile of release 1.4 unchanged. The feeders' relays gained the reset
+tree of the merge's relay, because the routed repair had chained 40 buffers on
+feeder 3's reset. The standard part's head is release 1.6, not yet declared,
+signed at both grades from one layout; the derivative's head layout replaces
+its first one. Sign-off figures (run 39):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 64 x 64 part at 128 MHz (140 MHz)
+     - 128 x 64 part
+   * - setup slow, hold fast
+     - +0.714 (+0.044 at 140 MHz), +0.123 ns
+     - +0.142, +0.112 ns
+   * - shift mode, setup slow and hold fast
+     - +4.349, +0.123 ns
+     - -0.986 ns at 28 scan enable pins, +0.112 ns
+   * - flat timing, slow setup and fast hold
+     - +0.646, +0.068 ns (+0.035 and +0.068 ns at 140 MHz)
+     - -0.035, +0.108 ns
+   * - ``clk`` skew at slow
+     - 0.543 ns
+     - 0.363 ns
+   * - power, own cells and whole top
+     - 44.55 (goal 44.0), 174.04 mW (48.53 (goal 48.1) and 190.02 mW at 140 MHz)
+     - 45.21 (goal 47.5), 185.86 mW
+   * - own cell area
+     - 693,847 um2
+     - 695,434 um2
+
+The three misses stand in the pending list. The derivative's scan_en tree,
+built by repair for slew and load alone, takes about 21 ns to the merge across
+its die, more than the 20 ns that the tester's budget leaves; its flat-timing
+miss is a recovery path behind the sweep relay's reset, chained as feeder 3's
+had been. The standard top's own-cell power is over its goal by 0.55 mW, with
+its clock tree cells at 10.06 mW against 7.62 mW in release 1.4's tables.
+
 Timing plan
 -----------
 

@@ -401,3 +401,13 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      - 0, DRC clean
      - 688,481; 45.55 / 186.20 mW
+   * - 39
+     - both tops, reset handshake mended, new layouts; sign-off of every configuration
+     - fef0e4c
+     - routed, GDS; whole sign-off of the tile at both grades, the standard top at both grades and the derivative; CI on a clean clone
+     - +0.714
+     - 0
+     - +0.123
+     -
+     - 0, DRC clean
+     - 693,847; 44.55 / 174.04 mW

@@ -22,31 +22,23 @@ the same hardened tiles, at 128 MHz.
 
 ## Status
 
-The head holds two parts. The standard 64 x 64 part is release 1.4, declared by
-93d7b4c (tag v1.4); the head rebuilds its layouts to 1.4's hashes from its own
-files, and its synthesized netlists are 1.4's byte for byte (run 37). The 128 x
-64 derivative, release 1.5, is built and signed but not yet declared: its first
-layout (commit 9252737's, scripts of 2bcf469) gives SIGNOFF PASS in its whole
-run at 7.8125 ns (run 38, sources of a951f45), with every goal met, after the
-tile's 128 MHz run on the same 1.4 GDS and RTL. Its section of the specification (Release 1.5: the 128 x 64
-derivative) gives the part package, the floorplan arithmetic and the read
-budget, and the integration notes its differences for the chip top.
-
-Release 1.4's layouts are those of commit 6cfd369. One layout of each level is signed at two
-speed grades: 140 MHz (`clk` 7.1428 ns) for the fast part and 128 MHz (7.8125
-ns), the specification's clock, for the standard part (specification, Release
-1.4). The chip top chooses the grade by its `clk` frequency alone. The
-function, ports, pins and their places, outline, latencies and register map
-are release 1.3's; the ID register reads 0x0000_0104 on both parts. Inside, the
-top merge runs in four stages (E9 to E12) with the feeder's feed register
-removed, the SRAM clocks run about 1.1 ns ahead of their read registers, and the
-clock trees are trimmed against the registers they time. The head's flow
-lives in `flow/head` and closes at 140 MHz; the constraints take the grade's
-period from `PSE_CLK_PERIOD` (128 MHz without it).
+The head holds two parts, both laid out anew after the handshake around resets
+was mended (specification, Refresh after resets): the refresh after `rst_n`
+now carries the APB registers as they are when the reset ends, the refresh after
+`presetn` carries the reset set, and a CONTROL write that `rst_n` cuts completes
+only once the core holds its set again. The standard 64 x 64 part at the head is
+release 1.6, not yet declared; its function, ports, pins, outline, latencies and
+register map are release 1.4's, and its ID register still reads 0x0000_0104
+until 1.6 is declared. The 128 x 64 derivative is release 1.5, not yet declared
+(ID 0x0001_0105). Both use release 1.4's tile, whose GDS and netlist are 1.4's
+byte for byte. The head's layouts are those of commit fef0e4c (top GDS
+2bc56739..., derivative GDS 0d1cb064..., tile GDS 1628b5e4...), held to their
+hashes in `releases/layouts.tsv`, and signed in run 39 as below.
 
 | Release | Declared by commit | Layouts of commit | Top GDS (sha256) | Tile GDS (sha256) |
 |---|---|---|---|---|
-| 1.5 (derivative, `pse_top_128x64`) | not declared | 9252737 | 998fba6e... | 1628b5e4... (1.4's) |
+| 1.6 (head, not declared) | - | fef0e4c | 2bc56739... | 1628b5e4... (1.4's) |
+| 1.5 (derivative, `pse_top_128x64`, not declared) | - | fef0e4c | 0d1cb064... | 1628b5e4... (1.4's) |
 | 1.4 | 93d7b4c | 6cfd369 | 2eead1be... | 1628b5e4... |
 | 1.3 | 780f827 | 8745375 | 78b5f30b... | 0997f293... |
 | 1.2 | d70c4f5 | f56cdb8 | 79d4da13... | 60e11281... (1.0's) |
@@ -56,75 +48,81 @@ period from `PSE_CLK_PERIOD` (128 MHz without it).
 A clone may carry no tags, so the releases are named by commit. Every layout
 rebuilds byte for byte from a clean checkout, held to its hash in
 `releases/layouts.tsv`: releases 1.0 to 1.2 with the frozen scripts that made
-them (`make LAYOUT=released`), release 1.3 in a tree of its own that its record
-`releases/1.3.patch` makes from the head's `rtl/`, `tb/`, `model/`, `flow/`,
-`constraints/`, `designs/`, `tools/`, `scripts/` and `Makefile`
-(`make release-tree-layouts-1.3`; the record's `tools/` part is `tools/releases/1.3.patch`), and release 1.4 with the head's own flow.
-`rtl/` holds the head's RTL, and each older release's is rebuilt from the
-`rtl/` part of its record (`make release-sources`). Continuous integration
-rebuilds the newest release, which is now the head, and checks its hashes;
-`make check-released-layouts` rebuilds releases 1.0 to 1.3 and runs at each
-declaration: for 1.4 on a clean clone of c0f04ab, where releases 1.0 to 1.3 rebuilt to their hashes in 25 minutes (run 36). The testbenches and
-workload cases are release 1.2's byte for byte; the release data that the
-model writes beside the cases gives the ID value and latencies (specification,
-Release data).
+them (`make LAYOUT=released`, which also runs the 1.1 ECO and the 1.2
+metal-only change at the head's commit), releases 1.3 and 1.4 each in a tree
+of its own that the records make from the head's `rtl/`, `tb/`, `model/`,
+`flow/`, `constraints/`, `designs/`, `tools/`, `scripts/` and `Makefile`
+(`releases/1.4.patch` turns the head's files into those of d29a4c9, the last
+commit that built 1.4 at the head, and `releases/1.3.patch` those into 780f827's;
+the records' `tools/` parts stand in `tools/releases/`). Continuous integration
+rebuilds the head's layouts of both parts and release 1.4 from its tree, and
+checks their hashes; `make check-released-layouts` rebuilds releases 1.0 to 1.4
+and runs at each declaration (last at 1.4's, run 36). The release data that the
+model writes beside the cases gives each release's ID value and latencies
+(specification, Release data).
 
-Both levels pass their whole sign-off runs (SIGNOFF PASS) at both grades on
-the 1.4 layouts of commit 6cfd369 (run 36), the tile first in each grade, with
-every power and area goal of both grades met, and their release runs
-(`--release`) at both grades as well. The project's own checks (flat timing, stage report, hand-off,
-correlation, clock tree) were run with the scripts of commit c0f04ab and the
-power analysis with those of commit 629aff6, on run 36's folders, each grade
-with `GRADE=140` or `GRADE=128`. A CI run (`.ci/run`) on a clean clone of
-93d7b4c passed every step up to the tile's equivalence, whose proof ran out of
-its 600 s budget on 4 threads while three other runs loaded the machine; with 8
-threads and 1,800 s (commit f843547) the remaining steps, both equivalences
-included, passed on that clone at commit 2cae29d, in 71 minutes in all.
-Every figure names its run in [runs/](runs/index.rst).
+Run 39 signed the head at commit fef0e4c's layouts, one whole sign-off run at a
+time, the tile's first. `pse_tile` and `pse_tile_140` give SIGNOFF PASS (29
+passed each; release 1.4's tile, run again because scan_en is now timed in its
+shift mode). The standard top passes 30 checks at each grade and misses one
+goal, its own cells' power: 44.55 mW against 44.0 mW at 128 MHz (SIGNOFF FAIL,
+run before the miss was listed) and 48.53 mW against 48.1 mW at 140 MHz
+(SIGNOFF OPEN). The derivative passes 30 checks and misses the shift mode's
+setup at 28 scan enable pins (-0.986 ns, SIGNOFF FAIL, listed since), and its
+flat timing misses by -0.035 ns. Neither top of the head is signed off.
+The `--release` runs were not
+repeated at the head. A CI run (`.ci/run`) on a clean clone of 697cb24 passed in
+71 minutes, with both parts' head layouts and release 1.4's rebuilt to their
+hashes. Every figure names its run in [runs/](runs/index.rst); the columns of
+release 1.3 and 1.4 below are those releases' own runs.
 
-| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Derivative 1.5 at 128 MHz (runs 37 and 38, layouts of 9252737; SIGNOFF PASS) |
+| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Head at 128 / 140 MHz and the derivative (run 39, layouts of fef0e4c; not signed off: misses listed) |
 |---|---|---|---|---| --- |
-| Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | 7.8125 ns only; sdc and crossings checks pass |
-| Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.245 / +1.336 / +1.765 ns |
-| Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns | +0.376 / +0.212 / +0.117 ns |
-| Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns | release 1.4's tile, its 128 MHz run (+0.447 / +0.116 ns) |
-| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | +3.758 / +0.117 ns; 20 chains shifted through the tiles (make scan-shift-deriv) |
-| Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout | 6,082 scan flops, 198 gates |
-| Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns | slow setup +0.244, fast hold +0.111 ns (make flat-timing-deriv, run 37's extraction) |
-| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met (3.9 ns others); port skew 0.223 ns, drive-line registers -0.051 to +0.078 ns off the mean |
+| Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | as required; sdc, constrained and crossings pass in every configuration |
+| Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.714 / +1.428 / +1.821 ns at 128 MHz; +0.044 / +0.758 / +1.151 ns at 140 MHz; derivative +0.142 / +1.145 / +1.665 ns |
+| Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns | +0.364 / +0.218 / +0.123 ns (both grades); derivative +0.292 / +0.181 / +0.112 ns |
+| Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns | release 1.4's tile, run again for its shift mode: +0.447 / +0.116 ns at 128 MHz, +0.036 / +0.116 ns at 140 MHz (SIGNOFF PASS both) |
+| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | scan_en now timed: top +4.349 / +0.123 ns, tile +16.10 / +0.116 ns; derivative -0.986 ns (MISSED, 28 scan enable pins) / +0.112 ns; chains shifted in CI (4, 20, 20) |
+| Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout | 5,940 top clock pins, 198 gates |
+| Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns | slow setup +0.646, fast hold +0.068 ns at 128 MHz; slow setup +0.035, fast hold +0.068 ns at 140 MHz; derivative slow -0.035 ns (MISSED, a chained reset), fast hold +0.108 ns |
+| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met; port skew 0.340 ns (derivative 0.200 ns) |
 | Latency, read to drive line | fixed, same for every group, at most 21 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 |
-| Throughput | one pixel a cycle a lane | 512 cycles a sweep, 8 lanes | 512 cycles a sweep (4.0 us), 8 lanes | 512 cycles a sweep (3.66 us), 8 lanes | 1,024 cycles a sweep (8.0 us), 8 lanes, 8,192 pixels |
-| Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 14/14 and 20/20 on the derivative's bench (10 runs) |
-| Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | 99.4 / 99.0% |
-| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | 27/30, 16/20 (survivors in run 38) |
-| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | 7 of 7 (bit-9 line, load count bit 12, ID part field, and four shared) |
-| ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same | 0x0001_0105, 32 tie cells, one a bit |
-| Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout | 1.727:1 from the row (specification, Release 1.5); 3,428.16 x 1,995.84 um (6.842 mm2, limit 7.0); the standard part's edges, 10 drv_group pins |
-| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | top 64.1% placed (62% target) |
+| Throughput | one pixel a cycle a lane | 512 cycles a sweep, 8 lanes | 512 cycles a sweep (4.0 us), 8 lanes | 512 cycles a sweep (3.66 us), 8 lanes | as 1.4; derivative 1,024 cycles a sweep |
+| Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 16/16 and 24/24 with reset_refresh; derivative 15/15 and 22/22; one lane per tile 11 runs |
+| Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | top 99.41 / 99.0%, derivative 99.42 / 99.01% |
+| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | top 26/30, 16/20; derivative 26/30, 16/20 (survivors in run 39) |
+| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | top 5 of 5, tile 2 of 2, derivative 7 of 7 |
+| ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same | 0x0000_0104 (1.6 not declared); derivative 0x0001_0105 |
+| Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout | as 1.4; derivative as 1.5 |
+| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | not measured on these layouts |
 | Channels between tiles | at most 30 um | 29.82 um | 29.82 um | 29.82 um | 29.82 um |
-| Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same | top 24,964 (at 7.8125 ns; estimate 28,000, limit 56,000) |
-| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | 688,481 um2 (goal 715,350) |
-| Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 45.55 (47.5), top 186.20 mW (196.4), tiles from their own run |
-| Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.223% |
+| Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same | top 24,999; derivative 24,961 |
+| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | top 693,847 um2 (goal 702,200); derivative 695,434 um2 (goal 715,350) |
+| Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 44.55 mW (MISSED, goal 44.0), top 174.04 mW at 128 MHz; own cells 48.53 mW (MISSED, goal 48.1), top 190.02 mW (193.0) at 140 MHz; derivative 45.21 (47.5), 185.86 mW (196.4) |
+| Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.276%, derivative 0.168% |
 | Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout | clean |
-| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | top E9 82.9, E10 85.9, E11 92.6, E12 93.5% (sign-off's extraction, within 0.0 ps of sign-off) |
-| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (widest 22) |
-| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.375 ns (aim 0.50); 217 single-load cells, each with its reason |
-| SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.12 to 1.22 ns early; read setup slack at least 0.590 ns |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifest passes (17 files, sign-off PASS); SDC within 1.7 ps at every mode and corner; Liberty passes slow and fast (make check-handoff-sdc-deriv, check-handoff-lib-deriv) |
-| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | slow 1 ps, fast 0 ps (make correlation-deriv) |
-| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | 1.5 on a clean clone (run 37, CI trial) |
+| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | CI stage reports pass (flow extraction); sign-off extraction not run |
+| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (stage reports) |
+| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.543 ns (aim 0.42, open); derivative 0.363 ns (aim 0.50) |
+| SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | about 1.1 ns early; read paths within the setup figures above |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for these layouts |
+| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run |
+| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts and 1.4 from its record on a clean clone (CI, 697cb24) |
 
-Excerpts of the derivative's reports (run 38):
+Excerpts of the head's reports (run 39):
 
 ```
-SIGNOFF PASS pse_top_128x64: 31 passed; not applicable: frozen, rebuilt, record
-PASS  goals   7 of 7 items passed (own_power_mw 45.55, power_mw 186.20, cell_area_um2 688,481, die_area_um2 6.842e6)
-clock_skew_ns 0.375  port_skew_ns 0.223  clock_latency_ns 4.205  ir_drop_pct 0.223
-mutants 27 of 30 and 16 of 20 caught; coverage 99.405% lines, 98.973% branches
+SIGNOFF PASS pse_tile: 29 passed; SIGNOFF PASS pse_tile_140: 29 passed
+SIGNOFF FAIL pse_top (not signed off): 30 passed; failed: goals
+FAIL  goals        6 of 7 items passed (own_power_mw: 44.552, at most 44)
+SIGNOFF FAIL pse_top_128x64 (not signed off): 30 passed; failed: slack
+fail setup/shift/slow_1p08V_125C: -0.98627 ns, scan_en to u_merge.e11_empty[26]/SCE; 28 of 18867 endpoints miss
+SIGNOFF OPEN pse_top_140 (not signed off): 30 passed; open: goals (own_power_mw: 48.527, at most 48.1)
+flat slow setup WNS 0.646, fast hold WNS 0.068 ns (standard top, 128 MHz); derivative slow -0.035 ns
+CI PASS (clean clone of 697cb24, 4,278 s)
 ```
 
-Excerpts of the standard part's reports (run 36):
+Release 1.4's signed runs, on its own layouts:
 
 ```
 SIGNOFF PASS pse_tile_140: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
@@ -151,50 +149,43 @@ MHz and 606 at 140 MHz, top 2,823 and 1,720, against 1.3's 557 and 1,696 (1.3's
 tables; the 594 that 1.3's README gave for the tile was not traced to them). At
 128 MHz the same cells have 0.67 ns more slack, so more of them pass 1 ns.
 
-Closed in 1.4: the 140 MHz grade at both levels, signed whole and for release
-with release 1.3's latencies, ports and pins; the stage report at both periods;
-the SRAM read budget at 7.1428 ns; the drive-line registers within 0.3 ns of the
-clock's mean; the tile's skew aim; the power and area goals of both grades.
+Closed at the head (run 39): the handshake around resets, with the refresh
+after `rst_n` carrying the registers as the reset ends, the refresh after
+`presetn` carrying the reset set, and a CONTROL write that `rst_n` cuts
+completing with PENDING and CORE_READY set (testbench run `reset_refresh`, both
+parts and one lane per tile); scan_en timed as data in the shift mode at both
+levels; CI failing on routed setup or hold below zero at either corner of every
+level unless `signoff/pending` lists it, and on placed slack beyond a listed
+row's figure or endpoints; `make signoff` building every level and signing every
+configuration; the feeders' resets on balanced trees; release 1.4 rebuilt from
+its record.
 
 Open:
 
-- The top's `clk` skew is 0.589 ns at slow against the aim of 0.42 ns (1.3:
-  0.775 ns). The feeder branch beside the clock source routes 0.41 to 0.44 ns
-  slower than the placement estimates that the trim and balance judge; it is
-  listed in `signoff/pending` (run 35, specification, Clock trees).
-- Cells that drive a single tree cell remain, each kept with its reason (tile
-  63, top 633); the top has 29 more gates than 1.3.
-- Area recovery after routing runs in the tile only; it stays set aside at the
-  top (review row R13-7, run 35).
-- The top's placed timing at 7.1428 ns misses on the SRAM reads and hold
-  (ideal clocks before the SRAM clocks are hung), listed in `signoff/pending`.
-- Mutant survivors (run 36): top 3 of 30 and 5 of 20, tile 1 and 2, each listed
-  in run 36; the locked testbenches cannot see them.
+- The standard top's own cells draw 44.55 mW at 128 MHz against the goal of
+  44.0 mW (48.53 mW against 48.1 mW at 140 MHz), in `signoff/pending`. The clock tree cells take
+  10.06 mW of it, against 7.62 mW in release 1.4's tables.
+- The derivative misses the shift mode's setup on 28 scan enable pins of the
+  merge (-0.986 ns at slow), because the flow builds the scan_en tree by slew and
+  load alone, and its flat timing by -0.035 ns on a recovery path behind a
+  chained sweep reset; both in `signoff/pending`, each with the measure that the
+  next layout needs (run 39).
+- The top's `clk` skew is 0.543 ns at slow against the aim of 0.42 ns (release
+  1.4: 0.589 ns), in `signoff/pending`.
+- Release 1.6 (the head) and 1.5 (the derivative) are not declared: no
+  `--release` run, hand-off views, correlation, clock tree report or power
+  analysis were made on these layouts, and the standard part's ID still reads
+  1.4's.
+- The top's placed timing misses on the SRAM reads and hold before the SRAM
+  clocks are hung, held by `signoff/pending` to its figure and endpoints.
+- Mutant survivors (run 39): the standard top 4 of 30 and 4 of 20, the
+  derivative the same kinds; each explained in runs 38 and 39, 108 and the new
+  19 by reasoning alone. The tile's 27, 90 and 94 show only on inputs that the
+  interface forbids.
+- Cells that drive a single tree cell remain, each kept with its reason; area
+  recovery after routing stays set aside at the top (review row R13-7).
 - Spare flops are on no scan chain; glitch power is not counted; the typical
   corner and shift mode are not correlated.
-- The reset_core ID read and the 1.1-data bench items of release 1.2 stand.
-
-Closed for the 128 x 64 derivative (runs 37 and 38): its whole sign-off run at
-128 MHz (SIGNOFF PASS) after the tile's run on the same 1.4 GDS and RTL, with
-every goal met; the skew aim of 0.50 ns; the outline's ratio and die limit; the
-read budget; the stage report, flat timing, correlation and hand-off views on
-the signed layout; its layouts rebuilt byte for byte on a clean clone; CI.
-
-Open for the 128 x 64 derivative (release 1.5, not declared):
-
-- Its `--release` run has not been made, nor the declaration, nor `make
-  check-released-layouts` for releases 1.0 to 1.4 at a declaration.
-- Its supply budget, idle cycle and power by phase on its own workload are not
-  measured; the integration notes give the power goal's estimate instead.
-- Mutant survivors 10, 14, 19, 99, 103, 104 and 108 are explained in run 38; 108
-  by reasoning alone. The tile's 27, 90 and 94 show only on inputs that the
-  interface forbids.
-- The standard top's whole and `--release` runs at both grades, and the tile's
-  140 MHz and `--release` runs, were not repeated at the head; the tile's whole
-  128 MHz run was (SIGNOFF PASS, 30 passed, run 38). Its layouts are 1.4's byte for byte and its netlists
-  1.4's; the checks that the head's RTL and benches reach were run with `--only`
-  on the standard top (bench 16/16, coverage 99.4 / 98.97%, mutants 27/30 and
-  17/20, gate level 24/24, equivalence, rtl, faults 5 of 5; run 38).
 
 The chip-top owner's notes are in [doc/integration.rst](doc/integration.rst).
 
@@ -209,18 +200,19 @@ in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make test` | the continuous-integration checks (`.ci/run` calls it) |
 | `make bench` | the testbench on the RTL under sign-off |
-| `make place-tile`, `make place-top` | synthesis, floorplan and placement of the head's level, in `build/1.4/` |
+| `make place-tile`, `make place-top` | synthesis, floorplan and placement of the head's level, in `build/1.6/` |
 | `make place-deriv`, `make final-deriv`, `make check-floorplan-deriv` | the 128 x 64 derivative's layout in `build/1.5/`, on the head's tile, and its floorplan check |
 | `make bench-deriv`, `make function-deriv`, `make equiv-deriv`, `make scan-shift-deriv`, `make stage-report-deriv`, `make flat-timing-deriv`, `make clock-tree-report-deriv`, `make handoff-deriv` | the derivative's checks |
 | `make check-derived-top`, `make check-tile-1.4` | the derivative's top against the one that `scripts/derive_top.py` writes; the tile's sources against release 1.4's |
 | `make final-tile`, `make final-top` | a level's clock tree, routing, repair on the routed extraction, GDS (and the tile's views) |
-| `make check-newest-release` | the newest declared release rebuilt against `releases/layouts.tsv` (continuous integration) |
-| `make check-head-layouts`, `make check-released-layouts` | the head's layouts, and every older declared release rebuilt with its own scripts (1.0 to 1.2 with `make LAYOUT=released ...`, 1.3 in its tree), against `releases/layouts.tsv` |
-| `make record-1.3` | release 1.3's record, written again from the head's files and 1.3's commit |
+| `make check-newest-release` | the newest declared release (1.4) rebuilt from its record against `releases/layouts.tsv` (continuous integration) |
+| `make check-slack-tile`, `-top`, `-deriv`, `make check-routed-tile`, `-top`, `-deriv` | a level's placed and routed slack at slow and fast against the rows of `signoff/pending`, each held to its figure and endpoints |
+| `make check-head-layouts`, `make check-released-layouts` | the head's layouts of both parts, and every older declared release rebuilt with its own scripts (1.0 to 1.2 with `make LAYOUT=released ...`, 1.3 and 1.4 in their trees), against `releases/layouts.tsv` |
+| `make record-1.4` | release 1.4's record, written again from the head's files and those of d29a4c9 |
 | `make check-lef-pins`, `make check-id-ties` | the head's top LEF against release 1.3's pin by pin (`LEF_PIN_RELEASES="1.2 1.3"` adds 1.2's); every ID bit on a tie cell of its own |
 | `make release-sources` | every release's `rtl/` in `build/releases/`, the older ones rebuilt from their records |
 | `make LAYOUT=released eco-top`, `make LAYOUT=released eco-metal-top` | releases 1.1 and 1.2: the ECO on the 1.0 routed top and the metal-only change on the 1.1 top |
-| `make signoff` | both levels from their sources, their whole sign-off runs, flat timing and the stage reports |
+| `make signoff` | every level from its sources, the whole sign-off run of every configuration (tile and standard top at both grades, the derivative), scan shift, the reset simulation, flat timing and the stage reports |
 | `make handoff`, `make check-handoff-sdc`, `make check-handoff-lib` | both levels' hand-off views of a grade (`GRADE=140`, the default, in `build/handoff_140/`; `GRADE=128` in `build/handoff/`), after that grade's sign-off, and their constraints and Liberty timed against sign-off's |
 | `make bench-lanes1` | the testbench runs at one lane per tile |
 | `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
@@ -230,7 +222,7 @@ in [tools/README.rst](tools/README.rst).
 | `make correlation` | the flow's routed timing of the head's top against sign-off's, on sign-off's 20 worst endpoints |
 | `make cases` | the testbenches' case files and release data, from the reference model |
 | `make check-cases` | the committed case folders against a fresh generation |
-| `make check-bench-release` | the testbench with release 1.5's data on the head's RTL, which must fail at its ID checks |
+| `make check-bench-release` | the testbench with release 1.6's data on the head's RTL, which must fail at its ID checks |
 | `make model-check` | the reference model's unit tests |
 
 `build/` holds every result and is never committed. Stages are redone when the
@@ -241,13 +233,13 @@ content of their inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of the newest releases, one module per file; `pse_part_64x64.sv` and `pse_part_128x64.sv` hold each part's sizes, and `pse_top_128x64.sv` is written from `pse_top.sv` |
-| `releases/` | one record per older release, which turns the next newer release's sources into its own (from 1.3 on its scripts, constraints and settings too), and the hashes of every release's layouts; a record never changes once the head has moved past the next release; 1.3's is written again while the head is 1.4 |
+| `releases/` | one record per older release, which turns the next newer release's sources into its own (from 1.3 on its scripts, constraints and settings too), and the hashes of every release's layouts; a record never changes once the head has moved past the next release; 1.4's is written again while the head is 1.6 |
 | `tb/` | the self-checking testbenches of the top and of the tile |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/`, `tests/cases_128x64/`, `tests/tile_cases/` | generated case files read by the testbenches (the derivative's in `cases_128x64/`), with the release data in `release/` |
 | `tests/faults/` | planted faults that sign-off's fault check must see the testbenches catch |
 | `doc/` | specification, interface, design review, integration notes |
-| `constraints/` | SDC by level and mode, each for both speed grades |
+| `constraints/` | SDC by level and mode, each for both speed grades, and the shift mode as the flow's hold repair reads it (`*.shift_hold.sdc`) |
 | `flow/` | layout scripts and settings by level: `flow/head/` the head's, `flow/pse_tile`, `flow/pse_top`, `flow/common` and `flow/eco` those of releases 1.0 to 1.2, which are not changed |
 | `signoff/` | sign-off configuration of each level and grade (`pse_tile`, `pse_top` at 128 MHz, `pse_tile_140`, `pse_top_140`, and the derivative's `pse_top_128x64`), locked limits, pending misses |
 | `scripts/` | the project's own checks |
