@@ -164,6 +164,13 @@ Mutant survivors of the standard top: 11 (the status start-up count, run 38's
 register whose input is a reset register, so the four ``pclk`` edges of the
 shortest ``presetn`` clear it; that is by reasoning, not by a run.
 
-Not run at this head: the ``--release`` runs, the hand-off views and their
-checks, correlation, the clock tree report and the power analysis of the new
-layouts.
+Stage reports at 128 MHz on sign-off's extraction pass (tile E4 83.9, E5 82.4,
+E9 79.9%; top E9 79.3, E10 79.7, E11 85.4, E12 85.6%, widest registers 23 and 22
+sinks). Hand-off at 128 MHz (``make handoff GRADE=128``): both manifests of 17
+files, the top's recording its sign-off verdict FAIL; the hand-off SDC gives
+sign-off's slack within 2.9 ps at every mode and corner, and the Liberty check
+passes at both levels, max and min (pessimism at most 15.82 ps).
+
+Not run at this head: the ``--release`` runs, hand-off at 140 MHz and of the
+derivative, correlation, the clock tree report and the power analysis of the
+new layouts.

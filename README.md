@@ -101,11 +101,11 @@ release 1.3 and 1.4 below are those releases' own runs.
 | Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 44.55 mW (MISSED, goal 44.0), top 174.04 mW at 128 MHz; own cells 48.53 mW (MISSED, goal 48.1), top 190.02 mW (193.0) at 140 MHz; derivative 45.21 (47.5), 185.86 mW (196.4) |
 | Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.276%, derivative 0.168% |
 | Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout | clean |
-| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | CI stage reports pass (flow extraction); sign-off extraction not run |
-| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (stage reports) |
+| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | at 128 MHz on sign-off's extraction (make stage-report-top GRADE=128): tile E4 83.9, E5 82.4, E9 79.9%; top E9 79.3, E10 79.7, E11 85.4, E12 85.6% (93.4 and 93.7% of 7.1428 ns); derivative: CI's report on the flow's extraction passes |
+| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (widest 23 and 22) |
 | Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.543 ns (aim 0.42, open); derivative 0.363 ns (aim 0.50) |
 | SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | about 1.1 ns early; read paths within the setup figures above |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for these layouts |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | 128 MHz (make handoff GRADE=128): manifests of 17 files (the top's records its sign-off verdict FAIL); SDC within 2.9 ps of sign-off at every mode and corner; Liberty passes at both levels, max and min; 140 MHz and the derivative not written |
 | Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run |
 | Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts and 1.4 from its record on a clean clone (CI, 697cb24) |
 
@@ -173,9 +173,9 @@ Open:
 - The top's `clk` skew is 0.543 ns at slow against the aim of 0.42 ns (release
   1.4: 0.589 ns), in `signoff/pending`.
 - Release 1.6 (the head) and 1.5 (the derivative) are not declared: no
-  `--release` run, hand-off views, correlation, clock tree report or power
-  analysis were made on these layouts, and the standard part's ID still reads
-  1.4's.
+  `--release` run, correlation, clock tree report or power analysis were made
+  on these layouts, and hand-off views only for the standard part at 128 MHz;
+  the standard part's ID still reads 1.4's.
 - The top's placed timing misses on the SRAM reads and hold before the SRAM
   clocks are hung, held by `signoff/pending` to its figure and endpoints.
 - Mutant survivors (run 39): the standard top 4 of 30 and 4 of 20, the
