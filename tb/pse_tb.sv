@@ -742,6 +742,17 @@ module pse_tb;
     ->apb_setup_event;
   endtask
 
+  // the bus back to idle after a completed transfer
+  task automatic apb_release();
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_idle_time = $realtime;
+  endtask
+
   task automatic apb_end(output logic [31:0] read_data, output bit slave_error, output bit aborted);
     int waits;
     read_data = '0;
@@ -780,13 +791,7 @@ module pse_tb;
     apb_done_time = $realtime;
     if (apb_paddr != REG_CONTROL && waits > 0 && pcycle - apb_released_pcycle > 8)
       fail($sformatf("APB access to %h took %0d wait states", apb_paddr, waits));
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_idle_time = $realtime;
+    apb_release();
   endtask
 
   // back-to-back accesses start on the falling edge where the last one ended
@@ -1631,13 +1636,7 @@ module pse_tb;
     apb_done_cycle = cycle;
     apb_done_pcycle = pcycle;
     apb_done_time = $realtime;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
-    apb_idle_time = $realtime;
+    apb_release();
   endtask
 
   // A BUFFER_SELECT write whose setup phase ends at pclk edge p + setup_edge, p being the first edge
