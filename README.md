@@ -33,7 +33,7 @@ until 1.6 is declared. The 128 x 64 derivative is release 1.5, not yet declared
 (ID 0x0001_0105). Both use release 1.4's tile, whose GDS and netlist are 1.4's
 byte for byte. The head's layouts are those of commit fef0e4c (top GDS
 2bc56739..., derivative GDS 0d1cb064..., tile GDS 1628b5e4...), held to their
-hashes in `releases/layouts.tsv`, and run through sign-off in run 39 as below.
+hashes in `releases/layouts.tsv` (rebuilt to them again at 37362f5), and run through sign-off in run 39 as below.
 
 | Release | Declared by commit | Layouts of commit | Top GDS (sha256) | Tile GDS (sha256) |
 |---|---|---|---|---|
