@@ -19,6 +19,7 @@ RESET_APB_ITERATIONS = 28
 RESET_BOTH_ITERATIONS = 60
 REFRESH_CORE_RESETS = 2
 REFRESH_APB_RESETS = 5
+REFRESH_BOTH_RESETS = 16
 REFRESH_CUT_COMMITS = 30
 
 
@@ -635,6 +636,7 @@ def case_reset_refresh(part):
     front_1 = case.add_config(seeds, 180, 1)
     front_0 = case.add_config(seeds, 180, 0)
     cut_sets = [case.add_config(random_seeds(case.rng), 200 + 29 * index, 0) for index in range(REFRESH_CUT_COMMITS)]
+    select_only = case.add_config([0] * 16, 0, 1)
 
     # the same map in both buffers, so that sets differing in the select alone give the same slots
     prologue(case, map_0, front_1)
@@ -653,6 +655,19 @@ def case_reset_refresh(part):
     # BUFFER_SELECT written in the first cycles after presetn, staged only
     for _ in range(REFRESH_APB_RESETS):
         case.reset_apb()
+        case.apb[17] = 1
+        case.sweep(expect_map=map_0)
+
+    # BUFFER_SELECT written after presetn while a long rst_n is low: rst_n ends last, so the refresh carries it
+    case.reset_apb()
+    case.apb[17] = 1
+    case.reset_core()
+    assert case.pending == select_only
+    case.sweep(expect_map=map_0)
+
+    # BUFFER_SELECT written in the first cycles after both resets, presetn ending last: staged only
+    for _ in range(REFRESH_BOTH_RESETS):
+        case.reset_both()
         case.apb[17] = 1
         case.sweep(expect_map=map_0)
     case.apb[17] = 0

@@ -12,9 +12,11 @@ module pse_cdc_command (
   output logic          apb_idle,
   output logic          apb_acknowledged,
   output logic          apb_core_in_reset,
+  output logic          apb_port_in_reset,
 
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_port_n,
   output logic          core_valid,
   output logic          core_commit,
   output logic          core_restart,
@@ -153,6 +155,20 @@ module pse_cdc_command (
     .d     (1'b1),
     .q     (live_sync)
   );
+
+  // The reset port as the apb side sees it: low at once with rst_n and ending two pclk edges after it,
+  // ahead of the relayed reset above by the core's three clk edges. Which of the two resets ended last is
+  // judged on this view against the apb reset, which ends at the fourth pclk edge after presetn.
+  logic port_sync;
+
+  pse_sync u_port_sync (
+    .clk   (pclk),
+    .rst_n (rst_port_n),
+    .d     (1'b1),
+    .q     (port_sync)
+  );
+
+  assign apb_port_in_reset = !port_sync;
 
   // handshake rules
   logic [1041:0] hold_payload;

@@ -79,6 +79,7 @@ module pse_top
   logic                  command_idle;
   logic                  command_acknowledged;
   logic                  apb_core_in_reset;
+  logic                  apb_port_in_reset;
   logic                  core_valid;
   logic                  core_commit;
   logic                  core_restart;
@@ -356,6 +357,7 @@ module pse_top
     .command_idle          (command_idle),
     .command_acknowledged  (command_acknowledged),
     .core_in_reset         (apb_core_in_reset),
+    .port_in_reset         (apb_port_in_reset),
     .status_word           (apb_status),
     .status_snapshot       (apb_snapshot)
   );
@@ -375,8 +377,10 @@ module pse_top
     .apb_idle            (command_idle),
     .apb_acknowledged    (command_acknowledged),
     .apb_core_in_reset   (apb_core_in_reset),
+    .apb_port_in_reset   (apb_port_in_reset),
     .clk                 (clk),
     .rst_n               (rst_config_n),
+    .rst_port_n          (rst_n),
     .core_valid          (core_valid),
     .core_commit         (core_commit),
     .core_restart        (core_restart),

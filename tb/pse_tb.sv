@@ -46,6 +46,14 @@ module pse_tb;
   localparam int REFRESH_RESET_CYCLES = 256;
   localparam int REFRESH_WRITE_CYCLES [2] = '{128, 192};
   localparam int REFRESH_SETUP_EDGES [5] = '{-2, 0, 2, 5, 8};
+  // both resets ending apart by less than a clk cycle, presetn last
+  localparam int REFRESH_BOTH_LEADS_PS [4] = '{100, 600, 1100, 1600};
+  localparam int REFRESH_BOTH_SETUP_EDGES [4] = '{-1, 0, 1, 2};
+  localparam int REFRESH_BOTH_CORE_CYCLES = 18;
+  localparam int REFRESH_SELECT_ONLY_SET = 33;
+  localparam real REFRESH_BOTH_APB_NS = 260.0;
+  localparam real REFRESH_BOTH_GAP_MIN_NS = 0.2;
+  localparam real REFRESH_BOTH_GAP_MAX_NS = 1.2;
   localparam int REFRESH_CUT_FIRST = 26;
   localparam int REFRESH_CUT_LAST = 40;
   localparam int REFRESH_TRIGGER_GAP = 200;
@@ -1671,6 +1679,107 @@ module pse_tb;
     front_expect(1'b0, what);
   endtask
 
+  // Both resets, rst_n ending last: presetn falls and rst_n two clk cycles later; presetn ends after its
+  // minimum length, and BUFFER_SELECT 1 is written halfway through a 256-cycle rst_n. The refresh carries the
+  // APB registers as they are when rst_n ends, the write with them.
+  task automatic select_in_both_resets();
+    longint reset_cycle;
+    string what;
+    what = $sformatf("refresh after both resets, rst_n ending last, BUFFER_SELECT 1 written %0d cycles into a %0d-cycle rst_n",
+                     REFRESH_RESET_CYCLES / 2, REFRESH_RESET_CYCLES);
+    @(negedge pclk);
+    apb_reset_assert();
+    reset_cycle = cycle + 2;
+    core_reset_at = reset_cycle;
+    core_release_at = reset_cycle + REFRESH_RESET_CYCLES;
+    apb_reset_release();
+    wait_cycle(reset_cycle + REFRESH_RESET_CYCLES / 2);
+    apb_write(REG_BUFFER_SELECT, 32'h1);
+    if (rst_n || !presetn)
+      fail($sformatf("%s: the write ended with rst_n %0d and presetn %0d", what, rst_n, presetn));
+    wait_cycle(reset_cycle + REFRESH_RESET_CYCLES + 1);
+    wait_core_ready(what);
+    sweep_now(0, REFRESH_SELECT_ONLY_SET);
+    front_expect(1'b1, what);
+  endtask
+
+  // Both resets, presetn ending last by lead_ps: rst_n rises 0.3 ns after a rising clk edge, presetn lead_ps
+  // later, and the first rising pclk edge after it, p, comes REFRESH_BOTH_GAP_MIN_NS to _MAX_NS after
+  // presetn. A BUFFER_SELECT write whose setup phase ends at p + setup_edge is staged only, since presetn
+  // ended last, so the refresh carries the reset set. The edges are found ahead from both clocks' periods.
+  realtime pclk_rise_time = 0.0;
+
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
+
+  task automatic select_after_both_resets(int lead_ps, int setup_edge);
+    realtime lead;
+    realtime start;
+    realtime release_time;
+    realtime p_time;
+    realtime gap;
+    realtime begin_time;
+    int release_cycles;
+    logic [31:0] read_data;
+    bit slave_error;
+    bit aborted;
+    string what;
+    lead = lead_ps / 1000.0;
+    what = $sformatf("refresh after both resets, presetn %0d ps after rst_n, BUFFER_SELECT 1 written with its setup phase ending at p%s%0d",
+                     lead_ps, setup_edge < 0 ? "-" : "+", setup_edge < 0 ? -setup_edge : setup_edge);
+    @(negedge pclk);
+    apb_reset_assert();
+    start = $realtime;
+    core_reset_at = cycle + 2;
+    wait_cycle(cycle + 3);
+    // the first rising clk edge, at least the reset lengths on, after which both edges fall as wanted
+    @(posedge clk);
+    release_cycles = 0;
+    do begin
+      release_cycles++;
+      release_time = $realtime + release_cycles * clk_period_ns;
+      p_time = pclk_rise_time;
+      while (p_time <= release_time + 0.3 + lead)
+        p_time += 20.0;
+      gap = p_time - (release_time + 0.3 + lead);
+      begin_time = p_time + 20.0 * setup_edge - 10.0;
+      if (release_cycles > 400)
+        fail($sformatf("%s: no clk edge found for the reset ends", what));
+    end while (release_cycles < REFRESH_BOTH_CORE_CYCLES || release_time < start + REFRESH_BOTH_APB_NS ||
+               begin_time < $realtime + 1.0 || gap < REFRESH_BOTH_GAP_MIN_NS || gap > REFRESH_BOTH_GAP_MAX_NS);
+    fork
+      begin
+        repeat (release_cycles)
+          @(posedge clk);
+        if ($realtime < release_time - 0.01 || $realtime > release_time + 0.01)
+          fail($sformatf("%s: the clk edge came at %0.3f ns, expected at %0.3f", what, $realtime, release_time));
+        #0.3;
+        rst_n = 1'b1;
+        core_released_cycle = cycle;
+        #(lead);
+        presetn = 1'b1;
+      end
+      begin
+        #(begin_time - $realtime - 0.5);
+        @(negedge pclk);
+        if ($realtime + 10.0 < p_time + 20.0 * setup_edge - 0.01 || $realtime + 10.0 > p_time + 20.0 * setup_edge + 0.01)
+          fail($sformatf("%s: the setup phase ends at %0.3f ns, not at p %0.3f", what, $realtime + 10.0, p_time));
+        apb_begin(1'b1, REG_BUFFER_SELECT, 32'h1);
+        if (setup_edge < 0)
+          apb_end_across_reset();
+        else begin
+          apb_end(read_data, slave_error, aborted);
+          if (aborted || slave_error)
+            fail($sformatf("%s: the write failed", what));
+        end
+      end
+    join
+    shadow_write(REG_BUFFER_SELECT, 32'h1);
+    wait_cycle(apb_done_cycle + REFRESH_TRIGGER_GAP);
+    sweep_now(0, 0);
+    front_expect(1'b0, what);
+  endtask
+
   // A COMMIT cut by a minimum rst_n pulse that falls offset clk cycles after the write's access phase
   // starts. The write must complete with the set pending, so a trigger at the second clk edge after it
   // is accepted, and a STATUS read 12 pclk cycles after it shows PENDING unless that trigger took the set.
@@ -1744,6 +1853,14 @@ module pse_tb;
     // writes in the first cycles after presetn
     foreach (REFRESH_SETUP_EDGES[i])
       select_after_apb_reset(REFRESH_SETUP_EDGES[i]);
+
+    // a write between the ends of both resets, rst_n ending last
+    select_in_both_resets();
+
+    // writes in the first cycles after both resets, presetn ending a little after rst_n
+    foreach (REFRESH_BOTH_LEADS_PS[i])
+      foreach (REFRESH_BOTH_SETUP_EDGES[j])
+        select_after_both_resets(REFRESH_BOTH_LEADS_PS[i], REFRESH_BOTH_SETUP_EDGES[j]);
     apb_write(REG_BUFFER_SELECT, 32'h0);
 
     // COMMIT cut by rst_n near its acknowledge, each offset with and without an early trigger
