@@ -839,9 +839,11 @@ Requests that meet
    * - Both resets with any overlap, released in either order
      - A command in flight is dropped or executed whole and then replaced. The
        core receives one refresh when the later reset ends. It carries the reset
-       set if ``presetn`` ends last, and the APB registers as they are when
-       ``rst_n`` ends if ``rst_n`` ends last. CORE_READY rises when it arrives,
-       and the next accepted trigger applies it.
+       set if ``presetn`` ends last, however little ``rst_n`` leads it, and the
+       APB registers as they are when ``rst_n`` ends if ``rst_n`` ends last. An
+       ``rst_n`` ending in the first two ``pclk`` cycles after ``presetn``
+       counts either way; both then give the reset values. CORE_READY rises
+       when the refresh arrives, and the next accepted trigger applies it.
    * - APB access while ``presetn`` is low
      - No transfer completes from the fourth ``pclk`` edge after ``presetn``
        falls. One that completes before it has the effect of an access made

@@ -377,7 +377,10 @@ Refresh after resets
 Both sides of the crossing agree on the configuration after every reset. The
 APB side sees the core's reset through a reset synchronizer in the ``pclk``
 domain (``u_live_sync`` in ``pse_cdc_command``), which falls at once with the
-core's reset and rises at the second ``pclk`` edge after it ends. Each reset
+core's reset and rises at the second ``pclk`` edge after it ends. It sees the
+``rst_n`` port itself through a second one (``u_port_sync``), which rises at the
+second ``pclk`` edge after ``rst_n`` does, three ``clk`` edges ahead of the
+first. The second alone decides which reset ended last. Each reset
 leaves a refresh pending on the APB side, ``presetn`` at its release and
 ``rst_n`` as soon as it is seen. The refresh is issued only while the core is out
 of reset, so no refresh waits in the hold registers through a reset of the core.
@@ -392,16 +395,18 @@ trigger.
   that completes within that window may or may not reach the refresh, and a later
   one is staged.
 * Where the two resets overlap, the refresh follows the later one. It carries the
-  reset set if ``presetn`` ends last, and the APB registers as they are then if
-  ``rst_n`` ends last.
+  reset set if ``presetn`` ends last, by any lead of ``rst_n``, and the APB
+  registers as they are then if ``rst_n`` ends last. An ``rst_n`` that ends in
+  the first two ``pclk`` cycles after ``presetn`` may count either way. No
+  access completes that early, so both give the reset values.
 
 A reset of the core withdraws the command in flight. The APB side drops its
 request, and a CONTROL write that was waiting goes back to the command policy,
 which issues the refresh and then the write's commands again. The write completes
 from the acknowledge of that second run, so PENDING and CORE_READY are set when it
 completes. The core's reset follows ``rst_n`` through the reset relays by up to
-one ``clk`` cycle, so a write that completes within that time after ``rst_n``
-falls is not cut.
+one ``clk`` cycle, so a write that completes within one ``clk`` cycle and one
+``pclk`` cycle after ``rst_n`` falls is not cut.
 
 Until the core has received its first set after ``rst_n``
 (CORE_READY, ``cfg_ready``), ``ld_ready`` stays 0 and triggers are dropped.
@@ -2602,8 +2607,11 @@ standard part's, so that its runs stay under 40 s.
      - the set that the refresh carries after each reset: BUFFER_SELECT written
        128 and 192 cycles into a 256-cycle ``rst_n`` pulse, written after a
        4-cycle ``presetn`` pulse with its setup phase ending from ``pclk`` edge
-       p - 2 to p + 8, and a COMMIT cut by ``rst_n`` 26 to 40 cycles after its
-       access phase starts, once with a status read and once with a trigger
+       p - 2 to p + 8, written after both resets with ``rst_n`` ending 0.1, 0.6,
+       1.1 and 1.6 ns before ``presetn`` and the setup phase ending at p - 1 to
+       p + 2, and written between the end of ``presetn`` and the end of a
+       256-cycle ``rst_n``; and a COMMIT cut by ``rst_n`` 26 to 40 cycles after
+       its access phase starts, once with a status read and once with a trigger
        after it completes
    * - reset_both_random
      - both resets at their minimum lengths, first at power-on from a random
@@ -2742,7 +2750,9 @@ is applied in part or from reset data shows in the drive-line slots.
        128 x 64 part and at one lane per tile)
      - FRONT after a sweep tells the set apart: the refresh after ``rst_n``
        carries writes made while it is low, the one after ``presetn`` carries
-       the reset set whatever was written from p - 2 on, and a COMMIT cut by
+       the reset set whatever was written from p - 2 on, also where ``rst_n``
+       ended up to 1.6 ns earlier, the one after both resets carries a write
+       made between their ends where ``rst_n`` ends last, and a COMMIT cut by
        ``rst_n`` completes with PENDING and CORE_READY set and its first trigger
        accepted
    * - ``presetn`` in each cycle of a transfer between clocks

@@ -180,7 +180,8 @@ module pse_apb_regs
 
   // command policy
   // A refresh follows every reset. It waits while the core is held in reset, so that it carries the
-  // registers as they are when rst_n ends, and the one after presetn alone carries the reset set.
+  // registers as they are when rst_n ends, and the one after presetn, where presetn ends last, carries
+  // the reset set.
   // A reset of the core cancels the command in flight, which runs again after the refresh.
   typedef enum logic [1:0] {
     POLICY_IDLE,
