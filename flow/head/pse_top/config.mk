@@ -73,15 +73,20 @@ export SCAN_ENABLE = scan_en
 # the shift mode's constraints for the hold repair after the tree and after routing, in which the chains
 # and the scan_en tree are held
 export SHIFT_SDC = $(PSE_ROOT)/constraints/pse_top.shift_hold.sdc
+# setup in that mode, scan_en's tree to the tester's 20 ns budget included, is repaired first to this margin
+export SHIFT_SETUP_MARGIN = 0.5
 export SCAN_CHAIN_CLOCKS = 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk 16 clk 17 clk 18 pclk 19 pclk
 export SCAN_BLOCK_REPORTS = pse_tile $(TILE_VIEWS)/../reports/$(PLATFORM)/pse_tile/base/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
 
-# The merge's and the feeders' resets leave their relays through balanced trees built by place before
-# the flow's repair, which had chained 725 buffers up to 46 deep on the merge's (runs/20) and 40 deep on
-# a feeder's, 1.4 ns past its recovery time (runs/39).
+# Every relay with more reset pins than the fan-out limit (the merge's 2,644, the feeders' 173 each, the
+# configuration's 112, the loader's 91 and the sweep's 81; the trigger's 3 stay on their net) sends its
+# reset through a balanced tree built by place before the flow's repair, which had chained 725 buffers
+# up to 46 deep on the merge's (runs/20), and about 40 deep on a feeder's and on the sweep's, past their
+# recovery time (runs/39).
 export RESET_TREE_RELAYS = u_relay_merge.relay_q* u_relay_feeder0.relay_q* u_relay_feeder1.relay_q* \
-  u_relay_feeder2.relay_q* u_relay_feeder3.relay_q*
+  u_relay_feeder2.relay_q* u_relay_feeder3.relay_q* u_relay_config.relay_q* u_relay_loader.relay_q* \
+  u_relay_sweep.relay_q*
 export RESET_TREE_FANOUT = 8
 export RESET_TREE_SPAN = 400
 export RESET_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

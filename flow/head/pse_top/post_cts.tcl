@@ -235,6 +235,7 @@ source $::env(PSE_FLOW)/common/load_constraints.tcl
 estimate_parasitics -placement
 source $::env(PSE_FLOW)/common/tree_repair.tcl
 estimate_parasitics -placement
+source $::env(PSE_FLOW)/pse_top/shift_setup.tcl
 source $::env(PSE_FLOW)/common/shift_hold.tcl
 detailed_placement
 check_placement -verbose
