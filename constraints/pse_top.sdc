@@ -81,6 +81,11 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[18] scan_out[19]}]
 set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay [dict get $grade crossing] -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
+# The core's reset synchronizer reaches the APB side's early view of the core's reset (u_cdc_command.
+# u_early_sync) within 2 ns, so that an rst_n that ends before presetn has ended there before the APB
+# logic's first edge: two clk periods, this path and the recovery time within one pclk period.
+set_max_delay 2.0 -ignore_clock_latency -from [get_cells u_sync_core.q*] -to [get_cells u_cdc_command.u_early_sync.*]
+
 # the synchronizers, not the timer, settle the crossings, so no hold check applies across them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -24,7 +24,7 @@ module pse_apb_regs
   input  logic          command_idle,
   input  logic          command_acknowledged,
   input  logic          core_in_reset,
-  input  logic          port_in_reset,
+  input  logic          early_in_reset,
 
   input  logic [STATUS_BITS-1:0] status_word,
   input  logic          status_snapshot
@@ -211,11 +211,11 @@ module pse_apb_regs
   assign control_complete = policy_state == POLICY_SNAPSHOT && snapshot_seen && status_snapshot &&
                             !core_in_reset && !refresh_pending;
 
-  // The refresh carries the reset set unless rst_n is seen low after presetn ends. rst_n is judged at the
-  // port's own synchronizer, whose view ends two pclk edges after rst_n and so before the first edge of
-  // this logic wherever rst_n ends before presetn. The relayed view (core_in_reset) ends three clk edges
-  // later and would take an rst_n that ended first for the later one. rst_n ending in the first two pclk
-  // cycles after presetn may go either way; both sets are then the reset values.
+  // The refresh carries the reset set unless the core's reset is seen after presetn ends. That is judged
+  // on the early view of it (early_in_reset), which ends before the first edge of this logic wherever
+  // rst_n ends before presetn. The relayed view (core_in_reset) ends a clk edge later and two pclk edges
+  // after that, and would take an rst_n that ended first for the later one. rst_n ending in the first
+  // pclk cycles after presetn may go either way; both sets are then the reset values.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       refresh_pending <= 1'b1;
@@ -229,7 +229,7 @@ module pse_apb_regs
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       reset_set <= 1'b1;
-    end else if (port_in_reset || issue_refresh) begin
+    end else if (early_in_reset || issue_refresh) begin
       reset_set <= 1'b0;
     end
   end

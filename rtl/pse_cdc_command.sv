@@ -12,11 +12,11 @@ module pse_cdc_command (
   output logic          apb_idle,
   output logic          apb_acknowledged,
   output logic          apb_core_in_reset,
-  output logic          apb_port_in_reset,
+  output logic          apb_early_in_reset,
 
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          rst_port_n,
+  input  logic          rst_early_n,
   output logic          core_valid,
   output logic          core_commit,
   output logic          core_restart,
@@ -156,19 +156,20 @@ module pse_cdc_command (
     .q     (live_sync)
   );
 
-  // The reset port as the apb side sees it: low at once with rst_n and ending two pclk edges after it,
-  // ahead of the relayed reset above by the core's three clk edges. Which of the two resets ended last is
-  // judged on this view against the apb reset, which ends at the fourth pclk edge after presetn.
-  logic port_sync;
+  // The core's reset as its synchronizer passes it (rst_early_n), a clk edge ahead of the relays: low at
+  // once with rst_n, and ending here two pclk edges after that synchronizer, two clk edges after rst_n.
+  // Which of the two resets ended last is judged on this view. With pclk's 20 ns period it ends before
+  // the fourth pclk edge after presetn, the apb logic's first, wherever rst_n ends before presetn.
+  logic early_sync;
 
-  pse_sync u_port_sync (
+  pse_sync u_early_sync (
     .clk   (pclk),
-    .rst_n (rst_port_n),
+    .rst_n (rst_early_n),
     .d     (1'b1),
-    .q     (port_sync)
+    .q     (early_sync)
   );
 
-  assign apb_port_in_reset = !port_sync;
+  assign apb_early_in_reset = !early_sync;
 
   // handshake rules
   logic [1041:0] hold_payload;

@@ -79,7 +79,8 @@ module pse_top_128x64
   logic                  command_idle;
   logic                  command_acknowledged;
   logic                  apb_core_in_reset;
-  logic                  apb_port_in_reset;
+  logic                  apb_early_in_reset;
+  logic                  rst_early_n;
   logic                  core_valid;
   logic                  core_commit;
   logic                  core_restart;
@@ -147,6 +148,10 @@ module pse_top_128x64
     .d     (1'b1),
     .q     (apb_sync_n)
   );
+
+  // The apb side's early view of the core's reset, ahead of the relays by their clk edge: the synchronizer's
+  // output, and in test mode the reset port, as at every relay.
+  assign rst_early_n = test_mode ? rst_n : core_sync_n;
 
   // core reset relays
   // The relays take edges while the synchronized reset is low and once after it rises, then
@@ -357,7 +362,7 @@ module pse_top_128x64
     .command_idle          (command_idle),
     .command_acknowledged  (command_acknowledged),
     .core_in_reset         (apb_core_in_reset),
-    .port_in_reset         (apb_port_in_reset),
+    .early_in_reset        (apb_early_in_reset),
     .status_word           (apb_status),
     .status_snapshot       (apb_snapshot)
   );
@@ -377,10 +382,10 @@ module pse_top_128x64
     .apb_idle            (command_idle),
     .apb_acknowledged    (command_acknowledged),
     .apb_core_in_reset   (apb_core_in_reset),
-    .apb_port_in_reset   (apb_port_in_reset),
+    .apb_early_in_reset  (apb_early_in_reset),
     .clk                 (clk),
     .rst_n               (rst_config_n),
-    .rst_port_n          (rst_n),
+    .rst_early_n         (rst_early_n),
     .core_valid          (core_valid),
     .core_commit         (core_commit),
     .core_restart        (core_restart),

@@ -53,7 +53,9 @@ module pse_tb;
   localparam int REFRESH_SELECT_ONLY_SET = 33;
   localparam real REFRESH_BOTH_APB_NS = 260.0;
   localparam real REFRESH_BOTH_GAP_MIN_NS = 0.2;
-  localparam real REFRESH_BOTH_GAP_MAX_NS = 1.2;
+  localparam real REFRESH_BOTH_GAP_MAX_NS = 3.0;
+  localparam int REFRESH_BOTH_SEARCH = 64;
+  localparam int REFRESH_BOTH_SEARCH_LIMIT = 400;
   localparam int REFRESH_CUT_FIRST = 26;
   localparam int REFRESH_CUT_LAST = 40;
   localparam int REFRESH_TRIGGER_GAP = 200;
@@ -1704,8 +1706,8 @@ module pse_tb;
   endtask
 
   // Both resets, presetn ending last by lead_ps: rst_n rises 0.3 ns after a rising clk edge, presetn lead_ps
-  // later, and the first rising pclk edge after it, p, comes REFRESH_BOTH_GAP_MIN_NS to _MAX_NS after
-  // presetn. A BUFFER_SELECT write whose setup phase ends at p + setup_edge is staged only, since presetn
+  // later, and the first rising pclk edge after it, p, comes as soon as the clocks allow, but at least
+  // REFRESH_BOTH_GAP_MIN_NS and at most _MAX_NS after presetn. A BUFFER_SELECT write whose setup phase ends at p + setup_edge is staged only, since presetn
   // ended last, so the refresh carries the reset set. The edges are found ahead from both clocks' periods.
   realtime pclk_rise_time = 0.0;
 
@@ -1720,6 +1722,7 @@ module pse_tb;
     realtime gap;
     realtime begin_time;
     int release_cycles;
+    int best_cycles;
     logic [31:0] read_data;
     bit slave_error;
     bit aborted;
@@ -1732,21 +1735,36 @@ module pse_tb;
     start = $realtime;
     core_reset_at = cycle + 2;
     wait_cycle(cycle + 3);
-    // the first rising clk edge, at least the reset lengths on, after which both edges fall as wanted
+    // Of the rising clk edges at least the reset lengths on, within REFRESH_BOTH_SEARCH cycles of the first,
+    // the one after which p follows presetn soonest, by at least REFRESH_BOTH_GAP_MIN_NS. The pclk edges
+    // fall 0.3125 ns apart against clk at 128 MHz and 1.4284 ns apart at 140 MHz.
     @(posedge clk);
-    release_cycles = 0;
-    do begin
-      release_cycles++;
-      release_time = $realtime + release_cycles * clk_period_ns;
-      p_time = pclk_rise_time;
-      while (p_time <= release_time + 0.3 + lead)
-        p_time += 20.0;
-      gap = p_time - (release_time + 0.3 + lead);
-      begin_time = p_time + 20.0 * setup_edge - 10.0;
-      if (release_cycles > 400)
-        fail($sformatf("%s: no clk edge found for the reset ends", what));
-    end while (release_cycles < REFRESH_BOTH_CORE_CYCLES || release_time < start + REFRESH_BOTH_APB_NS ||
-               begin_time < $realtime + 1.0 || gap < REFRESH_BOTH_GAP_MIN_NS || gap > REFRESH_BOTH_GAP_MAX_NS);
+    best_cycles = 0;
+    for (int cycles = 1; cycles <= REFRESH_BOTH_SEARCH_LIMIT; cycles++) begin
+      realtime edge_time;
+      realtime edge_p;
+      realtime edge_gap;
+      edge_time = $realtime + cycles * clk_period_ns;
+      edge_p = pclk_rise_time;
+      while (edge_p <= edge_time + 0.3 + lead)
+        edge_p += 20.0;
+      edge_gap = edge_p - (edge_time + 0.3 + lead);
+      if (cycles < REFRESH_BOTH_CORE_CYCLES || edge_time < start + REFRESH_BOTH_APB_NS ||
+          edge_p + 20.0 * setup_edge - 10.0 < $realtime + 1.0 || edge_gap < REFRESH_BOTH_GAP_MIN_NS)
+        continue;
+      if (best_cycles == 0 || edge_gap < gap - 0.001) begin
+        best_cycles = cycles;
+        release_time = edge_time;
+        p_time = edge_p;
+        gap = edge_gap;
+      end
+      if (best_cycles > 0 && cycles >= best_cycles + REFRESH_BOTH_SEARCH)
+        break;
+    end
+    if (best_cycles == 0 || gap > REFRESH_BOTH_GAP_MAX_NS)
+      fail($sformatf("%s: no clk edge found for the reset ends", what));
+    release_cycles = best_cycles;
+    begin_time = p_time + 20.0 * setup_edge - 10.0;
     fork
       begin
         repeat (release_cycles)
