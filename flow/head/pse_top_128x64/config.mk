@@ -80,7 +80,7 @@ export SCAN_ENABLE = scan_en
 # and the scan_en tree are held
 export SHIFT_SDC = $(PSE_ROOT)/constraints/pse_top_128x64.shift_hold.sdc
 # setup in that mode, scan_en's tree to the tester's 20 ns budget included, is repaired first to this margin
-export SHIFT_SETUP_MARGIN = 0.5
+export SHIFT_SETUP_MARGIN = 3.0
 export SCAN_CHAIN_CLOCKS = 0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 clk 16 clk 17 clk 18 pclk 19 pclk
 export SCAN_BLOCK_REPORTS = pse_tile $(TILE_VIEWS)/../reports/$(PLATFORM)/pse_tile/base/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PSE_FLOW)/common/scan_stitch.tcl
@@ -127,9 +127,16 @@ export TEST_PORTS = scan_en test_mode
 # netlist is left alone there and repaired by the steps that follow.
 export GPL_KEEP_OVERFLOW = 0
 
-# clock tree, bound by the library's fan-out limit of 8
+# Clock tree, bound by the library's fan-out limit of 8. Where the tree builder could not keep cells
+# within CTS_BUF_DISTANCE (across the macros; cells stood 257 and 518 um apart on earlier layouts), it
+# built deeper trees of buffers alone: the head's first top held 548 sg13g2_buf_8 and 63 sg13g2_buf_16,
+# 2.4 mW over release 1.4's tree (runs/39), and with the handshake mend it left out inverters altogether
+# (2,108 buffers, clk latency 5.3 ns). The distance now covers those spans, and the cells it may use are
+# named, inverters with the buffers, so that it keeps to neither family alone.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 600
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 \
+  sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 # repair after global routing only where the estimate misses by more than 0.3 ns
@@ -153,7 +160,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SRAM TILE_VIEWS
 export PRE_CTS_TCL = $(PSE_FLOW)/pse_top/cts.tcl
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew 0.15
+  -max_skew 0.15 -buf_list {$(CTS_BUF_LIST)}
 export SRAM_CLOCK_ADVANCE = 1.1
 export HANG_SPAN = 400
 export HANG_TAP_BUFFER = sg13g2_buf_2
