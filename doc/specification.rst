@@ -377,10 +377,14 @@ Refresh after resets
 Both sides of the crossing agree on the configuration after every reset. The
 APB side sees the core's reset through a reset synchronizer in the ``pclk``
 domain (``u_live_sync`` in ``pse_cdc_command``), which falls at once with the
-core's reset and rises at the second ``pclk`` edge after it ends. It sees the
-``rst_n`` port itself through a second one (``u_port_sync``), which rises at the
-second ``pclk`` edge after ``rst_n`` does, three ``clk`` edges ahead of the
-first. The second alone decides which reset ended last. Each reset
+core's reset and rises at the second ``pclk`` edge after it ends. A second one
+(``u_early_sync``) takes the core's reset from its synchronizer (``u_sync_core``),
+ahead of the relays, and from the ``rst_n`` port in test mode. It falls at once
+with ``rst_n`` and rises two ``clk`` edges and then two ``pclk`` edges after
+``rst_n`` does, which with ``pclk`` at 20 ns is before the APB logic's first
+edge after ``presetn`` (its fourth ``pclk`` edge) wherever ``rst_n`` ends first;
+the constraints hold the path from ``u_sync_core`` to it within 2 ns. The second
+alone decides which reset ended last. Each reset
 leaves a refresh pending on the APB side, ``presetn`` at its release and
 ``rst_n`` as soon as it is seen. The refresh is issued only while the core is out
 of reset, so no refresh waits in the hold registers through a reset of the core.
@@ -398,7 +402,8 @@ trigger.
   reset set if ``presetn`` ends last, by any lead of ``rst_n``, and the APB
   registers as they are then if ``rst_n`` ends last. An ``rst_n`` that ends in
   the first two ``pclk`` cycles after ``presetn`` may count either way. No
-  access completes that early, so both give the reset values.
+  access takes effect before the APB logic's first edge, so both give the reset
+  values.
 
 A reset of the core withdraws the command in flight. The APB side drops its
 request, and a CONTROL write that was waiting goes back to the command policy,
@@ -742,7 +747,9 @@ register except the relays and the hold registers of the crossings has an
 asynchronous reset from its destination reset. The assertion reaches every
 destination within 4 edges of the domain's clock, and the release within 6
 edges after the port rises. Both clocks must run during a reset, because the
-relays are clocked.
+relays are clocked. The APB side takes two views of the core's reset, one behind
+the configuration relay and one straight from ``u_sync_core`` (Refresh after
+resets).
 
 .. list-table::
    :header-rows: 1
