@@ -171,10 +171,12 @@ export POST_CTS_TCL = $(PSE_FLOW)/pse_top/post_cts.tcl
 # global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/route.tcl
 
-# Repair after detailed routing on OpenROAD's extraction, one corner a file, as sign-off extracts. Two
-# rounds at most, each routed again and extracted; setup and hold margins against that extraction.
+# Repair after detailed routing on OpenROAD's extraction, one corner a file, as sign-off extracts. Three
+# rounds at most, each routed again and extracted; setup and hold margins against that extraction. On
+# the layout of the mended handshake the second round's routing left SRAM b1_k3's enable and address at
+# -0.575 ns at 7.1428 ns, which the third round's repair and routing mended (+0.039 ns).
 export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/common/routed_stage.tcl
-export ROUTED_ROUNDS = 2
+export ROUTED_ROUNDS = 3
 export ROUTED_SETUP_MARGIN = 0.03
 export ROUTED_HOLD_MARGIN = 0.05
 

@@ -128,13 +128,14 @@ export TEST_PORTS = scan_en test_mode
 export GPL_KEEP_OVERFLOW = 0
 
 # Clock tree, bound by the library's fan-out limit of 8. Where the tree builder could not keep cells
-# within CTS_BUF_DISTANCE (across the macros; cells stood 257 and 518 um apart on earlier layouts), it
-# built deeper trees of buffers alone: the head's first top held 548 sg13g2_buf_8 and 63 sg13g2_buf_16,
-# 2.4 mW over release 1.4's tree (runs/39), and with the handshake mend it left out inverters altogether
-# (2,108 buffers, clk latency 5.3 ns). The distance now covers those spans, and the cells it may use are
-# named, inverters with the buffers, so that it keeps to neither family alone.
+# within CTS_BUF_DISTANCE (across the macros; cells stood 257 to 518 um apart on this die), it may keep
+# to one cell family: the standard top's builder, so placed, built 2,108 buffers and no inverters (clk
+# latency 5.3 ns). The cells it may use are named, inverters with the buffers. A distance of 600 um,
+# which the builder kept, gave a tree 2.3 ns deep at slow, from which two SRAMs could hang no more than
+# 0.5 and 0.6 ns early, and their read registers missed setup by up to 0.35 ns; at 100 um the tree is
+# about 2.7 ns deep.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 600
+export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 \
   sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 export SKIP_CTS_REPAIR_TIMING = 1
