@@ -67,13 +67,21 @@ scheme = "reset"
 from = ["u_relay_config.relay_q"]
 reason = "the core's reset, asserted at once and released through two pclk stages into the command policy (specification, Refresh after resets)"
 
-# in test mode the relays pass rst_n itself
+# the core's reset synchronizer clears the apb side's early view of the core's reset, a two-stage pse_sync
+# whose input is tied high, ahead of the relays
+[[crossing]]
+scheme = "reset"
+from = ["u_sync_core.q"]
+reason = "the core's reset from its synchronizer, asserted at once and released through two pclk stages; the policy judges on it which reset ended last (specification, Refresh after resets)"
+
+# in test mode the relays and the early view pass rst_n itself
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_cdc_command.u_live_sync.q", "u_cdc_command.u_live_sync.stage1"]
+to = ["u_cdc_command.u_live_sync.q", "u_cdc_command.u_live_sync.stage1", "u_cdc_command.u_early_sync.q",
+  "u_cdc_command.u_early_sync.stage1"]
 modes = ["shift"]
-reason = "in test mode the core's reset is rst_n itself, which clears the apb side's view of it, a two-stage pse_sync whose input is tied high"
+reason = "in test mode the core's reset is rst_n itself, which clears the apb side's two views of it, each a two-stage pse_sync whose input is tied high"
 
 [[crossing]]
 scheme = "qualified"
