@@ -79,6 +79,10 @@ for {set routed_round 1} {$routed_round <= $::env(ROUTED_ROUNDS)} {incr routed_r
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
   set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_MARGIN)
   source $::env(PSE_FLOW)/common/shift_hold.tcl
+  # where the level names one, a step after the round's repairs (the standard top's clock leaves)
+  if {[info exists ::env(ROUTED_AFTER_REPAIR_TCL)] && $::env(ROUTED_AFTER_REPAIR_TCL) ne ""} {
+    source $::env(ROUTED_AFTER_REPAIR_TCL)
+  }
   detailed_placement
   check_placement -verbose
   global_connect

@@ -177,6 +177,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/route.tcl
 # -0.575 ns at 7.1428 ns, which the third round's repair and routing mended (+0.039 ns).
 export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/common/routed_stage.tcl
 export ROUTED_ROUNDS = 3
+# register clock pins that a round's moves leave with slow edges get their leaf drivers sized up
+export ROUTED_AFTER_REPAIR_TCL = $(PSE_FLOW)/pse_top/clock_leaves.tcl
+export ROUTED_CLOCK_SLEW = 0.15
+export ROUTED_CLOCK_BUFFER = sg13g2_buf_4
 export ROUTED_SETUP_MARGIN = 0.03
 export ROUTED_HOLD_MARGIN = 0.05
 
