@@ -74,7 +74,8 @@ dict for {name driver} $drivers {
       }
       set sink [$iterm getInst]
       set block [ord::get_db_block]
-      set buffer_name "[$driver getName]_near_[string map {. _ $ _ \[ _ \] _ / _} [$sink getName]]"
+      # a plain name: the database keeps a register's bus bits escaped, which extracted wires cannot carry
+      regsub -all {[^A-Za-z0-9_]+} "[$driver getName]_near_[$sink getName]" _ buffer_name
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ROUTED_CLOCK_BUFFER)] $buffer_name]
       set near [odb::dbNet_create $block ${buffer_name}_n]
       $near setSigType CLOCK
