@@ -2217,11 +2217,19 @@ Head layouts after the reset handshake mend
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Both tops were laid out anew for the mended handshake (Refresh after resets),
-with the tile of release 1.4 unchanged. The feeders' relays gained the reset
-tree of the merge's relay, because the routed repair had chained 40 buffers on
-feeder 3's reset. The standard part's head is release 1.6, not yet declared,
-signed at both grades from one layout; the derivative's head layout replaces
-its first one. Sign-off figures (run 39):
+with the tile of release 1.4 unchanged. Every relay with more reset pins than the
+fan-out limit (the merge's, the feeders', the configuration's, the loader's and
+the sweep's) sends its reset through a balanced tree built before the flow's
+repair. The clock tree builder is given both cell families, inverters and
+buffers, and at the standard top a distance between tree cells (350 um) that it
+can keep across the macros; where it could not, it had built deeper trees of
+buffers alone, which drew 2.4 mW more than release 1.4's. The standard top's
+routed repair runs three rounds and sizes up, or buffers beside the pin, a
+register clock leaf that its moves leave slow. After the tree the flow repairs
+the shift mode's setup to a 3 ns margin with sizing and buffering alone. The
+standard part's head is release 1.6, not yet declared, signed at 128 MHz and checked at 140 MHz by the checks that change with the
+grade, from one layout; the derivative's head layout replaces its earlier ones. Sign-off
+figures (run 40):
 
 .. list-table::
    :header-rows: 1
@@ -2231,30 +2239,29 @@ its first one. Sign-off figures (run 39):
      - 64 x 64 part at 128 MHz (140 MHz)
      - 128 x 64 part
    * - setup slow, hold fast
-     - +0.714 (+0.044 at 140 MHz), +0.123 ns
-     - +0.142, +0.112 ns
+     - +0.336 (+0.005 at 140 MHz), +0.118 ns
+     - +0.145, +0.105 ns
    * - shift mode, setup slow and hold fast
-     - +4.349, +0.123 ns
-     - -0.986 ns at 28 scan enable pins, +0.112 ns
+     - +5.612, +0.118 ns
+     - -0.769 ns at 12 scan enable pins, +0.105 ns
    * - flat timing, slow setup and fast hold
-     - +0.646, +0.068 ns (+0.035 and +0.068 ns at 140 MHz)
-     - -0.035, +0.108 ns
+     - +0.336, +0.118 ns (+0.024 and +0.118 ns at 140 MHz)
+     - +0.144, +0.105 ns
    * - ``clk`` skew at slow
-     - 0.543 ns
-     - 0.363 ns
+     - 0.492 ns
+     - 0.401 ns
    * - power, own cells and whole top
-     - 44.55 (goal 44.0), 174.04 mW (48.53 (goal 48.1) and 190.02 mW at 140 MHz)
-     - 45.21 (goal 47.5), 185.86 mW
+     - 41.61 (goal 44.0), 171.10 mW (45.34 (goal 48.1) and 186.83 mW at 140 MHz)
+     - 45.02 (goal 47.5), 185.67 mW
    * - own cell area
-     - 693,847 um2
-     - 695,434 um2
+     - 681,853 um2
+     - 694,509 um2
 
-The three misses stand in the pending list. The derivative's scan_en tree,
-built by repair for slew and load alone, takes about 21 ns to the merge across
-its die, more than the 20 ns that the tester's budget leaves; its flat-timing
-miss is a recovery path behind the sweep relay's reset, chained as feeder 3's
-had been. The standard top's own-cell power is over its goal by 0.55 mW, with
-its clock tree cells at 10.06 mW against 7.62 mW in release 1.4's tables.
+The derivative's scan_en tree misses the shift mode's setup by 0.769 ns
+at 12 pins: the flow's placement estimate of it, after its repair, read +3.705
+ns, but the routed tree runs through chains of single-strength buffers at 0.8 ns
+edges and a delay cell of the shift mode's hold repair; the miss stands in the
+pending list.
 
 Timing plan
 -----------

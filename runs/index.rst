@@ -411,3 +411,13 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      - 0, DRC clean
      - 693,847; 44.55 / 174.04 mW
+   * - 40
+     - both tops: refresh after both resets mended, clock trees and relay resets restored, new layouts; sign-off of both tops
+     - e263519
+     - routed, GDS; whole sign-off of the standard top at 128 MHz and of the derivative, the 140 MHz grade by its grade-dependent checks; CI on clean clones
+     - +0.336
+     - 0
+     - +0.118
+     -
+     - 0, DRC clean
+     - 681,853; 41.61 / 171.10 mW

@@ -27,40 +27,40 @@ pse_top,bench_lanes,8
 pse_top,bench_latency_cycles,12
 pse_top,bench_latency_spread_cycles,0
 pse_top,bench_sweep_cycles,512
-pse_top,cell_area_um2,693847
+pse_top,cell_area_um2,681853
 pse_top,core_area_um2,5.13644e+06
 pse_top,die_area_um2,5.23557e+06
-pse_top,excepted_endpoints,463
-pse_top,exceptions,10
-pse_top,hold_slack_ns,0.122997
+pse_top,excepted_endpoints,469
+pse_top,exceptions,11
+pse_top,hold_slack_ns,0.11795
 pse_top,lane_cycles_per_pixel,1
-pse_top,max_delays_ns,7.8
-pse_top,own_power_mw,44.5524
+pse_top,max_delays_ns,9.8
+pse_top,own_power_mw,41.6109
 pse_top,period_ns,7.8125
-pse_top,power_mw,174.04
-pse_top,setup_slack_ns,0.713727
-pse_top,synth_cells,24999
-pse_top,timed_endpoints,43106
-pse_top,wire_length_um,4.87054e+06
+pse_top,power_mw,171.098
+pse_top,setup_slack_ns,0.335974
+pse_top,synth_cells,24983
+pse_top,timed_endpoints,43111
+pse_top,wire_length_um,4.86434e+06
 pse_top_128x64,bench_lanes,8
 pse_top_128x64,bench_latency_cycles,12
 pse_top_128x64,bench_latency_spread_cycles,0
 pse_top_128x64,bench_sweep_cycles,1024
-pse_top_128x64,cell_area_um2,695434
+pse_top_128x64,cell_area_um2,694509
 pse_top_128x64,core_area_um2,6.72453e+06
 pse_top_128x64,die_area_um2,6.84206e+06
-pse_top_128x64,excepted_endpoints,466
-pse_top_128x64,exceptions,10
-pse_top_128x64,hold_slack_ns,0.111511
+pse_top_128x64,excepted_endpoints,472
+pse_top_128x64,exceptions,11
+pse_top_128x64,hold_slack_ns,0.10522
 pse_top_128x64,lane_cycles_per_pixel,1
-pse_top_128x64,max_delays_ns,7.8
-pse_top_128x64,own_power_mw,45.212
+pse_top_128x64,max_delays_ns,9.8
+pse_top_128x64,own_power_mw,45.0186
 pse_top_128x64,period_ns,7.8125
-pse_top_128x64,power_mw,185.86
-pse_top_128x64,setup_slack_ns,-0.986269
-pse_top_128x64,synth_cells,24961
-pse_top_128x64,timed_endpoints,43268
-pse_top_128x64,wire_length_um,5.38495e+06
+pse_top_128x64,power_mw,185.666
+pse_top_128x64,setup_slack_ns,-0.768811
+pse_top_128x64,synth_cells,24973
+pse_top_128x64,timed_endpoints,43273
+pse_top_128x64,wire_length_um,5.20257e+06
 pse_top_140,bench_lanes,8
 pse_top_140,bench_latency_cycles,12
 pse_top_140,bench_latency_spread_cycles,0
