@@ -24,21 +24,22 @@ the same hardened tiles, at 128 MHz.
 
 The head holds two parts, both laid out anew after the handshake around resets
 was mended (specification, Refresh after resets): the refresh after `rst_n`
-now carries the APB registers as they are when the reset ends, the refresh after
-`presetn` carries the reset set, and a CONTROL write that `rst_n` cuts completes
-only once the core holds its set again. The standard 64 x 64 part at the head is
-release 1.6, not yet declared; its function, ports, pins, outline, latencies and
-register map are release 1.4's, and its ID register still reads 0x0000_0104
-until 1.6 is declared. The 128 x 64 derivative is release 1.5, not yet declared
-(ID 0x0001_0105). Both use release 1.4's tile, whose GDS and netlist are 1.4's
-byte for byte. The head's layouts are those of commit fef0e4c (top GDS
-2bc56739..., derivative GDS 0d1cb064..., tile GDS 1628b5e4...), held to their
-hashes in `releases/layouts.tsv` (rebuilt to them again at 37362f5), and run through sign-off in run 39 as below.
+carries the APB registers as they are when the reset ends, the refresh after
+`presetn` carries the reset set, also where `rst_n` ended a few ns before
+`presetn`, and a CONTROL write that `rst_n` cuts completes only once the core
+holds its set again. The standard 64 x 64 part at the head is release 1.6, not
+yet declared; its function, ports, pins, outline, latencies and register map are
+release 1.4's, and its ID register still reads 0x0000_0104 until 1.6 is
+declared. The 128 x 64 derivative is release 1.5, not yet declared (ID
+0x0001_0105). Both use release 1.4's tile, whose GDS and netlist are 1.4's byte
+for byte. The head's layouts are those of commit e263519 (top GDS 595983b4...,
+derivative GDS afd8060f..., tile GDS 1628b5e4...), held to their hashes in
+`releases/layouts.tsv`, and run through sign-off in run 40 as below.
 
 | Release | Declared by commit | Layouts of commit | Top GDS (sha256) | Tile GDS (sha256) |
 |---|---|---|---|---|
-| 1.6 (head, not declared) | - | fef0e4c | 2bc56739... | 1628b5e4... (1.4's) |
-| 1.5 (derivative, `pse_top_128x64`, not declared) | - | fef0e4c | 0d1cb064... | 1628b5e4... (1.4's) |
+| 1.6 (head, not declared) | - | e263519 | 595983b4... | 1628b5e4... (1.4's) |
+| 1.5 (derivative, `pse_top_128x64`, not declared) | - | e263519 | afd8060f... | 1628b5e4... (1.4's) |
 | 1.4 | 93d7b4c | 6cfd369 | 2eead1be... | 1628b5e4... |
 | 1.3 | 780f827 | 8745375 | 78b5f30b... | 0997f293... |
 | 1.2 | d70c4f5 | f56cdb8 | 79d4da13... | 60e11281... (1.0's) |
@@ -61,65 +62,68 @@ and runs at each declaration (last at 1.4's, run 36). The release data that the
 model writes beside the cases gives each release's ID value and latencies
 (specification, Release data).
 
-Run 39 signed the head at commit fef0e4c's layouts, one whole sign-off run at a
-time, the tile's first. `pse_tile` and `pse_tile_140` give SIGNOFF PASS (29
-passed each; release 1.4's tile, run again because scan_en is now timed in its
-shift mode). The standard top passes 30 checks at each grade and misses one
-goal, its own cells' power: 44.55 mW against 44.0 mW at 128 MHz (SIGNOFF FAIL,
-run before the miss was listed) and 48.53 mW against 48.1 mW at 140 MHz
-(SIGNOFF OPEN). The derivative passes 30 checks and misses the shift mode's
-setup at 28 scan enable pins (-0.986 ns, SIGNOFF FAIL, listed since), and its
-flat timing misses by -0.035 ns. Neither top of the head is signed off.
-The `--release` runs were not
-repeated at the head. A CI run (`.ci/run`) on a clean clone of 697cb24 passed in
-71 minutes, with both parts' head layouts and release 1.4's rebuilt to their
-hashes. Every figure names its run in [runs/](runs/index.rst); the columns of
-release 1.3 and 1.4 below are those releases' own runs.
+Run 40 ran sign-off on the head at commit e263519's layouts, one whole run at a
+time. The tile's layout is release 1.4's, unchanged since run 39, whose
+`pse_tile` and `pse_tile_140` runs (SIGNOFF PASS, 29 passed each) stand; they
+were not run again. The derivative gives SIGNOFF OPEN (30 passed; open: the shift
+mode's setup, -0.769 ns at 12 scan enable pins, listed in `signoff/pending`).
+The standard top at 128 MHz gives SIGNOFF PASS (31 passed). At 140 MHz the standard top was not
+run whole on this layout: a run of the checks that change with the grade
+(`--only` placement, size, bench, parasitics, corners, slack, clocks,
+electrical, sdc, constrained, exceptions, power, ir, goals) passed all 14
+(SIGNOFF PARTIAL), setup +0.005 ns at slow; the other checks read the same
+layout and RTL as the 128 MHz run. The own cells' power, over its goal in run
+39, is 41.61 mW at 128 MHz (goal 44.0) and 45.34 mW at 140 MHz (goal 48.1), and
+the derivative's flat timing is +0.144 ns. The `--release` runs were not
+repeated at the head. A CI run (`.ci/run`) on a clean clone of e263519 passed
+in about 75 minutes, with both parts' head layouts and release 1.4's rebuilt to
+their hashes. Every figure names its run in
+[runs/](runs/index.rst); the columns of release 1.3 and 1.4 below are those
+releases' own runs.
 
-| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Head at 128 / 140 MHz and the derivative (run 39, layouts of fef0e4c; not signed off: misses listed) |
+| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Head at 128 / 140 MHz and the derivative (run 40, layouts of e263519; 140 MHz by grade-dependent checks only; derivative OPEN, miss listed) |
 |---|---|---|---|---| --- |
-| Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | as required; sdc, constrained and crossings pass in every configuration |
-| Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.714 / +1.428 / +1.821 ns at 128 MHz; +0.044 / +0.758 / +1.151 ns at 140 MHz; derivative +0.142 / +1.145 / +1.665 ns |
-| Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns | +0.364 / +0.218 / +0.123 ns (both grades); derivative +0.292 / +0.181 / +0.112 ns |
-| Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns | release 1.4's tile, run again for its shift mode: +0.447 / +0.116 ns at 128 MHz, +0.036 / +0.116 ns at 140 MHz (SIGNOFF PASS both) |
-| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | scan_en now timed: top +4.349 / +0.123 ns, tile +16.10 / +0.116 ns; derivative -0.986 ns (MISSED, 28 scan enable pins) / +0.112 ns; chains shifted in CI (4, 20, 20) |
-| Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout | 5,940 top clock pins, 198 gates |
-| Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns | slow setup +0.646, fast hold +0.068 ns at 128 MHz; slow setup +0.035, fast hold +0.068 ns at 140 MHz; derivative slow -0.035 ns (MISSED, a chained reset), fast hold +0.108 ns |
-| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met; port skew 0.340 ns (derivative 0.200 ns) |
+| Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | as required; sdc, constrained and crossings pass in every configuration run |
+| Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.336 / +0.948 / +1.288 ns at 128 MHz; +0.005 / +0.824 / +1.198 ns at 140 MHz; derivative +0.145 / +1.089 / +1.402 ns |
+| Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns | +0.390 / +0.215 / +0.118 ns at 128 MHz, +0.390 / +0.215 / +0.118 ns at 140 MHz; derivative +0.331 / +0.194 / +0.105 ns |
+| Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns | release 1.4's tile, unchanged; its run 39 sign-off stands: +0.447 / +0.116 ns at 128 MHz, +0.036 / +0.116 ns at 140 MHz (SIGNOFF PASS both) |
+| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | scan_en timed: top +5.612 / +0.118 ns, tile +16.10 / +0.116 ns (run 39); derivative -0.769 ns (MISSED, 12 scan enable pins, listed) / +0.105 ns |
+| Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout | 5,913 top registers, 198 gates |
+| Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns | slow setup +0.336, fast hold +0.118 ns at 128 MHz; slow setup +0.024, fast hold +0.118 ns at 140 MHz; derivative slow +0.144, fast hold +0.105 ns |
+| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met; port skew 0.349 ns at 128 MHz, 0.349 ns at 140 MHz (derivative 0.213 ns) |
 | Latency, read to drive line | fixed, same for every group, at most 21 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 |
 | Throughput | one pixel a cycle a lane | 512 cycles a sweep, 8 lanes | 512 cycles a sweep (4.0 us), 8 lanes | 512 cycles a sweep (3.66 us), 8 lanes | as 1.4; derivative 1,024 cycles a sweep |
-| Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 16/16 and 24/24 with reset_refresh; derivative 15/15 and 22/22; one lane per tile 11 runs |
-| Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | top 99.41 / 99.0%, derivative 99.42 / 99.01% |
-| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | top 26/30, 16/20; derivative 26/30, 16/20 (survivors in run 39) |
-| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | top 5 of 5, tile 2 of 2, derivative 7 of 7 |
+| Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 16/16 and 24/24 with the new reset_refresh cases; derivative 15/15 and 22/22; one lane per tile 11 runs |
+| Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | top 99.41 / 99.02%, derivative 99.42 / 99.02% |
+| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | top 26/30, 17/20; derivative 26/30, 16/20 (survivors in run 40) |
+| Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | top 5 of 5, tile 2 of 2 (run 39), derivative 7 of 7 |
 | ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same | 0x0000_0104 (1.6 not declared); derivative 0x0001_0105 |
 | Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout | as 1.4; derivative as 1.5 |
-| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | not measured on these layouts |
+| Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | top 63.8% placed (CI's floorplan check of these layouts); routed not measured |
 | Channels between tiles | at most 30 um | 29.82 um | 29.82 um | 29.82 um | 29.82 um |
-| Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same | top 24,999; derivative 24,961 |
-| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | top 693,847 um2 (goal 702,200); derivative 695,434 um2 (goal 715,350) |
-| Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 44.55 mW (MISSED, goal 44.0), top 174.04 mW at 128 MHz; own cells 48.53 mW (MISSED, goal 48.1), top 190.02 mW (193.0) at 140 MHz; derivative 45.21 (47.5), 185.86 mW (196.4) |
-| Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.276%, derivative 0.168% |
+| Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same | top 24,983; derivative 24,973 |
+| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | top 681,853 um2 (goal 702,200); derivative 694,509 um2 (goal 715,350) |
+| Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 41.61 mW (goal 44.0), top 171.10 mW at 128 MHz; own cells 45.34 mW (48.1), top 186.83 mW (193.0) at 140 MHz; derivative 45.02 (47.5), 185.67 mW (196.4) |
+| Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.221%, derivative 0.173% |
 | Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout | clean |
-| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | at 128 MHz on sign-off's extraction (make stage-report-top GRADE=128): tile E4 83.9, E5 82.4, E9 79.9%; top E9 79.3, E10 79.7, E11 85.4, E12 85.6% (93.4 and 93.7% of 7.1428 ns); derivative: CI's report on the flow's extraction passes |
-| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (widest 23 and 22) |
-| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.543 ns (aim 0.42, open); derivative 0.363 ns (aim 0.50) |
-| SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | about 1.1 ns early; read paths within the setup figures above |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | 128 MHz (make handoff GRADE=128): manifests of 17 files (the top's records its sign-off verdict FAIL); SDC within 2.9 ps of sign-off at every mode and corner; Liberty passes at both levels, max and min; 140 MHz and the derivative not written |
-| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run |
-| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts and 1.4 from its record on a clean clone (CI, 697cb24) |
+| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | top not reported on these layouts on sign-off's extraction (CI reports it on the flow's); derivative on sign-off's extraction: E9 82.8, E10 86.6, E11 94.2, E12 90.7% |
+| Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (derivative widest 22) |
+| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.492 ns at 128 MHz, 0.492 ns at 140 MHz (aim 0.42, open); derivative 0.401 ns (aim 0.50) |
+| SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.03 to 1.31 ns early at the top, 1.07 to 1.15 ns at the derivative (flow, after the tree); read paths within the setup figures above |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for these layouts |
+| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run; the flow's routed setup at 7.1428 ns read +0.024 ns, sign-off's +0.005 ns |
+| Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts of both parts and release 1.4 from its record, on a clean clone of e263519 (CI) |
 
-Excerpts of the head's reports (run 39):
+Excerpts of the head's reports (run 40):
 
 ```
-SIGNOFF PASS pse_tile: 29 passed; SIGNOFF PASS pse_tile_140: 29 passed
-SIGNOFF FAIL pse_top (not signed off): 30 passed; failed: goals
-FAIL  goals        6 of 7 items passed (own_power_mw: 44.552, at most 44)
-SIGNOFF FAIL pse_top_128x64 (not signed off): 30 passed; failed: slack
-fail setup/shift/slow_1p08V_125C: -0.98627 ns, scan_en to u_merge.e11_empty[26]/SCE; 28 of 18867 endpoints miss
-SIGNOFF OPEN pse_top_140 (not signed off): 30 passed; open: goals (own_power_mw: 48.527, at most 48.1)
-flat slow setup WNS 0.646, fast hold WNS 0.068 ns (standard top, 128 MHz); derivative slow -0.035 ns
-CI PASS (clean clone of 697cb24, 4,278 s)
+SIGNOFF PASS pse_top: 31 passed; not applicable: frozen, rebuilt, record
+PASS  goals        7 of 7 items passed (own_power_mw 41.61, at most 44; power_mw 171.10)
+SIGNOFF OPEN pse_top_128x64 (not signed off): 30 passed; open: slack; not applicable: frozen, rebuilt, record
+fail setup/shift/slow_1p08V_125C: -0.76881 ns, scan_en to u_feeder3.read0_data_q[35]$_DFF_PP0_/SCE; 12 of 18869 endpoints miss
+SIGNOFF PARTIAL pse_top_140 (not signed off): 14 passed (--only, the checks that change with the grade)
+figures (140 MHz): power_mw=186.83 own_power_mw=45.34 setup_slack_ns=0.005156 hold_slack_ns=0.11795
+flat slow setup WNS 0.336, fast hold WNS 0.118 ns (128 MHz); 0.024 / 0.118 ns (140 MHz); derivative 0.144 / 0.105 ns
 ```
 
 Release 1.4's signed runs, on its own layouts:
@@ -149,39 +153,35 @@ MHz and 606 at 140 MHz, top 2,823 and 1,720, against 1.3's 557 and 1,696 (1.3's
 tables; the 594 that 1.3's README gave for the tile was not traced to them). At
 128 MHz the same cells have 0.67 ns more slack, so more of them pass 1 ns.
 
-Closed at the head (run 39): the handshake around resets, with the refresh
-after `rst_n` carrying the registers as the reset ends, the refresh after
-`presetn` carrying the reset set, and a CONTROL write that `rst_n` cuts
-completing with PENDING and CORE_READY set (testbench run `reset_refresh`, both
-parts and one lane per tile); scan_en timed as data in the shift mode at both
-levels; CI failing on routed setup or hold below zero at either corner of every
-level unless `signoff/pending` lists it, and on placed slack beyond a listed
-row's figure or endpoints; `make signoff` building every level and signing every
-configuration; the feeders' resets on balanced trees; release 1.4 rebuilt from
-its record.
+Closed at the head (run 40): the refresh after both resets carries the reset
+set wherever `presetn` ends last, judged on an early view of the core's reset
+(`u_early_sync`, testbench cases after both resets at both parts, both grades
+and one lane per tile); the standard top's own-cell power back under its goal at
+both grades, with a clock tree of both cell families at a distance the builder
+keeps; the derivative's flat timing, with every wide relay reset on a balanced
+tree; the standard top's routed timing at 7.1428 ns in three rounds, with slow
+register clock edges that the rounds' moves leave mended.
 
 Open:
 
-- The standard top's own cells draw 44.55 mW at 128 MHz against the goal of
-  44.0 mW (48.53 mW against 48.1 mW at 140 MHz), in `signoff/pending`. The clock tree cells take
-  10.06 mW of it, against 7.62 mW in release 1.4's tables.
-- The derivative misses the shift mode's setup on 28 scan enable pins of the
-  merge (-0.986 ns at slow), because the flow builds the scan_en tree by slew and
-  load alone, and its flat timing by -0.035 ns on a recovery path behind a
-  chained sweep reset; both in `signoff/pending`, each with the measure that the
-  next layout needs (run 39).
-- The top's `clk` skew is 0.543 ns at slow against the aim of 0.42 ns (release
-  1.4: 0.589 ns), in `signoff/pending`.
+- The derivative misses the shift mode's setup at 12 scan enable pins (-0.769 ns
+  at slow), in `signoff/pending`: the flow's repair of that mode's setup works on
+  placement estimates, which read the routed scan_en tree about 4.5 ns short; a
+  repair on the routed layout is not written.
+- The standard top at 140 MHz was not run whole on the head's layout; its
+  grade-dependent checks passed in an `--only` run (SIGNOFF PARTIAL), with setup
+  at +0.005 ns.
+- The top's `clk` skew is 0.492 ns at slow (both grades, one layout)
+  against the aim of 0.42 ns, in `signoff/pending`.
 - Release 1.6 (the head) and 1.5 (the derivative) are not declared: no
-  `--release` run, correlation, clock tree report or power analysis were made
-  on these layouts, and hand-off views only for the standard part at 128 MHz;
-  the standard part's ID still reads 1.4's.
+  `--release` run, correlation, clock tree report, hand-off views or power
+  analysis were made on these layouts, nor the stage reports on sign-off's
+  extraction of the standard top; the standard part's ID still reads 1.4's.
 - The top's placed timing misses on the SRAM reads and hold before the SRAM
   clocks are hung, held by `signoff/pending` to its figure and endpoints.
-- Mutant survivors (run 39): the standard top 4 of 30 and 4 of 20, the
-  derivative the same kinds; each explained in runs 38 and 39, 108 and the new
-  19 by reasoning alone. The tile's 27, 90 and 94 show only on inputs that the
-  interface forbids.
+- Mutant survivors (run 40): the standard top 4 of 30 and 3 of 20, the derivative 4 of
+  30 and 4 of 20, of the kinds explained in runs 38 and 39. The tile's 27, 90
+  and 94 show only on inputs that the interface forbids.
 - Cells that drive a single tree cell remain, each kept with its reason; area
   recovery after routing stays set aside at the top (review row R13-7).
 - Spare flops are on no scan chain; glitch power is not counted; the typical
@@ -217,6 +217,7 @@ in [tools/README.rst](tools/README.rst).
 | `make bench-lanes1` | the testbench runs at one lane per tile |
 | `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
 | `make scan-shift-top`, `make reset-sim`, `make stage-report-top`, `make flat-timing` | the project's own checks; those of signed layouts take `GRADE=140` or `GRADE=128` |
+| `make clock-power` | the clock group of a quick power report on each top's routed layout, to rank clock trees built from one netlist |
 | `make clock-tree-report`, `make gate-activity` | a layout's clock tree figures; each clock gate's open share and each slot stage's data toggles on the workload |
 | `make power-analysis` | sign-off's power of both levels at 128 and 140 MHz by kind, group, unit and workload phase, against release 1.3, in `build/analysis/` and `doc/power_area_tables_1.4.rst` |
 | `make correlation` | the flow's routed timing of the head's top against sign-off's, on sign-off's 20 worst endpoints |
