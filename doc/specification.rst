@@ -2227,8 +2227,8 @@ buffers alone, which drew 2.4 mW more than release 1.4's. The standard top's
 routed repair runs three rounds and sizes up, or buffers beside the pin, a
 register clock leaf that its moves leave slow. After the tree the flow repairs
 the shift mode's setup to a 3 ns margin with sizing and buffering alone. The
-standard part's head is release 1.6, not yet declared, signed at 128 MHz and checked at 140 MHz by the checks that change with the
-grade, from one layout; the derivative's head layout replaces its earlier ones. Sign-off
+standard part's head is release 1.6, not yet declared, signed at both grades
+from one layout; the derivative's head layout replaces its earlier ones. Sign-off
 figures (run 40):
 
 .. list-table::

@@ -414,7 +414,7 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
    * - 40
      - both tops: refresh after both resets mended, clock trees and relay resets restored, new layouts; sign-off of both tops
      - e263519
-     - routed, GDS; whole sign-off of the standard top at 128 MHz and of the derivative, the 140 MHz grade by its grade-dependent checks; CI on clean clones
+     - routed, GDS; whole sign-off of the standard top at both grades and of the derivative; CI on a clean clone
      - +0.336
      - 0
      - +0.118

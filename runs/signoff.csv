@@ -65,18 +65,18 @@ pse_top_140,bench_lanes,8
 pse_top_140,bench_latency_cycles,12
 pse_top_140,bench_latency_spread_cycles,0
 pse_top_140,bench_sweep_cycles,512
-pse_top_140,cell_area_um2,693847
+pse_top_140,cell_area_um2,681853
 pse_top_140,core_area_um2,5.13644e+06
 pse_top_140,die_area_um2,5.23557e+06
-pse_top_140,excepted_endpoints,463
-pse_top_140,exceptions,10
-pse_top_140,hold_slack_ns,0.122997
+pse_top_140,excepted_endpoints,469
+pse_top_140,exceptions,11
+pse_top_140,hold_slack_ns,0.11795
 pse_top_140,lane_cycles_per_pixel,1
-pse_top_140,max_delays_ns,7.1
-pse_top_140,own_power_mw,48.5269
+pse_top_140,max_delays_ns,9.1
+pse_top_140,own_power_mw,45.3384
 pse_top_140,period_ns,7.1428
-pse_top_140,power_mw,190.02
-pse_top_140,setup_slack_ns,0.044027
-pse_top_140,synth_cells,24999
-pse_top_140,timed_endpoints,43106
-pse_top_140,wire_length_um,4.87054e+06
+pse_top_140,power_mw,186.831
+pse_top_140,setup_slack_ns,0.005156
+pse_top_140,synth_cells,24983
+pse_top_140,timed_endpoints,43111
+pse_top_140,wire_length_um,4.86434e+06
