@@ -352,20 +352,6 @@ tree_libs = $(CELL_LIBS_$(2)) $(if $(filter top,$(1)),$(TREE_SRAM_LIBS_$(2)) $(T
 tree_signoff_spef = slow $(1)/parasitics/$(SIGNOFF_CORNER_slow).spef typ $(1)/parasitics/$(SIGNOFF_CORNER_typ).spef \
   fast $(1)/parasitics/$(SIGNOFF_CORNER_fast).spef
 
-# The clock group of a quick power report on each top's routed layout (scripts/clock_power.tcl), which
-# ranks clock trees built from one netlist; sign-off's power check gives the workload figures.
-CLOCK_POWER_DIR = $(BUILD_DIR)/checks/clock_power
-.PHONY: clock-power
-clock-power: $(TOP_RESULTS)/6_final.odb $(DERIV_RESULTS)/6_final.odb
-	@mkdir -p $(CLOCK_POWER_DIR)
-	CLOCK_POWER_ODB=$(TOP_RESULTS)/6_final.odb CLOCK_POWER_PERIOD=7.8125 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  CLOCK_POWER_LIBS="$(TYPICAL_LIBERTY) $(PLATFORM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(TILE_VIEWS)/pse_tile_typ.lib" \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/clock_power.tcl >$(CLOCK_POWER_DIR)/pse_top.rpt 2>&1
-	CLOCK_POWER_ODB=$(DERIV_RESULTS)/6_final.odb CLOCK_POWER_PERIOD=7.8125 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  CLOCK_POWER_LIBS="$(TYPICAL_LIBERTY) $(PLATFORM_DIR)/lib/$(DERIV_SRAM)_typ_1p20V_25C.lib $(TILE_VIEWS)/pse_tile_typ.lib" \
-	  $(LAYOUT_EXE) -threads $(NUM_CORES) -exit $(PSE_ROOT)/scripts/clock_power.tcl >$(CLOCK_POWER_DIR)/$(DERIV).rpt 2>&1
-	@grep -H -e '^Clock ' -e '^clock tree cells' $(CLOCK_POWER_DIR)/pse_top.rpt $(CLOCK_POWER_DIR)/$(DERIV).rpt
-
 clock-tree-report:
 	@mkdir -p $(TREE_DIR)
 	PSE_CLK_PERIOD=$(CHECK_PERIOD) TREE_LAYOUT=$(TREE_LAYOUT) TREE_SDC=$(TREE_SDC_$(TREE_LEVEL)) TREE_LEFS="$(TREE_LEFS_$(TREE_LEVEL))" \

@@ -68,8 +68,10 @@ first layouts show the same warning. On the mended RTL the builder, warning agai
 Each try below is one layout of the standard top at 7.1428 ns (the first five on
 ee2043d's RTL, the last on 314e8b4's), read at the tree step (``FLW-1302``, after
 the trim) and with the clock group of a quick power report at typical on
-placement-estimated wires, clocks only (the commands of ``make clock-power``,
-committed after the tries as ``scripts/clock_power.tcl``):
+placement-estimated wires, clocks only (``scripts/clock_power.tcl`` as committed in
+d16d657, ``git show d16d657:scripts/clock_power.tcl``; it was taken out again, since
+``make clock-tree-report`` already reports the tree's power at typical with clock
+activity alone, on sign-off's extraction, which was not run on these layouts):
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +199,7 @@ Layouts
    * - placed setup / hold (ideal clocks)
      - -0.206 / -0.191 ns
      - -0.431 / -0.452 ns
-   * - clock group of ``make clock-power`` (typical, clocks only; the standard top's on its layout before the clock leaf step, GDS 50ed8917...)
+   * - clock group of d16d657's ``scripts/clock_power.tcl`` (typical, clocks only; the standard top's on its layout before the clock leaf step, GDS 50ed8917...)
      - 5.87 mW, 1,792 tree cells (99 ``sg13g2_buf_8``, 21 ``sg13g2_buf_16``)
      - 7.59 mW, 2,364 tree cells
    * - GDS

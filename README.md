@@ -210,7 +210,6 @@ in [tools/README.rst](tools/README.rst).
 | `make bench-lanes1` | the testbench runs at one lane per tile |
 | `make equiv-tile`, `make equiv-top` | equivalence of a level's last netlist with the RTL |
 | `make scan-shift-top`, `make reset-sim`, `make stage-report-top`, `make flat-timing` | the project's own checks; those of signed layouts take `GRADE=140` or `GRADE=128` |
-| `make clock-power` | the clock group of a quick power report on each top's routed layout, to rank clock trees built from one netlist |
 | `make clock-tree-report`, `make gate-activity` | a layout's clock tree figures; each clock gate's open share and each slot stage's data toggles on the workload |
 | `make power-analysis` | sign-off's power of both levels at 128 and 140 MHz by kind, group, unit and workload phase, against release 1.3, in `build/analysis/` and `doc/power_area_tables_1.4.rst` |
 | `make correlation` | the flow's routed timing of the head's top against sign-off's, on sign-off's 20 worst endpoints |
