@@ -842,8 +842,10 @@ Requests that meet
        set if ``presetn`` ends last, however little ``rst_n`` leads it, and the
        APB registers as they are when ``rst_n`` ends if ``rst_n`` ends last. An
        ``rst_n`` ending in the first two ``pclk`` cycles after ``presetn``
-       counts either way; both then give the reset values. CORE_READY rises
-       when the refresh arrives, and the next accepted trigger applies it.
+       counts either way; where it counts as the later, an RW write that
+       completes by the seventh ``pclk`` edge after ``presetn`` rises may reach
+       the refresh. CORE_READY rises when the refresh arrives, and the next
+       accepted trigger applies it.
    * - APB access while ``presetn`` is low
      - No transfer completes from the fourth ``pclk`` edge after ``presetn``
        falls. One that completes before it has the effect of an access made

@@ -401,9 +401,9 @@ trigger.
 * Where the two resets overlap, the refresh follows the later one. It carries the
   reset set if ``presetn`` ends last, by any lead of ``rst_n``, and the APB
   registers as they are then if ``rst_n`` ends last. An ``rst_n`` that ends in
-  the first two ``pclk`` cycles after ``presetn`` may count either way. No
-  access takes effect before the APB logic's first edge, so both give the reset
-  values.
+  the first two ``pclk`` cycles after ``presetn`` may count either way. Where it
+  counts as the later, an RW write that completes by the seventh ``pclk`` edge
+  after ``presetn`` rises may reach the refresh.
 
 A reset of the core withdraws the command in flight. The APB side drops its
 request, and a CONTROL write that was waiting goes back to the command policy,

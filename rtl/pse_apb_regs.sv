@@ -214,8 +214,9 @@ module pse_apb_regs
   // The refresh carries the reset set unless the core's reset is seen after presetn ends. That is judged
   // on the early view of it (early_in_reset), which ends before the first edge of this logic wherever
   // rst_n ends before presetn. The relayed view (core_in_reset) ends a clk edge later and two pclk edges
-  // after that, and would take an rst_n that ended first for the later one. rst_n ending in the first
-  // pclk cycles after presetn may go either way; both sets are then the reset values.
+  // after that, and would take an rst_n that ended first for the later one. rst_n ending in the first two
+  // pclk cycles after presetn may go either way; where it counts as the later, an RW write that completes
+  // by the seventh pclk edge after presetn rises may reach the refresh.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       refresh_pending <= 1'b1;
