@@ -182,6 +182,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PSE_FLOW)/pse_top/route.tcl
 # rounds at most, each routed again and extracted; setup and hold margins against that extraction.
 export POST_DETAIL_ROUTE_TCL = $(PSE_FLOW)/common/routed_stage.tcl
 export ROUTED_ROUNDS = 2
+# After each round's repairs the shift mode's setup is repaired again on the extraction (routed_shift.tcl).
+export ROUTED_AFTER_REPAIR_TCL = $(PSE_FLOW)/pse_top_128x64/routed_shift.tcl
+export ROUTED_SHIFT_SETUP_MARGIN = 1.0
 export ROUTED_SETUP_MARGIN = 0.03
 export ROUTED_HOLD_MARGIN = 0.05
 
