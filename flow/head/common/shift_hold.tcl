@@ -21,14 +21,10 @@ source $::env(PSE_FLOW)/common/load_constraints.tcl
 # scan_en is free there and timed against each clock, so its tree to every scan mux and clock gate is
 # held into the registers of both clocks.
 if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne ""} {
-  unset_case_analysis $scan_enable
-  read_sdc $::env(SHIFT_SDC)
-  foreach clock [all_clocks] {
-    set_propagated_clock $clock
-  }
+  source $::env(PSE_FLOW)/common/shift_view.tcl
+  shift_view_load
   shift_hold_figures 972 "shift mode hold" "before repair"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   shift_hold_figures 973 "shift mode hold" "after repair"
-  unset_case_analysis [get_ports test_mode]
-  source $::env(PSE_FLOW)/common/load_constraints.tcl
+  shift_view_restore
 }

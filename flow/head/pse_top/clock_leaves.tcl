@@ -22,6 +22,17 @@ proc leaf_slews {} {
   return $slow_pins
 }
 
+# the slowest edge at an input pin of a net
+proc leaf_worst {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
 set sized 0
 set left 0
 set buffered 0
@@ -47,15 +58,6 @@ dict for {name driver} $drivers {
     continue
   }
   set net [[$driver findITerm [expr {$family eq "sg13g2_inv_" ? "Y" : "X"}]] getNet]
-  proc leaf_worst {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-      }
-    }
-    return $worst
-  }
   set size ""
   foreach size $larger {
     replace_cell $driver ${family}$size

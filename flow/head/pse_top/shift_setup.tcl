@@ -4,11 +4,8 @@
 # margin covers the routed wires, which the estimates here miss by some ns on that tree. The level's own
 # constraints are read again afterwards.
 if {[info exists ::env(SHIFT_SETUP_MARGIN)] && $::env(SHIFT_SETUP_MARGIN) ne ""} {
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-  read_sdc $::env(SHIFT_SDC)
-  foreach clock [all_clocks] {
-    set_propagated_clock $clock
-  }
+  source $::env(PSE_FLOW)/common/shift_view.tcl
+  shift_view_load
   utl::info FLW 974 [format "shift mode setup slow before repair: WNS %.3f TNS %.3f ns" \
     [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
   # Only sizing up and buffering on the paths under the margin: a repair with every move took slack
@@ -19,6 +16,5 @@ if {[info exists ::env(SHIFT_SETUP_MARGIN)] && $::env(SHIFT_SETUP_MARGIN) ne ""}
   }
   utl::info FLW 975 [format "shift mode setup slow after repair: WNS %.3f TNS %.3f ns" \
     [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
-  unset_case_analysis [get_ports test_mode]
-  source $::env(PSE_FLOW)/common/load_constraints.tcl
+  shift_view_restore
 }
