@@ -2226,10 +2226,12 @@ can keep across the macros; where it could not, it had built deeper trees of
 buffers alone, which drew 2.4 mW more than release 1.4's. The standard top's
 routed repair runs three rounds and sizes up, or buffers beside the pin, a
 register clock leaf that its moves leave slow. After the tree the flow repairs
-the shift mode's setup to a 3 ns margin with sizing and buffering alone. The
-standard part's head is release 1.6, not yet declared, signed at both grades
-from one layout; the derivative's head layout replaces its earlier ones. Sign-off
-figures (run 40):
+the shift mode's setup to a 3 ns margin with sizing and buffering alone, on
+placement estimates; the derivative repairs it again after each routed round,
+on the routed extraction, to a 1 ns margin. The standard part's head is release
+1.6, not yet declared, signed at both grades from one layout; the derivative's
+head layout replaces its earlier ones. Sign-off figures (the standard part's
+run 40, the derivative's run 41):
 
 .. list-table::
    :header-rows: 1
@@ -2243,25 +2245,23 @@ figures (run 40):
      - +0.145, +0.105 ns
    * - shift mode, setup slow and hold fast
      - +5.612, +0.118 ns
-     - -0.769 ns at 12 scan enable pins, +0.105 ns
+     - +1.617, +0.105 ns
    * - flat timing, slow setup and fast hold
      - +0.336, +0.118 ns (+0.024 and +0.118 ns at 140 MHz)
      - +0.144, +0.105 ns
    * - ``clk`` skew at slow
      - 0.492 ns
-     - 0.401 ns
+     - 0.400 ns
    * - power, own cells and whole top
      - 41.61 (goal 44.0), 171.10 mW (45.34 (goal 48.1) and 186.83 mW at 140 MHz)
      - 45.02 (goal 47.5), 185.67 mW
    * - own cell area
      - 681,853 um2
-     - 694,509 um2
+     - 694,610 um2
 
-The derivative's scan_en tree misses the shift mode's setup by 0.769 ns
-at 12 pins: the flow's placement estimate of it, after its repair, read +3.705
-ns, but the routed tree runs through chains of single-strength buffers at 0.8 ns
-edges and a delay cell of the shift mode's hold repair; the miss stands in the
-pending list.
+The derivative's scan_en tree runs across a die 32% wider than the standard
+part's, and placement estimates read it about 4.5 ns faster than its routed
+wires; hence the second repair, on the extraction that sign-off also reads.
 
 Timing plan
 -----------

@@ -421,3 +421,13 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
      -
      - 0, DRC clean
      - 681,853; 41.61 / 171.10 mW
+   * - 41
+     - derivative: shift-mode setup repaired on the routed extraction, new layout; sign-off of the derivative
+     - 53aacfc
+     - routed, GDS; whole sign-off of the derivative; CI on a clean clone
+     - +0.145
+     - 0
+     - +0.105
+     -
+     - 0, DRC clean
+     - 694,610; 45.02 / 185.67 mW

@@ -46,7 +46,7 @@ pse_top_128x64,bench_lanes,8
 pse_top_128x64,bench_latency_cycles,12
 pse_top_128x64,bench_latency_spread_cycles,0
 pse_top_128x64,bench_sweep_cycles,1024
-pse_top_128x64,cell_area_um2,694509
+pse_top_128x64,cell_area_um2,694610
 pse_top_128x64,core_area_um2,6.72453e+06
 pse_top_128x64,die_area_um2,6.84206e+06
 pse_top_128x64,excepted_endpoints,472
@@ -54,13 +54,13 @@ pse_top_128x64,exceptions,11
 pse_top_128x64,hold_slack_ns,0.10522
 pse_top_128x64,lane_cycles_per_pixel,1
 pse_top_128x64,max_delays_ns,9.8
-pse_top_128x64,own_power_mw,45.0186
+pse_top_128x64,own_power_mw,45.0201
 pse_top_128x64,period_ns,7.8125
-pse_top_128x64,power_mw,185.666
-pse_top_128x64,setup_slack_ns,-0.768811
+pse_top_128x64,power_mw,185.668
+pse_top_128x64,setup_slack_ns,0.14455
 pse_top_128x64,synth_cells,24973
 pse_top_128x64,timed_endpoints,43273
-pse_top_128x64,wire_length_um,5.20257e+06
+pse_top_128x64,wire_length_um,5.20156e+06
 pse_top_140,bench_lanes,8
 pse_top_140,bench_latency_cycles,12
 pse_top_140,bench_latency_spread_cycles,0

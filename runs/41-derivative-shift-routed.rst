@@ -1,0 +1,119 @@
+41: Derivative's shift-mode setup repaired on the routed layout; refresh window after both resets stated
+=========================================================================================================
+
+Run 40 left the derivative at SIGNOFF OPEN: sign-off's slack check found its
+scan_en tree 0.769 ns short of the shift mode's setup at 12 scan enable pins at
+slow, while the flow's repair of that mode, which works on placement estimates
+after the tree, read +3.705 ns. This run adds a repair of that mode's setup on
+the routed extraction, lays the derivative out again and signs it. The standard
+top and the tile are unchanged. It also corrects a claim of the interface
+reference and the specification on the refresh after both resets.
+
+Refresh after both resets
+-------------------------
+
+Interface, Requests that meet, and the specification, Refresh after resets, had
+said that an ``rst_n`` ending in the first two ``pclk`` cycles after ``presetn``
+gives the reset values whichever reset counts as the later. Where ``rst_n``
+counts as the later one, the refresh carries the APB registers as they are when
+the command side loads its hold registers, and that is at the seventh ``pclk``
+edge after ``presetn`` rises at the earliest: the APB logic's first edge is the
+fourth, and ``pse_cdc_command`` counts three edges of start-up before it issues
+anything. An RW write takes effect at the edge that ends its setup phase and
+completes at the next, so one that completes by the seventh edge may reach the
+refresh. Both documents and the comment above the reset-set register in
+``rtl/pse_apb_regs.sv`` now say so (6bd1f93). The bound was read from the RTL,
+not simulated in this run; the testbench's ``reset_refresh`` cases after both
+resets write with their setup phase at p - 1 to p + 2 and expect FRONT 0, which
+holds, since there ``rst_n`` ends before ``presetn``.
+
+The comment changes no logic: the standard top, the tile and the derivative of
+run 40 rebuilt at c713e31 to their hashes (``make check-head-layouts``).
+
+Shift mode on the routed layout
+-------------------------------
+
+Cause, from sign-off's shift-mode setup report of run 40: the scan_en tree,
+which repair builds for slew and load alone, runs through chains of
+``sg13g2_buf_1`` each driving 100 to 190 fF of routed wire, at 0.8 to 1.2 ns
+edges, and a delay cell of the shift mode's hold repair (1.36 ns); the flow's
+placement estimate of the same tree is about 4.5 ns faster.
+
+Mend (bc73c40): after each routed round's repairs the derivative
+runs ``flow/head/pse_top_128x64/routed_shift.tcl`` through the routed repair's
+after-repair hook. It loads the shift view, repairs that mode's setup to
+``ROUTED_SHIFT_SETUP_MARGIN`` (1.0 ns) with sizing and buffering alone, as the
+repair after the tree does, and then runs the shift hold passes again. The
+routed extraction is the one that the round has read back, so the step sees the
+wires as sign-off does.
+
+Flow log of the new layout (``5_2_route.log``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Slow corner
+   * - shift mode setup after the tree (placement estimate), before and after its repair
+     - +1.033, +3.705 ns (as in run 40)
+   * - routed, before the round's repairs, functional setup and hold
+     - +0.144, +0.055 ns
+   * - routed round 1, shift mode setup on the extraction, before and after the new step
+     - -0.762, +1.173 ns
+   * - routed round 1 after routing 994 nets again, functional setup and hold (slow / fast)
+     - +0.144 / +1.402, +0.331 / +0.105 ns
+
+The derivative was laid out twice from these scripts, in two build folders, to
+the same GDS (27a45aa8...) and DEF (cc1f647d...); ``releases/layouts.tsv``
+holds them. A slack and electrical run of sign-off on the first read shift setup
++1.617 ns at slow, with its pending row still in place (the run failed on that
+row alone: nothing fails under it), and the row was taken out.
+
+The same commit range also mends two review leftovers of run 40 in the flow
+(fdc218c): the shift view's load and restore, written out in both the shift
+setup and the shift hold steps, now stand once in ``common/shift_view.tcl``,
+and the clock leaf step's ``leaf_worst`` is defined once ahead of its loop.
+Commands and their order are unchanged; the tile, the standard top and the
+derivative rebuilt from these scripts in a second build folder to their hashes.
+
+Sign-off
+--------
+
+The derivative was run whole, with ``--record``, on the layout of 53aacfc. The
+standard top's and the tile's layouts are run 40's and run 39's, byte for byte;
+their runs (SIGNOFF PASS) stand and were not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``pse_top_128x64``
+     - SIGNOFF PASS, 31 passed
+     - setup +0.145 / +1.089 / +1.402 ns slow/typ/fast, hold +0.331 / +0.194 /
+       +0.105 ns; shift setup +1.617 / +9.019 / +13.266 ns, hold +0.105 ns at
+       fast; clk skew 0.400 ns, latency 4.616 ns, port skew 0.212 ns; power
+       185.67 mW (goal 196.4), own cells 45.02 mW (goal 47.5); cell area
+       694,610 um2 (goal 715,350); drop 0.173%; bench 15/15, gate level 22/22;
+       coverage 99.42 / 99.02%; mutants 26/30 and 16/20; faults 7 of 7; DRC,
+       LVS and antenna clean
+
+Flat timing across both levels on the sign-off run's extraction (``make
+flat-timing-deriv``): slow setup +0.144 ns, fast hold +0.105 ns. Stage report on
+sign-off's extraction (``make stage-report-deriv``): E9 82.8, E10 86.6, E11
+94.2, E12 90.7%, widest register 22 sinks. These, and the functional figures
+above, are run 40's: the new step changed only the scan_en tree and the cells
+that the shift hold passes touch.
+
+``make check-id-ties`` passes on both tops' head layouts (16 and 32 ID tie
+cells, one pin each).
+
+Mutant survivors: 11, 15, 18, 20, 100, 103, 104 and 108, the same as run 40's,
+of the kinds explained in runs 38 and 39.
+
+Not run on this layout: the ``--release`` run, hand-off views, correlation, the
+clock tree report and the power analysis. The derivative's release 1.5 is not
+declared.

@@ -32,14 +32,16 @@ yet declared; its function, ports, pins, outline, latencies and register map are
 release 1.4's, and its ID register still reads 0x0000_0104 until 1.6 is
 declared. The 128 x 64 derivative is release 1.5, not yet declared (ID
 0x0001_0105). Both use release 1.4's tile, whose GDS and netlist are 1.4's byte
-for byte. The head's layouts are those of commit e263519 (top GDS 595983b4...,
-derivative GDS afd8060f..., tile GDS 1628b5e4...), held to their hashes in
-`releases/layouts.tsv`, and run through sign-off in run 40 as below.
+for byte. The head's layouts are held to their hashes in `releases/layouts.tsv`:
+the standard top's and the tile's are those of commit e263519 (top GDS
+595983b4..., tile GDS 1628b5e4...), rebuilt unchanged at the head and signed in
+run 40; the derivative's is that of commit 53aacfc (GDS 27a45aa8...), which
+repairs the shift mode's setup on the routed layout, signed in run 41.
 
 | Release | Declared by commit | Layouts of commit | Top GDS (sha256) | Tile GDS (sha256) |
 |---|---|---|---|---|
 | 1.6 (head, not declared) | - | e263519 | 595983b4... | 1628b5e4... (1.4's) |
-| 1.5 (derivative, `pse_top_128x64`, not declared) | - | e263519 | afd8060f... | 1628b5e4... (1.4's) |
+| 1.5 (derivative, `pse_top_128x64`, not declared) | - | 53aacfc | 27a45aa8... | 1628b5e4... (1.4's) |
 | 1.4 | 93d7b4c | 6cfd369 | 2eead1be... | 1628b5e4... |
 | 1.3 | 780f827 | 8745375 | 78b5f30b... | 0997f293... |
 | 1.2 | d70c4f5 | f56cdb8 | 79d4da13... | 60e11281... (1.0's) |
@@ -62,61 +64,59 @@ and runs at each declaration (last at 1.4's, run 36). The release data that the
 model writes beside the cases gives each release's ID value and latencies
 (specification, Release data).
 
-Run 40 ran sign-off on the head at commit e263519's layouts, one whole run at a
-time. The tile's layout is release 1.4's, unchanged since run 39, whose
-`pse_tile` and `pse_tile_140` runs (SIGNOFF PASS, 29 passed each) stand; they
-were not run again. The derivative gives SIGNOFF OPEN (30 passed; open: the shift
-mode's setup, -0.769 ns at 12 scan enable pins, listed in `signoff/pending`).
-The standard top gives SIGNOFF PASS at both grades (31 passed each; setup
-+0.336 ns at 128 MHz and +0.005 ns at 140 MHz at slow). The own cells' power, over its goal in run
-39, is 41.61 mW at 128 MHz (goal 44.0) and 45.34 mW at 140 MHz (goal 48.1), and
-the derivative's flat timing is +0.144 ns. The `--release` runs were not
-repeated at the head. A CI run (`.ci/run`) on a clean clone of e263519 passed
-in 72 minutes, with both parts' head layouts and release 1.4's rebuilt to
-their hashes. Every figure names its run in
+Run 40 ran sign-off on the standard top at commit e263519's layouts, and run 41
+on the derivative at 53aacfc's, one whole run at a time. The tile's layout is
+release 1.4's, unchanged since run 39, whose `pse_tile` and `pse_tile_140` runs
+(SIGNOFF PASS, 29 passed each) stand; they were not run again. The standard top
+gives SIGNOFF PASS at both grades (run 40, 31 passed each; setup +0.336 ns at
+128 MHz and +0.005 ns at 140 MHz at slow), with the own cells' power at 41.61 mW
+at 128 MHz (goal 44.0) and 45.34 mW at 140 MHz (goal 48.1). The derivative gives
+SIGNOFF PASS (run 41, 31 passed; shift-mode setup +1.617 ns at slow, run 40's
+-0.769 ns mended), with flat timing +0.144 / +0.105 ns. The `--release` runs
+were not repeated at the head. Every figure names its run in
 [runs/](runs/index.rst); the columns of release 1.3 and 1.4 below are those
 releases' own runs.
 
-| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Head at 128 / 140 MHz and the derivative (run 40, layouts of e263519; derivative OPEN, miss listed) |
+| Target (specification) | Limit | Release 1.3 (run 34, commit 8745375) | Release 1.4 at 128 MHz (run 36, layouts of 6cfd369) | Release 1.4 at 140 MHz (run 36, layouts of 6cfd369) | Head at 128 / 140 MHz (run 40, layouts of e263519) and the derivative (run 41, layout of 53aacfc) |
 |---|---|---|---|---| --- |
 | Core clock `clk`, APB clock `pclk` | 7.8125 ns, or 7.1428 ns for 140 MHz; 0.25 / 0.05 ns uncertainty; `pclk` 20 ns, asynchronous | as required; sdc and crossings checks pass | as required; sdc and crossings checks pass | as required; crossing bound 7.1 ns; sdc and crossings checks pass | as required; sdc, constrained and crossings pass in every configuration run |
 | Top, setup func slow / typ / fast | at least 0 | +0.037 / +1.244 / +1.739 ns | +0.712 / +1.560 / +1.939 ns | +0.043 / +0.891 / +1.269 ns | +0.336 / +0.948 / +1.288 ns at 128 MHz; +0.005 / +0.824 / +1.198 ns at 140 MHz; derivative +0.145 / +1.089 / +1.402 ns |
 | Top, hold func slow / typ / fast | at least 0 | +0.323 / +0.187 / +0.096 ns | +0.328 / +0.186 / +0.105 ns | +0.328 / +0.186 / +0.105 ns | +0.390 / +0.215 / +0.118 ns at 128 MHz, +0.390 / +0.215 / +0.118 ns at 140 MHz; derivative +0.331 / +0.194 / +0.105 ns |
 | Tile, setup / hold func, slow / fast | at least 0 | +0.073 / +0.074 ns | +0.447 / +0.116 ns | +0.036 / +0.116 ns | release 1.4's tile, unchanged; its run 39 sign-off stands: +0.447 / +0.116 ns at 128 MHz, +0.036 / +0.116 ns at 140 MHz (SIGNOFF PASS both) |
-| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | scan_en timed: top +5.612 / +0.118 ns, tile +16.10 / +0.116 ns (run 39); derivative -0.769 ns (MISSED, 12 scan enable pins, listed) / +0.105 ns |
+| Scan shift at 25 MHz, setup slow and hold fast | at least 0 | top +4.467 / +0.104 ns, tile +15.76 / +0.074 ns | top +4.050 / +0.105 ns, tile +16.10 / +0.116 ns | top +3.350 / +0.105 ns, tile +16.10 / +0.116 ns | scan_en timed: top +5.612 / +0.118 ns, tile +16.10 / +0.116 ns (run 39); derivative +1.617 / +0.105 ns |
 | Full scan and clock gating | every flop on a chain, gates through `pse_clock_gate` | top 5,517 and tile 1,544 registers on chains ordered by clock branch; 169 and 47 gates | top 5,937 and tile 1,548 clock pins; 198 and 47 gates | the same layout | 5,913 top registers, 198 gates |
 | Flat timing across both levels | at least 0 | slow setup +0.036, fast hold +0.093 ns | slow setup +0.667, fast hold +0.105 ns | slow setup +0.032, fast hold +0.105 ns | slow setup +0.336, fast hold +0.118 ns at 128 MHz; slow setup +0.024, fast hold +0.118 ns at 140 MHz; derivative slow +0.144, fast hold +0.105 ns |
-| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met; port skew 0.349 ns at 128 MHz, 0.349 ns at 140 MHz (derivative 0.213 ns) |
+| Port budgets (east 5.08 ns, west 3.5 and 10 ns, others 3.9 or 3.6 ns) | met | met; port skew 0.485 ns | met; port skew 0.366 ns (func), drive-line registers -0.136 to +0.041 ns off the mean | met, as at 128 MHz | met; port skew 0.349 ns at 128 MHz, 0.349 ns at 140 MHz (derivative 0.212 ns) |
 | Latency, read to drive line | fixed, same for every group, at most 21 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 | 12 cycles, spread 0 |
 | Throughput | one pixel a cycle a lane | 512 cycles a sweep, 8 lanes | 512 cycles a sweep (4.0 us), 8 lanes | 512 cycles a sweep (3.66 us), 8 lanes | as 1.4; derivative 1,024 cycles a sweep |
 | Function against the model, RTL and gate level | every run passes | top 16/16 and 24/24, tile 11/11 and 16/16 | top 16/16 and 24/24, tile 11/11 and 16/16, on the same testbenches | the same at 7.1428 ns | top 16/16 and 24/24 with the new reset_refresh cases; derivative 15/15 and 22/22; one lane per tile 11 runs |
 | Coverage, lines and branches | 90% | top 99.4 / 98.9%, tile 100 / 100% | top 99.4 / 99.0%, tile 100 / 100% | the same | top 99.41 / 99.02%, derivative 99.42 / 99.02% |
-| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | top 26/30, 17/20; derivative 26/30, 16/20 (survivors in run 40) |
+| Mutants, all and control | 26/30, 14/20 | top 27/30, 15/20; tile 29/30, 18/20 | top 27/30, 15/20; tile 29/30, 18/20 | the same | top 26/30, 17/20; derivative 26/30, 16/20 (survivors in runs 40 and 41) |
 | Planted faults | each fails its testbench | 7 of 7 | 7 of 7 (top 5, tile 2), the ID fault aimed at 1.3's minor value | 7 of 7 | top 5 of 5, tile 2 of 2 (run 39), derivative 7 of 7 |
 | ID register | release's value, PSLVERR low | 0x0000_0103, a tie cell a bit | 0x0000_0104, a tie cell a bit (make check-id-ties) | the same | 0x0000_0104 (1.6 not declared); derivative 0x0001_0105 |
 | Outline, die and pins | 1.3:1; pins of releases 1.2 and 1.3 | 2,603.52 x 2,010.96 um; 848 pins as 1.2's | the same die; 848 pins and 899 shapes as 1.2's and 1.3's (make check-lef-pins) | the same layout | as 1.4; derivative as 1.5 |
 | Tile and top utilization, the project's measure (cells over the core; at the top own cells and SRAM halos over the core outside the tiles) | 62% | tile 64.3% routed; top 64.0% routed (R14-1) | tile 65.6% placed, 67.1% routed; top 63.8% placed, 65.2% routed | the same layout | top 63.8% placed (CI's floorplan check of these layouts); routed not measured |
 | Channels between tiles | at most 30 um | 29.82 um | 29.82 um | 29.82 um | 29.82 um |
 | Cells, synthesized (at 7.1428 ns) | tile 27,000, top 28,000 (estimates) | tile 19,600, top 24,614 | tile 20,429, top 25,074 | the same | top 24,983; derivative 24,973 |
-| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | top 681,853 um2 (goal 702,200); derivative 694,509 um2 (goal 715,350) |
+| Cell area | at most 5% above 1.3's: tile 301,250, top 702,200 um2 (goals) | tile 286,913, top 668,784 um2 | tile 299,559, top 681,287 um2 | the same | top 681,853 um2 (goal 702,200); derivative 694,610 um2 (goal 715,350) |
 | Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 41.61 mW (goal 44.0), top 171.10 mW at 128 MHz; own cells 45.34 mW (48.1), top 186.83 mW (193.0) at 140 MHz; derivative 45.02 (47.5), 185.67 mW (196.4) |
 | Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.221%, derivative 0.173% |
 | Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout | clean |
 | Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | top not reported on these layouts on sign-off's extraction (CI reports it on the flow's); derivative on sign-off's extraction: E9 82.8, E10 86.6, E11 94.2, E12 90.7% |
 | Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (derivative widest 22) |
-| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.492 ns at 128 MHz, 0.492 ns at 140 MHz (aim 0.42, open); derivative 0.401 ns (aim 0.50) |
+| Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.492 ns at 128 MHz, 0.492 ns at 140 MHz (aim 0.42, open); derivative 0.400 ns (aim 0.50) |
 | SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.03 to 1.31 ns early at the top, 1.07 to 1.15 ns at the derivative (flow, after the tree); read paths within the setup figures above |
 | Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for these layouts |
 | Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run; the flow's routed setup at 7.1428 ns read +0.024 ns, sign-off's +0.005 ns |
 | Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts of both parts and release 1.4 from its record, on a clean clone of e263519 (CI) |
 
-Excerpts of the head's reports (run 40):
+Excerpts of the head's reports (runs 40 and 41):
 
 ```
 SIGNOFF PASS pse_top: 31 passed; not applicable: frozen, rebuilt, record
 PASS  goals        7 of 7 items passed (own_power_mw 41.61, at most 44; power_mw 171.10)
-SIGNOFF OPEN pse_top_128x64 (not signed off): 30 passed; open: slack; not applicable: frozen, rebuilt, record
-fail setup/shift/slow_1p08V_125C: -0.76881 ns, scan_en to u_feeder3.read0_data_q[35]$_DFF_PP0_/SCE; 12 of 18869 endpoints miss
+SIGNOFF PASS pse_top_128x64: 31 passed; not applicable: frozen, rebuilt, record
+pass setup/shift/slow_1p08V_125C: 1.6165 ns (at least 0), scan_en to u_feeder3.read0_data_q[35]$_DFF_PP0_/SCE
 SIGNOFF PASS pse_top_140: 31 passed; not applicable: frozen, rebuilt, record
 figures (140 MHz): power_mw=186.83 own_power_mw=45.34 setup_slack_ns=0.005156 hold_slack_ns=0.11795
 flat slow setup WNS 0.336, fast hold WNS 0.118 ns (128 MHz); 0.024 / 0.118 ns (140 MHz); derivative 0.144 / 0.105 ns
@@ -158,12 +158,14 @@ keeps; the derivative's flat timing, with every wide relay reset on a balanced
 tree; the standard top's routed timing at 7.1428 ns in three rounds, with slow
 register clock edges that the rounds' moves leave mended.
 
+Closed at the head (run 41): the derivative's shift-mode setup, now repaired
+again after each routed round on the routed extraction (+1.617 ns at slow in
+sign-off, from -0.769 ns); the interface reference and the specification state
+which RW write may reach the refresh where `rst_n` ends in the first two `pclk`
+cycles after `presetn`.
+
 Open:
 
-- The derivative misses the shift mode's setup at 12 scan enable pins (-0.769 ns
-  at slow), in `signoff/pending`: the flow's repair of that mode's setup works on
-  placement estimates, which read the routed scan_en tree about 4.5 ns short; a
-  repair on the routed layout is not written.
 - The top's `clk` skew is 0.492 ns at slow (both grades, one layout)
   against the aim of 0.42 ns, in `signoff/pending`.
 - Release 1.6 (the head) and 1.5 (the derivative) are not declared: no
@@ -172,7 +174,7 @@ Open:
   extraction of the standard top; the standard part's ID still reads 1.4's.
 - The top's placed timing misses on the SRAM reads and hold before the SRAM
   clocks are hung, held by `signoff/pending` to its figure and endpoints.
-- Mutant survivors (run 40): the standard top 4 of 30 and 3 of 20, the derivative 4 of
+- Mutant survivors (run 40, the derivative run 41): the standard top 4 of 30 and 3 of 20, the derivative 4 of
   30 and 4 of 20, of the kinds explained in runs 38 and 39. The tile's 27, 90
   and 94 show only on inputs that the interface forbids.
 - Cells that drive a single tree cell remain, each kept with its reason; area
