@@ -114,6 +114,24 @@ cells, one pin each).
 Mutant survivors: 11, 15, 18, 20, 100, 103, 104 and 108, the same as run 40's,
 of the kinds explained in runs 38 and 39.
 
-Not run on this layout: the ``--release`` run, hand-off views, correlation, the
-clock tree report and the power analysis. The derivative's release 1.5 is not
+Release bars and hand-off, on the same layout and the same sign-off run's folder:
+
+* ``signoff run signoff/pse_top_128x64.toml --release``, whole, with its own
+  ``--out``: SIGNOFF PASS, 32 passed (the record check among them, 21 of 21
+  figures within 2%).
+* ``make check-handoff-sdc-deriv``: the hand-off netlist, wires and constraints
+  read every mode and corner within 2.1 ps of sign-off's slack (the shift mode's
+  setup: +1.6186 against +1.6165 ns); both levels' manifests pass.
+* ``make check-handoff-lib-deriv``: the hand-off Liberty passes against the
+  timer, 1,684 arcs each, pessimism -1.07 to +9.36 ps (max) and -2.78 to +3.88
+  ps (min).
+* ``make correlation-deriv``: the flow's routed timing within 1 ps of sign-off's
+  at slow setup and 0 ps at fast hold, over 20 endpoints each (limit 30 ps).
+* ``make clock-tree-report-deriv``: ``clk`` insertion at slow 4.427 to 4.827 ns,
+  mean 4.616, skew 0.400 ns (typical 0.243, fast 0.187 ns); 1,688 tree cells and
+  162 gates, largest fan-out 8, largest register clock slew 0.117 ns; the 12
+  macro clock pins arrive 3.181 to 3.514 ns at slow.
+
+Not run on this layout: the power analysis (supply budget, idle cycle and power
+by phase on the derivative's own workload). The derivative's release 1.5 is not
 declared.

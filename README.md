@@ -106,8 +106,8 @@ releases' own runs.
 | Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (derivative widest 22) |
 | Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.492 ns at 128 MHz, 0.492 ns at 140 MHz (aim 0.42, open); derivative 0.400 ns (aim 0.50) |
 | SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.03 to 1.31 ns early at the top, 1.07 to 1.15 ns at the derivative (flow, after the tree); read paths within the setup figures above |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | not written for these layouts |
-| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | not run; the flow's routed setup at 7.1428 ns read +0.024 ns, sign-off's +0.005 ns |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | standard top: not written for these layouts; derivative: manifests pass, SDC within 2.1 ps, Liberty passes (run 41) |
+| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | standard top not run (the flow's routed setup at 7.1428 ns read +0.024 ns, sign-off's +0.005 ns); derivative slow 1 ps, fast 0 ps (run 41) |
 | Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts of both parts and release 1.4 from its record, on a clean clone of e263519 (CI) |
 
 Excerpts of the head's reports (runs 40 and 41):
@@ -117,6 +117,7 @@ SIGNOFF PASS pse_top: 31 passed; not applicable: frozen, rebuilt, record
 PASS  goals        7 of 7 items passed (own_power_mw 41.61, at most 44; power_mw 171.10)
 SIGNOFF PASS pse_top_128x64: 31 passed; not applicable: frozen, rebuilt, record
 pass setup/shift/slow_1p08V_125C: 1.6165 ns (at least 0), scan_en to u_feeder3.read0_data_q[35]$_DFF_PP0_/SCE
+SIGNOFF PASS pse_top_128x64: 32 passed; not applicable: frozen, rebuilt (--release)
 SIGNOFF PASS pse_top_140: 31 passed; not applicable: frozen, rebuilt, record
 figures (140 MHz): power_mw=186.83 own_power_mw=45.34 setup_slack_ns=0.005156 hold_slack_ns=0.11795
 flat slow setup WNS 0.336, fast hold WNS 0.118 ns (128 MHz); 0.024 / 0.118 ns (140 MHz); derivative 0.144 / 0.105 ns
@@ -168,10 +169,15 @@ Open:
 
 - The top's `clk` skew is 0.492 ns at slow (both grades, one layout)
   against the aim of 0.42 ns, in `signoff/pending`.
-- Release 1.6 (the head) and 1.5 (the derivative) are not declared: no
-  `--release` run, correlation, clock tree report, hand-off views or power
-  analysis were made on these layouts, nor the stage reports on sign-off's
-  extraction of the standard top; the standard part's ID still reads 1.4's.
+- Release 1.6 (the head) is not declared: no `--release` run, correlation,
+  clock tree report, hand-off views or power analysis were made on the standard
+  top's layout, nor its stage reports on sign-off's extraction; the standard
+  part's ID still reads 1.4's.
+- Release 1.5 (the derivative) is not declared. Its layout passes the
+  `--release` run (SIGNOFF PASS, 32 passed), its hand-off views check within
+  2.1 ps of sign-off, the flow's routed timing is within 1 ps of sign-off's,
+  and its clock tree report is written (run 41); the power analysis on its own
+  workload (supply budget, idle cycle, power by phase) is not made.
 - The top's placed timing misses on the SRAM reads and hold before the SRAM
   clocks are hung, held by `signoff/pending` to its figure and endpoints.
 - Mutant survivors (run 40, the derivative run 41): the standard top 4 of 30 and 3 of 20, the derivative 4 of
