@@ -135,3 +135,48 @@ Release bars and hand-off, on the same layout and the same sign-off run's folder
 Not run on this layout: the power analysis (supply budget, idle cycle and power
 by phase on the derivative's own workload). The derivative's release 1.5 is not
 declared.
+
+Standard part's head layouts
+----------------------------
+
+Checks that run 40 had not made on the standard top's and the tile's layouts
+(unchanged, GDS 595983b4... and 1628b5e4...), on run 40's and run 39's sign-off
+folders:
+
+* ``signoff run signoff/pse_top.toml --release`` and ``pse_top_140.toml
+  --release``, whole, one at a time, each with its own ``--out``: SIGNOFF PASS,
+  32 passed each.
+* ``make stage-report-tile``, ``stage-report-top`` at both grades: STAGE REPORT
+  PASS, worst setup within 0.1 ps of sign-off's. Top at 140 MHz E9 83.8, E10
+  87.2, E11 92.3, E12 91.2% (at 128 MHz 76.6, 79.7, 84.4, 83.4%); tile at 128
+  MHz E4 83.9, E5 82.4, E9 79.9%. No register drives more than 32 sinks (widest
+  22 at the top, 23 at the tile).
+* ``make handoff``, ``check-handoff-sdc``, ``check-handoff-lib`` at both grades:
+  manifests pass (17 files a level, verdict PASS); the hand-off constraints give
+  sign-off's slack within 2.3 ps at every mode and corner; the Liberty of both
+  levels passes at slow and fast (top max pessimism -2.72 to +10.78 ps). A first
+  ``make handoff`` failed as it should: the top's stage report on file described
+  an earlier layout (GDS 2bc56739...), and the manifest refused it until
+  ``make stage-report-top`` was run.
+* ``make clock-tree-report`` of the top on sign-off's extraction: ``clk`` skew
+  0.493 ns at slow (sign-off 0.492 ns), typical 0.321, fast 0.227 ns; 1,213 tree
+  cells and 162 gates. The latest register is the copy
+  ``u_feeder3.front_select_q[2]$_DFF_PP0__clone_1`` at +0.349 ns off the mean,
+  behind the buffer that the clock leaf step put beside it; the next latest are
+  +0.249 ns, and the earliest -0.143 ns. That one register sets about 0.1 ns of
+  the skew above the aim of 0.42 ns.
+* ``make correlation`` at both grades: FAIL at slow, largest difference 55 ps
+  (limit 30 ps) on the drive-line outputs ``drv_slot_time[243]`` and
+  ``drv_slot_src[82]`` (11 ps on three more); fast hold 0 ps. The flow's timer
+  reads the same slack from sign-off's SPEF as from the flow's own extraction,
+  so the wires agree; the difference lies in the output paths' clock and port
+  reference, which the correlation session sets up by reading the constraints
+  itself, while the hand-off constraints, which carry sign-off's reference pins,
+  agree within 2.3 ps. Not investigated further; listed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of 6359c0f (this run's
+derivative layout, its sign-off record and documents) passed in 4,314 s, with
+both parts' head layouts and release 1.4's rebuilt to their hashes.

@@ -424,7 +424,7 @@ placement after the chain stitch changed. Run 16's record is the last part of ru
    * - 41
      - derivative: shift-mode setup repaired on the routed extraction, new layout; sign-off of the derivative
      - 53aacfc
-     - routed, GDS; whole sign-off of the derivative and its ``--release`` run, hand-off views, correlation; CI on a clean clone
+     - routed, GDS; whole sign-off of the derivative; ``--release`` runs of both tops, hand-off views, stage and clock tree reports, correlation; CI on a clean clone
      - +0.145
      - 0
      - +0.105

@@ -73,7 +73,9 @@ gives SIGNOFF PASS at both grades (run 40, 31 passed each; setup +0.336 ns at
 at 128 MHz (goal 44.0) and 45.34 mW at 140 MHz (goal 48.1). The derivative gives
 SIGNOFF PASS (run 41, 31 passed; shift-mode setup +1.617 ns at slow, run 40's
 -0.769 ns mended), with flat timing +0.144 / +0.105 ns. The `--release` runs
-were not repeated at the head. Every figure names its run in
+of both tops pass on these layouts (run 41; the standard top at both grades). A CI run (`.ci/run`)
+on a clean clone of 6359c0f passed in 72 minutes, with both parts' head layouts
+and release 1.4's rebuilt to their hashes. Every figure names its run in
 [runs/](runs/index.rst); the columns of release 1.3 and 1.4 below are those
 releases' own runs.
 
@@ -102,12 +104,12 @@ releases' own runs.
 | Power on the workload, typical (goals) | 128 MHz: tile 24.3, top's own cells 44.0, top 176.5 mW; 140 MHz: 26.6, 48.1, 193.0 mW | tile 23.17, own cells 41.59, top 169.53 mW | tile 23.56, own cells 42.28, top 171.77 mW | tile 25.77, own cells 46.10, top 187.63 mW | own cells 41.61 mW (goal 44.0), top 171.10 mW at 128 MHz; own cells 45.34 mW (48.1), top 186.83 mW (193.0) at 140 MHz; derivative 45.02 (47.5), 185.67 mW (196.4) |
 | Static IR drop | tile 1%, top 2% | 0.126%, 0.244% | 0.126%, 0.259% | 0.137%, 0.282% | top 0.221%, derivative 0.173% |
 | Router, DRC, LVS, antenna | clean | clean at both levels | clean at both levels | the same layout | clean |
-| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | top not reported on these layouts on sign-off's extraction (CI reports it on the flow's); derivative on sign-off's extraction: E9 82.8, E10 86.6, E11 94.2, E12 90.7% |
+| Sampler, sort and merge stages | 70% to 100% of both periods | tile E4 91.7, E5 91.9, E9 87.7%; top E10 90.6, E11 94.7, E12 95.4% | tile E4 83.9, E5 82.4, E9 79.9%; top E9 76.2, E10 79.0, E11 85.4, E12 85.4% | tile E4 91.7, E5 90.1, E9 87.4%; top E9 83.4, E10 86.4, E11 93.4, E12 93.4% | top on sign-off's extraction at 140 MHz E9 83.8, E10 87.2, E11 92.3, E12 91.2% (run 41); derivative E9 82.8, E10 86.6, E11 94.2, E12 90.7% |
 | Registers over 32 sinks | none | none (widest 24 and 27) | none (widest 23 and 22) | the same | none (derivative widest 22) |
 | Clock tree skew at slow | tile 0.18, top `clk` 0.42 ns (aims of 1.4) | tile 0.178, top 0.775 ns; 476 single-load cells | tile 0.174, top 0.589 ns (open); tile 63, top 633 single-load cells, each with its reason | the same | `clk` 0.492 ns at 128 MHz, 0.492 ns at 140 MHz (aim 0.42, open); derivative 0.400 ns (aim 0.50) |
 | SRAM clocks | read setup slack kept | 0.3 to 0.5 ns early | 1.17 to 1.43 ns early; read setup slack at least 0.853 ns at 140 MHz | the same | 1.03 to 1.31 ns early at the top, 1.07 to 1.15 ns at the derivative (flow, after the tree); read paths within the setup figures above |
-| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | standard top: not written for these layouts; derivative: manifests pass, SDC within 2.1 ps, Liberty passes (run 41) |
-| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | standard top not run (the flow's routed setup at 7.1428 ns read +0.024 ns, sign-off's +0.005 ns); derivative slow 1 ps, fast 0 ps (run 41) |
+| Hand-off views | both levels | manifests pass; SDC within 0.8 ps; Liberty passes | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 1.5 ps; Liberty passes at both levels | manifests pass; SDC within 2.3 ps at both grades, derivative within 2.1 ps; Liberty passes at both levels (run 41) |
+| Flow's routed timing against sign-off | within 30 ps | slow 1 ps, fast 3 ps | - | slow 1 ps, fast 0 ps (make correlation GRADE=140) | standard top slow 55 ps on two drive-line outputs (MISSED, listed), fast 0 ps, at both grades; derivative slow 1 ps, fast 0 ps (run 41) |
 | Released layouts rebuild | byte for byte | 1.0 to 1.3 | 1.0 to 1.4 (releases/layouts.tsv; 1.4 on two clean clones, 1.0 to 1.3 by make check-released-layouts, run 36) | the same | head layouts of both parts and release 1.4 from its record, on a clean clone of e263519 (CI) |
 
 Excerpts of the head's reports (runs 40 and 41):
@@ -118,6 +120,8 @@ PASS  goals        7 of 7 items passed (own_power_mw 41.61, at most 44; power_mw
 SIGNOFF PASS pse_top_128x64: 31 passed; not applicable: frozen, rebuilt, record
 pass setup/shift/slow_1p08V_125C: 1.6165 ns (at least 0), scan_en to u_feeder3.read0_data_q[35]$_DFF_PP0_/SCE
 SIGNOFF PASS pse_top_128x64: 32 passed; not applicable: frozen, rebuilt (--release)
+SIGNOFF PASS pse_top: 32 passed; not applicable: frozen, rebuilt (--release)
+SIGNOFF PASS pse_top_140: 32 passed; not applicable: frozen, rebuilt (--release)
 SIGNOFF PASS pse_top_140: 31 passed; not applicable: frozen, rebuilt, record
 figures (140 MHz): power_mw=186.83 own_power_mw=45.34 setup_slack_ns=0.005156 hold_slack_ns=0.11795
 flat slow setup WNS 0.336, fast hold WNS 0.118 ns (128 MHz); 0.024 / 0.118 ns (140 MHz); derivative 0.144 / 0.105 ns
@@ -168,11 +172,19 @@ cycles after `presetn`.
 Open:
 
 - The top's `clk` skew is 0.492 ns at slow (both grades, one layout)
-  against the aim of 0.42 ns, in `signoff/pending`.
-- Release 1.6 (the head) is not declared: no `--release` run, correlation,
-  clock tree report, hand-off views or power analysis were made on the standard
-  top's layout, nor its stage reports on sign-off's extraction; the standard
-  part's ID still reads 1.4's.
+  against the aim of 0.42 ns, in `signoff/pending`. The clock tree report (run
+  41) puts its latest register, a copy of `u_feeder3.front_select_q[2]`, 0.1 ns
+  behind the next, behind the buffer that the clock leaf step put beside it.
+- `make correlation` of the standard top misses its 30 ps limit at slow: 55 ps
+  on two drive-line outputs, where the flow's timer reads less slack than
+  sign-off. The wires agree (sign-off's SPEF and the flow's extraction give the
+  same slack); the difference lies in the output paths' port reference, which
+  the correlation session sets up itself. Not investigated further.
+- Release 1.6 (the head) is not declared. On the standard top's layout the
+  `--release` runs pass (SIGNOFF PASS, 32 passed, at both grades), the hand-off
+  views of both levels and grades check within 2.3 ps of sign-off, and the
+  stage reports and clock tree report are written (run 41); the power analysis
+  is not made, and the standard part's ID still reads 1.4's.
 - Release 1.5 (the derivative) is not declared. Its layout passes the
   `--release` run (SIGNOFF PASS, 32 passed), its hand-off views check within
   2.1 ps of sign-off, the flow's routed timing is within 1 ps of sign-off's,
