@@ -169,10 +169,16 @@ folders:
   (limit 30 ps) on the drive-line outputs ``drv_slot_time[243]`` and
   ``drv_slot_src[82]`` (11 ps on three more); fast hold 0 ps. The flow's timer
   reads the same slack from sign-off's SPEF as from the flow's own extraction,
-  so the wires agree; the difference lies in the output paths' clock and port
-  reference, which the correlation session sets up by reading the constraints
-  itself, while the hand-off constraints, which carry sign-off's reference pins,
-  agree within 2.3 ps. Not investigated further; listed.
+  so the wires agree, and the two timers differ on these paths. A probe session
+  of the flow's timer with the correlation's inputs (not committed) gives, for
+  ``drv_slot_time[243]``: launch clock 2.384 ns, clock to output 0.884 ns, the
+  port's ``sg13g2_buf_2`` 0.643 ns and its wire 0.099 ns, arrival 4.010 ns;
+  required 4.818 ns from the port reference register
+  ``u_merge.g_drive[18].time_q[5]`` (sign-off's constraints name ``time_q[9]``,
+  which the same timer puts 2 ps later) with 0.176 ns of reconvergence credit.
+  The reference register therefore does not explain it; sign-off's own path
+  for this port was not read (its reports hold the worst paths only), and the
+  cause is not found. Listed.
 
 Continuous integration
 ----------------------

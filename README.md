@@ -178,8 +178,8 @@ Open:
 - `make correlation` of the standard top misses its 30 ps limit at slow: 55 ps
   on two drive-line outputs, where the flow's timer reads less slack than
   sign-off. The wires agree (sign-off's SPEF and the flow's extraction give the
-  same slack); the difference lies in the output paths' port reference, which
-  the correlation session sets up itself. Not investigated further.
+  same slack in the flow's timer), and the session's port reference register
+  arrives within 2 ps of sign-off's; the cause is not found.
 - Release 1.6 (the head) is not declared. On the standard top's layout the
   `--release` runs pass (SIGNOFF PASS, 32 passed, at both grades), the hand-off
   views of both levels and grades check within 2.3 ps of sign-off, and the
