@@ -184,5 +184,7 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone of 6359c0f (this run's
-derivative layout, its sign-off record and documents) passed in 4,314 s, with
-both parts' head layouts and release 1.4's rebuilt to their hashes.
+derivative layout, its sign-off record and documents) passed in 4,314 s, and on
+one of 809fb86 (with the correlation row in ``signoff/pending`` and the later
+documents) in 3,954 s, each with both parts' head layouts and release 1.4's
+rebuilt to their hashes.
