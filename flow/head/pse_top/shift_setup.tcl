@@ -6,15 +6,6 @@
 if {[info exists ::env(SHIFT_SETUP_MARGIN)] && $::env(SHIFT_SETUP_MARGIN) ne ""} {
   source $::env(PSE_FLOW)/common/shift_view.tcl
   shift_view_load
-  utl::info FLW 974 [format "shift mode setup slow before repair: WNS %.3f TNS %.3f ns" \
-    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
-  # Only sizing up and buffering on the paths under the margin: a repair with every move took slack
-  # from the functional paths, which have 30 ns to spare in this mode (after the tree -2.886 ns at slow).
-  if {[worst_slack -max -scene slow] < $::env(SHIFT_SETUP_MARGIN)} {
-    repair_timing -setup -setup_margin $::env(SHIFT_SETUP_MARGIN) -sequence {size buffer} -skip_pin_swap \
-      -skip_size_down -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
-  }
-  utl::info FLW 975 [format "shift mode setup slow after repair: WNS %.3f TNS %.3f ns" \
-    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+  shift_setup_repair $::env(SHIFT_SETUP_MARGIN)
   shift_view_restore
 }
