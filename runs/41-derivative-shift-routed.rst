@@ -180,6 +180,36 @@ folders:
   for this port was not read (its reports hold the worst paths only), and the
   cause is not found. Listed.
 
+Review
+------
+
+The change since c713e31 was read once more (``git diff``, files: the flow's
+``common/shift_hold.tcl``, ``common/shift_view.tcl``, ``pse_top/shift_setup.tcl``,
+``pse_top/clock_leaves.tcl``, ``pse_top_128x64/config.mk`` and
+``pse_top_128x64/routed_shift.tcl``; ``signoff/pending``; the README, the
+specification's and the integration notes' changed paragraphs; this record).
+The generated ``releases/1.4.patch`` was checked by rebuilding the 1.4 tree
+against d29a4c9's sources, not read line by line.
+
+* Mended (0de72e1): the derivative's routed step reused the post-tree script by
+  swapping ``SHIFT_SETUP_MARGIN`` in the environment; the setup repair now
+  stands once, as ``shift_setup_repair`` in ``common/shift_view.tcl``, called
+  with its margin by both steps. Commands and their order are unchanged: the
+  tile, the standard top and the derivative rebuilt at 0de72e1 to their hashes
+  (``make check-head-layouts``), with the same shift-mode figures in the logs
+  (+1.033 to +3.705 ns after the tree, -0.762 to +1.173 ns after routing).
+* Mended (26f8e88): the ``clk`` skew row of ``signoff/pending`` gives the cause
+  that the clock tree report found.
+* Not mended, since it would change the commands of the signed derivative:
+  the routed step runs all of ``common/shift_hold.tcl`` again, the pass with
+  scan_en held high included, though only the shift view's pass follows from
+  its changes (the second passes changed no figure).
+* At the wrong depth, left open: the routed step sizes up a scan_en tree that
+  repair built for slew and load alone, chained through single-strength
+  buffers; a balanced tree for scan_en, as the wide relay resets get, would
+  remove the cause. The flow prints no shift-mode figure after the last
+  rerouting, so the 1 ns margin is judged by sign-off alone.
+
 Continuous integration
 ----------------------
 
