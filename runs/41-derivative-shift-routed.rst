@@ -216,5 +216,6 @@ Continuous integration
 ``.ci/run`` with an empty ``HOME`` on a clean clone of 6359c0f (this run's
 derivative layout, its sign-off record and documents) passed in 4,314 s, and on
 one of 809fb86 (with the correlation row in ``signoff/pending`` and the later
-documents) in 3,954 s, each with both parts' head layouts and release 1.4's
+documents) in 3,954 s, and on one of 0de72e1 (the shift setup repair made a
+procedure) in 4,148 s, each with both parts' head layouts and release 1.4's
 rebuilt to their hashes.

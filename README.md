@@ -74,7 +74,7 @@ at 128 MHz (goal 44.0) and 45.34 mW at 140 MHz (goal 48.1). The derivative gives
 SIGNOFF PASS (run 41, 31 passed; shift-mode setup +1.617 ns at slow, run 40's
 -0.769 ns mended), with flat timing +0.144 / +0.105 ns. The `--release` runs
 of both tops pass on these layouts (run 41; the standard top at both grades). A CI run (`.ci/run`)
-on a clean clone of 809fb86 passed in 66 minutes, with both parts' head layouts
+on a clean clone of 0de72e1 passed in 69 minutes, with both parts' head layouts
 and release 1.4's rebuilt to their hashes; later commits change documents only. Every figure names its run in
 [runs/](runs/index.rst); the columns of release 1.3 and 1.4 below are those
 releases' own runs.
